@@ -1,0 +1,550 @@
+Reclaim-unit tracker: interface specification
+=============================================
+
+The reclaim-unit tracker (``rut``) keeps the valid-unit count of each of the
+2,048 reclaim units (RUs) of the drive, sorts the units into 32 lists by the
+fraction of their capacity that is still valid, and hands garbage collection
+its next victim. The FTL's four map-update engines send decrements when data
+are overwritten or deallocated, and open and close units on the insert port.
+Garbage collection asks for a victim on the victim port. A byte-wide
+register ring on its own clock configures the block and reads its status, and
+an IEEE 1149.1 TAP runs the memory BIST.
+
+This page is what is seen at the ports and registers. It is complete enough to
+verify the block from, and wherever two requests can meet on one unit or one
+resource it gives the outcome, or says that the order is free.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - logic
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - every port but the ring and the TAP
+   * - ``ring_clk``
+     - 10 ns
+     - ring node
+   * - ``tck``
+     - 40 ns
+     - TAP
+
+The three clocks are asynchronous to each other. Each reset is asserted
+asynchronously and released synchronously inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it resets
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - every ``clk`` register: ports, pipelines, lists, configuration and
+       counters; a running BIST stops and reports aborted
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the ring node only
+   * - ``trst_n``
+     - 1 ``tck`` cycle
+     - the TAP only (Test-Logic-Reset, IR = IDCODE, ``MBIST_CTRL`` = 0)
+
+The minimum lengths cover the two-stage release of the synchronisers; no
+handshake between clocks needs a longer reset, because each side of a
+handshake waits for the other side's level to return low after a lone reset
+(see "Register ring" and "Memory BIST").
+
+After ``rst_n`` rises the block needs 2 cycles to release its reset and then
+2,048 cycles to write every list entry free. ``dec_ready``, ``ins_ready`` and
+``vic_req_ready`` stay low until then (``STATUS.init_done``). The counts held in
+the count memories are not reset: a unit's count and epoch are defined from
+its first open on. While ``rst_n`` is low the environment keeps every
+``*_valid`` input low, as usual for valid/ready ports; every ``*_ready`` and
+``*_valid`` output is low from the first ``clk`` edge of the reset on. The first
+transfer after reset can take place in the first cycle in which the
+corresponding ready is high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     -
+     - core clock and reset (active low)
+   * - ``dec_valid``, ``dec_ready``
+     - in, out
+     - 4
+     - clk
+     - decrement ports 0 to 3
+   * - ``dec_data``
+     - in
+     - 64
+     - clk
+     - port i is ``dec_data[16i+15:16i]`` = {amount[4:0], unit[10:0]}
+   * - ``ins_valid``, ``ins_ready``
+     - in, out
+     - 1
+     - clk
+     - insert port
+   * - ``ins_data``
+     - in
+     - 48
+     - clk
+     - {op[1:0], unit[10:0], count[18:0], epoch[12:0], use_epoch, rsvd[1:0]}
+   * - ``vic_req_valid``, ``vic_req_ready``
+     - in, out
+     - 1
+     - clk
+     - victim request, no payload
+   * - ``vic_valid``, ``vic_ready``
+     - out, in
+     - 1
+     - clk
+     - victim answer
+   * - ``vic_data``
+     - out
+     - 32
+     - clk
+     - {none, error, count[18:0], unit[10:0]}
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring clock and reset
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring_clk
+     - ring bytes from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring_clk
+     - ring bytes to the next node
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - in, out
+     - 1
+     - tck
+     - IEEE 1149.1 TAP; ``tdo`` changes on the falling edge of ``tck``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - scan test; both low in mission mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - clk
+     - 16 scan chains, connected by the layout flow
+
+All valid/ready ports follow the usual rule: a transfer takes place at a
+rising ``clk`` edge at which valid and ready are both high; valid, once high,
+stays high with its data unchanged until the transfer. Every output is driven
+straight from a register, and every ready is a registered signal, so ready
+may be low in a cycle after a transfer although the port could have taken
+more.
+
+Counts, capacity and bands
+--------------------------
+
+Each unit has a 19-bit valid count and a 13-bit epoch, the age stamp written
+when the unit is opened. The capacity C (register ``CAPACITY``, 1 to 524,287,
+reset 262,144, the units of a 1 GiB RU of 4 KiB) is the count of a full unit.
+The band of a count is
+
+.. code-block:: text
+
+   band(count) = min(31, floor(32 * count / C))
+
+so band 0 holds units with less than C/32 valid, and band 31 full units and
+units above capacity. Example: with C = 262,144 a band is 8,192 units wide; a
+unit opened at 262,144 is in band 31, and after decrements totalling 8,193 it
+has 253,951 and is in band 30.
+
+The epoch counter ``EPOCH_NOW`` (13 bits, wraps) advances once every 2^k
+``clk`` cycles while ``CTRL.epoch_en`` is 1, with k = ``EPOCH_SHIFT`` (0 to 31,
+reset 16). The age of a unit is ``(EPOCH_NOW - epoch) mod 8192``.
+
+Decrement ports
+---------------
+
+A decrement subtracts its 5-bit amount (0 to 31) from the unit's count and
+saturates at 0. The units lost to saturation are added to ``CNT_UNDERFLOW``
+and set ``STATUS.underflow``. The epoch does not change. A decrement of a unit
+that is reclaiming, free or closed still counts.
+
+Decrements that name the same unit on several ports in one cycle are merged
+into one operation before the banks (``CNT_MERGE`` counts the operations saved).
+Decrements to one unit commute, so their order among themselves is free: the
+final count and the total in ``CNT_UNDERFLOW`` are the same in every order.
+Every accepted decrement is counted in ``CNT_DEC``. A decrement is written to
+its count at most 7 ``clk`` cycles after its transfer when nothing contends for
+its bank (6 in the implementation); a unit peek or a victim score issued later
+sees it.
+
+A port stalls (ready low) only when the bank queue of its own next operation is
+full, or while an older insert waits (see below). ``CNT_STALL`` counts the
+cycles in which some decrement port has valid high and ready low.
+
+Insert port
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - name
+     - effect
+   * - 01
+     - open
+     - count := ``count``; epoch := ``use_epoch`` ? ``epoch`` : ``EPOCH_NOW``;
+       the unit is appended to the tail of the band of its new count
+   * - 10
+     - close
+     - count := 0; the unit leaves its list and becomes free
+   * - 00, 11
+     - none
+     - accepted and ignored
+
+Order. Operations on one unit take effect in the order of their transfers
+wherever an insert is involved: an insert is applied after every decrement
+transferred in an earlier cycle and before every decrement transferred in
+the same cycle or later. (Example: port 0 transfers a decrement of 5 to unit 3
+in cycle 0 while bank 3 is congested, and an open of unit 3 with count 262,144
+transfers in cycle 2; the count is 262,144, not 262,139.) Only one insert is
+in the block's intake at a time.
+
+List behaviour. Each event reads the unit's list entry and acts on its state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - state of the unit
+     - result
+   * - open
+     - free or reclaiming
+     - appended to the tail of its band, state listed
+   * - open
+     - listed, other band
+     - moved to the tail of the new band; ``STATUS.reopen`` set
+   * - open
+     - listed, same band
+     - the list is unchanged (position kept); ``STATUS.reopen`` set
+   * - close
+     - listed
+     - unlinked, state free
+   * - close
+     - reclaiming or free
+     - state free; no list changes
+   * - count crosses a band boundary
+     - listed
+     - moved to the tail of the new band (``CNT_MOVE``)
+   * - count crosses a band boundary
+     - reclaiming or free
+     - no list change (the count still changes)
+
+A unit therefore is in at most one list, and a list holds its units in the
+order in which they entered it.
+
+Victim port
+-----------
+
+A request (``vic_req_valid``) is answered by exactly one transfer on
+``vic_valid``/``vic_data``. Requests are served one at a time and in order;
+``vic_req_ready`` is low while a selection is in progress and its answer not
+yet taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - answer
+     - none
+     - error
+     - count
+     - unit
+   * - victim
+     - 0
+     - 0
+     - count read when it was scored
+     - the unit, now reclaiming
+   * - no unit listed
+     - 1
+     - 0
+     - 0
+     - 0
+   * - list memory failed (``STATUS.fatal``)
+     - 0
+     - 1
+     - 0
+     - 0
+
+Selection. The candidates are the heads (oldest entries) of the up to 16
+lowest non-empty bands, in band order. Each candidate's count and epoch are
+read, with every decrement transferred before the read applied. The score is
+
+.. code-block:: text
+
+   score = age * (C - count) / count
+
+compared exactly (by cross-multiplication, no rounding). A count of 0 scores
+above every other count; a count at or above C scores 0. Ties go to the
+earlier candidate, which is in the lower band. The epoch ``EPOCH_NOW`` used for
+the ages is sampled once, when the selection starts.
+
+The winner is unlinked and marked reclaiming, and returned with the count
+read when it was scored. Later decrements to it still count, and a later close
+frees it without touching any list. If an open or close of the winner took
+effect after its count was read (or an insert transferred before the unlink was
+issued, which is ordered ahead of it), the unlink is stale and the selection
+starts again from the band table as it is then; a unit that was closed, or
+closed and reopened, during the selection is never returned. An insert that
+transfers after the unlink was issued is applied after it: a close of the
+returned unit then frees it, and the answer still names it. ``CNT_VICTIM``
+counts the victims returned.
+
+With C = 262,144, nothing else contending and the candidates' banks idle, a
+selection takes about 30 ``clk`` cycles from request to answer.
+
+List memory errors
+------------------
+
+Each list entry carries a Hsiao (39,32) SEC-DED code. A single-bit error is
+corrected and the corrected entry written back (``CNT_ECC_CORR``). A
+double-bit error aborts the list operation before any write, sets
+``STATUS.fatal`` (until ``rst_n``) and counts ``CNT_ECC_UNCORR``; from then on
+list events are counted in ``STATUS.ev_dropped`` and dropped, counts still
+change, and every victim request is answered with error = 1.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes, one ``ring_clk`` cycle each; this node
+passes every byte on one cycle later and changes only frames addressed to it.
+A frame is 6 bytes on consecutive cycles with ``ring_in_valid`` high, and
+frames are separated by at least one cycle with ``ring_in_valid`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - cmd = {type[1:0], flag, node[4:0]}
+   * - 1
+     - register address
+   * - 2 to 5
+     - data[31:24], data[23:16], data[15:8], data[7:0]
+
+This block is node 1. The master sends flag = 0, and the node sets it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - frame
+     - flag = 1
+     - flag = 0
+   * - 01
+     - write
+     - accepted: the write will take effect
+     - refused and dropped: an access is still in progress, or the core is in
+       reset or running BIST; the master retries
+   * - 10
+     - read request
+     - accepted: the address is posted and the read started
+     - refused, as for a write
+   * - 11
+     - read return
+     - the node filled byte 1 with the posted address and bytes 2 to 5 with
+       the data of its last accepted read
+     - busy: the data are not back yet; bytes pass unchanged
+   * - 00
+     - none
+     - passes unchanged
+     -
+
+One access (write or read) is in progress at a time. A read's data are
+returned once; the next read return after that answers busy until another read
+is accepted. A low ``ring_in_valid`` restarts the byte count, and after
+``ring_rst_n`` the node forwards bytes unchanged and acts on no frame until it
+has seen ``ring_in_valid`` low once, so a reset released in mid-frame never
+takes a data byte for a command. Bytes that arrive while ``ring_rst_n`` is low
+are not passed on. A write accepted less than 4 ``ring_clk`` cycles before a
+lone ``ring_rst_n`` may or may not take effect.
+
+Registers
+~~~~~~~~~
+
+Unmapped addresses read 0 and ignore writes. RO registers ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - fields (reset)
+   * - 0x00
+     - ID
+     - RO
+     - 0x5255_5401
+   * - 0x01
+     - CTRL
+     - RW
+     - [0] epoch_en (1)
+   * - 0x02
+     - CAPACITY
+     - RW
+     - [18:0] C (262,144); a write is refused while any unit is listed or
+       when the value is 0, and sets ``STATUS.cap_refused``
+   * - 0x03
+     - EPOCH_SHIFT
+     - RW
+     - [4:0] k (16)
+   * - 0x04
+     - EPOCH_NOW
+     - RO
+     - [12:0] epoch
+   * - 0x05
+     - STATUS
+     - RO, W1C
+     - [0] init_done, [1] fatal (RO); [2] cap_refused, [3] reopen,
+       [4] underflow, [5] ev_dropped (sticky, write 1 to clear)
+   * - 0x08
+     - CNT_DEC
+     - RO
+     - decrements transferred
+   * - 0x09
+     - CNT_MERGE
+     - RO
+     - operations saved by merging
+   * - 0x0A
+     - CNT_MOVE
+     - RO
+     - band moves done
+   * - 0x0B
+     - CNT_VICTIM
+     - RO
+     - victims returned
+   * - 0x0C
+     - CNT_STALL
+     - RO
+     - cycles with a decrement port stalled
+   * - 0x0D
+     - CNT_ECC_CORR
+     - RO
+     - corrected list-memory errors
+   * - 0x0E
+     - CNT_ECC_UNCORR
+     - RO
+     - uncorrectable list-memory errors
+   * - 0x0F
+     - CNT_UNDERFLOW
+     - RO
+     - units lost to saturation
+   * - 0x10
+     - PEEK_UNIT
+     - RW
+     - [10:0] unit; a write starts a peek of that unit
+   * - 0x11
+     - PEEK_COUNT
+     - RO
+     - [31] done, [18:0] count
+   * - 0x12
+     - PEEK_EPOCH
+     - RO
+     - [31] done, [12:0] epoch
+   * - 0x13
+     - PEEK_LINK
+     - RO
+     - [31] done, [30:29] ecc (00 clean, 01 corrected, 10 uncorrectable),
+       [28:18] prev, [17:7] next, [6:2] band, [1:0] state (0 free,
+       1 listed, 2 reclaiming)
+   * - 0x20 + b
+     - BAND_b
+     - RO
+     - [11:0] occupancy, [22:12] head, [31] non-empty (b = 0 to 31)
+
+Counters are 32 bits wide and wrap. In a list entry the head's prev and the
+tail's next name the unit itself. A peek reads the count entry with every
+earlier decrement applied and the list entry as the list manager holds it;
+while list events wait in the block, the list entry can lag the count by those
+events.
+
+Configuration changes take effect a few ``clk`` cycles after the write is
+accepted; a read that follows returns the new value.
+
+TAP and memory BIST
+-------------------
+
+The TAP is a standard IEEE 1149.1 controller with a 4-bit instruction
+register (capture value 0101). The block has no pads, so there is no boundary
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IR
+     - instruction
+     - data register
+   * - 0001
+     - IDCODE (after Test-Logic-Reset)
+     - 32 bits, 0x1525_4001 (version 1, part 0x5254; the manufacturer field is
+       filled in at chip integration)
+   * - 0010
+     - MBIST_CTRL
+     - 1 bit: start level
+   * - 0011
+     - MBIST_STATUS
+     - 256 bits, read only
+   * - 1111 and all others
+     - BYPASS
+     - 1 bit
+
+BIST starts on a rising edge of the ``MBIST_CTRL`` bit (written at Update-DR)
+and runs March C- on all nine memories in parallel, with a pseudo-random data
+background and a pseudo-random write-read pass, and a 16-bit MISR signature
+for each memory. While it runs, the ``clk`` domain is held in reset: every
+ready and valid output is low and the ring answers busy. When it ends, the
+lists are initialised again: all counts and lists are lost, and every unit
+must be opened again. The test finishes in under 40,000 ``clk`` cycles.
+``done`` stays 1 until ``MBIST_CTRL`` is written 0. A lone ``trst_n`` or a lone
+``rst_n`` never starts BIST. ``rst_n`` during BIST stops it, and the status
+then shows aborted.
+
+MBIST_STATUS, shifted out least significant bit first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - done
+   * - 1
+     - running
+   * - 2
+     - aborted
+   * - 3
+     - pass (done and no memory failed)
+   * - 19:4
+     - cycles of the last run
+   * - 4 + 16 + 28m + 27 : 4 + 16 + 28m
+     - memory m (0 to 7 count banks, 8 list memory): {signature[15:0],
+       first failing address[10:0], fail}
+
+The per-memory fields and cycles read 0 unless done is 1.
