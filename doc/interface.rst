@@ -510,7 +510,7 @@ register.
      - 1 bit: start level
    * - 0011
      - MBIST_STATUS
-     - 256 bits, read only
+     - 272 bits, read only
    * - 1111 and all others
      - BYPASS
      - 1 bit

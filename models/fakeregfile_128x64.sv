@@ -31,7 +31,7 @@ module fakeregfile_128x64 (
     if (pos >= 0) begin
       for (int i = pos; i < path.len(); i++) begin
         if (path[i] >= "0" && path[i] <= "9") begin
-          index = path[i] - "0";
+          index = int'(path[i]) - 48;
           break;
         end
       end

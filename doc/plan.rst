@@ -1,0 +1,243 @@
+Reclaim-unit tracker: plan
+==========================
+
+The reclaim-unit tracker (``rut``) is one block of an enterprise NVMe FDP SSD
+controller. It keeps the valid-unit count of each of the drive's 2,048 reclaim
+units, sorts them into 32 bands by valid fraction, and hands garbage
+collection the unit that is cheapest to reclaim. It is built in ASAP7 for
+800 MHz at the slow corner (SS, 0.63 V, 100 C), about 50,000 placed instances
+around 9 SRAM macros, with full scan, memory BIST and a 1149.1 TAP. The ports
+and registers are specified in ``interface.rst``; this page explains how the
+block meets them, and derives its sizes, floorplan and clocking.
+
+Data flow
+---------
+
+Decrements and inserts arrive on the west edge, pass the intake and the
+crossbar, and queue at eight count banks. Each bank owns one 128x64 register
+file holding 256 units (two 32-bit entries a word) and runs a read-modify-write
+pipeline. When a count crosses a band boundary, or a unit is opened or closed,
+the bank pushes a list event into its FIFO. The link manager drains the eight
+FIFOs into the 2048x39 link macro, which holds the doubly linked band lists, and
+keeps the band table (head, tail, occupancy of each band) in flops. The victim
+selector on the east edge scores the heads of the lowest bands, and unlinks the
+winner through its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+     - place
+   * - intake
+     - ``rut_intake``
+     - skid buffers of the 5 ports, same-unit merge, insert order
+     - west, by the pins
+   * - crossbar
+     - ``rut_xbar``
+     - up to 5 ops and the selector's unlink to 8 queues, credits
+     - west third
+   * - count bank (x8)
+     - ``rut_bank``
+     - queue of 8, read-modify-write with forwarding, band compare, event FIFO
+     - north row, on each macro's pin edge
+   * - link manager
+     - ``rut_links``
+     - list operations on the link macro, SEC-DED, band table, list init
+     - against the link macro's pin edge, south middle
+   * - victim selector
+     - ``rut_victim``
+     - candidate reads, ``LANES`` scoring lanes, unlink, victim port
+     - east, between link macro and keep-out
+   * - epoch
+     - ``rut_epoch``
+     - 13-bit epoch counter
+     - anywhere
+   * - register ring
+     - ``rut_ring``, ``rut_regs``
+     - ring node (``ring_clk``), register file (``clk``), split reads
+     - south, by the ring pins
+   * - test
+     - ``rut_tap``, ``rut_mbist``
+     - 1149.1 TAP (``tck``), BIST controller; collars in the macro wrappers
+     - south, by the TAP pins
+
+Decrement pipeline
+------------------
+
+A decrement that meets no contention is written to its count six cycles after
+its transfer; the specification allows seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - register at the end of the cycle
+   * - 0
+     - transfer at the port
+     - skid buffer
+   * - 1
+     - merge: six 11-bit compares across the ports
+     - merge register (one a port, one for the insert)
+   * - 2
+     - crossbar grant against credits
+     - crossbar output register
+   * - 3
+     - bank issue: read address to the macro
+     - macro read
+   * - 4
+     - read data (0.22 ns after the edge), forward, subtract
+     - result register
+   * - 5
+     - write with the half-word mask
+     - macro write
+
+The forward-and-subtract step is one cycle. Forwarding covers the op in the
+write stage and the op written in the previous cycle, because a read at the
+same edge as a write returns the old word. The band of the old and the new
+count (``min(31, floor(32 count / C))``) is computed by restoring division in
+the cycles after the result register, outside the forward loop, and only then
+decides whether a list event is pushed.
+
+Order
+-----
+
+Decrements to one unit commute under saturating subtraction, so they may pass
+each other between ports. Inserts may not: an insert waits in the intake until
+every decrement transferred in an earlier cycle has entered its bank queue,
+and decrements transferred in its cycle or later wait until it has entered
+its own. One insert is in the intake at a time. All operations on one unit go
+through its bank in order, and the bank's list events go through one FIFO, so
+the link manager sees them in that order too. The selector's unlink enters the
+same bank queue, and the crossbar holds it back while an insert is in the
+intake, so every insert transferred before the unlink was issued is ahead of
+it.
+
+A scored candidate is marked stale when its bank reports an open or close of
+it after its count was read; the bank copies that mark into the unlink's event
+as the unlink passes, and the link manager then answers stale without a write.
+
+Link manager
+------------
+
+One macro access a cycle. Every event reads the unit's entry first and acts on
+its state (table in ``interface.rst``). Each operation reads every entry it will
+write before its first write, so an uncorrectable error can abort it with the
+lists intact. The read data feed the next address in the following cycle, with
+no register at the read end: a move costs at most 8 accesses (read unit,
+previous, next and destination tail; write previous, next, tail and unit), and
+an unlink of a band head 4 or 5. A move taking 9 cycles would let the lists
+fall behind at small capacities (review finding DR-8).
+
+Victim selection
+----------------
+
+``LANES`` candidates enter the scoring pipeline a cycle; with the planned four
+lanes the 16 candidates take four cycles. The score comparison is exact:
+candidate A beats B when ``age_A (C - count_A) count_B > age_B (C - count_B)
+count_A``, 32 x 19-bit products, pipelined over several cycles. The scoring
+datapath is clock-gated between selections.
+
+Throughput
+----------
+
+``model/throughput.py`` runs the pipeline above cycle by cycle: skid buffers,
+merge, crossbar with credits, queues, one op a cycle per bank, event FIFOs
+reserved for ops in flight, one list event at a time at 8 cycles a move, and
+selector reads that take a free bank slot or any slot after 8 cycles. It chose
+the queue sizes of ``rut_pkg``:
+
+.. list-table:: decrements per 1,000 cycles, C = 262,144, model
+   :header-rows: 1
+
+   * - queue depth
+     - enqueues a bank a cycle
+     - distinct banks, victim idle
+     - uniform random, victims back to back
+   * - 4
+     - 1
+     - 4,000
+     - 3,240
+   * - 8
+     - 1
+     - 4,000
+     - 3,250
+   * - 4
+     - 2
+     - 4,000
+     - 3,905
+   * - 8
+     - 2
+     - 4,000
+     - 3,942
+
+One enqueue a bank a cycle leaves the random stream 8% above its 3,000 bar,
+since in 59% of the cycles two or more of four random ops name one bank
+(1 - 8 x 7 x 6 x 5 / 8^4). Two
+enqueues a cycle and a queue of 8 leave 31% margin. Event FIFOs of 8 cover the
+four ops a bank has in flight before their band is known.
+
+Below some capacity, list moves limit the rate: a decrement of a mean 16 units
+crosses a band boundary with probability 16 / (C / 32), and the link manager
+does one move per 8 cycles. The model, started with every unit at C and
+measured over 6,000 cycles after 2,000 of warm-up (the bench's conditions),
+puts the floor at C = 19,200 for 4.0 a cycle on distinct banks and at
+C = 7,488 for 3.0 a cycle on the random stream with victims back to back.
+The bench measures both streams at C = 20,480 and C = 8,192.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (1.25 ns) clocks everything but the ring node (``ring_clk``, 10 ns) and
+the TAP (``tck``, 40 ns); the three are asynchronous. Every ``clk`` and
+``ring_clk`` flop has a synchronous reset from a two-flop reset synchroniser,
+because the kit's scan flops have no asynchronous reset; the synchronisers
+assert asynchronously and are bypassed in test mode. The TAP resets
+asynchronously on ``trst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+     - bound
+   * - ring node to register file: request, address, data
+     - four-phase request through a synchroniser; address and data held while
+       the request is high (qualified)
+     - ``set_max_delay -ignore_clock_latency`` of one ``clk`` period
+   * - register file to ring node: acknowledge, read data, core up
+     - synchroniser for acknowledge and core up; read data held while the
+       acknowledge is high (qualified)
+     - one ``ring_clk`` period
+   * - TAP to BIST: start level
+     - synchroniser, rising edge detected by a flop that follows the level in
+       reset
+     - one ``clk`` period
+   * - BIST to TAP: running, done, results
+     - synchronisers for running and done; results held while done is high
+     - one ``tck`` period
+   * - resets
+     - reset synchronisers
+     - asynchronous assertion
+
+Each bound is a ``set_max_delay -ignore_clock_latency`` with a
+``set_false_path -hold``; no clock groups are used.
+
+Test
+----
+
+Every ``clk`` and ``ring_clk`` flop is on one of 16 scan chains, ordered by
+placement, whose lengths differ by at most 2%. In shift mode ``clk`` and
+``ring_clk`` are one 100 MHz tester clock on two trees, and a lockup latch sits
+at every point where a chain passes from one tree to the other. The TAP's flops
+and the reset synchronisers are the only non-scan flops: the TAP must keep its
+state while the chains shift, and the synchronisers need an asynchronous
+reset. Clock gates are the kit's ICGs with their test enable on ``scan_en``.
+
+BIST runs March C- (10N) on all nine macros in parallel, with the data
+background drawn from an LFSR, and a pseudo-random write-read pass (2N); each
+macro's collar keeps a fail flag, the first failing address and a 16-bit MISR
+signature of its read data. The link macro sets the length: 20,480 + 4,096
+cycles.
