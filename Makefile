@@ -1,0 +1,108 @@
+# rut: reclaim-unit tracker and victim selector.
+
+include tools/tools.mk
+
+LANES ?= 4
+ifeq ($(LANES),4)
+SYNTH_DIR ?= build/synth
+PNR_DIR ?= build/pnr
+else
+SYNTH_DIR ?= build/synth-lanes$(LANES)
+PNR_DIR ?= build/pnr-lanes$(LANES)
+endif
+export LANES SYNTH_DIR PNR_DIR
+
+RTL := rtl/rut_pkg.sv $(filter-out rtl/rut_pkg.sv,$(wildcard rtl/*.sv))
+SDC := $(wildcard flow/sdc/*.sdc)
+PNR_COMMON := flow/common.tcl tools/tools.mk
+
+.PHONY: all synth floorplan scan_swap pdn place scan_stitch report picture early checks check-lanes check-fail
+
+all: scan_stitch
+
+# simulation
+
+# synthesis
+synth: $(SYNTH_DIR)/rut.v
+
+$(SYNTH_DIR)/rut.v: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# layout stages; each reads the database of the one before
+pnr_stage = $(PNR_CMD) -log $(PNR_DIR)/$(1).log flow/$(2).tcl > /dev/null || (tail -20 $(PNR_DIR)/$(1).log; exit 1)
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+scan_swap: $(PNR_DIR)/2_scan_swap.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+place: $(PNR_DIR)/4_place.odb
+scan_stitch: $(PNR_DIR)/5_scan_stitch.odb
+
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/rut.v flow/floorplan.tcl $(SDC) $(PNR_COMMON)
+	@mkdir -p $(PNR_DIR)
+	$(call pnr_stage,1_floorplan,floorplan)
+	@grep -h "^floorplan: die" $(PNR_DIR)/1_floorplan.log
+
+$(PNR_DIR)/2_scan_swap.odb: $(PNR_DIR)/1_floorplan.odb flow/scan_swap.tcl
+	$(call pnr_stage,2_scan_swap,scan_swap)
+
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan_swap.odb flow/pdn.tcl
+	$(call pnr_stage,3_pdn,pdn)
+
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_pdn.odb flow/place.tcl
+	$(call pnr_stage,4_place,place)
+
+$(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_place.odb flow/scan_stitch.tcl
+	$(call pnr_stage,5_scan_stitch,scan_stitch)
+	@grep -h "^scan stitch:" $(PNR_DIR)/5_scan_stitch.log
+
+# trial timing at SS in each mode, clocks ideal
+REPORT_STAGE ?= 5_scan_stitch
+REPORT_MODES ?= func capture shift mbist
+report: $(PNR_DIR)/$(REPORT_STAGE).odb
+	@for mode in $(REPORT_MODES); do \
+	  REPORT_STAGE=$(REPORT_STAGE) REPORT_MODE=$$mode $(PNR_CMD) -log $(PNR_DIR)/$(REPORT_STAGE)_$$mode.log flow/report.tcl > /dev/null || exit 1; \
+	  grep "^timing " $(PNR_DIR)/$(REPORT_STAGE)_$$mode.log; \
+	done
+
+# placement picture of the latest stage
+PICTURE_STAGE ?= 5_scan_stitch
+picture: runs/placement.png
+
+runs/placement.png: $(PNR_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$@ $(PICTURE_CMD) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+# constraints and taps before routing
+early: $(PNR_DIR)/5_scan_stitch.odb
+	$(SIGNOFF_CMD) signoff/rut.toml --early $(PNR_DIR)/5_scan_stitch.def --out build/signoff/rut.early
+
+# own checks on the current layout
+CHECK = $(PYTHON) scripts/check_
+checks: $(PNR_DIR)/5_scan_stitch.odb
+	$(CHECK)vt.py $(PNR_DIR)/5_scan_stitch.def
+	$(CHECK)keepout.py $(PNR_DIR)/5_scan_stitch.def
+	$(CHECK)ports.py $(PNR_DIR)/5_scan_stitch.def
+	$(CHECK)utilisation.py $(PNR_DIR)/2_scan_swap.def
+	$(CHECK)macros.py $(PNR_DIR)/1_floorplan.def
+	$(CHECK)scan.py $(PNR_DIR)/scan_chains.txt
+	$(CHECK)power_sources.py signoff/rut.toml $(PNR_DIR)/power_sources.toml
+
+# floorplans of the smallest and largest LANES
+check-lanes:
+	$(MAKE) floorplan LANES=2
+	$(MAKE) floorplan LANES=6
+	$(CHECK)macros.py build/pnr-lanes2/1_floorplan.def build/pnr-lanes6/1_floorplan.def
+
+# each check must fail on its bad input
+check-fail:
+	! $(CHECK)vt.py tests/cases/vt_slvt.def
+	! $(CHECK)keepout.py tests/cases/keepout_cell.def
+	! $(CHECK)keepout.py tests/cases/keepout_rail.def
+	! $(CHECK)keepout.py tests/cases/keepout_unblocked.def
+	! $(CHECK)ports.py tests/cases/ports_edges.def
+	! $(CHECK)utilisation.py tests/cases/utilisation_low.def
+	! $(CHECK)macros.py tests/cases/macros_keepout.def
+	! $(CHECK)scan.py tests/cases/scan_unbalanced.txt
+	! $(CHECK)power_sources.py tests/cases/power_sources_moved.toml $(PNR_DIR)/power_sources.toml
+	@echo "check-fail: every check failed on its bad input"

@@ -1,0 +1,29 @@
+Runs
+====
+
+One line per layout run that decided something. Slacks are the worst setup and hold slack at
+SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% on the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - synthesized cells
+     - outline (um)
+     - WNS func (ps)
+     - TNS (ps)
+     - hold func (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `trial placement <trial-placement.rst>`_
+     - scan stitch (placed)
+     - 71,672
+     - 247.9 x 137.7
+     - +45.5
+     - 0
+     - +9.4
+     - not routed
+     - not routed
+     - 16,331 synthesized, 18,006 placed

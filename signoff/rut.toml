@@ -1,0 +1,106 @@
+# Sign-off configuration of rut; the specification's limits come from the locked file.
+include = "signoff/rut.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/rut.v"
+def = "build/pnr/5_scan_stitch.def"
+
+# ---- modes: one SDC, the mode set by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rut.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rut.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/rut.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/rut.sdc"]
+
+# ---- macros: kit views, the project's behavioural models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/rut_fault_pkg.sv", "models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/rut_fault_pkg.sv", "models/fakeram7_2048x39.sv"]
+
+# ---- scan, added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan twins after the floorplan and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the clk and ring_clk trees on the scan chains"
+
+# ---- crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_req_q", "u_mbist.running_q", "u_mbist.done_q", "u_regs.ack_q", "u_regs.core_up_q"]
+reason = "BIST request and status levels, register-file acknowledge and core-up, each into a two-flop rut_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req_q"]
+gated_by = ["u_mbist.running_q"]
+reason = "ring request level into the register file's rut_sync, which BIST holds in reset with the rest of the clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_we_q", "u_ring.req_addr_q", "u_ring.req_wdata_q"]
+to = ["u_regs.cmd_we_q", "u_regs.cmd_addr_q", "u_regs.cmd_wdata_q"]
+reason = "request fields held from req until ack, taken on the synchronised req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q"]
+to = ["u_ring.ret_data_q"]
+reason = "read data held until req falls, taken on the synchronised ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_bank[*].u_bank.u_ram.u_collar.addr_q", "g_bank[*].u_bank.u_ram.u_collar.fail_q", "g_bank[*].u_bank.u_ram.u_collar.sig_q", "u_links.u_ram.u_collar.addr_q", "u_links.u_ram.u_collar.fail_q", "u_links.u_ram.u_collar.sig_q", "u_mbist.cycles_q"]
+to = ["u_tap.dr_q"]
+reason = "BIST results and cycle count are stable once done is set; the TAP captures them only after its done synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync_core.meta_q", "u_rst_sync_core.sync_q"]
+modes = ["func", "mbist"]
+reason = "core reset: asynchronous assertion, release through the two-flop rut_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_sync_ring.meta_q", "u_rst_sync_ring.sync_q"]
+modes = ["func", "mbist"]
+reason = "ring reset: asynchronous assertion, release through the two-flop rut_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["capture"]
+reason = "test_mode routes both resets around their synchronisers to every register; the tester holds all three steady through capture"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TRST clears the TAP asynchronously as IEEE 1149.1 has it; the controller leaves Test-Logic-Reset only on TMS low at a TCK edge after the release"
+
+# ---- supply feed: the M9 straps under each 16 um bump pad of the 50 um checkerboard array,
+# as flow/pdn.tcl writes them to build/pnr/power_sources.toml for the current outline
+[power]
+sources.VDD = [["M9", 27.080, 18.850], ["M9", 19.080, 18.850], ["M9", 131.080, 18.850], ["M9", 123.080, 18.850], ["M9", 227.080, 18.850], ["M9", 219.080, 18.850], ["M9", 75.080, 68.850], ["M9", 67.080, 68.850], ["M9", 179.080, 68.850], ["M9", 171.080, 68.850], ["M9", 27.080, 118.850], ["M9", 19.080, 118.850], ["M9", 131.080, 118.850], ["M9", 123.080, 118.850], ["M9", 227.080, 118.850], ["M9", 219.080, 118.850]]
+sources.VSS = [["M9", 79.080, 18.850], ["M9", 71.080, 18.850], ["M9", 175.080, 18.850], ["M9", 167.080, 18.850], ["M9", 31.080, 68.850], ["M9", 23.080, 68.850], ["M9", 127.080, 68.850], ["M9", 119.080, 68.850], ["M9", 231.080, 68.850], ["M9", 223.080, 68.850], ["M9", 79.080, 118.850], ["M9", 71.080, 118.850], ["M9", 175.080, 118.850], ["M9", 167.080, 118.850]]
