@@ -1,6 +1,7 @@
 # rut: reclaim-unit tracker and victim selector.
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 LANES ?= 4
 ifeq ($(LANES),4)
@@ -16,11 +17,28 @@ RTL := rtl/rut_pkg.sv $(filter-out rtl/rut_pkg.sv,$(wildcard rtl/*.sv))
 SDC := $(wildcard flow/sdc/*.sdc)
 PNR_COMMON := flow/common.tcl tools/tools.mk
 
-.PHONY: all synth floorplan scan_swap pdn place scan_stitch report picture early checks check-lanes check-fail
+.PHONY: all synth floorplan scan_swap pdn place scan_stitch report picture early checks check-lanes check-fail eqcheck \
+  model-test bench signoff-function ci
 
 all: scan_stitch
 
 # simulation
+# The sign-off bench in Verilator, all runs; BENCH_RUNS narrows it.
+bench:
+	$(PYTHON) scripts/bench.py --out build/bench-runs $(BENCH_RUNS)
+
+# reference and throughput models
+model-test:
+	cd model && $(PYTHON) -m pytest -q
+
+# lock, design and bench through signoff
+signoff-function:
+	$(SIGNOFF_CMD) signoff/rut.toml --only lock,design,bench,mutants --out build/signoff/rut.function
+
+# CI: the checks of every landing, each step's log in build/ci
+CI_STEPS ?= model-test signoff-function scan_stitch report checks check-fail eqcheck early
+ci:
+	scripts/ci.sh $(CI_STEPS)
 
 # synthesis
 synth: $(SYNTH_DIR)/rut.v

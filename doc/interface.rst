@@ -486,7 +486,17 @@ while list events wait in the block, the list entry can lag the count by those
 events.
 
 Configuration changes take effect a few ``clk`` cycles after the write is
-accepted; a read that follows returns the new value.
+accepted; a read that follows returns the new value. Counters and sticky
+status bits follow their events by 2 to 3 ``clk`` cycles, and a status event in
+the same cycle as a write of 1 to its bit wins over the clear. A write to
+``PEEK_UNIT`` while a peek is in progress waits for the earlier answers, drops
+them, and starts the new peek.
+
+The register file serves no request for the first 32 ``clk`` cycles (40 ns)
+after ``rst_n`` rises; the ring answers busy or refused until then. That
+interval covers the ring node's two-stage sampling of its acknowledge for any
+``ring_clk`` of 58 MHz or more, so the ring clock must not run slower. A frame
+for this node cut short after byte 0 shows flag 1 but has no effect.
 
 TAP and memory BIST
 -------------------
