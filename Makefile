@@ -36,7 +36,7 @@ signoff-function:
 	$(SIGNOFF_CMD) signoff/rut.toml --only lock,design,bench,mutants --out build/signoff/rut.function
 
 # CI: the checks of every landing, each step's log in build/ci
-CI_STEPS ?= model-test signoff-function scan_stitch report checks check-fail eqcheck early
+CI_STEPS ?= model-test signoff-function xcheck xcheck-fail scan_stitch report checks check-fail eqcheck early
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
@@ -124,3 +124,4 @@ check-fail:
 	! $(CHECK)scan.py tests/cases/scan_unbalanced.txt
 	! $(CHECK)power_sources.py tests/cases/power_sources_moved.toml $(PNR_DIR)/power_sources.toml
 	@echo "check-fail: every check failed on its bad input"
+include scripts/dft.mk

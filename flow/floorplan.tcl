@@ -116,6 +116,34 @@ proc pin_orientations {inst side lean} {
   return [lmap entry [lsort -real -decreasing -index 1 $found] { lindex $entry 0 }]
 }
 
+# place_macro cannot snap a right-angle rotation (MPL-0036), and the router then finds no
+# access to the M4 pin squares (DRT-0073): move the macro west and north by less than a
+# pitch so that every pin centre sits on an M4 track and under an M5 track.
+proc snap_pins_to_tracks {inst} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid_x [$block findTrackGrid [$tech findLayer M5]]
+  set grid_y [$block findTrackGrid [$tech findLayer M4]]
+  lassign [$grid_x getGridPatternX 0] origin_x count_x step_x
+  lassign [$grid_y getGridPatternY 0] origin_y count_y step_y
+  set pin_box ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_box [$iterm getBBox]
+      break
+    }
+  }
+  set centre_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set centre_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set shift_x [expr {-(($centre_x - $origin_x) % $step_x)}]
+  set shift_y [expr {(($origin_y - $centre_y) % $step_y + $step_y) % $step_y}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+  $inst setPlacementStatus FIRM
+  puts "floorplan: [$inst getName] moved by [um $shift_x] [um $shift_y] um onto the M4 and M5 tracks"
+}
+
 proc place_fixed {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
@@ -202,7 +230,11 @@ proc build_floorplan {core_height} {
   set link_height [um [[$link getBBox] getDY]]
   set link_x [expr {$cx0 + [snap [expr {$cx1 - $link_width - $cx0}] $site_width]}]
   place_fixed $link $link_x $cy0 $orient
-  set link_box [list $link_x $cy0 [expr {$link_x + $link_width}] [expr {$cy0 + $link_height}]]
+  snap_pins_to_tracks $link
+  set link_origin [$link getLocation]
+  set link_x [um [lindex $link_origin 0]]
+  set link_y [um [lindex $link_origin 1]]
+  set link_box [list $link_x $link_y [expr {$link_x + $link_width}] [expr {$link_y + $link_height}]]
 
   # bank macros: even banks face west, odd banks east; clocks lean south towards the logic
   set banks [lsort -dictionary [lmap inst $bank_macros { $inst getName }]]
