@@ -4,7 +4,7 @@ Scan outputs exist in the RTL only as tied-low ports, so they leave both sides; 
 test_mode are held at 0, the functional mode. The three clocks are asynchronous, so the
 control rule (glitches on clocks and resets) is off; crossings are judged by signoff.
 
-    python3 tools/eqcheck_job.py WORK NETLIST LIB...
+    python3 tools/equiv_job.py WORK NETLIST LIB...
 """
 
 import re
