@@ -1,7 +1,7 @@
 # rut: reclaim-unit tracker and victim selector.
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 LANES ?= 4
 ifeq ($(LANES),4)
@@ -17,7 +17,7 @@ RTL := rtl/rut_pkg.sv $(filter-out rtl/rut_pkg.sv,$(wildcard rtl/*.sv))
 SDC := $(wildcard flow/sdc/*.sdc)
 PNR_COMMON := flow/common.tcl tools/tools.mk
 
-.PHONY: all synth floorplan scan_swap pdn place scan_stitch report picture early checks check-lanes check-fail eqcheck \
+.PHONY: all synth floorplan scan_swap pdn place scan_stitch report picture early checks check-lanes check-fail equiv \
   model-test bench signoff-function ci
 
 all: scan_stitch
@@ -36,7 +36,7 @@ signoff-function:
 	$(SIGNOFF_CMD) signoff/rut.toml --only lock,design,bench,mutants --out build/signoff/rut.function
 
 # CI: the checks of every landing, each step's log in build/ci
-CI_STEPS ?= model-test signoff-function xcheck xcheck-fail scan_stitch report checks check-fail eqcheck early
+CI_STEPS ?= model-test signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
