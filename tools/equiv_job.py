@@ -14,10 +14,15 @@ from pathlib import Path
 
 
 def strip_scan_out(text):
-    text, ports = re.subn(r",\s*scan_out\)", ")", text, count=1)
+    header = re.search(r"\bmodule\s+rut\s*\(([^;]*)\);", text)
+    ports = [port.strip() for port in header.group(1).split(",")] if header else []
+    if "scan_out" not in ports:
+        sys.exit("equiv_job: scan_out port not found in the netlist")
+    ports.remove("scan_out")
+    text = text[: header.start(1)] + ", ".join(ports) + text[header.end(1):]
     text, decls = re.subn(r"output\s+\[15:0\]\s+scan_out;", "wire [15:0] scan_out;", text, count=1)
-    if ports != 1 or decls != 1:
-        sys.exit("eqcheck_job: scan_out port not found in the netlist")
+    if decls != 1:
+        sys.exit("equiv_job: scan_out declaration not found in the netlist")
     return text
 
 

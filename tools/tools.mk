@@ -37,7 +37,10 @@ LIBS_FF_SLVT := $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_2048x39.lib
-MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeram7_2048x39.lef
+# The link macro's abstract is a derived copy (flow/derive_views.py), made by the top Makefile.
+KIT_LINK_LEF := $(LEF_DIR)/fakeram7_2048x39.lef
+LINK_LEF := build/kit/fakeram7_2048x39.lef
+MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LINK_LEF)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
