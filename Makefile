@@ -3,8 +3,8 @@
 include tools/tools.mk
 include tools/equiv.mk
 
-LANES ?= 4
-ifeq ($(LANES),4)
+LANES ?= 2
+ifeq ($(LANES),2)
 SYNTH_DIR ?= build/synth
 PNR_DIR ?= build/pnr
 else
@@ -15,7 +15,12 @@ export LANES SYNTH_DIR PNR_DIR
 
 RTL := rtl/rut_pkg.sv $(filter-out rtl/rut_pkg.sv,$(wildcard rtl/*.sv))
 SDC := $(wildcard flow/sdc/*.sdc)
-PNR_COMMON := flow/common.tcl tools/tools.mk
+PNR_COMMON := flow/common.tcl tools/tools.mk $(LINK_LEF)
+
+# derived abstract of the link macro
+$(LINK_LEF): flow/derive_views.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/derive_views.py $(KIT_LINK_LEF) $@
 
 .PHONY: all synth floorplan scan_swap pdn place scan_stitch report picture early checks check-lanes check-fail equiv \
   model-test bench signoff-function ci
@@ -43,7 +48,7 @@ ci:
 # synthesis
 synth: $(SYNTH_DIR)/rut.v
 
-$(SYNTH_DIR)/rut.v: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/rut.v: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(LINK_LEF)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -110,7 +115,7 @@ checks: $(PNR_DIR)/5_scan_stitch.odb
 check-lanes:
 	$(MAKE) floorplan LANES=2
 	$(MAKE) floorplan LANES=6
-	$(CHECK)macros.py build/pnr-lanes2/1_floorplan.def build/pnr-lanes6/1_floorplan.def
+	$(CHECK)macros.py build/pnr/1_floorplan.def build/pnr-lanes6/1_floorplan.def
 
 # each check must fail on its bad input
 check-fail:

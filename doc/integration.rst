@@ -81,6 +81,12 @@ M4, reserved for the die's process and temperature monitor. Signals use M1 to
 M7; M8 and M9 carry only VDD and VSS, and the chip's bumps land on the M9
 straps at a 50 um pitch in a checkerboard of VDD and VSS.
 
+The link macro is rotated with its pins facing north. The layout was made with
+an abstract of it whose M4 power straps and obstruction start 0.3 um inside the
+pin edge (``flow/derive_views.py``); the kit's placeholder abstract gives no
+pin access in that orientation. The memory that the chip uses in its place must
+leave that 0.3 um edge free of M4 metal other than its pins.
+
 Register ring
 -------------
 

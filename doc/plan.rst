@@ -96,10 +96,14 @@ its transfer; the specification allows seven.
 
 The forward-and-subtract step is one cycle. Forwarding covers the op in the
 write stage and the op written in the previous cycle, because a read at the
-same edge as a write returns the old word. The band of the old and the new
-count (``min(31, floor(32 count / C))``) is computed by restoring division in
-the cycles after the result register, outside the forward loop, and only then
-decides whether a list event is pushed.
+same edge as a write returns the old word. The band of the new count
+(``min(31, floor(32 count / C))``) is computed by a five-step restoring
+division, one step a cycle after the result register, outside the forward loop.
+The old count's band needs no second divider: it is higher exactly when the
+division's remainder plus 32 times the amount taken off reaches C (and the new
+band is below 31). Only then is a list event pushed. An op issues only while the
+ops in the band stages and the event FIFO number fewer than the FIFO's depth
+plus 5, so the read-modify-write stages never stall and no event is lost.
 
 Order
 -----
@@ -134,8 +138,14 @@ fall behind at small capacities (review finding DR-8).
 Victim selection
 ----------------
 
-``LANES`` candidates enter the scoring pipeline a cycle; with the planned four
-lanes the 16 candidates take four cycles. The score comparison is exact:
+``LANES`` candidates enter the scoring pipeline a cycle. The plan had four
+lanes (16 candidates in four cycles); the first synthesis of the whole block
+gave 71,672 cells at four lanes, 64,676 at two and 83,906 at six, against the
+planned 50,000. Each lane costs about 4,100 cells. ``LANES`` = 2 comes nearest,
+so the block is built with two lanes, and a selection scores its 16
+candidates in eight cycles; the selection takes about four cycles longer than
+with four lanes, which the victim rate can afford (one selection every 30 to 40
+cycles). The score comparison is exact:
 candidate A beats B when ``age_A (C - count_A) count_B > age_B (C - count_B)
 count_A``, 32 x 19-bit products, pipelined over several cycles. The scoring
 datapath is clock-gated between selections.
@@ -241,3 +251,31 @@ background drawn from an LFSR, and a pseudo-random write-read pass (2N); each
 macro's collar keeps a fail flag, the first failing address and a 16-bit MISR
 signature of its read data. The link macro sets the length: 20,480 + 4,096
 cycles.
+
+Floorplan
+---------
+
+The outline is computed by the floorplan script from the synthesized area: the
+standard cells (with the scan flops' area), the taps and the nine macros over
+the core less the keep-out make 54%, at 1.8:1. The link macro (20.33 x 166.6 um)
+is longer than the die is tall, so it lies along the south edge, rotated with
+its pins north and flush with the east core edge; it must not share the north
+edge with the keep-out, which would need 202.6 um. The eight count-bank macros
+stand in a row in the northern half, west of the keep-out, as four mirrored
+pairs with their pins facing outward into 14 um logic channels. The intake and
+crossbar sit in the west third by their pins, the link manager against the link
+macro's pin edge, and the victim selector in the east by the victim pins.
+
+The kit's abstract of the link macro cannot be routed once rotated: its pins are
+24 nm M4 squares at the edge, and its M4 power straps and obstruction run to
+24 nm from them, which leaves only an M4 approach along the edge, the
+non-preferred direction after the rotation (the router finds no access point on
+any of its 92 pins). The layout therefore uses a derived abstract
+(``flow/derive_views.py``) whose M4 straps and obstruction start 0.3 um inside
+the pin edge, so that a via from M5 lands on each pin. The memory delivered for
+the chip must keep that edge free; ``integration.rst`` says so.
+
+The power grid has M1 rails, straps on M2, M5 and M6 as the platform has them,
+then an M7, M8 and M9 mesh; M8 and M9 carry only VDD and VSS. The bumps form one
+array at 50 um pitch over the block, VDD and VSS in a checkerboard, and each
+bump feeds the M9 straps under its 16 um pad.

@@ -5,7 +5,7 @@
 module rut
   import rut_pkg::*;
 #(
-  parameter int unsigned LANES = 4
+  parameter int unsigned LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
