@@ -56,6 +56,7 @@ module rut_victim
   logic begin_selection;
   logic pending_d;
   logic pending_q;
+  logic idle_d;
   logic vic_req_ready_q;
 
   logic select_clk;
@@ -91,10 +92,12 @@ module rut_victim
   logic vic_valid_q;
   logic [31:0] vic_data_q;
 
-  // request skid: one request waits while another is served
+  // One request at a time: ready stays low from a transfer until its answer has been taken,
+  // as the interface specifies.
   assign accept = vic_req_valid & vic_req_ready_q;
   assign begin_selection = (state_q == ST_IDLE) & pending_q;
   assign pending_d = accept | (pending_q & ~begin_selection);
+  assign idle_d = (state_d == ST_IDLE) & ~(load_answer | (vic_valid_q & ~vic_ready));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,7 +105,7 @@ module rut_victim
       vic_req_ready_q <= 1'b0;
     end else begin
       pending_q <= pending_d;
-      vic_req_ready_q <= init_done & ~pending_d;
+      vic_req_ready_q <= init_done & ~pending_d & idle_d;
     end
   end
 
