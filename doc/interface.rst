@@ -293,8 +293,14 @@ yet taken.
      - 0
 
 Selection. The candidates are the heads (oldest entries) of the up to 16
-lowest non-empty bands, in band order. Each candidate's count and epoch are
-read, with every decrement transferred before the read applied. The score is
+lowest non-empty bands, in band order, as the band table stands when the
+selection starts. Each candidate's count and epoch are read from its bank, with
+every decrement that has reached the bank applied. A read waits at most 8
+cycles for a free slot and then goes ahead of the bank's queue, so decrements
+still waiting in the intake or in the bank queue are not included (under list
+congestion, when a bank waits on a full event FIFO, that can be many cycles'
+worth): the returned count is then higher than the unit's count by their
+amounts. The score is
 
 .. code-block:: text
 
@@ -307,14 +313,17 @@ the ages is sampled once, when the selection starts.
 
 The winner is unlinked and marked reclaiming, and returned with the count
 read when it was scored. Later decrements to it still count, and a later close
-frees it without touching any list. If an open or close of the winner took
-effect after its count was read (or an insert transferred before the unlink was
-issued, which is ordered ahead of it), the unlink is stale and the selection
-starts again from the band table as it is then; a unit that was closed, or
-closed and reopened, during the selection is never returned. An insert that
-transfers after the unlink was issued is applied after it: a close of the
-returned unit then frees it, and the answer still names it. ``CNT_VICTIM``
-counts the victims returned.
+frees it without touching any list. The unlink travels through the winner's
+bank queue and event FIFO, behind every insert transferred before it was issued.
+If an open or close of the winner reached its bank after its count was read,
+the unlink is stale, and the selection starts again from the band table as it is
+then; if the winner is no longer listed when the unlink arrives (it was closed),
+the unlink is stale too. So a unit closed during its selection is never
+returned, and a unit closed and reopened during it is returned only with a count
+read after the reopen, as the listed unit it then is. An insert that transfers
+after the unlink was issued is applied after it: a close of the returned unit
+then frees it, and the answer still names it. ``CNT_VICTIM`` counts the victims
+returned.
 
 With C = 262,144, nothing else contending and the candidates' banks idle, a
 selection takes about 30 ``clk`` cycles from request to answer.
@@ -534,7 +543,12 @@ lists are initialised again: all counts and lists are lost, and every unit
 must be opened again. The test finishes in under 40,000 ``clk`` cycles.
 ``done`` stays 1 until ``MBIST_CTRL`` is written 0. A lone ``trst_n`` or a lone
 ``rst_n`` never starts BIST. ``rst_n`` during BIST stops it, and the status
-then shows aborted.
+then shows aborted. A request that rises while ``rst_n`` is low (the bit is
+taken into the ``clk`` domain through two flops, a few ns after Update-DR) is
+swallowed: no BIST runs and no abort is shown, and the tester writes 0 and 1
+again. A request that rises after the reset starts BIST as usual. A lone
+``trst_n`` during BIST lets it finish, but drops the request, so done is not
+shown.
 
 MBIST_STATUS, shifted out least significant bit first:
 

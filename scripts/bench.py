@@ -66,7 +66,8 @@ def main():
         seconds = time.time() - start
         text = result.stdout + result.stderr
         (out / f"{name}.log").write_text(text)
-        lines = [line for line in text.splitlines() if line.strip()]
+        # the simulator's own closing lines start with "- "
+        lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
         ok = (result.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS"
               and "BENCH FAIL" not in text and not re.search(r"%Error|Assertion failed", text))
         figures = [line.strip() for line in lines if line.startswith("FIGURE")]

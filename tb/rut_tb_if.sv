@@ -1,0 +1,31 @@
+// Ports of rut as the bench drives and observes them
+interface rut_tb_if;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic [3:0] dec_valid = '0;
+  logic [3:0] dec_ready;
+  logic [63:0] dec_data = '0;
+  logic ins_valid = 1'b0;
+  logic ins_ready;
+  logic [47:0] ins_data = '0;
+  logic vic_req_valid = 1'b0;
+  logic vic_req_ready;
+  logic vic_valid;
+  logic vic_ready = 1'b0;
+  logic [31:0] vic_data;
+  logic ring_rst_n = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+endinterface

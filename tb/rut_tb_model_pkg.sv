@@ -1,0 +1,606 @@
+// Reference model of rut for the bench: counts, epochs, states, ordered band lists,
+// victim scoring and status counters. Operations are applied in transfer order; where the
+// specification leaves an outcome to timing the model keeps the set of legal outcomes.
+// Widths follow the model's integer types.
+/* verilator lint_off WIDTHEXPAND */
+package rut_tb_model_pkg;
+
+  localparam int unsigned UNITS = 2048;
+  localparam int unsigned BANDS = 32;
+  localparam int unsigned CANDIDATES = 16;
+  localparam int unsigned CAP_RESET = 262144;
+  localparam int unsigned EPOCH_MOD = 8192;
+
+  // unit state set, one bit per legal state
+  localparam byte S_FREE = 8'd1;
+  localparam byte S_LISTED = 8'd2;
+  localparam byte S_RECLAIMING = 8'd4;
+
+  // change kinds logged while a selection runs
+  localparam byte K_DEC = 8'd0;
+  localparam byte K_OPEN = 8'd1;
+  localparam byte K_CLOSE = 8'd2;
+
+  function automatic int unsigned band_of(input int unsigned count, input int unsigned cap);
+    longint unsigned band;
+    band = (64'(count) * 64'd32) / 64'(cap);
+    return (band > 64'd31) ? 31 : int'(band);
+  endfunction
+
+  function automatic int unsigned age_of(input int unsigned now, input int unsigned epoch);
+    return (now - epoch) & (EPOCH_MOD - 1);
+  endfunction
+
+  // true when candidate a scores strictly above candidate b (exact cross-multiplication)
+  function automatic bit beats(input int unsigned count_a, input int unsigned age_a,
+                               input int unsigned count_b, input int unsigned age_b,
+                               input int unsigned cap);
+    longint unsigned free_a;
+    longint unsigned free_b;
+    longint unsigned lhs;
+    longint unsigned rhs;
+    if (count_a == 0 || count_b == 0) begin
+      return (count_a == 0) && (count_b != 0);
+    end
+    free_a = (count_a >= cap) ? 64'd0 : 64'(cap - count_a);
+    free_b = (count_b >= cap) ? 64'd0 : 64'(cap - count_b);
+    lhs = 64'(age_a) * free_a * 64'(count_b);
+    rhs = 64'(age_b) * free_b * 64'(count_a);
+    return lhs > rhs;
+  endfunction
+
+  // xorshift64* generator, identical in every simulator
+  class rut_tb_rng;
+    longint unsigned state;
+
+    function new(input longint unsigned seed);
+      state = (seed * 64'h9E3779B97F4A7C15) ^ 64'hD1B54A32D192ED03;
+      if (state == 0) begin
+        state = 64'd1;
+      end
+    endfunction
+
+    function int unsigned next();
+      longint unsigned product;
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      product = state * 64'h2545F4914F6CDD1D;
+      return int'(product >> 32);
+    endfunction
+
+    function int unsigned below(input int unsigned n);
+      return (n == 0) ? 0 : next() % n;
+    endfunction
+
+    function int unsigned range(input int unsigned lo, input int unsigned hi);
+      return lo + below(hi - lo + 1);
+    endfunction
+
+    function bit chance(input int unsigned percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  typedef struct {
+    longint at_edge;
+    int unsigned unit;
+    byte kind;
+    int unsigned count;
+    bit count_known;
+    byte state;
+  } change_t;
+
+  class rut_tb_model;
+    // configuration as the block holds it
+    int unsigned cap;
+    int unsigned epoch_lo;
+    int unsigned epoch_span;
+
+    // per unit
+    int unsigned count [UNITS];
+    bit count_known [UNITS];
+    int unsigned epoch [UNITS];
+    int unsigned epoch_range [UNITS];
+    bit epoch_known [UNITS];
+    byte state [UNITS];
+    int unsigned entry_band [UNITS];
+
+    // ordered lists: -1 ends a list
+    int prev [UNITS];
+    int next [UNITS];
+    int list_of [UNITS];
+    int head [BANDS];
+    int tail [BANDS];
+    int unsigned occ [BANDS];
+
+    // a band's order is known when its entries were appended far enough apart: list events
+    // of different banks may reach the list manager in either order
+    bit band_exact [BANDS];
+    longint last_append [BANDS];
+    int last_bank [BANDS];
+    longint busy_until;
+    longint now_edge;
+    int unsigned order_window;
+
+    // counters since the last reset
+    longint unsigned n_dec;
+    longint unsigned n_merge;
+    longint unsigned n_move;
+    longint unsigned n_move_lo;
+    longint unsigned n_move_hi;
+    longint unsigned n_victim;
+    longint unsigned n_underflow;
+    bit underflow_known;
+
+    // sticky status bits: must be set, may be set
+    bit st_underflow;
+    bit st_reopen_must;
+    bit st_reopen_may;
+    bit st_cap_refused;
+    bit st_ev_dropped_must;
+    bit st_ev_dropped_may;
+    bit fatal;
+
+    // running selection
+    bit vic_open;
+    longint vic_req_edge;
+    int unsigned snap_count [UNITS];
+    bit snap_known [UNITS];
+    byte snap_state [UNITS];
+    change_t changes [$];
+    // count at the last open of each unit: a selection's count read may overtake decrements
+    // still queued in the intake or a bank (doc/interface.rst), so within one life any count
+    // between the present one and this is a count the unit had
+    int unsigned life_count [UNITS];
+
+    function new();
+      reset();
+    endfunction
+
+    // rst_n or BIST: lists free, configuration and counters at reset, counts undefined
+    function void reset();
+      cap = CAP_RESET;
+      epoch_lo = 0;
+      epoch_span = EPOCH_MOD - 1;
+      for (int u = 0; u < UNITS; u++) begin
+        count[u] = 0;
+        count_known[u] = 0;
+        epoch[u] = 0;
+        epoch_range[u] = EPOCH_MOD - 1;
+        epoch_known[u] = 0;
+        state[u] = S_FREE;
+        entry_band[u] = 0;
+        prev[u] = -1;
+        next[u] = -1;
+        list_of[u] = -1;
+      end
+      for (int b = 0; b < BANDS; b++) begin
+        head[b] = -1;
+        tail[b] = -1;
+        occ[b] = 0;
+        band_exact[b] = 1;
+        last_append[b] = -1000000;
+        last_bank[b] = -1;
+      end
+      busy_until = -1;
+      now_edge = 0;
+      order_window = 64;
+      n_dec = 0;
+      n_merge = 0;
+      n_move = 0;
+      n_move_lo = 0;
+      n_move_hi = 0;
+      n_victim = 0;
+      n_underflow = 0;
+      underflow_known = 1;
+      st_underflow = 0;
+      st_reopen_must = 0;
+      st_reopen_may = 0;
+      st_cap_refused = 0;
+      st_ev_dropped_must = 0;
+      st_ev_dropped_may = 0;
+      fatal = 0;
+      vic_open = 0;
+      changes.delete();
+    endfunction
+
+    // EPOCH_NOW lies in [lo, lo + span] (mod 8192) while opens without use_epoch transfer
+    function void set_epoch_now(input int unsigned lo, input int unsigned span);
+      epoch_lo = lo & (EPOCH_MOD - 1);
+      epoch_span = span;
+    endfunction
+
+    // list primitives
+    function void list_append(input int unsigned u, input int unsigned b);
+      if (now_edge <= busy_until || (now_edge - last_append[b] < order_window && last_bank[b] != int'(u % 8))) begin
+        band_exact[b] = 0;
+      end
+      last_append[b] = now_edge;
+      last_bank[b] = u % 8;
+      prev[u] = tail[b];
+      next[u] = -1;
+      if (tail[b] >= 0) begin
+        next[tail[b]] = int'(u);
+      end else begin
+        head[b] = int'(u);
+      end
+      tail[b] = int'(u);
+      occ[b]++;
+      list_of[u] = int'(b);
+    endfunction
+
+    function void list_unlink(input int unsigned u);
+      int b;
+      b = list_of[u];
+      if (b < 0) begin
+        return;
+      end
+      if (prev[u] >= 0) begin
+        next[prev[u]] = next[u];
+      end else begin
+        head[b] = next[u];
+      end
+      if (next[u] >= 0) begin
+        prev[next[u]] = prev[u];
+      end else begin
+        tail[b] = prev[u];
+      end
+      prev[u] = -1;
+      next[u] = -1;
+      list_of[u] = -1;
+      occ[b]--;
+    endfunction
+
+    // bounds of CNT_MOVE when a unit leaves its list: band at the latest and earliest leave
+    function void leave_segment(input int unsigned u, input int unsigned band_late,
+                                input int unsigned band_early);
+      if (entry_band[u] > band_late) begin
+        n_move_hi += entry_band[u] - band_late;
+      end
+      if (entry_band[u] > band_early) begin
+        n_move_lo++;
+      end
+    endfunction
+
+    function void log_change(input longint at_edge, input int unsigned u, input byte kind);
+      change_t c;
+      if (!vic_open) begin
+        return;
+      end
+      c.at_edge = at_edge;
+      c.unit = u;
+      c.kind = kind;
+      c.count = count[u];
+      c.count_known = count_known[u];
+      c.state = state[u];
+      changes.push_back(c);
+    endfunction
+
+    // insert port transfer: op 01 open, 10 close, others ignored
+    function void insert(input longint at_edge, input logic [1:0] op, input int unsigned u,
+                         input int unsigned new_count, input int unsigned new_epoch,
+                         input bit use_epoch);
+      int unsigned new_band;
+      now_edge = at_edge;
+      if (op == 2'b01) begin
+        if (count_known[u] && (state[u] & S_LISTED) != 0) begin
+          leave_segment(u, band_of(count[u], cap), band_of(count[u], cap));
+        end
+        count[u] = new_count;
+        life_count[u] = new_count;
+        count_known[u] = 1;
+        if (use_epoch) begin
+          epoch[u] = new_epoch;
+          epoch_range[u] = 0;
+        end else begin
+          epoch[u] = epoch_lo;
+          epoch_range[u] = epoch_span;
+        end
+        epoch_known[u] = (epoch_range[u] == 0);
+        new_band = band_of(new_count, cap);
+        entry_band[u] = new_band;
+        if (fatal) begin
+          st_ev_dropped_must = 1;
+        end else if (state[u] == S_LISTED) begin
+          st_reopen_must = 1;
+          if (list_of[u] != int'(new_band)) begin
+            list_unlink(u);
+            list_append(u, new_band);
+          end
+        end else if ((state[u] & S_LISTED) != 0) begin
+          // listed or already unlinked by a victim: reopen flag and position uncertain
+          st_reopen_may = 1;
+          if (list_of[u] >= 0) begin
+            band_exact[list_of[u]] = 0;
+          end
+          list_unlink(u);
+          list_append(u, new_band);
+          band_exact[new_band] = 0;
+          state[u] = S_LISTED;
+        end else begin
+          list_unlink(u);
+          list_append(u, new_band);
+          state[u] = S_LISTED;
+        end
+        log_change(at_edge, u, K_OPEN);
+      end else if (op == 2'b10) begin
+        if (fatal) begin
+          st_ev_dropped_must = 1;
+        end else begin
+          if (count_known[u] && (state[u] & S_LISTED) != 0) begin
+            leave_segment(u, band_of(count[u], cap), band_of(count[u], cap));
+          end
+          list_unlink(u);
+          state[u] = S_FREE;
+        end
+        count[u] = 0;
+        count_known[u] = 1;
+        log_change(at_edge, u, K_CLOSE);
+      end
+    endfunction
+
+    // decrement transfers of one at_edge; same-unit decrements merge into one operation
+    function void dec_edge(input longint at_edge, input bit valid [4], input int unsigned unit [4],
+                           input int unsigned amount [4]);
+      bit done [4];
+      now_edge = at_edge;
+      for (int i = 0; i < 4; i++) begin
+        done[i] = 0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        int unsigned u;
+        int unsigned total;
+        if (!valid[i] || done[i]) begin
+          continue;
+        end
+        u = unit[i];
+        total = amount[i];
+        n_dec++;
+        for (int j = i + 1; j < 4; j++) begin
+          if (valid[j] && !done[j] && unit[j] == u) begin
+            total += amount[j];
+            done[j] = 1;
+            n_dec++;
+            n_merge++;
+          end
+        end
+        apply_dec(at_edge, u, total);
+      end
+    endfunction
+
+    function void apply_dec(input longint at_edge, input int unsigned u, input int unsigned total);
+      int unsigned old_band;
+      int unsigned new_band;
+      if (!count_known[u]) begin
+        underflow_known = 0;
+        st_ev_dropped_may = st_ev_dropped_may | fatal;
+        return;
+      end
+      old_band = band_of(count[u], cap);
+      if (total > count[u]) begin
+        n_underflow += total - count[u];
+        st_underflow = 1;
+        count[u] = 0;
+      end else begin
+        count[u] -= total;
+      end
+      new_band = band_of(count[u], cap);
+      if (new_band != old_band) begin
+        if (fatal) begin
+          st_ev_dropped_may = 1;
+        end else if ((state[u] & S_LISTED) != 0 && list_of[u] >= 0) begin
+          if (state[u] == S_LISTED) begin
+            n_move++;
+          end else begin
+            band_exact[list_of[u]] = 0;
+            band_exact[new_band] = 0;
+          end
+          list_unlink(u);
+          list_append(u, new_band);
+        end
+      end
+      log_change(at_edge, u, K_DEC);
+    endfunction
+
+    // CNT_MOVE lower bound: listed units now below the band they entered
+    function longint unsigned move_lo();
+      longint unsigned lo;
+      lo = n_move_lo;
+      for (int u = 0; u < UNITS; u++) begin
+        if (state[u] == S_LISTED && count_known[u] && band_of(count[u], cap) < entry_band[u]) begin
+          lo++;
+        end
+      end
+      return lo;
+    endfunction
+
+    // CNT_MOVE upper bound: bands crossed by every listing segment
+    function longint unsigned move_hi();
+      longint unsigned hi;
+      hi = n_move_hi;
+      for (int u = 0; u < UNITS; u++) begin
+        if ((state[u] & S_LISTED) != 0 && count_known[u] && band_of(count[u], cap) < entry_band[u]) begin
+          hi += entry_band[u] - band_of(count[u], cap);
+        end
+      end
+      return hi;
+    endfunction
+
+    function void vic_request(input longint at_edge);
+      vic_open = 1;
+      vic_req_edge = at_edge;
+      changes.delete();
+      for (int u = 0; u < UNITS; u++) begin
+        snap_count[u] = count[u];
+        snap_known[u] = count_known[u];
+        snap_state[u] = state[u];
+      end
+    endfunction
+
+    // answer presented at at_edge; returns "" when legal, else the reason
+    function string vic_answer(input longint at_edge, input bit none, input bit error,
+                               input int unsigned ans_count, input int unsigned ans_unit);
+      int unsigned u;
+      bit feasible;
+      bit count_seen;
+      bit closed;
+      bit any_insert;
+      if (!vic_open) begin
+        return "answer without a request";
+      end
+      vic_open = 0;
+      if (error) begin
+        if (!fatal) begin
+          return "error answer without STATUS.fatal";
+        end
+        if (none || ans_count != 0 || ans_unit != 0) begin
+          return "error answer with none, count or unit set";
+        end
+        return "";
+      end
+      if (fatal) begin
+        return "answer after an uncorrectable error is not error = 1";
+      end
+      if (none) begin
+        if (ans_count != 0 || ans_unit != 0) begin
+          return "none answer with count or unit set";
+        end
+        for (int v = 0; v < UNITS; v++) begin
+          if (snap_state[v] == S_LISTED && state[v] == S_LISTED && !inserted_in_window(v)) begin
+            return $sformatf("none answer while unit %0d stayed listed", v);
+          end
+        end
+        return "";
+      end
+      u = ans_unit;
+      feasible = (snap_state[u] & S_LISTED) != 0;
+      count_seen = snap_known[u] && snap_count[u] == ans_count;
+      closed = 0;
+      any_insert = 0;
+      foreach (changes[i]) begin
+        if (changes[i].unit != u) begin
+          continue;
+        end
+        if (changes[i].kind == K_CLOSE) begin
+          closed = 1;
+        end
+        // a reopen before the count read makes the unit a candidate of its new life
+        if (changes[i].kind == K_OPEN) begin
+          closed = 0;
+        end
+        if (changes[i].kind != K_DEC) begin
+          any_insert = 1;
+        end
+        if (!closed) begin
+          feasible = feasible | ((changes[i].state & S_LISTED) != 0);
+          count_seen = count_seen | (changes[i].count_known && changes[i].count == ans_count);
+        end
+      end
+      if (!any_insert && count_known[u] && ans_count >= count[u] && ans_count <= life_count[u]) begin
+        count_seen = 1;
+      end
+      if (!feasible) begin
+        return $sformatf("victim %0d was not listed while the selection ran (or only after a close)", u);
+      end
+      n_victim++;
+      if (list_of[u] >= 0 && (any_insert || state[u] != S_LISTED)) begin
+        band_exact[list_of[u]] = 0;
+      end
+      if (!any_insert) begin
+        if (count_known[u]) begin
+          leave_segment(u, band_of(count[u], cap), snap_known[u] ? band_of(snap_count[u], cap) : entry_band[u]);
+        end
+        list_unlink(u);
+        state[u] = S_RECLAIMING;
+      end else if (!closed) begin
+        // opens, or a close and a reopen: the unlink may come before or after them
+        state[u] = S_LISTED | S_RECLAIMING;
+      end
+      if (!count_seen) begin
+        return $sformatf("victim %0d count %0d was not its count while the selection ran", u, ans_count);
+      end
+      return "";
+    endfunction
+
+    function bit inserted_in_window(input int unsigned u);
+      foreach (changes[i]) begin
+        if (changes[i].unit == u && changes[i].kind != K_DEC) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // exact answer of a selection on a quiescent block (order, counts and epochs known)
+    function bit predict(output bit none, output int unsigned unit, output int unsigned cnt,
+                         input int unsigned now);
+      int cand [$];
+      int best;
+      none = 0;
+      unit = 0;
+      cnt = 0;
+      for (int b = 0; b < BANDS && cand.size() < CANDIDATES; b++) begin
+        if (head[b] >= 0) begin
+          cand.push_back(head[b]);
+        end
+      end
+      if (cand.size() == 0) begin
+        none = 1;
+        return 1;
+      end
+      foreach (cand[i]) begin
+        if (!count_known[cand[i]] || !epoch_known[cand[i]] || state[cand[i]] != S_LISTED ||
+            !band_exact[list_of[cand[i]]]) begin
+          return 0;
+        end
+      end
+      best = cand[0];
+      for (int i = 1; i < cand.size(); i++) begin
+        if (beats(count[cand[i]], age_of(now, epoch[cand[i]]), count[best], age_of(now, epoch[best]), cap)) begin
+          best = cand[i];
+        end
+      end
+      unit = best;
+      cnt = count[best];
+      return 1;
+    endfunction
+
+    // units of band b in model order
+    function void band_units(input int unsigned b, ref int unsigned units [$]);
+      int u;
+      units.delete();
+      u = head[b];
+      while (u >= 0) begin
+        units.push_back(u);
+        u = next[u];
+      end
+    endfunction
+
+    // take the block's list of band b after it was compared; entries the block does not
+    // hold leave the model's list
+    function void adopt_band(input int unsigned b, ref int unsigned units [$]);
+      int unsigned old [$];
+      band_units(b, old);
+      foreach (old[i]) begin
+        list_unlink(old[i]);
+      end
+      foreach (units[i]) begin
+        list_unlink(units[i]);
+        list_append(units[i], b);
+        state[units[i]] = S_LISTED;
+      end
+      band_exact[b] = 1;
+    endfunction
+
+    // a unit the model may hold as listed was found in no list of the block
+    function void drop_listed(input int unsigned u);
+      if ((state[u] & S_LISTED) != 0) begin
+        list_unlink(u);
+        state[u] = (state[u] == S_LISTED) ? (S_FREE | S_RECLAIMING) : (state[u] & ~S_LISTED);
+      end
+    endfunction
+
+  endclass
+
+endpackage
