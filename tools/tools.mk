@@ -47,6 +47,11 @@ CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_2
 export PLATFORM_DIR THREADS
 export LIBS_SS_LVT LIBS_SS_SLVT LIBS_FF_LVT LIBS_FF_SLVT MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS
 
+# The clock-tree builder's own bounds on skew and clock slew (ps); without them it spends skew on
+# timing, and setup after the tree fell from 118 to 66 ps.
+CTS_TOOL_ARGS = -max_skew 25 -max_slew 60
+export CTS_TOOL_ARGS
+
 # stage commands
 SYNTH_CMD = $(GATESYN) tools/synth.tcl
 PNR_CMD = $(LAYPNR) -exit -no_init -threads $(THREADS)
