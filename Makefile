@@ -23,7 +23,7 @@ $(LINK_LEF): flow/derive_views.py
 	$(PYTHON) flow/derive_views.py $(KIT_LINK_LEF) $@
 
 .PHONY: all synth floorplan scan_swap pdn place scan_stitch report picture early checks check-lanes check-fail equiv \
-  model-test bench signoff-function ci
+  model-test bench signoff-function signoff ci
 
 all: scan_stitch
 
@@ -39,6 +39,11 @@ model-test:
 # lock, design and bench through signoff
 signoff-function:
 	$(SIGNOFF_CMD) signoff/rut.toml --only lock,design,bench,mutants --out build/signoff/rut.function
+
+# the whole sign-off: layout to GDS, every check of the command, then the chain flush
+signoff: $(PNR_DIR)/rut.gds
+	$(SIGNOFF_CMD) signoff/rut.toml -j 4 --out build/signoff/rut; status=$$?; \
+	  $(MAKE) --no-print-directory chain-flush CHAIN_FLUSH_STAGE=$(FINAL_STAGE) || status=1; exit $$status
 
 # CI: the checks of every landing, each step's log in build/ci
 CI_STEPS ?= model-test signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early
@@ -129,4 +134,5 @@ check-fail:
 	! $(CHECK)scan.py tests/cases/scan_unbalanced.txt
 	! $(CHECK)power_sources.py tests/cases/power_sources_moved.toml $(PNR_DIR)/power_sources.toml
 	@echo "check-fail: every check failed on its bad input"
+include flow/backend.mk
 include scripts/dft.mk

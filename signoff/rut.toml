@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/rut.v"
-def = "build/pnr/5_scan_stitch.def"
+def = "build/pnr/9_final.def"
+gds = "build/pnr/rut.gds"
 
 # ---- modes: one SDC, the mode set by SIGNOFF_MODE
 [[mode]]

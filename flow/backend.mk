@@ -1,0 +1,87 @@
+# Back half of the layout flow: clock tree, routing, fill, GDS, ECO and hand-off views; included by the top Makefile.
+
+BACKEND_COMMON := flow/backend.tcl $(PNR_COMMON)
+
+# typical corner, for the hand-off Liberty only
+LIBS_TT_LVT := $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+LIBS_TT_SLVT := $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz
+export LIBS_TT_LVT LIBS_TT_SLVT
+
+# GDS merge: KLayout's Python, the cells' layouts, and the macros left as black boxes (they ship no GDS)
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fake.*
+
+# Stage whose layout the GDS and views are made from: 9_final, or 10_eco after an ECO.
+FINAL_STAGE ?= 9_final
+# Database edits of a functional ECO, sourced ahead of its repair; empty for a timing ECO.
+ECO_SCRIPT ?=
+
+.PHONY: cts grt route finish gds eco views
+
+# Each stage prints its slack in every scene; a failing one shows the end of its log.
+stage_summary = @grep -h -E "^$(1): |router violations" $(PNR_DIR)/$(1).log
+
+cts: $(PNR_DIR)/6_cts.odb
+
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_scan_stitch.odb flow/cts.tcl $(SDC) $(BACKEND_COMMON)
+	$(call pnr_stage,6_cts,cts)
+	$(call stage_summary,6_cts)
+
+grt: $(PNR_DIR)/7_grt.odb
+
+$(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb flow/grt.tcl $(SDC) $(BACKEND_COMMON)
+	$(call pnr_stage,7_grt,grt)
+	$(call stage_summary,7_grt)
+
+route: $(PNR_DIR)/8_route.odb
+
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb flow/drt.tcl $(SDC) $(BACKEND_COMMON)
+	$(call pnr_stage,8_route,drt)
+	$(call stage_summary,8_route)
+
+finish: $(PNR_DIR)/9_final.odb
+
+$(PNR_DIR)/9_final.odb: $(PNR_DIR)/8_route.odb flow/finish.tcl $(SDC) $(BACKEND_COMMON)
+	$(call pnr_stage,9_final,finish)
+	$(call stage_summary,9_final)
+
+eco: $(PNR_DIR)/10_eco.odb
+
+$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_final.odb flow/eco.tcl $(SDC) $(BACKEND_COMMON) $(ECO_SCRIPT)
+	ECO_SCRIPT=$(ECO_SCRIPT) $(call pnr_stage,10_eco,eco)
+	$(call stage_summary,10_eco)
+
+gds: $(PNR_DIR)/rut.gds
+
+$(PNR_DIR)/rut.gds: $(PNR_DIR)/$(FINAL_STAGE).odb flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --def $(PNR_DIR)/$(FINAL_STAGE).def --top rut \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(PNR_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(PNR_DIR)/gds.log; exit 1)
+	@grep -h "^gds:" $(PNR_DIR)/gds.log
+
+# hand-off views: abstract, Liberty at each corner, and the constraints of each mode with this tree
+VIEWS_DIR := $(PNR_DIR)/views
+VIEW_FILES := $(VIEWS_DIR)/rut.lef $(foreach corner,ss tt ff,$(VIEWS_DIR)/rut_$(corner).lib) \
+              $(foreach mode,func shift capture mbist,$(VIEWS_DIR)/rut_$(mode).sdc)
+view_session = @mkdir -p $(VIEWS_DIR); VIEW=$(1) FINAL_STAGE=$(FINAL_STAGE) \
+  $(PNR_CMD) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null || (tail -20 $(VIEWS_DIR)/$(1).log; exit 1)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/rut.lef: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(BACKEND_COMMON)
+	$(call view_session,lef)
+
+$(VIEWS_DIR)/rut_%.lib: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC) $(BACKEND_COMMON)
+	$(call view_session,lib_$*)
+
+$(VIEWS_DIR)/rut_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC) $(BACKEND_COMMON)
+	$(call view_session,sdc_$*)

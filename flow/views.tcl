@@ -1,0 +1,95 @@
+# Hand-off views of the final layout, one a session (VIEW): lef, lib_ss, lib_tt, lib_ff, or sdc_MODE.
+
+source flow/common.tcl
+source flow/backend.tcl
+
+set view $::env(VIEW)
+set stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "9_final"}]
+set views_dir $pnr_dir/views
+file mkdir $views_dir
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+
+switch -glob $view {
+  lef {
+    read_db $pnr_dir/$stage.odb
+
+    # The chip's bumps land on the M9 straps, so each strap is a pin of its supply in the abstract,
+    # not only its stub at the die edge.
+    set block [ord::get_db_block]
+    set m9 [[ord::get_db_tech] findLayer M9]
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      set bterm [lindex [$net getBTerms] 0]
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if {![$shape isVia] && [$shape getTechLayer] eq $m9} {
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin $m9 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            $pin setPlacementStatus FIRM
+          }
+        }
+      }
+    }
+    write_abstract_lef -bloat_occupied_layers $views_dir/rut.lef
+  }
+
+  lib_* {
+    # One corner a session: with several loaded, the fast model would take the slow clock-to-output.
+    set corner [string range $view 4 end]
+    set corner_libs [dict create \
+      ss [concat $::env(LIBS_SS_LVT) $::env(LIBS_SS_SLVT)] \
+      tt [concat $::env(LIBS_TT_LVT) $::env(LIBS_TT_SLVT)] \
+      ff [concat $::env(LIBS_FF_LVT) $::env(LIBS_FF_SLVT)]]
+    if {![dict exists $corner_libs $corner]} {
+      error "views: no corner $corner"
+    }
+    foreach lib [concat [dict get $corner_libs $corner] $::env(MACRO_LIBS)] {
+      read_liberty $lib
+    }
+    read_db $pnr_dir/$stage.odb
+    read_spef $pnr_dir/$stage.spef
+
+    # The model would count the SDC's input driver into every arc, the clock's too, and the
+    # integrator adds its own; the SDC is read here without set_driving_cell.
+    set original [open flow/sdc/rut.sdc]
+    set text [read $original]
+    close $original
+    set sdc_copy $views_dir/without_drivers.sdc
+    set copy [open $sdc_copy w]
+    foreach line [split $text \n] {
+      if {![regexp {^\s*set_driving_cell\s} $line]} {
+        puts $copy $line
+      }
+    }
+    close $copy
+
+    set ::clock_tree_built 1
+    set ::SIGNOFF_MODE func
+    set ::FLOW_TEST_FREE 0
+    read_sdc $sdc_copy
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name rut_$corner -cell_name rut $views_dir/rut_$corner.lib
+  }
+
+  sdc_* {
+    # Each mode as sign-off reads it, test controls held, port budgets against this tree.
+    set mode [string range $view 4 end]
+    foreach lib [concat $::env(LIBS_SS_LVT) $::env(LIBS_SS_SLVT) $::env(MACRO_LIBS)] {
+      read_liberty $lib
+    }
+    read_db $pnr_dir/$stage.odb
+    read_spef $pnr_dir/$stage.spef
+    set ::clock_tree_built 1
+    read_constraints $mode 0
+    write_sdc $views_dir/rut_$mode.sdc
+  }
+
+  default {
+    error "views: unknown view $view"
+  }
+}
+puts "views: $view of $stage written to $views_dir"
