@@ -514,7 +514,13 @@ package rut_tb_model_pkg;
         list_unlink(u);
         state[u] = S_RECLAIMING;
       end else if (!closed) begin
-        // opens, or a close and a reopen: the unlink may come before or after them
+        // opens, or a close and a reopen: the unlink may come before or after them. The moves
+        // of the listing so far stay in the upper bound of CNT_MOVE, and a listing that may go
+        // on counts from here.
+        if (count_known[u]) begin
+          leave_segment(u, band_of(count[u], cap), entry_band[u]);
+          entry_band[u] = band_of(count[u], cap);
+        end
         state[u] = S_LISTED | S_RECLAIMING;
       end
       if (!count_seen) begin
