@@ -328,6 +328,40 @@ returned.
 With C = 262,144, nothing else contending and the candidates' banks idle, a
 selection takes about 30 ``clk`` cycles from request to answer.
 
+Throughput
+----------
+
+The rates hold in steady state, measured at the ports with every unit opened at
+capacity C and amounts uniform from 1 to 31, after 2,000 cycles of warm-up over a
+window of 6,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - C
+     - decrements per 1,000 cycles
+   * - distinct banks (each port on its own bank), victim port idle
+     - 262,144
+     - 4,000
+   * - distinct banks, victim requests back to back
+     - 262,144
+     - reported, no bound
+   * - uniform random units, victim requests back to back
+     - 262,144
+     - at least 3,000
+   * - distinct banks, victim port idle
+     - 20,480
+     - 4,000
+   * - uniform random units, victim requests back to back
+     - 8,192
+     - at least 3,000
+
+Below those capacities list moves limit the rates: a decrement of 16 units on
+average crosses a band boundary with probability 512/C, and the list manager
+completes one move in 8 cycles, so the event FIFOs fill and the banks stall.
+Nothing is dropped: the stall reaches the ports as ready low.
+
 List memory errors
 ------------------
 

@@ -48,7 +48,9 @@ def main():
             faults.append(f"expected 1 link and 8 bank macros, found {len(links)} and {len(banks)}")
         for link in links:
             box = link["box"]
-            if abs(box[1] - core[1]) > 0.3 or abs(core[2] - box[2]) > 0.06 or (box[2] - box[0]) < (box[3] - box[1]):
+            # flush: within one site (0.054 um) and the M5 pitch (0.048 um) by which the
+            # floorplan moves it west to put its pins on tracks
+            if abs(box[1] - core[1]) > 0.3 or abs(core[2] - box[2]) > 0.103 or (box[2] - box[0]) < (box[3] - box[1]):
                 faults.append(f"link macro at {box} is not along the south edge flush east")
         for bank in banks:
             if bank["box"][1] < (core[1] + core[3]) / 2.0:

@@ -1669,11 +1669,11 @@ package rut_tb_env_pkg;
       check_sample(16, "distinct");
     endtask
 
-    // 3: the same streams at the capacity floor, every unit opened at C. The interface has
-    // no throughput section yet; the capacities are the bench's defaults, +floor_random_cap
-    // and +floor_distinct_cap override them.
-    int unsigned floor_random_cap = 12288;
-    int unsigned floor_distinct_cap = 16384;
+    // 3: the same streams at the capacity floors that the interface's Throughput section
+    // states (8,192 random with victims, 20,480 distinct), every unit opened at C;
+    // +floor_random_cap and +floor_distinct_cap override them.
+    int unsigned floor_random_cap = 8192;
+    int unsigned floor_distinct_cap = 20480;
 
     task test_floor();
       int unsigned units [$];
