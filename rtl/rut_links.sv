@@ -3,7 +3,8 @@
 // one at a time, one macro access a cycle: an op reads every entry it touches (unit, prev,
 // next, destination tail), each SEC-DED checked, before it writes them, so a move takes 8
 // cycles and an unlink of a band head 4. Table updates, unlink answers and event pulses appear
-// two cycles after an op's last access; peeks read one entry between ops.
+// two cycles after an op's last access; a peek reads one entry between ops and writes back a
+// corrected one.
 module rut_links
   import rut_pkg::*;
 (
@@ -125,7 +126,6 @@ module rut_links
   logic [UNIT_W-1:0] peek_addr_q;
   logic peek_fix_q;
   logic peek_hold;
-  logic pk_ready_q;
   logic pk_rsp_valid_q;
 
   // band table
@@ -342,10 +342,11 @@ module rut_links
 
   assign idle = (phase_q == PH_IDLE);
   assign stage_stale = (stage_q.kind == EV_UNLINK) & stage_q.stale;
-  // A peek that reads a single-bit error writes the corrected entry back in the cycle after
-  // its answer; no op starts in between, so the write cannot undo an op's update.
+
+  // A peek that reads a single-bit error writes the corrected entry back in the cycle of its
+  // answer; no op starts between its read and that write, so the write cannot undo an op's update.
   assign peek_hold = (role_q == ROLE_PEEK) | peek_fix_q;
-  assign peek_take = idle & ~peek_hold & pk_valid & ~pk_ready_q & (~stage_valid_q | peek_wait_q[3]);
+  assign peek_take = idle & ~peek_hold & pk_valid & (~stage_valid_q | peek_wait_q[3]);
   assign op_start = idle & ~peek_hold & stage_valid_q & ~peek_take & ~fatal_q & ~stage_stale;
   assign stage_drop = idle & ~peek_hold & stage_valid_q & ~peek_take & (fatal_q | stage_stale);
 
@@ -461,6 +462,9 @@ module rut_links
 
   // op and read capture
   always_ff @(posedge clk) begin
+    if (peek_take) begin
+      peek_addr_q <= pk_unit;
+    end
     if (op_start) begin
       op_kind_q <= stage_q.kind;
       op_unit_q <= stage_q.unit;
@@ -527,17 +531,14 @@ module rut_links
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peek_wait_q <= '0;
-      pk_ready_q <= 1'b0;
       pk_rsp_valid_q <= 1'b0;
       peek_fix_q <= 1'b0;
     end else begin
-      pk_ready_q <= peek_take;
       pk_rsp_valid_q <= (role_q == ROLE_PEEK);
       peek_fix_q <= (role_q == ROLE_PEEK) & error_single & ~fatal_q;
       if (peek_take) begin
-        peek_addr_q <= pk_unit;
         peek_wait_q <= '0;
-      end else if (pk_valid & ~pk_ready_q & ~peek_wait_q[3]) begin
+      end else if (pk_valid & ~pk_ready & ~peek_wait_q[3]) begin
         peek_wait_q <= peek_wait_q + 4'd1;
       end
     end
@@ -662,7 +663,7 @@ module rut_links
   assign band_occ = band_occ_q;
   assign init_done = init_done_q;
   assign fatal = fatal_q;
-  assign pk_ready = pk_ready_q;
+  assign pk_ready = (role_q == ROLE_PEEK);
   assign pk_rsp_valid = pk_rsp_valid_q;
   assign pk_rsp_entry = unit_q;
   assign pk_rsp_ecc = {double_q, single_q};

@@ -517,7 +517,7 @@ module rut_links_tb;
   task automatic check_raw(input int u);
     logic [LINK_W-1:0] word;
     link_entry_t want;
-    // a peek's write-back of a corrected entry lands two cycles after its answer
+    // a peek's write-back of a corrected entry lands at the end of its answer cycle
     repeat (4) @(negedge clk);
     word = dut.u_ram.u_macro.mem[u];
     want.prev = m_prev[u];
