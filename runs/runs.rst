@@ -27,3 +27,13 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
      - not routed
      - not routed
      - 16,331 synthesized, 18,006 placed
+   * - `link macro access, LANES = 2 <link-macro-access.rst>`_
+     - scan stitch (placed)
+     - 63,883
+     - 238.1 x 132.3
+     - +31.6
+     - 0
+     - +6.4
+     - not routed
+     - not routed
+     - 15,099 synthesized

@@ -44,6 +44,11 @@ stage = "layout"
 reason = "flops are swapped to scan twins after the floorplan and stitched after placement"
 
 [[allow]]
+what = "unread_input"
+names = ["ins_data[0]", "ins_data[1]"]
+reason = "reserved bits of the insert format; the specification ignores them"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between the clk and ring_clk trees on the scan chains"
