@@ -37,3 +37,13 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
      - not routed
      - not routed
      - 15,099 synthesized
+   * - `first whole sign-off <first-signoff.rst>`_
+     - GDS, whole sign-off
+     - 63,422
+     - 238.1 x 132.3
+     - +95.9 (sign-off, SS)
+     - 0
+     - +7.0 (FF)
+     - 26 gcells on M6 at global route
+     - 0
+     - 11,285 cells placed, 5,634 macros

@@ -18,7 +18,32 @@ floorplan, clocking), [doc/design_review.rst](doc/design_review.rst),
 
 ## Targets and results
 
-STATUS_TABLE
+Figures are from the first whole sign-off run (`make signoff`, report in
+`build/signoff/rut`) on the RTL and flow of commit 6c9911f, LANES = 2. The
+design is **not signed off**: that run ended SIGNOFF FAIL on the items under
+"Open items".
+
+| target | specification | measured | state |
+|---|---|---|---|
+| core clock, setup at SS (all modes) | 1.25 ns, slack >= 0 | +95.9 ps worst over func, shift, capture, mbist | met |
+| hold at SS and FF | slack >= 0 | +7.0 ps worst | met |
+| ring_clk, tck | 10 ns, 40 ns | slack >= 0 in every mode | met |
+| decrements, distinct banks, victim idle | >= 4,000 / kcycle | 4,000 | met |
+| decrements, uniform random, victims back to back | >= 3,000 / kcycle | 3,935 | met |
+| BIST, all nine macros | < 40,000 cycles | 24,579 | met |
+| size | about 50,000 placed instances | 71,879 placed (63,422 synthesized) | estimate; LANES = 2 is nearest |
+| SLVT share | <= 28% of cells | 1.2% | met |
+| outline | 1.8:1, 54% | 238.14 x 132.30 um, 53.99% over the core less the keep-out | met |
+| keep-out, pin edges, layers | as specified | own checks pass; routing on M1 to M7 | met |
+| static IR drop at burst power | <= 2.4% per rail | 3.99% VDD, 3.43% VSS (run read an older bump map) | open |
+| scan | 16 chains within 2%, lockup latches | 845 to 846 flops, 6 lockup latches; flush passes on the routed netlist | met |
+| DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass | met |
+| mutants | 85% of 30, 70% of 20 control | 73.3% of 30; control met | open |
+
+RTL freeze: the RTL is frozen at commit 6c9911f. The outline that 54%
+utilisation gives for it (cells, taps and macros over the core less the
+keep-out, 1.8:1) is a die of 238.14 x 132.30 um (31,506 um2), core 235.98 x
+130.14 um.
 
 ## Test
 
@@ -41,4 +66,26 @@ Python 3 with pytest are also used.
 
 ## Open items
 
-OPEN_ITEMS
+Each stands in `signoff/pending` with its figure.
+
+- **IR drop** (`rut:ir`): 3.99% on VDD and 3.43% on VSS against 2.4%, worst
+  at the count-bank macros in the north row. The run read feed points of the
+  previous outline (the bump map is pasted from `build/pnr/power_sources.toml`
+  into `signoff/rut.toml`); it is being judged again on the present map.
+- **Mutants** (`rut:mutants:all`): 22 of 30 caught. Survivors: MISR signature
+  bits (the bench prints BIST signatures but holds no expected value), the link
+  sequencer's select, the peek start flag, a lane's product bit, the bank's
+  event-slot bound, an unused op bit in the crossbar, the selector's start, an
+  epoch prescaler bit, the ring's read-data take, and the register file's
+  core-up counter. Each needs a sharper bench check.
+- **Record** (`rut:record`): `runs/signoff.csv` is written by the next whole
+  run with `--record`.
+- The bench's list-order check allows free order only for list events under 64
+  cycles apart; `+test=lists +seed=3` fails it on a backlog of events from
+  different banks, whose order the specification leaves free. Not in the
+  sign-off runs (default seed); the check needs the list manager's backlog.
+- The link macro is used with a derived abstract (M4 straps and obstruction
+  0.3 um off the pin edge), without which its turned pins are unreachable; the
+  chip's memory must meet that (doc/integration.rst).
+- Timing through the macros rests on typical-only views with 10% derate, so
+  those paths and the macros' share of power and IR are estimates.
