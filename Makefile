@@ -42,7 +42,7 @@ signoff-function:
 
 # the whole sign-off: layout to GDS, every check of the command, then the chain flush
 signoff: $(PNR_DIR)/rut.gds
-	$(SIGNOFF_CMD) signoff/rut.toml -j 4 --out build/signoff/rut; status=$$?; \
+	$(SIGNOFF_CMD) signoff/rut.toml -j 4 --out build/signoff/rut $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory chain-flush CHAIN_FLUSH_STAGE=$(FINAL_STAGE) || status=1; exit $$status
 
 # CI: the checks of every landing, each step's log in build/ci

@@ -111,5 +111,5 @@ reason = "TRST clears the TAP asynchronously as IEEE 1149.1 has it; the controll
 # ---- supply feed: the M9 straps under each 16 um bump pad of the 50 um checkerboard array,
 # as flow/pdn.tcl writes them to build/pnr/power_sources.toml for the current outline
 [power]
-sources.VDD = [["M9", 19.080, 16.150], ["M9", 11.080, 16.150], ["M9", 123.080, 16.150], ["M9", 115.080, 16.150], ["M9", 219.080, 16.150], ["M9", 211.080, 16.150], ["M9", 75.080, 66.150], ["M9", 67.080, 66.150], ["M9", 171.080, 66.150], ["M9", 163.080, 66.150], ["M9", 19.080, 116.150], ["M9", 11.080, 116.150], ["M9", 123.080, 116.150], ["M9", 115.080, 116.150], ["M9", 219.080, 116.150], ["M9", 211.080, 116.150]]
-sources.VSS = [["M9", 71.080, 16.150], ["M9", 63.080, 16.150], ["M9", 175.080, 16.150], ["M9", 167.080, 16.150], ["M9", 23.080, 66.150], ["M9", 15.080, 66.150], ["M9", 119.080, 66.150], ["M9", 111.080, 66.150], ["M9", 223.080, 66.150], ["M9", 215.080, 66.150], ["M9", 71.080, 116.150], ["M9", 63.080, 116.150], ["M9", 175.080, 116.150], ["M9", 167.080, 116.150]]
+sources.VDD = [["M9", 27.080, 16.285], ["M9", 19.080, 16.285], ["M9", 123.080, 16.285], ["M9", 115.080, 16.285], ["M9", 227.080, 16.285], ["M9", 219.080, 16.285], ["M9", 75.080, 66.285], ["M9", 67.080, 66.285], ["M9", 171.080, 66.285], ["M9", 163.080, 66.285], ["M9", 27.080, 116.285], ["M9", 19.080, 116.285], ["M9", 123.080, 116.285], ["M9", 115.080, 116.285], ["M9", 227.080, 116.285], ["M9", 219.080, 116.285]]
+sources.VSS = [["M9", 71.080, 16.285], ["M9", 63.080, 16.285], ["M9", 175.080, 16.285], ["M9", 167.080, 16.285], ["M9", 23.080, 66.285], ["M9", 15.080, 66.285], ["M9", 127.080, 66.285], ["M9", 119.080, 66.285], ["M9", 223.080, 66.285], ["M9", 215.080, 66.285], ["M9", 71.080, 116.285], ["M9", 63.080, 116.285], ["M9", 175.080, 116.285], ["M9", 167.080, 116.285]]
