@@ -18,10 +18,13 @@ floorplan, clocking), [doc/design_review.rst](doc/design_review.rst),
 
 ## Targets and results
 
-Figures are from the first whole sign-off run (`make signoff`, report in
-`build/signoff/rut`) on the RTL and flow of commit 6c9911f, LANES = 2. The
-design is **not signed off**: that run ended SIGNOFF FAIL on the items under
-"Open items".
+Figures are from the first whole sign-off run (`make signoff`), made on the
+layout of the RTL of commit fea1c5e with the flow and bench of commit 51fee1f,
+LANES = 2. The link manager's last commit (efb9456) moved one register's capture
+out of its reset block, which changed the netlist and the outline slightly; a
+second whole run on the present commit was cut off by the end of the session,
+so its figures are not here. The design is **not signed off**: the first run
+ended SIGNOFF FAIL on the items under "Open items".
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -33,17 +36,19 @@ design is **not signed off**: that run ended SIGNOFF FAIL on the items under
 | BIST, all nine macros | < 40,000 cycles | 24,579 | met |
 | size | about 50,000 placed instances | 71,879 placed (63,422 synthesized) | estimate; LANES = 2 is nearest |
 | SLVT share | <= 28% of cells | 1.2% | met |
-| outline | 1.8:1, 54% | 238.14 x 132.30 um, 53.99% over the core less the keep-out | met |
+| outline | 1.8:1, 54% | 238.57 x 132.57 um, 53.99% over the core less the keep-out (present layout) | met |
 | keep-out, pin edges, layers | as specified | own checks pass; routing on M1 to M7 | met |
 | static IR drop at burst power | <= 2.4% per rail | 3.99% VDD, 3.43% VSS (run read an older bump map) | open |
 | scan | 16 chains within 2%, lockup latches | 845 to 846 flops, 6 lockup latches; flush passes on the routed netlist | met |
 | DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass | met |
 | mutants | 85% of 30, 70% of 20 control | 73.3% of 30; control met | open |
 
-RTL freeze: the RTL is frozen at commit 6c9911f. The outline that 54%
+RTL freeze: the RTL is frozen at commit efb9456; a later RTL change needs a
+reason from a report, a review or a failing test. The outline that 54%
 utilisation gives for it (cells, taps and macros over the core less the
-keep-out, 1.8:1) is a die of 238.14 x 132.30 um (31,506 um2), core 235.98 x
-130.14 um.
+keep-out, 1.8:1) is a die of 238.57 x 132.57 um (31,627 um2), core 236.41 x
+130.41 um. Its layout, rebuilt in CI, routes with setup +127.8 ps and hold
++6.7 ps by the flow's own report (not sign-off figures).
 
 ## Test
 
@@ -69,9 +74,11 @@ Python 3 with pytest are also used.
 Each stands in `signoff/pending` with its figure.
 
 - **IR drop** (`rut:ir`): 3.99% on VDD and 3.43% on VSS against 2.4%, worst
-  at the count-bank macros in the north row. The run read feed points of the
-  previous outline (the bump map is pasted from `build/pnr/power_sources.toml`
-  into `signoff/rut.toml`); it is being judged again on the present map.
+  at the count-bank macros in the north row. The run read feed points of an
+  older outline (the bump map is pasted from `build/pnr/power_sources.toml` into
+  `signoff/rut.toml`, and the own check `power_sources` now holds them equal);
+  the present map has not been judged yet. If the drop stays high, the north
+  row needs denser M5/M6 straps over the count-bank macros.
 - **Mutants** (`rut:mutants:all`): 22 of 30 caught. Survivors: MISR signature
   bits (the bench prints BIST signatures but holds no expected value), the link
   sequencer's select, the peek start flag, a lane's product bit, the bank's
