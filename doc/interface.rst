@@ -584,6 +584,56 @@ again. A request that rises after the reset starts BIST as usual. A lone
 ``trst_n`` during BIST lets it finish, but drops the request, so done is not
 shown.
 
+Algorithm. Each memory is tested on whole raw words (the list memory without
+its SEC-DED code), with N words of n bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - N x n
+     - backgrounds
+     - LFSR polynomial constant P
+     - seed S
+   * - count banks 0 to 7
+     - 128 x 64
+     - 16
+     - 0xB000_0000_0000_0001
+     - 0x9E37_79B9_7F4A_7C15
+   * - list memory
+     - 2,048 x 39
+     - 1
+     - 0x00_0000_0011
+     - 0x4B_3C96_A5E1
+
+The LFSR is a Galois register of n bits: one step shifts the word one bit up
+(bit 0 becomes 0), and when the bit shifted out of bit n-1 was 1 it XORs P
+into the result. The data backgrounds are D0 = S and Dk+1 = step(Dk). For each
+background D in turn the memory runs March C-, where up is address 0 to N-1
+and down is N-1 to 0, and ~D is the bitwise inverse of D:
+
+.. code-block:: text
+
+   up (w D); up (r D, w ~D); up (r ~D, w D); down (r D, w ~D); down (r ~D, w D); up (r D)
+
+A pseudo-random pass follows: words 0 to N-1 are written in turn with R0 = S,
+Ra+1 = step(Ra), then read back in the same order. Every read is compared
+with the word the algorithm wrote there; the first read that differs gives
+the first failing address. Every read word, good or not, also enters the
+memory's 16-bit MISR (x^16 + x^12 + x^3 + x + 1), in the order of the reads
+above. The MISR starts at 0 at the start of the run; for each read word w:
+
+.. code-block:: text
+
+   fold = XOR of the 16-bit slices of w, zero-extended to 64 bits (w[15:0] ^ w[31:16] ^ ...)
+   sig  = {sig[14:0], 0} ^ (sig[15] ? 0x100B : 0) ^ fold
+
+A count bank enters 16 x 5 x 128 + 128 = 10,368 words and the list memory
+5 x 2,048 + 2,048 = 12,288. Fault-free memories give the signatures 0x86DC
+(each count bank) and 0x2F10 (list memory). The banks take 20,754 cycles and
+the list memory 24,578, one operation a cycle; all nine run in parallel and the
+run takes 24,579 cycles.
+
 MBIST_STATUS, shifted out least significant bit first:
 
 .. list-table::

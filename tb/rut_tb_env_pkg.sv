@@ -57,6 +57,8 @@ package rut_tb_env_pkg;
   localparam int VIC_LATENCY_IDLE = 60;
   localparam int VIC_LATENCY_MAX = 4000;
   localparam int BIST_LIMIT = 40000;
+  // ring_clk period while PEEK_UNIT writes race the list manager
+  localparam real RACE_RING_NS = 0.7;
 
   class rut_tb_env;
     virtual rut_tb_if vif;
@@ -272,6 +274,9 @@ package rut_tb_env_pkg;
     longint dec_xfers = 0;
     longint stall_cycles = 0;
     longint stall_tol = 0;
+    longint port_xfers [4];
+    longint port_stall_edge [4] = '{-1, -1, -1, -1};
+    longint port_xfers_at_stall [4];
     longint first_ready_edge = -1;
     bit in_reset = 1;
     int reset_edges = 0;
@@ -446,6 +451,14 @@ package rut_tb_env_pkg;
         stall_cycles++;
         model.busy_until = cyc + 1000;
       end
+
+      // first stall of each port since the bench cleared its edge
+      for (int i = 0; i < 4; i++) begin
+        if (drv_dec[i] && !s_dec_ready[i] && ready_seen && port_stall_edge[i] < 0) begin
+          port_stall_edge[i] = cyc;
+          port_xfers_at_stall[i] = port_xfers[i];
+        end
+      end
       model.dec_edge(cyc, dec_x, units, amounts);
       for (int i = 0; i < 4; i++) begin
         if (dec_x[i] && int'(units[i]) == trace_unit) begin
@@ -459,6 +472,7 @@ package rut_tb_env_pkg;
             xfer_edge[drv_dec_id[i]] = cyc;
           end
           dec_xfers++;
+          port_xfers[i]++;
           drv_dec[i] = 0;
         end
       end
@@ -688,7 +702,8 @@ package rut_tb_env_pkg;
       OP_READ,
       OP_PEEK,
       OP_PEEK_LINK,
-      OP_PEEK_COUNT
+      OP_PEEK_COUNT,
+      OP_PEEK_RESTART
     } ring_op_e;
 
     typedef struct {
@@ -750,6 +765,15 @@ package rut_tb_env_pkg;
     task peek_link(input int unsigned u, output logic [31:0] pl);
       int id;
       ring_do(OP_PEEK_LINK, '0, 32'(u), id);
+      pl = ring_res2[id];
+    endtask
+
+    // peek of unit first, at once restarted on unit second; the answers are second's
+    task peek_restart(input int unsigned first, input int unsigned second, output logic [31:0] pc,
+                      output logic [31:0] pl);
+      int id;
+      ring_do(OP_PEEK_RESTART, '0, {5'd0, 11'(second), 5'd0, 11'(first)}, id);
+      pc = ring_res0[id];
       pl = ring_res2[id];
     endtask
 
@@ -880,6 +904,12 @@ package rut_tb_env_pkg;
           OP_PEEK_LINK: begin
             srv_write(A_PEEK_UNIT, req.data);
             srv_peek_read(A_PEEK_LINK, req.data, d2);
+          end
+          OP_PEEK_RESTART: begin
+            srv_write(A_PEEK_UNIT, req.data[10:0]);
+            srv_write(A_PEEK_UNIT, req.data[26:16]);
+            srv_peek_read(A_PEEK_LINK, req.data[26:16], d2);
+            srv_peek_read(A_PEEK_COUNT, req.data[26:16], d0);
           end
           default: begin
             srv_write(A_PEEK_UNIT, req.data);
@@ -1037,12 +1067,12 @@ package rut_tb_env_pkg;
       logic [271:0] raw;
     } bist_status_t;
 
-    // 256-bit status; memory 8's signature lies beyond bit 255 and is not read
+    // the whole 272-bit status
     task mbist_status(output bist_status_t st);
       logic [271:0] dout;
       logic [3:0] cap;
       tap_ir(IR_MBIST_STATUS, cap);
-      tap_dr(256, '0, dout);
+      tap_dr(272, '0, dout);
       st.raw = dout;
       st.done = dout[0];
       st.running = dout[1];
@@ -1052,7 +1082,7 @@ package rut_tb_env_pkg;
       for (int m = 0; m < 9; m++) begin
         st.fail[m] = dout[20 + 28 * m];
         st.addr[m] = dout[21 + 28 * m +: 11];
-        st.sig[m] = (m < 8) ? 32'(dout[32 + 28 * m +: 16]) : 0;
+        st.sig[m] = dout[32 + 28 * m +: 16];
       end
     endtask
 
@@ -1714,6 +1744,7 @@ package rut_tb_env_pkg;
 
     // 4, 5: memory BIST through the TAP
     longint ready_rose_at = -1;
+    bist_fault_t no_fault = '{en: 0, addr: 0, bit_index: 0, value: 0};
     bit all_ready = 0;
 
     function void watch_outputs();
@@ -1765,7 +1796,7 @@ package rut_tb_env_pkg;
           expect_true("BIST: no handshake while running",
                       first_high_after < 0 || first_high_after > tap_capture_cyc - longint'(4.0 * tck_period_ns / clk_period_ns),
                       $sformatf("an output was high at cycle %0d, status captured at %0d", first_high_after, tap_capture_cyc));
-          expect_true("BIST: fields read 0 until done", st.raw[255:4] == '0, "fields non-zero before done");
+          expect_true("BIST: fields read 0 until done", st.raw[271:4] == '0, "fields non-zero before done");
         end
       end
       expect_eq("BIST: done", st.done, 1);
@@ -1831,9 +1862,10 @@ package rut_tb_env_pkg;
       for (int m = 0; m < 9; m++) begin
         expect_eq($sformatf("BIST: memory %0d fail", m), st.fail[m], 0);
         expect_eq($sformatf("BIST: memory %0d first failing address", m), st.addr[m], 0);
+        expect_eq($sformatf("BIST: memory %0d signature", m), st.sig[m], bist_expected(m, no_fault));
       end
-      note($sformatf("BIST: signatures %04h %04h %04h %04h %04h %04h %04h %04h (list memory's lies beyond bit 255)",
-                     st.sig[0], st.sig[1], st.sig[2], st.sig[3], st.sig[4], st.sig[5], st.sig[6], st.sig[7]));
+      note($sformatf("BIST: signatures %04h %04h %04h %04h %04h %04h %04h %04h, list memory %04h",
+                     st.sig[0], st.sig[1], st.sig[2], st.sig[3], st.sig[4], st.sig[5], st.sig[6], st.sig[7], st.sig[8]));
       note($sformatf("BIST: outputs low for %0d cycles, status cycles %0d", high_at - low_at, st.cycles));
       expect_true("BIST: lists initialised after the run", high_at - low_at >= longint'(st.cycles) + INIT_CYCLES - 16 &&
                   high_at - low_at <= longint'(st.cycles) + INIT_CYCLES + 200,
@@ -1867,19 +1899,30 @@ package rut_tb_env_pkg;
       end
     endtask
 
+    // a stuck cell in one memory of each kind
+    task set_stuck(input int unsigned m, input int unsigned addr, input int unsigned bit_index, input bit value,
+                   ref bist_fault_t fault [9]);
+      rut_fault_pkg::stuck_en[m] = 1;
+      rut_fault_pkg::stuck_addr[m] = addr;
+      rut_fault_pkg::stuck_bit[m] = bit_index;
+      rut_fault_pkg::stuck_val[m] = value;
+      fault[m].en = 1;
+      fault[m].addr = addr;
+      fault[m].bit_index = bit_index;
+      fault[m].value = value;
+    endtask
+
     task test_mbist_fault();
       bist_status_t st;
       longint low_at;
       longint high_at;
+      bist_fault_t fault [9];
       init_block();
-      rut_fault_pkg::stuck_en[5] = 1;
-      rut_fault_pkg::stuck_addr[5] = 77;
-      rut_fault_pkg::stuck_bit[5] = 9;
-      rut_fault_pkg::stuck_val[5] = 1'b1;
-      rut_fault_pkg::stuck_en[8] = 1;
-      rut_fault_pkg::stuck_addr[8] = 1500;
-      rut_fault_pkg::stuck_bit[8] = 30;
-      rut_fault_pkg::stuck_val[8] = 1'b0;
+      foreach (fault[m]) begin
+        fault[m] = no_fault;
+      end
+      set_stuck(5, 77, 9, 1'b1, fault);
+      set_stuck(8, 1500, 30, 1'b0, fault);
       run_bist(st, low_at, high_at);
       figure("mbist_fault_cycles", st.cycles);
       expect_eq("BIST fault: pass", st.pass, 0);
@@ -1895,7 +1938,16 @@ package rut_tb_env_pkg;
           expect_eq($sformatf("BIST fault: memory %0d address 0", m), st.addr[m], 0);
         end
       end
-      note($sformatf("BIST fault: bank 5 signature %04h, bank 4 signature %04h", st.sig[5], st.sig[4]));
+      // the faulted memories' signatures follow their faulty read data
+      for (int m = 0; m < 9; m++) begin
+        expect_eq($sformatf("BIST fault: memory %0d signature", m), st.sig[m], bist_expected(m, fault[m]));
+        if (fault[m].en) begin
+          expect_true($sformatf("BIST fault: memory %0d signature differs from a good memory's", m),
+                      st.sig[m] != bist_expected(m, no_fault), $sformatf("signature %04h", st.sig[m]));
+        end
+      end
+      note($sformatf("BIST fault: bank 5 signature %04h, bank 4 signature %04h, list memory %04h", st.sig[5], st.sig[4],
+                     st.sig[8]));
       rut_fault_pkg::stuck_en[5] = 0;
       rut_fault_pkg::stuck_en[8] = 0;
     endtask
@@ -2177,7 +2229,8 @@ package rut_tb_env_pkg;
       check_counters(0, "order end");
     endtask
 
-    // 7: band moves at small capacity with every port saturated, then directed list events
+    // 7: band moves at small capacity with every port saturated, directed list events, one bank
+    // under back-pressure, and peeks restarted while the list manager is busy
     task walk_one(input int unsigned b, input string what);
       bit seen [UNITS];
       walk_band(b, 1, 0, what, seen);
@@ -2353,6 +2406,117 @@ package rut_tb_env_pkg;
       walk_lists(1, 300, "lists: end");
       reg_read(A_CNT_MOVE, v);
       expect_eq("lists: CNT_MOVE over the directed events", v, model.n_move);
+      bank_backpressure(e);
+    endtask
+
+    // Back-pressure of one bank: at C = 32 every decrement of a listed unit below C moves it,
+    // and three other banks keep the list manager busy. Port 0 then sends bank 1 one
+    // decrement a cycle; before its first stall the bank must have taken its queue and its
+    // event slots (the band divider stages and the event FIFO), and the port's intake slot one
+    // more. Afterwards nothing may be lost.
+    task bank_backpressure(input int unsigned e);
+      int unsigned units [$];
+      longint xfers0;
+      longint t;
+      int unsigned bound;
+      close_listed();
+      set_capacity(32);
+      for (int k = 0; k < 32; k++) begin
+        for (int b = 1; b <= 4; b++) begin
+          units.push_back(8 * k + b);
+        end
+      end
+      open_units(units, 31, 31, e, e);
+      set_pool(units);
+      gen_amt_lo = 1;
+      gen_amt_hi = 1;
+      gen_duty = 100;
+      for (int p = 1; p < 4; p++) begin
+        gen_dec_bank[p] = p + 1;
+        gen_dec_on[p] = 1;
+      end
+      clk_wait(300);
+      port_stall_edge[0] = -1;
+      xfers0 = port_xfers[0];
+      t = cyc + 4;
+      for (int i = 0; i < 60; i++) begin
+        void'(push_dec(0, 8 * (i % 32) + 1, 1, t + i));
+      end
+      clk_wait(200);
+      bound = rut_pkg::QUEUE_DEPTH + rut_pkg::EVQ_DEPTH + rut_pkg::BAND_W + 1;
+      expect_true("lists: port 0 stalled on a bank held up by list moves", port_stall_edge[0] >= t,
+                  "no stall of port 0");
+      expect_true("lists: a congested bank fills its queue and event slots before it stalls a port",
+                  port_xfers_at_stall[0] - xfers0 >= bound,
+                  $sformatf("%0d decrements accepted before the first stall, at least %0d expected",
+                            port_xfers_at_stall[0] - xfers0, bound));
+      note($sformatf("lists: back-pressure after %0d decrements to one bank", port_xfers_at_stall[0] - xfers0));
+      drain(2000);
+      walk_lists(1, 300, "lists: after back-pressure");
+      foreach (units[i]) begin
+        if (i % 4 == 0) begin
+          check_unit(units[i], "lists: bank under back-pressure");
+        end
+      end
+      check_counters(0, "lists: after back-pressure");
+      peek_race(e);
+    endtask
+
+    // A write of PEEK_UNIT while a peek waits on the busy list manager drops the earlier
+    // answers: with moves queued in three banks, unit X (listed) and unit Y (free) are peeked
+    // back to back in both orders, and PEEK_LINK and PEEK_COUNT must show the second unit.
+    task peek_race(input int unsigned e);
+      int unsigned listed [$];
+      int unsigned free_units [$];
+      int unsigned units [$];
+      logic [31:0] pc;
+      logic [31:0] pl;
+      real ring_saved;
+      close_listed();
+      for (int k = 0; k < 16; k++) begin
+        listed.push_back(8 * (100 + k) + 5 + (k % 3));
+        free_units.push_back(8 * (120 + k) + 7);
+      end
+      open_units(listed, 20, 20, e, e);
+      foreach (free_units[i]) begin
+        void'(push_close(free_units[i]));
+      end
+      wait_idle();
+      for (int k = 0; k < 32; k++) begin
+        for (int b = 1; b <= 3; b++) begin
+          units.push_back(8 * k + b);
+        end
+      end
+      open_units(units, 31, 31, e, e);
+      set_pool(units);
+      for (int p = 1; p < 4; p++) begin
+        gen_dec_bank[p] = p;
+        gen_dec_on[p] = 1;
+      end
+      clk_wait(300);
+      // a ring clock faster than clk brings the second write within the list manager's answer time
+      ring_saved = ring_period_ns;
+      ring_period_ns = RACE_RING_NS;
+      for (int i = 0; i < 32; i++) begin
+        int unsigned x;
+        int unsigned y;
+        x = listed[i % 16];
+        y = free_units[(i * 5) % 16];
+        if (i % 2 == 0) begin
+          peek_restart(x, y, pc, pl);
+          expect_eq("lists: restarted peek answers the second unit (state)", pl[1:0], 0);
+          expect_eq("lists: restarted peek answers the second unit (count)", pc[18:0], 0);
+        end else begin
+          peek_restart(y, x, pc, pl);
+          expect_eq("lists: restarted peek answers the second unit (state)", pl[1:0], 1);
+          expect_eq("lists: restarted peek answers the second unit (band)", pl[6:2], band_of(20, model.cap));
+          expect_eq("lists: restarted peek answers the second unit (count)", pc[18:0], 20);
+        end
+      end
+      ring_period_ns = ring_saved;
+      traffic_off();
+      drain(1000);
+      check_counters(0, "lists: after the peek race");
     endtask
 
     // 8: victim selection on a quiescent block against the exact model
@@ -2412,6 +2576,40 @@ package rut_tb_env_pkg;
         open_now(1001 + 2 * step + 2, c2, (e - int'(a2) - step) & 8191);
         victim_check($sformatf("%s: C %0d counts %0d/%0d ages %0d/%0d", what, cap, c1, c2, a1, a2 + step), e, VIC_LATENCY_MAX);
       end
+    endtask
+
+    // two candidates, the later one (band order) ahead by the smallest score step that its
+    // partner's age allows: an exact comparison picks the later one
+    task near_tie_case(input int unsigned cap, input int unsigned e, input string what);
+      int unsigned c0;
+      int unsigned c1;
+      int unsigned a0;
+      int unsigned a1;
+      longint unsigned cross1;
+      longint unsigned step0;
+      bit found;
+      found = 0;
+      for (int tries = 0; tries < 2000 && !found; tries++) begin
+        c0 = rng.range(1, cap - 1);
+        c1 = rng.range(1, cap - 1);
+        if (band_of(c0, cap) >= band_of(c1, cap)) begin
+          continue;
+        end
+        a1 = rng.range(1, 8191);
+        cross1 = 64'(a1) * 64'(cap - c1) * 64'(c0);
+        step0 = 64'(cap - c0) * 64'(c1);
+        a0 = (cross1 - 1) / step0;
+        found = (a0 >= 1 && a0 <= 8191);
+      end
+      if (!found) begin
+        fail($sformatf("%s: no near tie found at C = %0d", what, cap));
+        return;
+      end
+      fresh_lists(cap);
+      open_now(1100, c0, (e - a0) & 8191);
+      open_now(1101, c1, (e - a1) & 8191);
+      victim_check($sformatf("%s: C %0d counts %0d/%0d ages %0d/%0d", what, cap, c0, c1, a0, a1), e, VIC_LATENCY_IDLE);
+      expect_eq($sformatf("%s: the later candidate wins", what), answers[$].unit, 1101);
     endtask
 
     task random_round(input int unsigned cap, input int unsigned e, input int n, input string what);
@@ -2518,6 +2716,9 @@ package rut_tb_env_pkg;
       tie_case(CAP_RESET, e, "victim: random tie");
       tie_case(600, e, "victim: random tie");
       tie_case(97, e, "victim: random tie");
+      for (int r = 0; r < 40; r++) begin
+        near_tie_case(600 + 100 * (r / 8), e, "victim: near tie");
+      end
       for (int r = 0; r < 6; r++) begin
         random_round(CAP_RESET, e, 24, "victim: random round");
       end
@@ -2901,6 +3102,16 @@ package rut_tb_env_pkg;
       expect_true("ring: read return after the data were returned is busy",
                   back.size() == 1 && back[0].len == 6 && back[0].raw[47:0] == frames[0],
                   "read return not passed unchanged");
+
+      // a write posts no data: a read return after it, once its handshake is over, stays busy
+      reg_write(A_EPOCH_SHIFT, 16);
+      clk_wait(100);
+      frames.delete();
+      frames.push_back({cmd_byte(2'b11, NODE), 8'hC3, 32'h3C3C_C3C3});
+      ring_burst(frames, 1, back);
+      expect_true("ring: read return after a write is busy",
+                  back.size() == 1 && back[0].len == 6 && back[0].raw[47:0] == frames[0],
+                  "read return filled after a write");
 
       // a write right after an accepted write is refused, a retry succeeds
       refused_second = 0;

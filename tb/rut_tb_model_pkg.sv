@@ -82,6 +82,97 @@ package rut_tb_model_pkg;
     endfunction
   endclass
 
+  // memory BIST algorithm of the specification: memory kinds and the MISR over the read data
+  localparam logic [15:0] MISR_POLY = 16'h100B;
+  localparam int unsigned RF_WORDS = 128;
+  localparam int unsigned RF_BITS = 64;
+  localparam int unsigned RF_BACKGROUNDS = 16;
+  localparam logic [63:0] RF_LFSR_POLY = 64'hB000_0000_0000_0001;
+  localparam logic [63:0] RF_LFSR_SEED = 64'h9E37_79B9_7F4A_7C15;
+  localparam int unsigned LINK_WORDS = 2048;
+  localparam int unsigned LINK_BITS = 39;
+  localparam int unsigned LINK_BACKGROUNDS = 1;
+  localparam logic [63:0] LINK_LFSR_POLY = 64'h00_0000_0011;
+  localparam logic [63:0] LINK_LFSR_SEED = 64'h4B_3C96_A5E1;
+
+  // a stuck-at cell seen by every read of its word
+  typedef struct {
+    bit en;
+    int unsigned addr;
+    int unsigned bit_index;
+    bit value;
+  } bist_fault_t;
+
+  function automatic logic [63:0] width_mask(input int unsigned bits);
+    return (bits >= 64) ? '1 : ((64'd1 << bits) - 64'd1);
+  endfunction
+
+  // Galois LFSR step: shift towards the top bit, the bit shifted out selects the polynomial
+  function automatic logic [63:0] lfsr_next(input logic [63:0] value, input int unsigned bits,
+                                            input logic [63:0] poly);
+    logic [63:0] shifted;
+    shifted = (value << 1) & width_mask(bits);
+    return value[bits - 1] ? (shifted ^ poly) : shifted;
+  endfunction
+
+  // one read word into the MISR: fold to 16 bits, then shift and add
+  function automatic logic [15:0] misr_next(input logic [15:0] sig, input logic [63:0] word);
+    logic [15:0] folded;
+    logic [15:0] shifted;
+    folded = word[15:0] ^ word[31:16] ^ word[47:32] ^ word[63:48];
+    shifted = {sig[14:0], 1'b0} ^ (sig[15] ? MISR_POLY : 16'h0000);
+    return shifted ^ folded;
+  endfunction
+
+  function automatic logic [63:0] bist_read(input logic [63:0] word, input int unsigned addr,
+                                            input bist_fault_t fault);
+    logic [63:0] value;
+    value = word;
+    if (fault.en && fault.addr == addr) begin
+      value[fault.bit_index] = fault.value;
+    end
+    return value;
+  endfunction
+
+  // signature of one memory after a whole run: per background D, the reads of March C-
+  // (up r D, up r ~D, down r D, down r ~D, up r D), then the pseudo-random pass read back
+  function automatic logic [15:0] bist_signature(input int unsigned words, input int unsigned bits,
+                                                 input int unsigned backgrounds, input logic [63:0] poly,
+                                                 input logic [63:0] seed, input bist_fault_t fault);
+    logic [15:0] sig;
+    logic [63:0] background;
+    logic [63:0] word;
+    logic [63:0] mask;
+    int unsigned addr;
+    sig = '0;
+    mask = width_mask(bits);
+    background = seed;
+    for (int unsigned b = 0; b < backgrounds; b++) begin
+      for (int unsigned element = 1; element <= 5; element++) begin
+        for (int unsigned i = 0; i < words; i++) begin
+          addr = (element == 3 || element == 4) ? words - 1 - i : i;
+          word = (element == 2 || element == 4) ? (~background & mask) : background;
+          sig = misr_next(sig, bist_read(word, addr, fault));
+        end
+      end
+      background = lfsr_next(background, bits, poly);
+    end
+    word = seed;
+    for (int unsigned i = 0; i < words; i++) begin
+      sig = misr_next(sig, bist_read(word, i, fault));
+      word = lfsr_next(word, bits, poly);
+    end
+    return sig;
+  endfunction
+
+  // memory m: 0 to 7 count banks, 8 list memory
+  function automatic logic [15:0] bist_expected(input int unsigned m, input bist_fault_t fault);
+    if (m < 8) begin
+      return bist_signature(RF_WORDS, RF_BITS, RF_BACKGROUNDS, RF_LFSR_POLY, RF_LFSR_SEED, fault);
+    end
+    return bist_signature(LINK_WORDS, LINK_BITS, LINK_BACKGROUNDS, LINK_LFSR_POLY, LINK_LFSR_SEED, fault);
+  endfunction
+
   typedef struct {
     longint at_edge;
     int unsigned unit;
