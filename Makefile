@@ -75,7 +75,7 @@ $(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/rut.v flow/floorplan.tcl $(SDC) $(PNR_C
 $(PNR_DIR)/2_scan_swap.odb: $(PNR_DIR)/1_floorplan.odb flow/scan_swap.tcl
 	$(call pnr_stage,2_scan_swap,scan_swap)
 
-$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan_swap.odb flow/pdn.tcl
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan_swap.odb flow/pdn.tcl flow/pdn_grid.tcl
 	$(call pnr_stage,3_pdn,pdn)
 
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_pdn.odb flow/place.tcl

@@ -85,3 +85,13 @@ $(VIEWS_DIR)/rut_%.lib: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC) $(BA
 
 $(VIEWS_DIR)/rut_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC) $(BACKEND_COMMON)
 	$(call view_session,sdc_$*)
+
+# Grid trial on the routed layout: PDN_TRIAL='set pdn_top_straps {...}' changes a strap set;
+# the DEF and feed points in TRIAL_DIR serve an ir run of a scratch configuration.
+TRIAL_DIR ?= build/pdn-trial
+.PHONY: pdn-trial
+pdn-trial:
+	@mkdir -p $(TRIAL_DIR)
+	TRIAL_STAGE=$(FINAL_STAGE) TRIAL_DIR=$(TRIAL_DIR) $(PNR_CMD) -log $(TRIAL_DIR)/pdn_trial.log flow/pdn_trial.tcl > /dev/null \
+	  || (tail -20 $(TRIAL_DIR)/pdn_trial.log; exit 1)
+	@grep -h "^pdn" $(TRIAL_DIR)/pdn_trial.log
