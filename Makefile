@@ -22,7 +22,7 @@ $(LINK_LEF): flow/derive_views.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) flow/derive_views.py $(KIT_LINK_LEF) $@
 
-.PHONY: all synth floorplan scan_swap pdn place scan_stitch report picture early checks check-lanes check-fail equiv \
+.PHONY: all synth floorplan scan_swap pdn place scan_stitch report picture layout-picture early checks check-lanes check-fail equiv \
   model-test bench signoff-function signoff ci
 
 all: scan_stitch

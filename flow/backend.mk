@@ -24,7 +24,7 @@ FINAL_STAGE ?= 9_final
 # Database edits of a functional ECO, sourced ahead of its repair; empty for a timing ECO.
 ECO_SCRIPT ?=
 
-.PHONY: cts grt route finish gds eco views
+.PHONY: cts grt route finish gds eco views layout-picture
 
 # Each stage prints its slack in every scene; a failing one shows the end of its log.
 stage_summary = @grep -h -E "^$(1): |router violations" $(PNR_DIR)/$(1).log
@@ -67,6 +67,12 @@ $(PNR_DIR)/rut.gds: $(PNR_DIR)/$(FINAL_STAGE).odb flow/gds.py
 	  --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(PNR_DIR)/gds.log 2>&1 \
 	  || (tail -20 $(PNR_DIR)/gds.log; exit 1)
 	@grep -h "^gds:" $(PNR_DIR)/gds.log
+
+# routed layout with its wires and grid, of the stage the GDS is made from
+layout-picture: runs/layout.png
+
+runs/layout.png: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
+	PICTURE_WIRES=1 PICTURE_DEF=$(PNR_DIR)/$(FINAL_STAGE).def PICTURE_PNG=$@ $(PICTURE_CMD) flow/picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1
 
 # hand-off views: abstract, Liberty at each corner, and the constraints of each mode with this tree
 VIEWS_DIR := $(PNR_DIR)/views

@@ -1,4 +1,4 @@
-# Picture of a layout stage (openroad -gui, offscreen): PICTURE_DEF to PICTURE_PNG.
+# Picture of a layout stage (openroad -gui, offscreen): PICTURE_DEF to PICTURE_PNG; PICTURE_WIRES shows the wires.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -11,8 +11,15 @@ set die [$block getDieArea]
 set scale [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $scale} }]
 
-# cells and macros over the outline, without wires
-gui::set_display_controls "Nets/*" visible false
+# cells and macros over the outline; with PICTURE_WIRES the routing and grid too
+if {![info exists ::env(PICTURE_WIRES)]} {
+  gui::set_display_controls "Nets/*" visible false
+} else {
+  # the supply-only M8/M9 mesh covers two thirds of the die and would hide the routing
+  foreach layer {V7 M8 V8 M9} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+}
 gui::set_display_controls "Tracks/*" visible false
 gui::fit
 save_image -area $area -resolution 0.2 $::env(PICTURE_PNG)

@@ -109,7 +109,7 @@ from = ["trst_n"]
 reason = "TRST clears the TAP asynchronously as IEEE 1149.1 has it; the controller leaves Test-Logic-Reset only on TMS low at a TCK edge after the release"
 
 # ---- supply feed: the M9 straps under each 16 um bump pad of the 50 um checkerboard array,
-# as flow/pdn.tcl writes them to build/pnr/power_sources.toml for the current outline
+# as flow/pdn_grid.tcl writes them to build/pnr/power_sources.toml for the current outline
 [power]
-sources.VDD = [["M9", 27.080, 16.285], ["M9", 19.080, 16.285], ["M9", 123.080, 16.285], ["M9", 115.080, 16.285], ["M9", 227.080, 16.285], ["M9", 219.080, 16.285], ["M9", 75.080, 66.285], ["M9", 67.080, 66.285], ["M9", 171.080, 66.285], ["M9", 163.080, 66.285], ["M9", 27.080, 116.285], ["M9", 19.080, 116.285], ["M9", 123.080, 116.285], ["M9", 115.080, 116.285], ["M9", 227.080, 116.285], ["M9", 219.080, 116.285]]
-sources.VSS = [["M9", 71.080, 16.285], ["M9", 63.080, 16.285], ["M9", 175.080, 16.285], ["M9", 167.080, 16.285], ["M9", 23.080, 66.285], ["M9", 15.080, 66.285], ["M9", 127.080, 66.285], ["M9", 119.080, 66.285], ["M9", 223.080, 66.285], ["M9", 215.080, 66.285], ["M9", 71.080, 116.285], ["M9", 63.080, 116.285], ["M9", 175.080, 116.285], ["M9", 167.080, 116.285]]
+sources.VDD = [["M9", 27.080, 9.285], ["M9", 27.080, 11.285], ["M9", 27.080, 13.285], ["M9", 27.080, 15.285], ["M9", 27.080, 17.285], ["M9", 27.080, 19.285], ["M9", 27.080, 21.285], ["M9", 27.080, 23.285], ["M9", 21.080, 9.285], ["M9", 21.080, 11.285], ["M9", 21.080, 13.285], ["M9", 21.080, 15.285], ["M9", 21.080, 17.285], ["M9", 21.080, 19.285], ["M9", 21.080, 21.285], ["M9", 21.080, 23.285], ["M9", 15.080, 9.285], ["M9", 15.080, 11.285], ["M9", 15.080, 13.285], ["M9", 15.080, 15.285], ["M9", 15.080, 17.285], ["M9", 15.080, 19.285], ["M9", 15.080, 21.285], ["M9", 15.080, 23.285], ["M9", 123.080, 9.285], ["M9", 123.080, 11.285], ["M9", 123.080, 13.285], ["M9", 123.080, 15.285], ["M9", 123.080, 17.285], ["M9", 123.080, 19.285], ["M9", 123.080, 21.285], ["M9", 123.080, 23.285], ["M9", 117.080, 9.285], ["M9", 117.080, 11.285], ["M9", 117.080, 13.285], ["M9", 117.080, 15.285], ["M9", 117.080, 17.285], ["M9", 117.080, 19.285], ["M9", 117.080, 21.285], ["M9", 117.080, 23.285], ["M9", 225.080, 9.285], ["M9", 225.080, 11.285], ["M9", 225.080, 13.285], ["M9", 225.080, 15.285], ["M9", 225.080, 17.285], ["M9", 225.080, 19.285], ["M9", 225.080, 21.285], ["M9", 225.080, 23.285], ["M9", 219.080, 9.285], ["M9", 219.080, 11.285], ["M9", 219.080, 13.285], ["M9", 219.080, 15.285], ["M9", 219.080, 17.285], ["M9", 219.080, 19.285], ["M9", 219.080, 21.285], ["M9", 219.080, 23.285], ["M9", 213.080, 9.285], ["M9", 213.080, 11.285], ["M9", 213.080, 13.285], ["M9", 213.080, 15.285], ["M9", 213.080, 17.285], ["M9", 213.080, 19.285], ["M9", 213.080, 21.285], ["M9", 213.080, 23.285], ["M9", 75.080, 59.285], ["M9", 75.080, 61.285], ["M9", 75.080, 63.285], ["M9", 75.080, 65.285], ["M9", 75.080, 67.285], ["M9", 75.080, 69.285], ["M9", 75.080, 71.285], ["M9", 75.080, 73.285], ["M9", 69.080, 59.285], ["M9", 69.080, 61.285], ["M9", 69.080, 63.285], ["M9", 69.080, 65.285], ["M9", 69.080, 67.285], ["M9", 69.080, 69.285], ["M9", 69.080, 71.285], ["M9", 69.080, 73.285], ["M9", 63.080, 59.285], ["M9", 63.080, 61.285], ["M9", 63.080, 63.285], ["M9", 63.080, 65.285], ["M9", 63.080, 67.285], ["M9", 63.080, 69.285], ["M9", 63.080, 71.285], ["M9", 63.080, 73.285], ["M9", 177.080, 59.285], ["M9", 177.080, 61.285], ["M9", 177.080, 63.285], ["M9", 177.080, 65.285], ["M9", 177.080, 67.285], ["M9", 177.080, 69.285], ["M9", 177.080, 71.285], ["M9", 177.080, 73.285], ["M9", 171.080, 59.285], ["M9", 171.080, 61.285], ["M9", 171.080, 63.285], ["M9", 171.080, 65.285], ["M9", 171.080, 67.285], ["M9", 171.080, 69.285], ["M9", 171.080, 71.285], ["M9", 171.080, 73.285], ["M9", 165.080, 59.285], ["M9", 165.080, 61.285], ["M9", 165.080, 63.285], ["M9", 165.080, 65.285], ["M9", 165.080, 67.285], ["M9", 165.080, 69.285], ["M9", 165.080, 71.285], ["M9", 165.080, 73.285], ["M9", 27.080, 109.285], ["M9", 27.080, 111.285], ["M9", 27.080, 113.285], ["M9", 27.080, 115.285], ["M9", 27.080, 117.285], ["M9", 27.080, 119.285], ["M9", 27.080, 121.285], ["M9", 27.080, 123.285], ["M9", 21.080, 109.285], ["M9", 21.080, 111.285], ["M9", 21.080, 113.285], ["M9", 21.080, 115.285], ["M9", 21.080, 117.285], ["M9", 21.080, 119.285], ["M9", 21.080, 121.285], ["M9", 21.080, 123.285], ["M9", 15.080, 109.285], ["M9", 15.080, 111.285], ["M9", 15.080, 113.285], ["M9", 15.080, 115.285], ["M9", 15.080, 117.285], ["M9", 15.080, 119.285], ["M9", 15.080, 121.285], ["M9", 15.080, 123.285], ["M9", 123.080, 109.285], ["M9", 123.080, 111.285], ["M9", 123.080, 113.285], ["M9", 123.080, 115.285], ["M9", 123.080, 117.285], ["M9", 123.080, 119.285], ["M9", 123.080, 121.285], ["M9", 123.080, 123.285], ["M9", 117.080, 109.285], ["M9", 117.080, 111.285], ["M9", 117.080, 113.285], ["M9", 117.080, 115.285], ["M9", 117.080, 117.285], ["M9", 117.080, 119.285], ["M9", 117.080, 121.285], ["M9", 117.080, 123.285], ["M9", 225.080, 109.285], ["M9", 225.080, 111.285], ["M9", 225.080, 113.285], ["M9", 225.080, 115.285], ["M9", 225.080, 117.285], ["M9", 225.080, 119.285], ["M9", 225.080, 121.285], ["M9", 225.080, 123.285], ["M9", 219.080, 109.285], ["M9", 219.080, 111.285], ["M9", 219.080, 113.285], ["M9", 219.080, 115.285], ["M9", 219.080, 117.285], ["M9", 219.080, 119.285], ["M9", 219.080, 121.285], ["M9", 219.080, 123.285], ["M9", 213.080, 109.285], ["M9", 213.080, 111.285], ["M9", 213.080, 113.285], ["M9", 213.080, 115.285], ["M9", 213.080, 117.285], ["M9", 213.080, 119.285], ["M9", 213.080, 121.285], ["M9", 213.080, 123.285]]
+sources.VSS = [["M9", 72.080, 9.285], ["M9", 72.080, 11.285], ["M9", 72.080, 13.285], ["M9", 72.080, 15.285], ["M9", 72.080, 17.285], ["M9", 72.080, 19.285], ["M9", 72.080, 21.285], ["M9", 72.080, 23.285], ["M9", 66.080, 9.285], ["M9", 66.080, 11.285], ["M9", 66.080, 13.285], ["M9", 66.080, 15.285], ["M9", 66.080, 17.285], ["M9", 66.080, 19.285], ["M9", 66.080, 21.285], ["M9", 66.080, 23.285], ["M9", 174.080, 9.285], ["M9", 174.080, 11.285], ["M9", 174.080, 13.285], ["M9", 174.080, 15.285], ["M9", 174.080, 17.285], ["M9", 174.080, 19.285], ["M9", 174.080, 21.285], ["M9", 174.080, 23.285], ["M9", 168.080, 9.285], ["M9", 168.080, 11.285], ["M9", 168.080, 13.285], ["M9", 168.080, 15.285], ["M9", 168.080, 17.285], ["M9", 168.080, 19.285], ["M9", 168.080, 21.285], ["M9", 168.080, 23.285], ["M9", 162.080, 9.285], ["M9", 162.080, 11.285], ["M9", 162.080, 13.285], ["M9", 162.080, 15.285], ["M9", 162.080, 17.285], ["M9", 162.080, 19.285], ["M9", 162.080, 21.285], ["M9", 162.080, 23.285], ["M9", 24.080, 59.285], ["M9", 24.080, 61.285], ["M9", 24.080, 63.285], ["M9", 24.080, 65.285], ["M9", 24.080, 67.285], ["M9", 24.080, 69.285], ["M9", 24.080, 71.285], ["M9", 24.080, 73.285], ["M9", 18.080, 59.285], ["M9", 18.080, 61.285], ["M9", 18.080, 63.285], ["M9", 18.080, 65.285], ["M9", 18.080, 67.285], ["M9", 18.080, 69.285], ["M9", 18.080, 71.285], ["M9", 18.080, 73.285], ["M9", 12.080, 59.285], ["M9", 12.080, 61.285], ["M9", 12.080, 63.285], ["M9", 12.080, 65.285], ["M9", 12.080, 67.285], ["M9", 12.080, 69.285], ["M9", 12.080, 71.285], ["M9", 12.080, 73.285], ["M9", 126.080, 59.285], ["M9", 126.080, 61.285], ["M9", 126.080, 63.285], ["M9", 126.080, 65.285], ["M9", 126.080, 67.285], ["M9", 126.080, 69.285], ["M9", 126.080, 71.285], ["M9", 126.080, 73.285], ["M9", 120.080, 59.285], ["M9", 120.080, 61.285], ["M9", 120.080, 63.285], ["M9", 120.080, 65.285], ["M9", 120.080, 67.285], ["M9", 120.080, 69.285], ["M9", 120.080, 71.285], ["M9", 120.080, 73.285], ["M9", 114.080, 59.285], ["M9", 114.080, 61.285], ["M9", 114.080, 63.285], ["M9", 114.080, 65.285], ["M9", 114.080, 67.285], ["M9", 114.080, 69.285], ["M9", 114.080, 71.285], ["M9", 114.080, 73.285], ["M9", 222.080, 59.285], ["M9", 222.080, 61.285], ["M9", 222.080, 63.285], ["M9", 222.080, 65.285], ["M9", 222.080, 67.285], ["M9", 222.080, 69.285], ["M9", 222.080, 71.285], ["M9", 222.080, 73.285], ["M9", 216.080, 59.285], ["M9", 216.080, 61.285], ["M9", 216.080, 63.285], ["M9", 216.080, 65.285], ["M9", 216.080, 67.285], ["M9", 216.080, 69.285], ["M9", 216.080, 71.285], ["M9", 216.080, 73.285], ["M9", 72.080, 109.285], ["M9", 72.080, 111.285], ["M9", 72.080, 113.285], ["M9", 72.080, 115.285], ["M9", 72.080, 117.285], ["M9", 72.080, 119.285], ["M9", 72.080, 121.285], ["M9", 72.080, 123.285], ["M9", 66.080, 109.285], ["M9", 66.080, 111.285], ["M9", 66.080, 113.285], ["M9", 66.080, 115.285], ["M9", 66.080, 117.285], ["M9", 66.080, 119.285], ["M9", 66.080, 121.285], ["M9", 66.080, 123.285], ["M9", 174.080, 109.285], ["M9", 174.080, 111.285], ["M9", 174.080, 113.285], ["M9", 174.080, 115.285], ["M9", 174.080, 117.285], ["M9", 174.080, 119.285], ["M9", 174.080, 121.285], ["M9", 174.080, 123.285], ["M9", 168.080, 109.285], ["M9", 168.080, 111.285], ["M9", 168.080, 113.285], ["M9", 168.080, 115.285], ["M9", 168.080, 117.285], ["M9", 168.080, 119.285], ["M9", 168.080, 121.285], ["M9", 168.080, 123.285], ["M9", 162.080, 109.285], ["M9", 162.080, 111.285], ["M9", 162.080, 113.285], ["M9", 162.080, 115.285], ["M9", 162.080, 117.285], ["M9", 162.080, 119.285], ["M9", 162.080, 121.285], ["M9", 162.080, 123.285]]
