@@ -99,7 +99,8 @@ which run showed it.
      - medium
      - One 50 um bump array, VDD and VSS in a checkerboard, sources there only.
      - sign-off ir on ``+test=burst``
-     - open until sign-off ir runs on the bump map
+     - closed: whole sign-off on the layout of 23f21dd, 1.27% VDD and 1.48% VSS
+       with the checkerboard's pad points (runs/pdn-trial.rst)
    * - R2-1
      - U heads a band and is closed; the close waits in an event FIFO while a
        victim request scores U at count 0 and unlinks it, so GC reclaims a unit

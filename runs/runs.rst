@@ -47,3 +47,33 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
      - 26 gcells on M6 at global route
      - 0
      - 11,285 cells placed, 5,634 macros
+   * - `power grid trial <pdn-trial.rst>`_
+     - grid rebuilt on the routed layout, ir only
+     - 63,765
+     - 238.6 x 132.6
+     - as below
+     - 0
+     - as below
+     - n/a
+     - n/a
+     - drop 4.66% to 1.48% (VSS)
+   * - second whole sign-off, layout of 80a3de6
+     - GDS, whole sign-off
+     - 63,765
+     - 238.6 x 132.6
+     - +137.0 (sign-off, SS)
+     - 0
+     - +5.5 (FF)
+     - 131 tracks over the adjusted capacity on 130 gcell edges (M6, M4, M2), all with free tracks
+     - 0
+     - FAIL only on stale pending rows (ir, record), removed
+   * - `third whole sign-off <signoff-excerpt.rst>`_, layout of 23f21dd
+     - GDS, whole sign-off
+     - 63,765
+     - 238.6 x 132.6
+     - +137.0 (sign-off, SS)
+     - 0
+     - +5.5 (FF)
+     - 131 tracks over the adjusted capacity on 130 gcell edges (M6, M4, M2), all with free tracks
+     - 0
+     - SIGNOFF PASS; 72,136 placed cells, 11,336 um2

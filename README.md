@@ -9,7 +9,9 @@ an IEEE 1149.1 TAP (25 MHz) sit on their own clocks. It is built in ASAP7 around
 nine SRAM macros (eight 128x64 count banks, one 2048x39 link memory) with full
 scan, memory BIST and the TAP.
 
-![placement](runs/placement.png)
+![layout](runs/layout.png)
+
+Routed layout (M8/M9 supply mesh hidden); placement: [runs/placement.png](runs/placement.png).
 
 Specification: [doc/interface.rst](doc/interface.rst) (ports, registers,
 order rules), [doc/plan.rst](doc/plan.rst) (how it is built: pipeline, sizes,
@@ -18,37 +20,43 @@ floorplan, clocking), [doc/design_review.rst](doc/design_review.rst),
 
 ## Targets and results
 
-Figures are from the first whole sign-off run (`make signoff`), made on the
-layout of the RTL of commit fea1c5e with the flow and bench of commit 51fee1f,
-LANES = 2. The link manager's last commit (efb9456) moved one register's capture
-out of its reset block, which changed the netlist and the outline slightly; a
-second whole run on the present commit was cut off by the end of the session,
-so its figures are not here. The design is **not signed off**: the first run
-ended SIGNOFF FAIL on the items under "Open items".
+Figures are from the whole sign-off run `make signoff SIGNOFF_ARGS=--record`
+on the layout of commit 23f21dd (RTL frozen at efb9456, LANES = 2), which ended
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record not applicable) and was followed by a passing chain flush of all 16 chains
+on the routed netlist. Excerpt: [runs/signoff-excerpt.rst](runs/signoff-excerpt.rst);
+recorded figures: [runs/signoff.csv](runs/signoff.csv).
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup at SS (all modes) | 1.25 ns, slack >= 0 | +95.9 ps worst over func, shift, capture, mbist | met |
-| hold at SS and FF | slack >= 0 | +7.0 ps worst | met |
+| core clock, setup at SS (all modes) | 1.25 ns, slack >= 0 | +137.0 ps worst over func, shift, capture, mbist | met |
+| hold at SS, TT and FF | slack >= 0 after 10 ps uncertainty | +5.5 ps worst (FF, vic_req_valid to the selector) | met |
 | ring_clk, tck | 10 ns, 40 ns | slack >= 0 in every mode | met |
 | decrements, distinct banks, victim idle | >= 4,000 / kcycle | 4,000 | met |
 | decrements, uniform random, victims back to back | >= 3,000 / kcycle | 3,935 | met |
-| BIST, all nine macros | < 40,000 cycles | 24,579 | met |
-| size | about 50,000 placed instances | 71,879 placed (63,422 synthesized) | estimate; LANES = 2 is nearest |
+| BIST, all nine macros | < 40,000 cycles, pass/fail and first failing address per macro | 24,579 cycles; signatures checked against the specified algorithm | met |
+| BIST on the final netlist | pass and injected fault | gatesim of every run on the routed netlist passes | met |
+| size | about 50,000 placed instances | 72,136 placed (63,765 synthesized) | estimate; LANES = 2 is nearest |
 | SLVT share | <= 28% of cells | 1.2% | met |
-| outline | 1.8:1, 54% | 238.57 x 132.57 um, 53.99% over the core less the keep-out (present layout) | met |
-| keep-out, pin edges, layers | as specified | own checks pass; routing on M1 to M7 | met |
-| static IR drop at burst power | <= 2.4% per rail | 3.99% VDD, 3.43% VSS (run read an older bump map) | open |
-| scan | 16 chains within 2%, lockup latches | 845 to 846 flops, 6 lockup latches; flush passes on the routed netlist | met |
+| outline | 1.8:1, 54% | 238.57 x 132.57 um (31,627 um2), 53.99% over the core less the keep-out | met |
+| keep-out, pin edges, layers | as specified | own checks pass; signals on M1 to M7, M8/M9 supply only | met |
+| static IR drop at burst power | <= 2.4% per rail (3% at 1.25x) | 1.27% VDD, 1.48% VSS | met |
+| power at the burst (TT) | reported | 66.2 mW, of which macros 49.9 mW | - |
+| scan | 16 chains within 2%, lockup latches | 845 to 846 flops (0.12%), 6 lockup latches; flush passes on the routed netlist | met |
 | DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass | met |
-| mutants | 85% of 30, 70% of 20 control | 73.3% of 30; control met | open |
+| coverage | 90% lines and branches | 99.4% lines, 97.2% branches | met |
+| mutants | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 19 of 20 control | met |
 
 RTL freeze: the RTL is frozen at commit efb9456; a later RTL change needs a
 reason from a report, a review or a failing test. The outline that 54%
 utilisation gives for it (cells, taps and macros over the core less the
 keep-out, 1.8:1) is a die of 238.57 x 132.57 um (31,627 um2), core 236.41 x
-130.41 um. Its layout, rebuilt in CI, routes with setup +127.8 ps and hold
-+6.7 ps by the flow's own report (not sign-off figures).
+130.41 um. A clean clone rebuilds the layout with `make gds` to the same DEF
+and an equal GDS (KLayout layout compare) as the signed-off one.
+
+How the drop was closed: [runs/pdn-trial.rst](runs/pdn-trial.rst). The
+count-bank macros draw 4.4 mW each at the burst; they got their own M5/M6/M7
+grid, and M8/M9 run at the deck's 2 um maximum width.
 
 ## Test
 
@@ -71,22 +79,19 @@ Python 3 with pytest are also used.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
+Nothing is on the sign-off's pending list. Weaknesses and limits:
 
-- **IR drop** (`rut:ir`): 3.99% on VDD and 3.43% on VSS against 2.4%, worst
-  at the count-bank macros in the north row. The run read feed points of an
-  older outline (the bump map is pasted from `build/pnr/power_sources.toml` into
-  `signoff/rut.toml`, and the own check `power_sources` now holds them equal);
-  the present map has not been judged yet. If the drop stays high, the north
-  row needs denser M5/M6 straps over the count-bank macros.
-- **Mutants** (`rut:mutants:all`): 22 of 30 caught. Survivors: MISR signature
-  bits (the bench prints BIST signatures but holds no expected value), the link
-  sequencer's select, the peek start flag, a lane's product bit, the bank's
-  event-slot bound, an unused op bit in the crossbar, the selector's start, an
-  epoch prescaler bit, the ring's read-data take, and the register file's
-  core-up counter. Each needs a sharper bench check.
-- **Record** (`rut:record`): `runs/signoff.csv` is written by the next whole
-  run with `--record`.
+- Hold at FF is +5.5 ps after the SDC's 10 ps uncertainty; flat timing of a
+  chip can read hold inside a block a few ps worse than the block alone.
+- Three mutants of the draw change nothing at the ports (a spurious link-macro
+  read at BIST start, an epoch bit that decrements ignore, one extra cycle of
+  the selector's pending flag in a state that does not read it); an epoch
+  prescaler bit shows only after more than 2^20 cycles, beyond the bench's time.
+  The scorer's product bit and the peek restart are caught by near ties and a
+  0.7 ns ring clock under fixed seeds: other seeds or ring periods may miss them.
+- The event-slot back-pressure check in `+test=lists` uses the queue sizes of
+  `rtl/rut_pkg.sv` (22 decrements before a stall), which the specification does
+  not state.
 - The bench's list-order check allows free order only for list events under 64
   cycles apart; `+test=lists +seed=3` fails it on a backlog of events from
   different banks, whose order the specification leaves free. Not in the
@@ -94,5 +99,6 @@ Each stands in `signoff/pending` with its figure.
 - The link macro is used with a derived abstract (M4 straps and obstruction
   0.3 um off the pin edge), without which its turned pins are unreachable; the
   chip's memory must meet that (doc/integration.rst).
-- Timing through the macros rests on typical-only views with 10% derate, so
-  those paths and the macros' share of power and IR are estimates.
+- Timing through the macros rests on typical-only views with 10% derate, and
+  their power is Liberty's plus the specification's figure, so those paths and
+  the macros' share of power and IR are estimates.
