@@ -178,7 +178,7 @@ proc cell_places {} {
 # Repair of a routed database on its extracted parasitics, with an optional script of database
 # edits ahead of it (a functional ECO). Unchanged cells stay locked while the new and resized
 # ones are legalised, and every net whose pins changed, moved or changed size is routed anew.
-proc repair_routed {stage {edit_script ""}} {
+proc repair_routed {stage {edit_script ""} {hold_margin 0}} {
   set block [ord::get_db_block]
   remove_fillers
   set pins_before [net_pins]
@@ -191,7 +191,7 @@ proc repair_routed {stage {edit_script ""}} {
   }
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $hold_margin
 
   # legalisation of new and changed cells only
   set locked {}
