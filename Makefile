@@ -40,10 +40,15 @@ model-test:
 signoff-function:
 	$(SIGNOFF_CMD) signoff/rut.toml --only lock,design,bench,mutants --out build/signoff/rut.function
 
-# the whole sign-off: layout to GDS, every check of the command, then the chain flush
+# the whole sign-off: layout to GDS, every check of the command, then the chain flush; the
+# flush's netlist must come from the layout the command judged, so an edit of the flow during
+# the run (which would rebuild the layout for the flush) fails it
 signoff: $(PNR_DIR)/rut.gds
+	@sha256sum $(PNR_DIR)/$(FINAL_STAGE).def > build/signoff-layout.sha256
 	$(SIGNOFF_CMD) signoff/rut.toml -j 4 --out build/signoff/rut $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory chain-flush CHAIN_FLUSH_STAGE=$(FINAL_STAGE) || status=1; exit $$status
+	  $(MAKE) --no-print-directory chain-flush CHAIN_FLUSH_STAGE=$(FINAL_STAGE) || status=1; \
+	  sha256sum --quiet -c build/signoff-layout.sha256 || { echo "signoff: the layout changed during the run"; status=1; }; \
+	  exit $$status
 
 # CI: the checks of every landing, each step's log in build/ci
 CI_STEPS ?= model-test signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early

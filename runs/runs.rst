@@ -67,7 +67,7 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
      - 131 tracks over the adjusted capacity on 130 gcell edges (M6, M4, M2), all with free tracks
      - 0
      - FAIL only on stale pending rows (ir, record), removed
-   * - `third whole sign-off <signoff-excerpt.rst>`_, layout of 23f21dd
+   * - third whole sign-off, layout of 23f21dd
      - GDS, whole sign-off
      - 63,765
      - 238.6 x 132.6
@@ -76,4 +76,16 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
      - +5.5 (FF)
      - 131 tracks over the adjusted capacity on 130 gcell edges (M6, M4, M2), all with free tracks
      - 0
-     - SIGNOFF PASS; 72,136 placed cells, 11,336 um2
+     - SIGNOFF PASS; 72,136 placed cells, 11,336 um2; the chain flush after it ran on
+       the next layout (the finish stage had been edited during the run), the second
+       run's flush on this layout passed
+   * - `fourth whole sign-off <signoff-excerpt.rst>`_, layout of e9fc149
+     - GDS, whole sign-off, chain flush
+     - 63,765
+     - 238.6 x 132.6
+     - +137.1 (sign-off, SS)
+     - 0
+     - +10.2 (FF)
+     - as above
+     - 0
+     - SIGNOFF PASS; hold repaired to 10 ps at finish, 1,616 hold buffers, 73,704 placed cells, 11,452 um2

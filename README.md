@@ -21,26 +21,27 @@ floorplan, clocking), [doc/design_review.rst](doc/design_review.rst),
 ## Targets and results
 
 Figures are from the whole sign-off run `make signoff SIGNOFF_ARGS=--record`
-on the layout of commit 23f21dd (RTL frozen at efb9456, LANES = 2), which ended
+on the layout of commit e9fc149 (RTL frozen at efb9456, LANES = 2), which ended
 **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
 record not applicable) and was followed by a passing chain flush of all 16 chains
-on the routed netlist. Excerpt: [runs/signoff-excerpt.rst](runs/signoff-excerpt.rst);
-recorded figures: [runs/signoff.csv](runs/signoff.csv).
+on that layout's routed netlist. Excerpt: [runs/signoff-excerpt.rst](runs/signoff-excerpt.rst);
+recorded figures: [runs/signoff.csv](runs/signoff.csv). The layout before the
+hold margin (commit 23f21dd) had also passed, with +5.5 ps of hold.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | core clock, setup at SS (all modes) | 1.25 ns, slack >= 0 | +137.0 ps worst over func, shift, capture, mbist | met |
-| hold at SS, TT and FF | slack >= 0 after 10 ps uncertainty | +5.5 ps worst (FF, vic_req_valid to the selector) | met |
+| hold at SS, TT and FF | slack >= 0 after 10 ps uncertainty | +10.2 ps worst (FF, vic_ready to the selector); the flow repairs to 10 ps | met |
 | ring_clk, tck | 10 ns, 40 ns | slack >= 0 in every mode | met |
 | decrements, distinct banks, victim idle | >= 4,000 / kcycle | 4,000 | met |
 | decrements, uniform random, victims back to back | >= 3,000 / kcycle | 3,935 | met |
 | BIST, all nine macros | < 40,000 cycles, pass/fail and first failing address per macro | 24,579 cycles; signatures checked against the specified algorithm | met |
 | BIST on the final netlist | pass and injected fault | gatesim of every run on the routed netlist passes | met |
-| size | about 50,000 placed instances | 72,136 placed (63,765 synthesized) | estimate; LANES = 2 is nearest |
+| size | about 50,000 placed instances | 73,704 placed (63,765 synthesized, 1,616 hold buffers) | estimate; LANES = 2 is nearest |
 | SLVT share | <= 28% of cells | 1.2% | met |
 | outline | 1.8:1, 54% | 238.57 x 132.57 um (31,627 um2), 53.99% over the core less the keep-out | met |
 | keep-out, pin edges, layers | as specified | own checks pass; signals on M1 to M7, M8/M9 supply only | met |
-| static IR drop at burst power | <= 2.4% per rail (3% at 1.25x) | 1.27% VDD, 1.48% VSS | met |
+| static IR drop at burst power | <= 2.4% per rail (3% at 1.25x) | 1.27% VDD, 1.48% VSS (10.3 mV at count bank 2) | met |
 | power at the burst (TT) | reported | 66.2 mW, of which macros 49.9 mW | - |
 | scan | 16 chains within 2%, lockup latches | 845 to 846 flops (0.12%), 6 lockup latches; flush passes on the routed netlist | met |
 | DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass | met |
@@ -51,8 +52,9 @@ RTL freeze: the RTL is frozen at commit efb9456; a later RTL change needs a
 reason from a report, a review or a failing test. The outline that 54%
 utilisation gives for it (cells, taps and macros over the core less the
 keep-out, 1.8:1) is a die of 238.57 x 132.57 um (31,627 um2), core 236.41 x
-130.41 um. A clean clone rebuilds the layout with `make gds` to the same DEF
-and an equal GDS (KLayout layout compare) as the signed-off one.
+130.41 um. A clean clone of commit 80a3de6 rebuilt the layout with `make gds`
+to the same DEF and an equal GDS (KLayout layout compare) as the one signed off
+there; `make signoff` from a clean clone rebuilds every input of the run.
 
 How the drop was closed: [runs/pdn-trial.rst](runs/pdn-trial.rst). The
 count-bank macros draw 4.4 mW each at the burst; they got their own M5/M6/M7
@@ -81,8 +83,9 @@ Python 3 with pytest are also used.
 
 Nothing is on the sign-off's pending list. Weaknesses and limits:
 
-- Hold at FF is +5.5 ps after the SDC's 10 ps uncertainty; flat timing of a
-  chip can read hold inside a block a few ps worse than the block alone.
+- Hold at FF is +10.2 ps after the SDC's 10 ps uncertainty, bought with 1,616
+  hold buffers in the finish stage; flat timing of a chip can read hold inside a
+  block a few ps worse than the block alone.
 - Three mutants of the draw change nothing at the ports (a spurious link-macro
   read at BIST start, an epoch bit that decrements ignore, one extra cycle of
   the selector's pending flag in a state that does not read it); an epoch
