@@ -279,3 +279,35 @@ The power grid has M1 rails, straps on M2, M5 and M6 as the platform has them,
 then an M7, M8 and M9 mesh; M8 and M9 carry only VDD and VSS. The bumps form one
 array at 50 um pitch over the block, VDD and VSS in a checkerboard, and each
 bump feeds the M9 straps under its 16 um pad.
+
+.. list-table:: Power grid (``flow/pdn_grid.tcl``)
+   :header-rows: 1
+
+   * - layer
+     - core: width / pitch of a VDD-VSS pair (um)
+     - over the count-bank macros
+     - reason
+   * - M1, M2
+     - 0.018 rails on the rows
+     - -
+     - cell rails
+   * - M5
+     - 0.12 / 5.4
+     - 0.12 / 1.08
+     - each bank macro (4.4 mW at the burst) takes its M4 pins up on eight straps a net, not one
+   * - M6
+     - 0.288 / 5.4
+     - 0.288 / 2.7
+     - spreads the macros' current to M7
+   * - M7
+     - 0.544 / 10.8
+     - 0.544 / 2.7
+     - top signal layer: dense only over the macros
+   * - M8, M9
+     - 2.0 / 6.0
+     - as the core
+     - supply only; 2 um is the deck's maximum width, 1 um its wide spacing
+
+The first grid (M8/M9 at 1.6 um on 8 um, the banks on the core's straps)
+dropped 4.66% at the burst against 2.4%; this one drops 1.48%
+(``runs/pdn-trial.rst``).
