@@ -101,3 +101,20 @@ pdn-trial:
 	TRIAL_STAGE=$(FINAL_STAGE) TRIAL_DIR=$(TRIAL_DIR) $(PNR_CMD) -log $(TRIAL_DIR)/pdn_trial.log flow/pdn_trial.tcl > /dev/null \
 	  || (tail -20 $(TRIAL_DIR)/pdn_trial.log; exit 1)
 	@grep -h "^pdn" $(TRIAL_DIR)/pdn_trial.log
+
+# Hand-off set: GDS, layout and netlist with scan, parasitics, constraints of every mode,
+# abstract and Liberty at each corner, chain order and bump feed points, with a manifest.
+HANDOFF_DIR := build/handoff
+.PHONY: handoff
+handoff: $(PNR_DIR)/rut.gds $(VIEW_FILES)
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_DIR)/rut.gds $(HANDOFF_DIR)/rut.gds
+	cp $(PNR_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/rut.def
+	cp $(PNR_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/rut.v
+	cp $(PNR_DIR)/$(FINAL_STAGE).spef $(HANDOFF_DIR)/rut.spef
+	cp $(PNR_DIR)/scan_chains.txt $(HANDOFF_DIR)/rut.scan_chains.txt
+	cp $(PNR_DIR)/power_sources.toml $(HANDOFF_DIR)/rut.bump_feed.toml
+	cp $(VIEW_FILES) $(HANDOFF_DIR)/
+	cp flow/sdc/rut.sdc $(HANDOFF_DIR)/rut_source.sdc
+	cd $(HANDOFF_DIR) && sha256sum * > MANIFEST.sha256
+	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR), from $(FINAL_STAGE) at commit $$(git rev-parse --short HEAD)"

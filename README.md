@@ -60,6 +60,25 @@ How the drop was closed: [runs/pdn-trial.rst](runs/pdn-trial.rst). The
 count-bank macros draw 4.4 mW each at the burst; they got their own M5/M6/M7
 grid, and M8/M9 run at the deck's 2 um maximum width.
 
+## Hand-off
+
+`make handoff` collects the deliverables of the signed-off layout in
+`build/handoff/` with a SHA-256 manifest:
+
+| file | content | made by |
+|---|---|---|
+| rut.gds | layout, macros as black boxes | `make gds` (flow/gds.py) |
+| rut.def, rut.v, rut.spef | routed layout, its netlist with scan, extracted parasitics | flow/finish.tcl |
+| rut_func/shift/capture/mbist.sdc | constraints of each mode with the built tree | `make views` |
+| rut.lef, rut_ss/tt/ff.lib | abstract (M9 straps as supply pins), timing views, one corner a session | `make views` |
+| rut.scan_chains.txt | order of the 16 chains, lockup latches named | flow/scan_stitch.tcl |
+| rut.bump_feed.toml | the bump feed points sign-off used | flow/pdn_grid.tcl |
+| rut_source.sdc | the one SDC the modes are read from (SIGNOFF_MODE) | flow/sdc/rut.sdc |
+
+BIST and TAP: doc/interface.rst, "TAP and memory BIST" (instructions, the
+272-bit status, the algorithm and the fault-free signatures). Integration
+rules: doc/integration.rst.
+
 ## Test
 
     make ci
