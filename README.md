@@ -30,7 +30,7 @@ hold margin (commit 23f21dd) had also passed, with +5.5 ps of hold.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup at SS (all modes) | 1.25 ns, slack >= 0 | +137.0 ps worst over func, shift, capture, mbist | met |
+| core clock, setup at SS (all modes) | 1.25 ns, slack >= 0 | +137.1 ps worst over func, shift, capture, mbist | met |
 | hold at SS, TT and FF | slack >= 0 after 10 ps uncertainty | +10.2 ps worst (FF, vic_ready to the selector); the flow repairs to 10 ps | met |
 | ring_clk, tck | 10 ns, 40 ns | slack >= 0 in every mode | met |
 | decrements, distinct banks, victim idle | >= 4,000 / kcycle | 4,000 | met |
@@ -38,8 +38,8 @@ hold margin (commit 23f21dd) had also passed, with +5.5 ps of hold.
 | BIST, all nine macros | < 40,000 cycles, pass/fail and first failing address per macro | 24,579 cycles; signatures checked against the specified algorithm | met |
 | BIST on the final netlist | pass and injected fault | gatesim of every run on the routed netlist passes | met |
 | size | about 50,000 placed instances | 73,704 placed (63,765 synthesized, 1,616 hold buffers) | estimate; LANES = 2 is nearest |
-| SLVT share | <= 28% of cells | 1.2% | met |
-| outline | 1.8:1, 54% | 238.57 x 132.57 um (31,627 um2), 53.99% over the core less the keep-out | met |
+| SLVT share | <= 28% of cells | 1.2% (891 of 73,704, own check on the final DEF) | met |
+| outline | 1.8:1, 54% | 238.57 x 132.57 um (31,627 um2), 53.99% over the core less the keep-out at the floorplan; 55.8% with tree and repair cells at sign-off | met |
 | keep-out, pin edges, layers | as specified | own checks pass; signals on M1 to M7, M8/M9 supply only | met |
 | static IR drop at burst power | <= 2.4% per rail (3% at 1.25x) | 1.27% VDD, 1.48% VSS (10.3 mV at count bank 2) | met |
 | power at the burst (TT) | reported | 66.2 mW, of which macros 49.9 mW | - |
