@@ -89,3 +89,13 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
      - as above
      - 0
      - SIGNOFF PASS; hold repaired to 10 ps at finish, 1,616 hold buffers, 73,704 placed cells, 11,452 um2
+   * - whole sign-off from a clean clone of a38c81b, empty HOME
+     - synthesis to GDS, whole sign-off, chain flush
+     - 63,765
+     - 238.6 x 132.6
+     - +137.1 (sign-off, SS)
+     - 0
+     - +10.2 (FF)
+     - as above
+     - 0
+     - SIGNOFF PASS (lock N/A outside the project's tree); DEF and every figure equal to the fourth run's

@@ -54,7 +54,9 @@ utilisation gives for it (cells, taps and macros over the core less the
 keep-out, 1.8:1) is a die of 238.57 x 132.57 um (31,627 um2), core 236.41 x
 130.41 um. A clean clone of commit 80a3de6 rebuilt the layout with `make gds`
 to the same DEF and an equal GDS (KLayout layout compare) as the one signed off
-there; `make signoff` from a clean clone rebuilds every input of the run.
+there, and `make signoff` in a clean clone of a38c81b with an empty HOME
+rebuilt synthesis and layout and ended SIGNOFF PASS with the same DEF and
+figures as the fourth run (runs/runs.rst).
 
 How the drop was closed: [runs/pdn-trial.rst](runs/pdn-trial.rst). The
 count-bank macros draw 4.4 mW each at the burst; they got their own M5/M6/M7
