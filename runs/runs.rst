@@ -89,7 +89,7 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
      - as above
      - 0
      - SIGNOFF PASS; hold repaired to 10 ps at finish, 1,616 hold buffers, 73,704 placed cells, 11,452 um2
-   * - whole sign-off from a clean clone of a38c81b, empty HOME
+   * - whole sign-off from a clean clone of 2c1a9ad, empty HOME
      - synthesis to GDS, whole sign-off, chain flush
      - 63,765
      - 238.6 x 132.6

@@ -54,7 +54,7 @@ utilisation gives for it (cells, taps and macros over the core less the
 keep-out, 1.8:1) is a die of 238.57 x 132.57 um (31,627 um2), core 236.41 x
 130.41 um. A clean clone of commit 80a3de6 rebuilt the layout with `make gds`
 to the same DEF and an equal GDS (KLayout layout compare) as the one signed off
-there, and `make signoff` in a clean clone of a38c81b with an empty HOME
+there, and `make signoff` in a clean clone of 2c1a9ad with an empty HOME
 rebuilt synthesis and layout and ended SIGNOFF PASS with the same DEF and
 figures as the fourth run (runs/runs.rst).
 
