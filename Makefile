@@ -22,7 +22,7 @@ $(LINK_LEF): flow/derive_views.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) flow/derive_views.py $(KIT_LINK_LEF) $@
 
-.PHONY: all synth floorplan scan_swap pdn place scan_stitch report picture layout-picture early checks check-lanes check-fail equiv \
+.PHONY: all synth floorplan scan_swap pdn place scan_stitch report picture layout-picture early equiv \
   model-test bench signoff-function signoff ci
 
 all: scan_stitch
@@ -110,34 +110,6 @@ runs/placement.png: $(PNR_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl
 early: $(PNR_DIR)/5_scan_stitch.odb
 	$(SIGNOFF_CMD) signoff/rut.toml --early $(PNR_DIR)/5_scan_stitch.def --out build/signoff/rut.early
 
-# own checks on the current layout
-CHECK = $(PYTHON) scripts/check_
-checks: $(PNR_DIR)/5_scan_stitch.odb
-	$(CHECK)vt.py $(PNR_DIR)/5_scan_stitch.def
-	$(CHECK)keepout.py $(PNR_DIR)/5_scan_stitch.def
-	$(CHECK)ports.py $(PNR_DIR)/5_scan_stitch.def
-	$(CHECK)utilisation.py $(PNR_DIR)/2_scan_swap.def
-	$(CHECK)macros.py $(PNR_DIR)/1_floorplan.def
-	$(CHECK)scan.py $(PNR_DIR)/scan_chains.txt
-	$(CHECK)power_sources.py signoff/rut.toml $(PNR_DIR)/power_sources.toml
-
-# floorplans of the smallest and largest LANES
-check-lanes:
-	$(MAKE) floorplan LANES=2
-	$(MAKE) floorplan LANES=6
-	$(CHECK)macros.py build/pnr/1_floorplan.def build/pnr-lanes6/1_floorplan.def
-
-# each check must fail on its bad input
-check-fail:
-	! $(CHECK)vt.py tests/cases/vt_slvt.def
-	! $(CHECK)keepout.py tests/cases/keepout_cell.def
-	! $(CHECK)keepout.py tests/cases/keepout_rail.def
-	! $(CHECK)keepout.py tests/cases/keepout_unblocked.def
-	! $(CHECK)ports.py tests/cases/ports_edges.def
-	! $(CHECK)utilisation.py tests/cases/utilisation_low.def
-	! $(CHECK)macros.py tests/cases/macros_keepout.def
-	! $(CHECK)scan.py tests/cases/scan_unbalanced.txt
-	! $(CHECK)power_sources.py tests/cases/power_sources_moved.toml $(PNR_DIR)/power_sources.toml
-	@echo "check-fail: every check failed on its bad input"
+include scripts/checks.mk
 include flow/backend.mk
 include scripts/dft.mk

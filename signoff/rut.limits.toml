@@ -103,3 +103,10 @@ min = 3000
 [[goal]]
 figure = "bench_mbist_cycles"              # all nine macros under 40,000 cycles
 max = 39999
+
+# ---- outline, fixed at RTL freeze: 54% utilisation over the core less the keep-out, at 1.8:1
+# (die 238.57 x 132.57 um)
+[[goal]]
+figure = "die_area_um2"
+min = 31600
+max = 31660
