@@ -1,6 +1,7 @@
 # rut: reclaim-unit tracker and victim selector.
 
 include tools/tools.mk
+include tools/stamp.mk
 include tools/equiv.mk
 
 LANES ?= 2
@@ -15,10 +16,10 @@ export LANES SYNTH_DIR PNR_DIR
 
 RTL := rtl/rut_pkg.sv $(filter-out rtl/rut_pkg.sv,$(wildcard rtl/*.sv))
 SDC := $(wildcard flow/sdc/*.sdc)
-PNR_COMMON := flow/common.tcl tools/tools.mk $(LINK_LEF)
+PNR_COMMON := $(call hashed,flow/common.tcl tools/tools.mk) $(LINK_LEF)
 
 # derived abstract of the link macro
-$(LINK_LEF): flow/derive_views.py
+$(LINK_LEF): $(call hashed,flow/derive_views.py)
 	@mkdir -p $(dir $@)
 	$(PYTHON) flow/derive_views.py $(KIT_LINK_LEF) $@
 
@@ -58,7 +59,7 @@ ci:
 # synthesis
 synth: $(SYNTH_DIR)/rut.v
 
-$(SYNTH_DIR)/rut.v: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(LINK_LEF)
+$(SYNTH_DIR)/rut.v: $(call hashed,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk) $(LINK_LEF)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -72,21 +73,21 @@ pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/4_place.odb
 scan_stitch: $(PNR_DIR)/5_scan_stitch.odb
 
-$(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/rut.v flow/floorplan.tcl $(SDC) $(PNR_COMMON)
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/rut.v $(call hashed,flow/floorplan.tcl $(SDC)) $(PNR_COMMON)
 	@mkdir -p $(PNR_DIR)
 	$(call pnr_stage,1_floorplan,floorplan)
 	@grep -h "^floorplan: die" $(PNR_DIR)/1_floorplan.log
 
-$(PNR_DIR)/2_scan_swap.odb: $(PNR_DIR)/1_floorplan.odb flow/scan_swap.tcl
+$(PNR_DIR)/2_scan_swap.odb: $(PNR_DIR)/1_floorplan.odb $(call hashed,flow/scan_swap.tcl)
 	$(call pnr_stage,2_scan_swap,scan_swap)
 
-$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan_swap.odb flow/pdn.tcl flow/pdn_grid.tcl
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan_swap.odb $(call hashed,flow/pdn.tcl flow/pdn_grid.tcl)
 	$(call pnr_stage,3_pdn,pdn)
 
-$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_pdn.odb flow/place.tcl
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_pdn.odb $(call hashed,flow/place.tcl)
 	$(call pnr_stage,4_place,place)
 
-$(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_place.odb flow/scan_stitch.tcl
+$(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_place.odb $(call hashed,flow/scan_stitch.tcl)
 	$(call pnr_stage,5_scan_stitch,scan_stitch)
 	@grep -h "^scan stitch:" $(PNR_DIR)/5_scan_stitch.log
 
@@ -103,7 +104,7 @@ report: $(PNR_DIR)/$(REPORT_STAGE).odb
 PICTURE_STAGE ?= 5_scan_stitch
 picture: runs/placement.png
 
-runs/placement.png: $(PNR_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl
+runs/placement.png: $(PNR_DIR)/$(PICTURE_STAGE).odb $(call hashed,flow/picture.tcl)
 	PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$@ $(PICTURE_CMD) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
 # constraints and taps before routing
@@ -111,5 +112,6 @@ early: $(PNR_DIR)/5_scan_stitch.odb
 	$(SIGNOFF_CMD) signoff/rut.toml --early $(PNR_DIR)/5_scan_stitch.def --out build/signoff/rut.early
 
 include scripts/checks.mk
+-include tb/bench.mk
 include flow/backend.mk
 include scripts/dft.mk

@@ -1,6 +1,6 @@
 # Back half of the layout flow: clock tree, routing, fill, GDS, ECO and hand-off views; included by the top Makefile.
 
-BACKEND_COMMON := flow/backend.tcl $(PNR_COMMON)
+BACKEND_COMMON := $(call hashed,flow/backend.tcl) $(PNR_COMMON)
 
 # typical corner, for the hand-off Liberty only
 LIBS_TT_LVT := $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz \
@@ -31,37 +31,37 @@ stage_summary = @grep -h -E "^$(1): |router violations" $(PNR_DIR)/$(1).log
 
 cts: $(PNR_DIR)/6_cts.odb
 
-$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_scan_stitch.odb flow/cts.tcl $(SDC) $(BACKEND_COMMON)
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_scan_stitch.odb $(call hashed,flow/cts.tcl $(SDC)) $(BACKEND_COMMON)
 	$(call pnr_stage,6_cts,cts)
 	$(call stage_summary,6_cts)
 
 grt: $(PNR_DIR)/7_grt.odb
 
-$(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb flow/grt.tcl $(SDC) $(BACKEND_COMMON)
+$(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb $(call hashed,flow/grt.tcl $(SDC)) $(BACKEND_COMMON)
 	$(call pnr_stage,7_grt,grt)
 	$(call stage_summary,7_grt)
 
 route: $(PNR_DIR)/8_route.odb
 
-$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb flow/drt.tcl $(SDC) $(BACKEND_COMMON)
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(call hashed,flow/drt.tcl $(SDC)) $(BACKEND_COMMON)
 	$(call pnr_stage,8_route,drt)
 	$(call stage_summary,8_route)
 
 finish: $(PNR_DIR)/9_final.odb
 
-$(PNR_DIR)/9_final.odb: $(PNR_DIR)/8_route.odb flow/finish.tcl $(SDC) $(BACKEND_COMMON)
+$(PNR_DIR)/9_final.odb: $(PNR_DIR)/8_route.odb $(call hashed,flow/finish.tcl $(SDC)) $(BACKEND_COMMON)
 	$(call pnr_stage,9_final,finish)
 	$(call stage_summary,9_final)
 
 eco: $(PNR_DIR)/10_eco.odb
 
-$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_final.odb flow/eco.tcl $(SDC) $(BACKEND_COMMON) $(ECO_SCRIPT)
+$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_final.odb $(call hashed,flow/eco.tcl $(SDC) $(ECO_SCRIPT)) $(BACKEND_COMMON)
 	ECO_SCRIPT=$(ECO_SCRIPT) $(call pnr_stage,10_eco,eco)
 	$(call stage_summary,10_eco)
 
 gds: $(PNR_DIR)/rut.gds
 
-$(PNR_DIR)/rut.gds: $(PNR_DIR)/$(FINAL_STAGE).odb flow/gds.py
+$(PNR_DIR)/rut.gds: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/gds.py)
 	$(GDS_PYTHON) flow/gds.py --def $(PNR_DIR)/$(FINAL_STAGE).def --top rut \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(PNR_DIR)/gds.log 2>&1 \
@@ -71,7 +71,7 @@ $(PNR_DIR)/rut.gds: $(PNR_DIR)/$(FINAL_STAGE).odb flow/gds.py
 # routed layout with its wires and grid, of the stage the GDS is made from
 layout-picture: runs/layout.png
 
-runs/layout.png: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
+runs/layout.png: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/picture.tcl)
 	PICTURE_WIRES=1 PICTURE_DEF=$(PNR_DIR)/$(FINAL_STAGE).def PICTURE_PNG=$@ $(PICTURE_CMD) flow/picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1
 
 # hand-off views: abstract, Liberty at each corner, and the constraints of each mode with this tree
@@ -83,13 +83,13 @@ view_session = @mkdir -p $(VIEWS_DIR); VIEW=$(1) FINAL_STAGE=$(FINAL_STAGE) \
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/rut.lef: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(BACKEND_COMMON)
+$(VIEWS_DIR)/rut.lef: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl) $(BACKEND_COMMON)
 	$(call view_session,lef)
 
-$(VIEWS_DIR)/rut_%.lib: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC) $(BACKEND_COMMON)
+$(VIEWS_DIR)/rut_%.lib: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl $(SDC)) $(BACKEND_COMMON)
 	$(call view_session,lib_$*)
 
-$(VIEWS_DIR)/rut_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC) $(BACKEND_COMMON)
+$(VIEWS_DIR)/rut_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl $(SDC)) $(BACKEND_COMMON)
 	$(call view_session,sdc_$*)
 
 # Grid trial on the routed layout: PDN_TRIAL='set pdn_top_straps {...}' changes a strap set;

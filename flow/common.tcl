@@ -8,6 +8,12 @@ file mkdir $pnr_dir
 # floorplan targets
 set target_utilisation 0.54
 set aspect_ratio 1.8
+# The outline, frozen at RTL freeze: 54% over the core less the keep-out at 1.8:1 for the netlist of
+# efb9456 (doc/plan.rst, Floorplan). The floorplan fails outside 53 to 55% on a later netlist.
+set die_width_um 238.572
+set die_height_um 132.570
+set utilisation_low 0.53
+set utilisation_high 0.55
 set core_margin 1.08
 set keepout_width 30.0
 set keepout_height 24.0

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, macros, keep-out, rows, taps and pins.
+# Floorplan: the frozen outline, macros, keep-out, rows, taps and pins; checks the utilisation.
 
 source flow/common.tcl
 
@@ -185,15 +185,13 @@ proc cut_rows_at {box margin} {
 # macro row: four back-to-back pairs under the north edge, pins out into channels
 set channel_width 14.0
 
-proc build_floorplan {core_height} {
-  global block site_width row_height core_margin aspect_ratio macro_halo channel_width
+proc build_floorplan {die_width die_height} {
+  global block site_width row_height core_margin macro_halo channel_width
   global keepout_width keepout_height tap_master tap_distance link_macros bank_macros
   global core_box keepout_box link_box
 
-  # outline
-  set core_height [snap $core_height $row_height]
-  set die_height [expr {$core_height + 2 * $core_margin}]
-  set die_width [snap [expr {$aspect_ratio * $die_height}] [expr {2 * $site_width}]]
+  # outline: the core on whole sites and rows inside the die's margin
+  set core_height [snap [expr {$die_height - 2 * $core_margin}] $row_height]
   set core_width [snap [expr {$die_width - 2 * $core_margin}] $site_width]
   foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $tap_master} {
@@ -279,21 +277,16 @@ proc utilisation {scan_growth} {
   expr {$used / $free}
 }
 
-# outline: solve for the core height at the target, then correct for the taps placed
-set keepout_area [expr {$keepout_width * $keepout_height}]
-set fit_area [expr {$cell_area + $macro_area}]
-set core_area [expr {$fit_area / $target_utilisation + $keepout_area}]
-for {set round 0} {$round < 4} {incr round} {
-  set offset [expr {$core_margin * ($aspect_ratio - 1) / $aspect_ratio}]
-  set core_height [expr {sqrt($core_area / $aspect_ratio + $offset * $offset) - $offset}]
-  build_floorplan $core_height
-  set reached [utilisation $scan_growth]
-  puts [format "floorplan: round %d, core %.2f x %.2f um, utilisation %.2f%%" $round \
-    [expr {[lindex $core_box 2] - [lindex $core_box 0]}] [expr {[lindex $core_box 3] - [lindex $core_box 1]}] [expr {100 * $reached}]]
-  if {abs($reached - $target_utilisation) < 0.002} {
-    break
-  }
-  set core_area [expr {($core_area - $keepout_area) * $reached / $target_utilisation + $keepout_area}]
+# outline: frozen at RTL freeze (efb9456), where 54% over the core less the keep-out at 1.8:1
+# gave it; a later netlist no longer moves it, and its utilisation is checked instead
+build_floorplan $die_width_um $die_height_um
+set reached [utilisation $scan_growth]
+puts [format "floorplan: core %.3f x %.3f um, utilisation %.2f%% over the core less the keep-out (target %.0f%%, bounds %.0f to %.0f%%)" \
+  [expr {[lindex $core_box 2] - [lindex $core_box 0]}] [expr {[lindex $core_box 3] - [lindex $core_box 1]}] \
+  [expr {100 * $reached}] [expr {100 * $target_utilisation}] [expr {100 * $utilisation_low}] [expr {100 * $utilisation_high}]]
+if {$reached < $utilisation_low || $reached > $utilisation_high} {
+  error [format "floorplan: utilisation %.2f%% outside %.0f to %.0f%% on the frozen outline" \
+    [expr {100 * $reached}] [expr {100 * $utilisation_low}] [expr {100 * $utilisation_high}]]
 }
 
 # pins: decrement and insert west, victim east under the keep-out, the rest south beside the link macro

@@ -1,6 +1,6 @@
 # Own checks of the layout and the check-fail demonstration; included by the top Makefile.
 
-.PHONY: checks check-lanes check-fail
+.PHONY: checks check-fail
 
 # own checks on the current layout
 CHECK = $(PYTHON) scripts/check_
@@ -12,12 +12,6 @@ checks: $(PNR_DIR)/5_scan_stitch.odb
 	$(CHECK)macros.py $(PNR_DIR)/1_floorplan.def
 	$(CHECK)scan.py $(PNR_DIR)/scan_chains.txt
 	$(CHECK)power_sources.py signoff/rut.toml $(PNR_DIR)/power_sources.toml
-
-# floorplans of the smallest and largest LANES
-check-lanes:
-	$(MAKE) floorplan LANES=2
-	$(MAKE) floorplan LANES=6
-	$(CHECK)macros.py build/pnr/1_floorplan.def build/pnr-lanes6/1_floorplan.def
 
 # each check must fail on its bad input
 check-fail:

@@ -16,7 +16,7 @@ DFT_CELLS := $(DFT_DIR)/cells/asap7_ss.v
 DFT_ICG := $(DFT_DIR)/cells/icg.sv
 DFT_MODELS := models/rut_fault_pkg.sv $(filter-out models/rut_fault_pkg.sv,$(wildcard models/*.sv))
 
-$(DFT_CELLS) $(DFT_ICG) &: scripts/chain_flush/cell_models.tcl tools/tools.mk
+$(DFT_CELLS) $(DFT_ICG) &: $(call hashed,scripts/chain_flush/cell_models.tcl tools/tools.mk)
 	@mkdir -p $(DFT_DIR)/cells
 	DFT_CELL_MODELS=$(DFT_CELLS) DFT_ICG_MODEL=$(DFT_ICG) $(YOSYS) -q -c scripts/chain_flush/cell_models.tcl > $(DFT_DIR)/cells/yosys.log 2>&1 || (tail -20 $(DFT_DIR)/cells/yosys.log; exit 1)
 
@@ -32,7 +32,7 @@ CHAIN_FLUSH = $(PYTHON) scripts/chain_flush/chain_flush.py --netlist $(CHAIN_FLU
   --simulator $(CHAIN_FLUSH_SIMULATOR) --verilator $(VERILATOR) --iverilog $(IVERILOG) --vvp $(VVP) \
   --threads $(DFT_THREADS) --seed $(CHAIN_FLUSH_SEED)
 
-$(CHAIN_FLUSH_NETLIST): $(PNR_DIR)/$(CHAIN_FLUSH_STAGE).odb flow/netlist.tcl
+$(CHAIN_FLUSH_NETLIST): $(PNR_DIR)/$(CHAIN_FLUSH_STAGE).odb $(call hashed,flow/netlist.tcl)
 	@mkdir -p $(CHAIN_FLUSH_DIR)
 	NETLIST_STAGE=$(CHAIN_FLUSH_STAGE) NETLIST_OUT=$@ $(DFT_NETLIST_CMD) flow/netlist.tcl > $(CHAIN_FLUSH_DIR)/netlist.log 2>&1 || (tail -20 $(CHAIN_FLUSH_DIR)/netlist.log; exit 1)
 

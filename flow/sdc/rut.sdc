@@ -10,7 +10,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode ni {func shift capture mbist}} {
   error "rut.sdc: unknown mode $mode"
 }
-# mbist times as func: the BIST muxes in front of the macros are live logic in every mode.
+# mbist times as func (R3-14): the BIST configuration is selected by registers (u_mbist's running
+# flag, the TAP's instruction), not by ports, so func already times both inputs of every BIST mux and
+# every BIST path at 800 MHz; mbist mode is the same superset, named for the mode sign-off requires.
 set shift_mode [expr {$mode eq "shift"}]
 set test_mode_value [expr {$mode in {shift capture}}]
 
@@ -46,10 +48,14 @@ set_timing_derate -cell_delay -late 1.10 $macro_cells
 
 # test controls
 if {!$test_free} {
-  # Mode selection: test_mode and scan_en are static within each mode.
+  # Mode selection: test_mode is static within each mode.
   set_case_analysis $test_mode_value [get_ports test_mode]
-  # Mode selection: scan_en is high only while shifting.
-  set_case_analysis $shift_mode [get_ports scan_en]
+  # Mode selection: scan_en is low in func, capture and mbist. In shift mode it is data (R3-6):
+  # its tree to every scan-enable pin is timed from the port at 40% of the 10 ns shift period,
+  # so it settles within the shift cycle before the capture pulses (launch off capture).
+  if {!$shift_mode} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # drivers and loads
