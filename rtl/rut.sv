@@ -47,6 +47,7 @@ module rut
   logic core_rst_n;
   logic ring_core_rst_n;
   logic mbist_hold;
+  logic mbist_stop;
   logic func_rst_n;
 
   rut_rst_sync u_rst_sync_core (
@@ -77,6 +78,8 @@ module rut
   op_t [4:0] ix_op;
   logic [4:0] ix_grant;
   logic ins_busy;
+  logic ins_taken;
+  logic ins_done;
 
   // crossbar to banks
   logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_valid;
@@ -170,6 +173,9 @@ module rut
     .clk               (clk),
     .rst_n             (func_rst_n),
     .init_done         (init_done),
+    .stop              (mbist_stop),
+    .unl_valid         (unl_valid),
+    .unl_grant         (unl_grant),
     .dec_valid         (dec_valid),
     .dec_ready         (dec_ready),
     .dec_data          (dec_data),
@@ -180,6 +186,7 @@ module rut
     .op                (ix_op),
     .op_grant          (ix_grant),
     .ins_busy          (ins_busy),
+    .ins_taken         (ins_taken),
     .stat_dec_accepted (stat_dec_accepted),
     .stat_merges       (stat_merges),
     .stat_stall        (stat_stall)
@@ -257,6 +264,7 @@ module rut
     .stat_ecc_uncorr   (stat_ecc_uncorr),
     .stat_reopen       (stat_reopen),
     .stat_ev_dropped   (stat_ev_dropped),
+    .ins_done          (ins_done),
     .bist              (lk_bist),
     .bist_res          (bist_res[NUM_BANKS])
   );
@@ -266,6 +274,8 @@ module rut
   ) u_victim (
     .clk            (clk),
     .rst_n          (func_rst_n),
+    .core_rst_n     (core_rst_n),
+    .stop           (mbist_stop),
     .test_en        (scan_en),
     .vic_req_valid  (vic_req_valid),
     .vic_req_ready  (vic_req_ready),
@@ -315,6 +325,8 @@ module rut
     .band_occ             (band_occ),
     .init_done            (init_done),
     .fatal                (fatal),
+    .ins_taken            (ins_taken),
+    .ins_done             (ins_done),
     .stat_dec_accepted    (stat_dec_accepted),
     .stat_merges          (stat_merges),
     .stat_stall           (stat_stall),
@@ -375,11 +387,20 @@ module rut
     .done     (bist_done),
     .cycles   (bist_cycles),
     .hold     (mbist_hold),
+    .stop     (mbist_stop),
     .rf_bist  (rf_bist),
     .lk_bist  (lk_bist)
   );
 
   // scan chains are stitched by the flow; the RTL drives the outputs low
   assign scan_out = '0;
+
+  // BIST start (doc/interface.rst, TAP and memory BIST; review R3-1): no ready is high in a
+  // cycle in which the functional reset is asserted, so no transfer lands in logic in reset,
+  // and an answer offered on the victim port is never withdrawn by the BIST's reset
+  a_ready_in_hold: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !func_rst_n |-> (dec_ready == 4'b0) && !ins_ready && !vic_req_ready);
+  a_answer_kept: assert property (@(posedge clk) disable iff (!core_rst_n)
+    vic_valid && !vic_ready |=> vic_valid && $stable(vic_data));
 
 endmodule

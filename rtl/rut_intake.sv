@@ -5,12 +5,20 @@
 // The insert port holds one insert at a time: it is offered (slot 4) only after every
 // decrement transferred before it has been granted, and decrements transferred in its cycle
 // or later stay in their skid buffers until it has been granted.
+// ins_busy holds the selector's unlink in the crossbar only while the held insert was
+// transferred before that unlink was issued (no unlink pending at its transfer), so a stream
+// of later inserts cannot starve the unlink (review R3-9). stop (BIST start cycle) takes every
+// ready low before the BIST's functional reset (review R3-1). ins_taken pulses one cycle after
+// each accepted open or close, for the register file's count of inserts in flight (R3-7).
 module rut_intake
   import rut_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic init_done,
+  input  logic stop,
+  input  logic unl_valid,
+  input  logic unl_grant,
   input  logic [3:0] dec_valid,
   output logic [3:0] dec_ready,
   input  logic [63:0] dec_data,
@@ -21,6 +29,7 @@ module rut_intake
   output op_t [4:0] op,
   input  logic [4:0] op_grant,
   output logic ins_busy,
+  output logic ins_taken,
   output logic [2:0] stat_dec_accepted,
   output logic [1:0] stat_merges,
   output logic stat_stall
@@ -57,6 +66,8 @@ module rut_intake
   // insert holding register
   logic ins_ready_q;
   logic ins_valid_q;
+  logic ins_old_q;
+  logic ins_taken_q;
   logic ins_offer_q;
   op_kind_e ins_kind_q;
   logic [UNIT_W-1:0] ins_unit_q;
@@ -169,7 +180,7 @@ module rut_intake
     end else begin
       head_valid_q <= head_valid_d;
       tail_valid_q <= tail_valid_d;
-      dec_ready_q <= {PORTS{init_done}} & ~tail_valid_d;
+      dec_ready_q <= {PORTS{init_done & ~stop}} & ~tail_valid_d;
     end
   end
 
@@ -235,17 +246,23 @@ module rut_intake
     if (!rst_n) begin
       gen_q <= 1'b0;
       ins_valid_q <= 1'b0;
+      ins_old_q <= 1'b0;
+      ins_taken_q <= 1'b0;
       ins_offer_q <= 1'b0;
       ins_ready_q <= 1'b0;
     end else begin
       gen_q <= gen_d;
       ins_valid_q <= ins_valid_d;
+      // older than the pending unlink: taken while none was pending (or at its grant), or
+      // that one has been granted since
+      ins_old_q <= ins_take ? !(unl_valid && !unl_grant) : (ins_old_q || !unl_valid || unl_grant);
+      ins_taken_q <= ins_take;
       if (ins_offer_q) begin
         ins_offer_q <= !op_grant[INS_SLOT];
       end else begin
         ins_offer_q <= ins_valid_q && !older_in_skid && slots_clear;
       end
-      ins_ready_q <= init_done && !ins_valid_d;
+      ins_ready_q <= init_done && !stop && !ins_valid_d;
     end
   end
 
@@ -275,7 +292,8 @@ module rut_intake
   end
 
   assign op_valid = {ins_offer_q, slot_valid_q};
-  assign ins_busy = ins_valid_q;
+  assign ins_busy = ins_valid_q && ins_old_q;
+  assign ins_taken = ins_taken_q;
   assign dec_ready = dec_ready_q;
   assign ins_ready = ins_ready_q;
 

@@ -4,7 +4,8 @@
 // next, destination tail), each SEC-DED checked, before it writes them, so a move takes 8
 // cycles and an unlink of a band head 4. Table updates, unlink answers and event pulses appear
 // two cycles after an op's last access; a peek reads one entry between ops and writes back a
-// corrected one.
+// corrected one. ins_done pulses with the table update of each open or close event (done,
+// aborted or dropped), for the register file's count of inserts in flight (review R3-7).
 module rut_links
   import rut_pkg::*;
 (
@@ -31,6 +32,7 @@ module rut_links
   output logic stat_ecc_uncorr,
   output logic stat_reopen,
   output logic stat_ev_dropped,
+  output logic ins_done,
   input  lk_bist_t bist,
   output bist_res_t bist_res
 );
@@ -141,6 +143,7 @@ module rut_links
   logic fin_move_q;
   logic fin_reopen_q;
   logic fin_dropped_q;
+  logic fin_insert_q;
   unl_status_e fin_status_q;
   logic [BAND_W-1:0] fin_source_q;
   logic [BAND_W-1:0] fin_dest_q;
@@ -565,6 +568,7 @@ module rut_links
       fin_move_q <= 1'b0;
       fin_reopen_q <= 1'b0;
       fin_dropped_q <= 1'b0;
+      fin_insert_q <= 1'b0;
       fin_status_q <= UNL_OK;
     end else begin
       fin_unlink_q <= op_done & do_unlink;
@@ -573,6 +577,8 @@ module rut_links
       fin_move_q <= op_done & (op_kind_q == EV_MOVE) & do_unlink;
       fin_reopen_q <= op_done & (op_kind_q == EV_OPEN) & unit_listed;
       fin_dropped_q <= abort | (stage_drop & fatal_q);
+      fin_insert_q <= ((op_done | abort) & ((op_kind_q == EV_OPEN) | (op_kind_q == EV_CLOSE)))
+                      | (stage_drop & ((stage_q.kind == EV_OPEN) | (stage_q.kind == EV_CLOSE)));
       if (op_done | abort | stage_drop) begin
         fin_status_q <= answer;
       end
@@ -672,5 +678,6 @@ module rut_links
   assign stat_ecc_uncorr = stat_ecc_uncorr_q;
   assign stat_reopen = stat_reopen_q;
   assign stat_ev_dropped = stat_ev_dropped_q;
+  assign ins_done = fin_insert_q;
 
 endmodule

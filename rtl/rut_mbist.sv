@@ -3,6 +3,8 @@
 // lockstep, one the link macro. A rising edge of the synchronised TAP request starts a run of
 // 24,579 cycles; done answers it until the request falls (four-phase handshake). While running,
 // hold keeps the clk-domain functional logic in reset and en selects the registered BIST buses.
+// stop marks the cycle before hold rises (the start cycle), so that the port readies are low
+// before the functional reset and no transfer lands in logic that is in reset (review R3-1).
 module rut_mbist
   import rut_pkg::*;
 (
@@ -14,6 +16,7 @@ module rut_mbist
   output logic done,
   output logic [15:0] cycles,
   output logic hold,
+  output logic stop,
   output rf_bist_t rf_bist,
   output lk_bist_t lk_bist
 );
@@ -169,5 +172,6 @@ module rut_mbist
   assign done = done_q;
   assign cycles = cycles_q;
   assign hold = running_q;
+  assign stop = start;
 
 endmodule

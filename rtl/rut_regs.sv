@@ -3,6 +3,9 @@
 // after reset), carried out the next cycle (write, or read into rsp_rdata) and answered by
 // raising ack, which falls once req has fallen. Status inputs are registered on entry, so the
 // counters lag them by two cycles (CNT_UNDERFLOW and STATUS.underflow by three).
+// A CAPACITY write takes effect only while no unit is listed and no open or close is in flight
+// (counted from the intake's ins_taken to the link manager's ins_done), since every band
+// divider and list position depends on C (review R3-7); otherwise STATUS.cap_refused is set.
 module rut_regs
   import rut_pkg::*;
 (
@@ -24,6 +27,8 @@ module rut_regs
   input  logic [NUM_BANDS-1:0][OCC_W-1:0] band_occ,
   input  logic init_done,
   input  logic fatal,
+  input  logic ins_taken,
+  input  logic ins_done,
   input  logic [2:0] stat_dec_accepted,
   input  logic [1:0] stat_merges,
   input  logic stat_stall,
@@ -49,6 +54,9 @@ module rut_regs
   localparam logic [31:0] ID_VALUE = 32'h5255_5401;
   localparam int unsigned SUM_W = MAMT_W + 2;
   localparam int unsigned UP_W = 5;
+  // inserts in flight: intake, crossbar, 8 x (queue, two pipeline and five band stages, event
+  // FIFO), link stage and op: at most 196
+  localparam int unsigned FLIGHT_W = 8;
 
   // register map
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -126,6 +134,7 @@ module rut_regs
   logic [30:0] link_word_q;
 
   logic write;
+  logic [FLIGHT_W-1:0] ins_flight_q;
   logic cap_ok;
   logic [5:2] status_clear;
   logic [SUM_W-1:0] underflow_low_sum;
@@ -200,8 +209,20 @@ module rut_regs
 
   assign write = go_q && cmd_we_q;
 
+  // inserts between their transfer and their list event's table update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ins_flight_q <= '0;
+    end else begin
+      ins_flight_q <= ins_flight_q + FLIGHT_W'(ins_taken) - FLIGHT_W'(ins_done);
+    end
+  end
+
+  a_flight_range: assert property (@(posedge clk) disable iff (!rst_n)
+    !(ins_done && !ins_taken && ins_flight_q == '0) && !(ins_taken && !ins_done && ins_flight_q == '1));
+
   // configuration
-  assign cap_ok = (band_nonempty == '0) && (cmd_wdata_q[CNT_W-1:0] != '0);
+  assign cap_ok = (band_nonempty == '0) && !ins_taken && (ins_flight_q == '0) && (cmd_wdata_q[CNT_W-1:0] != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -3,6 +3,10 @@
 // with exact cross products. The winner is unlinked through its bank (unl_*) and answered on vic_data with the
 // count read, or the selection restarts when the unlink answers stale. Request to unlink takes about 30 cycles
 // without bank contention; one selection runs at a time while one more request waits.
+// BIST start (review R3-1): stop, the cycle before the BIST's functional reset, takes
+// vic_req_ready low; the answer register is reset by core_rst_n only, so an answer offered at
+// the start stays offered until taken, and a request still in selection is answered none = 1
+// in the first BIST cycle (the BIST empties every list). Every request gets exactly one answer.
 module rut_victim
   import rut_pkg::*;
 #(
@@ -10,6 +14,8 @@ module rut_victim
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic core_rst_n,
+  input  logic stop,
   input  logic test_en,
   input  logic vic_req_valid,
   output logic vic_req_ready,
@@ -89,6 +95,7 @@ module rut_victim
   logic answer_error_q;
   logic answer_ok;
   logic load_answer;
+  logic flush_q;
   logic vic_valid_q;
   logic [31:0] vic_data_q;
 
@@ -105,7 +112,7 @@ module rut_victim
       vic_req_ready_q <= 1'b0;
     end else begin
       pending_q <= pending_d;
-      vic_req_ready_q <= init_done & ~pending_d & idle_d;
+      vic_req_ready_q <= init_done & ~stop & ~pending_d & idle_d;
     end
   end
 
@@ -266,17 +273,33 @@ module rut_victim
   assign answer_ok = ~answer_none_q & ~answer_error_q;
   assign load_answer = (state_q == ST_ANSWER) & ~vic_valid_q;
 
+  // A request taken and not answered in the start cycle of a BIST (accepted then, waiting,
+  // or in selection) is answered none = 1 one cycle later, the first cycle of the hold. The
+  // selector's own load is ignored while rst_n is low, so the request is answered once.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
+      flush_q <= 1'b0;
+    end else begin
+      flush_q <= stop & rst_n & (accept | pending_q | ((state_q != ST_IDLE) & ~load_answer));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
       vic_valid_q <= 1'b0;
       vic_data_q <= '0;
     end else begin
-      vic_valid_q <= load_answer | (vic_valid_q & ~vic_ready);
-      if (load_answer) begin
+      vic_valid_q <= (rst_n & load_answer) | flush_q | (vic_valid_q & ~vic_ready);
+      if (rst_n & load_answer) begin
         vic_data_q <= {answer_none_q, answer_error_q, answer_ok ? win_count : '0, answer_ok ? unl_unit_q : '0};
+      end else if (flush_q) begin
+        vic_data_q <= {1'b1, 31'd0};
       end
     end
   end
+
+  // a flushed answer never meets an answer still offered
+  a_flush_free: assert property (@(posedge clk) disable iff (!core_rst_n) flush_q |-> !vic_valid_q);
 
   assign vic_req_ready = vic_req_ready_q;
   assign vic_valid = vic_valid_q;

@@ -104,6 +104,7 @@ module rut_intake_tb;
   bit [NUM_PORTS-1:0] dec_owned;
   bit ins_owned;
   bit unl_owned;
+  bit unl_tagged;
 
   // previous-edge samples for the registered status checks
   bit prev_known;
@@ -116,6 +117,9 @@ module rut_intake_tb;
     .clk               (clk),
     .rst_n             (rst_n),
     .init_done         (init_done),
+    .stop              (1'b0),
+    .unl_valid         (unl_valid),
+    .unl_grant         (unl_grant),
     .dec_valid         (dec_valid),
     .dec_ready         (dec_ready),
     .dec_data          (dec_data),
@@ -126,6 +130,7 @@ module rut_intake_tb;
     .op                (ix_op),
     .op_grant          (ix_grant),
     .ins_busy          (ins_busy),
+    .ins_taken         (),
     .stat_dec_accepted (stat_dec_accepted),
     .stat_merges       (stat_merges),
     .stat_stall        (stat_stall)
@@ -425,13 +430,22 @@ module rut_intake_tb;
       occupancy[b] = occupancy[b] + pushes;
     end
 
-    // transfers: unlink first, then the insert, then the decrements of the same edge
+    // transfers: unlink first, then the insert, then the decrements of the same edge. An
+    // unlink takes its place in the order at the first edge it is presented (issued), so an
+    // insert transferred at that edge or later follows it (doc/interface.rst, Victim port).
+    if (!rst_n) begin
+      unl_tagged = 1'b0;
+    end
     if (rst_n) begin
-      if (unl_valid && unl_grant) begin
-        unlinks++;
+      if (unl_valid && !unl_tagged) begin
+        unl_tagged = 1'b1;
         if (!exact_mode) begin
           accept_unlink(unl_unit);
         end
+      end
+      if (unl_valid && unl_grant) begin
+        unlinks++;
+        unl_tagged = 1'b0;
       end
       if (!unl_valid && unl_grant) begin
         fail("unl_grant without unl_valid");
@@ -952,7 +966,7 @@ module rut_intake_tb;
     wait_unlink();
     quiesce("unlink behind a held insert");
 
-    // unlink waiting on a full queue, then an insert of its unit: the insert goes first
+    // unlink waiting on a full queue, then an insert of its unit: the unlink goes first
     stuck = int'(rnd(NUM_BANKS));
     drain_pct[stuck] = 0;
     fill_bank(stuck);

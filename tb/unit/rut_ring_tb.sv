@@ -253,6 +253,8 @@ module rut_ring_tb;
     .band_occ             (band_occ),
     .init_done            (init_done),
     .fatal                (fatal),
+    .ins_taken            (1'b0),
+    .ins_done             (1'b0),
     .stat_dec_accepted    (stat_dec_accepted),
     .stat_merges          (stat_merges),
     .stat_stall           (stat_stall),

@@ -54,6 +54,8 @@ module tb;
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .core_rst_n     (rst_n),
+    .stop           (1'b0),
     .test_en        (test_en),
     .vic_req_valid  (vic_req_valid),
     .vic_req_ready  (vic_req_ready),
