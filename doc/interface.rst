@@ -257,8 +257,31 @@ List behaviour. Each event reads the unit's list entry and acts on its state:
      - reclaiming or free
      - no list change (the count still changes)
 
-A unit therefore is in at most one list, and a list holds its units in the
-order in which they entered it.
+A unit therefore is in at most one list.
+
+List order. A list holds its units in the order in which the events that
+appended them took effect (an append goes to the tail; a reopen in the same
+band keeps the place). Events take effect one at a time, each after its
+operation's transfer, in an order that keeps these rules:
+
+- Events of units of one bank (the same ``unit[2:0]``) take effect in the order
+  in which the bank executes their operations. The bank executes an insert
+  after every operation of its units transferred in an earlier cycle and before
+  every one transferred in the same cycle or later (see Order above).
+  Decrements of different units transferred between the same two inserts (an
+  insert being an open or close of any unit) may be executed in either order,
+  so their moves may take effect in either order.
+- Events of units of different banks may take effect in either order, however
+  far apart their transfers: each bank queues its own events, and the list
+  manager serves the eight queues in turn.
+- An event seen to have taken effect (at ``BAND_b``, ``PEEK_LINK`` or the
+  victim port) before an operation transferred has taken effect before that
+  operation's events.
+
+Example: opens of units 8 (bank 0) and 1 (bank 1) into one band, transferred in
+that order, may list 1 ahead of 8 while bank 0 has earlier events queued; opens
+of units 8 and 16 (both bank 0) always list 8 ahead of 16. Once ``BAND_b`` shows
+unit 8 in the band, every unit opened into it later is listed behind 8.
 
 Victim port
 -----------
@@ -453,7 +476,8 @@ Unmapped addresses read 0 and ignore writes. RO registers ignore writes.
      - CAPACITY
      - RW
      - [18:0] C (262,144); a write is refused while any unit is listed or
-       when the value is 0, and sets ``STATUS.cap_refused``
+       any open or close is in flight, or when the value is 0, and sets
+       ``STATUS.cap_refused`` (see below)
    * - 0x03
      - EPOCH_SHIFT
      - RW
@@ -528,6 +552,19 @@ earlier decrement applied and the list entry as the list manager holds it;
 while list events wait in the block, the list entry can lag the count by those
 events.
 
+CAPACITY. Every band (its divider and every list position) depends on C, so
+C changes only while the lists are empty and still. A write of a non-zero C
+takes effect when, in the ``clk`` cycle in which the register file carries it
+out, no unit is listed (every ``BAND_b`` non-empty bit 0) and every open and
+close transferred in an earlier cycle has finished: its bank has applied it
+and the list manager has entered its list event in the band table (or, with
+``STATUS.fatal``, dropped it). An open or close transferred in that cycle or
+later is applied under the new C. Otherwise the write is refused: C keeps its
+value and ``STATUS.cap_refused`` is set. The node's frame flag does not show
+this refusal: it is decided at byte 0, before the address arrives, so the frame
+of a refused CAPACITY write shows flag 1, and the master reads
+``STATUS.cap_refused`` (or ``CAPACITY``) to learn the outcome.
+
 Configuration changes take effect a few ``clk`` cycles after the write is
 accepted; a read that follows returns the new value. Counters and sticky
 status bits follow their events by 2 to 3 ``clk`` cycles, and a status event in
@@ -572,9 +609,38 @@ BIST starts on a rising edge of the ``MBIST_CTRL`` bit (written at Update-DR)
 and runs March C- on all nine memories in parallel, with a pseudo-random data
 background and a pseudo-random write-read pass, and a 16-bit MISR signature
 for each memory. While it runs, the ``clk`` domain is held in reset: every
-ready and valid output is low and the ring answers busy. When it ends, the
-lists are initialised again: all counts and lists are lost, and every unit
-must be opened again. The test finishes in under 40,000 ``clk`` cycles.
+ready output is low, ``vic_valid`` is low but for the one answer described
+below, and the ring answers busy. When it ends, the lists are initialised
+again: all counts and lists are lost, and every unit must be opened again. The
+test finishes in under 40,000 ``clk`` cycles.
+
+Transfers at a BIST start. The start is the ``clk`` cycle in which the block
+takes in the request (a few cycles after Update-DR); the clk-domain reset is
+asserted from the next cycle on. ``dec_ready``, ``ins_ready`` and
+``vic_req_ready`` are low from the cycle after the start, so the last transfer
+on those ports takes place at the edge that ends the start cycle, and no
+transfer takes place while the reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - outcome
+   * - decrement or insert, at or before the edge that ends the start cycle
+     - completes at the port, then is lost with all counts and lists
+   * - victim request whose answer is offered (``vic_valid`` high) at the
+       start
+     - the answer stays offered, unchanged, until it is taken, also while
+       BIST runs
+   * - victim request taken at or before the edge that ends the start cycle,
+       answer not yet offered (waiting or in selection)
+     - answered none = 1 (BIST empties every list), offered from the cycle
+       after the start until it is taken
+   * - any, offered after the start
+     - not taken (ready low) until the lists are initialised again after BIST
+
+So every victim request taken is answered exactly once. After BIST,
+``vic_req_ready`` stays low until an answer still offered has been taken.
 ``done`` stays 1 until ``MBIST_CTRL`` is written 0. A lone ``trst_n`` or a lone
 ``rst_n`` never starts BIST. ``rst_n`` during BIST stops it, and the status
 then shows aborted. A request that rises while ``rst_n`` is low (the bit is

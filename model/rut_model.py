@@ -2,7 +2,9 @@
 
 Operations are applied in the order the specification (doc/interface.rst) gives
 them effect: decrements and inserts in transfer order, victim selections as
-atomic steps. Timing is not modelled; model/throughput.py does that.
+atomic steps. List events take effect in transfer order, which is one of the
+orders that "List order" allows (events of different banks may also take effect
+in other orders). Timing is not modelled; model/throughput.py does that.
 """
 
 from dataclasses import dataclass, field

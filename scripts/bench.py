@@ -2,12 +2,16 @@
 """Builds the sign-off bench of design.json in Verilator and runs each of its runs.
 
 Prints one line a run (PASS/FAIL, seconds, FIGURE lines) and exits non-zero if any run
-fails. Runs named on the command line (e.g. test=burst) narrow the set.
+fails. Runs named on the command line (e.g. test=burst) narrow the set. --seeds 1-20 runs
+each named run (its name without +seed) once a seed, --jobs N runs N simulations at a time
+(each is one thread).
 
     scripts/bench.py --out build/bench-runs [test=burst ...]
+    scripts/bench.py --out build/bench-seeds --seeds 1-20 --jobs 12 test=lists test=random
 """
 
 import argparse
+import concurrent.futures
 import json
 import re
 import subprocess
@@ -25,10 +29,49 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
+def base_name(plusargs):
+    return ",".join(word.lstrip("+") for word in plusargs.split() if not word.startswith("+seed="))
+
+
+def parse_seeds(text):
+    seeds = []
+    for part in text.split(","):
+        if "-" in part:
+            lo, hi = part.split("-")
+            seeds += list(range(int(lo), int(hi) + 1))
+        elif part:
+            seeds.append(int(part))
+    return seeds
+
+
+def run_one(out, plusargs, period):
+    name = run_name(plusargs)
+    start = time.time()
+    try:
+        result = subprocess.run([str(out / "obj" / "bench")] + plusargs.split()
+                                + [f"+period_ns={period}"], cwd=ROOT, capture_output=True,
+                                text=True, timeout=600)
+        text = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired as err:
+        text = f"bench: run timed out after {err.timeout} s\n"
+        code = 1
+    seconds = time.time() - start
+    (out / f"{name}.log").write_text(text)
+    # the simulator's own closing lines start with "- "
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+    ok = (code == 0 and bool(lines) and lines[-1].strip() == "BENCH PASS"
+          and "BENCH FAIL" not in text and not re.search(r"%Error|Assertion failed", text))
+    figures = [line.strip() for line in lines if line.startswith("FIGURE")]
+    return ok, f"{'PASS' if ok else 'FAIL'} {name:24s} {seconds:6.1f} s  {'  '.join(figures)}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/bench-runs")
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--seeds", default="", help="e.g. 1-20: each named run once a seed")
+    parser.add_argument("--jobs", type=int, default=1, help="simulations at a time")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
 
@@ -54,26 +97,28 @@ def main():
             return 1
 
     runs = bench["plusargs"]
-    if args.runs:
+    if args.seeds:
+        names = set(args.runs)
+        chosen = []
+        for plusargs in runs:
+            base = base_name(plusargs)
+            if names and base not in names:
+                continue
+            words = [word for word in plusargs.split() if not word.startswith("+seed=")]
+            chosen += [" ".join(words + [f"+seed={seed}"]) for seed in parse_seeds(args.seeds)]
+        runs = chosen
+    elif args.runs:
         runs = [run for run in runs if run_name(run) in args.runs]
+    if not runs:
+        print("bench: no run selected")
+        print("0 passed, 1 failed")
+        return 1
     passed = failed = 0
-    for plusargs in runs:
-        name = run_name(plusargs)
-        start = time.time()
-        result = subprocess.run([str(out / "obj" / "bench")] + plusargs.split()
-                                + [f"+period_ns={period}"], cwd=ROOT, capture_output=True,
-                                text=True, timeout=600)
-        seconds = time.time() - start
-        text = result.stdout + result.stderr
-        (out / f"{name}.log").write_text(text)
-        # the simulator's own closing lines start with "- "
-        lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
-        ok = (result.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS"
-              and "BENCH FAIL" not in text and not re.search(r"%Error|Assertion failed", text))
-        figures = [line.strip() for line in lines if line.startswith("FIGURE")]
-        print(f"{'PASS' if ok else 'FAIL'} {name:24s} {seconds:6.1f} s  {'  '.join(figures)}")
-        passed += ok
-        failed += not ok
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        for ok, line in pool.map(lambda plusargs: run_one(out, plusargs, period), runs):
+            print(line, flush=True)
+            passed += ok
+            failed += not ok
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

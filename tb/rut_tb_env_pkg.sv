@@ -270,10 +270,132 @@ package rut_tb_env_pkg;
     longint vic_lat_sum = 0;
     longint vic_lat_n = 0;
 
+    // answers under load against the selection the specification defines: the heads of the
+    // 16 lowest non-empty bands as the band table stands at the request, scored with the
+    // counts the banks hold; predicted where the model knows that snapshot exactly
+    bit vic_exact_on = 0;
+    bit pred_valid = 0;
+    bit pred_none = 0;
+    int unsigned pred_unit = 0;
+    int unsigned pred_count = 0;
+    int unsigned pred_cands [$];
+    longint vic_exact_n = 0;
+    longint vic_exact_skip = 0;
+    longint cand_min = 99;
+    longint cand_sum = 0;
+    longint cand_n = 0;
+
+    function void vic_predict();
+      int unsigned k;
+      pred_cands.delete();
+      k = 0;
+      for (int b = 0; b < 32 && k < CANDIDATES; b++) begin
+        if (model.head[b] >= 0) begin
+          pred_cands.push_back(model.head[b]);
+          k++;
+        end
+      end
+      if (k < cand_min) begin
+        cand_min = k;
+      end
+      cand_sum += k;
+      cand_n++;
+      pred_valid = model.epoch_span == 0 && model.predict(pred_none, pred_unit, pred_count, model.epoch_lo);
+    endfunction
+
+    function void vic_compare(input answer_t a);
+      bit touched;
+      if (!vic_exact_on || a.error) begin
+        return;
+      end
+      // an insert or decrement of a candidate while the selection ran leaves its outcome open
+      touched = 0;
+      foreach (model.changes[i]) begin
+        foreach (pred_cands[j]) begin
+          if (model.changes[i].unit == pred_cands[j]) begin
+            touched = 1;
+          end
+        end
+      end
+      if (!pred_valid || touched) begin
+        vic_exact_skip++;
+        return;
+      end
+      vic_exact_n++;
+      if (a.none != pred_none || (!pred_none && (a.unit != pred_unit || a.count != pred_count))) begin
+        fail($sformatf("victim answer under load (req edge %0d): none %0d unit %0d count %0d, expected none %0d unit %0d count %0d",
+                       a.req_edge, a.none, a.unit, a.count, pred_none, pred_unit, pred_count));
+      end else begin
+        passed("victim answer under load is the expected victim");
+      end
+    endfunction
+
     // statistics and reset tracking
     longint dec_xfers = 0;
     longint stall_cycles = 0;
     longint stall_tol = 0;
+    // CNT_STALL counts from the cycle in which init_done rises, one cycle before dec_ready
+    // does: a stall seen in that cycle is added when ready is first seen
+    bit last_any_stall = 0;
+    // CNT_MERGE bound under stalls: two decrements of one unit on two ports merge only while
+    // both are in their ports' two-entry intake buffers; an entry has left by the cycle before
+    // the second later transfer on its port, so each pair that may share a cycle is counted
+    typedef struct {
+      int unsigned unit;
+      int later;
+    } held_t;
+    held_t held [4][$];
+    longint merge_hi = 0;
+
+    function void merge_window(input bit dec_x [4], input int unsigned units [4]);
+      for (int i = 0; i < 4; i++) begin
+        if (dec_x[i]) begin
+          held_t keep [$];
+          foreach (held[i][k]) begin
+            if (held[i][k].later + 1 < 2) begin
+              held_t h;
+              h = held[i][k];
+              h.later++;
+              keep.push_back(h);
+            end
+          end
+          held[i] = keep;
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (!dec_x[i]) begin
+          continue;
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (k == i) begin
+            continue;
+          end
+          foreach (held[k][j]) begin
+            if (held[k][j].unit == units[i]) begin
+              merge_hi++;
+            end
+          end
+          if (k > i && dec_x[k] && units[k] == units[i]) begin
+            merge_hi++;
+          end
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (dec_x[i]) begin
+          held_t h;
+          h.unit = units[i];
+          h.later = 0;
+          held[i].push_back(h);
+        end
+      end
+    endfunction
+
+    function void merge_restart();
+      merge_hi = 0;
+      for (int i = 0; i < 4; i++) begin
+        held[i].delete();
+      end
+    endfunction
     longint port_xfers [4];
     longint port_stall_edge [4] = '{-1, -1, -1, -1};
     longint port_xfers_at_stall [4];
@@ -320,6 +442,7 @@ package rut_tb_env_pkg;
       if (!in_reset) begin
         in_reset = 1;
         model.reset();
+        merge_restart();
         vic_wait = 0;
         vic_present = 0;
         stall_cycles = 0;
@@ -399,6 +522,7 @@ package rut_tb_env_pkg;
             $display("TRACE edge %0d: answer none %0d error %0d unit %0d count %0d (request edge %0d)", cyc,
                      cur_answer.none, cur_answer.error, cur_answer.unit, cur_answer.count, vic_req_edge);
           end
+          vic_compare(cur_answer);
           msg = model.vic_answer(cyc, cur_answer.none, cur_answer.error, cur_answer.count, cur_answer.unit);
           if (msg != "") begin
             fail($sformatf("victim answer (req edge %0d): %s", vic_req_edge, msg));
@@ -416,6 +540,9 @@ package rut_tb_env_pkg;
         vic_wait = 1;
         vic_req_edge = cyc;
         model.vic_request(cyc);
+        if (vic_exact_on) begin
+          vic_predict();
+        end
         if (trace_victim) begin
           $display("TRACE edge %0d: request", cyc);
         end
@@ -449,8 +576,8 @@ package rut_tb_env_pkg;
       // stalls while ready is low for init after reset are not counted
       if (any_stall && ready_seen) begin
         stall_cycles++;
-        model.busy_until = cyc + 1000;
       end
+      last_any_stall = any_stall;
 
       // first stall of each port since the bench cleared its edge
       for (int i = 0; i < 4; i++) begin
@@ -459,6 +586,7 @@ package rut_tb_env_pkg;
           port_xfers_at_stall[i] = port_xfers[i];
         end
       end
+      merge_window(dec_x, units);
       model.dec_edge(cyc, dec_x, units, amounts);
       for (int i = 0; i < 4; i++) begin
         if (dec_x[i] && int'(units[i]) == trace_unit) begin
@@ -551,6 +679,7 @@ package rut_tb_env_pkg;
         if (!ready_seen && vif.dec_ready === 4'hF) begin
           ready_seen = 1;
           first_ready_edge = cyc;
+          stall_cycles += longint'(last_any_stall);
         end
         if (outputs_known && $isunknown({vif.dec_ready, vif.ins_ready, vif.vic_req_ready, vif.vic_valid})) begin
           fail("unknown value on a ready or valid output");
@@ -1352,6 +1481,7 @@ package rut_tb_env_pkg;
       end
       wait_idle();
       clk_wait(list_settle(n));
+      list_sync(-1, "close");
     endtask
 
     // compare one peek with the model
@@ -1382,6 +1512,10 @@ package rut_tb_env_pkg;
       logic [31:0] pl;
       peek(u, pc, pe, pl);
       check_peek(u, pc, pe, pl, what);
+      // a peek sees every earlier decrement (doc/interface.rst, Registers)
+      if (ports_idle() && model.count_known[u] && pc[18:0] == model.count[u]) begin
+        model.cnt_sure[u] = 1;
+      end
     endtask
 
     task check_sample(input int n, input string what);
@@ -1425,6 +1559,11 @@ package rut_tb_env_pkg;
       expect_true($sformatf("%s: BAND occupancy", what), occ >= must && occ <= want.size(),
                   $sformatf("band %0d occupancy %0d, model %0d..%0d", b, occ, must, want.size()));
       if (!v[31]) begin
+        // seen empty: removals not yet seen are now seen
+        if (must == 0 && occ == 0) begin
+          adopt_b.push_back(b);
+          adopt_lists.push_back(got);
+        end
         return;
       end
       u = v[22:12];
@@ -1459,9 +1598,7 @@ package rut_tb_env_pkg;
       end
       if (broken || !at_tail) begin
         if (!broken && check_order && model.band_exact[b]) begin
-          for (int i = 0; i < got.size() && i < want.size(); i++) begin
-            expect_eq($sformatf("%s: list order", what), got[i], want[i]);
-          end
+          order_note(b, got, want, what);
         end
         return;
       end
@@ -1498,19 +1635,184 @@ package rut_tb_env_pkg;
         end
         broken = (differences > 0);
         if (check_order && model.band_exact[b] && !broken) begin
-          bit same;
-          same = (got.size() == want.size());
-          for (int i = 0; i < got.size() && same; i++) begin
-            same = (got[i] == want[i]);
-          end
-          expect_true($sformatf("%s: list order", what), same, $sformatf("band %0d order differs from entry order", b));
+          order_note(b, got, want, what);
         end
         if (!broken) begin
           passed("list set matches model");
         end
-        model.adopt_band(b, got);
+        adopt_b.push_back(b);
+        adopt_lists.push_back(got);
       end
     endtask
+
+    // ---- list order against the rule of doc/interface.rst ("List order")
+    // Each walked band gives its settled entries, which must lead in model order, and the
+    // order of its pending entries; all walked bands together must admit one order of the
+    // list events that keeps each bank's order (order_check).
+    typedef int unsigned ulist_t [$];
+    int unsigned ord_band [$];
+    ulist_t ord_lists [$];
+    string ord_what;
+    int unsigned adopt_b [$];
+    ulist_t adopt_lists [$];
+
+    function void order_note(input int unsigned b, ref int unsigned got [$], ref int unsigned want [$],
+                             input string what);
+      int unsigned settled [$];
+      int unsigned pending [$];
+      bit ok;
+      bit in_want [UNITS];
+      foreach (want[i]) begin
+        in_want[want[i]] = 1;
+        if (!model.pend[want[i]]) begin
+          settled.push_back(want[i]);
+        end
+      end
+      ok = 1;
+      for (int i = 0; i < got.size(); i++) begin
+        if (i < settled.size()) begin
+          if (got[i] != settled[i]) begin
+            fail($sformatf("%s: list order: band %0d entry %0d is unit %0d, the entry seen before is unit %0d",
+                           what, b, i, got[i], settled[i]));
+            ok = 0;
+            break;
+          end
+        end else if (!in_want[got[i]] || !model.pend[got[i]]) begin
+          fail($sformatf("%s: list order: band %0d entry %0d unit %0d is not a pending entry of the band", what, b, i, got[i]));
+          ok = 0;
+          break;
+        end else begin
+          pending.push_back(got[i]);
+        end
+      end
+      if (ok) begin
+        passed($sformatf("%s: list order of settled entries", what));
+        ord_band.push_back(b);
+        ord_lists.push_back(pending);
+        ord_what = what;
+      end
+    endfunction
+
+    // one order of all pending list events must explain every band noted: a graph of the
+    // noted entries with an edge for each pair of neighbours in a band, and chains per bank
+    // through barrier nodes between key groups; a cycle is an order the rule forbids
+    function void order_check();
+      int node_of [UNITS];
+      int unsigned unit_of [$];
+      int unsigned n;
+      int nb;
+      int succ [$][$];
+      int indeg [$];
+      int q [$];
+      int done;
+      for (int u = 0; u < UNITS; u++) begin
+        node_of[u] = -1;
+      end
+      foreach (ord_lists[l]) begin
+        foreach (ord_lists[l][i]) begin
+          if (node_of[ord_lists[l][i]] < 0) begin
+            node_of[ord_lists[l][i]] = unit_of.size();
+            unit_of.push_back(ord_lists[l][i]);
+          end
+        end
+      end
+      n = unit_of.size();
+      if (n == 0) begin
+        ord_band.delete();
+        ord_lists.delete();
+        return;
+      end
+      for (int i = 0; i < n; i++) begin
+        int e [$];
+        succ.push_back(e);
+        indeg.push_back(0);
+      end
+      foreach (ord_lists[l]) begin
+        for (int i = 0; i + 1 < ord_lists[l].size(); i++) begin
+          succ[node_of[ord_lists[l][i]]].push_back(node_of[ord_lists[l][i + 1]]);
+          indeg[node_of[ord_lists[l][i + 1]]]++;
+        end
+      end
+      nb = n;
+      for (int k = 0; k < 8; k++) begin
+        int unsigned members [$];
+        foreach (unit_of[i]) begin
+          if (unit_of[i] % 8 == k) begin
+            members.push_back(unit_of[i]);
+          end
+        end
+        members.sort() with (model.okey[item]);
+        for (int i = 0; i + 1 < members.size(); i++) begin
+          if (model.okey[members[i]] != model.okey[members[i + 1]]) begin
+            // barrier after the group of members[i]: every earlier key before every later one
+            int e [$];
+            int j;
+            succ.push_back(e);
+            indeg.push_back(0);
+            j = i;
+            while (j >= 0 && model.okey[members[j]] == model.okey[members[i]]) begin
+              succ[node_of[members[j]]].push_back(nb);
+              indeg[nb]++;
+              j--;
+            end
+            j = i + 1;
+            while (j < members.size() && model.okey[members[j]] == model.okey[members[i + 1]]) begin
+              succ[nb].push_back(node_of[members[j]]);
+              indeg[node_of[members[j]]]++;
+              j++;
+            end
+            nb++;
+          end
+        end
+      end
+      for (int i = 0; i < nb; i++) begin
+        if (indeg[i] == 0) begin
+          q.push_back(i);
+        end
+      end
+      done = 0;
+      while (q.size() > 0) begin
+        int x;
+        x = q.pop_front();
+        done++;
+        foreach (succ[x][k]) begin
+          indeg[succ[x][k]]--;
+          if (indeg[succ[x][k]] == 0) begin
+            q.push_back(succ[x][k]);
+          end
+        end
+      end
+      if (done != nb) begin
+        string msg;
+        int shown;
+        msg = "";
+        shown = 0;
+        for (int i = 0; i < n && shown < 6; i++) begin
+          if (indeg[i] > 0) begin
+            msg = {msg, $sformatf(" unit %0d (bank %0d key %0d band %0d)", unit_of[i], unit_of[i] % 8,
+                                  model.okey[unit_of[i]], model.list_of[unit_of[i]])};
+            shown++;
+          end
+        end
+        fail($sformatf("%s: list order: no order of the list events that keeps each bank's order gives these bands;%s",
+                       ord_what, msg));
+      end else begin
+        passed($sformatf("%s: list order of pending entries (%0d entries, %0d bands)", ord_what, n, ord_band.size()));
+      end
+      ord_band.delete();
+      ord_lists.delete();
+    endfunction
+
+    // take the block's lists of the bands walked whole
+    function void adopt_walked();
+      foreach (adopt_b[i]) begin
+        int unsigned got [$];
+        got = adopt_lists[i];
+        model.adopt_band(adopt_b[i], got);
+      end
+      adopt_b.delete();
+      adopt_lists.delete();
+    endfunction
 
     // every band: occupancy always, whole lists where small enough
     task walk_lists(input bit check_order, input int max_walk, input string what, input int partial = 48);
@@ -1522,6 +1824,8 @@ package rut_tb_env_pkg;
         full[b] = (limit == 0);
         walk_band(b, check_order, limit, what, seen);
       end
+      order_check();
+      adopt_walked();
       for (int u = 0; u < UNITS; u++) begin
         if (!seen[u] && (model.list_of[u] < 0 || full[model.list_of[u]])) begin
           model.drop_listed(u);
@@ -1545,8 +1849,52 @@ package rut_tb_env_pkg;
         end
         expect_true($sformatf("%s: BAND occupancy", what), v[11:0] >= must && v[11:0] <= units.size() && v[31] == (v[11:0] != 0),
                     $sformatf("band %0d occupancy %0d non-empty %b, model %0d..%0d", b, v[11:0], v[31], must, units.size()));
-        if (units.size() > 0 && model.band_exact[b] && must == units.size()) begin
+        if (units.size() > 0 && model.head_sure(b) && must == units.size()) begin
           expect_eq($sformatf("%s: BAND head", what), v[22:12], units[0]);
+        end
+      end
+    endtask
+
+    // BAND_b read until its occupancy is the model's (band b, or every band for -1): the
+    // entries have then taken effect, and settle where the order rule fixes their order
+    task list_sync(input int band, input string what, input int polls = 64);
+      logic [31:0] v;
+      for (int b = 0; b < 32; b++) begin
+        int unsigned units [$];
+        bit certain;
+        int k;
+        if (band >= 0 && b != band) begin
+          continue;
+        end
+        model.band_units(b, units);
+        certain = model.band_exact[b];
+        // nothing to settle: no entry pending, no removal unseen
+        if (model.ghost_n[b] == 0) begin
+          certain = 0;
+          foreach (units[i]) begin
+            certain = certain || model.pend[units[i]];
+          end
+          certain = certain && model.band_exact[b];
+        end
+        foreach (units[i]) begin
+          certain = certain && model.state[units[i]] == S_LISTED;
+        end
+        if (!certain) begin
+          continue;
+        end
+        k = 0;
+        reg_read(A_BAND + 8'(b), v);
+        while (v[11:0] != units.size() && k < polls) begin
+          clk_wait(32);
+          reg_read(A_BAND + 8'(b), v);
+          k++;
+        end
+        expect_eq($sformatf("%s: list sync: BAND occupancy", what), v[11:0], units.size());
+        if (v[11:0] == units.size()) begin
+          void'(model.settle_band(b));
+          if (units.size() > 0 && model.head_sure(b)) begin
+            expect_eq($sformatf("%s: list sync: BAND head", what), v[22:12], units[0]);
+          end
         end
       end
     endtask
@@ -1587,8 +1935,9 @@ package rut_tb_env_pkg;
       if (exact) begin
         expect_eq({what, ": CNT_MERGE"}, v, 32'(model.n_merge));
       end else begin
-        expect_true({what, ": CNT_MERGE bound"}, longint'(v) <= longint'(model.n_dec),
-                    $sformatf("CNT_MERGE %0d above CNT_DEC %0d", v, model.n_dec));
+        expect_true({what, ": CNT_MERGE bound"}, longint'(v) <= merge_hi,
+                    $sformatf("CNT_MERGE %0d above %0d, the same-unit pairs that shared the intake buffers", v, merge_hi));
+        note($sformatf("%s: CNT_MERGE %0d, same-cycle merges %0d, bound %0d", what, v, model.n_merge, merge_hi));
       end
       reg_read(A_CNT_MOVE, v);
       if (exact) begin
@@ -1620,6 +1969,15 @@ package rut_tb_env_pkg;
       int unsigned cnt;
       bit exact;
       answer_t a;
+      // candidates whose count the model cannot be sure the bank holds are peeked first
+      for (int b = 0, k = 0; b < 32 && k < CANDIDATES; b++) begin
+        if (model.head[b] >= 0) begin
+          k++;
+          if (!model.cnt_sure[model.head[b]]) begin
+            check_unit(model.head[b], {what, ": candidate count"});
+          end
+        end
+      end
       exact = model.predict(none, unit, cnt, now);
       victim_request(a);
       if (!exact) begin
@@ -1654,16 +2012,96 @@ package rut_tb_env_pkg;
       vic_lat_max = 0;
     endtask
 
+    // Units opened with counts spread over all 32 bands (doc/design_review.rst, R3-3), so
+    // that every selection scores 16 candidates and reads 16 counts. Bands 0 to 15 first take
+    // `per_band` units each that no decrement or insert touches afterwards (kept), all of one
+    // bank per band so that their order is fixed (doc/interface.rst, List order), with ages
+    // that give the bands comparable scores (age about 4,000 * count / (C - count)); the rest
+    // (load) are opened over bands lo_band to 31 and carry the decrements and inserts. The
+    // heads of bands 0 to 15 are then known at every request, and each victim is predicted.
+    task open_spread(input int unsigned cap, input int unsigned e, input int per_band, input int n_load,
+                     input int unsigned lo_band, ref int unsigned kept [$], ref int unsigned load [$]);
+      bit used [UNITS];
+      int unsigned w;
+      kept.delete();
+      load.delete();
+      w = cap / 32;
+      for (int b = 0; b < 16; b++) begin
+        int n;
+        n = 0;
+        for (int u = b % 8; u < UNITS && n < per_band; u += 8) begin
+          if (!used[u]) begin
+            int unsigned c;
+            longint unsigned age;
+            used[u] = 1;
+            kept.push_back(u);
+            n++;
+            c = (b == 0) ? rng.range((w / 2 > 0) ? w / 2 : 1, (w > 1) ? w - 1 : 1) : rng.range(b * w + 1, (b + 1) * w - 1);
+            while (band_of(c, cap) != b) begin
+              c = rng.range(b * w, (b + 1) * w);
+            end
+            age = (64'd4000 * 64'(c) * 64'(rng.range(50, 150))) / (64'(cap - c) * 64'd100);
+            age = (age < 1) ? 1 : ((age > 8191) ? 8191 : age);
+            void'(push_open(u, c, (e - int'(age)) & 8191));
+          end
+        end
+      end
+      wait_idle();
+      clk_wait(list_settle(kept.size()));
+      list_sync(-1, "kept units");
+      for (int i = 0; i < 20 * UNITS && load.size() < n_load; i++) begin
+        int unsigned u;
+        u = rng.below(UNITS);
+        if (!used[u]) begin
+          used[u] = 1;
+          load.push_back(u);
+        end
+      end
+      for (int u = 0; u < UNITS && load.size() < n_load; u++) begin
+        if (!used[u]) begin
+          used[u] = 1;
+          load.push_back(u);
+        end
+      end
+      foreach (load[i]) begin
+        void'(push_open(load[i], rng.range(lo_band * w, cap), rng.below(8192)));
+      end
+      wait_idle();
+      clk_wait(list_settle(load.size()));
+    endtask
+
+    // candidates per selection (model) and the exact victim checks, per run
+    task report_selection(input string what, input bit all_exact, input int min_checked = 20);
+      figure({what, "_candidates_per_selection_min"}, (cand_n > 0) ? cand_min : 0);
+      figure({what, "_candidates_per_selection_x100"}, (cand_n > 0) ? (100 * cand_sum) / cand_n : 0);
+      note($sformatf("%s: %0d selections, candidates min %0d mean %0d.%02d; %0d answers checked against the expected victim, %0d not predictable",
+                     what, cand_n, cand_min, (cand_n > 0) ? cand_sum / cand_n : 0, (cand_n > 0) ? (100 * cand_sum / cand_n) % 100 : 0,
+                     vic_exact_n, vic_exact_skip));
+      expect_true({what, ": 16 candidates at every selection"}, cand_n > 0 && cand_min == CANDIDATES,
+                  $sformatf("%0d selections, fewest candidates %0d", cand_n, cand_min));
+      expect_true({what, ": answers under load checked against the expected victim"}, vic_exact_n >= min_checked &&
+                  (!all_exact || vic_exact_skip == 0),
+                  $sformatf("%0d checked, %0d not predictable", vic_exact_n, vic_exact_skip));
+      cand_min = 99;
+      cand_sum = 0;
+      cand_n = 0;
+      vic_exact_n = 0;
+      vic_exact_skip = 0;
+    endtask
+
     // 1: power workload, random units on all ports, victims back to back
     task test_burst();
       int unsigned units [$];
+      int unsigned kept [$];
+      int unsigned e;
       longint rate;
       longint answers0;
       init_block();
-      all_units(units);
-      open_units(units, CAP_RESET, CAP_RESET, 0, 8191);
+      freeze_epoch(e);
+      open_spread(CAP_RESET, e, 40, UNITS - 640, 16, kept, units);
       set_pool(units);
       gens_random(1, 31);
+      vic_exact_on = 1;
       vic_auto = 1;
       vic_ready_duty = 100;
       answers0 = answers.size();
@@ -1673,29 +2111,38 @@ package rut_tb_env_pkg;
                   $sformatf("%0d answers", answers.size() - answers0));
       report_victims("burst");
       drain(DRAIN_CYCLES);
+      report_selection("burst", 1);
+      vic_exact_on = 0;
+      // the checks after the measured window read the lists on a faster ring clock
+      ring_period_ns = 2.7;
       check_counters(0, "burst");
-      walk_lists(1, 64, "burst");
+      walk_lists(1, 16, "burst", 8);
       check_sample(24, "burst");
     endtask
 
     // 2: one bank per port, without and with victim requests
     task test_distinct();
       int unsigned units [$];
+      int unsigned kept [$];
+      int unsigned e;
       longint rate;
       init_block();
-      all_units(units);
-      open_units(units, CAP_RESET, CAP_RESET, 0, 8191);
+      freeze_epoch(e);
+      open_spread(CAP_RESET, e, 40, UNITS - 640, 16, kept, units);
       set_pool(units);
       gens_distinct(1, 31);
       measure_rate(WARM_CYCLES, WINDOW_CYCLES, rate);
       figure("distinct_dec_per_kcycle", rate);
+      vic_exact_on = 1;
       vic_auto = 1;
       measure_rate(WARM_CYCLES, WINDOW_CYCLES, rate);
       figure("distinct_vic_dec_per_kcycle", rate);
       report_victims("distinct");
       drain(DRAIN_CYCLES);
+      report_selection("distinct", 1);
+      vic_exact_on = 0;
       check_counters(0, "distinct");
-      walk_lists(1, 64, "distinct");
+      walk_lists(1, 16, "distinct", 8);
       check_sample(16, "distinct");
     endtask
 
@@ -1781,6 +2228,7 @@ package rut_tb_env_pkg;
       end
       low_at = cyc;
       model.reset();
+      merge_restart();
       stall_cycles = 0;
       watch_from = low_at;
       first_high_after = -1;
@@ -1953,11 +2401,13 @@ package rut_tb_env_pkg;
     endtask
 
     // 6: order rules, merging, saturation, epochs and decrement visibility
-    // one open, transferred and settled; 64 cycles keep list order known
+    // one open, transferred and seen to take effect (BAND occupancy), so that its place in
+    // its band is known to the model
     task open_now(input int unsigned u, input int unsigned count, input int unsigned epoch);
       void'(push_open(u, count, epoch));
       wait_idle();
-      clk_wait(64);
+      clk_wait(16);
+      list_sync(band_of(count, model.cap), "open");
     endtask
 
     // read EPOCH_NOW; first and last cycle at which the value can have been sampled
@@ -2234,6 +2684,8 @@ package rut_tb_env_pkg;
     task walk_one(input int unsigned b, input string what);
       bit seen [UNITS];
       walk_band(b, 1, 0, what, seen);
+      order_check();
+      adopt_walked();
     endtask
 
     // a listed unit of band b at position pos (-1: tail), or -1
@@ -2812,6 +3264,7 @@ package rut_tb_env_pkg;
       note($sformatf("victim: close-and-reopen at least %0d cycles after the request follows the unlink", first_a));
       report_victims("victim");
       check_counters(1, "victim");
+      review_unlink_inserts();
     endtask
 
     // 9: list memory errors
@@ -2965,6 +3418,8 @@ package rut_tb_env_pkg;
       begin
         bit seen [UNITS];
         walk_band(4, 1, 2, "ecc: band walks up to the bad entry", seen);
+        order_check();
+        adopt_walked();
       end
       peek_link(t3, pl);
       expect_eq("ecc: bad tail reads uncorrectable", pl[30:29], 2'b10);
@@ -3216,6 +3671,7 @@ package rut_tb_env_pkg;
       end
       note($sformatf("ring: %0d of 8 read returns one cycle after the request answered busy", busy_first));
       note($sformatf("ring: %0d refusals and %0d busy returns in total", ring_refused, ring_busy));
+      review_capacity_inflight();
     endtask
 
     // 11: resets
@@ -3329,7 +3785,6 @@ package rut_tb_env_pkg;
       pulse_rst(4, rel);
       id_ins = push_open(5, 70000, 123);
       id_dec = push_dec(2, 5, 11);
-      stall_tol = 4;
       wait_init("rst_n in mid-burst", rel);
       wait_item(id_dec);
       note($sformatf("reset: insert and decrement held from the release transferred %0d and %0d cycles after dec_ready rose",
@@ -3482,8 +3937,16 @@ package rut_tb_env_pkg;
         @(negedge vif.clk);
       end
       low_at = cyc;
+      // one more edge, with every ready low, so that the engine has applied the transfers of
+      // the last edge with ready high before the model restarts with the block
+      clk_wait(1);
       model.reset();
-      stall_tol = 1 << 30;
+      merge_restart();
+      // BIST holds the clk domain in reset: its counters restart, and CNT_STALL counts again
+      // from the end of the initialisation after it
+      stall_cycles = 0;
+      ready_seen = 0;
+      first_ready_edge = -1;
       watch_from = cyc;
       first_high_after = -1;
       vic_req_at.push_back(cyc + 2);
@@ -3514,6 +3977,7 @@ package rut_tb_env_pkg;
       tap_check_idcode("reset: after BIST and trst_n");
       no_bist_start(2000, "reset: no second BIST");
       drain(200);
+      check_counters(0, "reset: after BIST in mid-burst");
       walk_lists(0, 0, "reset: after BIST");
       for (int i = 0; i < 32; i++) begin
         logic [31:0] pl;
@@ -3534,6 +3998,7 @@ package rut_tb_env_pkg;
       no_bist_start(1500, "reset: no BIST restart after the abort");
       mbist_ctrl(1'b0);
       walk_lists(0, 0, "reset: after aborted BIST");
+      review_bist_start();
     endtask
 
     // 12: everything mixed, checked against the model with invariants where timing decides
@@ -3595,21 +4060,14 @@ package rut_tb_env_pkg;
       int unsigned e;
       int unsigned cap;
       int unsigned units [$];
-      bit used [UNITS];
+      int unsigned kept [$];
       init_block();
       freeze_epoch(e);
       cap = rng.range(2000, 20000);
       set_capacity(cap);
-      while (units.size() < 400) begin
-        int unsigned u;
-        u = rng.below(UNITS);
-        if (!used[u]) begin
-          used[u] = 1;
-          units.push_back(u);
-        end
-      end
-      open_units(units, 0, cap + cap / 8, e, e);
+      open_spread(cap, e, 24, 400, 0, kept, units);
       set_pool(units);
+      vic_exact_on = 1;
       gen_open_lo = 0;
       gen_open_hi = cap + cap / 8;
       gen_close_pct = 20;
@@ -3635,12 +4093,17 @@ package rut_tb_env_pkg;
       drain(DRAIN_CYCLES);
       ring_wait(400);
       report_victims("random");
-      walk_lists(0, 400, "random");
+      report_selection("random", 0, 10);
+      vic_exact_on = 0;
+      walk_lists(1, 400, "random");
       for (int i = 0; i < 48; i++) begin
         check_unit(units[rng.below(units.size())], "random: sample");
       end
       check_counters(0, "random");
     endtask
+
+    // directed tests of design-review findings R3-1, R3-7 and R3-9
+    `include "tb/rut_tb_review.svh"
 
     // ---------------------------------------------------------------------------------------
     // run selection

@@ -205,14 +205,25 @@ package rut_tb_model_pkg;
     int tail [BANDS];
     int unsigned occ [BANDS];
 
-    // a band's order is known when its entries were appended far enough apart: list events
-    // of different banks may reach the list manager in either order
+    // List order (doc/interface.rst, "List order"): an entry is pending from its append until
+    // the bench has seen the block hold it (a matching walk or BAND occupancy); pending
+    // entries of different banks may stand in either order, those of one bank in the order of
+    // their keys (2 * insert generation, +1 for a decrement's move; equal odd keys are free).
+    // band_exact is cleared only where a victim race leaves a unit's list state open.
     bit band_exact [BANDS];
-    longint last_append [BANDS];
-    int last_bank [BANDS];
-    longint busy_until;
+    bit pend [UNITS];
+    longint okey [UNITS];
+    longint app_seq [UNITS];
+    longint app_next;
+    longint ins_gen;
+    // units removed from a band by an event the block may not have applied yet, since the
+    // bench last saw that band; a ghost settled ahead of the head can still be the head
+    longint ghost_seq [BANDS][$];
+    int unsigned ghost_n [BANDS];
+    // count and epoch as the bank holds them once every operation before has been executed:
+    // no decrement since the last open (or since a peek showed the count)
+    bit cnt_sure [UNITS];
     longint now_edge;
-    int unsigned order_window;
 
     // counters since the last reset
     longint unsigned n_dec;
@@ -271,12 +282,18 @@ package rut_tb_model_pkg;
         tail[b] = -1;
         occ[b] = 0;
         band_exact[b] = 1;
-        last_append[b] = -1000000;
-        last_bank[b] = -1;
+        ghost_seq[b].delete();
+        ghost_n[b] = 0;
       end
-      busy_until = -1;
+      for (int u = 0; u < UNITS; u++) begin
+        pend[u] = 0;
+        okey[u] = 0;
+        app_seq[u] = 0;
+        cnt_sure[u] = 0;
+      end
+      app_next = 1;
+      ins_gen = 0;
       now_edge = 0;
-      order_window = 64;
       n_dec = 0;
       n_merge = 0;
       n_move = 0;
@@ -303,12 +320,11 @@ package rut_tb_model_pkg;
     endfunction
 
     // list primitives
-    function void list_append(input int unsigned u, input int unsigned b);
-      if (now_edge <= busy_until || (now_edge - last_append[b] < order_window && last_bank[b] != int'(u % 8))) begin
-        band_exact[b] = 0;
-      end
-      last_append[b] = now_edge;
-      last_bank[b] = u % 8;
+    function void list_append(input int unsigned u, input int unsigned b, input bit is_dec = 0);
+      pend[u] = 1;
+      okey[u] = 2 * ins_gen + longint'(is_dec);
+      app_seq[u] = app_next;
+      app_next++;
       prev[u] = tail[b];
       next[u] = -1;
       if (tail[b] >= 0) begin
@@ -321,11 +337,17 @@ package rut_tb_model_pkg;
       list_of[u] = int'(b);
     endfunction
 
-    function void list_unlink(input int unsigned u);
+    function void list_unlink(input int unsigned u, input bit seen = 0);
       int b;
       b = list_of[u];
       if (b < 0) begin
         return;
+      end
+      if (!seen) begin
+        ghost_n[b]++;
+        if (!pend[u]) begin
+          ghost_seq[b].push_back(app_seq[u]);
+        end
       end
       if (prev[u] >= 0) begin
         next[prev[u]] = next[u];
@@ -374,6 +396,12 @@ package rut_tb_model_pkg;
                          input bit use_epoch);
       int unsigned new_band;
       now_edge = at_edge;
+      // an open or close is a barrier in every bank: decrements transferred before it are
+      // executed before it, those of its cycle and later after it
+      if (op == 2'b01 || op == 2'b10) begin
+        ins_gen++;
+        cnt_sure[u] = 1;
+      end
       if (op == 2'b01) begin
         if (count_known[u] && (state[u] & S_LISTED) != 0) begin
           leave_segment(u, band_of(count[u], cap), band_of(count[u], cap));
@@ -468,6 +496,7 @@ package rut_tb_model_pkg;
         st_ev_dropped_may = st_ev_dropped_may | fatal;
         return;
       end
+      cnt_sure[u] = 0;
       old_band = band_of(count[u], cap);
       if (total > count[u]) begin
         n_underflow += total - count[u];
@@ -488,7 +517,7 @@ package rut_tb_model_pkg;
             band_exact[new_band] = 0;
           end
           list_unlink(u);
-          list_append(u, new_band);
+          list_append(u, new_band, 1);
         end
       end
       log_change(at_edge, u, K_DEC);
@@ -602,7 +631,7 @@ package rut_tb_model_pkg;
         if (count_known[u]) begin
           leave_segment(u, band_of(count[u], cap), snap_known[u] ? band_of(snap_count[u], cap) : entry_band[u]);
         end
-        list_unlink(u);
+        list_unlink(u, 1);
         state[u] = S_RECLAIMING;
       end else if (!closed) begin
         // opens, or a close and a reopen: the unlink may come before or after them. The moves
@@ -647,9 +676,22 @@ package rut_tb_model_pkg;
         return 1;
       end
       foreach (cand[i]) begin
-        if (!count_known[cand[i]] || !epoch_known[cand[i]] || state[cand[i]] != S_LISTED ||
-            !band_exact[list_of[cand[i]]]) begin
+        if (!count_known[cand[i]] || !epoch_known[cand[i]] || !cnt_sure[cand[i]] || state[cand[i]] != S_LISTED ||
+            !head_sure(list_of[cand[i]])) begin
           return 0;
+        end
+      end
+      // a band below the last candidate's that the block may still hold non-empty
+      for (int b = 0; b < list_of[cand[cand.size() - 1]]; b++) begin
+        if (head[b] < 0 && ghost_n[b] != 0) begin
+          return 0;
+        end
+      end
+      if (cand.size() < CANDIDATES) begin
+        for (int b = 0; b < BANDS; b++) begin
+          if (head[b] < 0 && ghost_n[b] != 0) begin
+            return 0;
+          end
         end
       end
       best = cand[0];
@@ -660,6 +702,64 @@ package rut_tb_model_pkg;
       end
       unit = best;
       cnt = count[best];
+      return 1;
+    endfunction
+
+    // the block's head of band b is the model's: settled, no unseen removal of an entry
+    // settled ahead of it, and no victim race on the band
+    function bit head_sure(input int b);
+      int u;
+      if (b < 0 || head[b] < 0 || !band_exact[b]) begin
+        return 0;
+      end
+      u = head[b];
+      if (pend[u]) begin
+        return 0;
+      end
+      foreach (ghost_seq[b][i]) begin
+        if (ghost_seq[b][i] < app_seq[u]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // pending entries u and v may take effect in either order
+    function bit order_free(input int unsigned u, input int unsigned v);
+      if (!pend[u] || !pend[v]) begin
+        return 0;
+      end
+      if (u % 8 != v % 8) begin
+        return 1;
+      end
+      return okey[u] == okey[v];
+    endfunction
+
+    // the block was seen to hold band b as the model has it (its occupancy): the entries
+    // settle where the rule fixes their order; returns 0 where two pending entries are free
+    function bit settle_band(input int unsigned b);
+      int unsigned units [$];
+      int last;
+      band_units(b, units);
+      // model order is transfer order, so the pending entries are fixed exactly when they
+      // come from one bank with rising keys
+      last = -1;
+      foreach (units[i]) begin
+        if (pend[units[i]]) begin
+          if (last >= 0 && order_free(units[last], units[i])) begin
+            return 0;
+          end
+          if (last >= 0 && units[last] % 8 != units[i] % 8) begin
+            return 0;
+          end
+          last = i;
+        end
+      end
+      foreach (units[i]) begin
+        pend[units[i]] = 0;
+      end
+      ghost_seq[b].delete();
+      ghost_n[b] = 0;
       return 1;
     endfunction
 
@@ -680,20 +780,23 @@ package rut_tb_model_pkg;
       int unsigned old [$];
       band_units(b, old);
       foreach (old[i]) begin
-        list_unlink(old[i]);
+        list_unlink(old[i], 1);
       end
       foreach (units[i]) begin
-        list_unlink(units[i]);
+        list_unlink(units[i], 1);
         list_append(units[i], b);
+        pend[units[i]] = 0;
         state[units[i]] = S_LISTED;
       end
+      ghost_seq[b].delete();
+      ghost_n[b] = 0;
       band_exact[b] = 1;
     endfunction
 
     // a unit the model may hold as listed was found in no list of the block
     function void drop_listed(input int unsigned u);
       if ((state[u] & S_LISTED) != 0) begin
-        list_unlink(u);
+        list_unlink(u, 1);
         state[u] = (state[u] == S_LISTED) ? (S_FREE | S_RECLAIMING) : (state[u] & ~S_LISTED);
       end
     endfunction
