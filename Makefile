@@ -18,6 +18,14 @@ RTL := rtl/rut_pkg.sv $(filter-out rtl/rut_pkg.sv,$(wildcard rtl/*.sv))
 SDC := $(wildcard flow/sdc/*.sdc)
 PNR_COMMON := $(call hashed,flow/common.tcl tools/tools.mk) $(LINK_LEF)
 
+.DEFAULT_GOAL := all
+
+# back half of the layout, own checks, bench seeds, scan and X checks
+include scripts/checks.mk
+include tb/bench.mk
+include flow/backend.mk
+include scripts/dft.mk
+
 # derived abstract of the link macro
 $(LINK_LEF): $(call hashed,flow/derive_views.py)
 	@mkdir -p $(dir $@)
@@ -41,13 +49,15 @@ model-test:
 signoff-function:
 	$(SIGNOFF_CMD) signoff/rut.toml --only lock,design,bench,mutants --out build/signoff/rut.function
 
-# the whole sign-off: layout to GDS, every check of the command, then the chain flush; the
+# the whole sign-off: layout to GDS and hand-off views, every check of the command, then the chain
+# flush and the own checks on the final layout (R3-11); the
 # flush's netlist must come from the layout the command judged, so an edit of the flow during
 # the run (which would rebuild the layout for the flush) fails it
-signoff: $(PNR_DIR)/rut.gds
+signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
 	@sha256sum $(PNR_DIR)/$(FINAL_STAGE).def > build/signoff-layout.sha256
 	$(SIGNOFF_CMD) signoff/rut.toml -j 4 --out build/signoff/rut $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory chain-flush CHAIN_FLUSH_STAGE=$(FINAL_STAGE) || status=1; \
+	  $(MAKE) --no-print-directory checks-final || status=1; \
 	  sha256sum --quiet -c build/signoff-layout.sha256 || { echo "signoff: the layout changed during the run"; status=1; }; \
 	  exit $$status
 
@@ -111,7 +121,3 @@ runs/placement.png: $(PNR_DIR)/$(PICTURE_STAGE).odb $(call hashed,flow/picture.t
 early: $(PNR_DIR)/5_scan_stitch.odb
 	$(SIGNOFF_CMD) signoff/rut.toml --early $(PNR_DIR)/5_scan_stitch.def --out build/signoff/rut.early
 
-include scripts/checks.mk
--include tb/bench.mk
-include flow/backend.mk
-include scripts/dft.mk

@@ -1,6 +1,6 @@
 # Own checks of the layout and the check-fail demonstration; included by the top Makefile.
 
-.PHONY: checks check-fail
+.PHONY: checks checks-final check-fail
 
 # own checks on the current layout
 CHECK = $(PYTHON) scripts/check_
@@ -13,6 +13,16 @@ checks: $(PNR_DIR)/5_scan_stitch.odb
 	$(CHECK)scan.py $(PNR_DIR)/scan_chains.txt
 	$(CHECK)power_sources.py signoff/rut.toml $(PNR_DIR)/power_sources.toml
 
+# every own check on the final routed layout and its chain file, from the signoff recipe; no
+# prerequisites, so that it never rebuilds a layout: a missing input fails in the script
+CHECKS_DIR ?= build/checks
+CHECKS_FINAL_STAGE ?= $(FINAL_STAGE)
+checks-final:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK)final.py --def $(PNR_DIR)/$(CHECKS_FINAL_STAGE).def --floorplan $(PNR_DIR)/2_scan_swap.def \
+	  --chains $(PNR_DIR)/scan_chains.txt --config signoff/rut.toml --feed $(PNR_DIR)/power_sources.toml \
+	  --json $(CHECKS_DIR)/final.json --log $(CHECKS_DIR)/final.log
+
 # each check must fail on its bad input
 check-fail:
 	! $(CHECK)vt.py tests/cases/vt_slvt.def
@@ -24,4 +34,15 @@ check-fail:
 	! $(CHECK)macros.py tests/cases/macros_keepout.def
 	! $(CHECK)scan.py tests/cases/scan_unbalanced.txt
 	! $(CHECK)power_sources.py tests/cases/power_sources_moved.toml $(PNR_DIR)/power_sources.toml
+	! $(CHECK)keepout.py tests/cases/keepout_m3_wire.def
+	! $(CHECK)keepout.py tests/cases/keepout_via.def
+	! $(CHECK)keepout.py tests/cases/keepout_wire_edge.def
+	! $(CHECK)keepout.py tests/cases/keepout_unparsed.def
+	! $(CHECK)ports.py tests/cases/ports_layer.def
+	! $(CHECK)scan.py --chains 2 tests/cases/scan_no_lockup.txt
+	! $(CHECK)scan.py --chains 2 --def tests/cases/scan_cells.def tests/cases/scan_cells.txt
+	! $(CHECK)power_sources.py tests/cases/power_sources_offstrap.toml tests/cases/power_sources_offstrap.toml \
+	  --def tests/cases/power_sources_straps.def
+	! $(CHECK)final.py --def tests/cases/absent.def --floorplan $(PNR_DIR)/2_scan_swap.def --chains $(PNR_DIR)/scan_chains.txt \
+	  --config signoff/rut.toml --feed $(PNR_DIR)/power_sources.toml --json build/checks-fail/final.json --log build/checks-fail/final.log
 	@echo "check-fail: every check failed on its bad input"

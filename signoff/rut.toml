@@ -113,3 +113,81 @@ reason = "TRST clears the TAP asynchronously as IEEE 1149.1 has it; the controll
 [power]
 sources.VDD = [["M9", 27.080, 9.285], ["M9", 27.080, 11.285], ["M9", 27.080, 13.285], ["M9", 27.080, 15.285], ["M9", 27.080, 17.285], ["M9", 27.080, 19.285], ["M9", 27.080, 21.285], ["M9", 27.080, 23.285], ["M9", 21.080, 9.285], ["M9", 21.080, 11.285], ["M9", 21.080, 13.285], ["M9", 21.080, 15.285], ["M9", 21.080, 17.285], ["M9", 21.080, 19.285], ["M9", 21.080, 21.285], ["M9", 21.080, 23.285], ["M9", 15.080, 9.285], ["M9", 15.080, 11.285], ["M9", 15.080, 13.285], ["M9", 15.080, 15.285], ["M9", 15.080, 17.285], ["M9", 15.080, 19.285], ["M9", 15.080, 21.285], ["M9", 15.080, 23.285], ["M9", 123.080, 9.285], ["M9", 123.080, 11.285], ["M9", 123.080, 13.285], ["M9", 123.080, 15.285], ["M9", 123.080, 17.285], ["M9", 123.080, 19.285], ["M9", 123.080, 21.285], ["M9", 123.080, 23.285], ["M9", 117.080, 9.285], ["M9", 117.080, 11.285], ["M9", 117.080, 13.285], ["M9", 117.080, 15.285], ["M9", 117.080, 17.285], ["M9", 117.080, 19.285], ["M9", 117.080, 21.285], ["M9", 117.080, 23.285], ["M9", 225.080, 9.285], ["M9", 225.080, 11.285], ["M9", 225.080, 13.285], ["M9", 225.080, 15.285], ["M9", 225.080, 17.285], ["M9", 225.080, 19.285], ["M9", 225.080, 21.285], ["M9", 225.080, 23.285], ["M9", 219.080, 9.285], ["M9", 219.080, 11.285], ["M9", 219.080, 13.285], ["M9", 219.080, 15.285], ["M9", 219.080, 17.285], ["M9", 219.080, 19.285], ["M9", 219.080, 21.285], ["M9", 219.080, 23.285], ["M9", 213.080, 9.285], ["M9", 213.080, 11.285], ["M9", 213.080, 13.285], ["M9", 213.080, 15.285], ["M9", 213.080, 17.285], ["M9", 213.080, 19.285], ["M9", 213.080, 21.285], ["M9", 213.080, 23.285], ["M9", 75.080, 59.285], ["M9", 75.080, 61.285], ["M9", 75.080, 63.285], ["M9", 75.080, 65.285], ["M9", 75.080, 67.285], ["M9", 75.080, 69.285], ["M9", 75.080, 71.285], ["M9", 75.080, 73.285], ["M9", 69.080, 59.285], ["M9", 69.080, 61.285], ["M9", 69.080, 63.285], ["M9", 69.080, 65.285], ["M9", 69.080, 67.285], ["M9", 69.080, 69.285], ["M9", 69.080, 71.285], ["M9", 69.080, 73.285], ["M9", 63.080, 59.285], ["M9", 63.080, 61.285], ["M9", 63.080, 63.285], ["M9", 63.080, 65.285], ["M9", 63.080, 67.285], ["M9", 63.080, 69.285], ["M9", 63.080, 71.285], ["M9", 63.080, 73.285], ["M9", 177.080, 59.285], ["M9", 177.080, 61.285], ["M9", 177.080, 63.285], ["M9", 177.080, 65.285], ["M9", 177.080, 67.285], ["M9", 177.080, 69.285], ["M9", 177.080, 71.285], ["M9", 177.080, 73.285], ["M9", 171.080, 59.285], ["M9", 171.080, 61.285], ["M9", 171.080, 63.285], ["M9", 171.080, 65.285], ["M9", 171.080, 67.285], ["M9", 171.080, 69.285], ["M9", 171.080, 71.285], ["M9", 171.080, 73.285], ["M9", 165.080, 59.285], ["M9", 165.080, 61.285], ["M9", 165.080, 63.285], ["M9", 165.080, 65.285], ["M9", 165.080, 67.285], ["M9", 165.080, 69.285], ["M9", 165.080, 71.285], ["M9", 165.080, 73.285], ["M9", 27.080, 109.285], ["M9", 27.080, 111.285], ["M9", 27.080, 113.285], ["M9", 27.080, 115.285], ["M9", 27.080, 117.285], ["M9", 27.080, 119.285], ["M9", 27.080, 121.285], ["M9", 27.080, 123.285], ["M9", 21.080, 109.285], ["M9", 21.080, 111.285], ["M9", 21.080, 113.285], ["M9", 21.080, 115.285], ["M9", 21.080, 117.285], ["M9", 21.080, 119.285], ["M9", 21.080, 121.285], ["M9", 21.080, 123.285], ["M9", 15.080, 109.285], ["M9", 15.080, 111.285], ["M9", 15.080, 113.285], ["M9", 15.080, 115.285], ["M9", 15.080, 117.285], ["M9", 15.080, 119.285], ["M9", 15.080, 121.285], ["M9", 15.080, 123.285], ["M9", 123.080, 109.285], ["M9", 123.080, 111.285], ["M9", 123.080, 113.285], ["M9", 123.080, 115.285], ["M9", 123.080, 117.285], ["M9", 123.080, 119.285], ["M9", 123.080, 121.285], ["M9", 123.080, 123.285], ["M9", 117.080, 109.285], ["M9", 117.080, 111.285], ["M9", 117.080, 113.285], ["M9", 117.080, 115.285], ["M9", 117.080, 117.285], ["M9", 117.080, 119.285], ["M9", 117.080, 121.285], ["M9", 117.080, 123.285], ["M9", 225.080, 109.285], ["M9", 225.080, 111.285], ["M9", 225.080, 113.285], ["M9", 225.080, 115.285], ["M9", 225.080, 117.285], ["M9", 225.080, 119.285], ["M9", 225.080, 121.285], ["M9", 225.080, 123.285], ["M9", 219.080, 109.285], ["M9", 219.080, 111.285], ["M9", 219.080, 113.285], ["M9", 219.080, 115.285], ["M9", 219.080, 117.285], ["M9", 219.080, 119.285], ["M9", 219.080, 121.285], ["M9", 219.080, 123.285], ["M9", 213.080, 109.285], ["M9", 213.080, 111.285], ["M9", 213.080, 113.285], ["M9", 213.080, 115.285], ["M9", 213.080, 117.285], ["M9", 213.080, 119.285], ["M9", 213.080, 121.285], ["M9", 213.080, 123.285]]
 sources.VSS = [["M9", 72.080, 9.285], ["M9", 72.080, 11.285], ["M9", 72.080, 13.285], ["M9", 72.080, 15.285], ["M9", 72.080, 17.285], ["M9", 72.080, 19.285], ["M9", 72.080, 21.285], ["M9", 72.080, 23.285], ["M9", 66.080, 9.285], ["M9", 66.080, 11.285], ["M9", 66.080, 13.285], ["M9", 66.080, 15.285], ["M9", 66.080, 17.285], ["M9", 66.080, 19.285], ["M9", 66.080, 21.285], ["M9", 66.080, 23.285], ["M9", 174.080, 9.285], ["M9", 174.080, 11.285], ["M9", 174.080, 13.285], ["M9", 174.080, 15.285], ["M9", 174.080, 17.285], ["M9", 174.080, 19.285], ["M9", 174.080, 21.285], ["M9", 174.080, 23.285], ["M9", 168.080, 9.285], ["M9", 168.080, 11.285], ["M9", 168.080, 13.285], ["M9", 168.080, 15.285], ["M9", 168.080, 17.285], ["M9", 168.080, 19.285], ["M9", 168.080, 21.285], ["M9", 168.080, 23.285], ["M9", 162.080, 9.285], ["M9", 162.080, 11.285], ["M9", 162.080, 13.285], ["M9", 162.080, 15.285], ["M9", 162.080, 17.285], ["M9", 162.080, 19.285], ["M9", 162.080, 21.285], ["M9", 162.080, 23.285], ["M9", 24.080, 59.285], ["M9", 24.080, 61.285], ["M9", 24.080, 63.285], ["M9", 24.080, 65.285], ["M9", 24.080, 67.285], ["M9", 24.080, 69.285], ["M9", 24.080, 71.285], ["M9", 24.080, 73.285], ["M9", 18.080, 59.285], ["M9", 18.080, 61.285], ["M9", 18.080, 63.285], ["M9", 18.080, 65.285], ["M9", 18.080, 67.285], ["M9", 18.080, 69.285], ["M9", 18.080, 71.285], ["M9", 18.080, 73.285], ["M9", 12.080, 59.285], ["M9", 12.080, 61.285], ["M9", 12.080, 63.285], ["M9", 12.080, 65.285], ["M9", 12.080, 67.285], ["M9", 12.080, 69.285], ["M9", 12.080, 71.285], ["M9", 12.080, 73.285], ["M9", 126.080, 59.285], ["M9", 126.080, 61.285], ["M9", 126.080, 63.285], ["M9", 126.080, 65.285], ["M9", 126.080, 67.285], ["M9", 126.080, 69.285], ["M9", 126.080, 71.285], ["M9", 126.080, 73.285], ["M9", 120.080, 59.285], ["M9", 120.080, 61.285], ["M9", 120.080, 63.285], ["M9", 120.080, 65.285], ["M9", 120.080, 67.285], ["M9", 120.080, 69.285], ["M9", 120.080, 71.285], ["M9", 120.080, 73.285], ["M9", 114.080, 59.285], ["M9", 114.080, 61.285], ["M9", 114.080, 63.285], ["M9", 114.080, 65.285], ["M9", 114.080, 67.285], ["M9", 114.080, 69.285], ["M9", 114.080, 71.285], ["M9", 114.080, 73.285], ["M9", 222.080, 59.285], ["M9", 222.080, 61.285], ["M9", 222.080, 63.285], ["M9", 222.080, 65.285], ["M9", 222.080, 67.285], ["M9", 222.080, 69.285], ["M9", 222.080, 71.285], ["M9", 222.080, 73.285], ["M9", 216.080, 59.285], ["M9", 216.080, 61.285], ["M9", 216.080, 63.285], ["M9", 216.080, 65.285], ["M9", 216.080, 67.285], ["M9", 216.080, 69.285], ["M9", 216.080, 71.285], ["M9", 216.080, 73.285], ["M9", 72.080, 109.285], ["M9", 72.080, 111.285], ["M9", 72.080, 113.285], ["M9", 72.080, 115.285], ["M9", 72.080, 117.285], ["M9", 72.080, 119.285], ["M9", 72.080, 121.285], ["M9", 72.080, 123.285], ["M9", 66.080, 109.285], ["M9", 66.080, 111.285], ["M9", 66.080, 113.285], ["M9", 66.080, 115.285], ["M9", 66.080, 117.285], ["M9", 66.080, 119.285], ["M9", 66.080, 121.285], ["M9", 66.080, 123.285], ["M9", 174.080, 109.285], ["M9", 174.080, 111.285], ["M9", 174.080, 113.285], ["M9", 174.080, 115.285], ["M9", 174.080, 117.285], ["M9", 174.080, 119.285], ["M9", 174.080, 121.285], ["M9", 174.080, 123.285], ["M9", 168.080, 109.285], ["M9", 168.080, 111.285], ["M9", 168.080, 113.285], ["M9", 168.080, 115.285], ["M9", 168.080, 117.285], ["M9", 168.080, 119.285], ["M9", 168.080, 121.285], ["M9", 168.080, 123.285], ["M9", 162.080, 109.285], ["M9", 162.080, 111.285], ["M9", 162.080, 113.285], ["M9", 162.080, 115.285], ["M9", 162.080, 117.285], ["M9", 162.080, 119.285], ["M9", 162.080, 121.285], ["M9", 162.080, 123.285]]
+
+# ---- planted faults: each fails the own check or test of its command, which passes on a clean
+# copy. tests/faults/plant.py damages a copy of a built file by its relative path; each patch's
+# first lines say 'deliberate test bug'; tests/faults/run_bench.py prints a failing run's errors.
+[[fault]]
+name = "keepout_cell"
+build = "python3 tests/faults/plant.py keepout_cell build/pnr/9_final.def"
+command = "make checks-final"
+says = "keepout: cell planted_keepout_cell"
+needs = ["build/pnr/9_final.def", "build/pnr/2_scan_swap.def", "build/pnr/scan_chains.txt", "build/pnr/power_sources.toml"]
+
+[[fault]]
+name = "keepout_m3_wire"
+build = "python3 tests/faults/plant.py keepout_m3 build/pnr/9_final.def"
+command = "python3 scripts/check_keepout.py build/pnr/9_final.def"
+says = "keepout: M3 wire of net planted_keepout_m3"
+needs = ["build/pnr/9_final.def"]
+
+[[fault]]
+name = "port_off_edge"
+build = "python3 tests/faults/plant.py port_off_edge build/pnr/9_final.def"
+command = "python3 scripts/check_ports.py build/pnr/9_final.def"
+says = "ports: dec_valid[0] at"
+needs = ["build/pnr/9_final.def"]
+
+[[fault]]
+name = "slvt_heavy"
+build = "python3 tests/faults/plant.py slvt_heavy build/pnr/9_final.def"
+command = "python3 scripts/check_vt.py build/pnr/9_final.def"
+says = "vt: SLVT share"
+needs = ["build/pnr/9_final.def"]
+
+[[fault]]
+name = "scan_unbalanced"
+build = "python3 tests/faults/plant.py scan_unbalanced build/pnr/scan_chains.txt"
+command = "python3 scripts/check_scan.py build/pnr/scan_chains.txt"
+says = "scan: lengths"
+needs = ["build/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "scan_no_lockup"
+build = "python3 tests/faults/plant.py scan_no_lockup build/pnr/scan_chains.txt"
+command = "python3 scripts/check_scan.py build/pnr/scan_chains.txt"
+says = "without a lockup latch"
+needs = ["build/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "broken_chain"
+build = "python3 tests/faults/plant.py broken_chain build/dft-lanes2/chain_flush/9_final.v build/pnr/scan_chains.txt"
+command = "make chain-flush CHAIN_FLUSH_STAGE=9_final -o build/dft-lanes2/chain_flush/9_final.v"
+says = "registers in the netlist"
+needs = ["build/dft-lanes2/chain_flush/9_final.v", "build/pnr/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "mbist_stuck_bit"
+patch = "tests/faults/mbist_stuck_bit.patch"
+command = "python3 tests/faults/run_bench.py --out build/bench-fault test=mbist"
+says = "BIST: memory 3 first failing address: got 42"
+
+[[fault]]
+name = "mbist_signature"
+patch = "tests/faults/mbist_signature.patch"
+command = "python3 tests/faults/run_bench.py --out build/bench-fault test=mbist"
+says = "BIST: memory 0 signature: got"
+
+[[fault]]
+name = "band_divide_off_by_one"
+patch = "tests/faults/band_divide_off_by_one.patch"
+command = "python3 tests/faults/run_bench.py --out build/bench-fault test=lists"
+says = "lists: after opens: BAND occupancy"
+
+# R3-2's list-order check of the bench, on the patch of its author
+[[fault]]
+name = "list_event_reordered"
+patch = "tests/faults/bench_list_order.patch"
+command = "python3 tests/faults/run_bench.py --out build/bench-fault test=lists"
+says = "list order: no order of the list events"
