@@ -3,8 +3,9 @@
 // than the bank's credits (QUEUE_DEPTH after reset, one back per bank_deq pulse), by priority
 // unlink, insert, then the four decrement slots from a start that rotates every cycle; the
 // granted ops are in the enq registers the next cycle, k = 0 the higher priority.
-// The unlink waits while an insert is in the intake (ins_busy), so an insert transferred
-// before the unlink is granted is enqueued ahead of it. Unlink and insert take place 0 only,
+// The unlink waits while an insert transferred before the unlink was issued is held in the
+// intake (ins_busy), so that insert is enqueued ahead of it; later inserts wait for the unlink
+// (review R3-9). Unlink and insert take place 0 only,
 // so the later places carry decrements and register only unit and amount.
 module rut_xbar
   import rut_pkg::*;
