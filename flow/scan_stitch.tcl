@@ -203,6 +203,7 @@ proc output_net {inst pin} {
 # stitch
 set lockups 0
 set order_file [open $pnr_dir/scan_chains.txt w]
+puts $order_file "# scan chain order of rut, written by flow/scan_stitch.tcl (stage 5_scan_stitch); the tree keeps it"
 puts $order_file "# chain N scan_in scan_out length, then one line per element in shift order from scan_in:"
 puts $order_file "# register and tree, with cross_tree_data where it takes data from another tree; lockup latches as NAME lockup TREE"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
