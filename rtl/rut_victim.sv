@@ -2,7 +2,7 @@
 // 16 lowest non-empty bands from their banks (rd_*) and scores them, LANES a cycle, by age * (C - count) / count
 // with exact cross products. The winner is unlinked through its bank (unl_*) and answered on vic_data with the
 // count read, or the selection restarts when the unlink answers stale. Request to unlink takes about 30 cycles
-// without bank contention; one selection runs at a time while one more request waits.
+// without bank contention; one request at a time: vic_req_ready is low from a transfer until its answer is taken.
 // BIST start (review R3-1): stop, the cycle before the BIST's functional reset, takes
 // vic_req_ready low; the answer register is reset by core_rst_n only, so an answer offered at
 // the start stays offered until taken, and a request still in selection is answered none = 1

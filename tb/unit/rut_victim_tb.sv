@@ -1,4 +1,13 @@
-// Unit bench of rut_victim: bank read models, band table stub, unlink responder and a reference scorer
+// Unit bench of rut_victim: bank read models, band table stub, unlink responder and a reference scorer.
+// Victim port (doc/interface.rst, Victim port): requests are served one at a time, so vic_req_ready
+// must be low from a transfer until its answer has been taken; the directed case "back to back" is a
+// request held valid through the previous selection and taken once that answer has been taken.
+// Build (Verilator, as scripts/bench.py builds the top bench), from the repository root:
+//   $ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+//     -j 4 --top-module tb --Mdir build/unit-h6/obj -o victim tb/cells/ICGx1_ASAP7_75t_L.sv \
+//     rtl/rut_pkg.sv rtl/rut_icg.sv rtl/rut_victim_*.sv rtl/rut_victim.sv tb/unit/rut_victim_tb.sv
+//   $ build/unit-h6/obj/victim +seed=N        (-GLANES=2 at build time for two lanes)
+// Ends with BENCH PASS or BENCH FAIL; a watchdog ends a hung run.
 module tb;
   import rut_pkg::*;
 
@@ -203,6 +212,10 @@ module tb;
   bit init_seen;
   bit reset_seen;
   bit request_taken;
+  bit request_queued;
+  int unsigned queued_answer_cycle;
+  int unsigned back_to_back_gap_min;
+  int unsigned back_to_back_gap_max;
   bit stat_due;
   bit reset_applied;
   int unsigned selection_start;
@@ -433,6 +446,7 @@ module tb;
     if (!rst_n || !reset_seen) begin
       vic_req_valid = (requests_left > 0) && chance(50);
       request_taken = 1'b0;
+      request_queued = 1'b0;
       unl_grant = 1'b0;
       unl_rsp_valid = 1'b0;
       rd_ready = '0;
@@ -454,6 +468,11 @@ module tb;
       // requests: never ready before init_done
       if (vic_req_ready && !init_seen) begin
         fail("vic_req_ready before init_done");
+      end
+
+      // requests one at a time: never ready while a selection runs or its answer is not taken
+      if (vic_req_ready && (outstanding > 0 || vic_held)) begin
+        fail($sformatf("vic_req_ready with %0d requests unanswered, answer held %0b", outstanding, vic_held));
       end
 
       // band table is frozen from a request until its reads show the snapshot has been taken
@@ -609,8 +628,16 @@ module tb;
       end
       accept = vic_req_valid && vic_req_ready;
       if (accept) begin
-        if (outstanding > 0) begin
+        // a request that waited on the port through the previous selection, taken after its answer
+        if (request_queued) begin
           seen_back_to_back++;
+          if (cycle - queued_answer_cycle < back_to_back_gap_min) begin
+            back_to_back_gap_min = cycle - queued_answer_cycle;
+          end
+          if (cycle - queued_answer_cycle > back_to_back_gap_max) begin
+            back_to_back_gap_max = cycle - queued_answer_cycle;
+          end
+          request_queued = 1'b0;
         end
         outstanding++;
         accept_cycle = cycle + 1;
@@ -623,6 +650,11 @@ module tb;
       vic_ready = chance(vic_ready_percent);
       if (vic_ready && vic_valid) begin
         vic_held = 1'b0;
+        // the answer is taken at the coming edge while the next request waits, valid held
+        if (vic_req_valid && !accept) begin
+          request_queued = 1'b1;
+          queued_answer_cycle = cycle;
+        end
       end
 
       // bank read models
@@ -815,6 +847,9 @@ module tb;
     latency_unlink_sum = 0;
     latency_answer_sum = 0;
     latency_unlink_max = 0;
+    request_queued = 1'b0;
+    back_to_back_gap_min = '1;
+    back_to_back_gap_max = 0;
     answers = 0;
     requests_left = 0;
     test_en = 1'b0;
@@ -925,6 +960,8 @@ module tb;
              seen_dirty_stale);
     $display("back to back %0d, table changes in selection %0d, resets in traffic %0d, one bank %0d",
              seen_back_to_back, seen_snapshot_change, seen_reset_mid, seen_same_bank);
+    $display("back to back: request taken %0d to %0d cycles after the edge that took the previous answer",
+             seen_back_to_back > 0 ? back_to_back_gap_min : 0, back_to_back_gap_max);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
