@@ -1,7 +1,8 @@
 # Power grid and bump feed points; sourced by the pdn stage and by the grid trial (pdn_trial.tcl).
 #
-# Drop budget: the burst draws about 4.4 mW in each count-bank macro (Liberty plus the
-# specification's 1.2 mW), 35 mW on 2,250 um2 along the north edge. The first grid (M5 at
+# Drop budget: at the burst of e9fc149 sign-off counted about 5.6 mW in each count-bank macro
+# (4.4 mW of Liberty power plus the specification's 1.2 mW), 45 mW on 2,250 um2 along the north
+# edge; at the specification's 1.2 mW alone it is 9.6 mW (doc/plan.rst). The first grid (M5 at
 # 2.2% and M6 at 5% a net over the macros, M8/M9 at 20%) dropped 4.7% there against 2.4%:
 # the macros get a dense grid of their own on M5 to M7, and M8/M9 run at the deck's 2 um
 # maximum width.

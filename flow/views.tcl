@@ -35,6 +35,59 @@ switch -glob $view {
       }
     }
     write_abstract_lef -bloat_occupied_layers $views_dir/rut.lef
+
+    # The keep-out (no cells, no M1 to M4 shapes; doc/integration.rst) belongs to the chip: the
+    # bloated obstruction of the implant layers and M1 to M4 is cut back to the outline less the
+    # keep-out, so that a chip tool can place and route there; M5 and up stay obstructed.
+    set core [$block getCoreArea]
+    set kx1 [um [$core xMax]]
+    set ky1 [um [$core yMax]]
+    set kx0 [expr {$kx1 - $keepout_width}]
+    set ky0 [expr {$ky1 - $keepout_height}]
+    set die [$block getDieArea]
+    set dx1 [um [$die xMax]]
+    set dy1 [um [$die yMax]]
+    set around [list \
+      [list 0 0 $dx1 $ky0] \
+      [list 0 $ky0 $kx0 $dy1] \
+      [list $kx0 $ky1 $dx1 $dy1] \
+      [list $kx1 $ky0 $dx1 $ky1]]
+    set handle [open $views_dir/rut.lef]
+    set lines [split [read $handle] \n]
+    close $handle
+    set cut_layers {LVTN LVTP SLVTN SLVTP M1 M2 M3 M4}
+    set out {}
+    set in_obs 0
+    set layer ""
+    set cut 0
+    foreach line $lines {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+      } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+      } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      } elseif {$in_obs && $layer in $cut_layers && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+        if {abs($x0) > 1e-6 || abs($y0) > 1e-6 || abs($x1 - $dx1) > 1e-6 || abs($y1 - $dy1) > 1e-6} {
+          error "views: OBS of $layer is not the bloated outline: $line"
+        }
+        foreach box $around {
+          lassign $box bx0 by0 bx1 by1
+          if {$bx1 - $bx0 > 1e-6 && $by1 - $by0 > 1e-6} {
+            lappend out [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $bx0 $by0 $bx1 $by1]
+          }
+        }
+        incr cut
+        continue
+      }
+      lappend out $line
+    }
+    if {$cut != [llength $cut_layers]} {
+      error "views: cut the keep-out out of $cut obstructions, expected [llength $cut_layers]"
+    }
+    set handle [open $views_dir/rut.lef w]
+    puts -nonewline $handle [join $out \n]
+    close $handle
+    puts [format "views: keep-out %.3f %.3f %.3f %.3f left free on %s in the abstract" $kx0 $ky0 $kx1 $ky1 $cut_layers]
   }
 
   lib_* {
