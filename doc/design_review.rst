@@ -1,14 +1,17 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by readers who had no part in
-it; each finding below came with a failing case worked through the plan. The
-first ten (DR-1 to DR-10) came from the first review of the architecture, the
-second group (R2-1 to R2-5) from a second reading of the plan. The plan was
-fixed before the RTL was written. L-1 was found in the layout and changed the
-floorplan's assumptions, so it is listed with them. A finding is closed when the named test or
-run passes on the current design; the state column says where it stands and
-which run showed it.
+The plan was reviewed against the requirements before the RTL was written; each
+finding below came with a failing case worked through the plan. The first ten
+(DR-1 to DR-10) came from the first review of the architecture, the second group
+(R2-1 to R2-5) from a second reading of the plan, and the plan was fixed before
+the RTL. L-1 was found in the layout and changed the floorplan's assumptions, so
+it is listed with them. The third group (R3-1 to R3-14) came from a read-only
+review of what had landed after the first whole sign-off (specification, RTL,
+bench, constraints, flow and run records); each needed a directed test,
+assertion or run on the design as it stood, and a fix at its cause where that
+failed. A finding is closed when the named test or run passes on the current
+design; the state column says where it stands and which run showed it.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +94,9 @@ which run showed it.
        190 to 206 um wide.
      - high
      - The link macro lies along the south edge, flush east, pins north.
-     - floorplan check on the LANES = 2 and LANES = 6 outlines
-     - closed: ``make check-lanes`` passes
+     - floorplan of the frozen outline (R3-10); own macros check on the final
+       layout (``make checks-final``)
+     - closed: the link macro stands on the south edge of the 238.57 um die
    * - DR-10
      - One grid per rail, offset by 25 um, doubles the bump density and halves
        the reported drop.
@@ -158,3 +162,124 @@ which run showed it.
      - pin access on the placed design (0 of 92 pins without access, was 92);
        detailed route with 0 violations
      - closed for the layout; the memory's abstract is an integration item
+   * - R3-1
+     - A BIST start leaves ``dec_ready``, ``ins_ready`` and ``vic_req_ready``
+       high in the start cycle, so a transfer at the next edge lands in logic
+       that this edge resets; a victim request taken then or in selection is
+       never answered, and an offered answer is withdrawn.
+     - high
+     - The start cycle takes every ready low before the functional reset; the
+       answer register is on the core reset only, so an offered answer stays
+       until taken and a request in selection is answered none = 1 in the first
+       BIST cycle. Assertions ``a_ready_in_hold``, ``a_answer_kept``,
+       ``a_flush_free``. Rule: doc/interface.rst, "Transfers at a BIST start".
+     - bench ``+test=reset`` (``review_bist_start``: 12 starts with every valid
+       high, Update-DR swept over eight phases of clk)
+     - closed: failed on the frozen RTL (12 of 12 requests lost); passes
+   * - R3-2
+     - The list-order check was cleared by any stall for 1,000 cycles or by
+       appends from different banks within 64 cycles; ``+test=lists +seed=3``
+       failed on events of different banks applied more than 64 cycles out of
+       transfer order, which the specification did not rule on.
+     - medium
+     - doc/interface.rst, "List order": per-bank order, inserts as barriers,
+       banks free against each other, an effect seen at the ports comes first.
+       The model keeps pending entries with per-bank keys and checks that one
+       event order explains every walked band; no time window.
+     - ``make bench-seeds`` (lists and random, seeds 1 to 20);
+       tests/faults/bench_list_order.patch ([[fault]] list_event_reordered)
+     - closed: 40 of 40 seeds pass, seed 3 included; the planted reorder fails
+   * - R3-3
+     - Every unit was opened at C = 262,144, so only band 31 was non-empty: each
+       selection scored one candidate and read one count, and the figures with
+       victims and the power workload left the scoring lanes idle.
+     - medium
+     - ``+test=burst``, ``+test=distinct`` and ``+test=random`` open units over
+       all 32 bands; bands 0 to 15 hold units the load leaves alone, so every
+       selection scores 16 candidates; figures ``*_candidates_per_selection``.
+     - bench figures; sign-off power and ir on the new burst
+     - closed: 16 candidates at every selection; random 3,942 and distinct
+       3,859 a kcycle with victims (was 3,977 at one candidate); power and IR
+       of the final run in README
+   * - R3-4
+     - Three bench checks could not fail: CNT_MERGE <= CNT_DEC in the load runs,
+       ``stall_tol = 1<<30`` after BIST in mid-burst, and victim answers under
+       load checked for feasibility only.
+     - medium
+     - CNT_STALL exact; CNT_MERGE exact without stalls and bounded by the
+       intake-buffer pairs under stalls; every answer under load compared with
+       the victim predicted over the 16 candidates from the specification's
+       snapshot.
+     - tests/faults/bench_merge_count.patch, bench_stall_count.patch,
+       bench_fetch_14.patch, each failing the bench
+     - closed; CNT_MERGE under stalls is a bound, not exact (weakness in README)
+   * - R3-6
+     - ``scan_en`` was held by case analysis in every mode, so its tree to
+       13,545 scan-enable pins was never timed.
+     - medium
+     - Shift mode holds only ``test_mode``; ``scan_en`` is data from the port
+       at 40% of the 10 ns shift period. Capture protocol (launch off capture,
+       ``scan_en`` settled within one shift cycle before the capture pulses):
+       doc/interface.rst, "Scan".
+     - sign-off timing in shift mode at SS, TT and FF
+     - closed: the whole sign-off of the final layout (README)
+   * - R3-7
+     - A CAPACITY write could land while an open was in the intake, a bank or an
+       event FIFO; ``cap_ok`` saw only ``band_nonempty``, and the open was
+       listed under the old C or a mixed one (band 12 or 15 for 24).
+     - high
+     - A write takes effect only with every band empty and no open or close in
+       flight, counted from the intake's transfer to the link manager's table
+       update; otherwise ``STATUS.cap_refused``. Assertion ``a_flight_range``.
+     - bench ``+test=ring`` (``review_capacity_inflight``: open swept 0 to 60
+       cycles around the write)
+     - closed: failed on the frozen RTL (offsets 4 to 10); passes
+   * - R3-9
+     - The crossbar held the unlink while any insert was in the intake, so a
+       continuous insert stream under list congestion took every returning
+       credit and a victim answer waited 2,696 cycles.
+     - medium
+     - The unlink waits only for an insert transferred before it was issued;
+       later inserts follow it by its priority in the bank.
+     - bench ``+test=victim`` (``review_unlink_inserts``: inserts every cycle,
+       victim requests back to back, bound 300 cycles); ``rut_intake_tb``
+     - closed: failed on the frozen RTL (2,696 cycles); passes at 206 cycles
+   * - R3-10
+     - The floorplan derived the outline from the synthesized area, so a later
+       netlist moved it.
+     - medium
+     - Die 238.572 x 132.570 um and core 236.412 x 130.410 um are fixed figures
+       (flow/common.tcl); the floorplan reports the utilisation over the core
+       less the keep-out and fails outside 53 to 55%.
+     - floorplan stage; seen to fail at 58.69% on a 220 um die
+     - closed: the frozen outline gives the DEF of the derived one for the
+       netlist of e9fc149 (53.99%)
+   * - R3-11
+     - The own checks ran on the placed DEF only, and their DEF reader took a
+       wire as its centre line and a via as a point: an M4 wire entering the
+       keep-out by 6 nm passed.
+     - medium
+     - ``make checks-final`` runs every own check on the final routed DEF and
+       chain file inside ``make signoff``; the reader sizes wires and vias from
+       the LEF and fails on any token it does not read; figures go to
+       build/checks/final.json and the excerpt.
+     - ``make check-fail`` (11 new bad inputs); [[fault]] keepout_cell,
+       keepout_m3_wire, port_off_edge, slvt_heavy, scan_unbalanced,
+       scan_no_lockup
+     - closed: the final run's checks-final (README)
+   * - R3-12
+     - Make rebuilt a stage when an input's date changed, so a fresh checkout
+       over a restored build/ redid the whole layout.
+     - low
+     - tools/stamp.mk: each committed input stands in as build/.hash/PATH.sha,
+       rewritten only when its content changes.
+     - fresh clone over a restored build/; an edited stage script
+     - see runs/runs.rst, "Content stamps"
+   * - R3-14
+     - The mbist mode's constraints equal func's, without a statement of why.
+     - low
+     - The BIST configuration is chosen by registers, not ports, so func times
+       both inputs of every BIST mux and every BIST path at 800 MHz; mbist is
+       that superset (flow/sdc/rut.sdc; doc/interface.rst, "Scan").
+     - sign-off timing in mbist mode
+     - closed: stated; the final run times the mode

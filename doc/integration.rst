@@ -2,90 +2,842 @@ Integration notes
 =================
 
 ``rut`` is a hard block: chip integration places its GDS and LEF, times it from
-its Liberty views, and connects it by the ports of ``interface.rst``. This page
-lists what the chip level has to provide and what it can rely on.
+its Liberty views, and connects it by the ports of "Reclaim-unit tracker:
+interface specification" (``interface.rst``). This page lists what the chip
+level has to provide and what it can rely on: views, clocks and modes, port
+budgets, crossings, resets, floorplan, memories, supply and bumps. Figures that
+come from a sign-off run are collected in one generated table at the end
+("Figures of the sign-off run"); everything else follows from committed files,
+which each section names.
 
-Views
+Hand-off files
+--------------
+
+``make handoff`` collects the set in ``build/handoff/`` from the layout stage
+``FINAL_STAGE`` (``9_final``, or ``10_eco`` after an ECO) with a SHA-256
+manifest (``flow/backend.mk``, target ``handoff``). ``make views`` alone writes
+only the abstract, the Liberty views and the per-mode SDC, into
+``build/pnr/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - made by
+   * - ``rut.gds``
+     - layout; the nine macros are black boxes (the kit ships no macro GDS), so
+       the chip merges the delivered memories' GDS
+     - ``make gds`` (``flow/gds.py``)
+   * - ``rut.def``
+     - routed layout with supply wiring, fill and taps
+     - ``flow/finish.tcl`` (``write_routed_stage``)
+   * - ``rut.v``
+     - routed netlist with scan, lockup latches, tree and repair cells; fill,
+       decap and tap cells left out
+     - ``flow/finish.tcl``
+   * - ``rut.spef``
+     - extracted parasitics; ASAP7 has one set of extraction rules, so one SPEF
+       serves SS, TT and FF
+     - ``flow/finish.tcl``
+   * - ``rut_func.sdc``, ``rut_shift.sdc``, ``rut_capture.sdc``,
+       ``rut_mbist.sdc``
+     - each mode as sign-off reads it, test controls held, port budgets written
+       against this tree's mean clock arrival (``-reference_pin`` on an internal
+       register): for flat timing of ``rut.v`` with ``rut.spef``
+     - ``make views`` (``flow/views.tcl``)
+   * - ``rut.lef``
+     - abstract: 221 pins; VDD and VSS as their 2 um M9 straps over the full
+       height plus edge stubs on M8 and M9; obstruction on M1 to M9 over the
+       whole outline
+     - ``make views``
+   * - ``rut_ss.lib``, ``rut_tt.lib``, ``rut_ff.lib``
+     - timing models of mode ``func`` with the built tree, one corner a session
+       (a fast view written beside slow libraries would carry slow delays),
+       without the SDC's input drivers (the chip adds its own)
+     - ``make views``
+   * - ``rut.scan_chains.txt``
+     - order of the 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each
+       chain's length, tree of each element, lockup latches named
+     - ``flow/scan_stitch.tcl``
+   * - ``rut.bump_feed.toml``
+     - the M9 feed points under each bump pad, as sign-off used them
+     - ``flow/pdn_grid.tcl`` (``write_feed_points``)
+   * - ``rut_source.sdc``
+     - the one SDC the four modes are read from (``SIGNOFF_MODE``)
+     - ``flow/sdc/rut.sdc``
+   * - ``MANIFEST.sha256``
+     - SHA-256 of every file above
+     - ``make handoff``
+
+The text views (abstract, Liberty, per-mode SDC, chain order, bump feed points)
+and the manifest are also committed under ``handoff/`` by ``make
+handoff-views``; sign-off's ``rebuilt`` check shows each equal to the one built
+from the checkout (``[[rebuilt]]`` in ``signoff/rut.toml``).
+
+The test modes (``shift``, ``capture``) exist only in the per-mode SDC: the
+Liberty views model mission timing (mode ``func``, which ``mbist`` equals).
+
+Clocks
+------
+
+Periods are those of ``signoff/rut.limits.toml`` (``[[timing.clock]]``) as
+``flow/sdc/rut.sdc`` creates them, each clock on its own port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func, capture, mbist
+     - shift
+     - uncertainty setup / hold
+     - drives
+     - requirement on the chip
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns (100 MHz tester clock)
+     - 35 ps / 10 ps
+     - every register but the ring node and the TAP; the nine macros
+     - capture pulses 1.25 ns apart or more (capture is timed at 1.25 ns)
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - 35 ps / 10 ps
+     - ring node (``rut_ring``)
+     - never slower than 58 MHz (17.2 ns): the register file's 32-cycle start
+       window covers the node's two-stage sampling only down to that rate
+       (``interface.rst``, "Register ring")
+   * - ``tck``
+     - 40 ns (25 MHz)
+     - 40 ns
+     - 35 ps / 10 ps
+     - TAP (``rut_tap``), ``tdo`` on the falling edge
+     - 25 MHz at most
+
+On-chip variation: 5% early and late on cells and wires
+(``set_timing_derate`` 0.95 / 1.05), 10% on the macros' cell delays, whose
+views are typical only. The block's clock insertion delay (mean arrival at its
+registers) at each corner is in "Figures of the sign-off run".
+
+Relations. The three clocks are asynchronous to each other and to the rest of
+the chip; no clock groups are used: every crossing is bounded by a
+``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold``
+("Crossings"). In shift mode ``clk`` and ``ring_clk`` must come from the same
+100 MHz tester clock with their edges aligned at the two pins: the SDC drops the
+``clk``/``ring_clk`` exceptions in shift and times paths between the two as
+synchronous, with equal edges at the pins, and the chains pass between the two
+trees only through lockup latches.
+
+Modes
 -----
 
-``make views`` writes the hand-off set under ``build/handoff``: the GDS, a LEF
-abstract, Liberty for the SS, TT and FF corners (each written in a session of
-its own, so that the fast view does not carry slow delays), the scan-inserted
-netlist, the SPEF of each corner, the SDC of each mode, and the scan chain order.
-Those views are built from committed files and are not committed themselves.
+One SDC gives four modes (``SIGNOFF_MODE``). Sign-off and the hand-off SDC
+read them with ``test_mode`` held by case analysis in every mode and
+``scan_en`` held in every mode but ``shift``.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - what is timed
+   * - ``func``
+     - 0 (case analysis)
+     - 0 (case analysis)
+     - 1.25 ns
+     - mission paths, crossings bounded
+   * - ``mbist``
+     - 0
+     - 0
+     - 1.25 ns
+     - as ``func``: registers, not ports, select the BIST paths, so ``func``
+       already times every BIST path at 800 MHz
+   * - ``capture``
+     - 1
+     - 0
+     - 1.25 ns
+     - at-speed capture; both resets bypass their synchronisers and drive every
+       register straight from the pin
+   * - ``shift``
+     - 1 (case analysis)
+     - timed as data: 4,000 ps on ``clk``
+     - 10 ns
+     - the 16 chains, and the ``scan_en`` tree from its port, so that it
+       settles within the last shift cycle before the capture pulses; every
+       port at 40% of its clock's period outside the block, the ring and TAP
+       ports at their own budgets
+
+The layout flow itself reads the SDC with both test controls free
+(``FLOW_TEST_FREE=1``), so that shift paths get hold repair and ``scan_en`` a
+timed buffer tree.
+
+Crossings
+---------
+
+Every crossing of ``signoff/rut.toml`` (``[[crossing]]``), its scheme and the
+bound ``flow/sdc/rut.sdc`` puts on it. The bounds hold in ``func``,
+``capture`` and ``mbist``; in ``shift`` only the ``tck`` ones apply, as
+``clk`` and ``ring_clk`` are then timed as synchronous and the resets as
+inputs ("Port budgets"). The synchronisers are
+``rut_sync`` (two flops, level in); the reset synchronisers are
+``rut_rst_sync`` (two flops, asynchronous assertion, not on the scan chains,
+bypassed when ``test_mode`` = 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from (clock)
+     - to (clock)
+     - scheme
+     - bound
+   * - ``u_ring.req_q`` (``ring_clk``)
+     - ``u_regs.u_sync_req`` (``clk``)
+     - synchroniser; held in reset with the ``clk`` domain while BIST runs
+     - 1,250 ps, ``ring_clk`` to ``clk``
+   * - ``u_ring.req_we_q``, ``req_addr_q``, ``req_wdata_q``
+     - ``u_regs.cmd_we_q``, ``cmd_addr_q``, ``cmd_wdata_q``
+     - qualified: held from request until acknowledge, taken on the
+       synchronised request
+     - 1,250 ps, ``ring_clk`` to ``clk``
+   * - ``u_regs.ack_q``, ``u_regs.core_up_q`` (``clk``)
+     - ``u_ring.u_sync_ack``, ``u_ring.u_sync_core_up`` (``ring_clk``)
+     - synchroniser
+     - 1,250 ps, ``clk`` to ``ring_clk``
+   * - ``u_regs.rdata_q``
+     - ``u_ring.ret_data_q``
+     - qualified: held until the request falls, taken on the synchronised
+       acknowledge
+     - 1,250 ps, ``clk`` to ``ring_clk``
+   * - ``u_tap.bist_req_q`` (``tck``)
+     - ``u_mbist.u_req_sync`` (``clk``)
+     - synchroniser; the rising-edge detect follows the level in reset
+     - 1,250 ps, ``tck`` to ``clk``, every mode
+   * - ``u_mbist.running_q``, ``u_mbist.done_q`` (``clk``)
+     - ``u_tap.u_running_sync``, ``u_tap.u_done_sync`` (``tck``)
+     - synchroniser
+     - 1,250 ps, ``clk`` to ``tck``, every mode
+   * - collars' ``addr_q``, ``fail_q``, ``sig_q`` (nine macros),
+       ``u_mbist.cycles_q``
+     - ``u_tap.dr_q``
+     - qualified: stable once done is set, captured only after the done
+       synchroniser
+     - 1,250 ps, ``clk`` to ``tck``, every mode
+   * - ``rst_n``
+     - ``u_rst_sync_core`` (``clk``)
+     - reset synchroniser (``func``, ``mbist``)
+     - 1,250 ps from the pin, no hold
+   * - ``ring_rst_n``
+     - ``u_rst_sync_ring`` (``ring_clk``)
+     - reset synchroniser (``func``, ``mbist``)
+     - 1,250 ps from the pin, no hold
+   * - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - every register of their domain (``capture``)
+     - other: ``test_mode`` routes the resets around their synchronisers; the
+       tester holds all three steady through capture
+     - 1,250 ps from ``rst_n`` and ``ring_rst_n``, 20,000 ps from ``trst_n``
+   * - ``trst_n``
+     - TAP (``tck``)
+     - other: asynchronous clear as IEEE 1149.1 has it; the controller leaves
+       Test-Logic-Reset only on ``tms`` low at a ``tck`` edge after the
+       release
+     - 20,000 ps from the pin (half a ``tck`` period, before the falling-edge
+       ``tdo`` register), no hold
+
+No data crosses without one of these schemes: sign-off's crossing check fails
+on any crossing in ``func``, ``capture`` or ``mbist`` that has no entry.
+
+Resets
+------
+
+All three resets are active low and asserted asynchronously. ``rst_n`` and
+``ring_rst_n`` release through a reset synchroniser, two edges of their clock
+after the pin rises; every ``clk`` and ``ring_clk`` flop then has a
+synchronous reset, since the kit's scan flops have none. ``trst_n`` clears
+and releases the TAP asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum low time
+     - clears
+     - does not clear
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles, ``clk`` running
+     - every ``clk`` register: ports, intake, crossbar, bank pipelines and
+       queues, link manager and band table, victim selector, epoch,
+       configuration and counters; the BIST controller and collars (a running
+       BIST stops and reports aborted)
+     - count-bank memory contents (a unit's count and epoch are defined from
+       its first open); the link memory (rewritten by the list initialisation
+       after the release); BIST's request synchroniser (follows the level, so a
+       reset leaves no edge behind); ring node; TAP
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ``ring_clk`` cycles, ``ring_clk`` running
+     - the ring node, with its acknowledge and core-up synchronisers; bytes
+       arriving while it is low are not passed on
+     - everything on ``clk`` and ``tck``
+   * - ``trst_n``
+     - ``tck``
+     - 1 ``tck`` cycle
+     - the TAP: Test-Logic-Reset, IR = IDCODE, ``MBIST_CTRL`` = 0 (a running
+       BIST finishes, but its request is dropped, so done is not shown)
+     - the TAP's running and done synchronisers; everything on ``clk`` and
+       ``ring_clk``
+
+While BIST runs, the block holds its own ``clk`` functional logic in reset
+(``func_rst_n`` = core reset and not BIST hold in ``rtl/rut.sv``): every ready
+and valid output is low and the ring answers busy.
+
+Reset order. No reset has to precede another: each side of a clock-crossing
+handshake waits for the other side's level to return low after a lone reset
+(``interface.rst``, "Clocks and resets"). What the chip must keep:
+
+#. At power-up hold all three low for their minimum times with ``clk`` and
+   ``ring_clk`` running; a synchroniser releases only on its clock's edges.
+#. After ``rst_n`` rises the block takes 2 ``clk`` cycles to release and
+   2,048 to write every list entry free; ``dec_ready``, ``ins_ready`` and
+   ``vic_req_ready`` stay low until then (``STATUS.init_done``). Keep every
+   ``*_valid`` input low while ``rst_n`` is low.
+#. The register file serves no request for 32 ``clk`` cycles (40 ns) after
+   ``rst_n`` rises; the ring answers busy or refused and the master retries.
+   After ``ring_rst_n`` the node acts on no frame before it has seen
+   ``ring_in_valid`` low once.
+#. Start BIST (TAP, ``MBIST_CTRL`` 0 to 1) only with ``rst_n`` high: a request
+   that rises while ``rst_n`` is low is swallowed, and ``rst_n`` during BIST
+   aborts it. BIST erases every count and list, so the FTL reopens every unit
+   after it.
+#. In mission mode ``test_mode`` = 0 and ``scan_en`` = 0, static; ``trst_n``
+   may stay low, which keeps the TAP in Test-Logic-Reset.
+
+Port budgets
+------------
+
+A budget is the time the chip takes outside the block, as the external delay
+of ``flow/sdc/rut.sdc`` (``set_input_delay`` / ``set_output_delay`` ``-max``;
+``-min`` is 0 on every port). It counts from the named clock's edge at the
+block's registers, the mean arrival over them (``at_mean_arrival`` of the
+sign-off's SDC helper), not from the clock pin: the chip aligns its own
+registers to the block's insertion delay ("Figures of the sign-off run").
+An input of budget B may change no earlier than that edge and is settled B
+after it; an output is valid at the pin one period less B after the edge, and
+the chip captures it with no hold requirement beyond 0 ps. Limits:
+``signoff/rut.limits.toml`` (``[[timing.port]]``: external delay at least the
+budget, minimum 0). Every input is driven by ``BUFx2_ASAP7_75t_L`` and every
+output sees 10 fF: the chip's drivers must be at least that strong and its loads
+at most that heavy, or the block be timed again with its own.
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - requirement
+     - dir
+     - width
+     - clock (edge)
+     - func, capture, mbist
+     - shift
+     - edge
+     - layer
    * - ``clk``
-     - 800 MHz; pin near the middle of the south edge
+     - in
+     - 1
+     - clock
+     - 1.25 ns period
+     - 10 ns period
+     - south, middle of the south pins
+     - M5
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``, asynchronous
+     - none outside; 1,250 ps pin to synchroniser (in capture to every ``clk``
+       register)
+     - 4,000 ps
+     - south
+     - M5
+   * - ``dec_valid``, ``dec_data``
+     - in
+     - 4, 64
+     - ``clk``
+     - 500 ps
+     - 4,000 ps
+     - west
+     - M4
+   * - ``dec_ready``
+     - out
+     - 4
+     - ``clk``
+     - 500 ps
+     - 4,000 ps
+     - west
+     - M4
+   * - ``ins_valid``, ``ins_data``
+     - in
+     - 1, 48
+     - ``clk``
+     - 500 ps
+     - 4,000 ps
+     - west (``ins_data[1:0]`` reserved, unread)
+     - M4
+   * - ``ins_ready``
+     - out
+     - 1
+     - ``clk``
+     - 500 ps
+     - 4,000 ps
+     - west
+     - M4
+   * - ``vic_req_valid``, ``vic_ready``
+     - in
+     - 1, 1
+     - ``clk``
+     - 560 ps
+     - 4,000 ps
+     - east, south of the keep-out
+     - M4
+   * - ``vic_req_ready``, ``vic_valid``, ``vic_data``
+     - out
+     - 1, 1, 32
+     - ``clk``
+     - 560 ps
+     - 4,000 ps
+     - east, south of the keep-out
+     - M4
    * - ``ring_clk``
-     - 100 MHz; at least 58 MHz (see the register ring)
+     - in
+     - 1
+     - clock
+     - 10 ns period
+     - 10 ns period
+     - south
+     - M5
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``, asynchronous
+     - none outside; 1,250 ps pin to synchroniser
+     - 5,000 ps
+     - south
+     - M5
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ``ring_clk``
+     - 5,000 ps
+     - 5,000 ps
+     - south
+     - M5
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ``ring_clk``
+     - 5,000 ps
+     - 5,000 ps
+     - south
+     - M5
    * - ``tck``
-     - 25 MHz at most
-   * - ``rst_n``, ``ring_rst_n``, ``trst_n``
-     - asynchronous assertion, any release; minimum lengths in ``interface.rst``
+     - in
+     - 1
+     - clock
+     - 40 ns period
+     - 40 ns period
+     - south
+     - M5
+   * - ``trst_n``
+     - in
+     - 1
+     - ``tck``, asynchronous
+     - none outside; 20,000 ps pin to TAP
+     - 16,000 ps
+     - south
+     - M5
+   * - ``tms``, ``tdi``
+     - in
+     - 1, 1
+     - ``tck`` (rising)
+     - 20,000 ps
+     - 20,000 ps
+     - south
+     - M5
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck`` (falling)
+     - 20,000 ps from the falling edge
+     - 20,000 ps from the falling edge
+     - south
+     - M5
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - held: 0 in func and mbist, 1 in capture
+     - held at 1
+     - south
+     - M5
+   * - ``scan_en``
+     - in
+     - 1
+     - static; ``clk`` in shift
+     - held at 0
+     - 4,000 ps (timed as data)
+     - south
+     - M5
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - 500 ps (40% of 1.25 ns)
+     - 4,000 ps
+     - south
+     - M5
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - 500 ps (40% of 1.25 ns)
+     - 4,000 ps
+     - south
+     - M5
 
-The three clocks are asynchronous to each other and to the rest of the chip.
-In shift mode ``clk`` and ``ring_clk`` must be driven by the same 100 MHz tester
-clock: the chains cross between the two trees through lockup latches.
+Every data output comes straight from a register and every data input goes into
+one, so the block's side of each budget is a single cell and its wire. The
+exceptions are the resets (synchroniser, and the test-mode bypass multiplexer),
+``test_mode`` (those multiplexers) and ``scan_en`` (the scan multiplexer of
+every flop and the clock gates' test enable, through a buffer tree).
 
-Port timing
------------
+Floorplan
+---------
 
-The block's constraints assume these external delays, counted from the mean
-clock arrival at the block's registers; the chip level must meet them.
+Outline, frozen at RTL freeze (``flow/common.tcl``, ``flow/floorplan.tcl``;
+"Reclaim-unit tracker: plan", "Floorplan"): die 238.572 x 132.570 um
+(31,627 um2), 1.8:1; core 236.412 x 130.410 um, 1.08 um inside the die edge.
+54% utilisation over the core less the keep-out gave it for the netlist of the
+freeze; the floorplan fails a later netlist outside 53 to 55%. Coordinates
+below are the block's, origin at the die's south-west corner. The link macro lies along the south edge, flush with the
+core's east edge, at (70.832, 1.102) to (237.432, 21.432) um with its pins
+north; the eight count banks stand in the north row west of the keep-out.
+
+Keep-out
+~~~~~~~~
+
+Reserved for the die's process and temperature monitor.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - clock
-     - input and output delay
-     - edge
-   * - ``dec_*``, ``ins_*``
-     - ``clk``
-     - 500 ps
-     - west
-   * - ``vic_*``
-     - ``clk``
-     - 560 ps
-     - east, south of the keep-out
-   * - ``ring_*``
-     - ``ring_clk``
-     - 5 ns
-     - south
-   * - ``tms``, ``tdi``, ``tdo``
-     - ``tck``
-     - 20 ns (``tdo`` from the falling edge)
-     - south
-   * - ``scan_*``, ``test_mode``
-     - ``clk``
-     - 40% of the period
-     - south
+   * - item
+     - value
+   * - box
+     - (207.492, 107.490) to (237.492, 131.490) um: 30 x 24 um at the core's
+       north-east corner, 1.08 um from the north and east die edges
+   * - cells
+     - none: placement blockage over the box, rows cut back 1.08 um around it
+       (no cell, tap or rail enters)
+   * - M1 to M4, V1 to V4
+     - no shape: a routing obstruction on each of the eight layers covers the
+       box (``scripts/check_keepout.py`` fails on any shape there)
+   * - M5 to M9, V5 to V8
+     - used: signal wires on M5 to M7 and the supply straps of M5 to M9 cross
+       the box
+   * - way out
+     - the 1.08 um margin between the box and the north and east die edges
+       holds no M1 to M4 shape, so the monitor's wiring leaves the block on M1
+       to M4 across those edges
 
-Every output comes straight from a register and every input goes into one, so
-the block's side of each budget is a single cell and its wire.
+``rut.lef`` does not show the keep-out: its obstruction covers M1 to M9 over
+the whole outline (``write_abstract_lef -bloat_occupied_layers`` in
+``flow/views.tcl``). A chip tool that places the monitor from the abstract
+needs the box cut out of the M1 to M4 obstruction (open item).
 
-Floorplan and power
--------------------
+Pins and layers
+~~~~~~~~~~~~~~~
 
-The block is a rectangle of 1.8:1 at 54% utilisation with a 30 x 24 um
-keep-out at its north-east corner, free of cells and of every shape on M1 to
-M4, reserved for the die's process and temperature monitor. Signals use M1 to
-M7; M8 and M9 carry only VDD and VSS, and the chip's bumps land on the M9
-straps at a 50 um pitch in a checkerboard of VDD and VSS.
+Signals route on M1 to M7; M8 and M9 carry only VDD and VSS
+(``signoff/rut.limits.toml`` ``[routing]``). Signal pins are 24 x 84 nm
+rectangles at the die edge, on M4 on the west and east edges and on M5 on the
+south edge (``place_pins -hor_layers M4 -ver_layers M5``); the north edge has
+none. The pin placer sets each pin inside its stretch for each layout, so the
+positions are those of ``rut.lef`` of the layout handed off;
+``scripts/check_ports.py`` fails a pin off its edge or stretch.
 
-The link macro is rotated with its pins facing north. The layout was made with
-an abstract of it whose M4 power straps and obstruction start 0.3 um inside the
-pin edge (``flow/derive_views.py``); the kit's placeholder abstract gives no
-pin access in that orientation. The memory that the chip uses in its place must
-leave that 0.3 um edge free of M4 metal other than its pins.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - allowed stretch
+     - layer
+   * - west (x = 0)
+     - ``dec_*``, ``ins_*``
+     - the whole edge
+     - M4
+   * - east (x = 238.572 um)
+     - ``vic_*``
+     - y = 23.43 to 105.49 um: 2 um clear of the link macro's north edge and
+       of the keep-out
+     - M4
+   * - south (y = 0)
+     - every other port: ``clk``, ``rst_n``, ``ring_*``, TAP, ``test_mode``,
+       ``scan_*``
+     - x = 37.83 to 69.83 um, the 32 um ending 1 um west of the link macro;
+       ``clk`` fixed at the middle (x = 53.82 um on the track grid)
+     - M5
+
+Memories
+--------
+
+Both macros are the kit's placeholder memories (``fakeregfile_128x64`` x 8,
+``fakeram7_2048x39`` x 1). Their views are typical only, timed with 10% cell
+derate, and their power is Liberty's plus the specification's figure
+(``[power] macro_mw``), so the memories delivered for the chip must meet the
+timing and power the block was signed off with, and the placement and pin
+access below.
+
+Link memory: abstract
+~~~~~~~~~~~~~~~~~~~~~
+
+The link macro is placed rotated (orientation ``FE``) with its pins facing
+north. The kit's abstract runs the macro's M4 VDD/VSS straps and its M4
+obstruction to 0.048 um from the pin edge, which leaves only an M4 approach
+along the edge, the non-preferred direction after the rotation: the router
+found no access point on any of the 92 pins. The layout therefore used a
+derived abstract (``flow/derive_views.py``, ``build/kit/fakeram7_2048x39.lef``)
+whose 434 M4 straps and M4 obstruction start 0.300 um inside the pin edge, so
+that a via from M5 lands on each 24 nm M4 pin square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement on the delivered link memory
+     - reason
+   * - no M4 metal other than the pins within 0.300 um of the pin edge
+     - the block's wires reach each pin by a V4 from M5 in that strip
+   * - pins where the kit's abstract has them, on M4
+     - the routed wires end on those squares
+   * - VDD and VSS as M4 straps across the macro
+     - the block's grid ties the rotated macro's M4 straps to its M6 straps
+       (``add_pdn_connect -grid link -layers {M4 M6}``)
+
+Count-bank memory: read/write collision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each count bank has one 128 x 64 register file (``rut_rf_wrap``: one read port,
+one write port with a bit write mask, ``rclk`` and ``wclk`` both on ``clk``).
+A word holds two entries {count[18:0], epoch[12:0]}: bits 31:0 the unit with
+``unit[3]`` = 0, bits 63:32 the unit with ``unit[3]`` = 1, word address
+``unit[10:4]``, bank ``unit[2:0]``. The bank reads at issue (S0) and writes
+two edges later (S2), one op a cycle, so a read of a word meets the write of the
+same word at one edge whenever an op on a word issues two cycles after another
+op on it (a selector or peek read counts as an op here).
+
+Requirement on the delivered memory: a read and a write of the same word at the
+same ``clk`` edge return the old word, all 64 bits, on ``rdata`` after that
+edge: the old value of the half-word being written and the stored value of the
+half-word not written. The write takes effect for reads at later edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - ``wmask``
+     - ``wdata``
+     - effect on the word
+   * - count update, ``unit[3]`` = 0
+     - ``0x0000_0000_FFFF_FFFF``
+     - the new entry in both halves
+     - bits 31:0 written, bits 63:32 kept
+   * - count update, ``unit[3]`` = 1
+     - ``0xFFFF_FFFF_0000_0000``
+     - the new entry in both halves
+     - bits 63:32 written, bits 31:0 kept
+   * - BIST (``bist.en`` = 1)
+     - all ones
+     - the test word
+     - all 64 bits written
+
+The mask is per bit: bit i takes ``wdata[i]`` where ``wmask[i]`` = 1 and keeps
+its value where ``wmask[i]`` = 0. The block drives only the three masks above,
+so a memory with 32-bit (half-word) or byte write enables serves; one with only
+whole-word writes does not. BIST makes one access a cycle (``rut_mbist``: both
+ports take the one operation's address, a read or a write), so it never reads
+and writes at one edge.
+
+What depends on it (``rtl/rut_bank.sv``, S1 forward): at a collision the bank
+takes the written entry itself from its forward register (``s3_entry_q``,
+match on ``unit[10:3]``), and the other entry of the word from the memory's
+read data. A memory that returns X, or the unmasked write data, on the
+half-word not written at a collision corrupts the count and epoch of the other
+unit of the word; the forward hides what the written half returns, so a memory
+that returns the new word passes the functional runs and only the collision
+check below sees it. The old word on all 64 bits is the rule the block was
+verified with ("Reclaim-unit tracker: plan", "Decrement pipeline": forwarding
+covers the op written in the previous cycle because a read at the same edge
+as a write returns the old word).
+
+Model and check. ``models/fakeregfile_128x64.sv`` implements the rule: the
+write is a non-blocking update at ``wclk``, the read takes the word at
+``rclk`` before it, all 64 bits; that holds while both clocks rise at one
+simulation time, as they do from ``clk`` in RTL and zero-delay netlist runs.
+The kit's own Verilog of this macro
+(``$FLOW_HOME/platforms/asap7/verilog/fakeregfile_128x64.v``) has another pin
+set (one address, ``ce_in``) and states no collision behaviour, so the rule is
+the block's requirement, not a kit property. ``tb/rut_tb_collision.sv`` is bound
+to the macro of ``tb/unit/rut_bank_tb.sv`` and, in a separate build of the top
+bench (``tb/rut_tb_collision_bind.sv``; not in ``design.json``: sign-off's
+design check fails a bench that reaches inside the design), to all eight. It
+keeps its own copy of each word from the write pins and, at each same-word read
+and write, compares all 64 bits read with the old word (bits never written
+excepted). A mismatch fails the run; the unit bench fails with no collision on
+a fully written word, the top bench's runs ``burst`` and ``random`` likewise.
+In the top bench its count is the run's ``CHECKED`` line "count-bank read at a
+write of its word returns the old word".
+
+Supply grid and bumps
+---------------------
+
+The grid (``flow/pdn_grid.tcl``; "Reclaim-unit tracker: plan", "Floorplan",
+power grid table) has M1 and M2 rails on the rows, core straps on M5, M6 and
+M7, a denser M5 to M7 grid over the count banks, and M8 and M9 straps of 2 um
+at 6 um pitch a VDD-VSS pair over the whole die, supply only. The abstract
+gives every M9 strap as a pin of its net.
+
+Bumps: one array at 50 um pitch centred on the die, 16 um pads, VDD and VSS in
+a checkerboard (VDD where row + column is even, row 0 south, column 0 west).
+Each bump feeds every M9 strap of its net whose centre lies under its pad, with
+one feed point per strap width (2 um) along the strap over the pad's 16 um, so
+8 points a strap. Sign-off's static drop analysis takes these points as ideal
+supplies (``signoff/rut.toml`` ``[power] sources``, the same points as
+``rut.bump_feed.toml``): the chip's pad via, bump and package resistance comes
+on top of the block's drop. Table generated by
+``scripts/integration_figures.py bumps``:
+
+.. BEGIN integration_figures bumps
+
+.. generated by scripts/integration_figures.py from signoff/rut.toml, flow/pdn_grid.tcl and the die of build/pnr/9_final.def
+
+.. list-table:: Bumps: 5 x 3 at 50 um, 16 um pads, die 238.572 x 132.570 um (row r0 is the south row, column c0 the west column)
+   :header-rows: 1
+
+   * - bump
+     - centre x, y (um)
+     - net
+     - M9 straps under the pad (x, um)
+     - feed points
+   * - r2 c0
+     - 19.286, 116.285
+     - VDD
+     - 15.080, 21.080, 27.080
+     - 24
+   * - r2 c1
+     - 69.286, 116.285
+     - VSS
+     - 66.080, 72.080
+     - 16
+   * - r2 c2
+     - 119.286, 116.285
+     - VDD
+     - 117.080, 123.080
+     - 16
+   * - r2 c3
+     - 169.286, 116.285
+     - VSS
+     - 162.080, 168.080, 174.080
+     - 24
+   * - r2 c4
+     - 219.286, 116.285
+     - VDD
+     - 213.080, 219.080, 225.080
+     - 24
+   * - r1 c0
+     - 19.286, 66.285
+     - VSS
+     - 12.080, 18.080, 24.080
+     - 24
+   * - r1 c1
+     - 69.286, 66.285
+     - VDD
+     - 63.080, 69.080, 75.080
+     - 24
+   * - r1 c2
+     - 119.286, 66.285
+     - VSS
+     - 114.080, 120.080, 126.080
+     - 24
+   * - r1 c3
+     - 169.286, 66.285
+     - VDD
+     - 165.080, 171.080, 177.080
+     - 24
+   * - r1 c4
+     - 219.286, 66.285
+     - VSS
+     - 216.080, 222.080
+     - 16
+   * - r0 c0
+     - 19.286, 16.285
+     - VDD
+     - 15.080, 21.080, 27.080
+     - 24
+   * - r0 c1
+     - 69.286, 16.285
+     - VSS
+     - 66.080, 72.080
+     - 16
+   * - r0 c2
+     - 119.286, 16.285
+     - VDD
+     - 117.080, 123.080
+     - 16
+   * - r0 c3
+     - 169.286, 16.285
+     - VSS
+     - 162.080, 168.080, 174.080
+     - 24
+   * - r0 c4
+     - 219.286, 16.285
+     - VDD
+     - 213.080, 219.080, 225.080
+     - 24
+   * - VDD, all
+     - 8 bumps
+     - VDD
+     - 22 straps
+     - 176
+   * - VSS, all
+     - 7 bumps
+     - VSS
+     - 18 straps
+     - 144
+
+.. END integration_figures bumps
+
+Power at the burst
+------------------
+
+The burst (``[power] workload`` = ``+test=burst``: all four decrement ports
+saturated, victim requests back to back) at TT, 0.7 V, with the switching
+activity of that bench run (without cell delays, so glitch power is left out)
+annotated on the routed layout. Two figures are given in "Figures of the
+sign-off run":
+
+(a) as sign-off counts it: every instance at its Liberty power, the macros'
+Liberty power included, plus the specification's ``macro_mw`` on each macro
+(1.2 mW a count bank, 2.5 mW the link memory: 12.1 mW in all);
+
+(b) with the macros at the specification's figures only: (a) less the macros'
+sign-off share plus 12.1 mW.
+
+The analysis is static, so the same current enters on VDD and leaves on VSS:
+P / 0.7 V on each rail. Sign-off's drop was computed at (a); at (b) it is no
+higher at any node, since a static drop is a sum of the load currents with
+non-negative weights and (b) lowers only the macros' currents. The limit is 2.4% per rail at the burst, which is 3% at 1.25 times
+the burst power (``signoff/rut.limits.toml`` ``[limits]``).
 
 Register ring
 -------------
@@ -97,9 +849,96 @@ request answered with flag 0, and polls for read data with read-return frames.
 Test
 ----
 
-Scan: ``test_mode`` = 1 for the whole scan test; ``scan_en`` = 1 while shifting;
-16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chain order, with each
-chain's length and the inversions of its scan cells, is written by the layout
-flow (``scan_chains.txt``). BIST: through the TAP only, as ``interface.rst``
-describes; it erases every count and list, so the FTL must reopen all units
-after it.
+Scan: ``test_mode`` = 1 for the whole scan test; ``scan_en`` = 1 while shifting
+and 0 for capture, driven as data on the shift clock (4,000 ps budget);
+16 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz with
+``clk`` and ``ring_clk`` from one tester clock, captured at 1.25 ns. Every
+``clk`` and ``ring_clk`` flop is on a chain; the TAP's flops and the two reset
+synchronisers are not. The chain order, each chain's length, the tree of each
+element and the lockup latches are in ``rut.scan_chains.txt``, written by the
+layout flow. BIST: through the TAP only, as ``interface.rst``, "TAP and memory
+BIST", describes (instructions, the 272-bit status, the algorithm and the
+fault-free signatures); it erases every count and list, so the FTL must reopen
+all units after it.
+
+Figures of the sign-off run
+---------------------------
+
+Every figure on this page that comes from a run, with the file of the run's
+folder (``build/signoff/rut/``) it is read from. Generated by
+``scripts/integration_figures.py figures --run NAME``, which fails when the run
+is not a whole one, when it failed a check that ``--allow-failed`` does not name,
+or when its power total, macro share, power groups and drop reports disagree;
+the table's title gives the run's verdict. Regenerate after each whole sign-off
+with ``--write doc/integration.rst``.
+
+.. BEGIN integration_figures figures
+
+.. generated by scripts/integration_figures.py from build/signoff/rut: whole sign-off on the routed layout of e9fc149 (the fourth run's DEF) with flow/sdc/rut.sdc of 67697a1; verdict FAIL on record;
+   signoff 1.6d; inputs (sha256): build/pnr/9_final.def 3700803cc984, flow/sdc/rut.sdc a05af6287520
+
+.. list-table:: Figures of the whole sign-off on the routed layout of e9fc149 (the fourth run's DEF) with flow/sdc/rut.sdc of 67697a1 (verdict FAIL on record)
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - from
+   * - ``clk`` mean insertion delay to the registers, SS / TT / FF
+     - 305 / 233 / 192 ps
+     - report.json ``clock_arrival_clk_func_*_ns``
+   * - ``ring_clk`` mean insertion delay to the registers, SS / TT / FF
+     - 315 / 233 / 185 ps
+     - report.json ``clock_arrival_ring_clk_func_*_ns``
+   * - ``tck`` mean insertion delay to the registers, SS / TT / FF
+     - 173 / 136 / 115 ps
+     - report.json ``clock_arrival_tck_func_*_ns``
+   * - clock skew, worst clock slew
+     - 45.6 ps, 40.9 ps
+     - report.json ``clock_skew_ns``, ``clock_slew_ps``
+   * - worst setup slack at SS: func, capture, mbist / shift
+     - +137.1 / +137.1 / +137.1 / +954.9 ps
+     - report.json ``setup_slack_*_SS_ns``
+   * - worst hold slack at SS / TT / FF, every mode
+     - +16.7 / +17.1 / +10.2 ps
+     - report.json ``hold_slack_*_ns``
+   * - burst power (a), as sign-off counts it (TT, ``+test=burst``)
+     - 66.2 mW
+     - report.json ``power_mw``; power/instances.tsv
+   * - of it: clock / sequential / combinational / macros
+     - 4.21 mW / 11.2 mW / 0.90 mW / 49.9 mW
+     - report.json ``*_power_mw``
+   * - ``fakeram7_2048x39`` x 1: Liberty + specification
+     - 2.28 mW + 1 x 2.5 mW = 4.78 mW
+     - power/instances.tsv; ``[power] macro_mw``
+   * - ``fakeregfile_128x64`` x 8: Liberty + specification
+     - 35.5 mW + 8 x 1.2 mW = 45.1 mW (5.64 mW each)
+     - power/instances.tsv; ``[power] macro_mw``
+   * - burst power (b), macros at the specification's figures only
+     - 66.2 mW - 49.9 mW + 12.1 mW = 28.4 mW
+     - derived from (a)
+   * - burst current (a), the same on VDD and on VSS
+     - 94.6 mA at 0.70 V
+     - burst power (a) / supply voltage of ir/VDD.log
+   * - burst current (b), the same on VDD and on VSS
+     - 40.6 mA at 0.70 V
+     - burst power (b) / supply voltage of ir/VDD.log
+   * - VDD static drop at (a): worst, where; average
+     - 1.27% (8.91 mV) at ``g_bank[5].u_bank.u_ram.u_macro`` (158.6, 114.4) um; 2.06 mV (limit 2.4%)
+     - report.json check ``ir`` item ``drop/VDD``; ir/VDD.log
+   * - VDD drop at 1.25 x (a), linear in current
+     - 1.59% (limit 3.0%)
+     - derived from the drop
+   * - VDD largest grid-segment current at (a)
+     - 3.92 mA
+     - ir/VDD.log
+   * - VSS static drop at (a): worst, where; average
+     - 1.48% (10.3 mV) at ``g_bank[2].u_bank.u_ram.u_macro`` (119.5, 114.8) um; 1.97 mV (limit 2.4%)
+     - report.json check ``ir`` item ``drop/VSS``; ir/VSS.log
+   * - VSS drop at 1.25 x (a), linear in current
+     - 1.84% (limit 3.0%)
+     - derived from the drop
+   * - VSS largest grid-segment current at (a)
+     - 4.72 mA
+     - ir/VSS.log
+
+.. END integration_figures figures

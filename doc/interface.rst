@@ -142,8 +142,9 @@ Ports
    * - ``test_mode``, ``scan_en``
      - in
      - 1
-     -
-     - scan test; both low in mission mode
+     - clk (``scan_en`` in shift mode)
+     - scan test; both low in mission mode; ``scan_en`` is timed as data while
+       shifting (see Scan)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16
@@ -192,7 +193,8 @@ Decrements to one unit commute, so their order among themselves is free: the
 final count and the total in ``CNT_UNDERFLOW`` are the same in every order.
 Every accepted decrement is counted in ``CNT_DEC``. A decrement is written to
 its count at most 7 ``clk`` cycles after its transfer when nothing contends for
-its bank (6 in the implementation); a unit peek or a victim score issued later
+its port or its bank (6 in the implementation): an older decrement on the same
+port that waits for a busy bank holds the port's later decrements behind it; a unit peek or a victim score issued later
 sees it.
 
 A port stalls (ready low) only when the bank queue of its own next operation is
@@ -350,6 +352,14 @@ returned.
 
 With C = 262,144, nothing else contending and the candidates' banks idle, a
 selection takes about 30 ``clk`` cycles from request to answer.
+
+Inserts do not starve the victim port. The unlink waits in the crossbar only for
+an insert transferred before it was issued; every later insert to its bank waits
+for the unlink. With inserts offered in every cycle and the list manager the
+bottleneck, an answer then takes at most the selection (30 cycles), one older
+insert's wait for a bank credit (8 moves of 8 cycles) and the events already
+ahead of the unlink in its bank (queue 8, band stages 5, event FIFO 8: 21 moves
+of 8 cycles): 262 cycles, bound in the bench at 300 (review R3-9).
 
 Throughput
 ----------
@@ -722,3 +732,47 @@ MBIST_STATUS, shifted out least significant bit first:
        first failing address[10:0], fail}
 
 The per-memory fields and cycles read 0 unless done is 1.
+
+Scan
+----
+
+Modes are set at the ports; the tester holds ``test_mode`` steady within each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func (mission)
+     - 0
+     - 0
+     - ``clk`` 800 MHz, ``ring_clk`` 100 MHz, ``tck`` 25 MHz
+   * - mbist
+     - 0
+     - 0
+     - as func; the BIST runs on ``clk`` while the functional logic is held in reset
+   * - shift
+     - 1
+     - 1 while shifting
+     - ``clk`` and ``ring_clk`` 100 MHz from the tester
+   * - capture
+     - 1
+     - 0
+     - ``clk`` 800 MHz (launch and capture pulses)
+
+Capture is launch off capture. The tester shifts a pattern in at 100 MHz with
+``scan_en`` high, takes ``scan_en`` low and gives it one whole shift cycle
+(10 ns) to settle at every scan-enable pin, then gives two ``clk`` pulses 1.25 ns
+apart (launch, capture) and takes ``scan_en`` high again one shift cycle before
+the next shift edge. ``scan_en`` is therefore timed as data in shift mode, from
+the port at 40% of the 10 ns shift period to every scan-enable pin, setup and
+hold (review R3-6); in the other modes it is held at 0.
+
+The mbist mode is timed with func's constraints. The BIST configuration is
+chosen by registers (the TAP's instruction, the BIST's running flag), not by
+ports, so func already times both inputs of every BIST multiplexer and every
+BIST path at 800 MHz; mbist mode is that superset under its own name (review
+R3-14). The test description for the test floor is doc/test.rst.
+

@@ -115,9 +115,10 @@ and decrements transferred in its cycle or later wait until it has entered
 its own. One insert is in the intake at a time. All operations on one unit go
 through its bank in order, and the bank's list events go through one FIFO, so
 the link manager sees them in that order too. The selector's unlink enters the
-same bank queue, and the crossbar holds it back while an insert is in the
-intake, so every insert transferred before the unlink was issued is ahead of
-it.
+same bank queue, and the crossbar holds it back while an insert transferred
+before the unlink was issued is in the intake, so every such insert is ahead of
+it; an insert transferred later waits for the unlink, so a stream of inserts
+cannot starve the victim port (review R3-9).
 
 A scored candidate is marked stale when its bank reports an open or close of
 it after its count was read; the bank copies that mark into the unlink's event
@@ -220,14 +221,16 @@ asynchronously on ``trst_n``.
    * - register file to ring node: acknowledge, read data, core up
      - synchroniser for acknowledge and core up; read data held while the
        acknowledge is high (qualified)
-     - one ``ring_clk`` period
+     - one ``clk`` period (1.25 ns), far inside the two ``ring_clk`` cycles of
+       the acknowledge synchroniser
    * - TAP to BIST: start level
      - synchroniser, rising edge detected by a flop that follows the level in
        reset
      - one ``clk`` period
    * - BIST to TAP: running, done, results
      - synchronisers for running and done; results held while done is high
-     - one ``tck`` period
+     - one ``clk`` period (1.25 ns), far inside the ``tck`` cycles the TAP
+       waits after its done synchroniser
    * - resets
      - reset synchronisers
      - asynchronous assertion

@@ -1,4 +1,6 @@
 // Unit bench of rut_bank against a reference model of counts, epochs, underflow, bands and events.
+// tb/rut_tb_collision.sv, bound to the macro, checks that a read at a write of its word
+// returns the old word (doc/integration.rst, "Count-bank memory: read/write collision").
 module rut_bank_tb;
   import rut_pkg::*;
 
@@ -90,6 +92,20 @@ module rut_bank_tb;
     .stat_underflow_units (stat_underflow_units),
     .bist                 (bist),
     .bist_res             (bist_res)
+  );
+
+  // collision checker on the bank's macro
+  bind fakeregfile_128x64 rut_tb_collision u_collision (
+    .rclk      (rclk),
+    .wclk      (wclk),
+    .ren_in    (ren_in),
+    .raddr_in  (raddr_in),
+    .rdata_out (rdata_out),
+    .wen_in    (wen_in),
+    .waddr_in  (waddr_in),
+    .wdata_in  (wdata_in),
+    .wmask_in  (wmask_in),
+    .index     (index)
   );
 
   // random numbers: xorshift64*, the same sequence in every simulator
@@ -947,6 +963,16 @@ module rut_bank_tb;
              cov_underflow, cov_move, cov_sat, cov_stale, cov_fifo_full, cov_slot_stall);
     $display("urgent reads %0d selector, %0d peek; single enqueues on index 1: %0d", cov_rd_urgent, cov_pk_urgent,
              cov_single_hi);
+    $display("read/write collisions %0d, %0d with both half-words known; old word returned: %0d whole, %0d partly known; errors %0d",
+             dut.u_ram.u_macro.u_collision.coll, dut.u_ram.u_macro.u_collision.coll_full,
+             dut.u_ram.u_macro.u_collision.full, dut.u_ram.u_macro.u_collision.part,
+             dut.u_ram.u_macro.u_collision.errors);
+    if (dut.u_ram.u_macro.u_collision.errors != 0) begin
+      fail($sformatf("%0d collisions returned other than the old word", dut.u_ram.u_macro.u_collision.errors));
+    end
+    if (dut.u_ram.u_macro.u_collision.coll_full == 0) begin
+      fail("coverage hole: no read/write collision with both half-words known");
+    end
     if (cov_fwd[1] == 0 || cov_fwd[2] == 0 || cov_fwd[3] == 0 || cov_half[1] == 0 || cov_half[2] == 0
         || cov_read_fwd[1] == 0 || cov_read_fwd[2] == 0 || cov_underflow == 0 || cov_move == 0 || cov_sat == 0
         || cov_stale == 0 || cov_fifo_full == 0 || cov_slot_stall == 0 || cov_rd_urgent == 0
