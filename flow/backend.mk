@@ -118,3 +118,17 @@ handoff: $(PNR_DIR)/rut.gds $(VIEW_FILES)
 	cp flow/sdc/rut.sdc $(HANDOFF_DIR)/rut_source.sdc
 	cd $(HANDOFF_DIR) && sha256sum * > MANIFEST.sha256
 	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR), from $(FINAL_STAGE) at commit $$(git rev-parse --short HEAD)"
+
+# Committed hand-off views (handoff/, [[rebuilt]] in signoff/rut.toml): the text views of the
+# signed-off layout and the manifest of the large files, copied from build/ for a commit; sign-off
+# then shows the committed views equal the ones just built.
+HANDOFF_VIEWS := $(VIEW_FILES) $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/power_sources.toml
+.PHONY: handoff-views
+handoff-views: handoff
+	@mkdir -p handoff
+	cp $(VIEW_FILES) handoff/
+	cp $(PNR_DIR)/scan_chains.txt handoff/rut.scan_chains.txt
+	cp $(PNR_DIR)/power_sources.toml handoff/rut.bump_feed.toml
+	cp $(HANDOFF_DIR)/MANIFEST.sha256 handoff/MANIFEST.sha256
+	@echo "handoff-views: handoff/ holds the views of $(FINAL_STAGE) at commit $$(git rev-parse --short HEAD)"
+

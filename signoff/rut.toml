@@ -7,6 +7,36 @@ synth = "build/synth/rut.v"
 def = "build/pnr/9_final.def"
 gds = "build/pnr/rut.gds"
 
+# ---- hand-off views, committed under handoff/ from the signed-off layout (make handoff-views);
+# sign-off shows each equals the one just built from this checkout
+[[rebuilt]]
+committed = "handoff/rut.lef"
+built = "build/pnr/views/rut.lef"
+
+[[rebuilt]]
+committed = "handoff/rut_ss.lib"
+built = "build/pnr/views/rut_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/rut_tt.lib"
+built = "build/pnr/views/rut_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/rut_ff.lib"
+built = "build/pnr/views/rut_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/rut_*.sdc"
+built = "build/pnr/views/rut_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/rut.scan_chains.txt"
+built = "build/pnr/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/rut.bump_feed.toml"
+built = "build/pnr/power_sources.toml"
+
 # ---- modes: one SDC, the mode set by SIGNOFF_MODE
 [[mode]]
 name = "func"
@@ -191,3 +221,24 @@ name = "list_event_reordered"
 patch = "tests/faults/bench_list_order.patch"
 command = "python3 tests/faults/run_bench.py --out build/bench-fault test=lists"
 says = "list order: no order of the list events"
+
+# decrement-path latency checks of tb/unit/rut_decpath_tb.sv, through scripts/unit_bench.py
+[[fault]]
+name = "decpath_two_stages"
+patch = "tests/faults/decpath_two_stages.patch"
+command = "python3 scripts/unit_bench.py --out build/unit-fault --seeds 1-2 decpath"
+says = "written after 8 cycles, bound 7 (doc/interface.rst)"
+
+[[fault]]
+name = "decpath_extra_stage"
+patch = "tests/faults/decpath_extra_stage.patch"
+command = "python3 scripts/unit_bench.py --out build/unit-fault --seeds 1-2 decpath"
+says = "written after 7 cycles, implementation 6 (doc/plan.rst)"
+
+# count-bank collision checker bound into the top bench (tb/rut_tb_collision_bind.sv), outside
+# design.json; the top bench without it passes on this patch
+[[fault]]
+name = "collision_new_word"
+patch = "tests/faults/collision_new_word.patch"
+command = "python3 tests/faults/run_bench.py --out build/bench-fault-collision -- test=burst --extra tb/rut_tb_collision.sv tb/rut_tb_collision_bind.sv"
+says = "count-bank collision: bank 0 returned other than the old word"
