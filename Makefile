@@ -23,6 +23,7 @@ PNR_COMMON := $(call hashed,flow/common.tcl tools/tools.mk) $(LINK_LEF)
 # back half of the layout, own checks, bench seeds, scan and X checks
 include scripts/checks.mk
 include tb/bench.mk
+include tb/units.mk
 include flow/backend.mk
 include scripts/dft.mk
 

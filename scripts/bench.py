@@ -4,10 +4,14 @@
 Prints one line a run (PASS/FAIL, seconds, FIGURE lines) and exits non-zero if any run
 fails. Runs named on the command line (e.g. test=burst) narrow the set. --seeds 1-20 runs
 each named run (its name without +seed) once a seed, --jobs N runs N simulations at a time
-(each is one thread).
+(each is one thread). --extra FILE... adds bench files after design.json's, such as the
+collision checker that sign-off's bench check refuses in design.json (it binds inside the
+design); runs are named before --extra, or after "--".
 
     scripts/bench.py --out build/bench-runs [test=burst ...]
     scripts/bench.py --out build/bench-seeds --seeds 1-20 --jobs 12 test=lists test=random
+    scripts/bench.py --out build/bench-collision [test=burst ...] \
+        --extra tb/rut_tb_collision.sv tb/rut_tb_collision_bind.sv
 """
 
 import argparse
@@ -72,6 +76,8 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--seeds", default="", help="e.g. 1-20: each named run once a seed")
     parser.add_argument("--jobs", type=int, default=1, help="simulations at a time")
+    parser.add_argument("--extra", nargs="+", default=[], metavar="FILE",
+                        help="bench files added after design.json's, in this order")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
 
@@ -81,8 +87,13 @@ def main():
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
 
+    missing = [name for name in args.extra if not (ROOT / name).is_file()]
+    if missing:
+        print(f"bench: extra file {' '.join(missing)} not found (name runs before --extra or after --)")
+        print("0 passed, 1 failed")
+        return 1
     files = []
-    for name in MACRO_MODELS + CELL_MODELS + design["files"] + bench["files"]:
+    for name in MACRO_MODELS + CELL_MODELS + design["files"] + bench["files"] + args.extra:
         if name not in files:
             files.append(name)
     build = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint",
