@@ -63,7 +63,7 @@ signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
 	  exit $$status
 
 # CI: the checks of every landing, each step's log in build/ci
-CI_STEPS ?= model-test signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early
+CI_STEPS ?= model-test bench-seeds unit-benches bench-collision signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

@@ -213,6 +213,22 @@ design; the state column says where it stands and which run showed it.
      - tests/faults/bench_merge_count.patch, bench_stall_count.patch,
        bench_fetch_14.patch, each failing the bench
      - closed; CNT_MERGE under stalls is a bound, not exact (weakness in README)
+   * - R3-5
+     - Decrement to updated count (at most 7 cycles without contention) was
+       checked on the bank alone (3 cycles), so a stage added in the intake or
+       the crossbar passed every bench.
+     - low
+     - No RTL change. ``tb/unit/rut_decpath_tb.sv``: intake, crossbar and eight
+       banks with their macro models; the cycles from the transfer at the port
+       to the count bank's write of each decrement, contention classified from
+       ports and macro pins; every write checked against a count model.
+     - ``make unit-benches`` (``rut_decpath_tb``, seeds 1 to 20);
+       tests/faults/decpath_extra_stage.patch (7 cycles, over the plan's 6) and
+       decpath_two_stages.patch (8, over the specification's 7)
+     - closed: 1,099,769 uncontended decrements, all at 6 cycles; both planted
+       stages fail. The bench found that a decrement waits behind an older one
+       of its own port bound for a busy bank; the specification now says "its
+       port or its bank"
    * - R3-6
      - ``scan_en`` was held by case analysis in every mode, so its tree to
        13,545 scan-enable pins was never timed.
@@ -234,6 +250,20 @@ design; the state column says where it stands and which run showed it.
      - bench ``+test=ring`` (``review_capacity_inflight``: open swept 0 to 60
        cycles around the write)
      - closed: failed on the frozen RTL (offsets 4 to 10); passes
+   * - R3-8
+     - The count banks rely on the macro returning the old word on a read and a
+       write of one word at the same edge, including the half-word not
+       written; stated nowhere and checked nowhere.
+     - medium
+     - Requirement in doc/integration.rst, "Count-bank memory: read/write
+       collision"; models/fakeregfile_128x64.sv implements it (read before the
+       non-blocking write); ``tb/rut_tb_collision.sv`` checks all 64 bits at
+       every collision.
+     - ``rut_bank_tb`` (4,781 to 6,510 collisions a seed); the top bench with
+       ``tb/rut_tb_collision_bind.sv`` (``make bench-collision``: burst 200,
+       distinct 684 collisions); collision_new_word.patch fails 10 of 12 runs
+     - closed; the top-bench check runs outside sign-off's bench, whose
+       design check refuses a bind inside the design
    * - R3-9
      - The crossbar held the unlink while any insert was in the intake, so a
        continuous insert stream under list congestion took every returning

@@ -2113,8 +2113,8 @@ package rut_tb_env_pkg;
       drain(DRAIN_CYCLES);
       report_selection("burst", 1);
       vic_exact_on = 0;
-      // the checks after the measured window read the lists on a faster ring clock
-      ring_period_ns = 2.7;
+      // the checks after the measured window read the lists on the sign-off ring period (10 ns),
+      // since this run is the power workload and sign-off's power check reads its clock periods
       check_counters(0, "burst");
       walk_lists(1, 16, "burst", 8);
       check_sample(24, "burst");
