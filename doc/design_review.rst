@@ -199,8 +199,8 @@ design; the state column says where it stands and which run showed it.
        selection scores 16 candidates; figures ``*_candidates_per_selection``.
      - bench figures; sign-off power and ir on the new burst
      - closed: 16 candidates at every selection; random 3,942 and distinct
-       3,859 a kcycle with victims (was 3,977 at one candidate); power and IR
-       of the final run in README
+       3,859 a kcycle with victims (was 3,977 at one candidate); power 65.8 mW
+       and drop 1.49% on the new burst (whole sign-off on the layout of 9ecbd7e)
    * - R3-4
      - Three bench checks could not fail: CNT_MERGE <= CNT_DEC in the load runs,
        ``stall_tol = 1<<30`` after BIST in mid-burst, and victim answers under
@@ -238,7 +238,8 @@ design; the state column says where it stands and which run showed it.
        ``scan_en`` settled within one shift cycle before the capture pulses):
        doc/interface.rst, "Scan".
      - sign-off timing in shift mode at SS, TT and FF
-     - closed: the whole sign-off of the final layout (README)
+     - closed: whole sign-off on the layout of 9ecbd7e, shift setup +938.6 ps,
+       hold +11.5 ps (FF)
    * - R3-7
      - A CAPACITY write could land while an open was in the intake, a bank or an
        event FIFO; ``cap_ok`` saw only ``band_nonempty``, and the open was
@@ -296,7 +297,8 @@ design; the state column says where it stands and which run showed it.
      - ``make check-fail`` (11 new bad inputs); [[fault]] keepout_cell,
        keepout_m3_wire, port_off_edge, slvt_heavy, scan_unbalanced,
        scan_no_lockup
-     - closed: the final run's checks-final (README)
+     - closed: checks-final in the whole sign-off on the layout of 9ecbd7e
+       passes (3,242,557 shapes read, 0 in the keep-out)
    * - R3-12
      - Make rebuilt a stage when an input's date changed, so a fresh checkout
        over a restored build/ redid the whole layout.
@@ -304,7 +306,18 @@ design; the state column says where it stands and which run showed it.
      - tools/stamp.mk: each committed input stands in as build/.hash/PATH.sha,
        rewritten only when its content changes.
      - fresh clone over a restored build/; an edited stage script
-     - see runs/runs.rst, "Content stamps"
+     - closed: runs/runs.rst, "Content stamps"
+   * - R3-13
+     - The sign-off burst figure (66.2 mW) counts each macro at Liberty's power
+       plus the specification's figure (49.9 mW of macros against the
+       specification's 12.1 mW), and the documents gave only that figure.
+     - low
+     - README and doc/plan.rst ("Power at the burst") give both figures from
+       one run and the grid's sizing in those terms; doc/integration.rst gives
+       them per rail (scripts/integration_figures.py).
+     - whole sign-off on the layout of 9ecbd7e
+     - closed: 65.8 mW as sign-off counts it, 28.0 mW at the specification's
+       macro figures; drop 1.49% at the larger
    * - R3-14
      - The mbist mode's constraints equal func's, without a statement of why.
      - low
@@ -312,4 +325,4 @@ design; the state column says where it stands and which run showed it.
        both inputs of every BIST mux and every BIST path at 800 MHz; mbist is
        that superset (flow/sdc/rut.sdc; doc/interface.rst, "Scan").
      - sign-off timing in mbist mode
-     - closed: stated; the final run times the mode
+     - closed: stated; the whole sign-off on the layout of 9ecbd7e times the mode (setup +152.7 ps)

@@ -297,7 +297,7 @@ bump feeds the M9 straps under its 16 um pad.
    * - M5
      - 0.12 / 5.4
      - 0.12 / 1.08
-     - each bank macro (4.4 mW at the burst) takes its M4 pins up on eight straps a net, not one
+     - each bank macro (5.6 mW at the burst as sign-off counts it) takes its M4 pins up on eight straps a net, not one
    * - M6
      - 0.288 / 5.4
      - 0.288 / 2.7
@@ -312,5 +312,34 @@ bump feeds the M9 straps under its 16 um pad.
      - supply only; 2 um is the deck's maximum width, 1 um its wide spacing
 
 The first grid (M8/M9 at 1.6 um on 8 um, the banks on the core's straps)
-dropped 4.66% at the burst against 2.4%; this one drops 1.48%
-(``runs/pdn-trial.rst``).
+dropped 4.66% at the burst against 2.4%; this one drops 1.49%
+(``runs/pdn-trial.rst``; the final run's figures below).
+
+Power at the burst (review R3-13). Figures of the whole sign-off on the layout
+of 9ecbd7e, at TT, 0.7 V, ``+test=burst`` with each selection scoring 16
+candidates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros counted at
+     - block
+     - of it macros
+     - current a rail
+     - static drop, worst rail
+   * - sign-off: Liberty power plus the specification's ``macro_mw``
+     - 65.8 mW
+     - 49.9 mW (5.63 mW a count bank, 4.78 mW the link memory)
+     - 93.9 mA
+     - 1.49% (VSS, 10.4 mV at count bank 2; VDD 1.29%)
+   * - the specification's ``macro_mw`` only (1.2 mW a bank, 2.5 mW the link memory)
+     - 28.0 mW
+     - 12.1 mW
+     - 40.0 mA
+     - not run; at most the figure above, since every current is lower
+
+The grid is sized on sign-off's figure, the larger: at 93.9 mA a rail it drops
+1.49% against 2.4% (1.87% at 1.25 times, against 3%), and the drop sits on the
+count banks, whose 45.1 mW stand on 2,250 um2 along the north edge; that is why
+they have their own M5 to M7 grid. At the specification's macro figures the
+banks draw 9.6 mW in all and the margin is larger still.

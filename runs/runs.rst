@@ -99,3 +99,55 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
      - as above
      - 0
      - SIGNOFF PASS (lock N/A outside the project's tree); DEF and every figure equal to the fourth run's
+   * - fifth whole sign-off, layout of 4cf8c33 (review R3 fixes)
+     - GDS, whole sign-off, stopped after 22 min
+     - 63,531
+     - 238.6 x 132.6 (frozen)
+     - +144.0 (flow, SS)
+     - 0
+     - +12.0 (flow, FF)
+     - not read
+     - 0
+     - FAIL power and ir: the new burst read its lists on a 2.7 ns ring after its window, and
+       sign-off signs ring_clk off at 10 ns; the 21 checks that had ended passed. The bench
+       keeps 10 ns since 9ecbd7e
+   * - `sixth whole sign-off <signoff-excerpt.rst>`_, layout of 9ecbd7e
+     - GDS, whole sign-off with --record, chain flush, checks-final
+     - 63,522
+     - 238.6 x 132.6 (frozen)
+     - +152.7 (sign-off, SS)
+     - 0
+     - +11.5 (FF)
+     - not read
+     - 0
+     - SIGNOFF PASS (30 checks; rebuilt 10 of 10, faults 13 of 13); 73,232 placed cells,
+       65.8 mW, drop 1.49%; chain flush and checks-final pass
+
+Content stamps (R3-12)
+----------------------
+
+Each committed input of a stage stands in as ``build/.hash/PATH.sha`` (tools/stamp.mk),
+rewritten only when its content changes. Shown on the layout of 4cf8c33 in a fresh
+``git clone`` whose ``build`` links to a copy (``cp -a``) of ``build/{synth,pnr,kit,.hash}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - stages run
+     - wall time
+   * - fresh clone over the restored build/
+     - ``make gds``
+     - none (no tool started)
+     - 0.4 s
+   * - comment appended to flow/finish.tcl
+     - ``make gds``
+     - finish, gds
+     - 33 s; DEF equal to the original (headers aside)
+   * - comment appended to flow/grt.tcl
+     - ``make gds``
+     - grt, route, finish, gds
+     - 66 s; DEF equal to the original
+
+Make's dates alone had redone synthesis and every stage in the first step.
