@@ -26,7 +26,11 @@ each named there), the outline frozen at 238.572 x 132.570 um, every mode signed
 off at SS, TT and FF, the hand-off views under [handoff/](handoff/), and the
 test and integration descriptions ([doc/test.rst](doc/test.rst),
 [doc/integration.rst](doc/integration.rst)). The release run from a clean clone
-is recorded in [runs/release-1.0.rst](runs/release-1.0.rst). Known limits are
+is recorded in [runs/release-1.0.rst](runs/release-1.0.rst): from a clean clone of
+0ba2e74 with an empty HOME and no build/, `make signoff` ended SIGNOFF PASS (31 checks, record
+within 2%) with the chain flush and checks-final passing, `signoff run --release` ended SIGNOFF
+PASS (faults 14 of 14, broken chain included), and `make handoff` completed; its routed DEF is
+the one of the sixth run and its figures equal the table below. Known limits are
 listed under "Open items" below.
 
 ## Targets and results
@@ -135,3 +139,5 @@ Nothing is on the sign-off's pending list. Weaknesses and limits:
   their power is Liberty's plus the specification's figure, so those paths and
   the macros' share of power and IR are estimates.
 - No ATPG run: pattern count and fault coverage are not known (doc/test.rst).
+- The release run's GDS digest differs from the committed manifest's (DEF, netlist, SPEF and
+  views equal); no GDS layout compare was run (runs/release-1.0.rst).
