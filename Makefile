@@ -25,7 +25,11 @@ include scripts/checks.mk
 include tb/bench.mk
 include tb/units.mk
 include flow/backend.mk
+include flow/gds_check.mk
 include scripts/dft.mk
+include scripts/spares.mk
+include scripts/macro.mk
+include scripts/testdoc.mk
 
 # derived abstract of the link macro
 $(LINK_LEF): $(call hashed,flow/derive_views.py)
@@ -63,7 +67,9 @@ signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
 	  exit $$status
 
 # CI: the checks of every landing, each step's log in build/ci
-CI_STEPS ?= model-test bench-seeds unit-benches bench-collision signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early
+CI_STEPS ?= model-test bench-seeds unit-benches bench-collision signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early \
+  spares-check-fail link-macro-check-fail abstract-check-fail test-doc test-doc-fail scan-scope-test \
+  boundary-check boundary-check-fail
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

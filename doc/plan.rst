@@ -265,7 +265,11 @@ is longer than the die is tall, so it lies along the south edge, rotated with
 its pins north and flush with the east core edge; it must not share the north
 edge with the keep-out, which would need 202.6 um. The eight count-bank macros
 stand in a row in the northern half, west of the keep-out, as four mirrored
-pairs with their pins facing outward into 14 um logic channels. The intake and
+pairs with their pins facing outward into 14 um logic channels. The keep-out is the die's
+north-east corner, 30 x 24 um from (208.572, 108.570) to (238.572, 132.570) um,
+so that it reaches the north and east die edges and the monitor's wiring can
+leave on M1 to M4 (review R4-1); the rows stop 1.08 um short of it, and the
+east bank pair stands 15.08 um west of it, where release 1.0 placed it. The intake and
 crossbar sit in the west third by their pins, the link manager against the link
 macro's pin edge, and the victim selector in the east by the victim pins.
 
@@ -277,6 +281,64 @@ any of its 92 pins). The layout therefore uses a derived abstract
 (``flow/derive_views.py``) whose M4 straps and obstruction start 0.3 um inside
 the pin edge, so that a via from M5 lands on each pin. The memory delivered for
 the chip must keep that edge free; ``integration.rst`` says so.
+
+Spare cells
+~~~~~~~~~~~
+
+Metal-only ECOs need gates already in the base layers. ``flow/spares.tcl`` puts
+clusters on a 9 x 6 grid over the core (26.3 x 21.7 um pitch), before
+placement, each cluster in one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - why
+   * - 2 NAND2, 2 NOR2, 2 INV
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1`` (``_ASAP7_75t_L``)
+     - NAND2 and NOR2 are universal, so any small function can be built from
+       them; INV is the most used cell of the 1.0 layout (14,807), NOR2 1,234,
+       NAND2 428
+   * - BUF
+     - ``BUFx2``
+     - re-buffer or delay a net; BUF is the third most used cell (7,252)
+   * - AO21, OA21
+     - ``AO21x1``, ``OA21x2``
+     - AO21 1,566 and OA21 474 in the 1.0 layout; AO32 (6,721), OA332 and OR2
+       are used more, but one AO21 or OA21 with a NAND or NOR covers their
+       small fixes
+   * - AO22 (+ an INV)
+     - ``AO22x1``
+     - a MUX2: the kit has none
+   * - XOR2
+     - ``XOR2x2``
+     - parity and compare fixes; XOR2 1,150
+   * - scan flop
+     - ``SDFHx1``
+     - a state fix; the chains' flop (13,545 SDFH of all drives); off the
+       chains ("Reclaim-unit tracker: test")
+   * - tie-low, tie-high
+     - ``TIELOx1``, ``TIEHIx1``
+     - the TIELO holds every spare input on ``spare_KK_lo``; the TIEHI is a
+       spare constant, output open
+
+All are FIXED, so the placers and fill work around them; their tie nets are
+dont_touch, so repair and hold repair leave them alone, and no spare pin is on a
+clock net, so the clock tree never sees them (an instance marked dont_touch
+refuses the supply connection of the grid stage, so the instances are not).
+``scripts/check_spares.py`` on the final DEF shows every cluster as the
+floorplan placed it: masters, FIXED, tie-offs, open outputs. The grid is fixed by
+the distance it must keep: 9 x 6 sites over the 236.4 x 130.4 um core put each
+point of the standard-cell area within about 17 um of a site, which leaves room
+for sites that move off a macro. A grid site on a macro with its halo or on the keep-out moves
+to the nearest free stretch of row within 14 x 12 um or is left out: in
+release 1.1, 47 of 54 sites hold a cluster (the six sites over the link macro,
+whose rows above are served by the next row of clusters, and the one at the
+keep-out are left out), 658 cells, 0.89% of 74,332 logic cells, and every
+point of the standard-cell area is within 19.7 um of a cluster centre, against
+the 25 um bound of ``scripts/check_spares.py`` (``make spares-check``). The list
+is ``handoff/rut.spare_cells.txt`` (``scripts/spare_list.py``).
 
 The power grid has M1 rails, straps on M2, M5 and M6 as the platform has them,
 then an M7, M8 and M9 mesh; M8 and M9 carry only VDD and VSS. The bumps form one

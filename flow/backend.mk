@@ -62,9 +62,7 @@ $(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_final.odb $(call hashed,flow/eco.tcl $(SDC) 
 gds: $(PNR_DIR)/rut.gds
 
 $(PNR_DIR)/rut.gds: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/gds.py)
-	$(GDS_PYTHON) flow/gds.py --def $(PNR_DIR)/$(FINAL_STAGE).def --top rut \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(PNR_DIR)/gds.log 2>&1 \
+	$(call gds_write,flow/gds.py,$(PNR_DIR)/$(FINAL_STAGE).def,$@,$(GDS_LEFS)) > $(PNR_DIR)/gds.log 2>&1 \
 	  || (tail -20 $(PNR_DIR)/gds.log; exit 1)
 	@grep -h "^gds:" $(PNR_DIR)/gds.log
 
@@ -78,6 +76,9 @@ runs/layout.png: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/picture.tcl)
 VIEWS_DIR := $(PNR_DIR)/views
 VIEW_FILES := $(VIEWS_DIR)/rut.lef $(foreach corner,ss tt ff,$(VIEWS_DIR)/rut_$(corner).lib) \
               $(foreach mode,func shift capture mbist,$(VIEWS_DIR)/rut_$(mode).sdc)
+# boundary constraints for the Liberty models (R4-5), one a mode
+include flow/boundary.mk
+VIEW_FILES += $(BOUNDARY_SDCS)
 view_session = @mkdir -p $(VIEWS_DIR); VIEW=$(1) FINAL_STAGE=$(FINAL_STAGE) \
   $(PNR_CMD) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null || (tail -20 $(VIEWS_DIR)/$(1).log; exit 1)
 
@@ -106,7 +107,11 @@ pdn-trial:
 # abstract and Liberty at each corner, chain order and bump feed points, with a manifest.
 HANDOFF_DIR := build/handoff
 .PHONY: handoff
-handoff: $(PNR_DIR)/rut.gds $(VIEW_FILES)
+# The GDS is built a second time from the routed DEF and compared with the one sign-off judged
+# (digest and XOR on every layer, flow/gds_check.mk, R4-6) before anything is collected. The
+# source SDC is not shipped: it sources sign-off's helper from the installation (R4-5).
+handoff: $(PNR_DIR)/rut.gds $(VIEW_FILES) $(PNR_DIR)/spare_cells.txt
+	$(gds_compare)
 	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)
 	cp $(PNR_DIR)/rut.gds $(HANDOFF_DIR)/rut.gds
 	cp $(PNR_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/rut.def
@@ -114,21 +119,22 @@ handoff: $(PNR_DIR)/rut.gds $(VIEW_FILES)
 	cp $(PNR_DIR)/$(FINAL_STAGE).spef $(HANDOFF_DIR)/rut.spef
 	cp $(PNR_DIR)/scan_chains.txt $(HANDOFF_DIR)/rut.scan_chains.txt
 	cp $(PNR_DIR)/power_sources.toml $(HANDOFF_DIR)/rut.bump_feed.toml
+	cp $(PNR_DIR)/spare_cells.txt $(HANDOFF_DIR)/rut.spare_cells.txt
 	cp $(VIEW_FILES) $(HANDOFF_DIR)/
-	cp flow/sdc/rut.sdc $(HANDOFF_DIR)/rut_source.sdc
 	cd $(HANDOFF_DIR) && sha256sum * > MANIFEST.sha256
 	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR), from $(FINAL_STAGE) at commit $$(git rev-parse --short HEAD)"
 
 # Committed hand-off views (handoff/, [[rebuilt]] in signoff/rut.toml): the text views of the
 # signed-off layout and the manifest of the large files, copied from build/ for a commit; sign-off
 # then shows the committed views equal the ones just built.
-HANDOFF_VIEWS := $(VIEW_FILES) $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/power_sources.toml
+HANDOFF_VIEWS := $(VIEW_FILES) $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/power_sources.toml $(PNR_DIR)/spare_cells.txt
 .PHONY: handoff-views
 handoff-views: handoff
 	@mkdir -p handoff
 	cp $(VIEW_FILES) handoff/
 	cp $(PNR_DIR)/scan_chains.txt handoff/rut.scan_chains.txt
 	cp $(PNR_DIR)/power_sources.toml handoff/rut.bump_feed.toml
+	cp $(PNR_DIR)/spare_cells.txt handoff/rut.spare_cells.txt
 	cp $(HANDOFF_DIR)/MANIFEST.sha256 handoff/MANIFEST.sha256
 	@echo "handoff-views: handoff/ holds the views of $(FINAL_STAGE) at commit $$(git rev-parse --short HEAD)"
 

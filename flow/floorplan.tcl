@@ -1,6 +1,7 @@
 # Floorplan: the frozen outline, macros, keep-out, rows, taps and pins; checks the utilisation.
 
 source flow/common.tcl
+source flow/spares.tcl
 
 read_views
 read_verilog $synth_dir/rut.v
@@ -217,7 +218,9 @@ proc build_floorplan {die_width die_height} {
   set cx1 [um [$core xMax]]
   set cy1 [um [$core yMax]]
   set core_box [list $cx0 $cy0 $cx1 $cy1]
-  set keepout_box [list [expr {$cx1 - $keepout_width}] [expr {$cy1 - $keepout_height}] $cx1 $cy1]
+  # The keep-out is the die's north-east corner (R4-1): the monitor's wiring leaves through the
+  # die's north and east edges on M1 to M4.
+  set keepout_box [list [expr {$die_width - $keepout_width}] [expr {$die_height - $keepout_height}] $die_width $die_height]
 
   # link macro: south edge, flush east, pins north, clock and address end to the west
   set link [lindex $link_macros 0]
@@ -240,7 +243,9 @@ proc build_floorplan {die_width die_height} {
   set bank_height [um [[[lindex $bank_macros 0] getMaster] getHeight]]
   set bank_y [expr {$cy0 + [snap [expr {$cy1 - $bank_height - $cy0}] $row_height]}]
   set pair_width [expr {2 * $bank_width}]
-  set east_end [expr {[lindex $keepout_box 0] - $channel_width}]
+  # The banks stay where release 1.0 had them, a channel west of the core's corner less the
+  # keep-out's width; with the keep-out at the die corner that channel is 15.08 um wide.
+  set east_end [expr {$cx1 - $keepout_width - $channel_width}]
   for {set pair 0} {$pair < 4} {incr pair} {
     set west_inst [$block findInst [lindex $banks [expr {2 * $pair}]]]
     set east_inst [$block findInst [lindex $banks [expr {2 * $pair + 1}]]]
@@ -263,6 +268,9 @@ proc build_floorplan {die_width die_height} {
   # taps
   tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+  # spare-cell clusters, fixed before placement (R4-10)
+  place_spares $keepout_box
 }
 
 proc utilisation {scan_growth} {
@@ -273,7 +281,9 @@ proc utilisation {scan_growth} {
   }
   lassign $core_box cx0 cy0 cx1 cy1
   lassign $keepout_box kx0 ky0 kx1 ky1
-  set free [expr {($cx1 - $cx0) * ($cy1 - $cy0) - ($kx1 - $kx0) * ($ky1 - $ky0)}]
+  # the keep-out takes from the core only where the two overlap
+  set overlap [expr {max(0.0, min($cx1, $kx1) - max($cx0, $kx0)) * max(0.0, min($cy1, $ky1) - max($cy0, $ky0))}]
+  set free [expr {($cx1 - $cx0) * ($cy1 - $cy0) - $overlap}]
   expr {$used / $free}
 }
 

@@ -1,6 +1,13 @@
-"""GDS of a routed DEF: KLayout reads the DEF with the kit's layer map, and the cells' own GDS replace their LEF views."""
+"""GDS of a routed DEF: KLayout reads the DEF with the kit's layer map, and the cells' own GDS replace their LEF views.
+
+The file is deterministic: the same DEF, LEFs, cell GDS and KLayout version give the same bytes, whatever the
+date, time zone, host or folder (review R4-6). KLayout's own order of cells and shapes follows the inputs and is
+stable. Two things varied: the library and structure dates, now written as zero, and the LEFs found, which
+depended on the working folder (relative LEF paths); every input is now taken by its absolute path.
+"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -18,6 +25,22 @@ def lef_macros(paths):
     return names
 
 
+def save_options(top):
+    """GDS writer settings that leave nothing of the run in the file."""
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    # BGNLIB and BGNSTR dates as zero: by default KLayout writes the local time of the run, which made
+    # the release run's digest differ from the committed manifest (runs/release-1.0.rst).
+    options.gds2_write_timestamps = False
+    # Library name fixed to the top cell's name, not KLayout's default, so a writer change cannot alter it.
+    options.gds2_libname = top
+    # No file or cell properties and no KLayout context cell: none carries geometry.
+    options.gds2_write_file_properties = False
+    options.gds2_write_cell_properties = False
+    options.write_context_info = False
+    return options
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -28,6 +51,17 @@ def main():
     parser.add_argument("--allow-empty", default="", help="cells that may stay empty, as a regular expression")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # KLayout resolves a relative LEF path against the DEF's folder, not the working folder, and skips a
+    # LEF it cannot open with only a warning per macro ("Macro not found in LEF file ... creating dummy
+    # macro"): release 1.0 lost build/kit/fakeram7_2048x39.lef that way and its output depended on the
+    # folder it ran in. Every input is therefore checked and given by its absolute path.
+    missing = [path for path in [args.def_file, args.tech] + args.lef + args.gds if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"gds: missing input {' '.join(missing)}, {args.out} not written")
+    args.def_file, args.tech = os.path.abspath(args.def_file), os.path.abspath(args.tech)
+    args.lef = [os.path.abspath(path) for path in args.lef]
+    args.gds = [os.path.abspath(path) for path in args.gds]
 
     technology = db.Technology()
     technology.load(args.tech)
@@ -77,8 +111,8 @@ def main():
     if errors:
         sys.exit(f"gds: {errors} errors, {args.out} not written")
 
-    merged.write(args.out)
-    print(f"gds: {args.out} written, {merged.cells()} cells")
+    merged.write(args.out, save_options(args.top))
+    print(f"gds: {args.out} written, {merged.cells()} cells, KLayout {db.__version__}")
 
 
 if __name__ == "__main__":

@@ -21,6 +21,10 @@ if {![info exists ::env(PICTURE_WIRES)]} {
   }
 }
 gui::set_display_controls "Tracks/*" visible false
+# the placement picture highlights the spare-cell clusters (flow/spares.tcl), so that their grid shows
+if {![info exists ::env(PICTURE_WIRES)] && [llength [get_cells -quiet spare_*]]} {
+  select -type Inst -name spare_* -highlight 0
+}
 gui::fit
 save_image -area $area -resolution 0.2 $::env(PICTURE_PNG)
 exit

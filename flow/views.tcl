@@ -36,22 +36,21 @@ switch -glob $view {
     }
     write_abstract_lef -bloat_occupied_layers $views_dir/rut.lef
 
-    # The keep-out (no cells, no M1 to M4 shapes; doc/integration.rst) belongs to the chip: the
-    # bloated obstruction of the implant layers and M1 to M4 is cut back to the outline less the
-    # keep-out, so that a chip tool can place and route there; M5 and up stay obstructed.
-    set core [$block getCoreArea]
-    set kx1 [um [$core xMax]]
-    set ky1 [um [$core yMax]]
-    set kx0 [expr {$kx1 - $keepout_width}]
-    set ky0 [expr {$ky1 - $keepout_height}]
+    # The keep-out (no cells, no M1 to M4 shapes; doc/integration.rst) is the die's north-east
+    # corner and belongs to the chip: the bloated obstruction of the implant layers and M1 to M4
+    # is cut back to the outline less the keep-out, so that the hole reaches the die's north and
+    # east edges and a chip tool can place there and route out of it (R4-1); M5 and up stay
+    # obstructed.
     set die [$block getDieArea]
     set dx1 [um [$die xMax]]
     set dy1 [um [$die yMax]]
+    set kx0 [expr {$dx1 - $keepout_width}]
+    set ky0 [expr {$dy1 - $keepout_height}]
+    set kx1 $dx1
+    set ky1 $dy1
     set around [list \
       [list 0 0 $dx1 $ky0] \
-      [list 0 $ky0 $kx0 $dy1] \
-      [list $kx0 $ky1 $dx1 $dy1] \
-      [list $kx1 $ky0 $dx1 $ky1]]
+      [list 0 $ky0 $kx0 $dy1]]
     set handle [open $views_dir/rut.lef]
     set lines [split [read $handle] \n]
     close $handle

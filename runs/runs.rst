@@ -99,7 +99,7 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
      - as above
      - 0
      - SIGNOFF PASS (lock N/A outside the project's tree); DEF and every figure equal to the fourth run's
-   * - fifth whole sign-off, layout of 4cf8c33 (review R3 fixes)
+   * - `fifth whole sign-off <fifth-signoff.rst>`_, layout of 4cf8c33 (review R3 fixes)
      - GDS, whole sign-off, stopped after 22 min
      - 63,531
      - 238.6 x 132.6 (frozen)
@@ -118,7 +118,8 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
      - +152.7 (sign-off, SS)
      - 0
      - +11.5 (FF)
-     - not read
+     - 19 tracks over the adjusted capacity on 19 gcell edges (18 on M6, 1 on M4) after the
+       extra iterations, all with free tracks; 17 after repair (7_grt.log)
      - 0
      - SIGNOFF PASS (30 checks; rebuilt 10 of 10, faults 13 of 13); 73,232 placed cells,
        65.8 mW, drop 1.49%; chain flush and checks-final pass

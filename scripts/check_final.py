@@ -3,12 +3,14 @@
 runs them inside `make signoff`: keep-out (cells, pins, every routed M1-M4 wire and V1-V4 via of
 regular and special nets), ports on their edges and layers, SLVT share, utilisation over the
 core less the keep-out (at the floorplan and of the final layout), macros, scan balance and
-lockup latches against the final cells, and the bump feed points against the configuration and
-the final straps. Writes one JSON of figures and verdicts and a log; exits 1 if any check fails,
+lockup latches against the final cells, the chains traced through the final netlist (R4-7), the
+bump feed points against the configuration and the final straps, the spare-cell clusters (R4-10)
+and the abstract's keep-out hole (R4-1). Writes one JSON of figures and verdicts and a log; exits 1 if any check fails,
 and a check that can't run (missing file, unread statement, error) fails.
 
     scripts/check_final.py --def build/pnr/9_final.def --floorplan build/pnr/2_scan_swap.def \\
       --chains build/pnr/scan_chains.txt --config signoff/rut.toml --feed build/pnr/power_sources.toml \\
+      --netlist build/pnr/9_final.v --lef build/pnr/views/rut.lef \\
       --json build/checks/final.json --log build/checks/final.log
 """
 
@@ -21,16 +23,20 @@ import sys
 import time
 import traceback
 
+import check_abstract
 import check_keepout
 import check_macros
 import check_ports
 import check_power_sources
 import check_scan
+import check_scan_netlist
+import check_spares
 import check_utilisation
 import check_vt
 from layout_model import Layout, Library, print_result, result
 
-CHECKS = ("keepout", "ports", "vt", "utilisation_floorplan", "utilisation_final", "macros", "scan", "power_sources")
+CHECKS = ("keepout", "ports", "vt", "utilisation_floorplan", "utilisation_final", "macros", "scan", "scan_netlist",
+          "power_sources", "spares", "abstract")
 
 
 def sha256(path):
@@ -48,6 +54,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain order file of the scan stitch")
     parser.add_argument("--config", required=True, help="signoff configuration with the feed points")
     parser.add_argument("--feed", required=True, help="feed points that the grid stage wrote")
+    parser.add_argument("--netlist", required=True, help="final netlist, for the chains traced through it")
+    parser.add_argument("--lef", required=True, help="abstract of the block (hand-off view)")
     parser.add_argument("--json", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--target", type=float, default=54.0, help="utilisation at the floorplan, percent")
@@ -61,7 +69,7 @@ def main():
     started = time.time()
     log = io.StringIO()
     inputs = {"def": args.def_file, "floorplan": args.floorplan, "chains": args.chains,
-              "config": args.config, "feed": args.feed}
+              "config": args.config, "feed": args.feed, "netlist": args.netlist, "lef": args.lef}
     missing = [f"{key} file {path} is missing" for key, path in inputs.items() if not os.path.isfile(path)]
     outcomes = {}
     library = Library()
@@ -82,8 +90,11 @@ def main():
             layout_of(args.def_file), args.final_low, args.final_high, "utilisation_final")),
         "macros": (["def"], lambda: check_macros.run([layout_of(args.def_file)])),
         "scan": (["chains", "def"], lambda: check_scan.run(args.chains, layout=layout_of(args.def_file))),
+        "scan_netlist": (["netlist", "chains"], lambda: check_scan_netlist.run(args.netlist, args.chains)),
         "power_sources": (["config", "feed", "def"], lambda: check_power_sources.run(
             args.config, args.feed, layout_of(args.def_file))),
+        "spares": (["def"], lambda: check_spares.run(layout_of(args.def_file))),
+        "abstract": (["lef"], lambda: check_abstract.run(args.lef)),
     }
     for name in CHECKS:
         needs, step = steps[name]
@@ -137,6 +148,15 @@ def main():
             "feed_points_vdd": figure("power_sources", "VDD_points"),
             "feed_points_vss": figure("power_sources", "VSS_points"),
             "feed_points_off_strap": figure("power_sources", "points_off_strap"),
+            "scan_netlist_flops": figure("scan_netlist", "traced_flops"),
+            "scan_netlist_latches": figure("scan_netlist", "traced_latches"),
+            "spare_scan_flops_off_chains": figure("scan", "def_spare_scan_flops"),
+            "spare_clusters": figure("spares", "clusters"),
+            "spare_cells": figure("spares", "spare_cells"),
+            "spare_share_pct": figure("spares", "spare_share_pct"),
+            "spare_tie_offs": figure("spares", "tie_offs"),
+            "spare_max_distance_um": figure("spares", "max_distance_um"),
+            "abstract_keepout_um": figure("abstract", "keepout_um"),
         },
         "checks": outcomes,
         "seconds": round(time.time() - started, 1),

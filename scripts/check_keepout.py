@@ -17,7 +17,7 @@ def rounded(box):
 
 
 def run(layout, width=30.0, height=24.0):
-    keepout = keepout_box(layout.core(), width, height)
+    keepout = keepout_box(layout.die, width, height)
     faults = []
     for cell in layout.components:
         if not cell["placed"]:

@@ -22,7 +22,7 @@ def run(layouts):
     for layout in layouts:
         path = layout.path
         core = layout.core()
-        keepout = keepout_box(core)
+        keepout = keepout_box(layout.die)
         macros = [c for c in layout.components if c.get("kind", "").startswith("BLOCK")]
         found = []
         for macro in macros:

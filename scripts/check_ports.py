@@ -23,7 +23,7 @@ def edge_of(box, die, tolerance=0.001):
 
 
 def run(layout, south_stretch=35.0, clock_window=0.25):
-    keepout = keepout_box(layout.core())
+    keepout = keepout_box(layout.die)
     links = [c for c in layout.components if c["master"] == "fakeram7_2048x39" and "box" in c]
     if len(links) != 1:
         return result("ports", [f"expected one placed link macro, found {len(links)}"], {})

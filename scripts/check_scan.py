@@ -3,9 +3,12 @@
 share of each other, a lockup latch at every change of clock tree, and no chain that ends on a
 register taking data from another tree (synchroniser first stages among them). With --def, each
 listed register must be a scan flop of that DEF and each lockup latch a latch there, every scan
-flop of the DEF must be on exactly one chain, and no element may be listed twice."""
+flop of the DEF must be on exactly one chain, and no element may be listed twice. Spare flops
+(spare_NN_sdff, flow/spares.tcl) are off the chains by design; they are counted apart here, and
+check_spares.py fails any whose inputs are not tied."""
 
 import argparse
+import re
 import sys
 
 from layout_model import Layout, Library, print_result, result, unparsed_faults
@@ -92,13 +95,16 @@ def run(chain_file, chain_count=16, spread_limit=2.0, layout=None):
             elif not latch and not master.startswith(SCAN_FLOP_PREFIX):
                 faults.append(f"chain {chain}: {name} is a {master}, not a scan flop")
         scan_flops = [name for name, master in masters.items() if master.startswith(SCAN_FLOP_PREFIX)]
-        unchained = [name for name in scan_flops if name not in listed]
+        spares = [name for name in scan_flops if re.fullmatch(r"spare_\d+_sdff", name) and name not in listed]
+        unchained = [name for name in scan_flops if name not in listed and name not in spares]
         faults += [f"scan flop {name} of {layout.path} is on no chain" for name in unchained[:10]]
         if len(unchained) > 10:
             faults.append(f"{len(unchained) - 10} more scan flops on no chain")
         faults += unparsed_faults(layout)
-        figures.update(def_scan_flops=len(scan_flops), def_unchained_scan_flops=len(unchained))
-        notes.append(f"{len(scan_flops)} scan flops in {layout.path}, {len(unchained)} on no chain")
+        figures.update(def_scan_flops=len(scan_flops), def_unchained_scan_flops=len(unchained),
+                       def_spare_scan_flops=len(spares))
+        notes.append(f"{len(scan_flops)} scan flops in {layout.path}, {len(spares)} of them spares off the chains, "
+                     f"{len(unchained)} other on no chain")
     return result("scan", faults, figures, notes)
 
 

@@ -6,15 +6,15 @@ floorplan's target band by default; with --final, the band that a routed layout 
 import argparse
 import sys
 
-from layout_model import Layout, Library, keepout_box, print_result, result, unparsed_faults
+from layout_model import Layout, Library, keepout_box, overlap_area, print_result, result, unparsed_faults
 
 
 def utilisation(layout):
     """Percent of the core less the keep-out that cells, taps and macros take (fill and decaps
     aside), the area figures in um2, and the cells of unknown size."""
     core = layout.core()
-    keepout = keepout_box(core)
-    free = (core[2] - core[0]) * (core[3] - core[1]) - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
+    keepout = keepout_box(layout.die)
+    free = (core[2] - core[0]) * (core[3] - core[1]) - overlap_area(core, keepout)
     used = 0.0
     unknown = []
     for cell in layout.components:

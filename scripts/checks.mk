@@ -12,6 +12,7 @@ checks: $(PNR_DIR)/5_scan_stitch.odb
 	$(CHECK)macros.py $(PNR_DIR)/1_floorplan.def
 	$(CHECK)scan.py $(PNR_DIR)/scan_chains.txt
 	$(CHECK)power_sources.py signoff/rut.toml $(PNR_DIR)/power_sources.toml
+	$(CHECK)spares.py $(PNR_DIR)/5_scan_stitch.def
 
 # every own check on the final routed layout and its chain file, from the signoff recipe; no
 # prerequisites, so that it never rebuilds a layout: a missing input fails in the script
@@ -21,6 +22,7 @@ checks-final:
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK)final.py --def $(PNR_DIR)/$(CHECKS_FINAL_STAGE).def --floorplan $(PNR_DIR)/2_scan_swap.def \
 	  --chains $(PNR_DIR)/scan_chains.txt --config signoff/rut.toml --feed $(PNR_DIR)/power_sources.toml \
+	  --netlist $(PNR_DIR)/$(CHECKS_FINAL_STAGE).v --lef $(PNR_DIR)/views/rut.lef \
 	  --json $(CHECKS_DIR)/final.json --log $(CHECKS_DIR)/final.log
 
 # each check must fail on its bad input
@@ -38,11 +40,26 @@ check-fail:
 	! $(CHECK)keepout.py tests/cases/keepout_via.def
 	! $(CHECK)keepout.py tests/cases/keepout_wire_edge.def
 	! $(CHECK)keepout.py tests/cases/keepout_unparsed.def
+	! $(CHECK)keepout.py tests/cases/keepout_strip.def
 	! $(CHECK)ports.py tests/cases/ports_layer.def
 	! $(CHECK)scan.py --chains 2 tests/cases/scan_no_lockup.txt
 	! $(CHECK)scan.py --chains 2 --def tests/cases/scan_cells.def tests/cases/scan_cells.txt
 	! $(CHECK)power_sources.py tests/cases/power_sources_offstrap.toml tests/cases/power_sources_offstrap.toml \
 	  --def tests/cases/power_sources_straps.def
+	$(CHECK)scan_netlist.py tests/cases/scan_netlist_good.v tests/cases/scan_netlist.txt
+	! $(CHECK)scan_netlist.py tests/cases/scan_netlist_no_lockup.v tests/cases/scan_netlist.txt
+	! $(CHECK)scan_netlist.py tests/cases/scan_netlist_spare.v tests/cases/scan_netlist.txt
+	! $(CHECK)scan_netlist.py tests/cases/scan_netlist_unparsed.v tests/cases/scan_netlist.txt
+	! $(CHECK)scan_netlist.py tests/cases/absent.v tests/cases/scan_netlist.txt
+	! $(CHECK)spares.py tests/cases/spares_untied.def
+	! $(CHECK)spares.py tests/cases/spares_far.def
+	! $(CHECK)spares.py tests/cases/spares_logic_load.def
+	! $(CHECK)spares.py tests/cases/spares_open_output.def
+	! $(CHECK)spares.py tests/cases/spares_placed.def
+	! $(CHECK)spares.py tests/cases/spares_halo.def
+	! $(CHECK)spares.py tests/cases/spares_keepout.def
+	! $(CHECK)spares.py tests/cases/spares_master.def
 	! $(CHECK)final.py --def tests/cases/absent.def --floorplan $(PNR_DIR)/2_scan_swap.def --chains $(PNR_DIR)/scan_chains.txt \
-	  --config signoff/rut.toml --feed $(PNR_DIR)/power_sources.toml --json build/checks-fail/final.json --log build/checks-fail/final.log
+	  --config signoff/rut.toml --feed $(PNR_DIR)/power_sources.toml --netlist tests/cases/scan_netlist_good.v \
+	  --lef tests/cases/abstract_hole.lef --json build/checks-fail/final.json --log build/checks-fail/final.log
 	@echo "check-fail: every check failed on its bad input"

@@ -523,9 +523,14 @@ def overlaps(box, other, tolerance=1e-6):
             and box[1] + tolerance < other[3] and other[1] + tolerance < box[3])
 
 
-def keepout_box(core, width=30.0, height=24.0):
-    """The monitor keep-out at the north-east corner of the core."""
-    return (core[2] - width, core[3] - height, core[2], core[3])
+def keepout_box(die, width=30.0, height=24.0):
+    """The monitor keep-out at the north-east corner of the die (R4-1)."""
+    return (die[2] - width, die[3] - height, die[2], die[3])
+
+
+def overlap_area(box, other):
+    """Area shared by two boxes."""
+    return max(0.0, min(box[2], other[2]) - max(box[0], other[0])) * max(0.0, min(box[3], other[3]) - max(box[1], other[1]))
 
 
 def result(check, faults, figures, notes=()):

@@ -25,9 +25,27 @@ built = "build/pnr/views/rut_tt.lib"
 committed = "handoff/rut_ff.lib"
 built = "build/pnr/views/rut_ff.lib"
 
+# flat constraints, for rut.v with rut.spef (flat timing only)
 [[rebuilt]]
-committed = "handoff/rut_*.sdc"
-built = "build/pnr/views/rut_*.sdc"
+committed = "handoff/rut_func.sdc"
+built = "build/pnr/views/rut_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/rut_shift.sdc"
+built = "build/pnr/views/rut_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/rut_capture.sdc"
+built = "build/pnr/views/rut_capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/rut_mbist.sdc"
+built = "build/pnr/views/rut_mbist.sdc"
+
+# boundary constraints, for the Liberty models (flow/boundary_sdc.py, R4-5)
+[[rebuilt]]
+committed = "handoff/rut_*_boundary.sdc"
+built = "build/pnr/views/rut_*_boundary.sdc"
 
 [[rebuilt]]
 committed = "handoff/rut.scan_chains.txt"
@@ -36,6 +54,10 @@ built = "build/pnr/scan_chains.txt"
 [[rebuilt]]
 committed = "handoff/rut.bump_feed.toml"
 built = "build/pnr/power_sources.toml"
+
+[[rebuilt]]
+committed = "handoff/rut.spare_cells.txt"
+built = "build/pnr/spare_cells.txt"
 
 # ---- modes: one SDC, the mode set by SIGNOFF_MODE
 [[mode]]
@@ -152,7 +174,8 @@ name = "keepout_cell"
 build = "python3 tests/faults/plant.py keepout_cell build/pnr/9_final.def"
 command = "make checks-final"
 says = "keepout: cell planted_keepout_cell"
-needs = ["build/pnr/9_final.def", "build/pnr/2_scan_swap.def", "build/pnr/scan_chains.txt", "build/pnr/power_sources.toml"]
+needs = ["build/pnr/9_final.def", "build/pnr/2_scan_swap.def", "build/pnr/scan_chains.txt", "build/pnr/power_sources.toml",
+         "build/pnr/9_final.v", "build/pnr/views/rut.lef"]
 
 [[fault]]
 name = "keepout_m3_wire"
@@ -242,3 +265,36 @@ name = "collision_new_word"
 patch = "tests/faults/collision_new_word.patch"
 command = "python3 tests/faults/run_bench.py --out build/bench-fault-collision -- test=burst --extra tb/rut_tb_collision.sv tb/rut_tb_collision_bind.sv"
 says = "count-bank collision: bank 0 returned other than the old word"
+
+# R4-7 (a): off-by-one in the count bank's forwarded in-flight result (rtl/rut_bank.sv, S1 forward
+# from S2) for back-to-back decrements of one unit; caught by the bench's forwarding case of +test=order
+[[fault]]
+name = "bank_forward_off_by_one"
+patch = "tests/faults/bank_forward_off_by_one.patch"
+command = "python3 tests/faults/run_bench.py --out build/bench-fault test=order"
+says = "order: back to back on one port: peek count: got"
+
+# R4-7 (b): wrong tap of the count banks' BIST data LFSR in the design (rtl/rut_mbist.sv, RF_POLY);
+# every compare still matches, the signature differs from the specified 0x86DC
+[[fault]]
+name = "mbist_lfsr_tap"
+patch = "tests/faults/mbist_lfsr_tap.patch"
+command = "python3 tests/faults/run_bench.py --out build/bench-fault test=mbist"
+says = "BIST: memory 0 signature: got 20844 (0x516c), expected 34524 (0x86dc)"
+
+# R4-7 (c): a lockup latch removed from the routed netlist, its neighbours joined; the chain file
+# still lists it. The own netlist trace sees it (a zero-delay chain flush shifts through without it).
+[[fault]]
+name = "scan_netlist_no_lockup"
+build = "python3 tests/faults/plant.py netlist_no_lockup build/pnr/9_final.v"
+command = "python3 scripts/check_scan_netlist.py build/pnr/9_final.v build/pnr/scan_chains.txt"
+says = "without a lockup latch (the chain file has"
+needs = ["build/pnr/9_final.v", "build/pnr/scan_chains.txt"]
+
+# R4-10: a spare gate's input taken off its tie net in a copy of the final DEF
+[[fault]]
+name = "spare_untied_input"
+build = "python3 tests/faults/plant_spares.py untied_input build/pnr/9_final.def"
+command = "python3 scripts/check_spares.py build/pnr/9_final.def"
+says = "spares: spare_00_nand2_1/B: input unconnected"
+needs = ["build/pnr/9_final.def"]

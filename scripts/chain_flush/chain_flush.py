@@ -510,7 +510,20 @@ def analyse(netlist, cells, chain_file, chain_count, spread_limit):
     # every scan flop on one chain
     scan_flops = [name for name, instance in netlist.instances.items()
                   if instance["master"] in cells and cells[instance["master"]]["ff"] and "SI" in cells[instance["master"]]["pins"]]
-    off_chain = [name for name in scan_flops if name not in on_chain]
+    # Spare flops (R4-10, flow/spares.tcl) stay off the chains: a flop is excused only when it is
+    # named spare_* and every input pin, the clock's too, is on a net driven by a tie cell.
+    def tied_spare(name):
+        if not name.startswith("spare_"):
+            return False
+        for pin, nets in netlist.instances[name]["pins"].items():
+            if cells[netlist.instances[name]["master"]]["pins"].get(pin, {}).get("direction") != "input":
+                continue
+            driver = netlist.drivers.get(nets[0]) if len(nets) == 1 else None
+            if driver is None or not netlist.instances[driver[0]]["master"].startswith("TIE"):
+                return False
+        return True
+    spares = [name for name in scan_flops if name not in on_chain and tied_spare(name)]
+    off_chain = [name for name in scan_flops if name not in on_chain and name not in spares]
     for name in off_chain[:5]:
         faults.append(f"scan flop {name} is on no chain")
     if len(off_chain) > 5:
@@ -523,7 +536,7 @@ def analyse(netlist, cells, chain_file, chain_count, spread_limit):
     if spread > spread_limit:
         faults.append(f"lengths {min(lengths)} to {max(lengths)} differ by {spread:.2f}%, at most {spread_limit:.1f}%")
     print(f"chain flush: netlist has {chain_count} chains of {min(lengths)} to {max(lengths)} registers ({spread:.2f}% apart), "
-          f"{sum(lengths)} of {len(scan_flops)} scan flops, {lockups} lockup latches, "
+          f"{sum(lengths)} of {len(scan_flops)} scan flops ({len(spares)} tied spares off the chains), {lockups} lockup latches, "
           f"{sum(inversions)} chains inverting")
     return lengths, inversions, faults
 

@@ -9,15 +9,15 @@ DIEAREA ( 0 0 ) ( 100000 60000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1800 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 58590 N DO 1800 BY 1 STEP 54 0 ;
 BLOCKAGES 9 ;
-    - LAYER M1 RECT ( 68280 34860 ) ( 98280 58860 ) ;
-    - LAYER V1 RECT ( 68280 34860 ) ( 98280 58860 ) ;
-    - LAYER M2 RECT ( 68280 34860 ) ( 98280 58860 ) ;
-    - LAYER V2 RECT ( 68280 34860 ) ( 98280 58860 ) ;
-    - LAYER M3 RECT ( 68280 34860 ) ( 98280 58860 ) ;
-    - LAYER V3 RECT ( 68280 34860 ) ( 98280 58860 ) ;
-    - LAYER M4 RECT ( 68280 34860 ) ( 98280 58860 ) ;
-    - LAYER V4 RECT ( 68280 34860 ) ( 98280 58860 ) ;
-    - PLACEMENT RECT ( 68280 34860 ) ( 98280 58860 ) ;
+    - LAYER M1 RECT ( 70000 36000 ) ( 100000 60000 ) ;
+    - LAYER V1 RECT ( 70000 36000 ) ( 100000 60000 ) ;
+    - LAYER M2 RECT ( 70000 36000 ) ( 100000 60000 ) ;
+    - LAYER V2 RECT ( 70000 36000 ) ( 100000 60000 ) ;
+    - LAYER M3 RECT ( 70000 36000 ) ( 100000 60000 ) ;
+    - LAYER V3 RECT ( 70000 36000 ) ( 100000 60000 ) ;
+    - LAYER M4 RECT ( 70000 36000 ) ( 100000 60000 ) ;
+    - LAYER V4 RECT ( 70000 36000 ) ( 100000 60000 ) ;
+    - PLACEMENT RECT ( 70000 36000 ) ( 100000 60000 ) ;
 END BLOCKAGES
 COMPONENTS 2 ;
     - u_a BUFx2_ASAP7_75t_L + PLACED ( 10044 1080 ) N ;
@@ -27,10 +27,10 @@ NETS 1 ;
     - n_via ( u_b Y ) + USE SIGNAL
       + ROUTED M2 ( 60300 30375 ) ( 61000 * )
       NEW M5 ( 61000 30384 ) ( * 40008 )
-      NEW M6 ( 61000 40008 ) ( 70008 * )
-      NEW M5 ( 70008 40008 ) ( * 40104 )
-      NEW M5 ( 70008 40104 ) VIA45
-      NEW M5 ( 70008 40008 ) VIA56
+      NEW M6 ( 61000 40008 ) ( 75008 * )
+      NEW M5 ( 75008 40008 ) ( * 40104 )
+      NEW M5 ( 75008 40104 ) VIA45
+      NEW M5 ( 75008 40008 ) VIA56
       NEW M5 ( 61000 40008 ) VIA56
       NEW M4 ( 61000 30384 ) VIA45
       NEW M3 ( 61000 30384 ) VIA34

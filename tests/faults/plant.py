@@ -12,14 +12,16 @@ one that was caught.
     plant.py scan_unbalanced build/pnr/scan_chains.txt   30 registers moved from chain 3 to chain 4
     plant.py scan_no_lockup build/pnr/scan_chains.txt    the first lockup latch dropped from the file
     plant.py broken_chain NETLIST build/pnr/scan_chains.txt  register 300 of chain 5 bypassed
+    plant.py netlist_no_lockup build/pnr/9_final.v [LATCH]  first lockup latch (or LATCH) removed,
+                                                             its D net joined to its Q net's loads
 """
 
 import os
 import re
 import sys
 
-KEEPOUT_W = 30000
-KEEPOUT_H = 24000
+KEEPOUT_W_UM = 30
+KEEPOUT_H_UM = 24
 SITE_H = 270
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 SL_LEF = os.path.join(FLOW_HOME, "platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef")
@@ -50,16 +52,17 @@ def write(path, text):
 
 
 def keepout(text):
-    """Keep-out box in DBU at the north-east corner of the rows, as the own checks define it."""
-    ends = []
-    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.M):
-        x, y, count, step = (int(v) for v in match.groups())
-        ends.append((x + count * step, y + SITE_H))
-    if not ends:
-        fail("no ROW statements")
-    x1 = max(end[0] for end in ends)
-    y1 = max(end[1] for end in ends)
-    return (x1 - KEEPOUT_W, y1 - KEEPOUT_H, x1, y1)
+    """Keep-out box in DBU at the north-east corner of the die (R4-1): 30 x 24 um with its
+    north-east corner on the DIEAREA's maximum x and y, as the own checks define it."""
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    die = re.search(r"^DIEAREA\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+);", text, re.M)
+    if not units or not die:
+        fail("no UNITS DISTANCE MICRONS or DIEAREA statement")
+    dbu = int(units.group(1))
+    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    x1 = max(x for x, _ in points)
+    y1 = max(y for _, y in points)
+    return (x1 - KEEPOUT_W_UM * dbu, y1 - KEEPOUT_H_UM * dbu, x1, y1)
 
 
 def bump(text, name, added):
@@ -215,10 +218,38 @@ def broken_chain(netlist, chains, chain="5", position=300):
     print(f"plant: chain {chain} skips register {position} ({skipped}); {following[0]} SI now on {source} in {netlist}")
 
 
+def netlist_no_lockup(netlist, name=None):
+    """The first lockup latch (DLL*) of the netlist, or the one named, removed: the net on its D
+    pin takes over every load of the net on its Q pin, as if the stitch had joined its neighbours."""
+    text = read(netlist)
+    pattern = re.compile(r"^\s*(DLL\S*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);[ \t]*\n", re.M | re.S)
+    for match in pattern.finditer(text):
+        if name is None or match.group(2).lstrip("\\") == name:
+            break
+    else:
+        fail(f"no lockup latch {name or 'DLL*'} in {netlist}")
+    pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\S+)\s*\)", match.group(3)))
+    if "D" not in pins or "Q" not in pins or pins["Q"].startswith("\\"):
+        fail(f"lockup latch {match.group(2)} has no plain D and Q nets in {netlist}")
+    d_net, q_net = pins["D"], pins["Q"]
+    if re.search(r"^\s*output\b[^;]*\b%s\b" % re.escape(q_net), text, re.M):
+        fail(f"the Q net {q_net} of {match.group(2)} is a port")
+    text = text[:match.start()] + text[match.end():]
+    text = re.sub(r"^\s*wire\s+%s\s*;[ \t]*\n" % re.escape(q_net), "", text, flags=re.M)
+    # only connections: the net alone between ( { , and ) } , (an escaped D name keeps its space)
+    joined = d_net + " " if d_net.startswith("\\") else d_net
+    text, loads = re.subn(r"([({,]\s*)%s(\s*[)},])" % re.escape(q_net),
+                          lambda found: found.group(1) + joined + found.group(2), text)
+    if not loads:
+        fail(f"the Q net {q_net} of {match.group(2)} has no load in {netlist}")
+    write(netlist, text)
+    print(f"plant: lockup latch {match.group(2)} removed from {netlist}; {loads} loads of {q_net} now on {d_net}")
+
+
 def main():
     faults = {"keepout_cell": keepout_cell, "keepout_m3": keepout_m3, "port_off_edge": port_off_edge,
               "slvt_heavy": slvt_heavy, "scan_unbalanced": scan_unbalanced, "scan_no_lockup": scan_no_lockup,
-              "broken_chain": broken_chain}
+              "broken_chain": broken_chain, "netlist_no_lockup": netlist_no_lockup}
     if len(sys.argv) < 3 or sys.argv[1] not in faults:
         fail(f"usage: plant.py {{{','.join(faults)}}} FILE [FILE]")
     faults[sys.argv[1]](*sys.argv[2:])

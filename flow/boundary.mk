@@ -1,0 +1,99 @@
+# Boundary constraints for the Liberty models (R4-5) and the TDO budget (R4-4); included by the top Makefile
+# after flow/backend.mk (VIEWS_DIR, PNR_DIR, FINAL_STAGE) and tools/stamp.mk (hashed).
+
+STA ?= sta
+BOUNDARY_MODES := func shift capture mbist
+BOUNDARY_CORNERS := ss tt ff
+
+# Per mode a boundary SDC beside the flat one: flow/boundary_sdc.py evaluates flow/sdc/rut.sdc in an
+# OpenSTA session that holds the SS Liberty view (ports only; no layout database) and the kit libraries
+# the source SDC names (its input driver, the macros its derates name), and refuses any command it does
+# not know. A static pattern rule, so that backend.mk's implicit $(VIEWS_DIR)/rut_%.sdc never takes these.
+BOUNDARY_SDCS := $(foreach mode,$(BOUNDARY_MODES),$(VIEWS_DIR)/rut_$(mode)_boundary.sdc)
+# BUFx2_ASAP7_75t_L is in the INVBUF library; the other SS libraries are not needed, and the SIMPLE one
+# prints kit warnings (1212) that the generator would take for SDC messages.
+BOUNDARY_KIT_LIBS = $(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(LIBS_SS_LVT)) $(MACRO_LIBS)
+
+$(BOUNDARY_SDCS): $(VIEWS_DIR)/rut_%_boundary.sdc: $(VIEWS_DIR)/rut_ss.lib $(call hashed,flow/boundary_sdc.py $(SDC))
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) flow/boundary_sdc.py --mode $* --sdc flow/sdc/rut.sdc --lib $(VIEWS_DIR)/rut_ss.lib \
+	  $(foreach lib,$(BOUNDARY_KIT_LIBS),--kit-lib $(lib)) --out $@
+
+# One timing session per mode and corner on the committed views: the corner's Liberty view alone and the
+# mode's boundary SDC (scripts/boundary_check.tcl). No layout dependency. BOUNDARY_SDC_DIR and
+# BOUNDARY_LIB_DIR point it at other copies (a build folder before the views are committed).
+BOUNDARY_SDC_DIR ?= handoff
+BOUNDARY_LIB_DIR ?= handoff
+BOUNDARY_CHECK_DIR ?= build/boundary-check
+boundary_session = BOUNDARY_DIR=$(BOUNDARY_CHECK_DIR) BOUNDARY_LIB=$(1) BOUNDARY_SDC=$(2) \
+  $(STA) -no_init -exit scripts/boundary_check.tcl > $(3) 2>&1
+
+.PHONY: boundary-sdcs boundary-check boundary-check-fail tdo-budget
+boundary-sdcs: $(BOUNDARY_SDCS)
+
+boundary-check:
+	@mkdir -p $(BOUNDARY_CHECK_DIR); failed=0; \
+	for mode in $(BOUNDARY_MODES); do for corner in $(BOUNDARY_CORNERS); do \
+	  log=$(BOUNDARY_CHECK_DIR)/$${mode}_$${corner}.log; \
+	  $(call boundary_session,$(BOUNDARY_LIB_DIR)/rut_$${corner}.lib,$(BOUNDARY_SDC_DIR)/rut_$${mode}_boundary.sdc,$$log); rc=$$?; \
+	  line=$$(grep -h '^boundary-check: ' $$log); \
+	  if [ $$rc -eq 0 ] && echo "$$line" | grep -q '^boundary-check: PASS '; then echo "$$line"; \
+	  else echo "$${line:-boundary-check: FAIL $$mode $$corner: no verdict, exit $$rc (see $$log)}"; failed=1; fi; \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "boundary-check: FAIL"; exit 1; fi; \
+	echo "boundary-check: PASS, $(words $(BOUNDARY_MODES)) modes x $(words $(BOUNDARY_CORNERS)) corners"
+
+# Planted cases: each must fail, for the reason its header names ('# boundary-check expects: TEXT');
+# the generator must refuse a source SDC with an internal pin and a command it does not know.
+BOUNDARY_FAIL_CASES := $(addprefix tests/cases/,boundary_unread.sdc boundary_internal_pin.sdc \
+  boundary_unknown_port.sdc boundary_unconstrained.sdc boundary_propagated_clock.sdc)
+boundary-check-fail:
+	@mkdir -p $(BOUNDARY_CHECK_DIR)/fail; wrong=0; \
+	for case in $(BOUNDARY_FAIL_CASES); do \
+	  name=$$(basename $$case .sdc); log=$(BOUNDARY_CHECK_DIR)/fail/$$name.log; \
+	  expect=$$(sed -n 's/^# boundary-check expects: //p' $$case); \
+	  if [ -z "$$expect" ]; then echo "boundary-check-fail: $$case names no expected failure"; wrong=1; continue; fi; \
+	  $(call boundary_session,$(BOUNDARY_LIB_DIR)/rut_ss.lib,$$case,$$log); rc=$$?; \
+	  line=$$(grep -h '^boundary-check: ' $$log); \
+	  if [ $$rc -ne 0 ] && echo "$$line" | grep -q '^boundary-check: FAIL ' && echo "$$line" | grep -q -F -- "$$expect"; then \
+	    echo "boundary-check-fail: $$name failed as planted: $$line"; \
+	  else echo "boundary-check-fail: $$name NOT failed as planted (exit $$rc, expected '$$expect'): $${line:-no verdict}"; wrong=1; fi; \
+	done; \
+	log=$(BOUNDARY_CHECK_DIR)/fail/boundary_source_internal.log; \
+	if $(PYTHON) flow/boundary_sdc.py --mode func --sdc tests/cases/boundary_source_internal.sdc \
+	    --lib $(BOUNDARY_LIB_DIR)/rut_ss.lib $(foreach lib,$(BOUNDARY_KIT_LIBS),--kit-lib $(lib)) \
+	    --out $(BOUNDARY_CHECK_DIR)/fail/boundary_source_internal.out.sdc > $$log 2>&1; then \
+	  echo "boundary-check-fail: boundary_source_internal NOT refused by flow/boundary_sdc.py"; wrong=1; \
+	elif grep -q 'refused line .*: internal object' $$log && grep -q 'refused line .*: unknown command' $$log; then \
+	  echo "boundary-check-fail: boundary_source_internal refused as planted: $$(tail -1 $$log)"; \
+	else echo "boundary-check-fail: boundary_source_internal failed for another reason: $$(tail -1 $$log)"; wrong=1; fi; \
+	if [ $$wrong -ne 0 ]; then echo "boundary-check-fail: FAIL"; exit 1; fi; \
+	echo "boundary-check-fail: PASS, $(words $(BOUNDARY_FAIL_CASES)) check cases and 1 generator case failed as planted"
+
+# Clock-to-TDO at the port at SS, TT and FF, one corner a session (scripts/tdo_budget.tcl). It reads the
+# netlist and SPEF named here and depends on no layout stage: TDO_NETLIST and TDO_SPEF point it at a run.
+TDO_NETLIST ?= $(PNR_DIR)/$(FINAL_STAGE).v
+TDO_SPEF ?= $(PNR_DIR)/$(FINAL_STAGE).spef
+TDO_DIR ?= build/tdo-budget
+tdo-budget:
+	@mkdir -p $(TDO_DIR); failed=0; \
+	for corner in $(BOUNDARY_CORNERS); do \
+	  TDO_CORNER=$$corner TDO_NETLIST=$(TDO_NETLIST) TDO_SPEF=$(TDO_SPEF) \
+	    $(STA) -no_init -exit scripts/tdo_budget.tcl > $(TDO_DIR)/$$corner.log 2>&1; rc=$$?; \
+	  line=$$(grep -h '^tdo-budget: ' $(TDO_DIR)/$$corner.log); \
+	  if [ $$rc -eq 0 ] && echo "$$line" | grep -q "^tdo-budget: $$corner clock-to-tdo"; then echo "$$line"; \
+	  else echo "$${line:-tdo-budget: FAIL $$corner: no figure, exit $$rc (see $(TDO_DIR)/$$corner.log)}"; failed=1; fi; \
+	done; [ $$failed -eq 0 ]
+
+# Seen to fail: the same session on the run's SPEF with its first 100 nets taken out (loaded nets without
+# parasitics) must refuse to give a figure.
+.PHONY: tdo-budget-fail
+tdo-budget-fail:
+	@mkdir -p $(TDO_DIR); \
+	awk '/^\*D_NET/ { n++; skip = (n <= 100) } !skip { print } /^\*END/ { skip = 0 }' $(TDO_SPEF) > $(TDO_DIR)/cut_nets.spef; \
+	TDO_CORNER=ss TDO_NETLIST=$(TDO_NETLIST) TDO_SPEF=$(TDO_DIR)/cut_nets.spef \
+	  $(STA) -no_init -exit scripts/tdo_budget.tcl > $(TDO_DIR)/cut_nets.log 2>&1; rc=$$?; \
+	line=$$(grep -h '^tdo-budget: FAIL' $(TDO_DIR)/cut_nets.log); \
+	if [ $$rc -ne 0 ] && echo "$$line" | grep -q 'drivers of loaded nets without parasitics'; then \
+	  echo "tdo-budget-fail: PASS, SPEF with 100 nets taken out refused: $$line"; \
+	else echo "tdo-budget-fail: FAIL, SPEF with 100 nets taken out not refused (exit $$rc): $${line:-no verdict}"; exit 1; fi

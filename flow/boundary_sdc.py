@@ -1,0 +1,241 @@
+#!/usr/bin/env python3
+"""Boundary SDC of one mode for the Liberty models of rut (R4-5).
+
+The source SDC (flow/sdc/rut.sdc) is evaluated with SIGNOFF_MODE set, in an OpenSTA session that holds
+only a Liberty view of rut under a wrapper (the boundary: ports, no layout) plus the kit libraries the
+source SDC names (its input driver cell, the macros its derates name). Before the clock tree is built
+sign-off's at_mean_arrival gives '-clock CLOCK' alone, so no reference pin is written, and the clocks
+stay ideal. The session's
+write_sdc output is then filtered command by command:
+
+  kept     create_clock, set_clock_uncertainty, set_input_delay,
+           set_output_delay, set_max_delay, set_min_delay, set_false_path, set_multicycle_path,
+           set_clock_groups, set_case_analysis, set_load, global set_timing_derate; each only on ports
+           and clocks
+  left out current_design, set_driving_cell, set_timing_derate on lib cells; each named in the output's header
+           with its reason
+  refused  any other command, and any command with an internal object (get_pins, get_cells, get_nets),
+           -reference_pin, -through, a sourced file or an absolute path
+
+A refused command, a timer warning or error in the session, or a session that does not finish makes the
+generator fail; nothing is dropped unnamed.
+
+  python3 flow/boundary_sdc.py --mode func --lib build/pnr/views/rut_ss.lib \\
+      --kit-lib LIB [--kit-lib LIB ...] --out build/pnr/views/rut_func_boundary.sdc
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+MODES = ("func", "shift", "capture", "mbist")
+
+KEEP = {
+    "create_clock", "set_clock_uncertainty", "set_input_delay",
+    "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path",
+    "set_clock_groups", "set_case_analysis", "set_load", "set_timing_derate",
+}
+
+LEFT_OUT = {
+    "current_design": "names the wrapper of the generator's session; the chip's session names its own",
+    "set_driving_cell": (
+        "the drivers are the chip's, at least as strong as BUFx2_ASAP7_75t_L "
+        "(signoff/rut.limits.toml [[timing.port]]); the Liberty view holds no kit cell to name"),
+    "set_timing_derate on lib cells": (
+        "the macros' 10% derate names lib cells inside the model; the model's arcs carry no derate "
+        "(the global 5% set below applies to them)"),
+}
+
+INTERNAL = [
+    (re.compile(r"\bget_(pins|cells|nets)\b"), "internal object"),
+    (re.compile(r"-reference_pin\b"), "reference pin"),
+    (re.compile(r"-through\b"), "path through an internal point"),
+    (re.compile(r"^\s*source\b"), "sourced file"),
+    (re.compile(r"(^|[\s\[{\"])/[A-Za-z]"), "absolute path"),
+]
+
+OBJECT = re.compile(r"\[(get_\w+)")
+PORTS = re.compile(r"get_ports \{([^}]*)\}")
+
+SESSION = r"""
+# Written by flow/boundary_sdc.py for one session; not a project file.
+proc quit_with {why} { puts "boundary-sdc-session: FAIL $why"; exit 1 }
+sta::redirect_string_begin
+set failed [catch {
+  read_liberty {%(lib)s}
+  foreach lib {%(kit_libs)s} { read_liberty $lib }
+} message]
+set log [sta::redirect_string_end]
+if {$failed} { quit_with "read_liberty: $message" }
+set cells [get_lib_cells -quiet */rut]
+if {[llength $cells] != 1} { quit_with "[llength $cells] cells named rut" }
+set ports {}
+foreach pin [get_lib_pins [get_full_name [lindex $cells 0]]/*] {
+  if {[$pin is_bus] || [$pin is_bundle]} continue
+  set name [get_name $pin]
+  set direction [get_property $pin direction]
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+    if {[dict exists $ports $base]} {
+      lassign [dict get $ports $base] had low high
+      dict set ports $base [list $direction [expr {min($low, $index)}] [expr {max($high, $index)}]]
+    } else {
+      dict set ports $base [list $direction $index $index]
+    }
+  } else {
+    dict set ports $name [list $direction -1 -1]
+  }
+}
+set handle [open {%(wrapper)s} w]
+puts $handle "module rut_boundary ([join [dict keys $ports] {, }]);"
+dict for {name spec} $ports {
+  lassign $spec direction low high
+  if {$low < 0} { puts $handle "  $direction $name;" } else { puts $handle "  $direction \[$high:$low\] $name;" }
+}
+puts $handle "  rut u_rut ([join [lmap name [dict keys $ports] {string cat . $name ( $name )}] {, }]);"
+puts $handle "endmodule"
+close $handle
+sta::redirect_string_begin
+set failed [catch {
+  read_verilog {%(wrapper)s}
+  link_design rut_boundary
+  set ::SIGNOFF_MODE %(mode)s
+  set ::FLOW_TEST_FREE 0
+  read_sdc {%(sdc)s}
+} message]
+append log [sta::redirect_string_end]
+if {$failed} { quit_with "$message" }
+foreach line [split $log \n] {
+  if {[regexp {^\s*(Warning|Error)} $line]} { quit_with "timer message: [string trim $line]" }
+}
+write_sdc -no_timestamp {%(raw)s}
+puts "boundary-sdc-session: OK"
+"""
+
+
+def commands(text):
+    """The commands of a write_sdc file: continuations joined, comments and blank lines skipped."""
+    joined = text.replace("\\\n", " ")
+    out = []
+    for number, line in enumerate(joined.split("\n"), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        out.append((number, re.sub(r"\s+", " ", line)))
+    return out
+
+
+def classify(command):
+    """('keep', None), ('out', name) or ('refuse', why)."""
+    name = command.split(" ", 1)[0]
+    if name == "set_timing_derate" and "[get_lib_cells" in command:
+        # the macros' derate names their lib cells; nothing else internal is let through
+        name = "set_timing_derate on lib cells"
+    if name in LEFT_OUT:
+        rest = re.sub(r"\[get_lib_cells \{[^}]*\}\]", "", command)
+        for pattern, why in INTERNAL:
+            if pattern.search(rest):
+                return "refuse", why
+        return "out", name
+    if name not in KEEP:
+        return "refuse", "unknown command %s" % name
+    for pattern, why in INTERNAL:
+        if pattern.search(command):
+            return "refuse", why
+    for kind in OBJECT.findall(command):
+        if kind not in ("get_ports", "get_clocks"):
+            return "refuse", "object %s" % kind
+    if name == "create_clock" and "[get_ports" not in command:
+        return "refuse", "clock not on a port"
+    if name in ("set_case_analysis", "set_load", "set_input_delay", "set_output_delay") \
+            and "[get_ports" not in command:
+        return "refuse", "%s not on a port" % name
+    return "keep", None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--mode", required=True, choices=MODES)
+    parser.add_argument("--sdc", default="flow/sdc/rut.sdc", help="source SDC, relative to the repository root")
+    parser.add_argument("--lib", required=True, help="a Liberty view of rut (its ports)")
+    parser.add_argument("--kit-lib", action="append", default=[],
+                        help="kit libraries the source SDC names (driver cell, macros)")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
+    args = parser.parse_args()
+
+    work = args.out + ".d"
+    os.makedirs(work, exist_ok=True)
+    raw = os.path.join(work, "written.sdc")
+    if os.path.exists(raw):
+        os.remove(raw)
+    script = os.path.join(work, "session.tcl")
+    with open(script, "w") as handle:
+        handle.write(SESSION % {
+            "lib": args.lib, "kit_libs": " ".join("{%s}" % lib for lib in args.kit_lib),
+            "wrapper": os.path.join(work, "wrapper.v"), "mode": args.mode, "sdc": args.sdc, "raw": raw})
+    try:
+        run = subprocess.run([args.sta, "-no_init", "-exit", script], capture_output=True, text=True, timeout=300)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        sys.exit("boundary-sdc: FAIL %s: timing session: %s" % (args.mode, error))
+    with open(os.path.join(work, "session.log"), "w") as handle:
+        handle.write(run.stdout + run.stderr)
+    if run.returncode != 0 or "boundary-sdc-session: OK" not in run.stdout or not os.path.exists(raw):
+        tail = [line for line in (run.stdout + run.stderr).splitlines() if line.strip()][-3:]
+        sys.exit("boundary-sdc: FAIL %s: timing session exit %d: %s" % (args.mode, run.returncode, " | ".join(tail)))
+
+    with open(raw) as handle:
+        written = commands(handle.read())
+    kept, left_out, refused = [], {}, []
+    for number, command in written:
+        verdict, detail = classify(command)
+        if verdict == "keep":
+            kept.append(command)
+        elif verdict == "out":
+            ports = sum(len(found.split()) for found in PORTS.findall(command))
+            count, bits = left_out.get(detail, (0, 0))
+            left_out[detail] = (count + 1, bits + ports)
+        else:
+            refused.append("line %d: %s: %s" % (number, detail, command[:160]))
+    if refused:
+        for line in refused:
+            print("boundary-sdc: refused %s" % line, file=sys.stderr)
+        sys.exit("boundary-sdc: FAIL %s: %d commands refused" % (args.mode, len(refused)))
+    for needed in ("create_clock", "set_input_delay", "set_output_delay"):
+        if not any(command.startswith(needed + " ") for command in kept):
+            sys.exit("boundary-sdc: FAIL %s: no %s in the written SDC" % (args.mode, needed))
+
+    name = os.path.basename(args.out)
+    header = [
+        "# %s: generated by flow/boundary_sdc.py from flow/sdc/rut.sdc, mode %s; do not edit." % (name, args.mode),
+        "# Boundary constraints of rut for its Liberty models (rut_ss.lib, rut_tt.lib, rut_ff.lib): clocks on the",
+        "# ports, uncertainty, port budgets against the clocks, case analysis, exceptions between clocks and from",
+        "# ports. No internal object, no sourced file. Times in ps, loads in fF.",
+        "# Budgets count from the clock's edge at the block's pin; the flat rut_%s.sdc counts them from the mean" % args.mode,
+        "# clock arrival at the block's registers (-reference_pin), for flat timing of the netlist only.",
+        "# Clocks ideal, as the source SDC has them before the tree: the model's clock insertion (its",
+        "# min/max_clock_tree_path) is then the chip's to balance, and each budget counts from the block's",
+        "# register clock as in the flat SDC (doc/integration.rst, Port budgets). Propagated on the model alone,",
+        "# the budgets would count from the edge at the pin, and a -min 0 input would miss hold by the insertion.",
+    ]
+    for command in sorted(left_out):
+        count, bits = left_out[command]
+        where = " on %d ports" % bits if bits else ""
+        header.append("# Left out: %s (%d command%s%s): %s." % (
+            command, count, "" if count == 1 else "s", where, LEFT_OUT[command]))
+    tmp = args.out + ".tmp"
+    with open(tmp, "w") as handle:
+        handle.write("\n".join(header + kept) + "\n")
+    os.replace(tmp, args.out)
+    counts = {}
+    for command in kept:
+        key = command.split(" ", 1)[0]
+        counts[key] = counts.get(key, 0) + 1
+    print("boundary-sdc: %s: %d commands kept (%s), left out %s -> %s" % (
+        args.mode, len(kept), ", ".join("%s %d" % item for item in sorted(counts.items())),
+        ", ".join("%s %d" % (k, v[0]) for k, v in sorted(left_out.items())) or "none", args.out))
+
+
+if __name__ == "__main__":
+    main()
