@@ -511,6 +511,80 @@ exceptions are the resets (synchroniser, and the test-mode bypass multiplexer),
 ``test_mode`` (those multiplexers) and ``scan_en`` (the scan multiplexer of
 every flop and the clock gates' test enable, through a buffer tree).
 
+TAP budget
+~~~~~~~~~~
+
+IEEE 1149.1 has TDI and TMS sampled on the rising TCK edge and TDO changed on
+the falling one, so each direction owns half of the 40 ns ``tck`` period. The
+SDC (``flow/sdc/rut.sdc``) applies the TAP's 20 ns as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - constraint
+     - what it means
+   * - ``tdi``, ``tms``
+     - ``set_input_delay -clock tck -max 20000``, ``-min 0``
+     - settled 20 ns after the rising edge, that is at the falling edge; the
+       block takes the falling-to-rising half for its pin-to-register path
+       and setup. The upstream device launches on that falling edge, so its
+       clock-to-output and the wire come out of the block's half: the block
+       needs 0.25 ns of it at SS (boundary check, ``tck`` setup slack
+       19,748.4 ps on ``tms``), which leaves 19.7 ns for them
+   * - ``tdo``
+     - ``set_output_delay -clock tck -clock_fall -max 20000``, ``-min 0``
+     - launched on the falling edge (t = 20 ns) and, against the falling
+       edge, captured at the next falling edge (60 ns): required at the pin
+       60 - 20 = 40 ns, the next rising edge. The block is allowed the whole
+       half period; the 20 ns outside lie in the rising-to-falling half,
+       after the next device has sampled, so the constraint keeps nothing for
+       the wire and the next device's setup. ``-min 0``: TDO holds until
+       clock-to-TDO after the following falling edge, 20 ns past the
+       sampling edge
+
+The constraint stays as specified (20 ns, ``signoff/rut.limits.toml``
+``[[timing.port]]``); what the chip has is set by the measured clock-to-TDO.
+Clock-to-TDO at the port counts from the falling ``tck`` edge at the ``tck``
+pin to ``tdo``: the block's clock insertion to ``u_tap.tdo_q``, its
+clock-to-output and the output buffer, 10 fF on ``tdo``, ``BUFx2_ASAP7_75t_L``
+on ``tck``, 5% derate, parasitics of ``rut.spef``, one corner a session
+(``make tdo-budget``, ``scripts/tdo_budget.tcl``; release 1.1 layout, the one
+signed off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock-to-TDO max
+     - min
+     - of it, insertion to the TDO register (max)
+     - left of the 20 ns half period
+   * - SS
+     - 309.3 ps
+     - 263.1 ps
+     - 180.3 ps
+     - 19,690.7 ps
+   * - TT
+     - 226.8 ps
+     - 195.5 ps
+     - 139.2 ps
+     - 19,773.2 ps
+   * - FF
+     - 180.1 ps
+     - 156.8 ps
+     - 115.8 ps
+     - 19,819.9 ps
+
+What remains for the chip: 20 ns less the clock-to-TDO less the chip's own
+clock insertion from its TCK source to the block's ``tck`` pin, for the wire
+from ``tdo`` to the next device and that device's setup. At SS that is
+19.69 ns less the chip's insertion. The flat ``rut_MODE.sdc`` counts the TDO
+budget from the mean ``tck`` arrival at the block's registers
+(``-reference_pin``), so sign-off's required time lies that much (the mean ``tck``
+insertion at the registers, about 0.2 ns at SS) after the rising edge at the pin, less 35 ps uncertainty; the figures above
+count from the pin.
+
 Floorplan
 ---------
 
@@ -521,12 +595,15 @@ Outline, frozen at RTL freeze (``flow/common.tcl``, ``flow/floorplan.tcl``;
 freeze; the floorplan fails a later netlist outside 53 to 55%. Coordinates
 below are the block's, origin at the die's south-west corner. The link macro lies along the south edge, flush with the
 core's east edge, at (70.832, 1.102) to (237.432, 21.432) um with its pins
-north; the eight count banks stand in the north row west of the keep-out.
+north; the eight count banks stand in the north row west of the keep-out, which
+is the die's north-east corner (review R4-1). Spare-cell clusters for metal-only
+ECOs lie on a grid over the core (``handoff/rut.spare_cells.txt``; "Reclaim-unit
+tracker: plan", "Spare cells").
 
 Keep-out
 ~~~~~~~~
 
-Reserved for the die's process and temperature monitor.
+Reserved for the die's process and temperature monitor (issue #12, R4-1).
 
 .. list-table::
    :header-rows: 1
@@ -534,26 +611,35 @@ Reserved for the die's process and temperature monitor.
    * - item
      - value
    * - box
-     - (207.492, 107.490) to (237.492, 131.490) um: 30 x 24 um at the core's
-       north-east corner, 1.08 um from the north and east die edges
+     - (208.572, 108.570) to (238.572, 132.570) um: 30 x 24 um at the die's
+       north-east corner, reaching the north and east die edges
    * - cells
-     - none: placement blockage over the box, rows cut back 1.08 um around it
-       (no cell, tap or rail enters)
+     - none in the box
    * - M1 to M4, V1 to V4
-     - no shape: a routing obstruction on each of the eight layers covers the
-       box (``scripts/check_keepout.py`` fails on any shape there)
+     - no shape in the box (``scripts/check_keepout.py`` fails on any shape
+       there)
    * - M5 to M9, V5 to V8
-     - used: signal wires on M5 to M7 and the supply straps of M5 to M9 cross
-       the box
+     - used: the block's wiring and supply straps on M5 and above pass over
+       the box, as specified
    * - way out
-     - the 1.08 um margin between the box and the north and east die edges
-       holds no M1 to M4 shape, so the monitor's wiring leaves the block on M1
-       to M4 across those edges
+     - the box lies on the north and east die edges, so the monitor's wiring
+       leaves the block on M1 to M4 through those edges
+   * - abstract
+     - ``rut.lef`` obstructs M1 to M4 and the implant layers (LVTN, LVTP,
+       SLVTN, SLVTP) everywhere but the box, and M5 to M9 over the whole
+       outline; its hole on M1 to M4 and the implants covers the box and
+       reaches both die edges
 
-``rut.lef`` does not show the keep-out: its obstruction covers M1 to M9 over
-the whole outline (``write_abstract_lef -bloat_occupied_layers`` in
-``flow/views.tcl``). A chip tool that places the monitor from the abstract
-needs the box cut out of the M1 to M4 obstruction (open item).
+``scripts/check_abstract.py`` (``make abstract-check``, on
+``$(PNR_DIR)/views/rut.lef``) fails when an OBS or PIN rectangle on M1 to M4,
+V1 to V4 or a non-routing layer of the OBS enters the box, i.e. the hole is
+smaller than the box or stops short of the north or east die edge, and when
+M1 to M4 or an implant layer has no obstruction outside the box; it prints
+the hole found per layer. On the release-1.0 abstract
+(``tests/cases/abstract_1.0.lef``, trimmed copy) it fails with 16 faults: the
+hole on M1 to M4 and the four implant layers is (207.492, 107.490) to
+(237.492, 131.490) um, 1.080 um short of the north and of the east die edge
+(``make abstract-check-fail``).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -623,6 +709,65 @@ that a via from M5 lands on each 24 nm M4 pin square.
    * - VDD and VSS as M4 straps across the macro
      - the block's grid ties the rotated macro's M4 straps to its M6 straps
        (``add_pdn_connect -grid link -layers {M4 M6}``)
+
+Link memory: against the kit's abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC takes the macros as black boxes with their pins, so it does not
+see the memory's metal near its pins. ``scripts/check_link_macro.py``
+(``make link-macro-check``) places the kit's abstract
+(``$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef``: M1 to M4
+obstruction over the whole macro, 92 signal pins and 434 VDD/VSS straps on
+M4) by the macro's placement in the routed DEF and measures every routed shape
+on M1 to M4 (signal wires at their widths, patches, via cut and enclosure
+shapes, special-net wires and vias) against it. Spacing is the technology
+LEF's, Euclidean: M1 to M3 ``SPACING`` 0.018 um; M4 ``SPACINGTABLE
+PARALLELRUNLENGTH``, row of the wider of the two widths, 0.072 um against the
+0.096 um straps and the obstruction (at its drawn width under ``USEMINSPACING
+OBS OFF``). A shape of net N on the macro's pin of net N is legal on the pin;
+the part of it outside the pin that overlaps the obstruction counts
+(overhang).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, release 1.1 layout (``make link-macro-check`` on ``9_final.def``)
+     - value
+   * - routed shapes examined within 0.092 um of the macro
+     - 2,087 (M3 60, M4 2,027)
+   * - faulty shapes
+     - **212**, all on M4 (M1 to M3: 0); a shape may fall in more than one
+       kind below
+   * - overlap the kit's M4 obstruction (not on an own pin)
+     - 38, of which 1 also shorts to a VDD/VSS strap
+   * - overhang their own pin into the obstruction
+     - 157, in the outermost 0.024 um of the outline: VIA45 M4 enclosures
+       (46 nm on the 24 nm pin square), min-area patches and pin-access wires
+   * - closer than the spacing rule to the obstruction or a strap
+     - 172
+   * - deepest reach of routed M4 past the pin edge
+     - 0.072 um; with 0.072 um spacing the memory's M4 must keep 0.144 um
+       off the pin edge
+   * - signal pins reached by their net
+     - 92 of 92 (placement transform verified)
+
+On the release 1.0 layout the same check gave 228 faulty M4 shapes (7 shorts),
+deepest reach 0.168 um.
+
+The count is not zero: the layout is legal only with a link memory whose M4
+straps and obstructions keep at least 0.300 um off the pin edge, as the
+derived abstract (``flow/derive_views.py``) has them. With the memory as the
+kit's abstract draws it (straps and obstruction 0.048 um from the pin edge)
+the layout has 212 faulty M4 shapes, one of them a short to the memory's supply
+straps. Requirement on the delivered link memory: on M4, no metal other than
+the 92 pins within 0.300 um of the pin edge (the block's vias, patches and
+wires occupy that strip up to 0.072 um in, 0.144 um with spacing), and the
+block's M4 of a pin's net lying beside that pin in the outermost 0.024 um of
+the outline connects to the pin alone. ``make link-macro-check`` exits
+non-zero on this layout by design; ``make link-macro-check-fail`` shows the
+check failing on a planted VIA45 on the first VSS strap 0.132 um inside the
+pin edge (``tests/cases/link_macro_via.def``) and passing on a case with only
+legal shapes (``tests/cases/link_macro_legal.def``).
 
 Count-bank memory: read/write collision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

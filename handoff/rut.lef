@@ -23,7 +23,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.56 0.084 58.584 ;
+        RECT  0 58.368 0.084 58.392 ;
     END
   END dec_data[0]
   PIN dec_data[10]
@@ -31,7 +31,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.776 0.084 55.8 ;
+        RECT  0 56.544 0.084 56.568 ;
     END
   END dec_data[10]
   PIN dec_data[11]
@@ -39,7 +39,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.568 0.084 53.592 ;
+        RECT  0 53.184 0.084 53.208 ;
     END
   END dec_data[11]
   PIN dec_data[12]
@@ -47,7 +47,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.088 0.084 53.112 ;
+        RECT  0 52.704 0.084 52.728 ;
     END
   END dec_data[12]
   PIN dec_data[13]
@@ -55,7 +55,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.512 0.084 52.536 ;
+        RECT  0 52.416 0.084 52.44 ;
     END
   END dec_data[13]
   PIN dec_data[14]
@@ -71,7 +71,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.704 0.084 52.728 ;
+        RECT  0 52.8 0.084 52.824 ;
     END
   END dec_data[15]
   PIN dec_data[16]
@@ -79,7 +79,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.488 0.084 55.512 ;
+        RECT  0 55.392 0.084 55.416 ;
     END
   END dec_data[16]
   PIN dec_data[17]
@@ -87,7 +87,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.392 0.084 55.416 ;
+        RECT  0 55.872 0.084 55.896 ;
     END
   END dec_data[17]
   PIN dec_data[18]
@@ -95,7 +95,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.352 0.084 56.376 ;
+        RECT  0 56.16 0.084 56.184 ;
     END
   END dec_data[18]
   PIN dec_data[19]
@@ -103,7 +103,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.872 0.084 55.896 ;
+        RECT  0 55.584 0.084 55.608 ;
     END
   END dec_data[19]
   PIN dec_data[1]
@@ -111,7 +111,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.64 0.084 56.664 ;
+        RECT  0 57.6 0.084 57.624 ;
     END
   END dec_data[1]
   PIN dec_data[20]
@@ -119,7 +119,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.256 0.084 56.28 ;
+        RECT  0 56.064 0.084 56.088 ;
     END
   END dec_data[20]
   PIN dec_data[21]
@@ -127,7 +127,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.16 0.084 56.184 ;
+        RECT  0 55.008 0.084 55.032 ;
     END
   END dec_data[21]
   PIN dec_data[22]
@@ -135,7 +135,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.544 0.084 56.568 ;
+        RECT  0 55.776 0.084 55.8 ;
     END
   END dec_data[22]
   PIN dec_data[23]
@@ -143,7 +143,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.2 0.084 55.224 ;
+        RECT  0 55.68 0.084 55.704 ;
     END
   END dec_data[23]
   PIN dec_data[24]
@@ -151,7 +151,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.72 0.084 54.744 ;
+        RECT  0 54.816 0.084 54.84 ;
     END
   END dec_data[24]
   PIN dec_data[25]
@@ -159,7 +159,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.448 0.084 56.472 ;
+        RECT  0 55.968 0.084 55.992 ;
     END
   END dec_data[25]
   PIN dec_data[26]
@@ -175,7 +175,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.744 0.084 51.768 ;
+        RECT  0 51.456 0.084 51.48 ;
     END
   END dec_data[27]
   PIN dec_data[28]
@@ -183,7 +183,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.032 0.084 52.056 ;
+        RECT  0 51.552 0.084 51.576 ;
     END
   END dec_data[28]
   PIN dec_data[29]
@@ -191,7 +191,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.648 0.084 51.672 ;
+        RECT  0 51.168 0.084 51.192 ;
     END
   END dec_data[29]
   PIN dec_data[2]
@@ -207,7 +207,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.552 0.084 51.576 ;
+        RECT  0 51.36 0.084 51.384 ;
     END
   END dec_data[30]
   PIN dec_data[31]
@@ -215,7 +215,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.84 0.084 51.864 ;
+        RECT  0 51.264 0.084 51.288 ;
     END
   END dec_data[31]
   PIN dec_data[32]
@@ -223,7 +223,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.136 0.084 59.16 ;
+        RECT  0 59.04 0.084 59.064 ;
     END
   END dec_data[32]
   PIN dec_data[33]
@@ -231,7 +231,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.736 0.084 56.76 ;
+        RECT  0 58.944 0.084 58.968 ;
     END
   END dec_data[33]
   PIN dec_data[34]
@@ -247,7 +247,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.424 0.084 59.448 ;
+        RECT  0 59.328 0.084 59.352 ;
     END
   END dec_data[35]
   PIN dec_data[36]
@@ -255,7 +255,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.984 0.084 58.008 ;
+        RECT  0 57.792 0.084 57.816 ;
     END
   END dec_data[36]
   PIN dec_data[37]
@@ -263,7 +263,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.944 0.084 58.968 ;
+        RECT  0 57.888 0.084 57.912 ;
     END
   END dec_data[37]
   PIN dec_data[38]
@@ -271,7 +271,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.52 0.084 59.544 ;
+        RECT  0 59.424 0.084 59.448 ;
     END
   END dec_data[38]
   PIN dec_data[39]
@@ -279,7 +279,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.328 0.084 59.352 ;
+        RECT  0 59.136 0.084 59.16 ;
     END
   END dec_data[39]
   PIN dec_data[3]
@@ -295,7 +295,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.792 0.084 57.816 ;
+        RECT  0 57.216 0.084 57.24 ;
     END
   END dec_data[40]
   PIN dec_data[41]
@@ -303,7 +303,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.04 0.084 59.064 ;
+        RECT  0 58.272 0.084 58.296 ;
     END
   END dec_data[41]
   PIN dec_data[42]
@@ -311,7 +311,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.928 0.084 56.952 ;
+        RECT  0 56.256 0.084 56.28 ;
     END
   END dec_data[42]
   PIN dec_data[43]
@@ -319,7 +319,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.912 0.084 54.936 ;
+        RECT  0 54.624 0.084 54.648 ;
     END
   END dec_data[43]
   PIN dec_data[44]
@@ -327,7 +327,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.104 0.084 55.128 ;
+        RECT  0 54.912 0.084 54.936 ;
     END
   END dec_data[44]
   PIN dec_data[45]
@@ -335,7 +335,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.008 0.084 55.032 ;
+        RECT  0 54.72 0.084 54.744 ;
     END
   END dec_data[45]
   PIN dec_data[46]
@@ -343,7 +343,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.68 0.084 55.704 ;
+        RECT  0 55.296 0.084 55.32 ;
     END
   END dec_data[46]
   PIN dec_data[47]
@@ -351,7 +351,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.584 0.084 55.608 ;
+        RECT  0 55.104 0.084 55.128 ;
     END
   END dec_data[47]
   PIN dec_data[48]
@@ -359,7 +359,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.224 0.084 52.248 ;
+        RECT  0 51.744 0.084 51.768 ;
     END
   END dec_data[48]
   PIN dec_data[49]
@@ -367,7 +367,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.936 0.084 51.96 ;
+        RECT  0 51.648 0.084 51.672 ;
     END
   END dec_data[49]
   PIN dec_data[4]
@@ -375,7 +375,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.656 0.084 58.68 ;
+        RECT  0 58.56 0.084 58.584 ;
     END
   END dec_data[4]
   PIN dec_data[50]
@@ -383,7 +383,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.992 0.084 53.016 ;
+        RECT  0 52.032 0.084 52.056 ;
     END
   END dec_data[50]
   PIN dec_data[51]
@@ -391,7 +391,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.952 0.084 53.976 ;
+        RECT  0 53.376 0.084 53.4 ;
     END
   END dec_data[51]
   PIN dec_data[52]
@@ -399,7 +399,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.856 0.084 53.88 ;
+        RECT  0 53.472 0.084 53.496 ;
     END
   END dec_data[52]
   PIN dec_data[53]
@@ -407,7 +407,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.048 0.084 54.072 ;
+        RECT  0 53.76 0.084 53.784 ;
     END
   END dec_data[53]
   PIN dec_data[54]
@@ -415,7 +415,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.664 0.084 53.688 ;
+        RECT  0 53.568 0.084 53.592 ;
     END
   END dec_data[54]
   PIN dec_data[55]
@@ -423,7 +423,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.76 0.084 53.784 ;
+        RECT  0 53.664 0.084 53.688 ;
     END
   END dec_data[55]
   PIN dec_data[56]
@@ -431,7 +431,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.472 0.084 53.496 ;
+        RECT  0 52.32 0.084 52.344 ;
     END
   END dec_data[56]
   PIN dec_data[57]
@@ -439,7 +439,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.32 0.084 52.344 ;
+        RECT  0 53.28 0.084 53.304 ;
     END
   END dec_data[57]
   PIN dec_data[58]
@@ -447,7 +447,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.8 0.084 52.824 ;
+        RECT  0 52.512 0.084 52.536 ;
     END
   END dec_data[58]
   PIN dec_data[59]
@@ -455,7 +455,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.016 0.084 50.04 ;
+        RECT  0 49.92 0.084 49.944 ;
     END
   END dec_data[59]
   PIN dec_data[5]
@@ -463,7 +463,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.888 0.084 57.912 ;
+        RECT  0 57.504 0.084 57.528 ;
     END
   END dec_data[5]
   PIN dec_data[60]
@@ -471,7 +471,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.208 0.084 50.232 ;
+        RECT  0 50.016 0.084 50.04 ;
     END
   END dec_data[60]
   PIN dec_data[61]
@@ -479,7 +479,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.112 0.084 50.136 ;
+        RECT  0 49.824 0.084 49.848 ;
     END
   END dec_data[61]
   PIN dec_data[62]
@@ -487,7 +487,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.304 0.084 50.328 ;
+        RECT  0 50.112 0.084 50.136 ;
     END
   END dec_data[62]
   PIN dec_data[63]
@@ -495,7 +495,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.4 0.084 50.424 ;
+        RECT  0 50.208 0.084 50.232 ;
     END
   END dec_data[63]
   PIN dec_data[6]
@@ -503,7 +503,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.752 0.084 58.776 ;
+        RECT  0 58.656 0.084 58.68 ;
     END
   END dec_data[6]
   PIN dec_data[7]
@@ -511,7 +511,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.368 0.084 58.392 ;
+        RECT  0 58.752 0.084 58.776 ;
     END
   END dec_data[7]
   PIN dec_data[8]
@@ -519,7 +519,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.504 0.084 57.528 ;
+        RECT  0 57.408 0.084 57.432 ;
     END
   END dec_data[8]
   PIN dec_data[9]
@@ -535,7 +535,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.88 0.084 50.904 ;
+        RECT  0 50.688 0.084 50.712 ;
     END
   END dec_ready[0]
   PIN dec_ready[1]
@@ -543,7 +543,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.784 0.084 50.808 ;
+        RECT  0 50.592 0.084 50.616 ;
     END
   END dec_ready[1]
   PIN dec_ready[2]
@@ -551,7 +551,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.168 0.084 51.192 ;
+        RECT  0 50.976 0.084 51 ;
     END
   END dec_ready[2]
   PIN dec_ready[3]
@@ -559,7 +559,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.496 0.084 50.52 ;
+        RECT  0 50.304 0.084 50.328 ;
     END
   END dec_ready[3]
   PIN dec_valid[0]
@@ -567,7 +567,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.976 0.084 51 ;
+        RECT  0 50.784 0.084 50.808 ;
     END
   END dec_valid[0]
   PIN dec_valid[1]
@@ -575,7 +575,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.688 0.084 50.712 ;
+        RECT  0 50.496 0.084 50.52 ;
     END
   END dec_valid[1]
   PIN dec_valid[2]
@@ -583,7 +583,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.072 0.084 51.096 ;
+        RECT  0 50.88 0.084 50.904 ;
     END
   END dec_valid[2]
   PIN dec_valid[3]
@@ -591,7 +591,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.592 0.084 50.616 ;
+        RECT  0 50.4 0.084 50.424 ;
     END
   END dec_valid[3]
   PIN ins_data[0]
@@ -607,7 +607,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 86.304 0.084 86.328 ;
+        RECT  0 86.112 0.084 86.136 ;
     END
   END ins_data[10]
   PIN ins_data[11]
@@ -623,7 +623,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 85.728 0.084 85.752 ;
+        RECT  0 85.248 0.084 85.272 ;
     END
   END ins_data[12]
   PIN ins_data[13]
@@ -631,7 +631,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 85.056 0.084 85.08 ;
+        RECT  0 85.152 0.084 85.176 ;
     END
   END ins_data[13]
   PIN ins_data[14]
@@ -639,7 +639,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 86.016 0.084 86.04 ;
+        RECT  0 86.208 0.084 86.232 ;
     END
   END ins_data[14]
   PIN ins_data[15]
@@ -655,7 +655,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.016 0.084 62.04 ;
+        RECT  0 61.44 0.084 61.464 ;
     END
   END ins_data[16]
   PIN ins_data[17]
@@ -663,7 +663,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.784 0.084 62.808 ;
+        RECT  0 61.728 0.084 61.752 ;
     END
   END ins_data[17]
   PIN ins_data[18]
@@ -671,7 +671,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.056 0.084 61.08 ;
+        RECT  0 61.536 0.084 61.56 ;
     END
   END ins_data[18]
   PIN ins_data[19]
@@ -679,7 +679,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.96 0.084 60.984 ;
+        RECT  0 61.344 0.084 61.368 ;
     END
   END ins_data[19]
   PIN ins_data[1]
@@ -695,7 +695,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.128 0.084 64.152 ;
+        RECT  0 61.248 0.084 61.272 ;
     END
   END ins_data[20]
   PIN ins_data[21]
@@ -703,7 +703,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.152 0.084 61.176 ;
+        RECT  0 61.824 0.084 61.848 ;
     END
   END ins_data[21]
   PIN ins_data[22]
@@ -711,7 +711,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.208 0.084 62.232 ;
+        RECT  0 62.4 0.084 62.424 ;
     END
   END ins_data[22]
   PIN ins_data[23]
@@ -719,7 +719,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 79.776 0.084 79.8 ;
+        RECT  0 80.544 0.084 80.568 ;
     END
   END ins_data[23]
   PIN ins_data[24]
@@ -727,7 +727,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.504 0.084 81.528 ;
+        RECT  0 82.944 0.084 82.968 ;
     END
   END ins_data[24]
   PIN ins_data[25]
@@ -735,7 +735,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.64 0.084 80.664 ;
+        RECT  0 81.6 0.084 81.624 ;
     END
   END ins_data[25]
   PIN ins_data[26]
@@ -743,7 +743,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.888 0.084 81.912 ;
+        RECT  0 82.752 0.084 82.776 ;
     END
   END ins_data[26]
   PIN ins_data[27]
@@ -751,7 +751,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 84.096 0.084 84.12 ;
+        RECT  0 84.384 0.084 84.408 ;
     END
   END ins_data[27]
   PIN ins_data[28]
@@ -759,7 +759,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.448 0.084 80.472 ;
+        RECT  0 81.312 0.084 81.336 ;
     END
   END ins_data[28]
   PIN ins_data[29]
@@ -767,7 +767,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 83.136 0.084 83.16 ;
+        RECT  0 83.808 0.084 83.832 ;
     END
   END ins_data[29]
   PIN ins_data[2]
@@ -783,7 +783,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 83.424 0.084 83.448 ;
+        RECT  0 83.52 0.084 83.544 ;
     END
   END ins_data[30]
   PIN ins_data[31]
@@ -791,7 +791,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 82.176 0.084 82.2 ;
+        RECT  0 82.272 0.084 82.296 ;
     END
   END ins_data[31]
   PIN ins_data[32]
@@ -799,7 +799,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 83.04 0.084 83.064 ;
+        RECT  0 82.176 0.084 82.2 ;
     END
   END ins_data[32]
   PIN ins_data[33]
@@ -807,7 +807,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 82.272 0.084 82.296 ;
+        RECT  0 83.424 0.084 83.448 ;
     END
   END ins_data[33]
   PIN ins_data[34]
@@ -815,7 +815,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.216 0.084 81.24 ;
+        RECT  0 81.696 0.084 81.72 ;
     END
   END ins_data[34]
   PIN ins_data[35]
@@ -823,7 +823,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.4 0.084 62.424 ;
+        RECT  0 62.496 0.084 62.52 ;
     END
   END ins_data[35]
   PIN ins_data[36]
@@ -831,7 +831,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.92 0.084 61.944 ;
+        RECT  0 62.016 0.084 62.04 ;
     END
   END ins_data[36]
   PIN ins_data[37]
@@ -839,7 +839,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.536 0.084 61.56 ;
+        RECT  0 61.152 0.084 61.176 ;
     END
   END ins_data[37]
   PIN ins_data[38]
@@ -847,7 +847,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.688 0.084 62.712 ;
+        RECT  0 62.304 0.084 62.328 ;
     END
   END ins_data[38]
   PIN ins_data[39]
@@ -855,7 +855,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.112 0.084 62.136 ;
+        RECT  0 61.92 0.084 61.944 ;
     END
   END ins_data[39]
   PIN ins_data[3]
@@ -863,7 +863,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 86.112 0.084 86.136 ;
+        RECT  0 86.496 0.084 86.52 ;
     END
   END ins_data[3]
   PIN ins_data[40]
@@ -871,7 +871,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.824 0.084 61.848 ;
+        RECT  0 62.592 0.084 62.616 ;
     END
   END ins_data[40]
   PIN ins_data[41]
@@ -879,7 +879,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.264 0.084 63.288 ;
+        RECT  0 63.072 0.084 63.096 ;
     END
   END ins_data[41]
   PIN ins_data[42]
@@ -887,7 +887,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.304 0.084 62.328 ;
+        RECT  0 62.112 0.084 62.136 ;
     END
   END ins_data[42]
   PIN ins_data[43]
@@ -895,7 +895,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.496 0.084 62.52 ;
+        RECT  0 61.632 0.084 61.656 ;
     END
   END ins_data[43]
   PIN ins_data[44]
@@ -903,7 +903,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.592 0.084 62.616 ;
+        RECT  0 62.688 0.084 62.712 ;
     END
   END ins_data[44]
   PIN ins_data[45]
@@ -911,7 +911,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.728 0.084 61.752 ;
+        RECT  0 62.208 0.084 62.232 ;
     END
   END ins_data[45]
   PIN ins_data[46]
@@ -919,7 +919,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.344 0.084 61.368 ;
+        RECT  0 60.768 0.084 60.792 ;
     END
   END ins_data[46]
   PIN ins_data[47]
@@ -927,7 +927,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.248 0.084 61.272 ;
+        RECT  0 60.672 0.084 60.696 ;
     END
   END ins_data[47]
   PIN ins_data[4]
@@ -935,7 +935,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 85.248 0.084 85.272 ;
+        RECT  0 86.016 0.084 86.04 ;
     END
   END ins_data[4]
   PIN ins_data[5]
@@ -943,7 +943,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 84.864 0.084 84.888 ;
+        RECT  0 86.304 0.084 86.328 ;
     END
   END ins_data[5]
   PIN ins_data[6]
@@ -951,7 +951,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 86.496 0.084 86.52 ;
+        RECT  0 86.592 0.084 86.616 ;
     END
   END ins_data[6]
   PIN ins_data[7]
@@ -959,7 +959,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 86.208 0.084 86.232 ;
+        RECT  0 85.344 0.084 85.368 ;
     END
   END ins_data[7]
   PIN ins_data[8]
@@ -967,7 +967,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 84.768 0.084 84.792 ;
+        RECT  0 84.288 0.084 84.312 ;
     END
   END ins_data[8]
   PIN ins_data[9]
@@ -975,7 +975,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 84 0.084 84.024 ;
+        RECT  0 84.864 0.084 84.888 ;
     END
   END ins_data[9]
   PIN ins_ready
@@ -983,7 +983,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.616 0.084 59.64 ;
+        RECT  0 58.08 0.084 58.104 ;
     END
   END ins_ready
   PIN ins_valid
@@ -991,7 +991,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.808 0.084 59.832 ;
+        RECT  0 59.52 0.084 59.544 ;
     END
   END ins_valid
   PIN ring_clk
@@ -999,7 +999,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.16 0 68.184 0.084 ;
+        RECT  68.064 0 68.088 0.084 ;
     END
   END ring_clk
   PIN ring_in_data[0]
@@ -1079,7 +1079,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.928 0 68.952 0.084 ;
+        RECT  68.832 0 68.856 0.084 ;
     END
   END ring_out_data[0]
   PIN ring_out_data[1]
@@ -1087,7 +1087,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.832 0 68.856 0.084 ;
+        RECT  68.928 0 68.952 0.084 ;
     END
   END ring_out_data[1]
   PIN ring_out_data[2]
@@ -1143,7 +1143,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.064 0 68.088 0.084 ;
+        RECT  68.16 0 68.184 0.084 ;
     END
   END ring_out_valid
   PIN ring_rst_n
@@ -1319,7 +1319,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.36 0 63.384 0.084 ;
+        RECT  63.552 0 63.576 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1327,7 +1327,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.264 0 63.288 0.084 ;
+        RECT  63.36 0 63.384 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1335,7 +1335,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.552 0 63.576 0.084 ;
+        RECT  63.744 0 63.768 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1343,7 +1343,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.744 0 63.768 0.084 ;
+        RECT  63.84 0 63.864 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1351,7 +1351,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.936 0 63.96 0.084 ;
+        RECT  64.032 0 64.056 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1359,7 +1359,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.032 0 64.056 0.084 ;
+        RECT  64.128 0 64.152 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1375,7 +1375,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.512 0 64.536 0.084 ;
+        RECT  64.416 0 64.44 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1383,7 +1383,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.8 0 64.824 0.084 ;
+        RECT  64.608 0 64.632 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1391,7 +1391,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.28 0 65.304 0.084 ;
+        RECT  64.704 0 64.728 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1399,7 +1399,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.32 0 64.344 0.084 ;
+        RECT  64.896 0 64.92 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1407,7 +1407,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.704 0 64.728 0.084 ;
+        RECT  65.088 0 65.112 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1415,7 +1415,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.088 0 65.112 0.084 ;
+        RECT  64.992 0 65.016 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1423,7 +1423,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.376 0 65.4 0.084 ;
+        RECT  65.184 0 65.208 0.084 ;
     END
   END scan_out[9]
   PIN tck
@@ -1479,7 +1479,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 60.096 238.572 60.12 ;
+        RECT  238.488 59.904 238.572 59.928 ;
     END
   END vic_data[0]
   PIN vic_data[10]
@@ -1487,7 +1487,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 61.632 238.572 61.656 ;
+        RECT  238.488 61.92 238.572 61.944 ;
     END
   END vic_data[10]
   PIN vic_data[11]
@@ -1495,7 +1495,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 58.656 238.572 58.68 ;
+        RECT  238.488 58.848 238.572 58.872 ;
     END
   END vic_data[11]
   PIN vic_data[12]
@@ -1503,7 +1503,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 61.728 238.572 61.752 ;
+        RECT  238.488 61.824 238.572 61.848 ;
     END
   END vic_data[12]
   PIN vic_data[13]
@@ -1511,7 +1511,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 58.848 238.572 58.872 ;
+        RECT  238.488 58.944 238.572 58.968 ;
     END
   END vic_data[13]
   PIN vic_data[14]
@@ -1519,7 +1519,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 57.312 238.572 57.336 ;
+        RECT  238.488 57.696 238.572 57.72 ;
     END
   END vic_data[14]
   PIN vic_data[15]
@@ -1527,7 +1527,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 58.368 238.572 58.392 ;
+        RECT  238.488 58.56 238.572 58.584 ;
     END
   END vic_data[15]
   PIN vic_data[16]
@@ -1543,7 +1543,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 58.272 238.572 58.296 ;
+        RECT  238.488 58.464 238.572 58.488 ;
     END
   END vic_data[17]
   PIN vic_data[18]
@@ -1559,7 +1559,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 59.04 238.572 59.064 ;
+        RECT  238.488 59.232 238.572 59.256 ;
     END
   END vic_data[19]
   PIN vic_data[1]
@@ -1567,7 +1567,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 59.232 238.572 59.256 ;
+        RECT  238.488 59.136 238.572 59.16 ;
     END
   END vic_data[1]
   PIN vic_data[20]
@@ -1575,7 +1575,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 61.056 238.572 61.08 ;
+        RECT  238.488 61.152 238.572 61.176 ;
     END
   END vic_data[20]
   PIN vic_data[21]
@@ -1583,7 +1583,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 59.904 238.572 59.928 ;
+        RECT  238.488 60 238.572 60.024 ;
     END
   END vic_data[21]
   PIN vic_data[22]
@@ -1591,7 +1591,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 66.816 238.572 66.84 ;
+        RECT  238.488 66.912 238.572 66.936 ;
     END
   END vic_data[22]
   PIN vic_data[23]
@@ -1599,7 +1599,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 78.144 238.572 78.168 ;
+        RECT  238.488 78.624 238.572 78.648 ;
     END
   END vic_data[23]
   PIN vic_data[24]
@@ -1607,7 +1607,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 69.792 238.572 69.816 ;
+        RECT  238.488 70.08 238.572 70.104 ;
     END
   END vic_data[24]
   PIN vic_data[25]
@@ -1615,7 +1615,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 78.912 238.572 78.936 ;
+        RECT  238.488 79.2 238.572 79.224 ;
     END
   END vic_data[25]
   PIN vic_data[26]
@@ -1623,7 +1623,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 67.968 238.572 67.992 ;
+        RECT  238.488 68.16 238.572 68.184 ;
     END
   END vic_data[26]
   PIN vic_data[27]
@@ -1631,7 +1631,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 79.008 238.572 79.032 ;
+        RECT  238.488 79.488 238.572 79.512 ;
     END
   END vic_data[27]
   PIN vic_data[28]
@@ -1647,7 +1647,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 79.104 238.572 79.128 ;
+        RECT  238.488 79.392 238.572 79.416 ;
     END
   END vic_data[29]
   PIN vic_data[2]
@@ -1655,7 +1655,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 59.808 238.572 59.832 ;
+        RECT  238.488 59.712 238.572 59.736 ;
     END
   END vic_data[2]
   PIN vic_data[30]
@@ -1679,7 +1679,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 62.016 238.572 62.04 ;
+        RECT  238.488 61.536 238.572 61.56 ;
     END
   END vic_data[3]
   PIN vic_data[4]
@@ -1687,7 +1687,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 61.44 238.572 61.464 ;
+        RECT  238.488 61.728 238.572 61.752 ;
     END
   END vic_data[4]
   PIN vic_data[5]
@@ -1695,7 +1695,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 64.224 238.572 64.248 ;
+        RECT  238.488 64.128 238.572 64.152 ;
     END
   END vic_data[5]
   PIN vic_data[6]
@@ -1703,7 +1703,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 59.712 238.572 59.736 ;
+        RECT  238.488 64.416 238.572 64.44 ;
     END
   END vic_data[6]
   PIN vic_data[7]
@@ -1711,7 +1711,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 61.92 238.572 61.944 ;
+        RECT  238.488 61.44 238.572 61.464 ;
     END
   END vic_data[7]
   PIN vic_data[8]
@@ -1719,7 +1719,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 61.824 238.572 61.848 ;
+        RECT  238.488 61.248 238.572 61.272 ;
     END
   END vic_data[8]
   PIN vic_data[9]
@@ -1727,7 +1727,7 @@ MACRO rut
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.488 61.536 238.572 61.56 ;
+        RECT  238.488 61.344 238.572 61.368 ;
     END
   END vic_data[9]
   PIN vic_ready
@@ -2340,45 +2340,29 @@ MACRO rut
   END VSS
   OBS
     LAYER LVTN ;
-     RECT  0.000 0.000 238.572 107.490 ;
-     RECT  0.000 107.490 207.492 132.570 ;
-     RECT  207.492 131.490 238.572 132.570 ;
-     RECT  237.492 107.490 238.572 131.490 ;
+     RECT  0.000 0.000 238.572 108.570 ;
+     RECT  0.000 108.570 208.572 132.570 ;
     LAYER LVTP ;
-     RECT  0.000 0.000 238.572 107.490 ;
-     RECT  0.000 107.490 207.492 132.570 ;
-     RECT  207.492 131.490 238.572 132.570 ;
-     RECT  237.492 107.490 238.572 131.490 ;
+     RECT  0.000 0.000 238.572 108.570 ;
+     RECT  0.000 108.570 208.572 132.570 ;
     LAYER SLVTN ;
-     RECT  0.000 0.000 238.572 107.490 ;
-     RECT  0.000 107.490 207.492 132.570 ;
-     RECT  207.492 131.490 238.572 132.570 ;
-     RECT  237.492 107.490 238.572 131.490 ;
+     RECT  0.000 0.000 238.572 108.570 ;
+     RECT  0.000 108.570 208.572 132.570 ;
     LAYER SLVTP ;
-     RECT  0.000 0.000 238.572 107.490 ;
-     RECT  0.000 107.490 207.492 132.570 ;
-     RECT  207.492 131.490 238.572 132.570 ;
-     RECT  237.492 107.490 238.572 131.490 ;
+     RECT  0.000 0.000 238.572 108.570 ;
+     RECT  0.000 108.570 208.572 132.570 ;
     LAYER M1 ;
-     RECT  0.000 0.000 238.572 107.490 ;
-     RECT  0.000 107.490 207.492 132.570 ;
-     RECT  207.492 131.490 238.572 132.570 ;
-     RECT  237.492 107.490 238.572 131.490 ;
+     RECT  0.000 0.000 238.572 108.570 ;
+     RECT  0.000 108.570 208.572 132.570 ;
     LAYER M2 ;
-     RECT  0.000 0.000 238.572 107.490 ;
-     RECT  0.000 107.490 207.492 132.570 ;
-     RECT  207.492 131.490 238.572 132.570 ;
-     RECT  237.492 107.490 238.572 131.490 ;
+     RECT  0.000 0.000 238.572 108.570 ;
+     RECT  0.000 108.570 208.572 132.570 ;
     LAYER M3 ;
-     RECT  0.000 0.000 238.572 107.490 ;
-     RECT  0.000 107.490 207.492 132.570 ;
-     RECT  207.492 131.490 238.572 132.570 ;
-     RECT  237.492 107.490 238.572 131.490 ;
+     RECT  0.000 0.000 238.572 108.570 ;
+     RECT  0.000 108.570 208.572 132.570 ;
     LAYER M4 ;
-     RECT  0.000 0.000 238.572 107.490 ;
-     RECT  0.000 107.490 207.492 132.570 ;
-     RECT  207.492 131.490 238.572 132.570 ;
-     RECT  237.492 107.490 238.572 131.490 ;
+     RECT  0.000 0.000 238.572 108.570 ;
+     RECT  0.000 108.570 208.572 132.570 ;
     LAYER M5 ;
      RECT  0 0 238.572 132.57 ;
     LAYER M6 ;
