@@ -10,8 +10,13 @@ it is listed with them. The third group (R3-1 to R3-14) came from a read-only
 review of what had landed after the first whole sign-off (specification, RTL,
 bench, constraints, flow and run records); each needed a directed test,
 assertion or run on the design as it stood, and a fix at its cause where that
-failed. A finding is closed when the named test or run passes on the current
-design; the state column says where it stands and which run showed it.
+failed. The fourth group (R4-1 to R4-10) came from a read-only review of the
+release 1.0 hand-off (README, run records, handoff/, test and integration
+notes, sign-off configuration, constraints, pictures) for what an integrator
+and a test engineer could not use as delivered; each needed a check, test or
+run that shows it on release 1.0 and passes after the fix. A finding is closed
+when the named test or run passes on the current design; the state column says
+where it stands and which run showed it.
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +331,223 @@ design; the state column says where it stands and which run showed it.
        that superset (flow/sdc/rut.sdc; doc/interface.rst, "Scan").
      - sign-off timing in mbist mode
      - closed: stated; the whole sign-off on the layout of 9ecbd7e times the mode (setup +152.7 ps)
+   * - R4-1
+     - The keep-out was anchored at the core's north-east corner (207.492 to
+       237.492 x 107.490 to 131.490 um); the hand-off abstract kept the 1.08 um
+       strips to the north and east die edges obstructed on M1 to M4 and the
+       implant layers, so a monitor placed in the hole had no way out on any
+       layer, and the own keep-out check took its box from the rows.
+     - high
+     - flow/floorplan.tcl: the keep-out is the die's north-east corner (208.572
+       to 238.572 x 108.570 to 132.570 um), placement blockage and M1 to V4
+       obstructions over it; rows stop 1.08 um short as before, banks unmoved.
+       flow/views.tcl cuts the abstract's M1 to M4 and implant obstructions to
+       the outline less that box, so the hole reaches both die edges.
+       scripts/layout_model.py ``keepout_box`` takes the die's corner for every
+       own check; scripts/check_abstract.py checks the abstract's hole.
+     - ``make checks-final`` (keep-out and abstract on the final DEF and LEF);
+       check-fail: tests/cases/keepout_strip.def (an M3 wire in the strip
+       between the rows and the die edge, which the 1.0 box passed) fails;
+       ``make abstract-check-fail``: the release 1.0 abstract
+       (tests/cases/abstract_1.0.lef) fails, the hole to the die corner passes;
+       on the 1.0 layout the new keep-out check fails (blockages do not cover
+       the box)
+     - closed: the whole sign-off on the layout of 3325473 (SIGNOFF PASS, checks-final 11 of 11): 3,238,402 M1-M4/V1-V4 shapes read, 0 in the box; the
+       abstract's hole is the box on M1 to M4 and the four implant layers, 0 um
+       from the north and east die edges; the keep-out fault of sign-off caught
+   * - R4-2
+     - doc/test.rst described an older layout: 845/846 flops with chains 0,
+       5 and 10 inverting, 6 lockup latches, ``ring_clk`` flops in chains 0 to
+       2, 13,533 scan flops, where handoff/rut.scan_chains.txt has 7 chains of
+       846 and 9 of 847, 4 lockup latches, ``ring_clk`` flops in chains 0 and 1
+       and 13,545 flops; by the document's own rule (odd length inverts) chains
+       1, 3, 5, 7, 8, 10, 12, 14 and 15 invert, so a tester following it
+       compared 9 of 16 chains with the wrong polarity. Its results cited
+       e9fc149, and it gave the IDCODE manufacturer field without saying how
+       it can change.
+     - high
+     - scripts/test_doc.py generates the chain section of doc/test.rst from the
+       delivered chain file between marked lines: per chain length, ports,
+       polarity at scan-out, clock segments, lockup latches (after which
+       register, between which trees), flop counts, shift cycles. The polarity
+       rule (SDFH has only QN, DLLx1 does not invert: odd length inverts) is
+       stated and checked against the chain flush's traced CHAIN_INVERT
+       (``--flush-svh``). The results column names the release 1.1 run
+       (runs/release-1.1.rst). doc/test.rst, "IDCODE": 0x1525_4001, fields,
+       manufacturer 0x000 a placeholder; a ``localparam``, so only an RTL edit
+       or a metal ECO changes it.
+     - ``make test-doc`` (chain section against handoff/rut.scan_chains.txt);
+       ``make test-doc-fail`` (tests/cases/test_doc_1.0.rst, the release-1.0
+       text, and tests/cases/test_doc_stale.rst, 1.0 figures in a generated
+       section: both must fail); ``scripts/test_doc.py --flush-svh`` on the
+       routed netlist's chain flush
+     - closed: on the 1.1 chain file test-doc passes (16 chains, 13,545 flops,
+       9 inverting), test-doc-fail fails both stale texts; CI runs both
+   * - R4-3
+     - README said "full scan" and doc/test.rst did not say what scan leaves
+       out: 297 registers off the chains (293 TAP flops with the 272-bit
+       status register, 4 reset-synchroniser flops), nine macros without
+       bypass (logic fed only by macro outputs sees unknowns in capture, logic
+       feeding only macro inputs is not observed), and no statement of what
+       ``ring_clk`` and ``tck`` do during the capture pulses.
+     - medium
+     - scripts/scan_scope.py counts, on the routed netlist and the chain file,
+       the registers off the chains by hierarchy and the macros' shadow, and
+       writes doc/test.rst, "Scan scope" (release-1.0 netlist: 297 off the
+       chains, 293 ``u_tap`` and 4 ``u_rst_sync_*``; 627 cells unknown in
+       capture and 1,529 unobserved, 2,156 = 2.94% of 73,232 logic cells; 0
+       ``spare_*``). doc/test.rst, "Capture" gives the protocol: ``clk`` pair
+       1.25 ns apart, ``ring_clk`` held low, ``tck`` held low with ``trst_n``
+       low, resets held, from the capture mode of flow/sdc/rut.sdc. README
+       qualifies "full scan" in the same counts. No macro bypass in this
+       release: listed as open with ATPG coverage unknown.
+     - ``make scan-scope`` (section against the routed netlist, by hand);
+       ``make scan-scope-test`` (known counts on
+       tests/cases/scan_scope_small.v; the planted one-bit bypass
+       tests/cases/scan_scope_small_bypass.v must fail)
+     - stated on the 1.1 netlist (297 off the chains, 620 + 1,516 = 2,136
+       shadow cells, 2.90%; 47 tied spare flops apart), scan-scope passes;
+       the macro bypass and ATPG stay open (README)
+   * - R4-4
+     - ``set_output_delay -clock_fall -max 20000 tdo`` times the falling-edge
+       TDO against the next falling edge: required at the next rising edge,
+       so the block gets the whole half period and nothing is left outside
+       for the wire and the next device's setup; the integration rules did
+       not say what is left.
+     - low
+     - Constraint kept as specified (20 ns, locked). doc/integration.rst,
+       "Port budgets", "TAP budget": how the 20 ns apply to TDI/TMS and TDO,
+       the clock-to-TDO at SS, TT and FF, and what remains (20 ns less
+       clock-to-TDO less the chip's insertion to ``tck``).
+     - ``make tdo-budget`` (scripts/tdo_budget.tcl, one corner a session,
+       SPEF read, every loaded net annotated); seen to fail:
+       ``make tdo-budget-fail`` (100 nets taken out of the SPEF)
+     - closed: stated; on the 1.1 layout clock-to-TDO 309.3 / 226.8 / 180.1 ps
+       max at SS / TT / FF, 19.69 ns left at SS less the chip's insertion
+   * - R4-5
+     - The committed per-mode SDCs carry ``-reference_pin`` on register pins
+       of this netlist, so they read only in flat timing of ``rut.v``; the
+       source SDC shipped by ``make handoff`` sources a file of the sign-off
+       installation by an absolute path. An integrator with the Liberty
+       models has no constraints that read.
+     - medium
+     - flow/boundary_sdc.py writes per mode ``rut_MODE_boundary.sdc``: the
+       source SDC evaluated with ``SIGNOFF_MODE`` in a session that holds
+       the Liberty view only, its write_sdc filtered command by command
+       (unknown or internal commands refused, left-out ones named in the
+       header). Clocks ideal, so budgets count from the block's register
+       clock as in the flat set. ``rut_source.sdc`` no longer shipped; each
+       set's use in handoff/README.rst; [[rebuilt]] covers both sets.
+     - ``make boundary-check`` (scripts/boundary_check.tcl: 4 modes x 3
+       corners, each corner's model alone, no timer warning, every port
+       constrained, check_setup clean); seen to fail:
+       ``make boundary-check-fail`` (unknown command, internal pin, unknown
+       port, a port without delay, a propagated clock; and the generator
+       refusing an internal pin and an unknown command)
+     - closed: the whole sign-off on the layout of 3325473 (SIGNOFF PASS, checks-final 11 of 11) (rebuilt 15 of 15, boundary SDCs among them);
+       boundary-check 12 of 12 sessions pass on the 1.1 views, 6 planted cases
+       fail; CI runs both
+   * - R4-6
+     - The release run's rut.gds digest (eee65ac6...) differed from the
+       committed manifest's (54f2a978...) and no layout compare was run. Two
+       causes in flow/gds.py: KLayout wrote the local time of the run into
+       BGNLIB and every BGNSTR (185 records, 1,110 bytes between two runs on
+       one DEF), and the derived link-macro LEF was given by a relative path,
+       which KLayout resolves against the DEF's folder and skips with only a
+       "Macro not found" warning. With its size unknown, the FE-oriented link
+       macro's black box was placed at (-95.768, -19.228; 70.832, 1.102) um,
+       outside the die, instead of (70.832, 1.102; 237.432, 21.432) um; the
+       output also depended on the working folder. Polygons were not affected.
+     - high
+     - flow/gds.py writes dates as zero, library name = top cell, no
+       properties or context cell, and checks and takes every input by its
+       absolute path. scripts/gds_xor.py: flat XOR of the top cell on every
+       layer/datatype of either file (deep mode, 4 threads), plus labels and
+       the placements of empty (black-box) cells. ``make handoff`` runs
+       ``gds-compare`` (flow/gds_check.mk): rebuild from the routed DEF, equal
+       SHA-256 with the GDS sign-off judged, XOR 0 on every layer.
+     - ``make gds-repeat`` (two builds, 2 s apart, other folder, absolute
+       paths, other time zone: equal digests); ``make gds-repeat-fail`` (the
+       1.0 writer gives two digests); ``make gds-xor-fail`` (1 x 1 um box on
+       M3: 1 polygon, 1.000000 um2, exit 1); ``make gds-compare``
+     - closed: make handoff on the 1.1 layout printed gds-compare PASS (sha256
+       96dc6e3d... equal, 0 differences on 44 layers); manifest regenerated;
+       the release run repeats it from a clean clone (runs/release-1.1.rst)
+   * - R4-7
+     - Three planted faults did not plant the defect their entry named: the
+       forward-and-subtract off-by-one was planted in the band divider
+       (``band_divide_off_by_one``), the BIST signature fault changed the
+       bench's expected seed (``mbist_signature``), and ``scan_no_lockup``
+       edited the chain file, so no fault showed that a design LFSR tap, or a
+       lockup latch missing from the routed netlist, is caught (a zero-delay
+       chain flush shifts through a missing latch).
+     - medium
+     - ``bank_forward_off_by_one``: the S1 forward from S2 in
+       ``rtl/rut_bank.sv`` returns the result plus one for a decrement
+       following a decrement of the same unit one cycle earlier.
+       ``mbist_lfsr_tap``: ``RF_POLY`` in ``rtl/rut_mbist.sv`` taps bit 59
+       instead of 60. ``scan_netlist_no_lockup``: ``tests/faults/plant.py
+       netlist_no_lockup`` removes the first lockup latch from the routed
+       netlist and joins its D net to its Q net's loads; the new check
+       ``scripts/check_scan_netlist.py`` traces each chain in the netlist
+       (scan_in port, buffers and inverters, SI, QN, lockup D to Q, scan_out
+       port) and compares the order with the chain file; spare cells
+       (``spare_*``) may not be on a chain. The keep-out of plant.py follows
+       R4-1 (30 x 24 um at the DIEAREA's north-east corner).
+     - ``[[fault]]`` entries run in a copy: ``+test=order``,
+       ``+test=mbist``, ``check_scan_netlist.py`` on ``9_final.v``;
+       ``make check-fail`` (``tests/cases/scan_netlist_*``)
+     - closed: the whole sign-off on the layout of 3325473 (SIGNOFF PASS, checks-final 11 of 11), faults 17 of 17 (the three new faults among them)
+   * - R4-8
+     - The link macro is routed against a derived abstract (M4 straps and
+       obstruction 0.300 um off the pin edge) while the kit's abstract keeps
+       them 0.048 um from that edge, and sign-off's DRC takes the macros as
+       black boxes with their pins: nothing measured the routed shapes
+       against the memory as the kit delivers it.
+     - medium
+     - ``scripts/check_link_macro.py`` places the kit abstract's obstruction,
+       pins and straps by the macro's placement and measures every routed
+       shape on M1 to M4 against them (technology LEF spacing, Euclidean);
+       doc/integration.rst and README state the count and the edge the
+       chip's memory must keep.
+     - ``make link-macro-check`` on the release-1.0 layout (228 faulty M4
+       shapes); ``make link-macro-check-fail`` (planted VIA45 on a strap
+       fails, legal case passes)
+     - open by design: on the 1.1 layout 212 faulty M4 shapes against the kit
+       abstract (1 short), deepest reach 0.072 um (0.144 um with spacing); the
+       layout is legal only with a link memory that keeps M4 metal other than
+       its pins 0.300 um off the pin edge (README, doc/integration.rst)
+   * - R4-9
+     - runs/placement.png was the first placed trial (247.9 x 137.7 um outline)
+       and had no caption naming its run; runs/release-1.0.rst and
+       scripts/release_record.py named a checkout path and the record spoke of
+       a session; runs/runs.rst gave the fifth whole run only as a table row and
+       the sixth run's global-route overflow as "not read".
+     - low
+     - runs/placement.png drawn from the release 1.1 layout with the spare
+       clusters highlighted, its caption in README naming the commit; the
+       record generator names the commit, not the clone's path, and the 1.0
+       record's wording is corrected; runs/fifth-signoff.rst records the failed
+       fifth run (cause, fix, what was not kept); the sixth run's row gives its
+       overflow from 7_grt.log (19 tracks on 19 gcell edges after the extra
+       iterations, 17 after repair, all with free tracks).
+     - ``git grep`` for machine paths in committed files; README caption
+     - closed: pictures and records of 3325473; no machine path in committed files
+   * - R4-10
+     - The block carries no spare cells, so any fix after tapeout needs new
+       base layers instead of a metal-only ECO.
+     - medium
+     - flow/spares.tcl, sourced by the floorplan stage: clusters spare_KK on a
+       grid over the core, each 14 FIXED cells (2 NAND2x1, 2 NOR2x1, 2 INVx1,
+       BUFx2, AO21x1, OA21x2, AO22x1 with an INV as MUX2, XOR2x2, SDFHx1,
+       TIELOx1, TIEHIx1), every input on the cluster's net spare_KK_lo driven
+       by its TIELO, outputs open, off macro halos and the keep-out;
+       scripts/check_spares.py counts clusters, cells and tie-offs and bounds
+       the distance from any point of the standard-cell area to a cluster
+       (25 um); scripts/spare_list.py writes handoff/rut.spare_cells.txt.
+     - ``make spares-check-fail`` (8 bad cases of tests/cases/spares_cases.py,
+       each failing for its planted reason; spares_good.def passes);
+       [[fault]] spare_untied_input; [[rebuilt]] handoff/rut.spare_cells.txt
+     - closed: the whole sign-off on the layout of 3325473 (SIGNOFF PASS, checks-final 11 of 11): 47 clusters, 658 cells (0.89% of 74,332 logic cells),
+       1,269 of 1,269 inputs tied, largest distance 19.68 um; spare fault caught;
+       every sign-off check passes with them

@@ -123,6 +123,20 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
      - 0
      - SIGNOFF PASS (30 checks; rebuilt 10 of 10, faults 13 of 13); 73,232 placed cells,
        65.8 mW, drop 1.49%; chain flush and checks-final pass
+   * - `seventh whole sign-off <signoff-excerpt.rst>`_, layout of 3325473 (release 1.1: keep-out at the die corner, spare cells)
+     - GDS, whole sign-off with --record, chain flush, checks-final, handoff with gds-compare
+     - 63,522
+     - 238.6 x 132.6 (frozen)
+     - +140.1 (sign-off, SS)
+     - 0
+     - +11.5 (FF)
+     - 10 tracks over the adjusted capacity on 10 gcell edges (all on M6) after the extra
+       iterations, all with free tracks; 8 after repair (7_grt.log)
+     - 0
+     - SIGNOFF PASS (30 checks; rebuilt 15 of 15, faults 17 of 17); 74,332 placed cells with
+       658 spares, 65.8 mW, drop 1.49%; chain flush and checks-final (11 checks) pass. Setup
+       fell 12.6 ps from the sixth run (worst path now the link macro's read to write data at
+       SS); the trial of the same flow (build/pnr-r4 of eaa85ea) gave the identical DEF
 
 Content stamps (R3-12)
 ----------------------

@@ -42,7 +42,14 @@ def own_checks(own, path):
                   else "see the log",
         "scan": f"{summary['chains']} chains of {summary['chain_length_min']} to {summary['chain_length_max']} "
                 f"({summary['chain_spread_pct']}%), {summary['lockup_latches']} lockup latches, "
-                f"{summary['scan_flops_on_no_chain']} scan flops on no chain",
+                f"{summary['scan_flops_on_no_chain']} scan flops on no chain, "
+                f"{summary['spare_scan_flops_off_chains']} tied spare flops off the chains",
+        "scan_netlist": f"{summary['scan_netlist_flops']} flops and {summary['scan_netlist_latches']} lockup latches "
+                        f"traced through the netlist in the chain file's order",
+        "spares": f"{summary['spare_clusters']} clusters, {summary['spare_cells']} cells ({summary['spare_share_pct']}% "
+                  f"of the logic cells), {summary['spare_tie_offs']} inputs tied, every point of the standard-cell "
+                  f"area within {summary['spare_max_distance_um']} um of a cluster",
+        "abstract": f"keep-out hole {summary['abstract_keepout_um']} um on M1-M4 and the implants, to both die edges",
         "power_sources": f"{summary['feed_points_vdd']} VDD and {summary['feed_points_vss']} VSS feed points as configured, "
                          f"{summary['feed_points_off_strap']} off their M9 straps",
     }
