@@ -67,8 +67,13 @@ hand-off (doc/design_review.rst, R4-1 to R4-10). What changed since 1.0 and why:
 - Records (R4-9): pictures from the release layout, no machine paths, the fifth
   run's record and the sixth run's overflow.
 
-The release run from a clean clone is recorded in
-[runs/release-1.1.rst](runs/release-1.1.rst). Release 1.0's record:
+The release run from a clean clone of cce1cef (empty HOME, no build/) is
+recorded in [runs/release-1.1.rst](runs/release-1.1.rst): `make signoff` ended
+SIGNOFF PASS (31 checks, record within 2%) with the chain flush and
+checks-final passing, `signoff run --release` ended SIGNOFF PASS (faults 18 of
+18, the broken chain included), and `make handoff` printed gds-compare PASS; its
+routed DEF equals the seventh run's and its manifest equals the committed
+handoff/MANIFEST.sha256, GDS included. Release 1.0's record:
 [runs/release-1.0.rst](runs/release-1.0.rst).
 
 ## Targets and results
