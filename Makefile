@@ -62,13 +62,14 @@ signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
 	@sha256sum $(PNR_DIR)/$(FINAL_STAGE).def > build/signoff-layout.sha256
 	$(SIGNOFF_CMD) signoff/rut.toml -j 4 --out build/signoff/rut $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory chain-flush CHAIN_FLUSH_STAGE=$(FINAL_STAGE) || status=1; \
+	  $(MAKE) --no-print-directory chain-polarity CHAIN_FLUSH_STAGE=$(FINAL_STAGE) || status=1; \
 	  $(MAKE) --no-print-directory checks-final || status=1; \
 	  sha256sum --quiet -c build/signoff-layout.sha256 || { echo "signoff: the layout changed during the run"; status=1; }; \
 	  exit $$status
 
 # CI: the checks of every landing, each step's log in build/ci
 CI_STEPS ?= model-test bench-seeds unit-benches bench-collision signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early \
-  spares-check-fail link-macro-check-fail abstract-check-fail test-doc test-doc-fail scan-scope-test \
+  spares-check-fail link-macro-check-fail abstract-check-fail test-doc test-doc-fail chain-polarity-fail scan-scope-test \
   boundary-check boundary-check-fail
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -6,9 +6,13 @@
 # falls on a macro (with its halo) or the keep-out moves to the nearest free stretch of row, so
 # that every point of the core stays within 25 um of a cluster. Each cluster is one row of 14
 # cells, 5.35 um long: the design's most used small gates, a mux substitute (ASAP7 has no MUX2:
-# AO22 with an INV), a scan flop, and a tie-low cell whose net holds every spare input. All are
-# FIRM (FIXED in the DEF) and dont_touch, so that repair, the clock tree, hold repair and fill leave them alone;
-# the flop's clock is tied low, so it joins no clock tree and no scan chain.
+# AO22 with an INV), a scan flop, and a tie-low cell whose net holds every spare input. What holds
+# them: FIRM placement (FIXED in the DEF), so placement, legalisation and fill work around them;
+# no timing path, since every input is on the tie net and every output but the tie-low's is open,
+# so repair and hold repair find nothing to fix through them; the flop's clock is tied low, so it
+# joins no clock tree and no scan chain; and the tie net is dont_touch, so repair neither buffers
+# nor splits it. The instances are not dont_touch: a dont_touch instance refuses connection, the
+# grid stage's supply connection among them.
 
 set spare_columns 9
 set spare_rows 6

@@ -1,8 +1,24 @@
 Runs
 ====
 
-One line per layout run that decided something. Slacks are the worst setup and hold slack at
-SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% on the macros.
+One line per layout run that decided something, with its figures in the row. The slack cells
+name their source, since the rows mix two:
+
+- ``flow, SS, ideal clocks``: a placed trial, timed by the flow's report at SS before the clock
+  tree: ideal clocks, func mode, the committed SDC (35 ps setup and 10 ps hold uncertainty, 5%
+  derates early and late, 10% on the macros).
+- ``sign-off``: a whole ``signoff`` run on the routed layout, parasitics extracted afresh, clocks
+  propagated, the same SDC: the worst slack over the four modes (func, capture, shift, mbist) and
+  the three corners. In every sign-off row the worst setup is at SS and the worst hold at FF, as
+  the cell says.
+- ``flow``: the finish stage's own report, where the sign-off run did not reach its timing.
+
+Power is sign-off's figure at TT on the burst workload (``+test=burst``), drop the worse rail's
+static drop at the burst, cell area the placed standard cells without the nine macros
+(5,634 um2) unless the cell says otherwise. runs/signoff-excerpt.rst holds only the latest whole
+sign-off; the excerpt of an earlier run is in git at the commit named in its row
+(``git show COMMIT:runs/signoff-excerpt.rst``). "not recorded": no record, excerpt or commit of
+the run gives the figure.
 
 .. list-table::
    :header-rows: 1
@@ -10,133 +26,182 @@ SS with ideal clocks (before the clock tree), 35 ps uncertainty and 5% OCV, 10% 
    * - run
      - stage reached
      - synthesized cells
+     - placed cells
      - outline (um)
-     - WNS func (ps)
-     - TNS (ps)
-     - hold func (ps)
+     - worst setup (ps)
+     - setup TNS (ps)
+     - worst hold (ps)
      - overflow
      - DRC
-     - area (um2)
-   * - `trial placement <trial-placement.rst>`_
+     - power (mW)
+     - drop (%)
+     - cell area (um2)
+     - verdict and notes
+   * - `trial placement <trial-placement.rst>`_, LANES = 4
      - scan stitch (placed)
      - 71,672
+     - 79,758 instances (taps, port buffers, scan_en tree, lockup latches included)
      - 247.9 x 137.7
-     - +45.5
+     - +45.5 (flow, SS, ideal clocks)
      - 0
-     - +9.4
+     - +9.4 (flow, SS, ideal clocks; shift -12.4 before hold repair)
      - not routed
      - not routed
-     - 16,331 synthesized, 18,006 placed
+     - not run
+     - not run
+     - 16,331 synthesized with the macros, 18,006 placed
+     - trial; clock tree, routing and hold repair not run
    * - `link macro access, LANES = 2 <link-macro-access.rst>`_
      - scan stitch (placed)
      - 63,883
+     - not recorded
      - 238.1 x 132.3
-     - +31.6
+     - +31.6 (flow, SS, ideal clocks)
      - 0
-     - +6.4
+     - +6.4 (flow, SS, ideal clocks)
      - not routed
      - not routed
+     - not run
+     - not run
      - 15,099 synthesized
-   * - `first whole sign-off <first-signoff.rst>`_
+     - derived link-macro abstract (0 of 92 pins without access); LANES = 2 taken
+   * - `first whole sign-off <first-signoff.rst>`_, RTL and flow of 6c9911f
      - GDS, whole sign-off
      - 63,422
+     - 71,879
      - 238.1 x 132.3
      - +95.9 (sign-off, SS)
      - 0
-     - +7.0 (FF)
+     - +7.0 (sign-off, FF)
      - 26 gcells on M6 at global route
      - 0
-     - 11,285 cells placed, 5,634 macros
+     - 66.1
+     - 3.99 (VDD; FAIL, read feed points of the previous outline)
+     - 11,285, macros 5,634
+     - SIGNOFF FAIL: mutants, structure, ir, record; 25 checks passed
    * - `power grid trial <pdn-trial.rst>`_
      - grid rebuilt on the routed layout, ir only
      - 63,765
+     - not recorded
      - 238.6 x 132.6
-     - as below
-     - 0
-     - as below
+     - not timed (grid and feed points only)
+     - not timed
+     - not timed
      - n/a
      - n/a
-     - drop 4.66% to 1.48% (VSS)
+     - not run
+     - 4.66 to 1.48 (VSS, signoff --only ir)
+     - not recorded
+     - grid T1 taken
    * - second whole sign-off, layout of 80a3de6
      - GDS, whole sign-off
      - 63,765
+     - 72,136 (the third run's; 23f21dd changes no flow input)
      - 238.6 x 132.6
      - +137.0 (sign-off, SS)
      - 0
-     - +5.5 (FF)
+     - +5.5 (sign-off, FF)
      - 131 tracks over the adjusted capacity on 130 gcell edges (M6, M4, M2), all with free tracks
      - 0
+     - 66.21 (runs/signoff.csv of 23f21dd)
+     - 1.48 (23f21dd)
+     - 11,336 (runs/signoff.csv of 23f21dd)
      - FAIL only on stale pending rows (ir, record), removed
    * - third whole sign-off, layout of 23f21dd
      - GDS, whole sign-off
      - 63,765
+     - 72,136
      - 238.6 x 132.6
      - +137.0 (sign-off, SS)
      - 0
-     - +5.5 (FF)
-     - 131 tracks over the adjusted capacity on 130 gcell edges (M6, M4, M2), all with free tracks
+     - +5.5 (sign-off, FF)
+     - as the second run
      - 0
-     - SIGNOFF PASS; 72,136 placed cells, 11,336 um2; the chain flush after it ran on
-       the next layout (the finish stage had been edited during the run), the second
-       run's flush on this layout passed
-   * - `fourth whole sign-off <signoff-excerpt.rst>`_, layout of e9fc149
+     - 66.21
+     - 1.48 (VSS)
+     - 11,336
+     - SIGNOFF PASS; excerpt at 75c0177. The chain flush after it ran on the next layout (the finish
+       stage had been edited during the run); the second run's flush on this layout passed
+   * - fourth whole sign-off, layout of e9fc149
      - GDS, whole sign-off, chain flush
      - 63,765
+     - 73,704
      - 238.6 x 132.6
      - +137.1 (sign-off, SS)
      - 0
-     - +10.2 (FF)
-     - as above
+     - +10.2 (sign-off, FF)
+     - as the second run
      - 0
-     - SIGNOFF PASS; hold repaired to 10 ps at finish, 1,616 hold buffers, 73,704 placed cells, 11,452 um2
+     - 66.22
+     - 1.48 (VSS)
+     - 11,452
+     - SIGNOFF PASS; excerpt at 2c1a9ad; hold repaired to 10 ps at finish, 1,616 hold buffers
    * - whole sign-off from a clean clone of 2c1a9ad, empty HOME
      - synthesis to GDS, whole sign-off, chain flush
      - 63,765
+     - 73,704
      - 238.6 x 132.6
      - +137.1 (sign-off, SS)
      - 0
-     - +10.2 (FF)
-     - as above
+     - +10.2 (sign-off, FF)
+     - as the second run
      - 0
-     - SIGNOFF PASS (lock N/A outside the project's tree); DEF and every figure equal to the fourth run's
+     - 66.22
+     - 1.48 (VSS)
+     - 11,452
+     - SIGNOFF PASS (lock N/A outside the project's tree); DEF and every figure equal to the fourth
+       run's, so the figures here are the fourth run's
    * - `fifth whole sign-off <fifth-signoff.rst>`_, layout of 4cf8c33 (review R3 fixes)
      - GDS, whole sign-off, stopped after 22 min
      - 63,531
+     - not recorded
      - 238.6 x 132.6 (frozen)
      - +144.0 (flow, SS)
      - 0
      - +12.0 (flow, FF)
      - not read
      - 0
-     - FAIL power and ir: the new burst read its lists on a 2.7 ns ring after its window, and
-       sign-off signs ring_clk off at 10 ns; the 21 checks that had ended passed. The bench
-       keeps 10 ns since 9ecbd7e
-   * - `sixth whole sign-off <signoff-excerpt.rst>`_, layout of 9ecbd7e
+     - FAIL, not judged (workload ring_clk at 2.7 ns)
+     - FAIL, not judged (same cause)
+     - not recorded
+     - FAIL power and ir: the new burst read its lists on a 2.7 ns ring after its window, and sign-
+       off signs ring_clk off at 10 ns; the 21 checks that had ended passed. The bench keeps 10 ns
+       since 9ecbd7e
+   * - sixth whole sign-off, layout of 9ecbd7e (release 1.0)
      - GDS, whole sign-off with --record, chain flush, checks-final
      - 63,522
+     - 73,232
      - 238.6 x 132.6 (frozen)
      - +152.7 (sign-off, SS)
      - 0
-     - +11.5 (FF)
-     - 19 tracks over the adjusted capacity on 19 gcell edges (18 on M6, 1 on M4) after the
-       extra iterations, all with free tracks; 17 after repair (7_grt.log)
+     - +11.5 (sign-off, FF)
+     - 19 tracks over the adjusted capacity on 19 gcell edges (18 on M6, 1 on M4) after the extra
+       iterations, all with free tracks; 17 after repair (7_grt.log)
      - 0
-     - SIGNOFF PASS (30 checks; rebuilt 10 of 10, faults 13 of 13); 73,232 placed cells,
-       65.8 mW, drop 1.49%; chain flush and checks-final pass
-   * - `seventh whole sign-off <signoff-excerpt.rst>`_, layout of 3325473 (release 1.1: keep-out at the die corner, spare cells)
+     - 65.76
+     - 1.49 (VSS)
+     - 11,396
+     - SIGNOFF PASS (30 checks; rebuilt 10 of 10, faults 13 of 13); excerpt at 0ba2e74; chain flush
+       and checks-final pass
+   * - seventh whole sign-off, layout of 3325473 (release 1.1: keep-out at the die corner, spare
+       cells)
      - GDS, whole sign-off with --record, chain flush, checks-final, handoff with gds-compare
      - 63,522
+     - 74,332 with 658 spares
      - 238.6 x 132.6 (frozen)
      - +140.1 (sign-off, SS)
      - 0
-     - +11.5 (FF)
+     - +11.5 (sign-off, FF)
      - 10 tracks over the adjusted capacity on 10 gcell edges (all on M6) after the extra
        iterations, all with free tracks; 8 after repair (7_grt.log)
      - 0
-     - SIGNOFF PASS (30 checks; rebuilt 15 of 15, faults 17 of 17); 74,332 placed cells with
-       658 spares, 65.8 mW, drop 1.49%; chain flush and checks-final (11 checks) pass. Setup
-       fell 12.6 ps from the sixth run (worst path now the link macro's read to write data at
-       SS); the trial of the same flow (build/pnr-r4 of eaa85ea) gave the identical DEF
+     - 65.79
+     - 1.49 (VSS)
+     - 11,529
+     - SIGNOFF PASS (30 checks; rebuilt 15 of 15, faults 17 of 17); excerpt at cce1cef (the present
+       runs/signoff-excerpt.rst); chain flush and checks-final (11 checks) pass. Setup fell 12.6 ps
+       from the sixth run (worst path now the link macro's read to write data at SS); the trial of
+       the same flow (build/pnr-r4 of eaa85ea) gave the identical DEF
 
 Content stamps (R3-12)
 ----------------------

@@ -6,10 +6,16 @@ versions, both verdicts, the main figures, the GDS compare and the hand-off mani
 
 CLONE is the clean clone the release run was made in; the record names its commit, not its
 path. Fails if a report, log or the manifest is missing, if either verdict is not PASS, if the
-GDS compare of make handoff did not pass, or if the manifest differs from the committed one."""
+GDS compare of make handoff did not pass, or if the manifest differs from the committed one.
+
+The GDS writer's version is the klayout Python module that flow/gds.py ran, as gds.py printed it in
+the clone's build/pnr/gds.log (the GDS of the layout) and build/handoff-gds/gds.log (the compare's
+rebuild); both must name one version. Not `klayout -v`: that is the application on PATH, which
+writes no GDS here (release 1.1 recorded 0.30.8 from it while the module was 0.30.12)."""
 
 import argparse
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -42,6 +48,26 @@ def tool(cmd):
         return f"not read ({error})"
 
 
+GDS_WRITER = re.compile(r"^gds: \S+ written, \d+ cells, KLayout (\S+)$")
+GDS_LOGS = ("build/pnr/gds.log", "build/handoff-gds/gds.log")
+
+
+def gds_writer(clone):
+    """The klayout module version flow/gds.py printed in each GDS log of the clone, or exits."""
+    versions = {}
+    for name in GDS_LOGS:
+        path = clone / name
+        if not path.exists():
+            sys.exit(f"release_record: {path} is missing")
+        found = [match.group(1) for match in map(GDS_WRITER.match, path.read_text().splitlines()) if match]
+        if len(found) != 1:
+            sys.exit(f"release_record: {path} has {len(found)} 'gds: ... written, N cells, KLayout V' lines, not 1")
+        versions[name] = found[0]
+    if len(set(versions.values())) != 1:
+        sys.exit(f"release_record: the GDS logs name different KLayout versions: {versions}")
+    return versions[GDS_LOGS[0]]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", required=True)
@@ -68,6 +94,7 @@ def main():
     flush = "CHAIN FLUSH PASS" in logs["signoff"].read_text()
     checks = "CHECKS FINAL PASS" in logs["signoff"].read_text()
     compare = [line for line in logs["handoff"].read_text().splitlines() if line.startswith("gds-compare:")]
+    writer = gds_writer(clone)
 
     title = f"Release {args.release} run"
     lines = [title, "=" * len(title), "",
@@ -78,8 +105,10 @@ def main():
              "   make handoff", "",
              "Tools", "-----", ""]
     for cmd in (["signoff", "--version"], ["gatesyn", "--version"], ["laypnr", "-version"],
-                ["verilator", "--version"], ["klayout", "-v"], ["python3", "--version"]):
+                ["verilator", "--version"], ["python3", "--version"]):
         lines.append(f"- ``{' '.join(cmd)}``: {tool(cmd)}")
+    lines.append(f"- GDS writer, the klayout Python module run by flow/gds.py (``{GDS_LOGS[0]}`` and "
+                 f"``{GDS_LOGS[1]}``): KLayout {writer}")
     lines += ["", "Verdicts", "--------", ""]
     ok = True
     for name, report in reports.items():

@@ -11,12 +11,16 @@ a register and "NAME lockup TREE" for a lockup latch) and writes, between the li
 of the document, each chain's length, ports, polarity at scan_out, clock segments and lockup latches,
 and the flop counts. Polarity rule: every register is an SDFH scan flop with only a QN output, so the
 bit inverts once per register; a lockup latch (DLLx1) passes its D to Q without inversion, so a chain
-of L registers inverts at scan_out when L is odd. --flush-svh cross-checks that rule against the
-CHAIN_INVERT and lengths that scripts/chain_flush/chain_flush.py traced in the netlist.
+of L registers inverts at scan_out when L is odd.
 
-  --write  rewrite the section of --doc in place
-  --check  exit 1, naming each difference, when the section of --doc differs from what the chain
-           file gives, or its markers are missing
+  --write      rewrite the section of --doc in place
+  --check      exit 1, naming each difference, when the section of --doc differs from what the chain
+               file gives, or its markers are missing
+  --flush-svh  cross-check the rule: exit 1 (CHAIN POLARITY FAIL) when a chain's polarity by the rule
+               differs from CHAIN_INVERT, which scripts/chain_flush/chain_flush.py traced through the
+               netlist by the kit's Liberty functions, or its length from the flush's; alone or before
+               --check, --write or --print. With --flush-netlist the file must name that netlist and no
+               edit in its provenance line (make chain-polarity, run by make signoff after the flush).
 Any line of the chain file that does not parse, or a declared length that differs from the register
 count, fails: nothing is generated from a file that was not read whole."""
 
@@ -255,27 +259,74 @@ def compare(found, wanted):
 
 
 def read_flush(path):
-    """CHAIN_INVERT and chain lengths written by chain_flush.py from the traced netlist."""
+    """CHAIN_INVERT, chain lengths and provenance written by chain_flush.py from the traced netlist."""
     with open(path) as handle:
         text = handle.read()
-    invert = re.search(r"CHAIN_INVERT\s*=\s*(\d+)'b([01]+)", text)
+    invert = re.search(r"CHAIN_INVERT\s*=\s*(\d+)'b([01]+)\s*;", text)
     lengths = dict((int(chain), int(length)) for chain, length in re.findall(r"^\s*(\d+):\s*return\s+(\d+);", text, re.M))
     if not invert or not lengths:
         raise ChainFileError(f"{path}: no CHAIN_INVERT or chain_length cases")
     bits = invert.group(2)
-    return {index: bits[len(bits) - 1 - index] == "1" for index in range(len(bits))}, lengths
+    if int(invert.group(1)) != len(bits):
+        raise ChainFileError(f"{path}: CHAIN_INVERT declares {invert.group(1)} bits and gives {len(bits)}")
+    provenance = re.search(r"^// chain_flush: netlist=(\S+) chains=(\S+) edit=(\S+)\s*$", text, re.M)
+    source = {"netlist": provenance.group(1), "chains": provenance.group(2), "edit": provenance.group(3)} if provenance else None
+    return {index: bits[len(bits) - 1 - index] == "1" for index in range(len(bits))}, lengths, source
+
+
+def cross_check(chains, chain_path, svh, netlist):
+    """The polarity rule against the flush's traced inversion; prints each fault and the verdict."""
+    try:
+        invert, lengths, source = read_flush(svh)
+    except (OSError, ChainFileError) as error:
+        print(f"CHAIN POLARITY FAIL: {error}")
+        return False
+    faults = []
+    if netlist is not None:
+        if source is None:
+            faults.append(f"{svh} has no provenance line '// chain_flush: netlist=... chains=... edit=...'")
+        elif source["netlist"] != netlist:
+            faults.append(f"{svh} was traced from {source['netlist']}, not {netlist}")
+        elif source["edit"] != "none":
+            faults.append(f"{svh} was traced from {netlist} edited by {source['edit']}")
+    for chain in chains:
+        fact = analyse(chain)
+        if chain["index"] not in invert or chain["index"] not in lengths:
+            faults.append(f"chain {chain['index']}: absent from {svh}")
+            continue
+        if lengths[chain["index"]] != fact["registers"]:
+            faults.append(f"chain {chain['index']}: length {fact['registers']} in {chain_path}, {lengths[chain['index']]} in the flush")
+        if invert[chain["index"]] != fact["inverts"]:
+            faults.append(f"chain {chain['index']}: rule gives {'inverted' if fact['inverts'] else 'not inverted'} "
+                          f"({fact['registers']} registers), trace gives {'inverted' if invert[chain['index']] else 'not inverted'}")
+    if len(invert) != len(chains):
+        faults.append(f"{len(chains)} chains in {chain_path}, {len(invert)} in {svh}")
+    for fault in faults:
+        print(f"  {fault}")
+    if faults:
+        print(f"CHAIN POLARITY FAIL: {len(faults)} fault{'s' if len(faults) != 1 else ''} between the polarity rule "
+              f"(odd length inverts) on {chain_path} and {svh}")
+        return False
+    print(f"CHAIN POLARITY PASS: the polarity rule on {chain_path} agrees with the traced inversion of {svh}: "
+          f"{len(chains)} chains, {sum(invert.values())} inverting")
+    return True
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--chains", default="handoff/rut.scan_chains.txt", help="chain order file")
     parser.add_argument("--doc", default="doc/test.rst", help="document holding the generated section")
-    mode = parser.add_mutually_exclusive_group(required=True)
+    mode = parser.add_mutually_exclusive_group()
     mode.add_argument("--write", action="store_true", help="rewrite the section in place")
     mode.add_argument("--check", action="store_true", help="fail when the section differs from the chain file")
     mode.add_argument("--print", action="store_true", help="print the section")
-    parser.add_argument("--flush-svh", help="chain_flush_chains.svh of a passing chain flush: cross-check the polarity rule")
+    parser.add_argument("--flush-svh", help="chain_flush_chains.svh of a chain flush: cross-check the polarity rule")
+    parser.add_argument("--flush-netlist", help="the netlist the chain flush must have traced (with --flush-svh)")
     args = parser.parse_args()
+    if not (args.write or args.check or args.print or args.flush_svh):
+        parser.error("one of --write, --check, --print or --flush-svh is required")
+    if args.flush_netlist and not args.flush_svh:
+        parser.error("--flush-netlist needs --flush-svh")
 
     try:
         chains = read_chains(args.chains)
@@ -285,31 +336,10 @@ def main():
     wanted = generate(chains, args.chains)
 
     if args.flush_svh:
-        try:
-            invert, lengths = read_flush(args.flush_svh)
-        except (OSError, ChainFileError) as error:
-            print(f"TEST DOC FAIL: {error}")
+        if not cross_check(chains, args.chains, args.flush_svh, args.flush_netlist):
             return 1
-        faults = []
-        for chain in chains:
-            fact = analyse(chain)
-            if chain["index"] not in invert or chain["index"] not in lengths:
-                faults.append(f"chain {chain['index']}: absent from {args.flush_svh}")
-                continue
-            if lengths[chain["index"]] != fact["registers"]:
-                faults.append(f"chain {chain['index']}: length {fact['registers']} here, {lengths[chain['index']]} traced")
-            if invert[chain["index"]] != fact["inverts"]:
-                faults.append(f"chain {chain['index']}: rule gives {'inverted' if fact['inverts'] else 'not inverted'}, "
-                              f"trace gives {'inverted' if invert[chain['index']] else 'not inverted'}")
-        if len(invert) != len(chains):
-            faults.append(f"{len(chains)} chains here, {len(invert)} in {args.flush_svh}")
-        for fault in faults:
-            print(f"  {fault}")
-        if faults:
-            print(f"TEST DOC FAIL: polarity rule (odd length inverts) disagrees with {args.flush_svh}")
-            return 1
-        print(f"polarity rule agrees with {args.flush_svh}: {len(chains)} chains, "
-              f"{sum(invert.values())} inverting")
+        if not (args.write or args.check or args.print):
+            return 0
 
     if args.print:
         print("\n".join(wanted))

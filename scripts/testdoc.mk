@@ -1,9 +1,10 @@
 # Test description checks: the chain section of doc/test.rst against the delivered chain file, its
-# failure on stale texts, and the scan scope counts of the routed netlist. Included by the top Makefile.
-# No prerequisites on layout files: these targets never rebuild a layout; a missing input fails in
-# the script.
+# failure on stale texts, the polarity rule against the chain flush's traced inversion, and the scan
+# scope counts of the routed netlist. Included by the top Makefile after scripts/dft.mk, whose
+# chain-flush variables it uses. No prerequisites on layout files: these targets never rebuild a
+# layout; a missing input fails in the script.
 
-.PHONY: test-doc test-doc-fail test-doc-write scan-scope scan-scope-write scan-scope-test
+.PHONY: test-doc test-doc-fail test-doc-write chain-polarity chain-polarity-fail scan-scope scan-scope-write scan-scope-test
 
 TEST_DOC = $(PYTHON) scripts/test_doc.py
 TEST_DOC_CHAINS ?= handoff/rut.scan_chains.txt
@@ -22,6 +23,37 @@ test-doc-fail:
 	! $(TEST_DOC) --check --chains $(TEST_DOC_CHAINS) --doc tests/cases/test_doc_1.0.rst
 	! $(TEST_DOC) --check --chains $(TEST_DOC_CHAINS) --doc tests/cases/test_doc_stale.rst
 	@echo "test-doc-fail: the check failed on both stale texts"
+
+# the polarity rule of doc/test.rst (odd length inverts) on the layout's chain file against the
+# chain flush's traced CHAIN_INVERT (review R5-4); make signoff runs it after chain-flush with
+# CHAIN_FLUSH_STAGE=$(FINAL_STAGE). The flush's own chain file, not handoff/'s: the committed copy is
+# refreshed only by make handoff-views, after a re-layout's sign-off; test-doc ties handoff/'s copy
+# to the document. The parameters must be newer than the netlist and name it, unedited (a flush that
+# stopped before writing them leaves the last ones, perhaps of another stage).
+CHAIN_POLARITY_SVH ?= $(CHAIN_FLUSH_DIR)/pass/chain_flush_chains.svh
+CHAIN_POLARITY_CHAINS ?= $(CHAIN_FLUSH_CHAINS)
+chain-polarity:
+	@test -f $(CHAIN_POLARITY_SVH) || { echo "CHAIN POLARITY FAIL: no $(CHAIN_POLARITY_SVH); make chain-flush writes it"; exit 1; }
+	@test $(CHAIN_POLARITY_SVH) -nt $(CHAIN_FLUSH_NETLIST) || { echo "CHAIN POLARITY FAIL: $(CHAIN_POLARITY_SVH) is older than $(CHAIN_FLUSH_NETLIST)"; exit 1; }
+	$(TEST_DOC) --chains $(CHAIN_POLARITY_CHAINS) --flush-svh $(CHAIN_POLARITY_SVH) --flush-netlist $(CHAIN_FLUSH_NETLIST)
+
+# the cross-check on four hand-written chains (no layout, so in CI): passes on the agreeing
+# inversion, fails on chain 3 traced inverting and on parameters without a provenance line
+CHAIN_POLARITY_CASE = $(TEST_DOC) --chains tests/cases/chain_polarity_small.txt --flush-svh
+chain-polarity-fail:
+	@mkdir -p build/chain-polarity
+	$(CHAIN_POLARITY_CASE) tests/cases/chain_polarity_good.svh
+	@if $(CHAIN_POLARITY_CASE) tests/cases/chain_polarity_flipped.svh > build/chain-polarity/flipped.log 2>&1; then \
+	  cat build/chain-polarity/flipped.log; echo "chain-polarity-fail: the cross-check passed a flipped inversion"; exit 1; fi
+	@cat build/chain-polarity/flipped.log
+	@grep -q "^  chain 3: rule gives not inverted (2 registers), trace gives inverted$$" build/chain-polarity/flipped.log \
+	  && grep -q "^CHAIN POLARITY FAIL: 1 fault between" build/chain-polarity/flipped.log \
+	  || { echo "chain-polarity-fail: failed, but not on chain 3 alone"; exit 1; }
+	@if $(CHAIN_POLARITY_CASE) tests/cases/chain_polarity_good.svh --flush-netlist build/chain-polarity/rut.v > build/chain-polarity/provenance.log 2>&1; then \
+	  cat build/chain-polarity/provenance.log; echo "chain-polarity-fail: the cross-check took parameters of no netlist"; exit 1; fi
+	@cat build/chain-polarity/provenance.log
+	@grep -q "has no provenance line" build/chain-polarity/provenance.log || { echo "chain-polarity-fail: failed, but not on the provenance"; exit 1; }
+	@echo "chain-polarity-fail: the cross-check caught chain 3's flipped inversion and parameters of no named netlist"
 
 # scan scope of the routed netlist (not in CI: CI has no routed netlist); --check fails when the
 # "Scan scope" section of doc/test.rst differs from the counts

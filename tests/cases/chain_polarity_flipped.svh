@@ -1,0 +1,18 @@
+// Written by hand for make chain-polarity-fail (review R5-4), in the format of the bench parameters
+// that scripts/chain_flush/chain_flush.py writes: the traced inversion of the four chains of
+// tests/cases/chain_polarity_small.txt with chain 3 (2 registers) traced as inverting, as an inverter
+// on its scan-out path would give; the rule says it does not invert. Planted fault: bit 3 of CHAIN_INVERT.
+// No provenance line: no netlist was traced.
+localparam int CHAIN_COUNT = 4;
+localparam int MAX_LENGTH = 5;
+localparam logic [3:0] CHAIN_INVERT = 4'b1101;
+
+function automatic int chain_length(input int chain);
+  case (chain)
+    0: return 3;
+    1: return 4;
+    2: return 5;
+    3: return 2;
+    default: return 0;
+  endcase
+endfunction
