@@ -31,8 +31,8 @@ include scripts/spares.mk
 include scripts/macro.mk
 include scripts/testdoc.mk
 
-# derived abstract of the link macro
-$(LINK_LEF): $(call hashed,flow/derive_views.py)
+# routing view of the link macro, for detailed routing only (R5-1)
+$(ROUTE_LINK_LEF): $(call hashed,flow/derive_views.py)
 	@mkdir -p $(dir $@)
 	$(PYTHON) flow/derive_views.py $(KIT_LINK_LEF) $@
 
@@ -55,7 +55,7 @@ signoff-function:
 	$(SIGNOFF_CMD) signoff/rut.toml --only lock,design,bench,mutants --out build/signoff/rut.function
 
 # the whole sign-off: layout to GDS and hand-off views, every check of the command, then the chain
-# flush and the own checks on the final layout (R3-11); the
+# flush, its polarity cross-check (R5-4) and the own checks on the final layout (R3-11); the
 # flush's netlist must come from the layout the command judged, so an edit of the flow during
 # the run (which would rebuild the layout for the flush) fails it
 signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)

@@ -49,8 +49,9 @@ only the abstract, the Liberty views and the per-mode SDC, into
    * - ``rut.lef``
      - abstract: 221 pins; VDD and VSS as their 2 um M9 straps over the full
        height plus edge stubs on M8 and M9; obstruction on M1 to M9 over the
-       whole outline
-     - ``make views``
+       whole outline but the keep-out (M1 to M4, implants) and the signal
+       pins' access channels ("Keep-out" below)
+     - ``make views`` (``flow/views.tcl``, ``flow/abstract_cut.py``)
    * - ``rut_ss.lib``, ``rut_tt.lib``, ``rut_ff.lib``
      - timing models of mode ``func`` with the built tree, one corner a session
        (a fast view written beside slow libraries would carry slow delays),
@@ -626,9 +627,9 @@ Reserved for the die's process and temperature monitor (issue #12, R4-1).
        leaves the block on M1 to M4 through those edges
    * - abstract
      - ``rut.lef`` obstructs M1 to M4 and the implant layers (LVTN, LVTP,
-       SLVTN, SLVTP) everywhere but the box, and M5 to M9 over the whole
-       outline; its hole on M1 to M4 and the implants covers the box and
-       reaches both die edges
+       SLVTN, SLVTP) everywhere but the box and the pin-access channels, and
+       M5 to M9 over the whole outline but the channels; its hole on M1 to M4
+       and the implants covers the box and reaches both die edges
 
 ``scripts/check_abstract.py`` (``make abstract-check``, on
 ``$(PNR_DIR)/views/rut.lef``) fails when an OBS or PIN rectangle on M1 to M4,
@@ -640,6 +641,41 @@ the hole found per layer. On the release-1.0 abstract
 hole on M1 to M4 and the four implant layers is (207.492, 107.490) to
 (237.492, 131.490) um, 1.080 um short of the north and of the east die edge
 (``make abstract-check-fail``).
+
+Pin-access channels (issue #15, R5-5). No signal pin lies under an
+obstruction: on its own layer each pin has a channel free of obstruction, from
+the die edge along the layer's routing direction, so that the chip reaches it
+with a right-way wire on that layer (M4 from the west and east, M5 from the
+south) and keeps its spacing to the obstruction. The channel is the pin grown
+by 0.072 um on its three inner sides: 0.156 um deep from the die edge (pin
+length 0.084 um plus 0.072 um) and 0.168 um wide at a 24 nm pin. 0.072 um is
+the M4 and M5 SPACINGTABLE value for a shape wider than 0.025 um, which an
+obstruction is at its drawn width (USEMINSPACING OBS OFF in the technology
+LEF); the end-of-line (0.024 um), end-of-line keep-out (0.048 um) and corner
+(0.040 um) rules are smaller. Channels of pins at 0.096 um pitch merge into
+one opening. Where the block's own metal lies inside a channel off the pin's
+track (release 1.1 layout: four nets, dec_data[5], [52], [63] and ins_data[15],
+whose M4 wire starts 0.037 um from the west edge beside two pins), the
+abstract keeps that metal as an obstruction at its drawn size (24 nm wide,
+0.024 um from the pins beside it, the spacing the rule asks for that width).
+Access on another layer (a via onto the pin) is not offered: M3 and M5 stay
+obstructed over the west and east pins, M4 and M6 over the south pins. The
+VDD and VSS pins (M9 straps, M8 and M9 edge stubs) lie under the M8 and M9
+obstruction; the chip reaches them through its bumps and grid, not by
+routing.
+
+``scripts/check_abstract.py`` also fails when an OBS rectangle on a signal
+pin's layer comes closer to the pin, or to its approach from the die edge,
+than the technology LEF's spacing for the two widths (0.072 um from an
+obstruction wider than 0.025 um, 0.024 um from a minimum-width one), when a
+pin has no right-way approach from an edge within 1 um, and when two OBS
+rectangles of a layer overlap; with the routed DEF (``make abstract-check``,
+``make checks-final``) it fails on any routed shape of a pin layer in the
+abstract's free space other than a pin or a pin's own wire on its track. It
+does not judge the supply pins and prints how many lie under an obstruction
+(86 on M8, 237 on M9). On the release-1.1 abstract
+(``tests/cases/abstract_1.1.lef``) it fails with 219 faults, one for each
+signal pin under the M4 or M5 obstruction (``make abstract-check-fail``).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -688,24 +724,52 @@ access below.
 Link memory: abstract
 ~~~~~~~~~~~~~~~~~~~~~
 
-The link macro is placed rotated (orientation ``FE``) with its pins facing
-north. The kit's abstract runs the macro's M4 VDD/VSS straps and its M4
-obstruction to 0.048 um from the pin edge, which leaves only an M4 approach
-along the edge, the non-preferred direction after the rotation: the router
-found no access point on any of the 92 pins. The layout therefore used a
-derived abstract (``flow/derive_views.py``, ``build/kit/fakeram7_2048x39.lef``)
-whose 434 M4 straps and M4 obstruction start 0.300 um inside the pin edge, so
-that a via from M5 lands on each 24 nm M4 pin square.
+Requirement on the chip's link memory (R5-1): the kit's ``fakeram7_2048x39``
+abstract as delivered (``$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef``):
+M1 to M4 obstruction over the whole outline, 92 signal pins as 24 nm M4
+squares at the edge, 434 VDD/VSS straps on M4 from 0.048 um. No edge strip of
+the memory needs to be kept free, and sign-off reads the same abstract
+(``[[macro]]`` in signoff/rut.toml names no LEF of its own).
+
+The macro lies rotated (orientation ``FE``; its 166.6 um length exceeds the
+132.57 um die height), so its pin edge faces north and an M4 approach to a pin
+would run wrong-way. Each pin is reached by a ``VIA45`` centred 12 nm outside
+the pin edge on the pin's M5 track:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shape of each pin's escape
+     - extent (pin edge at y = E, pin centre at x = c)
+     - why
+   * - M4 enclosure of the via
+     - x c - 0.023 to c + 0.023, y E to E + 0.024: abuts the pin's outer edge
+     - right-way M4 at least 44 nm across (deck M4.W.5), and the only M4 of
+       the net at the pin: no metal but the pin itself lies on the memory's M4
+   * - V4 cut
+     - x c - 0.012 to c + 0.012, y E to E + 0.024, outside the outline
+     - the memory's abstract obstructs M1 to M4 only
+   * - M5 landing and wire
+     - x c - 0.012 to c + 0.012, from y E - 0.011 north
+     - right-way M5; the kit abstract has no M5 obstruction, so 11 nm over the
+       memory is free
+
+The router cannot draw this connection: against the kit abstract it reaches
+each pin with an 84 nm M4 access shape inside the obstruction (trial on the
+global route of this layout: 196 router violations, 92 of them shorts with the
+macro's M4 obstruction). So detailed routing alone takes a routing view of the
+macro (``flow/derive_views.py``: each pin's shapes are the via's M4 enclosure
+and M5 landing), and ``flow/link_escape.tcl`` swaps the instance back to the
+kit's abstract after each detailed route and draws the 92 vias into their
+nets. The record of the trials and the choice: runs/link-macro-escape.rst.
 
 .. list-table::
    :header-rows: 1
 
    * - requirement on the delivered link memory
      - reason
-   * - no M4 metal other than the pins within 0.300 um of the pin edge
-     - the block's wires reach each pin by a V4 from M5 in that strip
-   * - pins where the kit's abstract has them, on M4
-     - the routed wires end on those squares
+   * - the kit's abstract as delivered: pins where it has them, on M4
+     - each pin's via enclosure abuts the pin's outer edge
    * - VDD and VSS as M4 straps across the macro
      - the block's grid ties the rotated macro's M4 straps to its M6 straps
        (``add_pdn_connect -grid link -layers {M4 M6}``)
@@ -715,59 +779,45 @@ Link memory: against the kit's abstract
 
 Sign-off's DRC takes the macros as black boxes with their pins, so it does not
 see the memory's metal near its pins. ``scripts/check_link_macro.py``
-(``make link-macro-check``) places the kit's abstract
-(``$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef``: M1 to M4
-obstruction over the whole macro, 92 signal pins and 434 VDD/VSS straps on
-M4) by the macro's placement in the routed DEF and measures every routed shape
-on M1 to M4 (signal wires at their widths, patches, via cut and enclosure
-shapes, special-net wires and vias) against it. Spacing is the technology
-LEF's, Euclidean: M1 to M3 ``SPACING`` 0.018 um; M4 ``SPACINGTABLE
-PARALLELRUNLENGTH``, row of the wider of the two widths, 0.072 um against the
-0.096 um straps and the obstruction (at its drawn width under ``USEMINSPACING
-OBS OFF``). A shape of net N on the macro's pin of net N is legal on the pin;
-the part of it outside the pin that overlaps the obstruction counts
-(overhang).
+(``make link-macro-check``, and the ``link_macro`` step of ``make
+checks-final``) places the kit's abstract by the macro's placement in the
+routed DEF and measures every routed shape on M1 to M4 (signal wires at their
+widths, patches, via cut and enclosure shapes, special-net wires and vias)
+against it. It fails on any shape of another net overlapping the obstruction
+or a strap (overlap, short), on any own-net metal on the memory's M4 outside
+its pin (overhang), and on spacing to the obstruction, straps or pins closer
+than the technology LEF's rule: Euclidean, M1 to M3 ``SPACING`` 0.018 um, M4
+``SPACINGTABLE PARALLELRUNLENGTH`` row of the wider width, 0.072 um against
+the 0.096 um straps and the obstruction (drawn width, ``USEMINSPACING OBS
+OFF``). Spacing to the obstruction is not measured for a shape on its own pin,
+which the obstruction surrounds. Counted apart, with the rule stated in the
+report (``kit_pin_spacing``): a shape on its own pin that is closer than the
+rule to a strap but no closer to it than the kit's pin itself (the kit's pin
+stands 0.024 um from a strap that needs 0.072 um, so that spacing is the
+memory's).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, release 1.1 layout (``make link-macro-check`` on ``9_final.def``)
-     - value
-   * - routed shapes examined within 0.092 um of the macro
-     - 2,087 (M3 60, M4 2,027)
+   * - figure (``make link-macro-check`` on ``9_final.def``)
+     - release 1.1
+     - release 1.2
    * - faulty shapes
-     - **212**, all on M4 (M1 to M3: 0); a shape may fall in more than one
-       kind below
-   * - overlap the kit's M4 obstruction (not on an own pin)
-     - 38, of which 1 also shorts to a VDD/VSS strap
-   * - overhang their own pin into the obstruction
-     - 157, in the outermost 0.024 um of the outline: VIA45 M4 enclosures
-       (46 nm on the 24 nm pin square), min-area patches and pin-access wires
-   * - closer than the spacing rule to the obstruction or a strap
-     - 172
-   * - deepest reach of routed M4 past the pin edge
-     - 0.072 um; with 0.072 um spacing the memory's M4 must keep 0.144 um
-       off the pin edge
+     - 212, all on M4 (38 overlap, 1 short, 157 overhang, 172 spacing)
+     - LINK_FAULTS
+   * - counted apart (kit_pin_spacing)
+     - (not counted)
+     - LINK_APART
    * - signal pins reached by their net
-     - 92 of 92 (placement transform verified)
+     - 92 of 92
+     - LINK_REACHED
 
-On the release 1.0 layout the same check gave 228 faulty M4 shapes (7 shorts),
-deepest reach 0.168 um.
-
-The count is not zero: the layout is legal only with a link memory whose M4
-straps and obstructions keep at least 0.300 um off the pin edge, as the
-derived abstract (``flow/derive_views.py``) has them. With the memory as the
-kit's abstract draws it (straps and obstruction 0.048 um from the pin edge)
-the layout has 212 faulty M4 shapes, one of them a short to the memory's supply
-straps. Requirement on the delivered link memory: on M4, no metal other than
-the 92 pins within 0.300 um of the pin edge (the block's vias, patches and
-wires occupy that strip up to 0.072 um in, 0.144 um with spacing), and the
-block's M4 of a pin's net lying beside that pin in the outermost 0.024 um of
-the outline connects to the pin alone. ``make link-macro-check`` exits
-non-zero on this layout by design; ``make link-macro-check-fail`` shows the
-check failing on a planted VIA45 on the first VSS strap 0.132 um inside the
-pin edge (``tests/cases/link_macro_via.def``) and passing on a case with only
-legal shapes (``tests/cases/link_macro_legal.def``).
+``make link-macro-check-fail`` shows the check failing on a planted VIA45 on
+the first VSS strap (``tests/cases/link_macro_via.def``) and on the release
+1.1 access, a VIA45 centred on the pin (``tests/cases/link_macro_overhang.def``),
+and passing on a wrong-way M4 escape (``tests/cases/link_macro_legal.def``)
+and on the release 1.2 escape (``tests/cases/link_macro_escape.def``, one
+shape counted apart).
 
 Count-bank memory: read/write collision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

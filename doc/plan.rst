@@ -258,12 +258,16 @@ cycles.
 Floorplan
 ---------
 
-The outline is computed by the floorplan script from the synthesized area: the
-standard cells (with the scan flops' area), the taps and the nine macros over
-the core less the keep-out make 54%, at 1.8:1. The link macro (20.33 x 166.6 um)
-is longer than the die is tall, so it lies along the south edge, rotated with
-its pins north and flush with the east core edge; it must not share the north
-edge with the keep-out, which would need 202.6 um. The eight count-bank macros
+The outline is frozen since RTL freeze: die 238.572 x 132.570 um and core margin
+1.08 um are fixed figures in ``flow/common.tcl``, which the floorplan builds as
+given. They are what 54% over the core less the keep-out at 1.8:1 gave for the
+standard cells (with the scan flops' area), the taps and the nine macros of the
+netlist of efb9456; a later netlist no longer moves the outline, and the
+floorplan fails when its utilisation falls outside 53 to 55% (review R3-10).
+The link macro (20.33 x 166.6 um) is longer than the die is tall, so it lies
+along the south edge, rotated with its pins north and flush with the east core
+edge; it must not share the north edge with the keep-out, which would need
+202.6 um. The eight count-bank macros
 stand in a row in the northern half, west of the keep-out, as four mirrored
 pairs with their pins facing outward into 14 um logic channels. The keep-out is the die's
 north-east corner, 30 x 24 um from (208.572, 108.570) to (238.572, 132.570) um,
@@ -273,14 +277,15 @@ east bank pair stands 15.08 um west of it, where release 1.0 placed it. The inta
 crossbar sit in the west third by their pins, the link manager against the link
 macro's pin edge, and the victim selector in the east by the victim pins.
 
-The kit's abstract of the link macro cannot be routed once rotated: its pins are
-24 nm M4 squares at the edge, and its M4 power straps and obstruction run to
-24 nm from them, which leaves only an M4 approach along the edge, the
-non-preferred direction after the rotation (the router finds no access point on
-any of its 92 pins). The layout therefore uses a derived abstract
-(``flow/derive_views.py``) whose M4 straps and obstruction start 0.3 um inside
-the pin edge, so that a via from M5 lands on each pin. The memory delivered for
-the chip must keep that edge free; ``integration.rst`` says so.
+The link macro is the kit's abstract as delivered (R5-1). Rotated, its pins are
+24 nm M4 squares on a horizontal edge inside its own M4 obstruction, so an M4
+approach would run wrong-way and the router's own access shorts to the
+obstruction. Each pin is reached by a VIA45 centred 12 nm outside the pin edge:
+its M4 enclosure abuts the pin from outside, its M5 landing reaches 11 nm over
+the memory. Detailed routing takes a routing view of the macro whose pins are
+those via shapes (``flow/derive_views.py``), and ``flow/link_escape.tcl`` puts
+the kit's abstract back and draws the vias after each detailed route
+(``integration.rst``, "Link memory: abstract").
 
 Spare cells
 ~~~~~~~~~~~
@@ -323,10 +328,14 @@ placement, each cluster in one row:
      - the TIELO holds every spare input on ``spare_KK_lo``; the TIEHI is a
        spare constant, output open
 
-All are FIXED, so the placers and fill work around them; their tie nets are
-dont_touch, so repair and hold repair leave them alone, and no spare pin is on a
-clock net, so the clock tree never sees them (an instance marked dont_touch
-refuses the supply connection of the grid stage, so the instances are not).
+Three things hold them. Placement: all are FIRM (FIXED in the DEF), so the
+placers, legalisation and fill work around them. No timing path: every input is
+on the cluster's tie net and every output but the TIELO's is open, so repair and
+hold repair find no path through them, and the flop's clock is tied low, so no
+spare pin is on a clock net and the clock tree never sees them. The tie nets:
+each is dont_touch, so repair neither buffers nor splits it. The instances are
+not dont_touch: an instance marked dont_touch refuses connection, the grid
+stage's supply connection among them.
 ``scripts/check_spares.py`` on the final DEF shows every cluster as the
 floorplan placed it: masters, FIXED, tie-offs, open outputs. The grid is fixed by
 the distance it must keep: 9 x 6 sites over the 236.4 x 130.4 um core put each

@@ -1,6 +1,7 @@
 # Back half of the layout flow: clock tree, routing, fill, GDS, ECO and hand-off views; included by the top Makefile.
 
-BACKEND_COMMON := $(call hashed,flow/backend.tcl) $(PNR_COMMON)
+# backend.tcl sources flow/link_escape.tcl, whose routing view of the link macro every detailed route takes
+BACKEND_COMMON := $(call hashed,flow/backend.tcl flow/link_escape.tcl) $(PNR_COMMON) $(ROUTE_LINK_LEF)
 
 # typical corner, for the hand-off Liberty only
 LIBS_TT_LVT := $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz \
@@ -84,7 +85,7 @@ view_session = @mkdir -p $(VIEWS_DIR); VIEW=$(1) FINAL_STAGE=$(FINAL_STAGE) \
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/rut.lef: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl) $(BACKEND_COMMON)
+$(VIEWS_DIR)/rut.lef: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl flow/abstract_cut.py) $(BACKEND_COMMON)
 	$(call view_session,lef)
 
 $(VIEWS_DIR)/rut_%.lib: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl $(SDC)) $(BACKEND_COMMON)

@@ -36,57 +36,125 @@ switch -glob $view {
     }
     write_abstract_lef -bloat_occupied_layers $views_dir/rut.lef
 
-    # The keep-out (no cells, no M1 to M4 shapes; doc/integration.rst) is the die's north-east
-    # corner and belongs to the chip: the bloated obstruction of the implant layers and M1 to M4
-    # is cut back to the outline less the keep-out, so that the hole reaches the die's north and
-    # east edges and a chip tool can place there and route out of it (R4-1); M5 and up stay
-    # obstructed.
+    # The obstruction is cut by flow/abstract_cut.py (its header gives the rules): the keep-out (no
+    # cells, no M1 to M4 shapes; doc/integration.rst) is the die's north-east corner and belongs to
+    # the chip, so the implant and M1 to M4 obstructions leave it open up to the north and east die
+    # edges (R4-1); each signal pin gets a pin-access channel on its layer from the die edge, as the
+    # technology LEF's spacing to an obstruction asks, so that no pin lies under an obstruction
+    # (R5-5). The script needs the routed metal near the die edges on the pin layers, to keep as
+    # obstruction whatever of it lies in a channel and is not the pin's own track.
     set die [$block getDieArea]
     set dx1 [um [$die xMax]]
     set dy1 [um [$die yMax]]
-    set kx0 [expr {$dx1 - $keepout_width}]
-    set ky0 [expr {$dy1 - $keepout_height}]
-    set kx1 $dx1
-    set ky1 $dy1
-    set around [list \
-      [list 0 0 $dx1 $ky0] \
-      [list 0 $ky0 $kx0 $dy1]]
-    set handle [open $views_dir/rut.lef]
-    set lines [split [read $handle] \n]
-    close $handle
+    set keepout [list [expr {$dx1 - $keepout_width}] [expr {$dy1 - $keepout_height}] $dx1 $dy1]
     set cut_layers {LVTN LVTP SLVTN SLVTP M1 M2 M3 M4}
-    set out {}
-    set in_obs 0
-    set layer ""
-    set cut 0
-    foreach line $lines {
-      if {[regexp {^\s*OBS\s*$} $line]} {
-        set in_obs 1
-      } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
-        set in_obs 0
-      } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-      } elseif {$in_obs && $layer in $cut_layers && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-        if {abs($x0) > 1e-6 || abs($y0) > 1e-6 || abs($x1 - $dx1) > 1e-6 || abs($y1 - $dy1) > 1e-6} {
-          error "views: OBS of $layer is not the bloated outline: $line"
-        }
-        foreach box $around {
-          lassign $box bx0 by0 bx1 by1
-          if {$bx1 - $bx0 > 1e-6 && $by1 - $by0 > 1e-6} {
-            lappend out [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $bx0 $by0 $bx1 $by1]
-          }
-        }
-        incr cut
+    set pin_layers {}
+    set shapes_file $views_dir/rut_lef_edge_shapes.txt
+    set handle [open $shapes_file w]
+    puts $handle "dbu [$block getDbUnitsPerMicron]"
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
         continue
       }
-      lappend out $line
+      puts $handle "pin [$bterm getName] [[$bterm getNet] getName]"
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer_name [[$box getTechLayer] getName]
+          if {$layer_name ni $pin_layers} {
+            lappend pin_layers $layer_name
+          }
+        }
+      }
     }
-    if {$cut != [llength $cut_layers]} {
-      error "views: cut the keep-out out of $cut obstructions, expected [llength $cut_layers]"
+    # band along the die edges whose metal is dumped (channels are 0.156 um deep; abstract_cut.py
+    # fails on a channel that reaches past the band)
+    set band [expr {2 * [$block getDbUnitsPerMicron]}]
+    puts $handle "band $band"
+    set ::edge_inner [list [expr {[$die xMin] + $band}] [expr {[$die yMin] + $band}] \
+      [expr {[$die xMax] - $band}] [expr {[$die yMax] - $band}]]
+    set ::edge_layers $pin_layers
+    proc edge_shape {handle layer_name box_x0 box_y0 box_x1 box_y1 owner} {
+      lassign $::edge_inner x0 y0 x1 y1
+      if {$layer_name in $::edge_layers && ($box_x0 < $x0 || $box_y0 < $y0 || $box_x1 > $x1 || $box_y1 > $y1)} {
+        puts $handle "$owner $layer_name $box_x0 $box_y0 $box_x1 $box_y1"
+      }
     }
-    set handle [open $views_dir/rut.lef w]
-    puts -nonewline $handle [join $out \n]
+    proc via_shapes {handle via cx cy owner} {
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          edge_shape $handle [$layer getName] [expr {$cx + [$box xMin]}] [expr {$cy + [$box yMin]}] \
+            [expr {$cx + [$box xMax]}] [expr {$cy + [$box yMax]}] $owner
+        }
+      }
+    }
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+      set owner "shape [$net getName]"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        $itr begin $wire
+        while {[$itr next $shape]} {
+          if {[$shape isVia]} {
+            # the via's origin: its placed box less the via's own bounding box
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set bbox [$via getBBox]
+            via_shapes $handle $via [expr {[$shape xMin] - [$bbox xMin]}] [expr {[$shape yMin] - [$bbox yMin]}] $owner
+          } else {
+            edge_shape $handle [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $owner
+          }
+        }
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+              set via [$sbox getBlockVia]
+            }
+            lassign [$sbox getViaXY] cx cy
+            via_shapes $handle $via $cx $cy $owner
+          } else {
+            edge_shape $handle [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $owner
+          }
+        }
+      }
+    }
+    # a macro near an edge with geometry on a pin layer: its outline stands for that geometry
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "BLOCK"} {
+        continue
+      }
+      set layers {}
+      foreach obs [$master getObstructions] {
+        lappend layers [[$obs getTechLayer] getName]
+      }
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne "NULL"} {
+              lappend layers [[$box getTechLayer] getName]
+            }
+          }
+        }
+      }
+      set ibox [$inst getBBox]
+      foreach layer_name [lsort -unique $layers] {
+        edge_shape $handle $layer_name [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax] "macro [$inst getName]"
+      }
+    }
     close $handle
-    puts [format "views: keep-out %.3f %.3f %.3f %.3f left free on %s in the abstract" $kx0 $ky0 $kx1 $ky1 $cut_layers]
+
+    set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+    set cut_log [exec $python flow/abstract_cut.py $views_dir/rut.lef $views_dir/rut.lef \
+      --tech $::env(TECH_LEF) --shapes $shapes_file --keepout {*}$keepout --keepout-layers {*}$cut_layers]
+    puts $cut_log
+    puts [format "views: keep-out %.3f %.3f %.3f %.3f left free on %s in the abstract" {*}$keepout $cut_layers]
   }
 
   lib_* {

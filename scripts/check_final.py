@@ -5,7 +5,8 @@ regular and special nets), ports on their edges and layers, SLVT share, utilisat
 core less the keep-out (at the floorplan and of the final layout), macros, scan balance and
 lockup latches against the final cells, the chains traced through the final netlist (R4-7), the
 bump feed points against the configuration and the final straps, the spare-cell clusters (R4-10)
-and the abstract's keep-out hole (R4-1). Writes one JSON of figures and verdicts and a log; exits 1 if any check fails,
+the abstract's keep-out hole (R4-1) and the routed shapes at the link macro against the kit's own
+abstract (R5-1). Writes one JSON of figures and verdicts and a log; exits 1 if any check fails,
 and a check that can't run (missing file, unread statement, error) fails.
 
     scripts/check_final.py --def build/pnr/9_final.def --floorplan build/pnr/2_scan_swap.def \\
@@ -25,6 +26,7 @@ import traceback
 
 import check_abstract
 import check_keepout
+import check_link_macro
 import check_macros
 import check_ports
 import check_power_sources
@@ -36,7 +38,7 @@ import check_vt
 from layout_model import Layout, Library, print_result, result
 
 CHECKS = ("keepout", "ports", "vt", "utilisation_floorplan", "utilisation_final", "macros", "scan", "scan_netlist",
-          "power_sources", "spares", "abstract")
+          "power_sources", "spares", "abstract", "link_macro")
 
 
 def sha256(path):
@@ -94,7 +96,8 @@ def main():
         "power_sources": (["config", "feed", "def"], lambda: check_power_sources.run(
             args.config, args.feed, layout_of(args.def_file))),
         "spares": (["def"], lambda: check_spares.run(layout_of(args.def_file))),
-        "abstract": (["lef"], lambda: check_abstract.run(args.lef)),
+        "abstract": (["lef", "def"], lambda: check_abstract.run(args.lef, layout=layout_of(args.def_file))),
+        "link_macro": (["def"], lambda: check_link_macro.run(args.def_file)),
     }
     for name in CHECKS:
         needs, step = steps[name]

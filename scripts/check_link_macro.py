@@ -1,21 +1,29 @@
 #!/usr/bin/env python3
-"""Routed shapes near the link macro against the kit's own abstract of it (issue #12, R4-8).
+"""Routed shapes near the link macro against the kit's own abstract of it (R4-8, R5-1).
 
-The layout is routed against a derived abstract (flow/derive_views.py: M4 straps and M4
-obstruction 0.300 um off the pin edge); the kit's abstract keeps them 0.048 um from that edge.
-This check places the kit abstract's obstructions and pin shapes (signal pins and the VDD/VSS
-straps) by the macro's placement in the DEF (orientation turned, then the turned outline's
-lower-left corner on the location, as DEF places a component) and measures every routed shape
-on the same layer (signal wires at their widths, patches, the cut and both enclosure shapes of
-every via by its definition, special-net wires and vias):
+The layout holds the link macro as the kit's abstract delivers it (M4 obstruction over the whole
+outline, 24 nm M4 pins at the edge, M4 VDD/VSS straps from 0.048 um); each pin is reached by a
+VIA45 outside the pin edge (flow/link_escape.tcl). This check places the kit abstract's
+obstructions and pin shapes (signal pins and the VDD/VSS straps) by the macro's placement in the
+DEF (orientation turned, then the turned outline's lower-left corner on the location, as DEF
+places a component) and measures every routed shape on the same layer (signal wires at their
+widths, patches, the cut and both enclosure shapes of every via by its definition, special-net
+wires and vias):
 
-  overlap      a shape overlaps a kit obstruction
+  overlap      a shape of another net overlaps a kit obstruction
   overhang     a shape of net N that touches a kit pin of net N overlaps the obstruction outside
-               the pins of N (the part on its own pin is the connection and legal)
+               the pins of N: own-net metal on the memory's M4 other than the pin (the part on
+               its own pin is the connection and legal)
   short        a shape overlaps a kit pin or strap of another net
   spacing      a shape stands closer than the layer's minimum spacing to a kit obstruction (not
-               measured for a shape on its own pin, which the obstruction surrounds) or to a kit
-               pin or strap of another net
+               measured for a shape on its own pin: the obstruction reaches the pin itself) or to
+               a kit pin or strap of another net
+
+Counted apart, not a fault (kit_pin_spacing): a shape that touches its own pin P and stands
+closer than the rule to a strap or pin S of another net, but no closer to S than P itself does.
+The kit's pin already stands at that distance from its own strap (0.024 um from a 0.096 um
+strap that needs 0.072 um), so that spacing is the memory's, not the layout's; the rule and each
+such shape are listed.
 
 Spacing is the technology LEF's, Euclidean (CLEARANCEMEASURE): SPACINGTABLE PARALLELRUNLENGTH
 row of the wider of the two widths (width = the shorter side) at the run length reached, else
@@ -135,6 +143,7 @@ def run(def_path, kit_lef=KIT_LEF, tech_lef=TECH_LEF):
     by_category = {name: 0 for name in RANK}
     reached = set()
     found = []
+    apart = []
     deepest = {layer: 0.0 for layer in layers}
     for layer, x0, y0, x1, y1, net, special, kind in layout.shapes():
         if layer not in examined:
@@ -163,6 +172,8 @@ def run(def_path, kit_lef=KIT_LEF, tech_lef=TECH_LEF):
                 if need is not None and distance < need - 1e-6:
                     hits.append(("spacing", distance - need,
                                  f"{distance:.3f} um from the obstruction, {need:.3f} um needed"))
+        own_touched = [pin_box for pin_box, pin, pin_net in pins.get(layer, [])
+                       if pin_net == net and gap(box, pin_box) == 0.0]
         for pin_box, pin, pin_net in pins.get(layer, []):
             if pin_net == net:
                 continue
@@ -173,6 +184,12 @@ def run(def_path, kit_lef=KIT_LEF, tech_lef=TECH_LEF):
             distance = gap(box, pin_box)
             need, _ = rules.spacing(layer, width(box), width(pin_box), run_length(box, pin_box))
             if need is not None and distance < need - 1e-6:
+                kit_distance = min([gap(own, pin_box) for own in own_touched], default=None)
+                if kit_distance is not None and distance >= kit_distance - 1e-6:
+                    apart.append({"layer": layer, "net": net, "box": r3(box), "to": f"{pin} (net {pin_net})",
+                                  "distance_um": round(distance, 4), "kit_pin_distance_um": round(kit_distance, 4),
+                                  "needed_um": round(need, 4)})
+                    continue
                 hits.append(("spacing", distance - need,
                              f"{distance:.3f} um from pin {pin} (net {pin_net}) at {r3(pin_box)}, {need:.3f} um needed"))
         if not hits:
@@ -213,6 +230,10 @@ def run(def_path, kit_lef=KIT_LEF, tech_lef=TECH_LEF):
         "faulty_shapes": len(found),
         "faulty_shapes_by_layer": by_layer,
         "faulty_shapes_by_category": by_category,
+        "kit_pin_spacing_apart": len(apart),
+        "kit_pin_spacing_rule": "a shape on its own pin P closer than the rule to a strap or pin S of another "
+                                "net, but no closer to S than P itself: counted apart, not a fault",
+        "kit_pin_spacing_list": apart,
         "deepest_reach_into_outline_um": {layer: round(value, 3) for layer, value in deepest.items()},
         "edge_needed_um": needed,
         "worst": found[:10],
@@ -227,6 +248,10 @@ def run(def_path, kit_lef=KIT_LEF, tech_lef=TECH_LEF):
                          f"examined, {by_layer[layer]} faulty; deepest reach past the pin edge "
                          f"{deepest[layer]:.3f} um")
     notes.append(f"signal pins reached by their net: {len(connected) - len(unreached)} of {len(connected)} connected")
+    notes.append(f"counted apart (kit_pin_spacing): {len(apart)} shapes on their own pin closer than the rule to a "
+                 f"strap or pin of another net, none closer to it than the kit's own pin"
+                 + (f"; nearest {min(a['distance_um'] for a in apart):.3f} um against "
+                    f"{max(a['needed_um'] for a in apart):.3f} um needed" if apart else ""))
     notes.append(f"faulty shapes: {len(found)} (" + ", ".join(f"{name} {count}" for name, count in by_category.items())
                  + "), worst first")
     return result("link_macro", faults, figures, notes)
