@@ -31,8 +31,8 @@ include scripts/spares.mk
 include scripts/macro.mk
 include scripts/testdoc.mk
 
-# routing view of the link macro, for detailed routing only (R5-1)
-$(ROUTE_LINK_LEF): $(call hashed,flow/derive_views.py)
+# derived abstract of the link macro
+$(LINK_LEF): $(call hashed,flow/derive_views.py)
 	@mkdir -p $(dir $@)
 	$(PYTHON) flow/derive_views.py $(KIT_LINK_LEF) $@
 

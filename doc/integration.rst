@@ -724,52 +724,24 @@ access below.
 Link memory: abstract
 ~~~~~~~~~~~~~~~~~~~~~
 
-Requirement on the chip's link memory (R5-1): the kit's ``fakeram7_2048x39``
-abstract as delivered (``$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef``):
-M1 to M4 obstruction over the whole outline, 92 signal pins as 24 nm M4
-squares at the edge, 434 VDD/VSS straps on M4 from 0.048 um. No edge strip of
-the memory needs to be kept free, and sign-off reads the same abstract
-(``[[macro]]`` in signoff/rut.toml names no LEF of its own).
-
-The macro lies rotated (orientation ``FE``; its 166.6 um length exceeds the
-132.57 um die height), so its pin edge faces north and an M4 approach to a pin
-would run wrong-way. Each pin is reached by a ``VIA45`` centred 12 nm outside
-the pin edge on the pin's M5 track:
-
-.. list-table::
-   :header-rows: 1
-
-   * - shape of each pin's escape
-     - extent (pin edge at y = E, pin centre at x = c)
-     - why
-   * - M4 enclosure of the via
-     - x c - 0.023 to c + 0.023, y E to E + 0.024: abuts the pin's outer edge
-     - right-way M4 at least 44 nm across (deck M4.W.5), and the only M4 of
-       the net at the pin: no metal but the pin itself lies on the memory's M4
-   * - V4 cut
-     - x c - 0.012 to c + 0.012, y E to E + 0.024, outside the outline
-     - the memory's abstract obstructs M1 to M4 only
-   * - M5 landing and wire
-     - x c - 0.012 to c + 0.012, from y E - 0.011 north
-     - right-way M5; the kit abstract has no M5 obstruction, so 11 nm over the
-       memory is free
-
-The router cannot draw this connection: against the kit abstract it reaches
-each pin with an 84 nm M4 access shape inside the obstruction (trial on the
-global route of this layout: 196 router violations, 92 of them shorts with the
-macro's M4 obstruction). So detailed routing alone takes a routing view of the
-macro (``flow/derive_views.py``: each pin's shapes are the via's M4 enclosure
-and M5 landing), and ``flow/link_escape.tcl`` swaps the instance back to the
-kit's abstract after each detailed route and draws the 92 vias into their
-nets. The record of the trials and the choice: runs/link-macro-escape.rst.
+The link macro is placed rotated (orientation ``FE``) with its pins facing
+north. The kit's abstract runs the macro's M4 VDD/VSS straps and its M4
+obstruction to 0.048 um from the pin edge, which leaves only an M4 approach
+along the edge, the non-preferred direction after the rotation: the router
+found no access point on any of the 92 pins. The layout therefore used a
+derived abstract (``flow/derive_views.py``, ``build/kit/fakeram7_2048x39.lef``)
+whose 434 M4 straps and M4 obstruction start 0.300 um inside the pin edge, so
+that a via from M5 lands on each 24 nm M4 pin square.
 
 .. list-table::
    :header-rows: 1
 
    * - requirement on the delivered link memory
      - reason
-   * - the kit's abstract as delivered: pins where it has them, on M4
-     - each pin's via enclosure abuts the pin's outer edge
+   * - no M4 metal other than the pins within 0.300 um of the pin edge
+     - the block's wires reach each pin by a V4 from M5 in that strip
+   * - pins where the kit's abstract has them, on M4
+     - the routed wires end on those squares
    * - VDD and VSS as M4 straps across the macro
      - the block's grid ties the rotated macro's M4 straps to its M6 straps
        (``add_pdn_connect -grid link -layers {M4 M6}``)
@@ -779,45 +751,97 @@ Link memory: against the kit's abstract
 
 Sign-off's DRC takes the macros as black boxes with their pins, so it does not
 see the memory's metal near its pins. ``scripts/check_link_macro.py``
-(``make link-macro-check``, and the ``link_macro`` step of ``make
-checks-final``) places the kit's abstract by the macro's placement in the
-routed DEF and measures every routed shape on M1 to M4 (signal wires at their
-widths, patches, via cut and enclosure shapes, special-net wires and vias)
-against it. It fails on any shape of another net overlapping the obstruction
-or a strap (overlap, short), on any own-net metal on the memory's M4 outside
-its pin (overhang), and on spacing to the obstruction, straps or pins closer
-than the technology LEF's rule: Euclidean, M1 to M3 ``SPACING`` 0.018 um, M4
-``SPACINGTABLE PARALLELRUNLENGTH`` row of the wider width, 0.072 um against
-the 0.096 um straps and the obstruction (drawn width, ``USEMINSPACING OBS
-OFF``). Spacing to the obstruction is not measured for a shape on its own pin,
-which the obstruction surrounds. Counted apart, with the rule stated in the
-report (``kit_pin_spacing``): a shape on its own pin that is closer than the
-rule to a strap but no closer to it than the kit's pin itself (the kit's pin
-stands 0.024 um from a strap that needs 0.072 um, so that spacing is the
-memory's).
+(``make link-macro-check``) places the kit's abstract
+(``$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef``: M1 to M4
+obstruction over the whole macro, 92 signal pins and 434 VDD/VSS straps on
+M4) by the macro's placement in the routed DEF and measures every routed shape
+on M1 to M4 (signal wires at their widths, patches, via cut and enclosure
+shapes, special-net wires and vias) against it. Spacing is the technology
+LEF's, Euclidean: M1 to M3 ``SPACING`` 0.018 um; M4 ``SPACINGTABLE
+PARALLELRUNLENGTH``, row of the wider of the two widths, 0.072 um against the
+0.096 um straps and the obstruction (at its drawn width under ``USEMINSPACING
+OBS OFF``). A shape of net N on the macro's pin of net N is legal on the pin;
+the part of it outside the pin that overlaps the obstruction counts
+(overhang).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (``make link-macro-check`` on ``9_final.def``)
-     - release 1.1
-     - release 1.2
+   * - figure, release 1.1 layout (``make link-macro-check`` on ``9_final.def``)
+     - value
+   * - routed shapes examined within 0.092 um of the macro
+     - 2,087 (M3 60, M4 2,027)
    * - faulty shapes
-     - 212, all on M4 (38 overlap, 1 short, 157 overhang, 172 spacing)
-     - LINK_FAULTS
-   * - counted apart (kit_pin_spacing)
-     - (not counted)
-     - LINK_APART
+     - **212**, all on M4 (M1 to M3: 0); a shape may fall in more than one
+       kind below
+   * - overlap the kit's M4 obstruction (not on an own pin)
+     - 38, of which 1 also shorts to a VDD/VSS strap
+   * - overhang their own pin into the obstruction
+     - 157, in the outermost 0.024 um of the outline: VIA45 M4 enclosures
+       (46 nm on the 24 nm pin square), min-area patches and pin-access wires
+   * - closer than the spacing rule to the obstruction or a strap
+     - 172
+   * - deepest reach of routed M4 past the pin edge
+     - 0.072 um; with 0.072 um spacing the memory's M4 must keep 0.144 um
+       off the pin edge
    * - signal pins reached by their net
-     - 92 of 92
-     - LINK_REACHED
+     - 92 of 92 (placement transform verified)
 
-``make link-macro-check-fail`` shows the check failing on a planted VIA45 on
-the first VSS strap (``tests/cases/link_macro_via.def``) and on the release
-1.1 access, a VIA45 centred on the pin (``tests/cases/link_macro_overhang.def``),
-and passing on a wrong-way M4 escape (``tests/cases/link_macro_legal.def``)
-and on the release 1.2 escape (``tests/cases/link_macro_escape.def``, one
-shape counted apart).
+On the release 1.0 layout the same check gave 228 faulty M4 shapes (7 shorts),
+deepest reach 0.168 um.
+
+The count is not zero: the layout is legal only with a link memory whose M4
+straps and obstructions keep at least 0.300 um off the pin edge, as the
+derived abstract (``flow/derive_views.py``) has them. With the memory as the
+kit's abstract draws it (straps and obstruction 0.048 um from the pin edge)
+the layout has 212 faulty M4 shapes, one of them a short to the memory's supply
+straps. Requirement on the delivered link memory: on M4, no metal other than
+the 92 pins within 0.300 um of the pin edge (the block's vias, patches and
+wires occupy that strip up to 0.072 um in, 0.144 um with spacing), and the
+block's M4 of a pin's net lying beside that pin in the outermost 0.024 um of
+the outline connects to the pin alone. ``make link-macro-check`` exits
+non-zero on this layout by design; ``make link-macro-check-fail`` shows the
+check failing on a planted VIA45 on the first VSS strap 0.132 um inside the
+pin edge (``tests/cases/link_macro_via.def``) and passing on a case with only
+legal shapes (``tests/cases/link_macro_legal.def``).
+
+Link memory: the kit's abstract as delivered (R5-1, open)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No connection to the rotated macro's pins is legal against the kit's abstract
+as delivered; three escapes were tried on this layout's global route (record:
+runs/link-macro-escape.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - escape
+     - against the kit abstract (``make link-macro-check``)
+     - router's rules (``drt::check_drc``, the kit abstract)
+     - kit deck (``asap7.lydrc``)
+   * - router's own pin access
+     - own-net M4 inside the obstruction on every pin
+     - 196 violations, 92 shorts with the obstruction
+     - not run
+   * - VIA45 centred 12 nm outside the pin edge, M4 enclosure abutting the pin
+     - 0 faults, 59 counted apart (kit-pin spacing)
+     - 636 markers: 276 Short (enclosure touches the obstruction beside the
+       pin), 276 Rect Only (pin and enclosure form a T), 59 Metal Spacing
+       (pin and strap), 24 Lef58Enclosure, 1 Lef58EolKeepOut
+     - clean
+   * - via whose M4 (24 x 84 nm) continues the pin outward, cut 1 nm inside
+       the pin edge
+     - 0 faults (trial case and 7 pins of the layout)
+     - clean but RightWayOnGridOnly on the wrong-way M4
+     - M4.W.5 (M4 at least 44 nm across vertical edges) on every escape
+
+The third is the best figure: it puts no metal but the pin on the memory's M4
+and keeps the router's rules, and what limits it is the deck's wrong-way M4
+width, which the rotated memory's own pin (24 nm across) breaks as well. A
+connection passing all three needs a memory whose pins, once the macro is
+rotated, are M4 at least 44 nm across or lie on M5, or a die tall enough to
+place the macro unrotated (166.6 um against 132.57 um). Release 1.2 keeps the
+access and the requirement below.
 
 Count-bank memory: read/write collision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -277,15 +277,17 @@ east bank pair stands 15.08 um west of it, where release 1.0 placed it. The inta
 crossbar sit in the west third by their pins, the link manager against the link
 macro's pin edge, and the victim selector in the east by the victim pins.
 
-The link macro is the kit's abstract as delivered (R5-1). Rotated, its pins are
-24 nm M4 squares on a horizontal edge inside its own M4 obstruction, so an M4
-approach would run wrong-way and the router's own access shorts to the
-obstruction. Each pin is reached by a VIA45 centred 12 nm outside the pin edge:
-its M4 enclosure abuts the pin from outside, its M5 landing reaches 11 nm over
-the memory. Detailed routing takes a routing view of the macro whose pins are
-those via shapes (``flow/derive_views.py``), and ``flow/link_escape.tcl`` puts
-the kit's abstract back and draws the vias after each detailed route
-(``integration.rst``, "Link memory: abstract").
+The kit's abstract of the link macro cannot be routed legally once rotated: its
+pins are 24 nm M4 squares on a horizontal edge inside its own M4 obstruction,
+with its M4 power straps 24 nm from them. The router's own access shorts to the
+obstruction; a via outside the pin edge breaks the router's rules (a T with the
+pin, touching the obstruction); an escape that continues the pin's 24 nm width
+breaks the deck's 44 nm M4 width across vertical edges, as the rotated pin
+itself does (R5-1, runs/link-macro-escape.rst). The layout therefore uses a
+derived abstract (``flow/derive_views.py``) whose M4 straps and obstruction
+start 0.3 um inside the pin edge, so that a via from M5 lands on each pin. The
+memory delivered for the chip must keep that edge free; ``integration.rst``
+says so.
 
 Spare cells
 ~~~~~~~~~~~

@@ -1,7 +1,6 @@
 # Back half of the layout flow: clock tree, routing, fill, GDS, ECO and hand-off views; included by the top Makefile.
 
-# backend.tcl sources flow/link_escape.tcl, whose routing view of the link macro every detailed route takes
-BACKEND_COMMON := $(call hashed,flow/backend.tcl flow/link_escape.tcl) $(PNR_COMMON) $(ROUTE_LINK_LEF)
+BACKEND_COMMON := $(call hashed,flow/backend.tcl) $(PNR_COMMON)
 
 # typical corner, for the hand-off Liberty only
 LIBS_TT_LVT := $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz \

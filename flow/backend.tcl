@@ -1,7 +1,5 @@
 # Set-up shared by the stages from clock tree to ECO: views, modes and corners, reports.
 
-source flow/link_escape.tcl
-
 # Sign-off times four modes at SS, TT and FF. The stages time func and shift at SS and FF in
 # one session, so that each repair sees them all: capture and mbist keep func's exceptions,
 # while shift drops those on the clock crossings and resets and times ring_clk against clk.
@@ -240,15 +238,12 @@ proc repair_routed {stage {edit_script ""} {hold_margin 0}} {
   puts "$stage: [dict size $touched_cells] cells new, resized or moved; $rerouted nets routed anew"
 
   global_route -end_incremental
-  # the link macro on its routing view, and its escape vias drawn again after the route (R5-1)
-  link_escape_swap_in
   detailed_route -output_drc $::pnr_dir/reports/${stage}_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
   puts "$stage: $violations router violations"
   if {$violations} {
     stop_stage $stage "$violations router violations"
   }
-  link_escape_swap_out
 }
 
 # Database, DEF, netlist without fill and taps, func-mode constraints and parasitics of a routed

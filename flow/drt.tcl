@@ -15,16 +15,12 @@ if {![grt::have_routes]} {
 
 set report_dir $pnr_dir/reports
 file mkdir $report_dir
-# The link macro is routed on its routing view and its pins reached by vias outside the pin edge
-# (flow/link_escape.tcl, R5-1).
-link_escape_swap_in
 detailed_route -output_drc $report_dir/8_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "8_route: $violations router violations, listed in $report_dir/8_route_drc.rpt"
 if {$violations} {
   stop_stage 8_route "$violations router violations"
 }
-link_escape_swap_out
 
 # The database keeps the router's patches only if written ahead of extraction.
 write_stage 8_route

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Routed shapes near the link macro against the kit's own abstract of it (R4-8, R5-1).
 
-The layout holds the link macro as the kit's abstract delivers it (M4 obstruction over the whole
-outline, 24 nm M4 pins at the edge, M4 VDD/VSS straps from 0.048 um); each pin is reached by a
-VIA45 outside the pin edge (flow/link_escape.tcl). This check places the kit abstract's
+The layout is routed against a derived abstract (flow/derive_views.py: M4 straps and M4
+obstruction 0.300 um off the pin edge); the kit's abstract keeps its M4 obstruction over the whole
+outline and its straps 0.048 um from that edge (R5-1: no connection is legal against it,
+runs/link-macro-escape.rst). This check places the kit abstract's
 obstructions and pin shapes (signal pins and the VDD/VSS straps) by the macro's placement in the
 DEF (orientation turned, then the turned outline's lower-left corner on the location, as DEF
 places a component) and measures every routed shape on the same layer (signal wires at their

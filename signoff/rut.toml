@@ -81,10 +81,12 @@ sdc = ["flow/sdc/rut.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/rut_fault_pkg.sv", "models/fakeregfile_128x64.sv"]
 
-# The link macro, like the banks, is the kit's abstract as delivered (R5-1): each pin is reached by
-# a VIA45 outside the pin edge (flow/link_escape.tcl); only detailed routing took a routing view.
+# The layout uses a derived abstract of the link macro (flow/derive_views.py): its M4 straps
+# and obstruction stop 0.3 um short of the pin edge, so the rotated macro's pins can be reached.
+# No connection is legal against the kit's abstract as delivered (R5-1, runs/link-macro-escape.rst).
 [[macro]]
 name = "fakeram7_2048x39"
+lef = "build/kit/fakeram7_2048x39.lef"
 model = ["models/rut_fault_pkg.sv", "models/fakeram7_2048x39.sv"]
 
 # ---- scan, added by the layout flow

@@ -37,17 +37,15 @@ LIBS_FF_SLVT := $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_2048x39.lib
-# The link macro's abstract is the kit's as delivered (R5-1); detailed routing alone takes a
-# derived routing view of it (flow/derive_views.py, made by the top Makefile; flow/drt.tcl).
+# The link macro's abstract is a derived copy (flow/derive_views.py), made by the top Makefile.
 KIT_LINK_LEF := $(LEF_DIR)/fakeram7_2048x39.lef
-LINK_LEF := $(KIT_LINK_LEF)
-ROUTE_LINK_LEF := build/kit/fakeram7_2048x39_route.lef
+LINK_LEF := build/kit/fakeram7_2048x39.lef
 MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LINK_LEF)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 export PLATFORM_DIR THREADS
-export LIBS_SS_LVT LIBS_SS_SLVT LIBS_FF_LVT LIBS_FF_SLVT MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS ROUTE_LINK_LEF
+export LIBS_SS_LVT LIBS_SS_SLVT LIBS_FF_LVT LIBS_FF_SLVT MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS
 
 # The clock-tree builder's own bounds on skew and clock slew (ps); without them it spends skew on
 # timing, and setup after the tree fell from 118 to 66 ps.
