@@ -30,6 +30,7 @@ include scripts/dft.mk
 include scripts/spares.mk
 include scripts/macro.mk
 include scripts/testdoc.mk
+include scripts/pinmap.mk
 
 # derived abstract of the link macro
 $(LINK_LEF): $(call hashed,flow/derive_views.py)
@@ -70,7 +71,7 @@ signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
 # CI: the checks of every landing, each step's log in build/ci
 CI_STEPS ?= model-test bench-seeds unit-benches bench-collision signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early \
   spares-check-fail link-macro-check-fail abstract-check-fail test-doc test-doc-fail chain-polarity-fail scan-scope-test \
-  boundary-check boundary-check-fail
+  boundary-check boundary-check-fail pin-map-doc pin-map-check-fail pin-map-floorplan-fail
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
@@ -91,9 +92,10 @@ pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/4_place.odb
 scan_stitch: $(PNR_DIR)/5_scan_stitch.odb
 
-$(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/rut.v $(call hashed,flow/floorplan.tcl $(SDC)) $(PNR_COMMON)
+# the floorplan places every pin from the committed pin map (R5-2, scripts/pinmap.mk)
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/rut.v $(call hashed,flow/floorplan.tcl $(SDC) $(PIN_MAP) scripts/pin_map.py) $(PNR_COMMON)
 	@mkdir -p $(PNR_DIR)
-	$(call pnr_stage,1_floorplan,floorplan)
+	PIN_MAP=$(PIN_MAP) PYTHON=$(PYTHON) $(call pnr_stage,1_floorplan,floorplan)
 	@grep -h "^floorplan: die" $(PNR_DIR)/1_floorplan.log
 
 $(PNR_DIR)/2_scan_swap.odb: $(PNR_DIR)/1_floorplan.odb $(call hashed,flow/scan_swap.tcl)

@@ -276,6 +276,9 @@ leave on M1 to M4 (review R4-1); the rows stop 1.08 um short of it, and the
 east bank pair stands 15.08 um west of it, where release 1.0 placed it. The intake and
 crossbar sit in the west third by their pins, the link manager against the link
 macro's pin edge, and the victim selector in the east by the victim pins.
+Every pin stands where the committed pin map ``flow/pin_map.toml`` puts it, in
+the intake's port order on the west edge and between the M5 strap pairs on the
+south edge ("Integration notes", "Pins and layers"; review R5-2).
 
 The kit's abstract of the link macro cannot be routed legally once rotated: its
 pins are 24 nm M4 squares on a horizontal edge inside its own M4 obstruction,

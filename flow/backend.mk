@@ -138,3 +138,13 @@ handoff-views: handoff
 	cp $(HANDOFF_DIR)/MANIFEST.sha256 handoff/MANIFEST.sha256
 	@echo "handoff-views: handoff/ holds the views of $(FINAL_STAGE) at commit $$(git rev-parse --short HEAD)"
 
+
+# Worst setup and hold slack from and to each pin-map group on the final layout (R5-2), in the
+# stages' scenes; no prerequisites, so it never rebuilds a layout (a missing database fails).
+PORT_SLACK_STAGE ?= $(FINAL_STAGE)
+.PHONY: port-slack
+port-slack:
+	@mkdir -p $(PNR_DIR)/reports
+	PORT_SLACK_STAGE=$(PORT_SLACK_STAGE) PORT_SLACK_OUT=$(PNR_DIR)/reports/port_slack.txt PIN_MAP=$(PIN_MAP) PYTHON=$(PYTHON) \
+	  $(PNR_CMD) -log $(PNR_DIR)/port_slack.log flow/port_slack.tcl > /dev/null || (tail -20 $(PNR_DIR)/port_slack.log; exit 1)
+	@grep -v "^#" $(PNR_DIR)/reports/port_slack.txt

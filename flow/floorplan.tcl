@@ -299,27 +299,73 @@ if {$reached < $utilisation_low || $reached > $utilisation_high} {
     [expr {100 * $reached}] [expr {100 * $utilisation_low}] [expr {100 * $utilisation_high}]]
 }
 
-# pins: decrement and insert west, victim east under the keep-out, the rest south beside the link macro
+# pins: every signal port where the committed pin map puts it (flow/pin_map.toml, R5-2), fixed, so
+# that no later step and no re-layout moves one; no free pin placement. The map is read through
+# scripts/pin_map.py, which also checks its grid, stretches and spacing.
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
-set west_ports [get_ports {dec_* ins_*}]
-set east_ports [get_ports vic_*]
-set south_ports {}
-foreach port [get_ports *] {
-  if {$port ni $west_ports && $port ni $east_ports && [get_full_name $port] ne "clk"} {
-    lappend south_ports $port
-  }
+set pin_map [expr {[info exists ::env(PIN_MAP)] ? $::env(PIN_MAP) : "flow/pin_map.toml"}]
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+if {[catch {exec $python scripts/pin_map.py tcl --map $pin_map} map_text]} {
+  error "floorplan: pin map $pin_map unreadable: $map_text"
 }
+set mapped [dict create]
+foreach line [split $map_text \n] {
+  if {[llength $line] != 8} {
+    error "floorplan: pin map line not understood: $line"
+  }
+  dict set mapped [lindex $line 0] [lrange $line 1 end]
+}
+# the map and the netlist name the same ports
+set design_ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
+set unmapped [lmap name $design_ports { if {[dict exists $mapped $name]} continue; set name }]
+set unknown [lmap name [dict keys $mapped] { if {$name in $design_ports} continue; set name }]
+if {[llength $unmapped] || [llength $unknown]} {
+  error "floorplan: pin map $pin_map: netlist ports not in the map [llength $unmapped] ([lrange $unmapped 0 7]),\
+    map ports not in the netlist [llength $unknown] ([lrange $unknown 0 7])"
+}
+# The stretches this floorplan leaves for pins: the victim group between the link macro's top and the
+# keep-out, the south pins west of the link macro; the map must stay inside them.
 set east_low [expr {[lindex $link_box 3] + 2.0}]
 set east_high [expr {[lindex $keepout_box 1] - 2.0}]
 set south_high [expr {[lindex $link_box 0] - 1.0}]
 set south_low [expr {max(2.0, $south_high - 32.0)}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:$east_low-$east_high
-set_io_pin_constraint -pin_names [lmap port $south_ports { get_full_name $port }] -region bottom:$south_low-$south_high
-place_pin -pin_name clk -layer M5 -location [list [expr {($south_low + $south_high) / 2.0}] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5
+set stretch [dict create west [list $core_margin [expr {$die_height - $core_margin}]] \
+  east [list $east_low $east_high] south [list $south_low $south_high]]
+set placed 0
+dict for {name entry} $mapped {
+  lassign $entry group edge layer x y w h
+  set along [expr {$edge eq "south" ? $x : $y}]
+  lassign [dict get $stretch $edge] low high
+  if {$along < $low - 0.0005 || $along > $high + 0.0005} {
+    error [format "floorplan: pin %s (%s) at %.3f um is outside the %s stretch %.3f to %.3f um" $name $group $along $edge $low $high]
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $w $h] -force_to_die_boundary
+  incr placed
+}
+# each pin where the map puts it, to the database unit, fixed, on the map's layer
+set wrong {}
+dict for {name entry} $mapped {
+  lassign $entry group edge layer x y w h
+  set want [list [dbu [expr {$x - $w / 2.0}]] [dbu [expr {$y - $h / 2.0}]] [dbu [expr {$x + $w / 2.0}]] [dbu [expr {$y + $h / 2.0}]]]
+  set bpins [[$block findBTerm $name] getBPins]
+  set boxes [concat {*}[lmap bpin $bpins { $bpin getBoxes }]]
+  if {[llength $bpins] != 1 || [llength $boxes] != 1} {
+    lappend wrong "$name has [llength $bpins] pins and [llength $boxes] shapes"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set got [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set status [[lindex $bpins 0] getPlacementStatus]
+  if {[[$box getTechLayer] getName] ne $layer || $got ne $want || $status ne "FIRM"} {
+    lappend wrong "$name on [[$box getTechLayer] getName] at $got ($status), the map wants $layer at $want"
+  }
+}
+if {[llength $wrong]} {
+  error "floorplan: [llength $wrong] pins not where the map puts them: [lrange $wrong 0 4]"
+}
+puts "floorplan: $placed pins placed from $pin_map, each fixed where the map puts it"
 
 puts [format "floorplan: die %.3f x %.3f um, keep-out %s, link macro %s" $die_width $die_height $keepout_box $link_box]
 write_stage 1_floorplan

@@ -4,11 +4,12 @@ runs them inside `make signoff`: keep-out (cells, pins, every routed M1-M4 wire 
 regular and special nets), ports on their edges and layers, SLVT share, utilisation over the
 core less the keep-out (at the floorplan and of the final layout), macros, scan balance and
 lockup latches against the final cells, the chains traced through the final netlist (R4-7), the
-bump feed points against the configuration and the final straps, the spare-cell clusters (R4-10)
-and the abstract's keep-out hole and pin-access channels (R4-1, R5-5). The link macro against the
-kit's own abstract (make link-macro-check) is not among them: it fails by the open item R5-1.
-Writes one JSON of figures and verdicts and a log; exits 1 if any check fails, and a check that
-can't run (missing file, unread statement, error) fails.
+bump feed points against the configuration and the final straps, the spare-cell clusters (R4-10),
+the abstract's keep-out hole and pin-access channels (R4-1, R5-5) and every signal pin of the DEF
+and the abstract against the pin map (flow/pin_map.toml, R5-2). The link macro against the kit's
+own abstract (make link-macro-check) is not among them: it fails by the open item R5-1. Writes one
+JSON of figures and verdicts and a log; exits 1 if any check fails, and a check that can't run
+(missing file, unread statement, error) fails.
 
     scripts/check_final.py --def build/pnr/9_final.def --floorplan build/pnr/2_scan_swap.def \\
       --chains build/pnr/scan_chains.txt --config signoff/rut.toml --feed build/pnr/power_sources.toml \\
@@ -27,6 +28,7 @@ import traceback
 
 import check_abstract
 import check_keepout
+import check_pin_map
 import check_macros
 import check_ports
 import check_power_sources
@@ -38,7 +40,7 @@ import check_vt
 from layout_model import Layout, Library, print_result, result
 
 CHECKS = ("keepout", "ports", "vt", "utilisation_floorplan", "utilisation_final", "macros", "scan", "scan_netlist",
-          "power_sources", "spares", "abstract")
+          "power_sources", "spares", "abstract", "pin_map")
 
 
 def sha256(path):
@@ -58,6 +60,7 @@ def main():
     parser.add_argument("--feed", required=True, help="feed points that the grid stage wrote")
     parser.add_argument("--netlist", required=True, help="final netlist, for the chains traced through it")
     parser.add_argument("--lef", required=True, help="abstract of the block (hand-off view)")
+    parser.add_argument("--pin-map", default="flow/pin_map.toml", help="committed pin map (R5-2)")
     parser.add_argument("--json", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--target", type=float, default=54.0, help="utilisation at the floorplan, percent")
@@ -71,7 +74,8 @@ def main():
     started = time.time()
     log = io.StringIO()
     inputs = {"def": args.def_file, "floorplan": args.floorplan, "chains": args.chains,
-              "config": args.config, "feed": args.feed, "netlist": args.netlist, "lef": args.lef}
+              "config": args.config, "feed": args.feed, "netlist": args.netlist, "lef": args.lef,
+              "pin_map": args.pin_map}
     missing = [f"{key} file {path} is missing" for key, path in inputs.items() if not os.path.isfile(path)]
     outcomes = {}
     library = Library()
@@ -97,6 +101,8 @@ def main():
             args.config, args.feed, layout_of(args.def_file))),
         "spares": (["def"], lambda: check_spares.run(layout_of(args.def_file))),
         "abstract": (["lef", "def"], lambda: check_abstract.run(args.lef, layout=layout_of(args.def_file))),
+        "pin_map": (["pin_map", "def", "lef"], lambda: check_pin_map.run(
+            args.pin_map, args.def_file, args.lef, layout=layout_of(args.def_file))),
     }
     for name in CHECKS:
         needs, step = steps[name]
@@ -159,6 +165,9 @@ def main():
             "spare_tie_offs": figure("spares", "tie_offs"),
             "spare_max_distance_um": figure("spares", "max_distance_um"),
             "abstract_keepout_um": figure("abstract", "keepout_um"),
+            "pin_map_def_pins": figure("pin_map", "def_signal_pins"),
+            "pin_map_lef_pins": figure("pin_map", "lef_signal_pins"),
+            "pin_map_faults": figure("pin_map", "fault_count"),
         },
         "checks": outcomes,
         "seconds": round(time.time() - started, 1),

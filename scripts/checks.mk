@@ -13,6 +13,7 @@ checks: $(PNR_DIR)/5_scan_stitch.odb
 	$(CHECK)scan.py $(PNR_DIR)/scan_chains.txt
 	$(CHECK)power_sources.py signoff/rut.toml $(PNR_DIR)/power_sources.toml
 	$(CHECK)spares.py $(PNR_DIR)/5_scan_stitch.def
+	$(CHECK)pin_map.py --def $(PNR_DIR)/5_scan_stitch.def
 
 # every own check on the final routed layout and its chain file, from the signoff recipe; no
 # prerequisites, so that it never rebuilds a layout: a missing input fails in the script

@@ -100,7 +100,8 @@ def keepout_m3(path):
 
 def port_off_edge(path, name="dec_valid[0]"):
     text = read(path)
-    pattern = re.compile(r"(^\s*-\s+%s\s+\+\s*NET.*?\+\s*PLACED\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))" % re.escape(name), re.M | re.S)
+    # the pin map (R5-2) places every pin FIXED; release 1.1's placer left them PLACED
+    pattern = re.compile(r"(^\s*-\s+%s\s+\+\s*NET.*?\+\s*(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))" % re.escape(name), re.M | re.S)
     match = pattern.search(text)
     if not match:
         fail(f"no placed pin {name}")
