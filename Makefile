@@ -56,7 +56,8 @@ signoff-function:
 	$(SIGNOFF_CMD) signoff/rut.toml --only lock,design,bench,mutants --out build/signoff/rut.function
 
 # the whole sign-off: layout to GDS and hand-off views, every check of the command, then the chain
-# flush, its polarity cross-check (R5-4) and the own checks on the final layout (R3-11); the
+# flush, its polarity cross-check (R5-4), the own checks on the final layout (R3-11) and the timing
+# models against flat timing of the routed netlist (R5-3); the
 # flush's netlist must come from the layout the command judged, so an edit of the flow during
 # the run (which would rebuild the layout for the flush) fails it
 signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
@@ -65,6 +66,7 @@ signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
 	  $(MAKE) --no-print-directory chain-flush CHAIN_FLUSH_STAGE=$(FINAL_STAGE) || status=1; \
 	  $(MAKE) --no-print-directory chain-polarity CHAIN_FLUSH_STAGE=$(FINAL_STAGE) || status=1; \
 	  $(MAKE) --no-print-directory checks-final || status=1; \
+	  $(MAKE) --no-print-directory port-slack-flat model-compare || status=1; \
 	  sha256sum --quiet -c build/signoff-layout.sha256 || { echo "signoff: the layout changed during the run"; status=1; }; \
 	  exit $$status
 

@@ -14,9 +14,12 @@ failed. The fourth group (R4-1 to R4-10) came from a read-only review of the
 release 1.0 hand-off (README, run records, handoff/, test and integration
 notes, sign-off configuration, constraints, pictures) for what an integrator
 and a test engineer could not use as delivered; each needed a check, test or
-run that shows it on release 1.0 and passes after the fix. A finding is closed
-when the named test or run passes on the current design; the state column says
-where it stands and which run showed it.
+run that shows it on release 1.0 and passes after the fix. The fifth group
+(R5-1 to R5-6) came from a read-only review of the release 1.1 hand-off for what
+a chip team could not integrate as delivered (link memory, pin map, timing
+models), with the same rule. A finding is closed when the named test or run
+passes on the current design; the state column says where it stands and which
+run showed it.
 
 .. list-table::
    :header-rows: 1
@@ -551,3 +554,128 @@ where it stands and which run showed it.
      - closed: the whole sign-off on the layout of 3325473 (SIGNOFF PASS, checks-final 11 of 11): 47 clusters, 658 cells (0.89% of 74,332 logic cells),
        1,269 of 1,269 inputs tied, largest distance 19.68 um; spare fault caught;
        every sign-off check passes with them
+   * - R5-1
+     - The layout is routed against a derived link-macro abstract (M4 straps
+       and obstruction 0.300 um inside the pin edge); against the kit's own
+       ``fakeram7_2048x39`` abstract ``make link-macro-check`` counts 212
+       faulty M4 shapes on release 1.1 (38 overlaps, 1 short to a strap, 157
+       own-net overhangs), which only the chip's merge with the memory would
+       show.
+     - high
+     - Three escapes tried against the kit abstract as delivered
+       (runs/link-macro-escape.rst): the router's own access (196 router
+       violations, 92 shorts); a VIA45 12 nm outside the pin edge, its M4
+       enclosure abutting the pin (0 faults in the kit check, but 276 Short
+       and 276 Rect Only in the router's rules and ``M4.AUX.3`` in sign-off's
+       drc, pin and enclosure forming a T); a via whose 24 nm M4 continues
+       the pin (kit check and router's rules clean, ``M4.W.5`` in the deck:
+       M4 at least 44 nm across). No M4 shape that meets the pin can be both
+       44 nm across and a rectangle clear of the obstruction beside the pin,
+       so the release keeps the 1.1 access and its requirement on the memory.
+       ``scripts/check_link_macro.py`` counts apart, with the rule stated, a
+       pin's own shape that is no closer to a strap than the kit's pin.
+     - ``make link-macro-check`` on the release layout; ``make
+       link-macro-check-fail`` (planted strap via and the 1.1 pin via fail,
+       the three escapes pass); the trials' signoff, router-rule and deck runs
+     - open: best figure the third escape (0 faults against the kit abstract,
+       router's rules clean but RightWayOnGridOnly, ``M4.W.5`` on each of 92
+       escapes, as on the rotated pin itself); limited by the deck's wrong-way
+       M4 width; requirement on the chip's link memory unchanged from 1.1
+       (no M4 but the pins within 0.300 um of the pin edge). Lifted by a
+       memory whose rotated pins are 44 nm across or on M5, or a die tall
+       enough for the macro unrotated. Release layout: R5_1_FIGURE
+   * - R5-2
+     - ``place_pins`` set every dec_* and ins_* pin by wire length: port bits
+       interleaved (dec_data[61,59,60,62,63] beside port 0 and 1 controls),
+       ins_data spread over 0.77 to 86.6 um, and every re-layout moved them,
+       while the map engines' wiring needs each port contiguous, in bit order
+       and fixed.
+     - medium
+     - ``flow/pin_map.toml``, written by hand: 16 groups, 219 pins; west M4
+       decrement ports 0 to 3 then insert, south to north in the intake's slot
+       order; east M4 victim request then answer between the link macro and
+       the keep-out; south M5 scan in, scan out, test controls with clk and
+       rst_n, TAP, ring, each group between two M5 strap pairs; every second
+       track (0.096 um), bits ascending with the coordinate. The floorplan
+       places every pin from it, FIXED, and stops on a port mismatch; the pin
+       table of doc/integration.rst is generated from it and checked.
+     - ``scripts/check_pin_map.py`` in ``make checks`` and checks-final (DEF
+       and abstract against the map to 1 dbu); ``make pin-map-check-fail`` (9
+       planted cases: swapped pair, pin on the wrong layer, release 1.1 pins,
+       ...), ``make pin-map-floorplan-fail``, ``make pin-map-doc``
+     - R5_2_STATE
+   * - R5-3
+     - The boundary SDCs were paired with func-mode models: in shift
+       ``scan_en`` had no arc (its 4,000 ps budget to 13,545 SE pins checked
+       by nothing), ``rst_n`` kept func's arc to the synchroniser, and nothing
+       compared the pair's port slacks with sign-off's flat timing.
+     - medium
+     - One model a mode and corner, ``rut_MODE_CORNER.lib`` from
+       ``flow/models.tcl`` (one corner a session, SDC without
+       ``set_driving_cell``), paired by name with ``rut_MODE_boundary.sdc``;
+       shift adds the ``scan_en`` arcs and reset arcs to every register,
+       capture its reset arcs, mbist equals func. Convention: budgets count
+       from the block's register clock, carried in the models'
+       ``min/max_clock_tree_path`` with ideal clocks in the boundary SDC
+       (sta 3.1.0 counts them so; propagated on the model, the check counts
+       from the pin, which the boundary check refuses).
+       ``scripts/boundary_check.tcl`` fails on a port the SDC times that the
+       model gives no arc, and compares every port's setup and hold slack with
+       flat timing of the routed netlist with SPEF
+       (``scripts/port_slack_flat.tcl``) within the reference pin's late-early
+       spread plus 5 ps.
+     - ``make boundary-check`` (12 pairs), ``make boundary-check-fail`` (func
+       model with the shift SDC fails on ``scan_en``), ``make port-slack-flat
+       model-compare`` in ``make signoff``, ``make model-compare-fail`` (a
+       model shifted by 50 ps, a missing port, an unparsed line, a missing
+       file); [[rebuilt]] over the 12 models
+     - R5_3_STATE
+   * - R5-4
+     - doc/test.rst and R4-2 say the chain polarity rule is checked against
+       the chain flush's traced inversion with ``scripts/test_doc.py
+       --flush-svh``, but no target, CI step or sign-off entry ran it.
+     - low
+     - ``make chain-polarity`` runs the cross-check on the layout's chain file
+       against the flush's parameters, which now name their netlist; it
+       refuses parameters of another or an edited netlist, or older than it,
+       and fails on any chain whose polarity or length differs. ``make
+       signoff`` runs it after the chain flush.
+     - ``make chain-polarity-fail`` (in CI): chain 3's traced inversion
+       flipped fails, parameters without a named netlist fail
+     - R5_4_STATE
+   * - R5-5
+     - handoff/rut.lef's M4 and M5 obstructions covered all 219 signal pin
+       shapes; chip routers differ on whether such a pin is accessible.
+     - low
+     - ``flow/abstract_cut.py`` cuts each signal pin's access channel out of
+       the obstruction on its layer: the pin grown by 0.072 um (the M4/M5
+       spacing to a wide obstruction) on its three inner sides, 0.156 um deep
+       from the die edge, 0.168 um wide; the block's metal inside a channel
+       off the pin's track stays obstruction at its drawn size; the keep-out
+       hole of R4-1 is kept. ``scripts/check_abstract.py`` fails on an
+       obstruction over a pin or its channel, and with the routed DEF on
+       block metal the abstract shows free.
+     - ``make abstract-check``, in checks-final; ``make abstract-check-fail``
+       (the 1.1 abstract fails with 219 channel faults, an abstract with two
+       obstructions in channels fails with 2, a wire hidden in a channel
+       fails)
+     - R5_5_STATE
+   * - R5-6
+     - flow/spares.tcl called the spare cells dont_touch (only their tie nets
+       are); runs/release-1.1.rst named ``klayout -v`` (0.30.8) as the GDS
+       writer, which is the Python module (0.30.12); runs/runs.rst called its
+       slacks pre-CTS ideal-clock figures and three rows linked to an excerpt
+       that holds only the latest run; doc/plan.rst said the outline is
+       computed from the synthesized area, though it is frozen.
+     - low
+     - Comment and plan: spares held by FIRM placement, no timing path and
+       dont_touch tie nets; scripts/release_record.py takes the writer's
+       version from gds.py's log and fails if the two GDS logs disagree, and
+       the 1.1 record is corrected with its reason; runs.rst's header names
+       each slack source and every row carries its own figures (or "not
+       recorded"); plan states the frozen outline.
+     - ``make gds-compare`` on the 1.1 DEF (KLayout 0.30.12, digest equal to
+       the 1.1 manifest, XOR 0 on 44 layers); ``git grep`` for the four
+       statements
+     - closed: text corrected; first record by the new generator is
+       runs/release-1.2.rst

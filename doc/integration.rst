@@ -52,11 +52,13 @@ only the abstract, the Liberty views and the per-mode SDC, into
        whole outline but the keep-out (M1 to M4, implants) and the signal
        pins' access channels ("Keep-out" below)
      - ``make views`` (``flow/views.tcl``, ``flow/abstract_cut.py``)
-   * - ``rut_ss.lib``, ``rut_tt.lib``, ``rut_ff.lib``
-     - timing models of mode ``func`` with the built tree, one corner a session
+   * - ``rut_MODE_ss.lib``, ``rut_MODE_tt.lib``, ``rut_MODE_ff.lib`` (MODE
+       ``func``, ``shift``, ``capture``, ``mbist``)
+     - timing models of each mode with the built tree, one corner a session
        (a fast view written beside slow libraries would carry slow delays),
-       without the SDC's input drivers (the chip adds its own)
-     - ``make views``
+       without the SDC's input drivers (the chip adds its own); each pairs with
+       ``rut_MODE_boundary.sdc`` ("Port budgets", "Timing models")
+     - ``make models`` (``flow/models.tcl``)
    * - ``rut.scan_chains.txt``
      - order of the 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each
        chain's length, tree of each element, lockup latches named
@@ -76,8 +78,9 @@ and the manifest are also committed under ``handoff/`` by ``make
 handoff-views``; sign-off's ``rebuilt`` check shows each equal to the one built
 from the checkout (``[[rebuilt]]`` in ``signoff/rut.toml``).
 
-The test modes (``shift``, ``capture``) exist only in the per-mode SDC: the
-Liberty views model mission timing (mode ``func``, which ``mbist`` equals).
+Each mode has its own timing model: ``shift`` times ``scan_en`` and the three
+resets as data into every register, ``capture`` drives the registers' resets
+from the pins; ``mbist`` reads func's SDC, so its model equals func's.
 
 Clocks
 ------
@@ -511,6 +514,110 @@ one, so the block's side of each budget is a single cell and its wire. The
 exceptions are the resets (synchroniser, and the test-mode bypass multiplexer),
 ``test_mode`` (those multiplexers) and ``scan_en`` (the scan multiplexer of
 every flop and the clock gates' test enable, through a buffer tree).
+
+Timing models
+~~~~~~~~~~~~~
+
+Pair each boundary SDC with the models of its mode: ``rut_MODE_boundary.sdc``
+with ``rut_MODE_ss.lib``, ``rut_MODE_tt.lib``, ``rut_MODE_ff.lib``. The models
+are ``write_timing_model`` of the routed netlist with SPEF, the mode as
+sign-off reads it after the tree (test controls held, clocks propagated), one
+corner a session, without ``set_driving_cell`` (``flow/models.tcl``). Their
+arcs count from the clock pin and hold the clock insertion; their
+``min_clock_tree_path`` and ``max_clock_tree_path`` give the early and late
+insertion to the registers.
+
+Convention: a budget counts from the block's register clock. In the flat SDC
+that is the ``-reference_pin``; in the pair it is carried by the model, whose
+``min/max_clock_tree_path`` the timer counts when the clock is ideal, so the
+boundary SDC keeps ideal clocks and the plain budgets (``-max`` B, ``-min``
+0), the same at every corner. What sta 3.1.0 does with a model's clock tree
+paths (release 1.1 views, FF, ``rut_func_boundary.sdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock at the model's pin
+     - input checks
+     - output arcs
+     - ``dec_data[63]`` hold (FF)
+   * - ideal (the pair as delivered)
+     - capture counted ``min_clock_tree_path`` (setup) or
+       ``max_clock_tree_path`` (hold) after the edge ("macro clock tree delay"
+       in the report)
+     - arrival less ``max_clock_tree_path`` (setup) or
+       ``min_clock_tree_path`` (hold)
+     - +54.5 ps
+   * - propagated (a chip after its tree)
+     - no clock tree path; the check counts from the edge at the pin
+     - the arc from the pin, insertion included
+     - -114.4 ps against ``-min 0`` at the pin
+   * - either, ``set_max_delay -ignore_clock_latency`` (reset ports in
+       ``func``, ``capture``, ``mbist``)
+     - no clock tree path: the model's setup arc keeps the register's
+       insertion, which the flat timing ignores, so the model shows that much
+       more slack (``rst_n``, SS: 1,367.9 against 1,069.1 ps)
+     - none
+     - none
+
+So: at a chip with propagated clocks the models stand as delivered (the chip's
+tree balances its registers to the block's ``max/min_clock_tree_path``), and
+the budgets of this page hold against the chip's own clock at the block's
+registers; the boundary SDC with propagated clocks is wrong by the insertion,
+and ``make boundary-check`` refuses it.
+
+Checks, on the models of this build or the committed ones
+(``scripts/boundary_check.tcl``):
+
+- ``make boundary-check``: each mode's SDC with its model at each corner
+  alone; fails on a port the SDC times (external delay or ``set_max_delay``,
+  not held by case analysis) that has no arc in the model, on any negative
+  port slack, and on the SDC faults listed in the script. The release 1.1
+  pair (func model ``rut_ss.lib`` with ``rut_shift_boundary.sdc``) fails:
+  ``input scan_en`` has no arc; ``test_mode`` is held at 1 by case analysis in
+  shift and needs none. ``ins_data[0]``, ``ins_data[1]`` (unread, sign-off's
+  ``[[allow]] unread_input``) have a budget and no arc.
+- ``make port-slack-flat`` then ``make model-compare``: each port's worst
+  setup and hold slack (paths from an input, to an output), model with the
+  boundary SDC against flat timing of the routed netlist with SPEF and the
+  flat SDC, per mode and corner, with the flat session's ``BUFx2_ASAP7_75t_L``
+  on every input on both sides. Allowance per port: the late-early spread S of
+  the flat SDC's reference pin (the flat takes its late arrival for setup,
+  its early one for hold; the model its clock tree paths) plus 5 ps for table
+  interpolation and the clock-pin slew; for the reset ports under
+  ``-ignore_clock_latency``, S + 5 ps about the clock's mean insertion. Fails
+  beyond it, and on a port, a check or a file missing on either side.
+
+Reference spread S of the flat SDC (late less early arrival at its reference
+pin) and the comparison's least margin, release 1.1 layout (``make
+port-slack-flat model-compare``; worst slacks per mode and corner in the
+excerpt that ``make model-excerpt`` writes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - S ``clk`` / ``ring_clk`` / ``tck``
+     - least margin, func (capture, mbist alike)
+     - least margin, shift
+   * - SS
+     - 41.7 / 36.7 / 24.9 ps
+     - 3.2 ps, ``trst_n`` setup (+142.9 ps, allowed 169.6 +- 29.9)
+     - 2.0 ps, ``scan_en`` hold (+39.8 ps, allowed +- 41.7)
+   * - TT
+     - 30.1 / 26.7 / 18.8 ps
+     - 3.3 ps, ``ins_data[42]`` hold (+31.8 ps, allowed +- 35.1)
+     - 3.3 ps, ``ins_data[42]`` hold
+   * - FF
+     - 23.3 / 20.7 / 15.5 ps
+     - 1.9 ps, ``ins_data[42]`` hold (+26.4 ps, allowed +- 28.3)
+     - 1.9 ps, ``ins_data[42]`` hold
+
+Outputs agree within 0.5 ps of one offset per clock (-2 to -15 ps); the
+inputs carry most of S, the model showing more slack than the flat timing:
+the pair's input hold slack is up to S + 5 ps more optimistic than sign-off's.
+Read the boundary check's input hold slack less S of its corner.
+
 
 TAP budget
 ~~~~~~~~~~
@@ -1036,7 +1143,8 @@ runs/link-macro-escape.rst):
      - 636 markers: 276 Short (enclosure touches the obstruction beside the
        pin), 276 Rect Only (pin and enclosure form a T), 59 Metal Spacing
        (pin and strap), 24 Lef58Enclosure, 1 Lef58EolKeepOut
-     - clean
+     - sign-off's drc, which takes the pins as metal: ``M4.AUX.3`` (M4 may
+       not bend) at the T
    * - via whose M4 (24 x 84 nm) continues the pin outward, cut 1 nm inside
        the pin edge
      - 0 faults (trial case and 7 pins of the layout)

@@ -72,13 +72,13 @@ layout-picture: runs/layout.png
 runs/layout.png: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/picture.tcl)
 	PICTURE_WIRES=1 PICTURE_DEF=$(PNR_DIR)/$(FINAL_STAGE).def PICTURE_PNG=$@ $(PICTURE_CMD) flow/picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1
 
-# hand-off views: abstract, Liberty at each corner, and the constraints of each mode with this tree
+# hand-off views: abstract, the constraints of each mode with this tree, and (flow/boundary.mk,
+# flow/models.mk) the boundary constraints of each mode (R4-5) with a timing model of each mode and
+# corner (R5-3)
 VIEWS_DIR := $(PNR_DIR)/views
-VIEW_FILES := $(VIEWS_DIR)/rut.lef $(foreach corner,ss tt ff,$(VIEWS_DIR)/rut_$(corner).lib) \
-              $(foreach mode,func shift capture mbist,$(VIEWS_DIR)/rut_$(mode).sdc)
-# boundary constraints for the Liberty models (R4-5), one a mode
+VIEW_FILES := $(VIEWS_DIR)/rut.lef $(foreach mode,func shift capture mbist,$(VIEWS_DIR)/rut_$(mode).sdc)
 include flow/boundary.mk
-VIEW_FILES += $(BOUNDARY_SDCS)
+VIEW_FILES += $(BOUNDARY_SDCS) $(MODEL_LIBS)
 view_session = @mkdir -p $(VIEWS_DIR); VIEW=$(1) FINAL_STAGE=$(FINAL_STAGE) \
   $(PNR_CMD) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null || (tail -20 $(VIEWS_DIR)/$(1).log; exit 1)
 
@@ -86,9 +86,6 @@ views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/rut.lef: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl flow/abstract_cut.py) $(BACKEND_COMMON)
 	$(call view_session,lef)
-
-$(VIEWS_DIR)/rut_%.lib: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl $(SDC)) $(BACKEND_COMMON)
-	$(call view_session,lib_$*)
 
 $(VIEWS_DIR)/rut_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl $(SDC)) $(BACKEND_COMMON)
 	$(call view_session,sdc_$*)

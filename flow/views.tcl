@@ -1,4 +1,5 @@
-# Hand-off views of the final layout, one a session (VIEW): lef, lib_ss, lib_tt, lib_ff, or sdc_MODE.
+# Hand-off views of the final layout, one a session (VIEW): lef or sdc_MODE. The timing models, one a
+# mode and corner, come from flow/models.tcl (R5-3).
 
 source flow/common.tcl
 source flow/backend.tcl
@@ -155,44 +156,6 @@ switch -glob $view {
       --tech $::env(TECH_LEF) --shapes $shapes_file --keepout {*}$keepout --keepout-layers {*}$cut_layers]
     puts $cut_log
     puts [format "views: keep-out %.3f %.3f %.3f %.3f left free on %s in the abstract" {*}$keepout $cut_layers]
-  }
-
-  lib_* {
-    # One corner a session: with several loaded, the fast model would take the slow clock-to-output.
-    set corner [string range $view 4 end]
-    set corner_libs [dict create \
-      ss [concat $::env(LIBS_SS_LVT) $::env(LIBS_SS_SLVT)] \
-      tt [concat $::env(LIBS_TT_LVT) $::env(LIBS_TT_SLVT)] \
-      ff [concat $::env(LIBS_FF_LVT) $::env(LIBS_FF_SLVT)]]
-    if {![dict exists $corner_libs $corner]} {
-      error "views: no corner $corner"
-    }
-    foreach lib [concat [dict get $corner_libs $corner] $::env(MACRO_LIBS)] {
-      read_liberty $lib
-    }
-    read_db $pnr_dir/$stage.odb
-    read_spef $pnr_dir/$stage.spef
-
-    # The model would count the SDC's input driver into every arc, the clock's too, and the
-    # integrator adds its own; the SDC is read here without set_driving_cell.
-    set original [open flow/sdc/rut.sdc]
-    set text [read $original]
-    close $original
-    set sdc_copy $views_dir/without_drivers.sdc
-    set copy [open $sdc_copy w]
-    foreach line [split $text \n] {
-      if {![regexp {^\s*set_driving_cell\s} $line]} {
-        puts $copy $line
-      }
-    }
-    close $copy
-
-    set ::clock_tree_built 1
-    set ::SIGNOFF_MODE func
-    set ::FLOW_TEST_FREE 0
-    read_sdc $sdc_copy
-    set_propagated_clock [all_clocks]
-    write_timing_model -library_name rut_$corner -cell_name rut $views_dir/rut_$corner.lib
   }
 
   sdc_* {

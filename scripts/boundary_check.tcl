@@ -1,7 +1,7 @@
-# Boundary SDC check (R4-5): one timing session reads one corner's hand-off Liberty view of rut and one
-# boundary SDC, with nothing else loaded, and fails unless the SDC is read clean and every port is
-# constrained. Run in OpenSTA:
-#   BOUNDARY_LIB=handoff/rut_ss.lib BOUNDARY_SDC=handoff/rut_func_boundary.sdc sta -exit scripts/boundary_check.tcl
+# Boundary SDC check (R4-5, R5-3): one timing session reads one mode's timing model of rut at one corner and
+# the mode's boundary SDC, with nothing else loaded, and fails unless the SDC is read clean, every port is
+# constrained and every timed port has an arc in the model. Run in OpenSTA:
+#   BOUNDARY_LIB=handoff/rut_func_ss.lib BOUNDARY_SDC=handoff/rut_func_boundary.sdc sta -exit scripts/boundary_check.tcl
 # Optional: BOUNDARY_DIR, the folder for the session's wrapper netlist and the SDC as read (default: the
 # current folder). Prints 'boundary-check: PASS ...' or 'boundary-check: FAIL ...' and exits 1 on a failure.
 #
@@ -15,7 +15,16 @@
 #     nor the start of a set_max_delay (the asynchronous resets of the source SDC's modes func, capture, mbist);
 #   - an output port without an output delay;
 #   - a propagated clock (budgets would count from the edge at the pin, not from the block's registers);
-#   - check_setup reporting unconstrained endpoints, clocks missing on registers, multiple clocks or loops.
+#   - an input or output that the SDC times (external delay, set_max_delay from it) and no case analysis
+#     holds, but that has no timing arc in the model (a model of another mode); BOUNDARY_UNREAD names the
+#     inputs sign-off allows unread, which have a budget and no arc;
+#   - check_setup reporting unconstrained endpoints, clocks missing on registers, multiple clocks or loops;
+#   - a negative worst port slack of any clock.
+# Writes every port's worst setup and hold slack to BOUNDARY_DIR/model_SDC_LIB.txt. With BOUNDARY_FLAT (the
+# flat port slacks of scripts/port_slack_flat.tcl), BOUNDARY_MODE and BOUNDARY_CORNER it compares them with
+# the flat timing and fails beyond the allowance stated at the comparison below, on a port or check on one
+# side only, a missing file or an unparsed line (make model-compare); BOUNDARY_DRIVER_LIB then puts the flat
+# session's BUFx2_ASAP7_75t_L on the inputs.
 
 proc fail {why} {
   puts "boundary-check: FAIL $::label: $why"
@@ -169,6 +178,45 @@ if {[llength $unconstrained]} {
   fail "[llength $unconstrained] ports without a constraint: [join [lrange $unconstrained 0 9] {, }][expr {[llength $unconstrained] > 10 ? { ...} : {}}]"
 }
 
+# Every port the mode times has a timing arc in the model (R5-3): a port with an input or output delay, or
+# the start of a set_max_delay, and not held by set_case_analysis, must be the end of some arc of the lib
+# cell, or nothing checks its budget (release 1.1: the func model paired with the shift SDC has no arc on
+# scan_en, whose 4,000 ps budget to its scan-enable pins was then checked by nothing).
+set lib_cell [lindex [get_lib_cells */rut] 0]
+set arc_ends {}
+foreach arc_set [$lib_cell timing_arc_sets] {
+  foreach end [list [$arc_set from] [$arc_set to]] {
+    if {$end ne "NULL"} { dict set arc_ends [get_name $end] 1 }
+  }
+}
+# BOUNDARY_UNREAD: the inputs that sign-off allows unread ([[allow]] unread_input in signoff/rut.toml); they
+# have an input delay and, reaching no register, no arc.
+set unread [expr {[info exists ::env(BOUNDARY_UNREAD)] ? $::env(BOUNDARY_UNREAD) : {}}]
+foreach name $unread {
+  if {![dict exists $ports [regsub {\[\d+\]$} $name {}]]} { fail "BOUNDARY_UNREAD names $name, not a port of the model" }
+}
+set held {}
+set without_arc {}
+foreach pin $port_pins {
+  set name [get_name $pin]
+  set top [sta::get_port_pin_error port [get_ports $name]]
+  set value [sta::pin_case_logic_value $top]
+  if {$value in {0 1}} {
+    dict set held $name $value
+    continue
+  }
+  set timed 0
+  foreach way {input output async} {
+    if {$name in [dict get $covered $way]} { set timed 1 }
+  }
+  if {$timed && ![dict exists $arc_ends $name] && $name ni $unread} {
+    lappend without_arc "[get_property $pin direction] $name"
+  }
+}
+if {[llength $without_arc]} {
+  fail "[llength $without_arc] ports timed by the SDC without a timing arc in the model: [join [lrange $without_arc 0 9] {, }][expr {[llength $without_arc] > 10 ? { ...} : {}}]"
+}
+
 # The timer's own view: endpoints without a check, registers without a clock, several clocks, loops.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
@@ -221,4 +269,172 @@ foreach clock $groups {
     }
   }
 }
-puts "boundary-check: PASS $label: [llength $port_pins] port bits ([join [lmap {k v} $counts {string cat $k " " $v}] {, }]); asynchronous inputs timed by set_max_delay: [expr {[llength $async_timed] ? [join [lsort $async_timed] { }] : {none}}]; worst port slack: [join $lines {; }]"
+# Setup and hold slack at every port (R5-3): the worst of the paths from an input port, or to an output port,
+# over every path group, rise and fall; 'none' where nothing is timed; a port under case analysis is held.
+# BOUNDARY_DRIVER_LIB: a kit library with BUFx2_ASAP7_75t_L, set on every input but the clocks, as the flat
+# session has it (flow/sdc/rut.sdc), so that a comparison with the flat timing sees the same drivers.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+if {[info exists ::env(BOUNDARY_DRIVER_LIB)] && $::env(BOUNDARY_DRIVER_LIB) ne ""} {
+  sta::redirect_string_begin
+  set driver_error [catch {
+    read_liberty $::env(BOUNDARY_DRIVER_LIB)
+    foreach port [get_ports -filter "direction == input"] {
+      if {[get_full_name $port] in $clock_ports} continue
+      set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $port
+    }
+  } message]
+  set driver_log [sta::redirect_string_end]
+  if {$driver_error} { fail "input drivers: $message" }
+  foreach line [split $driver_log \n] {
+    if {[regexp {^\s*Error} $line]} { fail "input drivers: [string trim $line]" }
+  }
+}
+proc port_slack {port direction side} {
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -from $port -path_delay $side]
+  } else {
+    set paths [find_timing_paths -to $port -path_delay $side]
+  }
+  set worst ""
+  set clock ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} { fail "port [get_full_name $port]: slack '$slack' unreadable" }
+    if {abs($slack) >= 1e29} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set end_clock [get_property $path endpoint_clock]
+      set clock [expr {$end_clock eq "" || $end_clock eq "NULL" ? "" : [get_name $end_clock]}]
+    }
+  }
+  if {$worst eq ""} { return {none {}} }
+  return [list [format %.2f $worst] $clock]
+}
+set model_slacks {}
+set slack_lines {}
+foreach name [lsort -dictionary -unique [lmap pin $port_pins {get_name $pin}]] {
+  if {$name in $clock_ports} continue
+  set port [get_ports $name]
+  set direction [get_property $port direction]
+  if {[dict exists $held $name]} {
+    dict set model_slacks $name [list $direction held [dict get $held $name]]
+    lappend slack_lines "port $name $direction held [dict get $held $name]"
+    continue
+  }
+  lassign [port_slack $port $direction max] setup setup_clock
+  lassign [port_slack $port $direction min] hold hold_clock
+  dict set model_slacks $name [list $direction $setup $hold $setup_clock $hold_clock]
+  lappend slack_lines "port $name $direction setup $setup hold $hold"
+}
+set slack_file [file join $work model_[file rootname [file tail $sdc_file]]_[file rootname [file tail $lib_file]].txt]
+set handle [open $slack_file w]
+puts $handle "# Model port slacks of rut: generated by scripts/boundary_check.tcl; do not edit. Times in ps."
+puts $handle "# [file tail $lib_file] with [file tail $sdc_file], clocks ideal[expr {[info exists ::env(BOUNDARY_DRIVER_LIB)] && $::env(BOUNDARY_DRIVER_LIB) ne {} ? {, BUFx2_ASAP7_75t_L on the inputs} : {}}]."
+puts $handle [join $slack_lines \n]
+puts $handle "end [llength $slack_lines] ports"
+close $handle
+
+# Comparison with the flat timing of the routed netlist (BOUNDARY_FLAT, from scripts/port_slack_flat.tcl) for
+# the same mode and corner (BOUNDARY_MODE, BOUNDARY_CORNER). Per port and check, d = model - flat must lie
+# within the allowance of the port's clock:
+#   |d| <= S + BOUNDARY_TOLERANCE              ports with an external delay
+#   |d - M| <= S + BOUNDARY_TOLERANCE          asynchronous inputs under set_max_delay -ignore_clock_latency
+# S is the late-early spread of the flat SDC's reference pin: the flat counts a budget from that pin's late
+# arrival for setup and its early arrival for hold (OpenSTA takes the reference at the path's own min/max,
+# with no pessimism credit against the register), while under ideal clocks the model counts it from its
+# min_clock_tree_path (input setup, output hold) or max_clock_tree_path (input hold, output setup).
+# M is the clock's mean arrival at the registers: the flat ignores the clock latency on those paths, the
+# model's setup arc holds the register's insertion and no clock_tree_path applies to it. BOUNDARY_TOLERANCE
+# (default 5 ps) is the model's table interpolation and the clock-pin slew (ideal 0 in the model, the
+# driver's at the flat clock port). A missing file, a missing or extra port, a held or timed port on one
+# side only, a check timed on one side only, or an unparsed line fails.
+set compared 0
+set worst_margin ""
+if {[info exists ::env(BOUNDARY_FLAT)] && $::env(BOUNDARY_FLAT) ne ""} {
+  set flat_file $::env(BOUNDARY_FLAT)
+  set tolerance [expr {[info exists ::env(BOUNDARY_TOLERANCE)] ? $::env(BOUNDARY_TOLERANCE) : 5.0}]
+  if {![string is double -strict $tolerance] || $tolerance < 0} { fail "BOUNDARY_TOLERANCE '$tolerance' is not a time in ps" }
+  if {![file readable $flat_file]} { fail "cannot read the flat port slacks $flat_file" }
+  set handle [open $flat_file]
+  set flat_lines [split [read $handle] \n]
+  close $handle
+  set flat {}
+  set clocks {}
+  set ended ""
+  set header ""
+  set number 0
+  foreach line $flat_lines {
+    incr number
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    if {$ended ne ""} { fail "$flat_file line $number: after the end line: $line" }
+    if {[regexp {^mode (\S+) corner (\S+) netlist \S+ spef \S+$} $line -> flat_mode flat_corner]} {
+      set header [list $flat_mode $flat_corner]
+    } elseif {[regexp {^clock (\S+) mean (-?[\d.]+) reference \S+ early (-?[\d.]+) late (-?[\d.]+)$} $line -> clock mean early late]} {
+      dict set clocks $clock [list $mean [expr {$late - $early}]]
+    } elseif {[regexp {^port (\S+) (input|output) held ([01])$} $line -> name direction value]} {
+      if {[dict exists $flat $name]} { fail "$flat_file line $number: port $name twice" }
+      dict set flat $name [list $direction held $value]
+    } elseif {[regexp {^port (\S+) (input|output) setup (-?[\d.]+|none) hold (-?[\d.]+|none)$} $line -> name direction setup hold]} {
+      if {[dict exists $flat $name]} { fail "$flat_file line $number: port $name twice" }
+      dict set flat $name [list $direction $setup $hold]
+    } elseif {[regexp {^end (\d+) ports$} $line -> ended]} {
+      if {$ended != [dict size $flat]} { fail "$flat_file: end line counts $ended ports, the file lists [dict size $flat]" }
+    } else {
+      fail "$flat_file line $number unparsed: $line"
+    }
+  }
+  if {$ended eq ""} { fail "$flat_file has no end line (cut short)" }
+  if {$header eq ""} { fail "$flat_file names no mode and corner" }
+  foreach {name expected} [list BOUNDARY_MODE [lindex $header 0] BOUNDARY_CORNER [lindex $header 1]] {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name not set for the comparison with $flat_file" }
+    if {$::env($name) ne $expected} { fail "$flat_file is of [join $header { }], the session of $::env(BOUNDARY_MODE) $::env(BOUNDARY_CORNER)" }
+  }
+  set faults {}
+  set extra [lmap name [dict keys $flat] { expr {[dict exists $model_slacks $name] ? [continue] : $name } }]
+  if {[llength $extra]} { lappend faults "[llength $extra] ports in the flat file but not in the model: [lrange $extra 0 4]" }
+  set rows {}
+  dict for {name model} $model_slacks {
+    if {![dict exists $flat $name]} { lappend faults "port $name missing from the flat file"; continue }
+    set other [dict get $flat $name]
+    if {[lindex $model 0] ne [lindex $other 0]} { lappend faults "port $name: [lindex $model 0] in the model, [lindex $other 0] in the flat file"; continue }
+    if {[lindex $model 1] eq "held" || [lindex $other 1] eq "held"} {
+      if {[lrange $model 1 2] ne [lrange $other 1 2]} { lappend faults "port $name: model [lrange $model 1 2], flat [lrange $other 1 2]" }
+      continue
+    }
+    set async [expr {[lindex $model 0] eq "input" && $name in [dict get $covered async] && $name ni [dict get $covered input]}]
+    foreach {kind index clock_index} {setup 1 3 hold 2 4} {
+      set a [lindex $model $index]
+      set b [lindex $other $index]
+      if {$a eq "none" && $b eq "none"} continue
+      if {$a eq "none" || $b eq "none"} { lappend faults "port $name $kind: model $a, flat $b"; continue }
+      set clock [lindex $model $clock_index]
+      if {![dict exists $clocks $clock]} { lappend faults "port $name $kind: clock '$clock' of the model's path not in the flat file"; continue }
+      lassign [dict get $clocks $clock] mean spread
+      set offset [expr {$async ? $mean : 0.0}]
+      set d [expr {$a - $b}]
+      set allowance [expr {$spread + $tolerance}]
+      set margin [expr {$allowance - abs($d - $offset)}]
+      incr compared
+      lappend rows [list $margin $name $kind $a $b $d $allowance $offset]
+      if {$worst_margin eq "" || $margin < [lindex $worst_margin 0]} { set worst_margin [list $margin $name $kind $a $b $d $allowance $offset] }
+      if {$margin < 0} {
+        lappend faults [format "port %s %s: model %.2f ps, flat %.2f ps, model - flat %+.2f ps, allowed %s%.2f ps" \
+          $name $kind $a $b $d [expr {$offset != 0 ? [format "%.2f +- " $offset] : "+- "}] $allowance]
+      }
+    }
+  }
+  set handle [open [file rootname $slack_file].compare.txt w]
+  puts $handle "# Model against flat of rut: generated by scripts/boundary_check.tcl; do not edit. Times in ps."
+  puts $handle "# [file tail $lib_file] with [file tail $sdc_file] against [file tail $flat_file]; margin = allowance - |diff - offset|."
+  foreach row [lsort -real -index 0 $rows] {
+    lassign $row margin name kind a b d allowance offset
+    puts $handle [format "check %s %s model %.2f flat %.2f diff %+.2f offset %.2f allowance %.2f margin %.2f" $name $kind $a $b $d $offset $allowance $margin]
+  }
+  puts $handle "end [llength $rows] checks"
+  close $handle
+  if {[llength $faults]} {
+    fail "model against flat ([file tail $flat_file]): [llength $faults] faults: [join [lrange $faults 0 5] {; }][expr {[llength $faults] > 6 ? { ...} : {}}]"
+  }
+}
+
+puts "boundary-check: PASS $label: [llength $port_pins] port bits ([join [lmap {k v} $counts {string cat $k " " $v}] {, }]); asynchronous inputs timed by set_max_delay: [expr {[llength $async_timed] ? [join [lsort $async_timed] { }] : {none}}]; worst port slack: [join $lines {; }][expr {$compared ? [format "; model against flat: %d port checks within the allowance, least margin %.2f ps at %s %s (model %.2f, flat %.2f, allowed %s%.2f)" $compared {*}[lrange $worst_margin 0 4] [expr {[lindex $worst_margin 7] != 0 ? [format "%.2f +- " [lindex $worst_margin 7]] : "+- "}] [lindex $worst_margin 6]] : ""}]"

@@ -19,14 +19,15 @@ link-macro-check:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/check_link_macro.py $(LINK_MACRO_DEF) --json $(CHECKS_DIR)/link_macro.json
 
-# the planted via on a kit strap and the release-1.1 via centred on its pin must fail; the wrong-way
-# M4 escape and the escape of release 1.2 (via outside the pin edge) must pass
+# the planted via on a kit strap and the release-1.1 via centred on its pin must fail; the escapes of
+# R5-1's trials (wrong-way M4, VIA45 outside the pin edge, via along the pin) pass this check
 link-macro-check-fail:
 	! $(PYTHON) scripts/check_link_macro.py tests/cases/link_macro_via.def
 	! $(PYTHON) scripts/check_link_macro.py tests/cases/link_macro_overhang.def
 	$(PYTHON) scripts/check_link_macro.py tests/cases/link_macro_legal.def
 	$(PYTHON) scripts/check_link_macro.py tests/cases/link_macro_escape.def
-	@echo "link-macro-check-fail: fails on the planted via and the 1.1 pin via, passes on both legal escapes"
+	$(PYTHON) scripts/check_link_macro.py tests/cases/link_macro_along.def
+	@echo "link-macro-check-fail: fails on the planted via and the 1.1 pin via, passes on the three escapes of R5-1's trials"
 
 abstract-check:
 	@mkdir -p $(CHECKS_DIR)

@@ -13,17 +13,18 @@ gds = "build/pnr/rut.gds"
 committed = "handoff/rut.lef"
 built = "build/pnr/views/rut.lef"
 
+# timing models, one a mode and corner (flow/models.tcl, R5-3)
 [[rebuilt]]
-committed = "handoff/rut_ss.lib"
-built = "build/pnr/views/rut_ss.lib"
+committed = "handoff/rut_*_ss.lib"
+built = "build/pnr/views/rut_*_ss.lib"
 
 [[rebuilt]]
-committed = "handoff/rut_tt.lib"
-built = "build/pnr/views/rut_tt.lib"
+committed = "handoff/rut_*_tt.lib"
+built = "build/pnr/views/rut_*_tt.lib"
 
 [[rebuilt]]
-committed = "handoff/rut_ff.lib"
-built = "build/pnr/views/rut_ff.lib"
+committed = "handoff/rut_*_ff.lib"
+built = "build/pnr/views/rut_*_ff.lib"
 
 # flat constraints, for rut.v with rut.spef (flat timing only)
 [[rebuilt]]

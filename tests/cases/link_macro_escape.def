@@ -1,4 +1,4 @@
-# Legal input for scripts/check_link_macro.py, written by hand: the escape of release 1.2 (R5-1).
+# Legal input for scripts/check_link_macro.py, written by hand: the escape of R5-1 trial 2 (runs/link-macro-escape.rst).
 # Net n_rd1 reaches pin rd_out[1] of the link macro (kit abstract, placed FE with its pin edge at
 # y = 21.432 um) by a VIA45 centred 12 nm outside the pin edge: its M4 enclosure (46 x 24 nm) abuts
 # the pin's outer edge, its M5 landing reaches 11 nm over the memory, and an M5 wire leaves north.
