@@ -583,7 +583,7 @@ run showed it.
        M4 width; requirement on the chip's link memory unchanged from 1.1
        (no M4 but the pins within 0.300 um of the pin edge). Lifted by a
        memory whose rotated pins are 44 nm across or on M5, or a die tall
-       enough for the macro unrotated. Release layout: R5_1_FIGURE
+       enough for the macro unrotated. Release layout: 210 faulty shapes against the kit abstract (35 overlap, 5 short, 161 overhang), 78 counted apart, deepest reach 0.216 um, within the 0.300 um strip
    * - R5-2
      - ``place_pins`` set every dec_* and ins_* pin by wire length: port bits
        interleaved (dec_data[61,59,60,62,63] beside port 0 and 1 controls),
@@ -603,7 +603,7 @@ run showed it.
        and abstract against the map to 1 dbu); ``make pin-map-check-fail`` (9
        planted cases: swapped pair, pin on the wrong layer, release 1.1 pins,
        ...), ``make pin-map-floorplan-fail``, ``make pin-map-doc``
-     - R5_2_STATE
+     - closed: the eighth whole sign-off on the layout of 58a8d19 (SIGNOFF PASS, 30 checks): pin-map-check 219 of 219 pins in DEF and abstract, checks-final 12 of 12; setup +93.4 ps at SS against +140.1 ps in 1.1, the loss on the internal path u_regs.cap_q to bank 5's band_q (same logic, placed anew with the pins; every port group keeps at least +183.8 ps at SS), hold +11.0 ps at FF against +11.5
    * - R5-3
      - The boundary SDCs were paired with func-mode models: in shift
        ``scan_en`` had no arc (its 4,000 ps budget to 13,545 SE pins checked
@@ -629,7 +629,7 @@ run showed it.
        model-compare`` in ``make signoff``, ``make model-compare-fail`` (a
        model shifted by 50 ps, a missing port, an unparsed line, a missing
        file); [[rebuilt]] over the 12 models
-     - R5_3_STATE
+     - closed: the eighth whole sign-off on the layout of 58a8d19 (SIGNOFF PASS, 30 checks): [[rebuilt]] 24 of 24 with the 12 models, boundary-check 12 of 12, model-compare 12 of 12 in make signoff (least margin 1.26 ps at FF, scan_in[11] hold; runs/model-compare.rst); the pair reads input hold up to the spread more optimistic than flat timing, as doc/integration.rst states
    * - R5-4
      - doc/test.rst and R4-2 say the chain polarity rule is checked against
        the chain flush's traced inversion with ``scripts/test_doc.py
@@ -642,7 +642,7 @@ run showed it.
        signoff`` runs it after the chain flush.
      - ``make chain-polarity-fail`` (in CI): chain 3's traced inversion
        flipped fails, parameters without a named netlist fail
-     - R5_4_STATE
+     - closed: the eighth whole sign-off on the layout of 58a8d19 (SIGNOFF PASS, 30 checks): CHAIN POLARITY PASS, 16 chains, 9 inverting, after CHAIN FLUSH PASS
    * - R5-5
      - handoff/rut.lef's M4 and M5 obstructions covered all 219 signal pin
        shapes; chip routers differ on whether such a pin is accessible.
@@ -659,7 +659,7 @@ run showed it.
        (the 1.1 abstract fails with 219 channel faults, an abstract with two
        obstructions in channels fails with 2, a wire hidden in a channel
        fails)
-     - R5_5_STATE
+     - closed: the eighth whole sign-off on the layout of 58a8d19 (SIGNOFF PASS, 30 checks): abstract-check in checks-final passes (0 signal pins under obstruction, 0 block shapes hidden in free space)
    * - R5-6
      - flow/spares.tcl called the spare cells dont_touch (only their tie nets
        are); runs/release-1.1.rst named ``klayout -v`` (0.30.8) as the GDS

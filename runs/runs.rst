@@ -202,6 +202,27 @@ the run gives the figure.
        runs/signoff-excerpt.rst); chain flush and checks-final (11 checks) pass. Setup fell 12.6 ps
        from the sixth run (worst path now the link macro's read to write data at SS); the trial of
        the same flow (build/pnr-r4 of eaa85ea) gave the identical DEF
+   * - eighth whole sign-off, layout of 58a8d19 (release 1.2: pin map, abstract pin channels, models
+       per mode)
+     - GDS, whole sign-off with --record, chain flush with polarity cross-check, checks-final,
+       model comparison, handoff with gds-compare
+     - 63,522
+     - 74,108 with 658 spares
+     - 238.6 x 132.6 (frozen)
+     - +93.4 (sign-off, SS)
+     - 0
+     - +11.0 (sign-off, FF)
+     - 9 tracks over the adjusted capacity on 9 gcell edges after the extra iterations, all with
+       free tracks; 8 after repair (7_grt.log)
+     - 0
+     - 65.67
+     - 1.48 (VSS)
+     - 11,474
+     - SIGNOFF PASS (30 checks; rebuilt 24 of 24, faults 17 of 17); excerpt at the commit that
+       records this run (runs/signoff-excerpt.rst); chain flush, polarity cross-check, checks-final
+       (12 checks) and model-compare (12 of 12) pass. Setup fell 46.7 ps from the seventh run: the
+       worst path is now u_regs.cap_q to bank 5's band_q, the same logic placed anew with the pins of
+       flow/pin_map.toml
 
 Content stamps (R3-12)
 ----------------------

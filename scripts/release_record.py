@@ -91,8 +91,12 @@ def main():
     for path in logs.values():
         if not path.exists():
             sys.exit(f"release_record: {path} is missing")
-    flush = "CHAIN FLUSH PASS" in logs["signoff"].read_text()
-    checks = "CHECKS FINAL PASS" in logs["signoff"].read_text()
+    signoff_log = logs["signoff"].read_text()
+    flush = "CHAIN FLUSH PASS" in signoff_log
+    polarity = "CHAIN POLARITY PASS" in signoff_log
+    checks = "CHECKS FINAL PASS" in signoff_log
+    models = [line for line in signoff_log.splitlines() if line.startswith("model-compare: ")]
+    model_fail = [line for line in logs["handoff"].read_text().splitlines() if line.startswith("model-compare-fail: ")]
     compare = [line for line in logs["handoff"].read_text().splitlines() if line.startswith("gds-compare:")]
     writer = gds_writer(clone)
 
@@ -102,7 +106,7 @@ def main():
              f"{commit}, HOME empty, build/ absent at the start. Commands, in order:", "",
              ".. code-block:: text", "",
              "   make signoff", "   signoff run signoff/rut.toml --release -j 4 --out build/signoff/rut.release",
-             "   make handoff", "",
+             "   make handoff model-compare-fail", "",
              "Tools", "-----", ""]
     for cmd in (["signoff", "--version"], ["gatesyn", "--version"], ["laypnr", "-version"],
                 ["verilator", "--version"], ["python3", "--version"]):
@@ -122,12 +126,20 @@ def main():
                      f"{', '.join(na) or 'none'}; failed: {', '.join(failed) or 'none'}")
     lines.append(f"- chain flush of the 16 chains on the routed netlist (in make signoff): "
                  f"{'CHAIN FLUSH PASS' if flush else 'not passed'}")
+    lines.append(f"- chain polarity cross-check against the flush's trace (in make signoff): "
+                 f"{'CHAIN POLARITY PASS' if polarity else 'not passed'}")
     lines.append(f"- own checks on the routed layout, make checks-final (in make signoff): "
                  f"{'CHECKS FINAL PASS' if checks else 'not passed'}")
+    lines.append(f"- timing models against flat timing of the routed netlist (in make signoff): "
+                 f"{models[-1] if models else 'no model-compare line in the signoff log'}")
+    lines.append(f"- planted cases of the model comparison (make model-compare-fail, after make handoff): "
+                 f"{model_fail[-1] if model_fail else 'no model-compare-fail line in the handoff log'}")
     lines.append(f"- GDS written twice from the routed DEF and compared (in make handoff): "
                  f"{compare[-1] if compare else 'no gds-compare line in the handoff log'}")
     compared = bool(compare) and "PASS" in compare[-1]
-    ok &= flush and checks and compared
+    models_ok = bool(models) and models[-1].startswith("model-compare: PASS")
+    model_fail_ok = bool(model_fail) and model_fail[-1].startswith("model-compare-fail: PASS")
+    ok &= flush and polarity and checks and compared and models_ok and model_fail_ok
     lines += ["", "Figures", "-------", "", "Of the ``--release`` run (the make signoff run's agree where both have them).", "",
               ".. list-table::", "   :header-rows: 1", "", "   * - figure", "     - value", "     - name"]
     figures = reports["signoff run signoff/rut.toml --release"]["figures"]
