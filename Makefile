@@ -2,7 +2,6 @@
 
 include tools/tools.mk
 include tools/stamp.mk
-include tools/equiv.mk
 
 LANES ?= 2
 ifeq ($(LANES),2)
@@ -13,6 +12,8 @@ SYNTH_DIR ?= build/synth-lanes$(LANES)
 PNR_DIR ?= build/pnr-lanes$(LANES)
 endif
 export LANES SYNTH_DIR PNR_DIR
+# after PNR_DIR: its rule names the layout stage in a prerequisite
+include tools/equiv.mk
 
 RTL := rtl/rut_pkg.sv $(filter-out rtl/rut_pkg.sv,$(wildcard rtl/*.sv))
 SDC := $(wildcard flow/sdc/*.sdc)

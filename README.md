@@ -68,7 +68,10 @@ and why:
   obstruction. Three escapes were tried ([runs/link-macro-escape.rst](runs/link-macro-escape.rst));
   the release keeps release 1.1's access and its requirement on the memory.
 
-RELEASE_RUN_PARAGRAPH
+The release run of 1.2 from a clean clone (empty HOME, no build/) is not yet
+recorded here; until runs/release-1.2.rst exists, release 1.2 stands on the
+eighth whole sign-off below. Release 1.1's record:
+[runs/release-1.1.rst](runs/release-1.1.rst).
 
 ## Targets and results
 
