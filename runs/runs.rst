@@ -223,6 +223,21 @@ the run gives the figure.
        (12 checks) and model-compare (12 of 12) pass. Setup fell 46.7 ps from the seventh run: the
        worst path is now u_regs.cap_q to bank 5's band_q, the same logic placed anew with the pins of
        flow/pin_map.toml
+   * - release 1.2 run, clean clone of ca142b8 (runs/release-1.2.rst)
+     - make signoff, signoff --release, make handoff, model-compare-fail
+     - 63,522
+     - 74,108 with 658 spares
+     - 238.6 x 132.6 (frozen)
+     - +93.4 (sign-off, SS)
+     - 0
+     - +11.0 (sign-off, FF)
+     - as the eighth run (same DEF)
+     - 0
+     - 65.67
+     - 1.48 (VSS)
+     - 11,474
+     - SIGNOFF PASS twice (31 checks; --release faults 18 of 18); DEF equal to the eighth run's,
+       manifest equal to the committed one, GDS included
 
 Content stamps (R3-12)
 ----------------------

@@ -68,10 +68,15 @@ and why:
   obstruction. Three escapes were tried ([runs/link-macro-escape.rst](runs/link-macro-escape.rst));
   the release keeps release 1.1's access and its requirement on the memory.
 
-The release run of 1.2 from a clean clone (empty HOME, no build/) is not yet
-recorded here; until runs/release-1.2.rst exists, release 1.2 stands on the
-eighth whole sign-off below. Release 1.1's record:
-[runs/release-1.1.rst](runs/release-1.1.rst).
+The release run from a clean clone of ca142b8 (empty HOME, no build/) is
+recorded in [runs/release-1.2.rst](runs/release-1.2.rst): `make signoff` ended
+SIGNOFF PASS (31 checks, record within 2%) with the chain flush, polarity
+cross-check, checks-final and model comparison passing, `signoff run
+--release` ended SIGNOFF PASS (faults 18 of 18, the broken chain included),
+`make handoff` printed gds-compare PASS and `make model-compare-fail` failed
+its four planted cases as planted; its routed DEF equals the eighth run's and
+its manifest equals the committed handoff/MANIFEST.sha256, GDS included.
+Release 1.1's record: [runs/release-1.1.rst](runs/release-1.1.rst).
 
 ## Targets and results
 
