@@ -32,6 +32,7 @@ include scripts/spares.mk
 include scripts/macro.mk
 include scripts/testdoc.mk
 include scripts/pinmap.mk
+include scripts/release.mk
 
 # derived abstract of the link macro
 $(LINK_LEF): $(call hashed,flow/derive_views.py)

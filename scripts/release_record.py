@@ -1,12 +1,21 @@
 #!/usr/bin/env python3
-"""Writes runs/release-N.rst from a release run in a clean clone: the commands, tool
-versions, both verdicts, the main figures, the GDS compare and the hand-off manifest's digests.
+"""Writes runs/release-N.rst from a release run in a clean clone (scripts/release_run.sh): the steps
+with their exit statuses and times, tool versions, the verdicts, the main figures, the ATPG's
+coverage and validation, the GDS compare and the hand-off manifest's digests.
 
-    scripts/release_record.py --release 1.1 --clone CLONE --out runs/release-1.1.rst
+    scripts/release_record.py --release 1.3 --clone CLONE --out runs/release-1.3.rst
+    scripts/release_record.py --verify runs/release-1.3.rst
+    scripts/release_record.py --check-commits runs/release-1.3.rst
 
-CLONE is the clean clone the release run was made in; the record names its commit, not its
-path. Fails if a report, log or the manifest is missing, if either verdict is not PASS, if the
-GDS compare of make handoff did not pass, or if the manifest differs from the committed one.
+CLONE is the clean clone the release run was made in; the record names its commit, not its path.
+Fails if the clone's release-status.txt lacks a step, names a step out of order, has steps that
+overlap in time or a step whose exit status is not 0 (R6-3), if a report, log or the manifest is
+missing, if a verdict is not PASS, if the GDS compare of make handoff did not pass, or if the
+manifest differs from the committed one. The record is written whole by this script and takes no
+hand additions: its last line is the SHA-256 of the lines above it, which --verify recomputes, so a
+record edited after generation fails. --check-commits fails when a commit after the record's
+commit changes anything but records (RECORD_PATHS; in the docs, only text between '.. begin
+generated' and '.. end generated' lines).
 
 The GDS writer's version is the klayout Python module that flow/gds.py ran, as gds.py printed it in
 the clone's build/pnr/gds.log (the GDS of the layout) and build/handoff-gds/gds.log (the compare's
@@ -68,13 +77,143 @@ def gds_writer(clone):
     return versions[GDS_LOGS[0]]
 
 
+STEPS = [
+    ("signoff", "make signoff SIGNOFF_ARGS=--record"),
+    ("release", "signoff run signoff/rut.toml --release -j 4 --out build/signoff/rut.release"),
+    ("handoff", "make handoff"),
+    ("atpg", "make atpg atpg-validate atpg-validate-fail atpg-crosscheck model-compare-fail"),
+]
+# verdict lines each step's log must end its targets with, PASS or as planted
+# (the line's start, the start of a passing line); the last line with the first start is judged
+STEP_VERDICTS = {
+    "signoff": [("CHAIN FLUSH ", "CHAIN FLUSH PASS"), ("CHAIN POLARITY ", "CHAIN POLARITY PASS"),
+                ("CHECKS FINAL ", "CHECKS FINAL PASS"), ("model-compare: ", "model-compare: PASS")],
+    "handoff": [("gds-compare: ", "gds-compare: PASS")],
+    "atpg": [("atpg: ", "atpg: PASS"), ("atpg-validate: ", "atpg-validate: PASS"),
+             ("atpg-validate-fail: ", "atpg-validate-fail: PASS"), ("atpg-crosscheck: ", "atpg-crosscheck: PASS"),
+             ("model-compare-fail: ", "model-compare-fail: PASS")],
+}
+# paths a commit after the run's commit may change (records); docs only inside generated blocks
+RECORD_PATHS = ("runs/", "README.md")
+RECORD_DOCS = ("doc/test.rst", "doc/integration.rst", "doc/design_review.rst")
+SEAL = "Record digest (SHA-256 of every line above this one, written by scripts/release_record.py): "
+
+
+def read_status(clone):
+    """Steps of release-status.txt in order, each with exit 0 and no overlap, or exits."""
+    path = clone / "release-status.txt"
+    if not path.exists():
+        sys.exit(f"release_record: {path} is missing (run scripts/release_run.sh in the clone)")
+    commit = None
+    steps = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if fields[:1] == ["commit"] and len(fields) == 2:
+            commit = fields[1]
+        elif fields[:1] == ["step"] and len(fields) >= 6:
+            steps.append({"name": fields[1], "rc": int(fields[2]), "start": int(fields[3]),
+                          "end": int(fields[4]), "command": " ".join(fields[5:])})
+        else:
+            sys.exit(f"release_record: {path}:{number}: unparsed line: {line}")
+    if commit is None:
+        sys.exit(f"release_record: {path} names no commit")
+    for step in steps:
+        if step["rc"] != 0:
+            sys.exit(f"release_record: step {step['name']} exited {step['rc']}")
+    names = [step["name"] for step in steps]
+    if names != [name for name, _ in STEPS]:
+        sys.exit(f"release_record: steps {names}, expected {[name for name, _ in STEPS]} in that order")
+    for step, (name, command) in zip(steps, STEPS):
+        if step["command"] != command:
+            sys.exit(f"release_record: step {name} ran '{step['command']}', expected '{command}'")
+    for before, after in zip(steps, steps[1:]):
+        if after["start"] < before["end"]:
+            sys.exit(f"release_record: step {after['name']} started before step {before['name']} ended")
+    return commit, steps
+
+
+def seal(lines):
+    import hashlib
+    return hashlib.sha256(("\n".join(lines) + "\n").encode()).hexdigest()
+
+
+def verify(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[-1].startswith(SEAL):
+        print(f"release_record: {path} has no record digest: not written by this script")
+        return 1
+    if lines[-1][len(SEAL):] != seal(lines[:-1]):
+        print(f"release_record: {path} was changed after generation (digest differs)")
+        return 1
+    print(f"release_record: {path} is as generated")
+    return 0
+
+
+def strip_generated(text):
+    out, inside = [], False
+    for line in text.splitlines():
+        if line.startswith(".. begin generated"):
+            inside = True
+            out.append(line)
+        elif line.startswith(".. end generated"):
+            inside = False
+            out.append(line)
+        elif not inside:
+            out.append(line)
+    return "\n".join(out)
+
+
+def check_commits(path):
+    text = Path(path).read_text()
+    if verify(path):
+        return 1
+    match = re.search(r"clean clone of commit ([0-9a-f]{7,40})", text)
+    if not match:
+        print(f"release_record: {path} names no commit")
+        return 1
+    commit = match.group(1)
+    changed = subprocess.run(["git", "diff", "--name-only", commit, "HEAD"], capture_output=True, text=True)
+    if changed.returncode:
+        print(f"release_record: git diff {commit} HEAD failed: {changed.stderr.strip()}")
+        return 1
+    bad = []
+    for name in changed.stdout.split():
+        if name.startswith(RECORD_PATHS):
+            continue
+        if name in RECORD_DOCS:
+            old = subprocess.run(["git", "show", f"{commit}:{name}"], capture_output=True, text=True).stdout
+            if strip_generated(old) == strip_generated(Path(name).read_text()):
+                continue
+        bad.append(name)
+    if bad:
+        print(f"release_record: commits after {commit} change more than records: {', '.join(bad)}")
+        return 1
+    print(f"release_record: commits after {commit} change only records "
+          f"({len(changed.stdout.split())} files: runs/, README.md, generated doc sections)")
+    return 0
+
+
+def last_line(text, prefix):
+    found = [line for line in text.splitlines() if line.startswith(prefix)]
+    return found[-1] if found else None
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--release", required=True)
-    parser.add_argument("--clone", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--release")
+    parser.add_argument("--clone")
+    parser.add_argument("--out")
+    parser.add_argument("--verify")
+    parser.add_argument("--check-commits")
     args = parser.parse_args()
+    if args.verify:
+        return verify(args.verify)
+    if args.check_commits:
+        return check_commits(args.check_commits)
+    if not (args.release and args.clone and args.out):
+        parser.error("--release, --clone and --out are needed to write a record")
     clone = Path(args.clone)
+    status_commit, steps = read_status(clone)
     runs = {"make signoff": clone / "build/signoff/rut/report.json",
             "signoff run signoff/rut.toml --release": clone / "build/signoff/rut.release/report.json"}
     reports = {}
@@ -85,31 +224,36 @@ def main():
     manifest = clone / "build/handoff/MANIFEST.sha256"
     if not manifest.exists():
         sys.exit(f"release_record: {manifest} is missing")
-    commit = subprocess.run(["git", "-C", str(clone), "rev-parse", "--short", "HEAD"],
-                            capture_output=True, text=True, check=True).stdout.strip()
-    logs = {name: (clone / f"release-{name}.log") for name in ("signoff", "release", "handoff")}
-    for path in logs.values():
+    head = subprocess.run(["git", "-C", str(clone), "rev-parse", "HEAD"],
+                          capture_output=True, text=True, check=True).stdout.strip()
+    if head != status_commit:
+        sys.exit(f"release_record: the clone is at {head}, the run was made at {status_commit}")
+    commit = head[:7]
+    logs = {}
+    for name, _ in STEPS:
+        path = clone / f"release-{name}.log"
         if not path.exists():
             sys.exit(f"release_record: {path} is missing")
-    signoff_log = logs["signoff"].read_text()
-    flush = "CHAIN FLUSH PASS" in signoff_log
-    polarity = "CHAIN POLARITY PASS" in signoff_log
-    checks = "CHECKS FINAL PASS" in signoff_log
-    models = [line for line in signoff_log.splitlines() if line.startswith("model-compare: ")]
-    model_fail = [line for line in logs["handoff"].read_text().splitlines() if line.startswith("model-compare-fail: ")]
-    compare = [line for line in logs["handoff"].read_text().splitlines() if line.startswith("gds-compare:")]
+        logs[name] = path.read_text()
     writer = gds_writer(clone)
 
     title = f"Release {args.release} run"
     lines = [title, "=" * len(title), "",
              f"Generated by scripts/release_record.py from the release run in a clean clone of commit "
-             f"{commit}, HOME empty, build/ absent at the start. Commands, in order:", "",
-             ".. code-block:: text", "",
-             "   make signoff", "   signoff run signoff/rut.toml --release -j 4 --out build/signoff/rut.release",
-             "   make handoff model-compare-fail", "",
-             "Tools", "-----", ""]
+             f"{commit}, HOME empty, build/ absent at the start, driven by scripts/release_run.sh. The steps "
+             f"ran one after the other (none started before the one before it ended); each exit status "
+             f"is the one the shell captured:", "",
+             ".. list-table::", "   :header-rows: 1", "", "   * - step", "     - command", "     - exit",
+             "     - minutes"]
+    for step in steps:
+        lines += [f"   * - {step['name']}", f"     - ``{step['command']}``", f"     - {step['rc']}",
+                  f"     - {(step['end'] - step['start']) / 60:.1f}"]
+    total = (steps[-1]["end"] - steps[0]["start"]) / 60
+    lines += ["", f"Total {total:.1f} min. Commits after {commit} may change only records (runs/, README.md and "
+              f"generated sections of the docs); ``scripts/release_record.py --check-commits`` on this file "
+              f"fails otherwise.", "", "Tools", "-----", ""]
     for cmd in (["signoff", "--version"], ["gatesyn", "--version"], ["laypnr", "-version"],
-                ["verilator", "--version"], ["python3", "--version"]):
+                ["verilator", "--version"], ["python3", "--version"], ["g++", "--version"]):
         lines.append(f"- ``{' '.join(cmd)}``: {tool(cmd)}")
     lines.append(f"- GDS writer, the klayout Python module run by flow/gds.py (``{GDS_LOGS[0]}`` and "
                  f"``{GDS_LOGS[1]}``): KLayout {writer}")
@@ -124,22 +268,12 @@ def main():
         ok &= last == "PASS" and not failed
         lines.append(f"- ``{name}``: SIGNOFF {last}, {passed} checks passed; not applicable: "
                      f"{', '.join(na) or 'none'}; failed: {', '.join(failed) or 'none'}")
-    lines.append(f"- chain flush of the 16 chains on the routed netlist (in make signoff): "
-                 f"{'CHAIN FLUSH PASS' if flush else 'not passed'}")
-    lines.append(f"- chain polarity cross-check against the flush's trace (in make signoff): "
-                 f"{'CHAIN POLARITY PASS' if polarity else 'not passed'}")
-    lines.append(f"- own checks on the routed layout, make checks-final (in make signoff): "
-                 f"{'CHECKS FINAL PASS' if checks else 'not passed'}")
-    lines.append(f"- timing models against flat timing of the routed netlist (in make signoff): "
-                 f"{models[-1] if models else 'no model-compare line in the signoff log'}")
-    lines.append(f"- planted cases of the model comparison (make model-compare-fail, after make handoff): "
-                 f"{model_fail[-1] if model_fail else 'no model-compare-fail line in the handoff log'}")
-    lines.append(f"- GDS written twice from the routed DEF and compared (in make handoff): "
-                 f"{compare[-1] if compare else 'no gds-compare line in the handoff log'}")
-    compared = bool(compare) and "PASS" in compare[-1]
-    models_ok = bool(models) and models[-1].startswith("model-compare: PASS")
-    model_fail_ok = bool(model_fail) and model_fail[-1].startswith("model-compare-fail: PASS")
-    ok &= flush and polarity and checks and compared and models_ok and model_fail_ok
+    for name, prefixes in STEP_VERDICTS.items():
+        for start, passing in prefixes:
+            line = last_line(logs[name], start)
+            good = line is not None and line.startswith(passing)
+            ok &= good
+            lines.append(f"- step {name}: {line if line else 'no line starting ' + repr(start) + ' in its log'}")
     lines += ["", "Figures", "-------", "", "Of the ``--release`` run (the make signoff run's agree where both have them).", "",
               ".. list-table::", "   :header-rows: 1", "", "   * - figure", "     - value", "     - name"]
     figures = reports["signoff run signoff/rut.toml --release"]["figures"]
@@ -149,13 +283,19 @@ def main():
         value = figures[key] * scale
         text = f"{value:+.1f} {unit}" if unit == "ps" else (f"{value:.2f} {unit}" if isinstance(value, float) and value != int(value) else f"{int(value)} {unit}")
         lines += [f"   * - {what}", f"     - {text.strip()}", f"     - ``{key}``"]
+    atpg_lines = [line for line in logs["atpg"].splitlines()
+                  if re.match(r"^(atpg|atpg-validate|atpg-crosscheck|coverage)\b.*: ", line)]
+    lines += ["", "Patterns and coverage", "---------------------", "",
+              "Lines of the atpg step's log (make atpg and its validation):", "", ".. code-block:: text", ""]
+    lines += ["   " + line for line in atpg_lines] or ["   (none)"]
     lines += ["", "Hand-off manifest", "-----------------", "",
               "``build/handoff/MANIFEST.sha256`` of ``make handoff``:", "", ".. code-block:: text", ""]
     lines += ["   " + line for line in manifest.read_text().splitlines()]
     committed = Path("handoff/MANIFEST.sha256")
     same = committed.exists() and committed.read_text() == manifest.read_text()
     lines += ["", f"Equal to the committed handoff/MANIFEST.sha256: {'yes' if same else 'NO'}.", ""]
-    Path(args.out).write_text("\n".join(lines))
+    lines.append(SEAL + seal(lines))
+    Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"release_record: {args.out} written; {'all passed' if ok and same else 'NOT ALL PASSED'}")
     return 0 if ok and same else 1
 
