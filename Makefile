@@ -33,6 +33,7 @@ include scripts/macro.mk
 include scripts/testdoc.mk
 include scripts/pinmap.mk
 include scripts/release.mk
+include scripts/records.mk
 
 # derived abstract of the link macro
 $(LINK_LEF): $(call hashed,flow/derive_views.py)
@@ -58,8 +59,9 @@ signoff-function:
 	$(SIGNOFF_CMD) signoff/rut.toml --only lock,design,bench,mutants --out build/signoff/rut.function
 
 # the whole sign-off: layout to GDS and hand-off views, every check of the command, then the chain
-# flush, its polarity cross-check (R5-4), the own checks on the final layout (R3-11) and the timing
-# models against flat timing of the routed netlist (R5-3); the
+# flush, its polarity cross-check (R5-4), the own checks on the final layout (R3-11), the link macro
+# against the kit's abstract as the listed miss of R5-1 (R6-5: its report must be complete, its
+# faults are not a failure) and the timing models against flat timing of the routed netlist (R5-3); the
 # flush's netlist must come from the layout the command judged, so an edit of the flow during
 # the run (which would rebuild the layout for the flush) fails it
 signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
@@ -68,6 +70,7 @@ signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
 	  $(MAKE) --no-print-directory chain-flush CHAIN_FLUSH_STAGE=$(FINAL_STAGE) || status=1; \
 	  $(MAKE) --no-print-directory chain-polarity CHAIN_FLUSH_STAGE=$(FINAL_STAGE) || status=1; \
 	  $(MAKE) --no-print-directory checks-final || status=1; \
+	  $(MAKE) --no-print-directory link-macro-miss || status=1; \
 	  $(MAKE) --no-print-directory port-slack-flat model-compare || status=1; \
 	  sha256sum --quiet -c build/signoff-layout.sha256 || { echo "signoff: the layout changed during the run"; status=1; }; \
 	  exit $$status
@@ -75,7 +78,7 @@ signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
 # CI: the checks of every landing, each step's log in build/ci
 CI_STEPS ?= model-test bench-seeds unit-benches bench-collision signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early \
   spares-check-fail link-macro-check-fail abstract-check-fail test-doc test-doc-fail chain-polarity-fail scan-scope-test \
-  boundary-check boundary-check-fail pin-map-doc pin-map-check-fail pin-map-floorplan-fail
+  boundary-check boundary-check-fail pin-map-doc pin-map-check-fail pin-map-floorplan-fail link-macro-doc-case
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

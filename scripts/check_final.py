@@ -7,7 +7,8 @@ lockup latches against the final cells, the chains traced through the final netl
 bump feed points against the configuration and the final straps, the spare-cell clusters (R4-10),
 the abstract's keep-out hole and pin-access channels (R4-1, R5-5) and every signal pin of the DEF
 and the abstract against the pin map (flow/pin_map.toml, R5-2). The link macro against the kit's
-own abstract (make link-macro-check) is not among them: it fails by the open item R5-1. Writes one
+own abstract (make link-macro-check) is not among them: it fails by the open item R5-1 (make signoff
+runs it as make link-macro-miss, and the excerpt lists it as a miss). Writes one
 JSON of figures and verdicts and a log; exits 1 if any check fails, and a check that can't run
 (missing file, unread statement, error) fails.
 

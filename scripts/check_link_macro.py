@@ -33,10 +33,19 @@ USEMINSPACING OBS OFF, at the layer's minimum width under ON. The rule used per 
 A connected signal pin that no routed shape of its net touches is also a fault (the placement
 transform or the wiring is wrong). Fails on any fault and on anything unread.
 
-    check_link_macro.py DEF [--kit-lef LEF] [--tech-lef LEF] [--json OUT] [--limit N]
+With --derived-lef (make link-macro-check gives build/kit/fakeram7_2048x39.lef, the view the layout
+was routed against) the check also states the requirement on the delivered memory: the derived
+abstract's M4 keep-off (least distance from the pin edge to its M4 straps and obstruction), the
+M4 keep-off the layout needs (deepest M4 reach past the pin edge plus the M4 spacing rule) and the
+margin between them. A derived abstract whose signal pins differ from the kit's, whose outline
+differs, or whose keep-off is less than the layout needs is a fault. The DEF's SHA-256 is in the
+figures, so that a report can be tied to the layout it measured (scripts/link_macro_doc.py).
+
+    check_link_macro.py DEF [--kit-lef LEF] [--derived-lef LEF] [--tech-lef LEF] [--json OUT] [--limit N]
 """
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -76,7 +85,34 @@ def run_length(box, other):
     return max(min(box[2], other[2]) - max(box[0], other[0]), min(box[3], other[3]) - max(box[1], other[1]), 0.0)
 
 
-def run(def_path, kit_lef=KIT_LEF, tech_lef=TECH_LEF):
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def keep_off(macro, layer, orient, location, pin_edge, outline, obs=True):
+    """Least distance from the pin edge to the macro's non-signal metal on a layer (obstructions,
+    unless obs is False, and supply pins), placed as in the layout; None when the layer has none."""
+    boxes = [tuple(box) for name, *box in macro.obs if name == layer] if obs else []
+    boxes += [tuple(box) for entry in macro.pins.values() if entry["use"] != "SIGNAL"
+              for name, *box in entry["shapes"] if name == layer]
+    near = []
+    for box in boxes:
+        placed = place(box, orient, location, macro.size)
+        near.append({"west": placed[0] - outline[0], "east": outline[2] - placed[2],
+                     "south": placed[1] - outline[1], "north": outline[3] - placed[3]}[pin_edge])
+    return round(min(near), 4) if near else None
+
+
+def signal_shapes(macro):
+    return {pin: sorted(tuple(round(v, 4) for v in shape[1:]) + (shape[0],) for shape in entry["shapes"])
+            for pin, entry in macro.pins.items() if entry["use"] == "SIGNAL"}
+
+
+def run(def_path, kit_lef=KIT_LEF, tech_lef=TECH_LEF, derived_lef=None):
     faults = []
     notes = []
     library = Library()
@@ -216,8 +252,50 @@ def run(def_path, kit_lef=KIT_LEF, tech_lef=TECH_LEF):
     faults += unparsed_faults(layout)
     needed = {layer: round(deepest[layer] + float(rule_text[layer].split()[0]), 3)
               for layer in layers if deepest[layer] > 0 and layer in rule_text}
+
+    # the requirement on the delivered memory: M4 keep-off of the derived abstract against the layout's
+    requirement = None
+    if derived_lef is not None:
+        derived = Macro(derived_lef, MASTER)
+        faults += [f"unread statement in the derived abstract {derived_lef}: {text}" for text in derived.unread]
+        if tuple(round(v, 4) for v in derived.size) != tuple(round(v, 4) for v in kit.size):
+            faults.append(f"derived abstract {derived_lef}: size {derived.size} differs from the kit's {kit.size}")
+        kit_signal, derived_signal = signal_shapes(kit), signal_shapes(derived)
+        differing = sorted(pin for pin in set(kit_signal) | set(derived_signal)
+                           if kit_signal.get(pin) != derived_signal.get(pin))
+        if differing:
+            faults.append(f"derived abstract {derived_lef}: {len(differing)} signal pins differ from the kit's "
+                          f"({', '.join(differing[:5])})")
+        spacing_m4 = float(rule_text["M4"].split()[0]) if "M4" in rule_text else None
+        derived_keep = keep_off(derived, "M4", orient, location, pin_edge, outline)
+        if derived_keep is None or spacing_m4 is None:
+            faults.append(f"derived abstract {derived_lef}: no M4 obstruction or strap to measure, or no M4 rule")
+        else:
+            layout_needs = round(deepest["M4"] + spacing_m4, 4)
+            slack = round(derived_keep - layout_needs, 4)
+            requirement = {
+                "derived_lef": derived_lef,
+                "derived_m4_keep_off_um": derived_keep,
+                "kit_m4_keep_off_um": keep_off(kit, "M4", orient, location, pin_edge, outline),
+                "kit_m4_strap_keep_off_um": keep_off(kit, "M4", orient, location, pin_edge, outline, obs=False),
+                "m4_reach_um": round(deepest["M4"], 4),
+                "m4_spacing_um": spacing_m4,
+                "layout_m4_keep_off_um": layout_needs,
+                "margin_um": slack,
+                "signal_pins": len(kit_signal),
+                "signal_pins_differing": len(differing),
+                "pin_depth_um": round(max(depth(box) for layer in pins for box, pin, _ in pins[layer]
+                                          if kit.pins[pin]["use"] == "SIGNAL"), 4),
+            }
+            if slack < 0:
+                faults.append(f"M4 of the layout reaches {deepest['M4']:.3f} um past the pin edge and needs "
+                              f"{layout_needs:.3f} um kept off with the {spacing_m4:.3f} um spacing; the derived "
+                              f"abstract {derived_lef} keeps only {derived_keep:.3f} um")
     figures = {
         "def": def_path,
+        "def_sha256": sha256(def_path),
+        "window_um": round(margin, 4),
+        "requirement": requirement,
         "instance": macro["name"], "orient": orient, "location_um": r3(location), "outline_um": r3(outline),
         "pin_edge": pin_edge,
         "kit_lef": kit_lef, "tech_lef": tech_lef,
@@ -253,6 +331,14 @@ def run(def_path, kit_lef=KIT_LEF, tech_lef=TECH_LEF):
                  f"strap or pin of another net, none closer to it than the kit's own pin"
                  + (f"; nearest {min(a['distance_um'] for a in apart):.3f} um against "
                     f"{max(a['needed_um'] for a in apart):.3f} um needed" if apart else ""))
+    if requirement:
+        notes.append(f"requirement: the derived abstract {requirement['derived_lef']} keeps M4 "
+                     f"{requirement['derived_m4_keep_off_um']:.3f} um off the pin edge (kit: obstruction "
+                     f"{requirement['kit_m4_keep_off_um']:.3f} um, straps {requirement['kit_m4_strap_keep_off_um']:.3f} um); "
+                     f"the layout's M4 reaches {requirement['m4_reach_um']:.3f} um, with the "
+                     f"{requirement['m4_spacing_um']:.3f} um spacing it needs {requirement['layout_m4_keep_off_um']:.3f} um: "
+                     f"margin {requirement['margin_um'] * 1000:+.0f} nm; signal pins as the kit's: "
+                     f"{requirement['signal_pins'] - requirement['signal_pins_differing']} of {requirement['signal_pins']}")
     notes.append(f"faulty shapes: {len(found)} (" + ", ".join(f"{name} {count}" for name, count in by_category.items())
                  + "), worst first")
     return result("link_macro", faults, figures, notes)
@@ -262,12 +348,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_file")
     parser.add_argument("--kit-lef", default=KIT_LEF)
+    parser.add_argument("--derived-lef", help="abstract the layout was routed against: states the requirement")
     parser.add_argument("--tech-lef", default=TECH_LEF)
     parser.add_argument("--json", help="write the verdict and figures here")
     parser.add_argument("--limit", type=int, default=10, help="faults printed")
     args = parser.parse_args()
     try:
-        outcome = run(args.def_file, args.kit_lef, args.tech_lef)
+        outcome = run(args.def_file, args.kit_lef, args.tech_lef, args.derived_lef)
     except (OSError, ValueError) as error:
         outcome = result("link_macro", [f"cannot run: {error}"], {"fault_count": 1})
     if args.json:

@@ -19,9 +19,16 @@ The table's title and the comment above it give the run's verdict and failed che
 
 --write replaces the text between the '.. BEGIN integration_figures NAME' and
 '.. END integration_figures NAME' comments of the file; without it both tables go to stdout.
+--check FILE writes nothing: it exits 1 (a line 'CHECK FAIL integration_figures') naming each
+line of a block of FILE that differs from what the run gives, or when a block is missing. With
+--check, --run may be left out: the run's name is then the one of FILE's figures table (the
+name is the one text of the table that does not come from the run).
+
+    scripts/integration_figures.py --check doc/integration.rst
 """
 
 import argparse
+import difflib
 import json
 import math
 import re
@@ -275,22 +282,45 @@ def bumps_table(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--run", required=True, help="name of the run, for the table title")
+    parser.add_argument("--run", help="name of the run, for the table title (with --check: that of the file)")
     parser.add_argument("--run-dir", default="build/signoff/rut", help="folder of a whole sign-off run")
     parser.add_argument("--limits", default="signoff/rut.limits.toml")
     parser.add_argument("--feed", default="signoff/rut.toml", help="feed points: [power] sources or top-level sources")
     parser.add_argument("--pdn", default="flow/pdn_grid.tcl")
     parser.add_argument("--def", dest="def_file", default="build/pnr/9_final.def", help="layout whose die the bumps cover")
     parser.add_argument("--allow-failed", help="comma-separated checks whose failure still admits the run's figures")
-    parser.add_argument("--write", help="replace the generated blocks of this file")
+    target = parser.add_mutually_exclusive_group()
+    target.add_argument("--write", help="replace the generated blocks of this file")
+    target.add_argument("--check", help="compare the generated blocks of this file with the run")
     parser.add_argument("tables", nargs="*", metavar="figures|bumps", help="tables to make; default: both")
     args = parser.parse_args()
     args.tables = args.tables or ["figures", "bumps"]
     if not set(args.tables) <= {"figures", "bumps"}:
         parser.error(f"unknown table in {args.tables}")
     try:
+        if args.run is None:
+            need(args.check, "--run is needed unless --check names a file whose figures table gives it")
+            title = re.search(r"^\.\. list-table:: Figures of the (.*) \((?:SIGNOFF PASS|verdict FAIL on [^)]*)\)$",
+                              read_text(args.check), re.M)
+            need(title, f"{args.check} has no figures table title to take the run's name from")
+            args.run = title.group(1)
         made = {"figures": figures_table, "bumps": bumps_table}
         blocks = {name: made[name](args) for name in args.tables}
+        if args.check:
+            text = read_text(args.check)
+            differing = 0
+            for name, lines in blocks.items():
+                wanted = splice_text(text, args.check, name, lines)
+                if wanted == text:
+                    print(f"integration_figures: {name} block of {args.check} equals the run")
+                    continue
+                differing += 1
+                found = block_lines(text, name)
+                for line in difflib.unified_diff(found, block_lines(wanted, name), f"{args.check} ({name})",
+                                                 f"the run ({name})", lineterm="", n=0):
+                    print(f"integration_figures: {line}")
+            print(f"CHECK {'FAIL' if differing else 'PASS'} integration_figures ({args.run})")
+            return 1 if differing else 0
         if args.write:
             text = read_text(args.write)
             for name, lines in blocks.items():
@@ -304,6 +334,10 @@ def main():
         print(f"integration_figures: FAIL {error}", file=sys.stderr)
         return 1
     return 0
+
+
+def block_lines(text, name):
+    return text.split(f".. BEGIN integration_figures {name}\n")[1].split(f".. END integration_figures {name}\n")[0].splitlines()
 
 
 def splice_text(text, path, name, lines):
