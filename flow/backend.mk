@@ -145,3 +145,33 @@ port-slack:
 	PORT_SLACK_STAGE=$(PORT_SLACK_STAGE) PORT_SLACK_OUT=$(PNR_DIR)/reports/port_slack.txt PIN_MAP=$(PIN_MAP) PYTHON=$(PYTHON) \
 	  $(PNR_CMD) -log $(PNR_DIR)/port_slack.log flow/port_slack.tcl > /dev/null || (tail -20 $(PNR_DIR)/port_slack.log; exit 1)
 	@grep -v "^#" $(PNR_DIR)/reports/port_slack.txt
+
+# Placement of the paths of review R6-6 and every port's worst path on a stage
+# (scripts/path_place.tcl); no prerequisites, so it never rebuilds a layout (a missing database fails).
+PATH_STAGE ?= $(FINAL_STAGE)
+.PHONY: path-place clock-entry clock-trial
+path-place:
+	@mkdir -p $(PNR_DIR)/reports
+	PATH_STAGE=$(PATH_STAGE) PATH_OUT=$(PNR_DIR)/reports/path_place_$(PATH_STAGE).txt \
+	  PATH_RST=$(PNR_DIR)/reports/port_paths_$(PATH_STAGE).rst \
+	  $(PNR_CMD) -log $(PNR_DIR)/path_place.log scripts/path_place.tcl > /dev/null || (tail -20 $(PNR_DIR)/path_place.log; exit 1)
+	@grep -h "^path-place" $(PNR_DIR)/path_place.log
+
+# Clock insertion and spread at SS, TT and FF on a stage from the tree on (scripts/clock_entry.tcl).
+CLOCK_STAGE ?= 6_cts
+clock-entry:
+	@mkdir -p $(PNR_DIR)/reports
+	CLOCK_ACTION=measure CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_OUT=$(PNR_DIR)/reports/clock_entry_$(CLOCK_STAGE).txt \
+	  $(PNR_CMD) -log $(PNR_DIR)/clock_entry.log scripts/clock_entry.tcl > /dev/null || (tail -20 $(PNR_DIR)/clock_entry.log; exit 1)
+	@grep -h "^clock " $(PNR_DIR)/reports/clock_entry_$(CLOCK_STAGE).txt
+
+# Clock-entry trial (R6-6): the clock tree of this layout's 5_scan_stitch built again in CLOCK_TRIAL_DIR
+# with one clock pin moved (CLOCK_PIN="NAME X Y", um), then measured; the pin map is not changed.
+CLOCK_TRIAL_DIR ?= build/clock-trial
+clock-trial: $(PNR_DIR)/5_scan_stitch.odb
+	@test -n "$(CLOCK_PIN)" || { echo "clock-trial: set CLOCK_PIN=\"NAME X Y\""; exit 1; }
+	@mkdir -p $(CLOCK_TRIAL_DIR)/reports
+	CLOCK_ACTION=move CLOCK_FROM=$(PNR_DIR) CLOCK_PIN="$(CLOCK_PIN)" PNR_DIR=$(CLOCK_TRIAL_DIR) \
+	  $(PNR_CMD) -log $(CLOCK_TRIAL_DIR)/move.log scripts/clock_entry.tcl > /dev/null || (tail -20 $(CLOCK_TRIAL_DIR)/move.log; exit 1)
+	PNR_DIR=$(CLOCK_TRIAL_DIR) $(PNR_CMD) -log $(CLOCK_TRIAL_DIR)/6_cts.log flow/cts.tcl > /dev/null || (tail -20 $(CLOCK_TRIAL_DIR)/6_cts.log; exit 1)
+	$(MAKE) --no-print-directory clock-entry PNR_DIR=$(CLOCK_TRIAL_DIR) CLOCK_STAGE=6_cts

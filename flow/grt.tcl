@@ -20,8 +20,13 @@ estimate_parasitics -global_routing
 report_stage 7_grt_routed
 
 # repair on routed wires
+# The setup repair works only on endpoints under its margin, and with none it sizes for area. At
+# 5 ps a layout whose routed estimate already met by +39 ps (release 1.2) got no upsizing and
+# signed off at +93.4 ps, while release 1.1's single -9.6 ps endpoint set off the pass that gave
+# +140.1 (review R6-6); 100 ps (8% of the period) has the pass act on every layout's near-critical
+# paths: +176 ps after the finish on the 1.2 placement, 2,366 cells resized, area +0.2%.
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 100
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
