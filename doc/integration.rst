@@ -57,9 +57,16 @@ only the abstract, the Liberty views and the per-mode SDC, into
        ``func``, ``shift``, ``capture``, ``mbist``)
      - timing models of each mode with the built tree, one corner a session
        (a fast view written beside slow libraries would carry slow delays),
-       without the SDC's input drivers (the chip adds its own); each pairs with
+       without the SDC's input drivers (the chip adds its own), reset arcs
+       counted from the pin and a boundary-net hold guard; each pairs with
        ``rut_MODE_boundary.sdc`` ("Port budgets", "Timing models")
-     - ``make models`` (``flow/models.tcl``)
+     - ``make models`` (``flow/models.tcl``, ``flow/model_postpass.py``)
+   * - ``rut_MODE_boundary.sdc`` (MODE ``func``, ``shift``, ``capture``,
+       ``mbist``)
+     - the mode's budgets for its three models: clocks propagated on the
+       ports, budgets against virtual clocks at the register insertion of the
+       corner that ``RUT_BOUNDARY_CORNER`` names
+     - ``make models`` (``flow/boundary_sdc.py``, ``scripts/register_insertion.tcl``)
    * - ``rut.scan_chains.txt``
      - order of the 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each
        chain's length, tree of each element, lockup latches named
@@ -322,6 +329,17 @@ handshake waits for the other side's level to return low after a lone reset
 
 Port budgets
 ------------
+
+Convention of the timing views (R6-1, R6-2): a budget counts from the block's
+register clock, the reference register of the flat SDC (``-reference_pin``);
+the boundary SDC gives it as virtual clocks whose early and late source latency
+are that register's arrivals at each corner, with the real clocks propagated on
+the models, whose arcs count from the pins; the resets under ``set_max_delay
+-ignore_clock_latency`` count from the pin in the SDC and in the models. The
+check that holds it: ``make model-compare`` (one-sided: no port, check, mode or
+corner may read more than 1 ps more slack in the model than in flat timing of
+the routed netlist), run in ``make signoff``; its figures are under "Timing
+models".
 
 A budget is the time the chip takes outside the block, as the external delay
 of ``flow/sdc/rut.sdc`` (``set_input_delay`` / ``set_output_delay`` ``-max``;
@@ -749,52 +767,57 @@ Timing models
 ~~~~~~~~~~~~~
 
 Pair each boundary SDC with the models of its mode: ``rut_MODE_boundary.sdc``
-with ``rut_MODE_ss.lib``, ``rut_MODE_tt.lib``, ``rut_MODE_ff.lib``. The models
-are ``write_timing_model`` of the routed netlist with SPEF, the mode as
-sign-off reads it after the tree (test controls held, clocks propagated), one
-corner a session, without ``set_driving_cell`` (``flow/models.tcl``). Their
-arcs count from the clock pin and hold the clock insertion; their
-``min_clock_tree_path`` and ``max_clock_tree_path`` give the early and late
-insertion to the registers.
+with ``rut_MODE_ss.lib``, ``rut_MODE_tt.lib``, ``rut_MODE_ff.lib``, and set
+``RUT_BOUNDARY_CORNER`` (Tcl or environment variable: ``ss``, ``tt`` or
+``ff``) to the corner of the model before reading the SDC; without it, or with
+another value, the SDC stops with an error.
 
-Convention: a budget counts from the block's register clock. In the flat SDC
-that is the ``-reference_pin``; in the pair it is carried by the model, whose
-``min/max_clock_tree_path`` the timer counts when the clock is ideal, so the
-boundary SDC keeps ideal clocks and the plain budgets (``-max`` B, ``-min``
-0), the same at every corner. What sta 3.1.0 does with a model's clock tree
-paths (release 1.1 views, FF, ``rut_func_boundary.sdc``):
+The models are ``write_timing_model`` of the routed netlist with SPEF, the
+mode as sign-off reads it after the tree (test controls held, clocks
+propagated), one corner a session, without ``set_driving_cell``
+(``flow/models.tcl``), then post-passed by ``flow/model_postpass.py``. Their
+arcs count from the clock pin and hold the clock insertion. The post-pass
+changes two kinds of arc, each from the block's own timing:
 
-.. list-table::
-   :header-rows: 1
+- reset pins: in ``func``, ``capture`` and ``mbist`` the flat SDC bounds
+  ``rst_n``, ``ring_rst_n`` and ``trst_n`` by ``set_max_delay
+  -ignore_clock_latency`` from the pin. ``write_timing_model`` writes their
+  setup arcs against the clock pin, less the registers' insertion, so a timer
+  that ignores the clock latency read them about one insertion optimistic
+  (release 1.2, SS: ``rst_n`` 1,367.9 ps in the model against 1,069.1 ps
+  flat). The post-pass adds the model's own ``max_clock_tree_path`` to those
+  setup tables: a reset arc then counts from the pin to the register, as the
+  SDC does, never less than the flat path. Use them only under
+  ``set_max_delay -ignore_clock_latency``; timed against a clock they are
+  pessimistic by the insertion.
+- hold arcs of the data inputs: ``write_timing_model`` characterises from an
+  ideal ramp at the pin, while a driver with output resistance reaches the
+  first stage behind the pin's RC net sooner (release 1.2, SS: 7.7 ps on
+  ``scan_in[11]``, 11.6 fF). Per input, ``flow/models.tcl`` measures the
+  first stage's delay with ramps and with ``BUFx2_ASAP7_75t_L`` on the routed
+  net; the post-pass adds the difference to what a timer reads from the model
+  (the driver into the lumped pin capacitance plus the ramp delay) to the
+  pin's hold tables. A stronger driver is nearer the ramp, so the guard holds
+  for every driver the block allows.
 
-   * - clock at the model's pin
-     - input checks
-     - output arcs
-     - ``dec_data[63]`` hold (FF)
-   * - ideal (the pair as delivered)
-     - capture counted ``min_clock_tree_path`` (setup) or
-       ``max_clock_tree_path`` (hold) after the edge ("macro clock tree delay"
-       in the report)
-     - arrival less ``max_clock_tree_path`` (setup) or
-       ``min_clock_tree_path`` (hold)
-     - +54.5 ps
-   * - propagated (a chip after its tree)
-     - no clock tree path; the check counts from the edge at the pin
-     - the arc from the pin, insertion included
-     - -114.4 ps against ``-min 0`` at the pin
-   * - either, ``set_max_delay -ignore_clock_latency`` (reset ports in
-       ``func``, ``capture``, ``mbist``)
-     - no clock tree path: the model's setup arc keeps the register's
-       insertion, which the flat timing ignores, so the model shows that much
-       more slack (``rst_n``, SS: 1,367.9 against 1,069.1 ps)
-     - none
-     - none
-
-So: at a chip with propagated clocks the models stand as delivered (the chip's
-tree balances its registers to the block's ``max/min_clock_tree_path``), and
-the budgets of this page hold against the chip's own clock at the block's
-registers; the boundary SDC with propagated clocks is wrong by the insertion,
-and ``make boundary-check`` refuses it.
+Convention (R6-2). The boundary SDC propagates the clocks on the model's
+pins, so no ``min/max_clock_tree_path`` arc is taken and a timer's treatment
+of those arcs under ideal clocks does not matter. Every port budget counts from
+a virtual clock ``CLOCK_reg`` (``clk_reg``, ``ring_clk_reg``, ``tck_reg``) of
+the real clock's waveform whose ``set_clock_latency -source -early/-late``,
+per edge and corner, are the early and late arrival at the register that the
+flat SDC's ``-reference_pin`` names (``scripts/register_insertion.tcl``, the
+routed netlist in OpenSTA with the flat SDC's ``BUFx2_ASAP7_75t_L`` on the
+clock pins). OpenSTA takes the late latency for a setup launch and a hold
+capture and the early one for a hold launch and a setup capture, so inputs
+time as the flat SDC times them; outputs are pessimistic by the spread S, as
+the flat SDC counts an output's capture from the reference register's late
+arrival for setup and its early one for hold. The exceptions of the flat SDC
+name the virtual clocks beside the real ones. The release 1.2 pair (ideal
+clocks, budgets on the real clocks, the register clock carried by the
+clock-tree-path arcs) is dropped: ``make boundary-check`` refuses an ideal
+clock, a budget against a clock on a port and a virtual clock without source
+latency (planted cases in ``tests/cases/boundary_*.sdc``).
 
 Checks, on the models of this build or the committed ones
 (``scripts/boundary_check.tcl``):
@@ -802,52 +825,280 @@ Checks, on the models of this build or the committed ones
 - ``make boundary-check``: each mode's SDC with its model at each corner
   alone; fails on a port the SDC times (external delay or ``set_max_delay``,
   not held by case analysis) that has no arc in the model, on any negative
-  port slack, and on the SDC faults listed in the script. The release 1.1
-  pair (func model ``rut_ss.lib`` with ``rut_shift_boundary.sdc``) fails:
-  ``input scan_en`` has no arc; ``test_mode`` is held at 1 by case analysis in
-  shift and needs none. ``ins_data[0]``, ``ins_data[1]`` (unread, sign-off's
-  ``[[allow]] unread_input``) have a budget and no arc.
+  port slack, on the convention above, and on the SDC faults listed in the
+  script. The release 1.1 pair (func model with ``rut_shift_boundary.sdc``)
+  fails: ``input scan_en`` has no arc. ``ins_data[0]``, ``ins_data[1]``
+  (unread, sign-off's ``[[allow]] unread_input``) have a budget and no arc.
 - ``make port-slack-flat`` then ``make model-compare``: each port's worst
   setup and hold slack (paths from an input, to an output), model with the
   boundary SDC against flat timing of the routed netlist with SPEF and the
-  flat SDC, per mode and corner, with the flat session's ``BUFx2_ASAP7_75t_L``
-  on every input on both sides. Allowance per port: the late-early spread S of
-  the flat SDC's reference pin (the flat takes its late arrival for setup,
-  its early one for hold; the model its clock tree paths) plus 5 ps for table
-  interpolation and the clock-pin slew; for the reset ports under
-  ``-ignore_clock_latency``, S + 5 ps about the clock's mean insertion. Fails
-  beyond it, and on a port, a check or a file missing on either side.
+  flat SDC, per mode and corner, with the flat SDC's ``BUFx2_ASAP7_75t_L`` on
+  every input, the clocks too, on both sides. One-sided (R6-1): it fails where
+  the model reads more than 1 ps (table interpolation) more slack than the
+  flat, and on a port, a check or a file missing on either side. A flat path
+  that ends at a pin with no check (the resets' test-mode bypass multiplexers
+  with ``test_mode`` held at 0) is left out and counted in the flat file.
+  ``make model-compare-fail`` plants a model 5 ps optimistic on one input
+  (the check of least pessimism), a model clocked 25 ps early, a flat file
+  with a port missing, an unparsed line and no file; each must fail.
 
-Reference spread S of the flat SDC (late less early arrival at its reference
-pin) and the comparison's least margin, release 1.1 layout (``make
-port-slack-flat model-compare``; worst slacks per mode and corner in the
-excerpt that ``make model-excerpt`` writes):
+Figures of this release's comparison (generated by ``scripts/model_excerpt.py
+--doc doc/integration.rst --write`` from the comparison files; ``make
+model-doc-check`` fails when this section differs from them, and ``make
+model-doc-fail`` shows it failing on a stale copy, ``tests/cases/model_doc_stale.rst``).
+Pessimism is flat less model slack.
 
-.. list-table::
+.. BEGIN model_compare
+
+.. generated by scripts/model_excerpt.py from the model comparison (make model-compare) and the flat
+   port slacks (make port-slack-flat); do not edit.
+
+.. list-table:: Worst port slack (ps, port) per mode and corner: model with its boundary SDC against flat timing of the routed netlist; pessimism = flat - model (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, model
+     - setup, flat
+     - hold, model
+     - hold, flat
+     - largest model - flat (allowed +1.0)
+     - least pessimism
+     - most pessimism
+   * - func
+     - SS
+     - 220.1 ``ins_data[47]``
+     - 220.4 ``ins_data[47]``
+     - 33.0 ``scan_in[15]``
+     - 33.8 ``scan_in[15]``
+     - +0.11 ``dec_data[11]`` setup
+     - -0.11 ``dec_data[11]`` setup
+     - 43.9 ``scan_out[9]`` setup
+   * - func
+     - TT
+     - 364.8 ``ins_data[47]``
+     - 364.8 ``ins_data[47]``
+     - 21.9 ``ring_in_valid``
+     - 22.4 ``ring_in_valid``
+     - +0.27 ``scan_in[15]`` setup
+     - -0.27 ``scan_in[15]`` setup
+     - 31.1 ``scan_out[15]`` setup
+   * - func
+     - FF
+     - 446.2 ``ins_data[47]``
+     - 446.2 ``ins_data[47]``
+     - 12.6 ``ring_in_valid``
+     - 12.9 ``ring_in_valid``
+     - +0.29 ``scan_in[15]`` setup
+     - -0.29 ``scan_in[15]`` setup
+     - 25.0 ``rst_n`` setup
+   * - shift
+     - SS
+     - 3926.3 ``trst_n``
+     - 3926.3 ``trst_n``
+     - 33.0 ``scan_in[15]``
+     - 33.8 ``scan_in[15]``
+     - +0.17 ``scan_en`` setup
+     - -0.17 ``scan_en`` setup
+     - 43.9 ``scan_out[9]`` setup
+   * - shift
+     - TT
+     - 3937.7 ``trst_n``
+     - 3937.6 ``trst_n``
+     - 21.9 ``ring_in_valid``
+     - 22.4 ``ring_in_valid``
+     - +0.27 ``scan_in[15]`` setup
+     - -0.27 ``scan_in[15]`` setup
+     - 31.1 ``scan_out[15]`` setup
+   * - shift
+     - FF
+     - 3944.2 ``trst_n``
+     - 3944.1 ``trst_n``
+     - 12.6 ``ring_in_valid``
+     - 12.9 ``ring_in_valid``
+     - +0.29 ``scan_in[15]`` setup
+     - -0.29 ``scan_in[15]`` setup
+     - 24.8 ``scan_out[1]`` setup
+   * - capture
+     - SS
+     - 207.0 ``rst_n``
+     - 220.4 ``ins_data[47]``
+     - 33.0 ``scan_in[15]``
+     - 33.8 ``scan_in[15]``
+     - +0.11 ``dec_data[11]`` setup
+     - -0.11 ``dec_data[11]`` setup
+     - 43.9 ``scan_out[9]`` setup
+   * - capture
+     - TT
+     - 364.8 ``ins_data[47]``
+     - 364.8 ``ins_data[47]``
+     - 21.9 ``ring_in_valid``
+     - 22.4 ``ring_in_valid``
+     - +0.27 ``scan_in[15]`` setup
+     - -0.27 ``scan_in[15]`` setup
+     - 31.1 ``scan_out[15]`` setup
+   * - capture
+     - FF
+     - 446.2 ``ins_data[47]``
+     - 446.2 ``ins_data[47]``
+     - 12.6 ``ring_in_valid``
+     - 12.9 ``ring_in_valid``
+     - +0.29 ``scan_in[15]`` setup
+     - -0.29 ``scan_in[15]`` setup
+     - 26.5 ``rst_n`` setup
+   * - mbist
+     - SS
+     - 220.1 ``ins_data[47]``
+     - 220.4 ``ins_data[47]``
+     - 33.0 ``scan_in[15]``
+     - 33.8 ``scan_in[15]``
+     - +0.11 ``dec_data[11]`` setup
+     - -0.11 ``dec_data[11]`` setup
+     - 43.9 ``scan_out[9]`` setup
+   * - mbist
+     - TT
+     - 364.8 ``ins_data[47]``
+     - 364.8 ``ins_data[47]``
+     - 21.9 ``ring_in_valid``
+     - 22.4 ``ring_in_valid``
+     - +0.27 ``scan_in[15]`` setup
+     - -0.27 ``scan_in[15]`` setup
+     - 31.1 ``scan_out[15]`` setup
+   * - mbist
+     - FF
+     - 446.2 ``ins_data[47]``
+     - 446.2 ``ins_data[47]``
+     - 12.6 ``ring_in_valid``
+     - 12.9 ``ring_in_valid``
+     - +0.29 ``scan_in[15]`` setup
+     - -0.29 ``scan_in[15]`` setup
+     - 25.0 ``rst_n`` setup
+
+.. list-table:: Pessimism of the models (flat - model, ps) per port group of flow/pin_map.toml, over every mode and check: least / most, with port, check and mode
+   :header-rows: 1
+
+   * - group
+     - SS least
+     - TT least
+     - FF least
+     - SS most
+     - TT most
+     - FF most
+   * - dec0
+     - -0.1 ``dec_data[11]`` setup capture
+     - -0.2 ``dec_data[0]`` setup capture
+     - -0.2 ``dec_data[11]`` setup capture
+     - 43.9 ``dec_ready[0]`` setup shift
+     - 30.8 ``dec_ready[0]`` setup shift
+     - 24.6 ``dec_ready[0]`` setup shift
+   * - dec1
+     - -0.1 ``dec_data[28]`` setup capture
+     - -0.1 ``dec_data[28]`` setup capture
+     - -0.2 ``dec_data[20]`` setup capture
+     - 43.9 ``dec_ready[1]`` setup shift
+     - 30.8 ``dec_ready[1]`` setup shift
+     - 24.6 ``dec_ready[1]`` setup shift
+   * - dec2
+     - -0.1 ``dec_data[33]`` setup capture
+     - -0.2 ``dec_data[33]`` setup capture
+     - -0.2 ``dec_data[44]`` setup capture
+     - 43.9 ``dec_ready[2]`` setup shift
+     - 30.8 ``dec_ready[2]`` setup shift
+     - 24.6 ``dec_ready[2]`` setup shift
+   * - dec3
+     - -0.1 ``dec_data[60]`` setup capture
+     - -0.1 ``dec_data[60]`` setup capture
+     - -0.3 ``dec_data[60]`` setup capture
+     - 43.9 ``dec_ready[3]`` setup shift
+     - 30.8 ``dec_ready[3]`` setup shift
+     - 24.6 ``dec_ready[3]`` setup shift
+   * - ins
+     - 0.0 ``ins_data[10]`` setup capture
+     - -0.2 ``ins_data[28]`` setup shift
+     - -0.2 ``ins_data[11]`` setup capture
+     - 43.9 ``ins_ready`` setup shift
+     - 30.8 ``ins_ready`` setup shift
+     - 24.5 ``ins_ready`` setup shift
+   * - vic_req
+     - 0.0 ``vic_req_valid`` setup capture
+     - -0.2 ``vic_req_valid`` setup capture
+     - -0.3 ``vic_req_valid`` setup capture
+     - 43.6 ``vic_req_ready`` hold shift
+     - 30.6 ``vic_req_ready`` setup shift
+     - 24.4 ``vic_req_ready`` setup shift
+   * - vic
+     - 0.5 ``vic_ready`` setup capture
+     - 0.3 ``vic_ready`` setup capture
+     - 0.3 ``vic_ready`` setup capture
+     - 43.9 ``vic_data[17]`` setup mbist
+     - 30.9 ``vic_data[29]`` setup shift
+     - 24.7 ``vic_data[9]`` setup shift
+   * - scan_in
+     - -0.1 ``scan_in[1]`` setup capture
+     - -0.3 ``scan_in[15]`` setup capture
+     - -0.3 ``scan_in[15]`` setup capture
+     - 1.8 ``scan_in[11]`` hold shift
+     - 2.0 ``scan_in[11]`` setup shift
+     - 2.7 ``scan_in[11]`` setup shift
+   * - scan_out
+     - 43.2 ``scan_out[5]`` hold capture
+     - 29.9 ``scan_out[3]`` hold capture
+     - 23.8 ``scan_out[1]`` hold capture
+     - 43.9 ``scan_out[9]`` setup shift
+     - 31.1 ``scan_out[15]`` setup shift
+     - 24.8 ``scan_out[1]`` setup shift
+   * - test
+     - -0.2 ``scan_en`` setup shift
+     - -0.2 ``scan_en`` setup shift
+     - -0.2 ``scan_en`` setup shift
+     - 0.9 ``scan_en`` hold shift
+     - 0.8 ``scan_en`` hold shift
+     - 0.6 ``scan_en`` hold shift
+   * - reset
+     - 0.8 ``rst_n`` hold shift
+     - 0.8 ``rst_n`` hold shift
+     - 0.7 ``rst_n`` hold shift
+     - 41.0 ``rst_n`` setup capture
+     - 30.6 ``rst_n`` setup capture
+     - 26.5 ``rst_n`` setup capture
+   * - tap
+     - 0.0 ``trst_n`` setup shift
+     - -0.1 ``trst_n`` setup shift
+     - -0.1 ``trst_n`` setup shift
+     - 26.5 ``tdo`` setup shift
+     - 19.8 ``tdo`` setup shift
+     - 16.4 ``tdo`` setup shift
+   * - ring
+     - 0.4 ``ring_in_data[5]`` setup capture
+     - 0.3 ``ring_in_data[7]`` setup capture
+     - 0.2 ``ring_in_data[6]`` setup capture
+     - 37.6 ``ring_out_data[1]`` setup shift
+     - 27.2 ``ring_out_valid`` setup shift
+     - 21.1 ``ring_out_valid`` setup shift
+
+.. list-table:: Register clock of the budgets per corner (flat timing, the reference register of the flat SDC): mean insertion, early and late arrival (the virtual clocks' source latency), spread S = late - early (ps)
    :header-rows: 1
 
    * - corner
-     - S ``clk`` / ``ring_clk`` / ``tck``
-     - least margin, func (capture, mbist alike)
-     - least margin, shift
+     - ``clk`` mean / early / late / S
+     - ``ring_clk`` mean / early / late / S
+     - ``tck`` mean / early / late / S
    * - SS
-     - 41.7 / 36.7 / 24.9 ps
-     - 3.2 ps, ``trst_n`` setup (+142.9 ps, allowed 169.6 +- 29.9)
-     - 2.0 ps, ``scan_en`` hold (+39.8 ps, allowed +- 41.7)
+     - 288.5 / 266.8 / 310.2 / 43.4
+     - 296.7 / 277.7 / 314.7 / 37.0
+     - 178.5 / 165.8 / 191.1 / 25.3
    * - TT
-     - 30.1 / 26.7 / 18.8 ps
-     - 3.3 ps, ``ins_data[42]`` hold (+31.8 ps, allowed +- 35.1)
-     - 3.3 ps, ``ins_data[42]`` hold
+     - 213.4 / 198.3 / 228.5 / 30.2
+     - 219.1 / 205.6 / 232.5 / 26.9
+     - 136.4 / 127.0 / 145.7 / 18.7
    * - FF
-     - 23.3 / 20.7 / 15.5 ps
-     - 1.9 ps, ``ins_data[42]`` hold (+26.4 ps, allowed +- 28.3)
-     - 1.9 ps, ``ins_data[42]`` hold
+     - 170.4 / 158.4 / 182.5 / 24.1
+     - 173.1 / 162.7 / 183.6 / 20.9
+     - 112.1 / 104.5 / 119.7 / 15.2
 
-Outputs agree within 0.5 ps of one offset per clock (-2 to -15 ps); the
-inputs carry most of S, the model showing more slack than the flat timing:
-the pair's input hold slack is up to S + 5 ps more optimistic than sign-off's.
-Read the boundary check's input hold slack less S of its corner.
+Example, func at SS, the check of least pessimism: ``dec_data[11]`` setup, model 494.95 ps against flat 494.84 ps (pessimism -0.11 ps; the comparison fails above model - flat = +1.0 ps).
 
+.. END model_compare
 
 TAP budget
 ~~~~~~~~~~

@@ -14,10 +14,15 @@ BOUNDARY_SDCS := $(foreach mode,$(BOUNDARY_MODES),$(VIEWS_DIR)/rut_$(mode)_bound
 # prints kit warnings (1212) that the generator would take for SDC messages.
 BOUNDARY_KIT_LIBS = $(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(LIBS_SS_LVT)) $(MACRO_LIBS)
 
+# Each mode's virtual clocks take the register insertion of that mode at SS, TT and FF (R6-2; flow/models.mk,
+# scripts/register_insertion.tcl).
+$(foreach mode,$(BOUNDARY_MODES),$(eval $(VIEWS_DIR)/rut_$(mode)_boundary.sdc: \
+  $(foreach corner,$(BOUNDARY_CORNERS),$(VIEWS_DIR)/models/insertion_$(mode)_$(corner).txt)))
 $(BOUNDARY_SDCS): $(VIEWS_DIR)/rut_%_boundary.sdc: $(VIEWS_DIR)/rut_func_ss.lib $(call hashed,flow/boundary_sdc.py $(SDC))
 	@mkdir -p $(VIEWS_DIR)
 	$(PYTHON) flow/boundary_sdc.py --mode $* --sdc flow/sdc/rut.sdc --lib $(VIEWS_DIR)/rut_func_ss.lib \
-	  $(foreach lib,$(BOUNDARY_KIT_LIBS),--kit-lib $(lib)) --out $@
+	  $(foreach lib,$(BOUNDARY_KIT_LIBS),--kit-lib $(lib)) \
+	  $(foreach corner,$(BOUNDARY_CORNERS),--insertion $(corner)=$(VIEWS_DIR)/models/insertion_$*_$(corner).txt) --out $@
 
 # One timing session per mode and corner on the committed views: the mode's model at the corner alone
 # (rut_MODE_CORNER.lib, flow/models.mk) and the mode's boundary SDC (scripts/boundary_check.tcl). No layout
@@ -29,8 +34,9 @@ BOUNDARY_CHECK_DIR ?= build/boundary-check
 # The inputs sign-off allows unread ([[allow]] unread_input in signoff/rut.toml): an input delay, no arc.
 BOUNDARY_UNREAD := $(shell $(PYTHON) -c "import tomllib; d = tomllib.load(open('signoff/rut.toml', 'rb')); \
   print(' '.join(n for a in d.get('allow', []) if a.get('what') == 'unread_input' for n in a['names']))")
-boundary_session = BOUNDARY_DIR=$(BOUNDARY_CHECK_DIR) BOUNDARY_LIB=$(1) BOUNDARY_SDC=$(2) BOUNDARY_UNREAD="$(BOUNDARY_UNREAD)" \
-  $(STA) -no_init -exit scripts/boundary_check.tcl > $(3) 2>&1
+# $(4): the corner, which selects the boundary SDC's virtual-clock latency (RUT_BOUNDARY_CORNER).
+boundary_session = BOUNDARY_DIR=$(BOUNDARY_CHECK_DIR) BOUNDARY_LIB=$(1) BOUNDARY_SDC=$(2) BOUNDARY_CORNER=$(4) \
+  BOUNDARY_UNREAD="$(BOUNDARY_UNREAD)" $(STA) -no_init -exit scripts/boundary_check.tcl > $(3) 2>&1
 
 .PHONY: boundary-sdcs boundary-check boundary-check-fail tdo-budget
 boundary-sdcs: $(BOUNDARY_SDCS)
@@ -39,7 +45,7 @@ boundary-check:
 	@mkdir -p $(BOUNDARY_CHECK_DIR); failed=0; \
 	for mode in $(BOUNDARY_MODES); do for corner in $(BOUNDARY_CORNERS); do \
 	  log=$(BOUNDARY_CHECK_DIR)/$${mode}_$${corner}.log; \
-	  $(call boundary_session,$(BOUNDARY_LIB_DIR)/rut_$${mode}_$${corner}.lib,$(BOUNDARY_SDC_DIR)/rut_$${mode}_boundary.sdc,$$log); rc=$$?; \
+	  $(call boundary_session,$(BOUNDARY_LIB_DIR)/rut_$${mode}_$${corner}.lib,$(BOUNDARY_SDC_DIR)/rut_$${mode}_boundary.sdc,$$log,$$corner); rc=$$?; \
 	  line=$$(grep -h '^boundary-check: ' $$log); \
 	  if [ $$rc -eq 0 ] && echo "$$line" | grep -q '^boundary-check: PASS '; then echo "$$line"; \
 	  else echo "$${line:-boundary-check: FAIL $$mode $$corner: no verdict, exit $$rc (see $$log)}"; failed=1; fi; \
@@ -49,16 +55,19 @@ boundary-check:
 
 # Planted cases: each must fail, for the reason its header names ('# boundary-check expects: TEXT');
 # the generator must refuse a source SDC with an internal pin and a command it does not know; the func model
-# paired with the shift SDC (release 1.1's pair) must fail for want of an arc on scan_en.
+# paired with the shift SDC (release 1.1's pair) must fail for want of an arc on scan_en. The R6-2 cases: the
+# release 1.2 pair's ideal clocks, a budget against the clock on its port, a virtual clock whose latency lacks
+# -source, and the SDC read without its corner.
 BOUNDARY_FAIL_CASES := $(addprefix tests/cases/,boundary_unread.sdc boundary_internal_pin.sdc \
-  boundary_unknown_port.sdc boundary_unconstrained.sdc boundary_propagated_clock.sdc)
+  boundary_unknown_port.sdc boundary_unconstrained.sdc boundary_ideal_clocks.sdc boundary_budget_pin_clock.sdc \
+  boundary_latency_network.sdc boundary_unknown_corner.sdc)
 boundary-check-fail:
 	@mkdir -p $(BOUNDARY_CHECK_DIR)/fail; wrong=0; \
 	for case in $(BOUNDARY_FAIL_CASES); do \
 	  name=$$(basename $$case .sdc); log=$(BOUNDARY_CHECK_DIR)/fail/$$name.log; \
 	  expect=$$(sed -n 's/^# boundary-check expects: //p' $$case); \
 	  if [ -z "$$expect" ]; then echo "boundary-check-fail: $$case names no expected failure"; wrong=1; continue; fi; \
-	  $(call boundary_session,$(BOUNDARY_LIB_DIR)/rut_func_ss.lib,$$case,$$log); rc=$$?; \
+	  $(call boundary_session,$(BOUNDARY_LIB_DIR)/rut_func_ss.lib,$$case,$$log,ss); rc=$$?; \
 	  line=$$(grep -h '^boundary-check: ' $$log); \
 	  if [ $$rc -ne 0 ] && echo "$$line" | grep -q '^boundary-check: FAIL ' && echo "$$line" | grep -q -F -- "$$expect"; then \
 	    echo "boundary-check-fail: $$name failed as planted: $$line"; \
@@ -73,7 +82,7 @@ boundary-check-fail:
 	  echo "boundary-check-fail: boundary_source_internal refused as planted: $$(tail -1 $$log)"; \
 	else echo "boundary-check-fail: boundary_source_internal failed for another reason: $$(tail -1 $$log)"; wrong=1; fi; \
 	log=$(BOUNDARY_CHECK_DIR)/fail/boundary_func_model_shift.log; expect='without a timing arc in the model: input scan_en'; \
-	$(call boundary_session,$(BOUNDARY_LIB_DIR)/rut_func_ss.lib,$(BOUNDARY_SDC_DIR)/rut_shift_boundary.sdc,$$log); rc=$$?; \
+	$(call boundary_session,$(BOUNDARY_LIB_DIR)/rut_func_ss.lib,$(BOUNDARY_SDC_DIR)/rut_shift_boundary.sdc,$$log,ss); rc=$$?; \
 	line=$$(grep -h '^boundary-check: ' $$log); \
 	if [ $$rc -ne 0 ] && echo "$$line" | grep -q '^boundary-check: FAIL ' && echo "$$line" | grep -q -F -- "$$expect"; then \
 	  echo "boundary-check-fail: boundary_func_model_shift failed as planted: $$line"; \

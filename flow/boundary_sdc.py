@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Boundary SDC of one mode for the Liberty models of rut (R4-5).
+"""Boundary SDC of one mode for the Liberty models of rut (R4-5, R6-2).
 
 The source SDC (flow/sdc/rut.sdc) is evaluated with SIGNOFF_MODE set, in an OpenSTA session that holds
 only a Liberty view of rut under a wrapper (the boundary: ports, no layout) plus the kit libraries the
 source SDC names (its input driver cell, the macros its derates name). Before the clock tree is built
-sign-off's at_mean_arrival gives '-clock CLOCK' alone, so no reference pin is written, and the clocks
-stay ideal: the timing model's min/max_clock_tree_path then stands for the register clock (R5-3). The session's
+sign-off's at_mean_arrival gives '-clock CLOCK' alone, so no reference pin is written. The session's
 write_sdc output is then filtered command by command:
 
   kept     create_clock, set_clock_uncertainty, set_input_delay,
@@ -17,11 +16,24 @@ write_sdc output is then filtered command by command:
   refused  any other command, and any command with an internal object (get_pins, get_cells, get_nets),
            -reference_pin, -through, a sourced file or an absolute path
 
-A refused command, a timer warning or error in the session, or a session that does not finish makes the
-generator fail; nothing is dropped unnamed.
+and rewritten to the convention of R6-2, which holds with propagated clocks and needs no clock-tree-path arc:
+
+  - every clock on a port is propagated on the model (its arcs count from the pin and hold the insertion);
+  - every port budget counts from a virtual clock CLOCK_reg of the same waveform, whose early and late source
+    latency, per corner and edge, are the arrivals at the register the flat SDC's budgets count from
+    (--insertion CORNER=FILE, scripts/register_insertion.tcl on the routed netlist); OpenSTA takes the late
+    one for a setup launch or a hold capture, the early one for a hold launch or a setup capture, as it takes
+    the flat SDC's -reference_pin;
+  - each exception that names a clock names its virtual clock too, so port paths keep the flat SDC's bounds;
+  - the corner is chosen by the Tcl variable (or environment variable) RUT_BOUNDARY_CORNER, ss, tt or ff;
+    reading the SDC without it is an error.
+
+A refused command, a timer warning or error in the session, a missing or malformed insertion file, or a
+session that does not finish makes the generator fail; nothing is dropped unnamed.
 
   python3 flow/boundary_sdc.py --mode func --lib build/pnr/views/rut_func_ss.lib \\
-      --kit-lib LIB [--kit-lib LIB ...] --out build/pnr/views/rut_func_boundary.sdc
+      --kit-lib LIB [--kit-lib LIB ...] --insertion ss=build/pnr/views/models/insertion_func_ss.txt \\
+      --insertion tt=... --insertion ff=... --out build/pnr/views/rut_func_boundary.sdc
 """
 
 import argparse
@@ -154,6 +166,124 @@ def classify(command):
     return "keep", None
 
 
+CORNERS = ("ss", "tt", "ff")
+CORNER_VARIABLE = "RUT_BOUNDARY_CORNER"
+INSERTION_CLOCK = re.compile(
+    r"^clock (\S+) reference (\S+) mean (-?[\d.]+) rise (-?[\d.]+) (-?[\d.]+) fall (-?[\d.]+) (-?[\d.]+)$")
+
+
+def read_insertion(path, mode, corner):
+    """{clock: (reference, mean, rise early, rise late, fall early, fall late)} of scripts/register_insertion.tcl."""
+    if not os.path.isfile(path):
+        sys.exit("boundary-sdc: FAIL %s: insertion file %s missing" % (mode, path))
+    clocks, header, ended = {}, None, None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            if ended is not None:
+                sys.exit("boundary-sdc: FAIL %s: %s line %d after the end line" % (mode, path, number))
+            found = re.match(r"^mode (\S+) corner (\S+) netlist \S+ spef \S+$", line)
+            if found:
+                header = found.groups()
+                continue
+            found = INSERTION_CLOCK.match(line)
+            if found:
+                name = found.group(1)
+                if name in clocks:
+                    sys.exit("boundary-sdc: FAIL %s: %s line %d: clock %s twice" % (mode, path, number, name))
+                values = tuple(float(v) for v in found.groups()[2:])
+                if values[1] > values[2] or values[3] > values[4]:
+                    sys.exit("boundary-sdc: FAIL %s: %s line %d: early after late" % (mode, path, number))
+                clocks[name] = (found.group(2),) + values
+                continue
+            found = re.match(r"^end (\d+) clocks$", line)
+            if found:
+                ended = int(found.group(1))
+                continue
+            sys.exit("boundary-sdc: FAIL %s: %s line %d unparsed: %s" % (mode, path, number, line))
+    if header != (mode, corner):
+        sys.exit("boundary-sdc: FAIL %s: %s is of %s, expected mode %s corner %s" % (mode, path, header, mode, corner))
+    if ended is None or ended != len(clocks):
+        sys.exit("boundary-sdc: FAIL %s: %s cut short (end %s, %d clocks)" % (mode, path, ended, len(clocks)))
+    return clocks
+
+
+def virtual(name):
+    return name + "_reg"
+
+
+def rewrite(kept, clocks):
+    """The kept commands under the convention of R6-2: real clocks propagated, budgets against virtual clocks,
+    exceptions on both. Fails on a clock without insertion or a budget on no known clock."""
+    out = []
+    real = []
+    for command in kept:
+        name = command.split(" ", 1)[0]
+        if name == "create_clock":
+            found = re.match(r"^create_clock -name (\S+) (.*) \[get_ports \{[^}]*\}\]$", command)
+            if not found:
+                sys.exit("boundary-sdc: FAIL: create_clock not of the written form: %s" % command)
+            clock, timing = found.groups()
+            if clock not in clocks:
+                sys.exit("boundary-sdc: FAIL: clock %s has no register insertion" % clock)
+            real.append(clock)
+            out.append(command)
+            out.append("set_propagated_clock [get_clocks {%s}]" % clock)
+            out.append("create_clock -name %s %s" % (virtual(clock), timing))
+        elif name == "set_clock_uncertainty":
+            found = re.match(r"^(set_clock_uncertainty .*) (\S+)$", command)
+            if not found or found.group(2) not in real:
+                sys.exit("boundary-sdc: FAIL: set_clock_uncertainty not on a clock of the SDC: %s" % command)
+            out.append(command)
+            out.append("%s %s" % (found.group(1), virtual(found.group(2))))
+        elif name in ("set_input_delay", "set_output_delay"):
+            found = re.search(r"-clock \[get_clocks \{(\S+)\}\]", command)
+            if not found or found.group(1) not in real:
+                sys.exit("boundary-sdc: FAIL: budget on no clock of the SDC: %s" % command)
+            out.append(command.replace(found.group(0), "-clock [get_clocks {%s}]" % virtual(found.group(1))))
+        elif name in ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_clock_groups"):
+            def both(match):
+                names = match.group(1).split()
+                for clock in names:
+                    if clock not in real:
+                        sys.exit("boundary-sdc: FAIL: exception on an unknown clock %s: %s" % (clock, command))
+                return "[get_clocks {%s}]" % " ".join(n for clock in names for n in (clock, virtual(clock)))
+            out.append(re.sub(r"\[get_clocks \{([^}]*)\}\]", both, command))
+        else:
+            out.append(command)
+    return out, real
+
+
+def latency_block(real, insertion):
+    """Tcl that sets each virtual clock's source latency at the corner RUT_BOUNDARY_CORNER names."""
+    lines = [
+        "# Register insertion of rut, the early and late arrival of each edge at the register the flat budgets count",
+        "# from (scripts/register_insertion.tcl: routed netlist with SPEF, BUFx2_ASAP7_75t_L on the clock pins as in",
+        "# the flat SDC): source latency of the virtual clocks. Set %s (Tcl or environment) to ss, tt or ff." % CORNER_VARIABLE,
+        "if {[info exists ::%s]} {" % CORNER_VARIABLE,
+        "  set rut_boundary_corner $::%s" % CORNER_VARIABLE,
+        "} elseif {[info exists ::env(%s)]} {" % CORNER_VARIABLE,
+        "  set rut_boundary_corner $::env(%s)" % CORNER_VARIABLE,
+        "} else {",
+        "  error \"rut boundary SDC: set %s to ss, tt or ff, the corner of the model read\"" % CORNER_VARIABLE,
+        "}",
+    ]
+    for index, corner in enumerate(CORNERS):
+        lines.append("%s {$rut_boundary_corner eq \"%s\"} {" % ("if" if index == 0 else "} elseif", corner))
+        for clock in real:
+            reference, mean, rise_early, rise_late, fall_early, fall_late = insertion[corner][clock]
+            lines.append("  # %s: mean %.3f ps over the registers; reference %s" % (clock, mean, reference))
+            for edge, early, late in (("rise", rise_early, rise_late), ("fall", fall_early, fall_late)):
+                for side, value in (("early", early), ("late", late)):
+                    lines.append("  set_clock_latency -source -%s -%s %.3f [get_clocks {%s}]" % (edge, side, value, virtual(clock)))
+    lines.append("} else {")
+    lines.append("  error \"rut boundary SDC: %s is '$rut_boundary_corner', not ss, tt or ff\"" % CORNER_VARIABLE)
+    lines.append("}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--mode", required=True, choices=MODES)
@@ -161,6 +291,8 @@ def main():
     parser.add_argument("--lib", required=True, help="a Liberty view of rut (its ports)")
     parser.add_argument("--kit-lib", action="append", default=[],
                         help="kit libraries the source SDC names (driver cell, macros)")
+    parser.add_argument("--insertion", action="append", default=[], metavar="CORNER=FILE",
+                        help="register insertion of the mode at each corner (scripts/register_insertion.tcl)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
     args = parser.parse_args()
@@ -206,18 +338,31 @@ def main():
         if not any(command.startswith(needed + " ") for command in kept):
             sys.exit("boundary-sdc: FAIL %s: no %s in the written SDC" % (args.mode, needed))
 
+    insertion = {}
+    for item in args.insertion:
+        corner, _, path = item.partition("=")
+        if corner not in CORNERS or not path or corner in insertion:
+            sys.exit("boundary-sdc: FAIL %s: --insertion %s: CORNER=FILE, once each of %s" % (args.mode, item, " ".join(CORNERS)))
+        insertion[corner] = read_insertion(path, args.mode, corner)
+    if sorted(insertion) != sorted(CORNERS):
+        sys.exit("boundary-sdc: FAIL %s: --insertion for each of %s" % (args.mode, " ".join(CORNERS)))
+    if len({tuple(sorted(clocks)) for clocks in insertion.values()}) != 1:
+        sys.exit("boundary-sdc: FAIL %s: the insertion files name different clocks" % args.mode)
+
+    kept, real = rewrite(kept, insertion["ss"])
     name = os.path.basename(args.out)
     header = [
         "# %s: generated by flow/boundary_sdc.py from flow/sdc/rut.sdc, mode %s; do not edit." % (name, args.mode),
         "# Boundary constraints of rut for its timing models of this mode (rut_%s_ss.lib, rut_%s_tt.lib," % (args.mode, args.mode),
-        "# rut_%s_ff.lib): clocks on the ports, uncertainty, port budgets against the clocks, case analysis," % args.mode,
-        "# exceptions between clocks and from ports. No internal object, no sourced file. Times in ps, loads in fF.",
-        "# Budgets count from the block's register clock, as in the flat rut_%s.sdc, which names a register" % args.mode,
-        "# clock pin (-reference_pin) and serves flat timing of the netlist only. Here the clocks stay ideal and",
-        "# the model carries the register clock in its min/max_clock_tree_path: under ideal clocks OpenSTA counts",
-        "# the model's input checks from min_clock_tree_path (setup) and max_clock_tree_path (hold), its outputs",
-        "# from max (setup) and min (hold) (doc/integration.rst, Port budgets). Propagated on the model alone,",
-        "# the budgets would count from the edge at the pin, and a -min 0 input would miss hold by the insertion.",
+        "# rut_%s_ff.lib): clocks on the ports, uncertainty, port budgets, case analysis, exceptions between clocks" % args.mode,
+        "# and from ports. No internal object, no sourced file. Times in ps, loads in fF.",
+        "# Convention (R6-2; doc/integration.rst, Timing models): the clocks on the ports are propagated, so the",
+        "# model's arcs count from the pin and hold the block's insertion, and no clock-tree-path arc is used. A",
+        "# budget counts from the block's register clock, as in the flat rut_%s.sdc, which names a register clock" % args.mode,
+        "# pin (-reference_pin): here from a virtual clock CLOCK_reg of the same waveform whose early and late source",
+        "# latency are that register's early and late arrival at the corner %s names (set it before" % CORNER_VARIABLE,
+        "# reading this file). Exceptions name both clocks. The resets under set_max_delay -ignore_clock_latency",
+        "# count from the pin in the flat SDC, here and in the model (flow/model_reset_arcs.py).",
     ]
     for command in sorted(left_out):
         count, bits = left_out[command]
@@ -226,7 +371,7 @@ def main():
             command, count, "" if count == 1 else "s", where, LEFT_OUT[command]))
     tmp = args.out + ".tmp"
     with open(tmp, "w") as handle:
-        handle.write("\n".join(header + kept) + "\n")
+        handle.write("\n".join(header + kept + latency_block(real, insertion)) + "\n")
     os.replace(tmp, args.out)
     counts = {}
     for command in kept:

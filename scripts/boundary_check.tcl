@@ -1,8 +1,11 @@
-# Boundary SDC check (R4-5, R5-3): one timing session reads one mode's timing model of rut at one corner and
-# the mode's boundary SDC, with nothing else loaded, and fails unless the SDC is read clean, every port is
-# constrained and every timed port has an arc in the model. Run in OpenSTA:
-#   BOUNDARY_LIB=handoff/rut_func_ss.lib BOUNDARY_SDC=handoff/rut_func_boundary.sdc sta -exit scripts/boundary_check.tcl
-# Optional: BOUNDARY_DIR, the folder for the session's wrapper netlist and the SDC as read (default: the
+# Boundary SDC check (R4-5, R5-3, R6-1, R6-2): one timing session reads one mode's timing model of rut at one
+# corner and the mode's boundary SDC, with nothing else loaded, and fails unless the SDC is read clean, every port
+# is constrained, every timed port has an arc in the model and the clocks follow the convention of R6-2. Run in
+# OpenSTA:
+#   BOUNDARY_LIB=handoff/rut_func_ss.lib BOUNDARY_SDC=handoff/rut_func_boundary.sdc BOUNDARY_CORNER=ss \
+#     sta -exit scripts/boundary_check.tcl
+# BOUNDARY_CORNER (ss, tt, ff) is given to the SDC as RUT_BOUNDARY_CORNER, which selects its virtual clocks'
+# latency. Optional: BOUNDARY_DIR, the folder for the session's wrapper netlist and the SDC as read (default: the
 # current folder). Prints 'boundary-check: PASS ...' or 'boundary-check: FAIL ...' and exits 1 on a failure.
 #
 # Fails on:
@@ -14,7 +17,11 @@
 #   - an input port that is neither a clock source, nor under set_case_analysis, nor given an input delay,
 #     nor the start of a set_max_delay (the asynchronous resets of the source SDC's modes func, capture, mbist);
 #   - an output port without an output delay;
-#   - a propagated clock (budgets would count from the edge at the pin, not from the block's registers);
+#   - a clock on a port that is not propagated (R6-2: the model's arcs count from the pin and hold the
+#     insertion; an ideal clock would make the check depend on how a timer applies min/max_clock_tree_path);
+#   - an input or output delay against a clock on a port, or against a virtual clock without both an early and
+#     a late source latency (the budget would count from the edge at the pin, not from the block's registers;
+#     a virtual clock's latency without -source is dropped once a clock tree is built);
 #   - an input or output that the SDC times (external delay, set_max_delay from it) and no case analysis
 #     holds, but that has no timing arc in the model (a model of another mode); BOUNDARY_UNREAD names the
 #     inputs sign-off allows unread, which have a budget and no arc;
@@ -22,9 +29,9 @@
 #   - a negative worst port slack of any clock.
 # Writes every port's worst setup and hold slack to BOUNDARY_DIR/model_SDC_LIB.txt. With BOUNDARY_FLAT (the
 # flat port slacks of scripts/port_slack_flat.tcl), BOUNDARY_MODE and BOUNDARY_CORNER it compares them with
-# the flat timing and fails beyond the allowance stated at the comparison below, on a port or check on one
-# side only, a missing file or an unparsed line (make model-compare); BOUNDARY_DRIVER_LIB then puts the flat
-# session's BUFx2_ASAP7_75t_L on the inputs.
+# the flat timing, one-sided (R6-1): it fails where the model reads more than BOUNDARY_TOLERANCE (default 1 ps)
+# more slack than the flat, on a port or check on one side only, a missing file or an unparsed line (make
+# model-compare); BOUNDARY_DRIVER_LIB then puts the flat SDC's BUFx2_ASAP7_75t_L on every input, the clocks too.
 
 proc fail {why} {
   puts "boundary-check: FAIL $::label: $why"
@@ -116,7 +123,10 @@ set link_error [catch {read_verilog $wrapper; link_design rut_boundary} message]
 append log [sta::redirect_string_end]
 if {$link_error} { fail "link: $message" }
 
-# The SDC, every message captured.
+# The SDC, every message captured; the corner selects its virtual clocks' latency.
+if {[info exists ::env(BOUNDARY_CORNER)] && $::env(BOUNDARY_CORNER) ne ""} {
+  set ::RUT_BOUNDARY_CORNER [string tolower $::env(BOUNDARY_CORNER)]
+}
 sta::redirect_string_begin
 set sdc_error [catch {read_sdc -echo $sdc_file} message]
 set sdc_log [sta::redirect_string_end]
@@ -124,13 +134,6 @@ append log $sdc_log
 if {$sdc_error} { fail "read_sdc: $message" }
 foreach line [split $log \n] {
   if {[regexp {^\s*(Warning|Error)} $line]} { fail "timer message: [string trim $line]" }
-}
-
-# Every clock ideal: the model's insertion (min/max_clock_tree_path) is then the chip's to balance and the
-# budgets count from the block's register clock, as in the flat SDC; propagated on the model alone they
-# count from the edge at the pin (release 1.0, SS: input hold -228 ps at a -min 0 budget).
-foreach clock [all_clocks] {
-  if {[$clock is_propagated]} { fail "clock [get_name $clock] is propagated; the boundary SDC keeps the clocks ideal" }
 }
 
 # What the timer applied, as it writes it back.
@@ -176,6 +179,33 @@ foreach pin $port_pins {
 }
 if {[llength $unconstrained]} {
   fail "[llength $unconstrained] ports without a constraint: [join [lrange $unconstrained 0 9] {, }][expr {[llength $unconstrained] > 10 ? { ...} : {}}]"
+}
+
+# The convention of R6-2: every clock on a port propagated, so the model's arcs count from its pin and no
+# clock-tree-path arc is taken; every budget against a virtual clock with an early and a late source latency, the
+# block's register insertion, so it counts from the registers as the flat SDC's -reference_pin does.
+set port_clocks {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[$clock is_virtual]} continue
+  lappend port_clocks $name
+  if {![$clock is_propagated]} { fail "clock $name is ideal; the boundary SDC propagates the clocks on the model's pins (R6-2)" }
+}
+set budget_clocks {}
+foreach command [split $applied_text \n] {
+  if {[regexp {^set_(input|output)_delay\M} $command] && [regexp -- {-clock \[get_clocks \{([^\}]*)\}\]} $command -> clock]} {
+    if {$clock ni $budget_clocks} { lappend budget_clocks $clock }
+  }
+}
+foreach clock $budget_clocks {
+  if {$clock in $port_clocks} { fail "port budgets against clock $clock, a clock on a port: they would count from the edge at the pin, not from the block's registers" }
+  foreach side {early late} {
+    set pattern [string map [list CLOCK $clock SIDE $side] {(?n)^set_clock_latency\M[^\n]*-source[^\n]*-(SIDE|SIDE_MINMAX)\M[^\n]*\[get_clocks \{CLOCK\}\]}]
+    set pattern [string map [list early_MINMAX min late_MINMAX max] $pattern]
+    if {![regexp $pattern $applied_text]} {
+      fail "virtual clock $clock of the port budgets has no $side source latency (set_clock_latency -source -$side)"
+    }
+  }
 }
 
 # Every port the mode times has a timing arc in the model (R5-3): a port with an input or output delay, or
@@ -271,15 +301,19 @@ foreach clock $groups {
 }
 # Setup and hold slack at every port (R5-3): the worst of the paths from an input port, or to an output port,
 # over every path group, rise and fall; 'none' where nothing is timed; a port under case analysis is held.
-# BOUNDARY_DRIVER_LIB: a kit library with BUFx2_ASAP7_75t_L, set on every input but the clocks, as the flat
-# session has it (flow/sdc/rut.sdc), so that a comparison with the flat timing sees the same drivers.
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+# BOUNDARY_DRIVER_LIB: a kit library with BUFx2_ASAP7_75t_L, set on every input, as the flat session has it
+# (flow/sdc/rut.sdc), so that a comparison with the flat timing sees the same drivers.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
 if {[info exists ::env(BOUNDARY_DRIVER_LIB)] && $::env(BOUNDARY_DRIVER_LIB) ne ""} {
   sta::redirect_string_begin
   set driver_error [catch {
     read_liberty $::env(BOUNDARY_DRIVER_LIB)
+    # every input, the clocks too, as flow/sdc/rut.sdc drives them in the flat session: the clock's driver
+    # delay and slew at the pin then enter the model's arcs as they enter the flat clock tree
     foreach port [get_ports -filter "direction == input"] {
-      if {[get_full_name $port] in $clock_ports} continue
       set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $port
     }
   } message]
@@ -329,37 +363,30 @@ foreach name [lsort -dictionary -unique [lmap pin $port_pins {get_name $pin}]] {
 set slack_file [file join $work model_[file rootname [file tail $sdc_file]]_[file rootname [file tail $lib_file]].txt]
 set handle [open $slack_file w]
 puts $handle "# Model port slacks of rut: generated by scripts/boundary_check.tcl; do not edit. Times in ps."
-puts $handle "# [file tail $lib_file] with [file tail $sdc_file], clocks ideal[expr {[info exists ::env(BOUNDARY_DRIVER_LIB)] && $::env(BOUNDARY_DRIVER_LIB) ne {} ? {, BUFx2_ASAP7_75t_L on the inputs} : {}}]."
+puts $handle "# [file tail $lib_file] with [file tail $sdc_file], clocks propagated[expr {[info exists ::env(BOUNDARY_DRIVER_LIB)] && $::env(BOUNDARY_DRIVER_LIB) ne {} ? {, BUFx2_ASAP7_75t_L on every input} : {}}]."
 puts $handle [join $slack_lines \n]
 puts $handle "end [llength $slack_lines] ports"
 close $handle
 
 # Comparison with the flat timing of the routed netlist (BOUNDARY_FLAT, from scripts/port_slack_flat.tcl) for
-# the same mode and corner (BOUNDARY_MODE, BOUNDARY_CORNER). Per port and check, d = model - flat must lie
-# within the allowance of the port's clock:
-#   |d| <= S + BOUNDARY_TOLERANCE              ports with an external delay
-#   |d - M| <= S + BOUNDARY_TOLERANCE          asynchronous inputs under set_max_delay -ignore_clock_latency
-# S is the late-early spread of the flat SDC's reference pin: the flat counts a budget from that pin's late
-# arrival for setup and its early arrival for hold (OpenSTA takes the reference at the path's own min/max,
-# with no pessimism credit against the register), while under ideal clocks the model counts it from its
-# min_clock_tree_path (input setup, output hold) or max_clock_tree_path (input hold, output setup).
-# M is the clock's mean arrival at the registers: the flat ignores the clock latency on those paths, the
-# model's setup arc holds the register's insertion and no clock_tree_path applies to it. BOUNDARY_TOLERANCE
-# (default 5 ps) is the model's table interpolation and the clock-pin slew (ideal 0 in the model, the
-# driver's at the flat clock port). A missing file, a missing or extra port, a held or timed port on one
-# side only, a check timed on one side only, or an unparsed line fails.
+# the same mode and corner (BOUNDARY_MODE, BOUNDARY_CORNER), one-sided (R6-1): per port and check, the model may
+# read no more than BOUNDARY_TOLERANCE (default 1 ps, the model's table interpolation) more slack than the flat,
+#   model - flat <= BOUNDARY_TOLERANCE,
+# and its pessimism, flat - model, is written per check. Both sides count a budget from the same register
+# arrival (the flat SDC's -reference_pin; here the virtual clock's latency), and the resets under
+# set_max_delay -ignore_clock_latency from the pin on both (flow/model_reset_arcs.py). A missing file, a missing
+# or extra port, a held or timed port on one side only, a check timed on one side only, or an unparsed line fails.
 set compared 0
-set worst_margin ""
+set worst_row ""
 if {[info exists ::env(BOUNDARY_FLAT)] && $::env(BOUNDARY_FLAT) ne ""} {
   set flat_file $::env(BOUNDARY_FLAT)
-  set tolerance [expr {[info exists ::env(BOUNDARY_TOLERANCE)] ? $::env(BOUNDARY_TOLERANCE) : 5.0}]
+  set tolerance [expr {[info exists ::env(BOUNDARY_TOLERANCE)] ? $::env(BOUNDARY_TOLERANCE) : 1.0}]
   if {![string is double -strict $tolerance] || $tolerance < 0} { fail "BOUNDARY_TOLERANCE '$tolerance' is not a time in ps" }
   if {![file readable $flat_file]} { fail "cannot read the flat port slacks $flat_file" }
   set handle [open $flat_file]
   set flat_lines [split [read $handle] \n]
   close $handle
   set flat {}
-  set clocks {}
   set ended ""
   set header ""
   set number 0
@@ -369,8 +396,8 @@ if {[info exists ::env(BOUNDARY_FLAT)] && $::env(BOUNDARY_FLAT) ne ""} {
     if {$ended ne ""} { fail "$flat_file line $number: after the end line: $line" }
     if {[regexp {^mode (\S+) corner (\S+) netlist \S+ spef \S+$} $line -> flat_mode flat_corner]} {
       set header [list $flat_mode $flat_corner]
-    } elseif {[regexp {^clock (\S+) mean (-?[\d.]+) reference \S+ early (-?[\d.]+) late (-?[\d.]+)$} $line -> clock mean early late]} {
-      dict set clocks $clock [list $mean [expr {$late - $early}]]
+    } elseif {[regexp {^clock (\S+) mean (-?[\d.]+) reference \S+ early (-?[\d.]+) late (-?[\d.]+)$} $line]} {
+      # the flat session's register clock, for the record; the comparison takes the ports' slacks
     } elseif {[regexp {^port (\S+) (input|output) held ([01])$} $line -> name direction value]} {
       if {[dict exists $flat $name]} { fail "$flat_file line $number: port $name twice" }
       dict set flat $name [list $direction held $value]
@@ -401,40 +428,34 @@ if {[info exists ::env(BOUNDARY_FLAT)] && $::env(BOUNDARY_FLAT) ne ""} {
       if {[lrange $model 1 2] ne [lrange $other 1 2]} { lappend faults "port $name: model [lrange $model 1 2], flat [lrange $other 1 2]" }
       continue
     }
-    set async [expr {[lindex $model 0] eq "input" && $name in [dict get $covered async] && $name ni [dict get $covered input]}]
-    foreach {kind index clock_index} {setup 1 3 hold 2 4} {
+    foreach {kind index} {setup 1 hold 2} {
       set a [lindex $model $index]
       set b [lindex $other $index]
       if {$a eq "none" && $b eq "none"} continue
       if {$a eq "none" || $b eq "none"} { lappend faults "port $name $kind: model $a, flat $b"; continue }
-      set clock [lindex $model $clock_index]
-      if {![dict exists $clocks $clock]} { lappend faults "port $name $kind: clock '$clock' of the model's path not in the flat file"; continue }
-      lassign [dict get $clocks $clock] mean spread
-      set offset [expr {$async ? $mean : 0.0}]
       set d [expr {$a - $b}]
-      set allowance [expr {$spread + $tolerance}]
-      set margin [expr {$allowance - abs($d - $offset)}]
       incr compared
-      lappend rows [list $margin $name $kind $a $b $d $allowance $offset]
-      if {$worst_margin eq "" || $margin < [lindex $worst_margin 0]} { set worst_margin [list $margin $name $kind $a $b $d $allowance $offset] }
-      if {$margin < 0} {
-        lappend faults [format "port %s %s: model %.2f ps, flat %.2f ps, model - flat %+.2f ps, allowed %s%.2f ps" \
-          $name $kind $a $b $d [expr {$offset != 0 ? [format "%.2f +- " $offset] : "+- "}] $allowance]
+      set row [list [expr {-$d}] $name $kind $a $b $d]
+      lappend rows $row
+      if {$worst_row eq "" || $d > [lindex $worst_row 5]} { set worst_row $row }
+      if {$d > $tolerance} {
+        lappend faults [format "port %s %s: model %.2f ps, flat %.2f ps, model - flat %+.2f ps, allowed at most %+.2f ps" \
+          $name $kind $a $b $d $tolerance]
       }
     }
   }
   set handle [open [file rootname $slack_file].compare.txt w]
   puts $handle "# Model against flat of rut: generated by scripts/boundary_check.tcl; do not edit. Times in ps."
-  puts $handle "# [file tail $lib_file] with [file tail $sdc_file] against [file tail $flat_file]; margin = allowance - |diff - offset|."
+  puts $handle "# [file tail $lib_file] with [file tail $sdc_file] against [file tail $flat_file]; pessimism = flat - model, allowed down to -$tolerance ps."
   foreach row [lsort -real -index 0 $rows] {
-    lassign $row margin name kind a b d allowance offset
-    puts $handle [format "check %s %s model %.2f flat %.2f diff %+.2f offset %.2f allowance %.2f margin %.2f" $name $kind $a $b $d $offset $allowance $margin]
+    lassign $row pessimism name kind a b d
+    puts $handle [format "check %s %s model %.2f flat %.2f pessimism %+.2f" $name $kind $a $b $pessimism]
   }
-  puts $handle "end [llength $rows] checks"
+  puts $handle "end [llength $rows] checks tolerance [format %.2f $tolerance]"
   close $handle
   if {[llength $faults]} {
     fail "model against flat ([file tail $flat_file]): [llength $faults] faults: [join [lrange $faults 0 5] {; }][expr {[llength $faults] > 6 ? { ...} : {}}]"
   }
 }
 
-puts "boundary-check: PASS $label: [llength $port_pins] port bits ([join [lmap {k v} $counts {string cat $k " " $v}] {, }]); asynchronous inputs timed by set_max_delay: [expr {[llength $async_timed] ? [join [lsort $async_timed] { }] : {none}}]; worst port slack: [join $lines {; }][expr {$compared ? [format "; model against flat: %d port checks within the allowance, least margin %.2f ps at %s %s (model %.2f, flat %.2f, allowed %s%.2f)" $compared {*}[lrange $worst_margin 0 4] [expr {[lindex $worst_margin 7] != 0 ? [format "%.2f +- " [lindex $worst_margin 7]] : "+- "}] [lindex $worst_margin 6]] : ""}]"
+puts "boundary-check: PASS $label: [llength $port_pins] port bits ([join [lmap {k v} $counts {string cat $k " " $v}] {, }]); asynchronous inputs timed by set_max_delay: [expr {[llength $async_timed] ? [join [lsort $async_timed] { }] : {none}}]; worst port slack: [join $lines {; }][expr {$compared ? [format "; model against flat: %d port checks, model - flat at most %+.2f ps at %s %s (model %.2f, flat %.2f), allowed %+.2f" $compared [lindex $worst_row 5] [lindex $worst_row 1] [lindex $worst_row 2] [lindex $worst_row 3] [lindex $worst_row 4] $tolerance] : ""}]"

@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
-"""Planted case of the model comparison (R5-3): a copy of a timing model of rut with its clock reference moved.
+"""Planted cases of the model comparison (R5-3, R6-1): a copy of a timing model of rut with arcs moved.
 
-Every arc is rewritten as if the block's registers were clocked PS later: the delay tables of the
-clock-to-output arcs (rising_edge, falling_edge: cell_rise, cell_fall) get +PS, the setup tables -PS, the
-hold tables +PS; transitions, clock tree paths and pulse-width checks stay. make model-compare-fail runs the
-comparison on it, which must fail.
+Without --port, every arc is rewritten as if the block's registers were clocked PS later: the delay tables of
+the clock-to-output arcs (rising_edge, falling_edge: cell_rise, cell_fall) get +PS, the setup tables -PS, the
+hold tables +PS; transitions, clock tree paths and pulse-width checks stay.
+With --port NAME --check setup|hold, only that input's setup (or hold) tables are lowered by PS, so the model
+reads PS more slack on that one port and check than the model it was copied from.
+make model-compare-fail runs the comparison on each, which must fail.
 
   python3 scripts/model_shift.py --ps 50 --lib build/pnr/views/rut_func_ss.lib --out build/model-compare/fail/rut_func_ss_shifted.lib
+  python3 scripts/model_shift.py --ps 5 --port dec_data[5] --check hold --lib ... --out ...
 """
 
 import argparse
@@ -22,7 +25,11 @@ def main():
     parser.add_argument("--ps", type=float, required=True)
     parser.add_argument("--lib", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--port", help="only this input pin")
+    parser.add_argument("--check", choices=("setup", "hold"), help="with --port: the check made optimistic")
     args = parser.parse_args()
+    if bool(args.port) != bool(args.check):
+        sys.exit("model-shift: FAIL: --port and --check go together")
     with open(args.lib) as handle:
         lines = handle.read().split("\n")
     out = []
@@ -30,8 +37,12 @@ def main():
     table = None       # name of the table whose values are being read
     group_start = None
     shifted = 0
+    pin = None         # name of the pin() group being read
     for number, line in enumerate(lines):
         stripped = line.strip()
+        found = re.match(r'pin\("([^"]+)"\)\s*\{', stripped)
+        if found:
+            pin = found.group(1)
         if stripped.startswith("timing()"):
             kind = None
             group_start = len(out)
@@ -46,7 +57,10 @@ def main():
         if found and not stripped.startswith("values"):
             table = found.group(1)
         sign = 0
-        if kind in SIGN and table in ("cell_rise", "cell_fall"):
+        if args.port:
+            if pin == args.port and kind and kind.startswith(args.check + "_") and table in TABLES:
+                sign = -1
+        elif kind in SIGN and table in ("cell_rise", "cell_fall"):
             sign = 1
         elif kind and kind.startswith("setup_") and table in TABLES:
             sign = -1
@@ -61,10 +75,11 @@ def main():
             shifted += 1
         out.append(line)
     if shifted == 0:
-        sys.exit("model-shift: FAIL %s: no arc table found" % args.lib)
+        sys.exit("model-shift: FAIL %s: no arc table found%s" % (args.lib, " for %s %s" % (args.port, args.check) if args.port else ""))
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
-    print("model-shift: %s: %d table rows moved by %+g ps -> %s" % (args.lib, shifted, args.ps, args.out))
+    print("model-shift: %s: %d table rows moved by %+g ps%s -> %s" % (
+        args.lib, shifted, -args.ps if args.port else args.ps, " (%s %s)" % (args.port, args.check) if args.port else "", args.out))
 
 
 if __name__ == "__main__":

@@ -11,7 +11,9 @@
 #
 # Per port (clock ports aside): the worst slack of the paths from an input port, or to an output port
 # (find_timing_paths, the worst path of each group), over every path group (the clock the budget names, and the set_max_delay of an asynchronous input), setup and
-# hold, rise and fall; 'none' where no path is timed; a port held by set_case_analysis is listed as held.
+# hold, rise and fall; 'none' where no path is timed; a port held by set_case_analysis is listed as held. A path
+# that ends at an internal pin with no check and no clock (a set_max_delay path stopped by case analysis) is
+# left out and counted in the header (R6-1).
 # Output file, one line each, read by scripts/boundary_check.tcl:
 #   # header lines
 #   mode MODE corner CORNER netlist FILE spef FILE
@@ -124,6 +126,26 @@ foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
   lappend lines [format "clock %s mean %.3f reference %s early %.3f late %.3f" $clock $mean $reference $early $late]
 }
 
+# A path under set_max_delay from a port may end at a pin whose onward arcs case analysis disables (the
+# resets' test-mode bypass multiplexers, with test_mode held at 0): an internal path endpoint on a
+# combinational cell, with no check, which no register sees and a timing model cannot hold. Such ends are left
+# out and counted in the file's header; every path to a register, a macro or an output port is kept.
+proc dead_end {path} {
+  set end [get_property $path endpoint]
+  set name [get_full_name $end]
+  if {[get_ports -quiet $name] ne ""} { return 0 }
+  set cell [get_cells -quiet -of_objects [get_pins -quiet $name]]
+  if {$cell eq ""} { return 0 }
+  # a cell with a setup check (register, latch, clock gate, macro) is a real end; a combinational one is not
+  set lib_cell [lindex [get_lib_cells -of_objects $cell] 0]
+  set key [get_full_name $lib_cell]
+  if {![info exists ::checked_cells($key)]} {
+    set ::checked_cells($key) [expr {"setup" in [lmap arc [$lib_cell timing_arc_sets] {$arc role}]}]
+  }
+  return [expr {!$::checked_cells($key)}]
+}
+set dead_ends {}
+
 # Ports held by case analysis carry no timing in this mode.
 set count 0
 foreach port [lsort -dictionary [lmap p [get_ports *] {get_full_name $p}]] {
@@ -145,17 +167,30 @@ foreach port [lsort -dictionary [lmap p [get_ports *] {get_full_name $p}]] {
     } else {
       set paths [find_timing_paths -to $object -path_delay $side]
     }
+    # the worst path of a group may be a dead end: then the group's next endpoints, up to 2,000, one path each
+    if {[llength [lmap path $paths { expr {[dead_end $path] ? 1 : [continue]} }]]} {
+      set paths [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $object -path_delay $side -group_path_count 2000 -endpoint_path_count 1]
+    }
     set worst ""
+    set ends 0
     foreach path $paths {
       set slack [get_property $path slack]
       if {![string is double -strict $slack]} { fail "$label: port $port: slack '$slack' unreadable" }
       if {abs($slack) >= 1e29} continue
+      if {[dead_end $path]} {
+        incr ends
+        continue
+      }
       if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
+    if {$ends} { dict set dead_ends "$port $side" $ends }
     lappend values [expr {$worst eq "" ? "none" : [format %.2f $worst]}]
   }
   lappend lines "port $port $direction setup [lindex $values 0] hold [lindex $values 1]"
   incr count
+}
+if {[dict size $dead_ends]} {
+  set lines [linsert $lines 2 "# Left out: paths to internal endpoints without a check (case analysis ends them): [join [lmap {key n} $dead_ends {string cat $key " " $n}] {, }]."]
 }
 lappend lines "end $count ports"
 
