@@ -1,0 +1,523 @@
+#!/usr/bin/env python3
+"""ATPG coverage report: engine faults.txt + summary.json + model -> coverage report and the generated
+"Patterns and coverage" section of doc/test.rst.
+
+Function: reads every uncollapsed fault's class from faults.txt (each site of the model twice, once
+each; any missing, doubled or unparsed line fails), groups them by the model's site units and by
+their collapsed representative, and writes:
+  - a text report (--report): classes and subclasses, uncollapsed and collapsed, overall and per
+    unit, test coverage DT / (all - UD) and fault coverage DT / all, the engine's settings and
+    pattern counts from summary.json, the collapsing and unit rules and the modelling notes;
+  - the reStructuredText section (--write DOC rewrites it between its markers, --check DOC exits 1
+    when the committed section differs from what these inputs give; --rst PATH writes it alone).
+Cross-checks: the engine's own class totals in summary.json (when it carries them) equal the counts
+of faults.txt; members of one equivalence class carry one class.
+Latency: a few seconds on the full design. Output is deterministic (the run time is in the report,
+not in the section).
+"""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import sys
+import textwrap
+
+GENERATOR = "scripts/atpg/report.py"
+CLASSES = ("DT", "PT", "UD", "AU", "ND")
+# display order of the subclasses the specification names; the engine may add others (any lower-case word)
+SUBCLASSES = {"DT": ("random", "det", "shift", "tap"), "PT": ("xobs",), "UD": ("tied", "unused", "blocked", "redundant"),
+              "AU": ("constrained",), "ND": ("aborted", "untargeted")}
+SUBCLASS_WORD = re.compile(r"^[a-z][a-z_]*$")
+UNIT_ORDER = ["intake", "bank0", "bank1", "bank2", "bank3", "bank4", "bank5", "bank6", "bank7", "lists",
+              "selector", "ring", "bist", "tap", "xbar", "regs", "epoch", "reset", "spares", "clock", "top"]
+BEGIN = ".. begin generated: scripts/atpg/report.py from {source}"
+BEGIN_PATTERN = re.compile(r"^\.\. begin generated: scripts/atpg/report\.py from (.+?)\s*$")
+END = ".. end generated"
+SECTION_TITLE = "Patterns and coverage"
+
+MODEL_NOTES = [
+    "Model: one frame per pattern. Scan registers are loaded (pseudo inputs) and observed after the "
+    "procedure's pulse (pseudo outputs); output ports are measured before the pulse. The nine macros "
+    "are black boxes: read data unknown (X), inputs observed only in relaxed mode. Non-scan flops (the "
+    "TAP's 280 DFFHQNx1 and 13 DFFASRHQNx1, the 4 reset-synchroniser flops) hold X unless an "
+    "asynchronous clear or preset is active in the frame (trst_n = 0 clears the TAP's 13).",
+    "Clock pins and clock-tree cells (clk, ring_clk and tck trees, the three clock gates) carry clock "
+    "activity; a stuck-at on a clock site removes the edge (both polarities inject no edge).",
+    "Lockup latches (6 DLLx1): Q = D in every frame (the latch passes the launching register's "
+    "pre-edge value in shift and capture), so their CLK pin faults have no effect in the model and "
+    "come out UD (unused). In silicon a CLK stuck at 1 holds the latch opaque and breaks the chain, "
+    "which the chain flush (shift) finds; a CLK stuck at 0 leaves it transparent, a hold-margin loss "
+    "that no stuck-at pattern detects.",
+    "Relaxed mode (UD/AU split): test_mode, trst_n, tck, scan_en, the clock activities and the X "
+    "sources become free inputs and macro inputs and non-scan flop D/CLK pins become observe points; "
+    "a fault with no test in any procedure that has one there is AU, otherwise UD.",
+    "TAP faults are not credited by scan: the TAP is held in Test-Logic-Reset with tck at 0. They are "
+    "credited only by the TCK sequence of scripts/atpg/tap_sim.py (trst_n reset, IDCODE read, IR capture "
+    "0101 while loading BYPASS, BYPASS, other instruction codes, MBIST_STATUS shift-through, tms reset): a "
+    "sequential three-valued fault simulation of the TAP's cone with the core unknown, tdo strobed after "
+    "each falling edge; what it does not detect stays as the engine classed it.",
+]
+
+
+class ReportError(Exception):
+    pass
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_model_sites(path):
+    """Units of the sites, equivalence classes and the model's design name."""
+    units = []
+    clocks = []
+    equiv = []
+    design = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("site "):
+                words = line.split()
+                if int(words[1]) != len(units):
+                    raise ReportError(f"{path}: site ids not dense at {words[1]}")
+                units.append(words[3])
+                clocks.append(len(words) > 7 and words[7] == "clock")
+            elif line.startswith("equiv "):
+                equiv.append([tuple(int(x) for x in word.split(":")) for word in line.split()[1:]])
+            elif line.startswith("design "):
+                design = line.split()[1]
+    if not units:
+        raise ReportError(f"{path}: no site lines")
+    return units, clocks, equiv, design
+
+
+def read_faults(path, sites):
+    faults = {}
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.split("#", 1)[0].strip()
+            if not line:
+                continue
+            words = line.split()
+            try:
+                if len(words) != 6:
+                    raise ValueError
+                sid, value = int(words[0]), int(words[1])
+                cls, sub, first, rep = words[2], words[3], words[4], words[5]
+                rep_sid, rep_value = (int(x) for x in rep.split(":"))
+                if value not in (0, 1) or rep_value not in (0, 1) or not 0 <= sid < sites or not 0 <= rep_sid < sites:
+                    raise ValueError
+                if cls not in CLASSES or not SUBCLASS_WORD.match(sub):
+                    raise ValueError
+                if first != "-" and not first.isdigit():
+                    raise ValueError
+                if cls == "DT" and first == "-":
+                    raise ValueError
+            except ValueError:
+                raise ReportError(f"{path}:{number}: unparsed line: {raw.strip()[:120]}")
+            if (sid, value) in faults:
+                raise ReportError(f"{path}:{number}: fault {sid}:{value} listed twice")
+            faults[(sid, value)] = (cls, sub, first, (rep_sid, rep_value))
+    missing = 2 * sites - len(faults)
+    if missing:
+        raise ReportError(f"{path}: {missing} of {2 * sites} faults missing")
+    return faults
+
+
+def tally():
+    return {cls: 0 for cls in CLASSES}
+
+
+def coverage(counts):
+    total = sum(counts.values())
+    testable = total - counts["UD"]
+    tc = 100.0 * counts["DT"] / testable if testable else None
+    fc = 100.0 * counts["DT"] / total if total else None
+    return total, tc, fc
+
+
+def pct(value, width=0):
+    """A percentage, or '-' where nothing is testable."""
+    text = "-" if value is None else f"{value:.2f}%"
+    return text.rjust(width) if width else text
+
+
+def analyse(faults, units, equiv):
+    overall = tally()
+    subs = {}
+    per_unit = {}
+    for (sid, value), (cls, sub, first, rep) in faults.items():
+        overall[cls] += 1
+        subs[(cls, sub)] = subs.get((cls, sub), 0) + 1
+        per_unit.setdefault(units[sid], tally())[cls] += 1
+    # collapsed: one fault per representative, the class of the representative
+    reps = {}
+    for key, (cls, sub, first, rep) in faults.items():
+        reps.setdefault(rep, []).append(key)
+    inconsistent = []
+    collapsed = tally()
+    collapsed_subs = {}
+    collapsed_unit = {}
+    for rep, members in reps.items():
+        if rep not in faults:
+            raise ReportError(f"representative {rep[0]}:{rep[1]} has no line of its own")
+        cls, sub = faults[rep][0], faults[rep][1]
+        classes = {faults[m][0] for m in members}
+        if len(classes) > 1:
+            inconsistent.append((rep, sorted(classes)))
+        collapsed[cls] += 1
+        collapsed_subs[(cls, sub)] = collapsed_subs.get((cls, sub), 0) + 1
+        collapsed_unit.setdefault(units[rep[0]], tally())[cls] += 1
+    # the model's equivalence classes must map to one representative each
+    split = 0
+    for members in equiv:
+        if len({faults[tuple(m)][3] for m in members}) != 1:
+            split += 1
+    return {"overall": overall, "subs": subs, "per_unit": per_unit, "collapsed": collapsed,
+            "collapsed_subs": collapsed_subs, "collapsed_unit": collapsed_unit, "inconsistent": inconsistent,
+            "split": split, "representatives": len(reps)}
+
+
+def apply_tap_credit(faults, path):
+    """DT (tap) for the AU, ND and PT faults the TCK sequence detects; UD ones are contradictions."""
+    credited = 0
+    contradictions = []
+    header = ""
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            if raw.startswith("# ") and "tck cycles" in raw:
+                header = raw[2:].strip()
+            line = raw.split("#", 1)[0].strip()
+            if not line:
+                continue
+            words = line.split()
+            try:
+                key = (int(words[0]), int(words[1]))
+                cycle = int(words[2])
+                if len(words) != 3 or key not in faults:
+                    raise ValueError
+            except (ValueError, IndexError):
+                raise ReportError(f"{path}:{number}: unparsed line: {raw.strip()[:120]}")
+            cls, sub, first, rep = faults[key]
+            if cls in ("AU", "ND", "PT"):
+                faults[key] = ("DT", "tap", "-", rep)
+                credited += 1
+            elif cls == "UD":
+                contradictions.append(f"{key[0]}:{key[1]} ({sub})")
+    if not header:
+        raise ReportError(f"{path}: no header line with the sequence")
+    return credited, contradictions, header
+
+
+def find_engine_totals(summary):
+    """The engine's uncollapsed class totals, if summary.json carries them as a dict of class counts."""
+    def walk(node, path):
+        if isinstance(node, dict):
+            if set(CLASSES) <= set(node) and all(isinstance(node[c], int) for c in CLASSES):
+                yield path, {c: node[c] for c in CLASSES}
+            for key, value in node.items():
+                yield from walk(value, path + [str(key)])
+    found = list(walk(summary, []))
+    for path, counts in found:
+        if any("uncollapsed" in part for part in path) and not any(part.startswith("unit") for part in path):
+            return "/".join(path), counts
+    return None, None
+
+
+def find_engine_collapsed(summary):
+    def walk(node, path):
+        if isinstance(node, dict):
+            if set(CLASSES) <= set(node) and all(isinstance(node[c], int) for c in CLASSES):
+                yield path, {c: node[c] for c in CLASSES}
+            for key, value in node.items():
+                yield from walk(value, path + [str(key)])
+    for path, counts in walk(summary, []):
+        if any(part == "collapsed" or part.startswith("collapsed") for part in path) and not any(part.startswith("unit") for part in path):
+            return "/".join(path), counts
+    return None, None
+
+
+def scalar_items(summary, prefix=""):
+    for key in sorted(summary):
+        value = summary[key]
+        if isinstance(value, dict):
+            yield from scalar_items(value, f"{prefix}{key}.")
+        elif isinstance(value, (int, float, str, bool)):
+            yield f"{prefix}{key}", value
+
+
+def unit_rows(per_unit):
+    order = [unit for unit in UNIT_ORDER if unit in per_unit] + sorted(set(per_unit) - set(UNIT_ORDER))
+    return [(unit, per_unit[unit]) for unit in order]
+
+
+def pattern_counts(raw_path):
+    counts = {}
+    total = 0
+    with open(raw_path) as handle:
+        for line in handle:
+            if line.startswith("pattern "):
+                words = line.split()
+                counts[words[2]] = counts.get(words[2], 0) + 1
+                total += 1
+    return total, counts
+
+
+def fmt(number):
+    return f"{number:,}"
+
+
+def subclasses_of(cls, result):
+    seen = {sub for (c, sub) in list(result["subs"]) + list(result["collapsed_subs"]) if c == cls}
+    return [sub for sub in SUBCLASSES[cls] if sub in seen] + sorted(seen - set(SUBCLASSES[cls]))
+
+
+def build_section(result, meta):
+    """The generated reStructuredText section (markers included)."""
+    lines = [BEGIN.format(source=meta["source"]),
+             f".. Generated by {GENERATOR} from {meta['run']}/faults.txt, summary.json and the model; do not",
+             "   edit by hand. Rerun make atpg-doc-write after a new ATPG run; make atpg-doc checks it.",
+             "",
+             f"Generated by ``{GENERATOR}`` from the ATPG run in ``{meta['source']}`` on ``{meta['netlist']}``",
+             f"(netlist sha256 ``{meta['netlist_sha'][:16]}``), chain file sha256 ``{meta['chains_sha'][:16]}``;",
+             f"engine settings: {meta['settings']}.",
+             "",
+             f"Patterns: {fmt(meta['patterns'])} ({meta['pattern_split']}), pattern file ``rut.patterns.txt`` "
+             f"(``format rut-patterns 1``, lmax {meta['lmax']}).",
+             "",
+             ".. list-table:: stuck-at classes of the routed netlist",
+             "   :header-rows: 1",
+             "",
+             "   * - class",
+             "     - subclass",
+             "     - uncollapsed",
+             "     - collapsed"]
+    for cls in CLASSES:
+        subs = [sub for sub in subclasses_of(cls, result) if result["subs"].get((cls, sub)) or result["collapsed_subs"].get((cls, sub))]
+        for sub in subs or [SUBCLASSES[cls][0]]:
+            lines += [f"   * - {cls}", f"     - {sub}", f"     - {fmt(result['subs'].get((cls, sub), 0))}",
+                      f"     - {fmt(result['collapsed_subs'].get((cls, sub), 0))}"]
+    total_u, tc_u, fc_u = coverage(result["overall"])
+    total_c, tc_c, fc_c = coverage(result["collapsed"])
+    lines += ["   * - all", "     - ", f"     - {fmt(total_u)}", f"     - {fmt(total_c)}",
+              "   * - test coverage", "     - DT / (all - UD)", f"     - {pct(tc_u)}", f"     - {pct(tc_c)}",
+              "   * - fault coverage", "     - DT / all", f"     - {pct(fc_u)}", f"     - {pct(fc_c)}",
+              "",
+              ".. list-table:: per unit, uncollapsed faults",
+              "   :header-rows: 1",
+              "",
+              "   * - unit", "     - faults", "     - DT", "     - PT", "     - UD", "     - AU", "     - ND",
+              "     - test coverage", "     - fault coverage"]
+    for unit, counts in unit_rows(result["per_unit"]):
+        total, tc, fc = coverage(counts)
+        lines += [f"   * - {unit}", f"     - {fmt(total)}"] + [f"     - {fmt(counts[c])}" for c in CLASSES] + \
+                 [f"     - {pct(tc)}", f"     - {pct(fc)}"]
+    lines += [""] + textwrap.wrap(meta["tap_note"] + ".", 100)
+    lines += ["", "Collapsing (union-find, :math:`2 \\times` sites uncollapsed faults):", ""]
+    for rule in meta["collapse_rules"]:
+        lines += textwrap.wrap(rule, 100, initial_indent="- ", subsequent_indent="  ")
+    lines += [""] + textwrap.wrap(f"Units: {meta['unit_rule']}", 100) + [""]
+    for note in MODEL_NOTES:
+        lines += textwrap.wrap(note, 100, initial_indent="- ", subsequent_indent="  ")
+    lines += ["", END]
+    return lines
+
+
+def replace_section(text, section):
+    lines = text.splitlines()
+    begin = [i for i, line in enumerate(lines) if BEGIN_PATTERN.match(line)]
+    end = [i for i, line in enumerate(lines) if line.strip() == END]
+    if len(begin) == 1:
+        after = [i for i in end if i > begin[0]]
+        if not after:
+            raise ReportError("generated section has no end marker")
+        return "\n".join(lines[:begin[0]] + section + lines[after[0] + 1:]) + "\n"
+    if begin:
+        raise ReportError("more than one generated ATPG section")
+    return None
+
+
+def insert_section(text, section):
+    """A new 'Patterns and coverage' section before the TAP chapter."""
+    lines = text.splitlines()
+    for i in range(len(lines) - 1):
+        if lines[i] == "TAP" and set(lines[i + 1]) == {"-"}:
+            block = [SECTION_TITLE, "-" * len(SECTION_TITLE), "", *PROTOCOL_RST, ""] + section + [""]
+            return "\n".join(lines[:i] + block + lines[i:]) + "\n"
+    raise ReportError("no 'TAP' chapter to insert the section before")
+
+
+PROTOCOL_RST = [
+    "Stuck-at patterns of the routed scan netlist (``build/pnr/9_final.v``, shipped as ``rut.v``) are",
+    "generated by the project's own engine (``tools/atpg``, ``rut_atpg``) on a model written by",
+    "``scripts/atpg/netlist_model.py`` and turned into the tester file ``rut.patterns.txt`` by",
+    "``scripts/atpg/patterns.py`` (``make atpg``). Faults: stuck-at 0 and 1 on every input and output",
+    "pin of every standard-cell instance, spares included. Test protocol, per pattern:",
+    "",
+    "1. load: ``scan_en`` = 1, ``test_mode`` = 1, ``trst_n`` = 0, ``tck`` = 0; ``clk`` and ``ring_clk``",
+    "   one 100 MHz tester clock (10 ns, edges aligned); lmax = 847 shift cycles; ``scan_in`` changes",
+    "   at the falling edge;",
+    "2. force the pattern's inputs (clocks low; ``scan_en`` = 0 for ``capture_clk`` and",
+    "   ``capture_ring``, 1 for ``shift``);",
+    "3. measure every output port before any capture pulse;",
+    "4. apply the procedure's pulse: ``capture_clk`` one ``clk`` pulse with ``ring_clk`` low;",
+    "   ``capture_ring`` one ``ring_clk`` pulse with ``clk`` low; ``shift`` one pulse on both clocks",
+    "   with ``scan_en`` = 1 (a chain-test frame);",
+    "5. unload: ``scan_en`` = 1, lmax shift cycles, ``scan_out`` strobed 1 ns before each rising edge;",
+    "   the next pattern's load overlaps this unload.",
+    "",
+    "Register k of a chain (k = 1 next to ``scan_in``) holds load character lmax - k + 1 inverted",
+    "k - 1 times (each SDFH passes QN on); strobe j of the unload shows register L - j + 1 inverted j",
+    "times (\"Polarity rule\" above). ``patterns.py`` traces these inversions link by link in the",
+    "netlist and fails on any difference from the chain file or the rule. This is a stuck-at set",
+    "with one capture pulse; the launch-off-capture pair of \"Capture\" above is for transition",
+    "patterns, which are not generated.",
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--model", required=True)
+    parser.add_argument("--model-json", required=True, help="side file of netlist_model.py (--sites-json)")
+    parser.add_argument("--run", required=True, help="engine output folder (faults.txt, summary.json, patterns.raw)")
+    parser.add_argument("--patterns", help="tester pattern file, for its lmax")
+    parser.add_argument("--report", help="text report to write")
+    parser.add_argument("--rst", help="write the generated section alone here")
+    parser.add_argument("--write", metavar="DOC", help="rewrite the generated section of DOC")
+    parser.add_argument("--check", metavar="DOC", help="exit 1 when the section of DOC differs")
+    parser.add_argument("--source", help="run folder name shown in the section (default: --run)")
+    parser.add_argument("--tap", help="faults detected by the TCK sequence (scripts/atpg/tap_sim.py) to credit")
+    args = parser.parse_args()
+    try:
+        for name in ("faults.txt", "summary.json", "patterns.raw"):
+            if not os.path.isfile(os.path.join(args.run, name)):
+                raise ReportError(f"{args.run}/{name} missing")
+        units, clocks, equiv, design = read_model_sites(args.model)
+        with open(args.model_json) as handle:
+            side = json.load(handle)
+        with open(os.path.join(args.run, "summary.json")) as handle:
+            summary = json.load(handle)
+        faults = read_faults(os.path.join(args.run, "faults.txt"), len(units))
+        result = analyse(faults, units, equiv)
+        problems = []
+        if result["inconsistent"]:
+            problems.append(f"{len(result['inconsistent'])} representatives with members of different classes, "
+                            f"e.g. {result['inconsistent'][:3]}")
+        if result["split"]:
+            problems.append(f"{result['split']} equivalence classes of the model split over representatives")
+        path, engine_counts = find_engine_totals(summary)
+        if engine_counts is None:
+            problems.append("summary.json carries no uncollapsed class totals to cross-check")
+        elif engine_counts != result["overall"]:
+            problems.append(f"summary.json {path} {engine_counts} differs from faults.txt {result['overall']}")
+        cpath, engine_collapsed = find_engine_collapsed(summary)
+        if engine_collapsed is not None and engine_collapsed != result["collapsed"]:
+            problems.append(f"summary.json {cpath} {engine_collapsed} differs from faults.txt's collapsed counts {result['collapsed']}")
+        if problems:
+            raise ReportError("; ".join(problems))
+        tap_note = "TAP sequence: not run (AU and ND faults of the TAP stay as the engine classed them)"
+        if args.tap:
+            credited, contradictions, header = apply_tap_credit(faults, args.tap)
+            if contradictions:
+                raise ReportError(f"the TCK sequence detects {len(contradictions)} faults the engine classed UD, e.g. {contradictions[:3]}")
+            result = analyse(faults, units, equiv)
+            if result["inconsistent"]:
+                raise ReportError(f"TAP credit splits {len(result['inconsistent'])} equivalence classes, e.g. {result['inconsistent'][:3]}")
+            tap_note = (f"TAP sequence (scripts/atpg/tap_sim.py: {header}): {credited} faults the engine classed AU, ND "
+                        "or PT are detected at tdo and counted DT (subclass tap)")
+        total, by_proc = pattern_counts(os.path.join(args.run, "patterns.raw"))
+        lmax = "?"
+        if args.patterns:
+            with open(args.patterns) as handle:
+                for line in handle:
+                    if line.startswith("lmax "):
+                        lmax = line.split()[1]
+                        break
+            if lmax == "?":
+                raise ReportError(f"{args.patterns}: no lmax line")
+        settings = []
+        flat = dict(scalar_items(summary))
+        for key in sorted(flat):
+            if re.search(r"(seed|thread|backtrack|effort|random_max|time_limit)", key) and not re.search(r"(time_s|seconds|wall)", key):
+                settings.append(f"{key} {flat[key]}")
+        meta = {"source": args.source or args.run, "run": args.run, "netlist": side.get("netlist"), "netlist_sha": side.get("netlist_sha256", ""),
+                "chains_sha": side.get("chains_sha256", ""), "settings": ", ".join(settings) or "none given in summary.json",
+                "patterns": total, "pattern_split": ", ".join(f"{by_proc[p]} {p}" for p in sorted(by_proc)),
+                "lmax": lmax, "collapse_rules": side["collapse_rules"], "unit_rule": side["unit_rule"], "tap_note": tap_note}
+        if result["representatives"] != side["faults_collapsed"]:
+            raise ReportError(f"faults.txt has {result['representatives']} representatives, the model {side['faults_collapsed']} collapsed faults")
+        section = build_section(result, meta)
+        if args.rst:
+            with open(args.rst, "w") as out:
+                out.write("\n".join(section) + "\n")
+        if args.report:
+            with open(args.report, "w") as out:
+                out.write(f"rut ATPG coverage report. Generated by {GENERATOR}; do not edit.\n")
+                out.write(f"model {args.model} sha256 {sha256(args.model)}; run {args.run}\n")
+                out.write(f"faults.txt sha256 {sha256(os.path.join(args.run, 'faults.txt'))}\n\n")
+                total_u, tc_u, fc_u = coverage(result["overall"])
+                total_c, tc_c, fc_c = coverage(result["collapsed"])
+                out.write(f"{'class':6} {'subclass':11} {'uncollapsed':>12} {'collapsed':>10}\n")
+                for cls in CLASSES:
+                    for sub in subclasses_of(cls, result):
+                        a, b = result["subs"].get((cls, sub), 0), result["collapsed_subs"].get((cls, sub), 0)
+                        if a or b:
+                            out.write(f"{cls:6} {sub:11} {a:12d} {b:10d}\n")
+                    out.write(f"{cls:6} {'(all)':11} {result['overall'][cls]:12d} {result['collapsed'][cls]:10d}\n")
+                out.write(f"{'all':18} {total_u:12d} {total_c:10d}\n")
+                out.write(f"test coverage DT/(all-UD)  {pct(tc_u, 9)} {pct(tc_c, 10)}\n")
+                out.write(f"fault coverage DT/all      {pct(fc_u, 9)} {pct(fc_c, 10)}\n\n")
+                for title, per in (("per unit, uncollapsed", result["per_unit"]), ("per unit, collapsed (unit of the representative)", result["collapsed_unit"])):
+                    out.write(f"{title}\n{'unit':10} {'faults':>8} " + " ".join(f"{c:>7}" for c in CLASSES) + "      TC      FC\n")
+                    for unit, counts in unit_rows(per):
+                        t, tc, fc = coverage(counts)
+                        out.write(f"{unit:10} {t:8d} " + " ".join(f"{counts[c]:7d}" for c in CLASSES) + f" {pct(tc, 7)} {pct(fc, 7)}\n")
+                    out.write("\n")
+                out.write(f"patterns {total}: " + ", ".join(f"{by_proc[p]} {p}" for p in sorted(by_proc)) + "\n")
+                out.write(meta["tap_note"] + "\n")
+                out.write("engine summary.json:\n")
+                for key, value in scalar_items(summary):
+                    out.write(f"  {key} = {value}\n")
+                out.write("collapsing rules:\n" + "".join(f"  {rule}\n" for rule in side["collapse_rules"]))
+                out.write(f"collapse unions: {side['collapse']}\n")
+                out.write(f"unit rule: {side['unit_rule']}\n")
+                out.write("model notes:\n" + "".join(f"  - {note}\n" for note in MODEL_NOTES))
+                out.write(f"clock sites {side['clock_sites']}, X sources {side['x_sources']}, observe points {side['obs']}\n")
+        if args.write or args.check:
+            doc = args.write or args.check
+            with open(doc) as handle:
+                text = handle.read()
+            new = replace_section(text, section)
+            if new is None:
+                if args.check:
+                    raise ReportError(f"{doc} has no generated '{SECTION_TITLE}' section; make atpg-doc-write adds it")
+                new = insert_section(text, section)
+            if args.check:
+                if new != text:
+                    old = text.splitlines()
+                    fresh = new.splitlines()
+                    for i, (a, b) in enumerate(zip(old, fresh)):
+                        if a != b:
+                            raise ReportError(f"{doc}:{i + 1}: section differs from the run: '{a[:80]}' vs '{b[:80]}'")
+                    raise ReportError(f"{doc}: section differs from the run in length")
+                print(f"report: {doc}: the '{SECTION_TITLE}' section equals the run")
+            else:
+                with open(doc, "w") as handle:
+                    handle.write(new)
+                print(f"report: {doc}: section written")
+    except (ReportError, OSError, json.JSONDecodeError, KeyError) as error:
+        print(f"report: FAIL: {error}", file=sys.stderr)
+        return 1
+    total_u, tc_u, fc_u = coverage(result["overall"])
+    print(f"report: {total_u} faults: " + ", ".join(f"{c} {result['overall'][c]}" for c in CLASSES) +
+          f"; test coverage {pct(tc_u)}, fault coverage {pct(fc_u)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
