@@ -34,6 +34,8 @@ include scripts/testdoc.mk
 include scripts/pinmap.mk
 include scripts/release.mk
 include scripts/records.mk
+include tools/atpg/atpg.mk
+include scripts/atpg/atpg.mk
 
 # derived abstract of the link macro
 $(LINK_LEF): $(call hashed,flow/derive_views.py)

@@ -1,0 +1,75 @@
+# rut_atpg engine: build, unit tests and planted-error demonstration; included by the top Makefile.
+#
+#   make atpg-engine            build/atpg-bin/rut_atpg (g++ -O2 -pthread, no -march: gcc 12
+#                               miscompiles under -march=native on some hosts)
+#   make atpg-engine-test       unit models tests/cases/atpg_engine_*.model against their .expect,
+#                               with independent re-simulation (tools/atpg/model_eval.py) and a
+#                               thread-count determinism check; ENGINE TEST PASS or FAIL
+#   make atpg-engine-test-fail  every planted build (-DRUT_ATPG_PLANT=n) must fail the unit tests
+#                               on a class, pattern or fault mismatch (not on a runner crash)
+#   make atpg-engine-check      full-design cross-checks: PODEM against SAT, independent re-simulation
+
+ATPG_SRC := $(wildcard tools/atpg/*.cpp) tools/atpg/atpg.hpp
+ATPG_BIN := build/atpg-bin/rut_atpg
+ATPG_CXX ?= g++
+ATPG_CXXFLAGS := -std=c++17 -O2 -pthread -Wall -Wextra
+# planted errors: 1 XOR evaluated as OR, 2 PT credited as DT, 3 abort reported as a completed
+# search (redundant), 4 fault dropped when activated instead of detected, 5 a fault without a
+# constrained test called redundant without the relaxed search, 6 the SAT miter observing only
+# good-1/faulty-0 differences (a wrong redundancy proof)
+ATPG_PLANTS := 1 2 3 4 5 6
+
+.PHONY: atpg-engine atpg-engine-test atpg-engine-test-fail atpg-engine-check
+
+atpg-engine: $(ATPG_BIN)
+
+$(ATPG_BIN): $(ATPG_SRC)
+	@mkdir -p $(dir $@)
+	$(ATPG_CXX) $(ATPG_CXXFLAGS) -o $@ $(filter %.cpp,$^)
+
+build/atpg-bin/rut_atpg_plant%: $(ATPG_SRC)
+	@mkdir -p $(dir $@)
+	$(ATPG_CXX) $(ATPG_CXXFLAGS) -DRUT_ATPG_PLANT=$* -o $@ $(filter %.cpp,$^)
+
+# the SAT cross-check of atpg-engine-check, on the AND-tree case without random patterns (PODEM
+# decides all 50 faults): no disagreement allowed
+ATPG_SATCHECK_CASE = RUT_ATPG_SATCHECK=1 $(1) --model tests/cases/atpg_engine_hard.model --out $(2) --threads 2 \
+  --seed 1 --time-limit 60 --random-max 0
+
+atpg-engine-test: $(ATPG_BIN)
+	$(PYTHON) tools/atpg/unit_cases.py --check
+	$(PYTHON) tools/atpg/engine_test.py --engine $(ATPG_BIN) --out build/atpg-unit/engine
+	@$(call ATPG_SATCHECK_CASE,$(ATPG_BIN),build/atpg-unit/engine/satcheck) > build/atpg-unit/engine/satcheck.log 2>&1 \
+	  || { cat build/atpg-unit/engine/satcheck.log; echo "atpg-engine-test: SAT cross-check failed"; exit 1; }
+	@grep "SAT check:" build/atpg-unit/engine/satcheck.log
+
+atpg-engine-test-fail: $(foreach n,$(ATPG_PLANTS),build/atpg-bin/rut_atpg_plant$(n))
+	@for n in $(ATPG_PLANTS); do \
+	  log=build/atpg-unit-plant$$n/test.log; mkdir -p build/atpg-unit-plant$$n; \
+	  if $(PYTHON) tools/atpg/engine_test.py --engine build/atpg-bin/rut_atpg_plant$$n \
+	       --out build/atpg-unit-plant$$n > $$log 2>&1; then \
+	    cat $$log; echo "atpg-engine-test-fail: planted error $$n passed the unit tests"; exit 1; fi; \
+	  if grep -q Traceback $$log || ! grep -q "^ENGINE TEST FAIL" $$log || \
+	     ! grep -Eq "^MISMATCH (class|pattern|fault|[a-z_]+ (fault|pattern))" $$log; then \
+	    cat $$log; echo "atpg-engine-test-fail: planted error $$n failed, but not on a class or pattern mismatch"; exit 1; fi; \
+	  echo "planted error $$n: $$(grep -c '^MISMATCH' $$log) mismatches, e.g. $$(grep -m1 '^MISMATCH' $$log)"; \
+	done
+	@if $(call ATPG_SATCHECK_CASE,build/atpg-bin/rut_atpg_plant6,build/atpg-unit-plant6/satcheck) \
+	    > build/atpg-unit-plant6/satcheck.log 2>&1; then \
+	  cat build/atpg-unit-plant6/satcheck.log; echo "atpg-engine-test-fail: SAT cross-check passed planted error 6"; exit 1; fi
+	@grep -q "SAT check failed" build/atpg-unit-plant6/satcheck.log || { cat build/atpg-unit-plant6/satcheck.log; \
+	  echo "atpg-engine-test-fail: SAT cross-check failed, but not on a disagreement"; exit 1; }
+	@echo "planted error 6, SAT cross-check: $$(grep 'SAT check:' build/atpg-unit-plant6/satcheck.log)"
+	@echo "atpg-engine-test-fail: every planted engine failed the unit tests"
+
+# Cross-checks of the engine on the full design's model (the front end writes $(ATPG_DIR)/rut.model):
+# every PODEM decision of the deterministic phase re-decided by SAT (exit 1 on any disagreement),
+# then the independent evaluator on a sample (100 patterns' expected values, 300 DT faults).
+ATPG_DIR ?= build/atpg
+ATPG_CHECK_MODEL ?= $(ATPG_DIR)/rut.model
+atpg-engine-check: $(ATPG_BIN)
+	@test -f $(ATPG_CHECK_MODEL) || { echo "atpg-engine-check: no model $(ATPG_CHECK_MODEL)"; exit 1; }
+	RUT_ATPG_SATCHECK=1 $(ATPG_BIN) --model $(ATPG_CHECK_MODEL) --out build/atpg-engine-check --threads 8 --seed 1 \
+	  --time-limit 900
+	$(PYTHON) tools/atpg/model_eval.py --model $(ATPG_CHECK_MODEL) --run build/atpg-engine-check --sample 300 \
+	  --pattern-sample 100
