@@ -36,6 +36,7 @@ include scripts/release.mk
 include scripts/records.mk
 include tools/atpg/atpg.mk
 include scripts/atpg/atpg.mk
+include scripts/atpg/validate.mk
 
 # derived abstract of the link macro
 $(LINK_LEF): $(call hashed,flow/derive_views.py)
@@ -80,7 +81,8 @@ signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
 # CI: the checks of every landing, each step's log in build/ci
 CI_STEPS ?= model-test bench-seeds unit-benches bench-collision signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early \
   spares-check-fail link-macro-check-fail abstract-check-fail test-doc test-doc-fail chain-polarity-fail scan-scope-test \
-  boundary-check boundary-check-fail pin-map-doc pin-map-check-fail pin-map-floorplan-fail link-macro-doc-case
+  boundary-check boundary-check-fail pin-map-doc pin-map-check-fail pin-map-floorplan-fail link-macro-doc-case \
+  release-record-fail atpg-engine-test atpg-engine-test-fail atpg-unit atpg-unit-fail atpg-small-validate
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

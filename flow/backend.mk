@@ -101,7 +101,8 @@ pdn-trial:
 	@grep -h "^pdn" $(TRIAL_DIR)/pdn_trial.log
 
 # Hand-off set: GDS, layout and netlist with scan, parasitics, constraints of every mode,
-# abstract and Liberty at each corner, chain order and bump feed points, with a manifest.
+# abstract and Liberty at each corner, chain order and bump feed points, the stuck-at pattern set
+# and its coverage report (scripts/atpg/atpg.mk adds them as prerequisites), with a manifest.
 HANDOFF_DIR := build/handoff
 .PHONY: handoff
 # The GDS is built a second time from the routed DEF and compared with the one sign-off judged
@@ -117,6 +118,8 @@ handoff: $(PNR_DIR)/rut.gds $(VIEW_FILES) $(PNR_DIR)/spare_cells.txt
 	cp $(PNR_DIR)/scan_chains.txt $(HANDOFF_DIR)/rut.scan_chains.txt
 	cp $(PNR_DIR)/power_sources.toml $(HANDOFF_DIR)/rut.bump_feed.toml
 	cp $(PNR_DIR)/spare_cells.txt $(HANDOFF_DIR)/rut.spare_cells.txt
+	cp $(ATPG_DIR)/rut.patterns.txt $(HANDOFF_DIR)/rut.patterns.txt
+	cp $(ATPG_DIR)/report.txt $(HANDOFF_DIR)/rut.atpg_report.txt
 	cp $(VIEW_FILES) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > MANIFEST.sha256
 	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR), from $(FINAL_STAGE) at commit $$(git rev-parse --short HEAD)"

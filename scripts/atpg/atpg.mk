@@ -61,10 +61,16 @@ $(ATPG_DIR)/tap.txt: $(ATPG_DIR)/rut.model scripts/atpg/tap_sim.py
 ATPG_REPORT = $(PYTHON) scripts/atpg/report.py --model $(ATPG_DIR)/rut.model --model-json $(ATPG_DIR)/model.json \
   --run $(ATPG_RUN) --patterns $(ATPG_DIR)/rut.patterns.txt --tap $(ATPG_DIR)/tap.txt --source $(ATPG_DIR)
 
-atpg-report: $(ATPG_DIR)/rut.patterns.txt $(ATPG_DIR)/tap.txt
-	$(ATPG_REPORT) --report $(ATPG_DIR)/report.txt --rst $(ATPG_DIR)/coverage.rst
+$(ATPG_DIR)/report.txt $(ATPG_DIR)/coverage.rst &: $(ATPG_DIR)/rut.patterns.txt $(ATPG_DIR)/tap.txt scripts/atpg/report.py
+	$(ATPG_REPORT) --report $(ATPG_DIR)/report.txt.tmp --rst $(ATPG_DIR)/coverage.rst
+	mv $(ATPG_DIR)/report.txt.tmp $(ATPG_DIR)/report.txt
 
+atpg-report: $(ATPG_DIR)/report.txt
+
+# verdict line of the release record (scripts/release_record.py): the run, its re-check and the
+# report all completed (each rule above fails on its own error)
 atpg: atpg-report
+	@echo "atpg: PASS, $$(grep -m1 -i 'test coverage' $(ATPG_DIR)/report.txt | tr -s ' ') ($(ATPG_DIR)/report.txt)"
 
 # the generated section of doc/test.rst equals the run (no prerequisites: never starts a run)
 atpg-doc:
@@ -127,3 +133,6 @@ atpg-unit-fail: atpg-unit
 	  || { cat $(ATPG_UNIT_DIR)/fail/doc.log; echo "atpg-unit-fail: failed, but not on the stale section"; exit 1; }
 	@echo "atpg-unit-fail: stale coverage section caught"
 	@echo "atpg-unit-fail: all planted cases fail as planted"
+
+# make handoff collects the pattern file and the report (flow/backend.mk's recipe copies them)
+handoff: $(ATPG_DIR)/rut.patterns.txt $(ATPG_DIR)/report.txt

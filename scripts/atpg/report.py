@@ -45,11 +45,11 @@ MODEL_NOTES = [
     "asynchronous clear or preset is active in the frame (trst_n = 0 clears the TAP's 13).",
     "Clock pins and clock-tree cells (clk, ring_clk and tck trees, the three clock gates) carry clock "
     "activity; a stuck-at on a clock site removes the edge (both polarities inject no edge).",
-    "Lockup latches (6 DLLx1): Q = D in every frame (the latch passes the launching register's "
-    "pre-edge value in shift and capture), so their CLK pin faults have no effect in the model and "
-    "come out UD (unused). In silicon a CLK stuck at 1 holds the latch opaque and breaks the chain, "
-    "which the chain flush (shift) finds; a CLK stuck at 0 leaves it transparent, a hold-margin loss "
-    "that no stuck-at pattern detects.",
+    "Lockup latches (6 DLLx1): open while CLK is low, so in every frame Q = D (the launching "
+    "register's pre-edge value); the CLK pin is modelled as a constraint 0 ('low between edges'). CLK "
+    "stuck at 1 keeps the latch shut: Q is a stale unknown (X), so the shift frame's next register sees "
+    "X: PT (in silicon every serial load through it breaks; the gate-level cross-check detects it). CLK "
+    "stuck at 0 leaves it transparent, no frame changes: AU (a hold-margin loss in silicon).",
     "Relaxed mode (UD/AU split): test_mode, trst_n, tck, scan_en, the clock activities and the X "
     "sources become free inputs and macro inputs and non-scan flop D/CLK pins become observe points; "
     "a fault with no test in any procedure that has one there is AU, otherwise UD.",

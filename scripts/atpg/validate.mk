@@ -1,0 +1,127 @@
+# ATPG pattern validation in gate-level simulation and the fault-sample cross-check
+# (doc/atpg_validation.rst). Included by the top Makefile after scripts/dft.mk
+# (cell models DFT_CELLS, DFT_ICG, DFT_MODELS) and the front end's scripts/atpg/atpg.mk (the
+# pattern file, model and engine faults of ATPG_DIR).
+#
+#   make atpg-validate          main run: the bench on ATPG_VALIDATE_SELECT (default every
+#                               pattern; at least 64 with the first and the last) of the pattern file
+#   make atpg-validate-fail     the same bench must fail on one flipped unload bit and on one
+#                               injected fault the engine classes DT, each on the planted item
+#   make atpg-crosscheck        DT, ND/AU and UD fault samples and every lockup latch fault, injected
+#                               one at a time (CROSSCHECK PASS)
+#   make atpg-crosscheck-fail   the cross-check must fail on a planted DT fault listed as ND
+#   make atpg-small-validate    CI: small netlist through model, engine, pattern file and all of the above
+#   make atpg-small-hand        the bench on the hand-written pattern file of the small netlist
+#
+# Release run on the full design, the three targets one after the other: 10.0 minutes with the
+# engine's 1,494 patterns (load average 6 to 11), 18.5 minutes with 3,223 patterns and the machine
+# loaded (load average 15 to 30); make -j3 builds the plain bench and the fault bench side by side
+# (each build locked, so targets sharing one wait for it), which gains little: two builds at once
+# take twice as long each.
+
+.PHONY: atpg-validate atpg-validate-fail atpg-crosscheck atpg-crosscheck-fail atpg-small-validate atpg-small-hand
+
+ATPG_DIR ?= build/atpg
+ATPG_NETLIST ?= $(PNR_DIR)/$(FINAL_STAGE).v
+ATPG_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+ATPG_PATTERNS ?= $(ATPG_DIR)/rut.patterns.txt
+ATPG_MODEL ?= $(ATPG_DIR)/rut.model
+ATPG_FAULTS ?= $(ATPG_DIR)/run/faults.txt
+
+# main run: every pattern; seeds of the X sources' random start and of the fault samples
+ATPG_VALIDATE_SELECT ?= all
+ATPG_VALIDATE_SEED ?= 1
+ATPG_CROSSCHECK_SEED ?= 1
+# single-thread simulations side by side, and Verilator build jobs (8: the release budget's threads)
+ATPG_VALIDATE_JOBS ?= 8
+ATPG_VALIDATE_DIR = $(ATPG_DIR)/validate
+ATPG_FAULT_BENCH = $(ATPG_DIR)/faultbench
+
+ATPG_SIM_MODELS = $(DFT_CELLS) $(DFT_ICG) $(DFT_MODELS)
+ATPG_BENCH_SOURCES = tb/atpg/atpg_bench.cpp $(wildcard scripts/atpg/bench_gen.py scripts/atpg/simbench.py \
+  scripts/atpg/validate.py scripts/atpg/crosscheck.py)
+
+ATPG_VALIDATE = $(PYTHON) scripts/atpg/validate.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) \
+  --patterns $(ATPG_PATTERNS) --models $(ATPG_SIM_MODELS) --verilator $(VERILATOR) \
+  --threads $(ATPG_VALIDATE_JOBS) --workers $(ATPG_VALIDATE_JOBS) --seed $(ATPG_VALIDATE_SEED)
+# the sample arguments: validate.py --inject and crosscheck.py build the same fault bench from them
+ATPG_SAMPLE_ARGS = --faults $(ATPG_FAULTS) --model $(ATPG_MODEL) --inject tests/cases/atpg_validate_fault.txt
+ATPG_CROSSCHECK = $(PYTHON) scripts/atpg/crosscheck.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) \
+  --patterns $(ATPG_PATTERNS) --models $(ATPG_SIM_MODELS) --verilator $(VERILATOR) --threads $(ATPG_VALIDATE_JOBS) \
+  --jobs $(ATPG_VALIDATE_JOBS) --seed $(ATPG_CROSSCHECK_SEED) --sim-seed $(ATPG_VALIDATE_SEED) \
+  $(ATPG_SAMPLE_ARGS) --work $(ATPG_FAULT_BENCH)
+
+ATPG_VALIDATE_INPUTS = $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_PATTERNS) $(DFT_CELLS) $(DFT_ICG) $(ATPG_BENCH_SOURCES)
+
+atpg-validate: $(ATPG_VALIDATE_INPUTS)
+	@mkdir -p $(ATPG_VALIDATE_DIR)
+	$(ATPG_VALIDATE) --select $(ATPG_VALIDATE_SELECT) --work $(ATPG_VALIDATE_DIR)/pass > $(ATPG_VALIDATE_DIR)/pass.log 2>&1; \
+	  rc=$$?; cat $(ATPG_VALIDATE_DIR)/pass.log; [ $$rc -eq 0 ] && grep -q "^BENCH PASS" $(ATPG_VALIDATE_DIR)/pass.log
+	@echo "atpg-validate: PASS, $$(grep -m1 -i 'bits compared' $(ATPG_VALIDATE_DIR)/pass.log)"
+
+# planted: one flipped expected bit (tests/cases/atpg_validate_flip.txt) and one injected DT
+# fault (tests/cases/atpg_validate_fault.txt); each run must fail, and fail on the planted item
+atpg-validate-fail: $(ATPG_VALIDATE_INPUTS) $(ATPG_MODEL) $(ATPG_FAULTS)
+	@mkdir -p $(ATPG_VALIDATE_DIR)
+	@if $(ATPG_VALIDATE) --flip tests/cases/atpg_validate_flip.txt --work $(ATPG_VALIDATE_DIR)/flip \
+	    > $(ATPG_VALIDATE_DIR)/flip.log 2>&1; then \
+	  cat $(ATPG_VALIDATE_DIR)/flip.log; echo "atpg-validate-fail: the bench passed a flipped expected bit"; exit 1; fi
+	@cat $(ATPG_VALIDATE_DIR)/flip.log
+	@grep -q "^BENCH FAIL" $(ATPG_VALIDATE_DIR)/flip.log && grep -q "^validate: planted flip .* caught" $(ATPG_VALIDATE_DIR)/flip.log \
+	  || (echo "atpg-validate-fail: the flipped-bit run failed, but not on the planted bit"; exit 1)
+	@if $(ATPG_VALIDATE) --inject tests/cases/atpg_validate_fault.txt $(ATPG_SAMPLE_ARGS) --fault-work $(ATPG_FAULT_BENCH) \
+	    --sample-seed $(ATPG_CROSSCHECK_SEED) --work $(ATPG_VALIDATE_DIR)/inject > $(ATPG_VALIDATE_DIR)/inject.log 2>&1; then \
+	  cat $(ATPG_VALIDATE_DIR)/inject.log; echo "atpg-validate-fail: the bench passed a netlist with an injected DT fault"; exit 1; fi
+	@cat $(ATPG_VALIDATE_DIR)/inject.log
+	@grep -q "^BENCH FAIL" $(ATPG_VALIDATE_DIR)/inject.log && grep -q "^validate: planted fault .* caught at" $(ATPG_VALIDATE_DIR)/inject.log \
+	  || (echo "atpg-validate-fail: the injected-fault run failed, but not at the fault's first detecting pattern"; exit 1)
+	@echo "atpg-validate-fail: PASS, the bench failed on the flipped bit and on the injected DT fault, each where planted"
+
+atpg-crosscheck: $(ATPG_VALIDATE_INPUTS) $(ATPG_MODEL) $(ATPG_FAULTS)
+	@mkdir -p $(ATPG_FAULT_BENCH)
+	$(ATPG_CROSSCHECK) > $(ATPG_FAULT_BENCH)/pass.log 2>&1; \
+	  rc=$$?; cat $(ATPG_FAULT_BENCH)/pass.log; [ $$rc -eq 0 ] && grep -q "^CROSSCHECK PASS" $(ATPG_FAULT_BENCH)/pass.log
+	@echo "atpg-crosscheck: PASS, $$(grep -m1 '^CROSSCHECK PASS' $(ATPG_FAULT_BENCH)/pass.log)"
+
+# planted: the DT fault of tests/cases/atpg_validate_fault.txt listed as ND must be the one disagreement
+atpg-crosscheck-fail: $(ATPG_VALIDATE_INPUTS) $(ATPG_MODEL) $(ATPG_FAULTS)
+	@mkdir -p $(ATPG_FAULT_BENCH)
+	@if $(ATPG_CROSSCHECK) --plant-planted-as-nd > $(ATPG_FAULT_BENCH)/fail.log 2>&1; then \
+	  cat $(ATPG_FAULT_BENCH)/fail.log; echo "atpg-crosscheck-fail: the cross-check passed a detectable fault listed as ND"; exit 1; fi
+	@cat $(ATPG_FAULT_BENCH)/fail.log
+	@grep -q "^CROSSCHECK FAIL" $(ATPG_FAULT_BENCH)/fail.log && grep -q "^crosscheck: disagreement: planted ND fault .* detected" $(ATPG_FAULT_BENCH)/fail.log \
+	  && [ "$$(grep -c '^crosscheck: disagreement:' $(ATPG_FAULT_BENCH)/fail.log)" = 1 ] \
+	  || (echo "atpg-crosscheck-fail: the cross-check failed, but not on the planted fault alone"; exit 1)
+	@echo "atpg-crosscheck-fail: the cross-check caught the detectable fault listed as ND"
+
+# CI: the small netlist through the front end and engine (the front end's atpg target), then every
+# bench check on it
+ATPG_TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+ATPG_SMALL = ATPG_NETLIST=tests/cases/atpg_small.v ATPG_CHAINS=tests/cases/atpg_small_chains.txt ATPG_DIR=build/atpg-small
+atpg-small-validate: $(DFT_CELLS) $(DFT_ICG)
+	$(MAKE) -f $(ATPG_TOP_MAKEFILE) atpg $(ATPG_SMALL)
+	$(MAKE) -f $(ATPG_TOP_MAKEFILE) atpg-validate atpg-validate-fail atpg-crosscheck atpg-crosscheck-fail $(ATPG_SMALL)
+	$(MAKE) -f $(ATPG_TOP_MAKEFILE) atpg-small-hand
+
+# the hand-written pattern file of the small netlist (expected values derived by hand) passes,
+# fails on the planted flipped bit, and its copy with another netlist's digest is refused
+ATPG_SMALL_HAND = $(PYTHON) scripts/atpg/validate.py --netlist tests/cases/atpg_small.v \
+  --chains tests/cases/atpg_small_chains.txt --patterns tests/cases/atpg_small_hand.patterns.txt \
+  --models $(ATPG_SIM_MODELS) --verilator $(VERILATOR) --threads $(ATPG_VALIDATE_JOBS) --seed $(ATPG_VALIDATE_SEED)
+atpg-small-hand: $(DFT_CELLS) $(DFT_ICG) $(ATPG_BENCH_SOURCES) tests/cases/atpg_small_hand.patterns.txt \
+  tests/cases/atpg_small_stale.patterns.txt
+	@mkdir -p build/atpg-small-hand
+	$(ATPG_SMALL_HAND) --work build/atpg-small-hand/pass
+	@if $(ATPG_SMALL_HAND) --flip tests/cases/atpg_validate_flip.txt --work build/atpg-small-hand/flip \
+	    > build/atpg-small-hand/flip.log 2>&1; then \
+	  cat build/atpg-small-hand/flip.log; echo "atpg-small-hand: the bench passed a flipped expected bit"; exit 1; fi
+	@cat build/atpg-small-hand/flip.log
+	@grep -q "^BENCH FAIL" build/atpg-small-hand/flip.log && grep -q "^validate: planted flip .* caught" build/atpg-small-hand/flip.log \
+	  || (echo "atpg-small-hand: failed, but not on the planted bit"; exit 1)
+	@if $(ATPG_SMALL_HAND:atpg_small_hand.patterns.txt=atpg_small_stale.patterns.txt) --work build/atpg-small-hand/stale \
+	    > build/atpg-small-hand/stale.log 2>&1; then \
+	  cat build/atpg-small-hand/stale.log; echo "atpg-small-hand: the bench took a pattern file of another netlist"; exit 1; fi
+	@cat build/atpg-small-hand/stale.log
+	@grep -q "^BENCH FAIL" build/atpg-small-hand/stale.log && grep -q "^validate: pattern file: the header's netlist digest" build/atpg-small-hand/stale.log \
+	  || (echo "atpg-small-hand: the stale pattern file failed, but not on its netlist digest"; exit 1)
+	@echo "atpg-small-hand: hand-written patterns pass, the flipped bit fails where planted, a pattern file of another netlist is refused"
