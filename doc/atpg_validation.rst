@@ -77,7 +77,7 @@ serial protocol takes 0.27 s a pattern on one thread (two evaluations of about
 minutes of CPU, 87 s on 7 workers. The plain bench and the fault bench are two
 builds; ``make -j3 atpg-validate atpg-validate-fail atpg-crosscheck`` makes them
 side by side (each build is locked, so the targets sharing one wait for it), but
-two builds at once take twice as long each, so the gain is small (results below). The main run is cut into contiguous parts, one process each; each
+two builds at once take twice as long each, so the gain is small. The main run is cut into contiguous parts, one process each; each
 part is a run of its own (its first load and its last unload overlap no other
 part's).
 
@@ -212,98 +212,23 @@ chain).
 Results
 -------
 
-Runs on the routed netlist of ``/var/cache/rut-build`` (``9_final.v`` sha256
-``a1fde540...``, chain file ``bc534e66...``), model v1 of the front end, before the
-engine, the front end and this bench were integrated: each pattern file was made
-with ``scripts/atpg/patterns.py`` from the engine's ``patterns.raw`` with its final
-``end`` line removed (the pattern writer did not accept it then). Simulation seed
-1, sample seed 1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - input
-     - run
-     - result
-   * - engine run 1: 3,246 patterns (3,165 ``capture_clk``, 67 ``capture_ring``, 14
-       ``shift``)
-     - main run, every pattern, 7 parts
-     - ``BENCH PASS``: 43,890,940 bits compared, 0 mismatches; 87 s
-   * - engine run 1
-     - planted flip (pattern 3245, chain 1, strobe 1)
-     - ``BENCH FAIL``, one mismatch, at the planted bit
-   * - engine run 1
-     - planted fault ``_094317_/B3`` stuck-at-0 (DT ``det``, first pattern 1049)
-     - ``BENCH FAIL`` at pattern 1049 only
-   * - engine run 1
-     - cross-check: 200 DT, 100 ND/AU (27 ND, 73 AU)
-     - ``CROSSCHECK PASS``: 200 of 200 DT detected at their first pattern (serial
-       and parallel load), 0 of 100 ND/AU detected over 3,246 patterns; 116 s of
-       simulation on 8 processes
-   * - engine run 1
-     - planted: the fault above listed as ND
-     - ``CROSSCHECK FAIL``, that fault the one disagreement (parallel load detects
-       it at patterns 1049, 2800, 2861)
-   * - engine run 2: 3,223 patterns
-     - main run, every pattern, 8 parts
-     - ``BENCH PASS``: 43,581,213 bits compared, 0 mismatches; 81 s
-   * - engine run 2
-     - cross-check before UD and lockup faults were added: 200 DT, 100 ND/AU (2
-       ND, 98 AU)
-     - ``CROSSCHECK PASS``: 200 of 200, 0 of 100; 106 s
-   * - engine run 2
-     - the make targets one after the other (``atpg-validate``,
-       ``atpg-validate-fail``, ``atpg-crosscheck``), machine loaded by other jobs
-       (load average 15 to 30 on 15 cores)
-     - main run ``BENCH PASS`` (154 s; build 363 s); flip caught at pattern 3222,
-       chain 1, strobe 1; fault ``_094334_/B`` stuck-at-1 (DT ``det``) caught at its
-       first pattern 1931 only (fault bench build 325 s); cross-check with 224 DT
-       (200 drawn, 24 on lockup latches), 100 ND/AU (50 ND, 50 AU), 112 UD (100
-       drawn, 12 on lockup latches): 224 of 224 DT detected, 0 of 100 ND/AU, 6 of
-       112 UD detected, the six lockup latch ``CLK`` stuck-at-1 faults (below):
-       ``CROSSCHECK FAIL``; 239 s of simulation; 18.5 minutes in all
-   * - engine run 2
-     - ``make -j3 atpg-validate atpg-validate-fail atpg-crosscheck``, then
-       ``atpg-crosscheck-fail``, every file as delivered but the generator's
-       comment (load average 7 to 16)
-     - the same results (main run 98 s on 8 workers; the two builds side by side
-       747 s and 837 s); planted ND fault the one disagreement of
-       ``atpg-crosscheck-fail``; 16.6 minutes, then 14 s
-   * - engine run 7 (final engine defaults): 1,494 patterns (1,427 ``capture_clk``,
-       53 ``capture_ring``, 14 ``shift``); pattern file from ``patterns.py`` as it
-       is now (the ``end`` line accepted)
-     - ``make atpg-validate atpg-validate-fail atpg-crosscheck``, one after the
-       other, every file as delivered (load average 6 to 11)
-     - main run ``BENCH PASS``: 20,206,800 bits compared, 0 mismatches, 32 s on 8
-       workers (build 202 s); flip caught at pattern 1493, chain 1, strobe 1;
-       fault ``_088505_/Y`` stuck-at-1 (DT ``det``) caught at its first pattern 1186
-       only (fault bench build 240 s); cross-check, seed 1: 224 of 224 DT detected
-       (serial and parallel load), 0 of 100 ND/AU (50 ND, 50 AU), 6 of 112 UD
-       detected, the six lockup latch ``CLK`` stuck-at-1 faults: ``CROSSCHECK
-       FAIL``; 106 s of simulation; 10.0 minutes in all
-   * - small netlist, 14 patterns of the engine
-     - main run, planted flip, planted fault, cross-check with every fault
-       (179 DT, 21 AU, 8 UD, and the 6 lockup latch faults among them)
-     - ``BENCH PASS``; both planted runs fail where planted; ``CROSSCHECK FAIL`` on
-       one disagreement (below)
-   * - hand-written patterns of the small netlist (4)
-     - ``atpg-small-hand``
-     - ``BENCH PASS``: 51 bits compared; the flip fails on its bit; the copy with
-       another netlist's digest is refused
+The figures of record are those of the release run (``runs/release-1.3.rst``, lines of the
+``atpg`` step: main run, planted runs, cross-check with its seed and samples) and of the
+generated section "Patterns and coverage" of ``test.rst``, which the release run checks
+against its own ATPG run (``make atpg-doc``). Earlier development runs, on earlier engine
+versions and pattern sets, are not repeated here.
 
 Disagreements and open points:
 
-- Lockup latch ``CLK`` stuck-at-1 is classed UD (``unused``) by the front end's
-  model, but the bench detects it. A ``DLLx1`` is transparent while ``CLK`` is low;
-  ``CLK`` stuck at 1 closes it for good, so ``Q`` keeps a stale value: the next
-  register's ``SI`` in the ``shift`` procedure (small netlist: detected at patterns
-  7, 8 and 13 with the parallel load) and every serial load downstream. The
-  specification's clock-site rule (both values inject "no edge") does not fit a
-  latch clock. All six latches of ``rut`` have their ``CLK`` faults classed UD;
-  until the model treats ``CLK`` stuck-at-1 of a lockup latch as a held ``Q``, the
-  cross-check fails on it. ``CLK`` stuck-at-0 (always transparent) is not
-  detected in zero-delay simulation and stays UD; on silicon it is a hold race
-  between the two trees.
+- Lockup latch clocks. The first cross-checks found the six lockup latches' ``CLK``
+  stuck-at-1 faults classed UD (``unused``) while the bench detected them: a ``DLLx1`` is
+  transparent while ``CLK`` is low; ``CLK`` stuck at 1 closes it for good, so ``Q`` keeps a
+  stale value, which breaks the ``shift`` procedure's next register and every serial load
+  downstream. The model was fixed at its cause: a lockup latch passes ``D`` only in a frame
+  whose clock pulses; with no activity on its clock (a stuck-at on its ``CLK`` pin or on a
+  buffer that feeds only it, either level) ``Q`` is X. Those faults are now PT (not
+  credited, not sampled). ``CLK`` stuck at 0 (always transparent) is not detected in
+  zero-delay simulation; on silicon it is a hold race between the two trees.
 - The bench is zero-delay: it checks logic values, not the shift timing, the
   lockup latches' hold margin or the launch-off-capture timing.
 - The macros and non-scan flops take random values by seed; one seed per run.

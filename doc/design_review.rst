@@ -17,7 +17,9 @@ and a test engineer could not use as delivered; each needed a check, test or
 run that shows it on release 1.0 and passes after the fix. The fifth group
 (R5-1 to R5-6) came from a read-only review of the release 1.1 hand-off for what
 a chip team could not integrate as delivered (link memory, pin map, timing
-models), with the same rule. A finding is closed when the named test or run
+models), with the same rule. The sixth group (R6-1 to R6-6) came from a
+read-only review of the release 1.2 hand-off (models, release record,
+integration notes, sign-off row, setup loss), with the same rule. A finding is closed when the named test or run
 passes on the current design; the state column says where it stands and which
 run showed it.
 
@@ -679,3 +681,137 @@ run showed it.
        statements
      - closed: text corrected; first record by the new generator is
        runs/release-1.2.rst
+
+   * - R6-1
+     - The timing models read more slack than the routed block:
+       boundary_check.tcl accepted abs(model - flat) <= S + 5 ps, so
+       ``scan_in[11]`` hold read +44.7 ps over flat at SS and the reset setup
+       arcs up to 308.5 ps over flat. Causes found in the paths: the reset arcs
+       took the register insertion as credit although the SDC bounds the
+       resets from the pin (``-ignore_clock_latency``); the flat worst reset
+       path ended on a dead-end pin (the bypass AO21's input held by
+       ``test_mode``); the input hold arcs were characterised from an ideal
+       ramp, 7.7 ps slower into the first stage than a BUFx2 into the real
+       RC net.
+     - high
+     - ``flow/model_postpass.py``: reset setup tables carry the model's own
+       clock-tree path, so they count from the pin as the SDC does; each
+       input's hold tables carry the measured BUFx2-into-RC difference
+       (up to 4.14 ps); ``scripts/port_slack_flat.tcl`` leaves out path ends
+       without a setup check and counts them; the comparison is one-sided:
+       model slack <= flat slack + 1 ps for every port, check, mode and
+       corner, pessimism (flat less model) reported per pin-map group.
+     - ``make model-compare`` (in ``make signoff``); ``make
+       model-compare-fail`` (a model 5 ps optimistic on the least-pessimistic
+       port fails, with the shifted, missing, unparsed and absent-file
+       cases); ``runs/model-compare.rst``
+     - closed on the release 1.3 layout (model-compare 12 of 12, worst model
+       - flat +0.29 ps at FF, ``scan_in[3]`` setup); release run in
+       runs/release-1.3.rst
+   * - R6-2
+     - The model and boundary SDC were right only with ideal clocks and a
+       timer that adds the models' clock-tree-path arcs: with propagated
+       clocks the pair read ``dec_data[63]`` hold -114.4 ps, and a timer that
+       ignores those arcs under ideal clocks reads input setup optimistic by
+       the whole insertion.
+     - medium
+     - The boundary SDC propagates the real clocks on the model's pins (arcs
+       from the pin) and times every budget against a virtual clock
+       (``CLK_reg`` etc.) whose ``set_clock_latency -source -early/-late`` is
+       the early and late register arrival of this layout and corner,
+       measured on the routed netlist (``scripts/register_insertion.tcl``);
+       the ideal-clock variant is dropped and boundary-check refuses it;
+       the SDC needs ``RUT_BOUNDARY_CORNER``. doc/integration.rst's timing
+       section opens with the convention and the check that holds it; its
+       model figures are generated from the comparison files.
+     - ``make boundary-check boundary-check-fail`` (CI: ideal clocks, a
+       budget against a port clock, a virtual clock without source latency,
+       an unknown corner fail); ``make model-compare`` under propagated
+       clocks; ``make model-doc-check`` and ``model-doc-fail`` (stale section
+       and a one-figure edit fail)
+     - closed on the release 1.3 layout; the release run checks the committed
+       section against its own comparison (``model-doc-check``)
+   * - R6-3
+     - runs/release-1.2.rst was edited by hand after generation:
+       ``signoff run --release`` started while the tail of ``make signoff``
+       still ran in the same tree, whose exit status was never captured; the
+       tip carried a Makefile commit made after the run's commit.
+     - medium
+     - ``scripts/release_run.sh`` runs the release steps one after the other
+       in a clean clone (``make signoff``, ``signoff run --release``, ``make
+       handoff``, then the ATPG, its validation and the generated-section
+       checks), each exit status and time to ``release-status.txt``; the run
+       stops at the first failure. ``scripts/release_record.py`` writes the
+       record whole from it, fails on a status other than 0, a missing,
+       reordered or overlapping step, and seals the record with its digest
+       (``--verify``); ``--check-commits`` fails when a commit after the run's
+       commit changes anything but records (runs/, README.md, generated doc
+       sections).
+     - ``make release-record-fail`` (CI: a step that exited 1, overlapping
+       steps, steps out of order, a missing step, a record with a line added
+       after sealing, each fail as planted); ``make release-record-check``
+     - closed: runs/release-1.3.rst is the first record of the new driver
+   * - R6-4
+     - doc/integration.rst's link-memory table gave the release 1.1 layout
+       (212 faulty shapes, one short, reach 0.072 um, "keep 0.144 um off")
+       while the 1.2 layout had 210 (5 shorts) with reach 0.216 um; its model
+       section gave 1.1's spread and margins; the run-figure blocks had no
+       check.
+     - medium
+     - ``scripts/check_link_macro.py --derived-lef`` measures the derived
+       abstract's keep-off, the layout's need (reach + M4 spacing) and the
+       margin, fails on a negative margin, and records the DEF's digest;
+       ``scripts/link_macro_doc.py`` generates the section and checks README's
+       row and R5-1 item against it; the model section is generated by
+       ``scripts/model_excerpt.py``; ``scripts/integration_figures.py
+       --check``; doc/integration.rst lists which run figures are generated
+       and checked and which are typed.
+     - ``make link-macro-doc`` (release 1.1's section, a report of another
+       layout and release 1.2's README row fail: ``make
+       link-macro-doc-fail``; CI: ``link-macro-doc-case``); ``make
+       model-doc-check``; ``make integration-figures-doc`` (1.1's setup slack
+       fails: ``integration-figures-doc-fail``)
+     - closed on the release 1.3 layout: 224 faulty shapes, 11 shorts, reach
+       0.168 um, need 0.240 um of the 0.300 um requirement, margin +60 nm;
+       the release run checks the committed sections (``link-macro-doc``,
+       ``model-doc-check``)
+   * - R6-5
+     - README's "DRC, LVS, routing" row said 0 DRC without naming the derived
+       link-macro abstract it is judged against; the excerpt did not show the
+       kit-abstract result.
+     - low
+     - The row names ``build/kit/fakeram7_2048x39.lef`` (0.300 um strip) and
+       the kit-abstract figure; ``make signoff`` runs ``make link-macro-miss``
+       (exit 1 is the listed miss; an incomplete report or one of another
+       layout fails); ``scripts/report_excerpt.py`` lists it under "Listed
+       misses" and fails on a missing report or a DEF digest unlike
+       sign-off's and checks-final's.
+     - ``make signoff-excerpt-check``; ``make signoff-excerpt-fail`` (1.2's
+       excerpt without the miss fails on its link_macro row); ``make
+       link-macro-doc`` checks README's row
+     - closed: the release 1.3 excerpt lists the miss
+   * - R6-6
+     - Setup at SS fell from +140.1 ps (1.1) to +93.4 ps on ``u_regs.cap_q``
+       to bank 5's ``band_q`` without an explanation; the integration notes
+       said an input path is "a single cell and its wire" while
+       ``ins_data[47]`` had about 460 ps of block-side delay; the clock entry
+       was not judged.
+     - low
+     - Placement is not the cause: ``cap_q`` is a broadcast register between
+       the banks' two band-logic clusters, 80 and 87 um from each, and the
+       placement of 1.1 and 1.2 gave the same path slack (+36.6 / +35.1 ps);
+       the global-route setup repair acted only below its 5 ps margin, and
+       1.2's routed estimate had no endpoint there, so nothing was upsized.
+       Margin 100 ps in ``flow/grt.tcl`` (trials 50, 100, 150 ps at global
+       route). The input-path statement is corrected to the decode logic the
+       layout has (per-bus table); registering the opcode and valid pins
+       before the decode is an RTL and interface change this release does
+       not make. The clock entry stays: the best legal site saves 3.5 ps of
+       about 300 ps insertion and none of the spread.
+     - ``make path-place``, ``make clock-entry``, ``make clock-trial``;
+       runs/setup-and-clock-entry.rst; ``signoff run --only slack`` on the
+       layout: setup +181.5 ps at SS
+     - closed on the release 1.3 layout (setup +181.5 ps SS); hold at FF
+       +10.3 ps against 1.2's +11.0 ps, explained by its path (a direct scan
+       connection, 10.4 ps before repair, above the finish stage's 10 ps
+       target, so unbuffered)

@@ -867,112 +867,112 @@ Pessimism is flat less model slack.
      - most pessimism
    * - func
      - SS
-     - 220.1 ``ins_data[47]``
-     - 220.4 ``ins_data[47]``
-     - 33.0 ``scan_in[15]``
-     - 33.8 ``scan_in[15]``
-     - +0.11 ``dec_data[11]`` setup
-     - -0.11 ``dec_data[11]`` setup
-     - 43.9 ``scan_out[9]`` setup
+     - 259.4 ``scan_out[14]``
+     - 291.8 ``ins_data[47]``
+     - 21.6 ``scan_in[11]``
+     - 24.0 ``scan_in[11]``
+     - +0.14 ``scan_in[14]`` setup
+     - -0.14 ``scan_in[14]`` setup
+     - 46.3 ``scan_out[10]`` setup
    * - func
      - TT
-     - 364.8 ``ins_data[47]``
-     - 364.8 ``ins_data[47]``
-     - 21.9 ``ring_in_valid``
-     - 22.4 ``ring_in_valid``
+     - 400.8 ``scan_out[14]``
+     - 410.7 ``vic_req_valid``
+     - 20.5 ``scan_in[11]``
+     - 22.4 ``scan_in[11]``
      - +0.27 ``scan_in[15]`` setup
      - -0.27 ``scan_in[15]`` setup
-     - 31.1 ``scan_out[15]`` setup
+     - 31.8 ``scan_out[11]`` setup
    * - func
      - FF
-     - 446.2 ``ins_data[47]``
-     - 446.2 ``ins_data[47]``
-     - 12.6 ``ring_in_valid``
-     - 12.9 ``ring_in_valid``
-     - +0.29 ``scan_in[15]`` setup
-     - -0.29 ``scan_in[15]`` setup
-     - 25.0 ``rst_n`` setup
+     - 468.1 ``vic_req_valid``
+     - 467.9 ``vic_req_valid``
+     - 13.1 ``ring_in_valid``
+     - 13.4 ``ring_in_valid``
+     - +0.29 ``scan_in[3]`` setup
+     - -0.29 ``scan_in[3]`` setup
+     - 24.8 ``scan_out[1]`` setup
    * - shift
      - SS
-     - 3926.3 ``trst_n``
-     - 3926.3 ``trst_n``
-     - 33.0 ``scan_in[15]``
-     - 33.8 ``scan_in[15]``
-     - +0.17 ``scan_en`` setup
-     - -0.17 ``scan_en`` setup
-     - 43.9 ``scan_out[9]`` setup
+     - 3926.5 ``trst_n``
+     - 3926.5 ``trst_n``
+     - 21.6 ``scan_in[11]``
+     - 24.0 ``scan_in[11]``
+     - +0.16 ``scan_en`` setup
+     - -0.16 ``scan_en`` setup
+     - 46.3 ``scan_out[10]`` setup
    * - shift
      - TT
-     - 3937.7 ``trst_n``
-     - 3937.6 ``trst_n``
-     - 21.9 ``ring_in_valid``
-     - 22.4 ``ring_in_valid``
+     - 3937.8 ``trst_n``
+     - 3937.8 ``trst_n``
+     - 20.5 ``scan_in[11]``
+     - 22.4 ``scan_in[11]``
      - +0.27 ``scan_in[15]`` setup
      - -0.27 ``scan_in[15]`` setup
-     - 31.1 ``scan_out[15]`` setup
+     - 31.8 ``scan_out[11]`` setup
    * - shift
      - FF
-     - 3944.2 ``trst_n``
-     - 3944.1 ``trst_n``
-     - 12.6 ``ring_in_valid``
-     - 12.9 ``ring_in_valid``
-     - +0.29 ``scan_in[15]`` setup
-     - -0.29 ``scan_in[15]`` setup
+     - 3944.4 ``trst_n``
+     - 3944.4 ``trst_n``
+     - 13.1 ``ring_in_valid``
+     - 13.4 ``ring_in_valid``
+     - +0.29 ``scan_in[3]`` setup
+     - -0.29 ``scan_in[3]`` setup
      - 24.8 ``scan_out[1]`` setup
    * - capture
      - SS
-     - 207.0 ``rst_n``
-     - 220.4 ``ins_data[47]``
-     - 33.0 ``scan_in[15]``
-     - 33.8 ``scan_in[15]``
-     - +0.11 ``dec_data[11]`` setup
-     - -0.11 ``dec_data[11]`` setup
-     - 43.9 ``scan_out[9]`` setup
+     - 259.4 ``scan_out[14]``
+     - 291.8 ``ins_data[47]``
+     - 21.6 ``scan_in[11]``
+     - 24.0 ``scan_in[11]``
+     - +0.14 ``scan_in[14]`` setup
+     - -0.14 ``scan_in[14]`` setup
+     - 46.3 ``scan_out[10]`` setup
    * - capture
      - TT
-     - 364.8 ``ins_data[47]``
-     - 364.8 ``ins_data[47]``
-     - 21.9 ``ring_in_valid``
-     - 22.4 ``ring_in_valid``
+     - 400.8 ``scan_out[14]``
+     - 410.7 ``vic_req_valid``
+     - 20.5 ``scan_in[11]``
+     - 22.4 ``scan_in[11]``
      - +0.27 ``scan_in[15]`` setup
      - -0.27 ``scan_in[15]`` setup
-     - 31.1 ``scan_out[15]`` setup
+     - 31.8 ``scan_out[11]`` setup
    * - capture
      - FF
-     - 446.2 ``ins_data[47]``
-     - 446.2 ``ins_data[47]``
-     - 12.6 ``ring_in_valid``
-     - 12.9 ``ring_in_valid``
-     - +0.29 ``scan_in[15]`` setup
-     - -0.29 ``scan_in[15]`` setup
-     - 26.5 ``rst_n`` setup
+     - 468.1 ``vic_req_valid``
+     - 467.9 ``vic_req_valid``
+     - 13.1 ``ring_in_valid``
+     - 13.4 ``ring_in_valid``
+     - +0.29 ``scan_in[3]`` setup
+     - -0.29 ``scan_in[3]`` setup
+     - 26.4 ``rst_n`` setup
    * - mbist
      - SS
-     - 220.1 ``ins_data[47]``
-     - 220.4 ``ins_data[47]``
-     - 33.0 ``scan_in[15]``
-     - 33.8 ``scan_in[15]``
-     - +0.11 ``dec_data[11]`` setup
-     - -0.11 ``dec_data[11]`` setup
-     - 43.9 ``scan_out[9]`` setup
+     - 259.4 ``scan_out[14]``
+     - 291.8 ``ins_data[47]``
+     - 21.6 ``scan_in[11]``
+     - 24.0 ``scan_in[11]``
+     - +0.14 ``scan_in[14]`` setup
+     - -0.14 ``scan_in[14]`` setup
+     - 46.3 ``scan_out[10]`` setup
    * - mbist
      - TT
-     - 364.8 ``ins_data[47]``
-     - 364.8 ``ins_data[47]``
-     - 21.9 ``ring_in_valid``
-     - 22.4 ``ring_in_valid``
+     - 400.8 ``scan_out[14]``
+     - 410.7 ``vic_req_valid``
+     - 20.5 ``scan_in[11]``
+     - 22.4 ``scan_in[11]``
      - +0.27 ``scan_in[15]`` setup
      - -0.27 ``scan_in[15]`` setup
-     - 31.1 ``scan_out[15]`` setup
+     - 31.8 ``scan_out[11]`` setup
    * - mbist
      - FF
-     - 446.2 ``ins_data[47]``
-     - 446.2 ``ins_data[47]``
-     - 12.6 ``ring_in_valid``
-     - 12.9 ``ring_in_valid``
-     - +0.29 ``scan_in[15]`` setup
-     - -0.29 ``scan_in[15]`` setup
-     - 25.0 ``rst_n`` setup
+     - 468.1 ``vic_req_valid``
+     - 467.9 ``vic_req_valid``
+     - 13.1 ``ring_in_valid``
+     - 13.4 ``ring_in_valid``
+     - +0.29 ``scan_in[3]`` setup
+     - -0.29 ``scan_in[3]`` setup
+     - 24.8 ``scan_out[1]`` setup
 
 .. list-table:: Pessimism of the models (flat - model, ps) per port group of flow/pin_map.toml, over every mode and check: least / most, with port, check and mode
    :header-rows: 1
@@ -985,67 +985,67 @@ Pessimism is flat less model slack.
      - TT most
      - FF most
    * - dec0
-     - -0.1 ``dec_data[11]`` setup capture
+     - -0.1 ``dec_data[13]`` setup capture
+     - -0.1 ``dec_data[0]`` setup capture
      - -0.2 ``dec_data[0]`` setup capture
-     - -0.2 ``dec_data[11]`` setup capture
-     - 43.9 ``dec_ready[0]`` setup shift
-     - 30.8 ``dec_ready[0]`` setup shift
-     - 24.6 ``dec_ready[0]`` setup shift
+     - 46.1 ``dec_ready[0]`` setup shift
+     - 31.5 ``dec_ready[0]`` setup shift
+     - 24.7 ``dec_ready[0]`` setup shift
    * - dec1
      - -0.1 ``dec_data[28]`` setup capture
-     - -0.1 ``dec_data[28]`` setup capture
-     - -0.2 ``dec_data[20]`` setup capture
-     - 43.9 ``dec_ready[1]`` setup shift
-     - 30.8 ``dec_ready[1]`` setup shift
-     - 24.6 ``dec_ready[1]`` setup shift
+     - -0.2 ``dec_data[28]`` setup capture
+     - -0.2 ``dec_data[31]`` setup capture
+     - 46.1 ``dec_ready[1]`` setup shift
+     - 31.6 ``dec_ready[1]`` setup shift
+     - 24.7 ``dec_ready[1]`` setup shift
    * - dec2
      - -0.1 ``dec_data[33]`` setup capture
      - -0.2 ``dec_data[33]`` setup capture
-     - -0.2 ``dec_data[44]`` setup capture
-     - 43.9 ``dec_ready[2]`` setup shift
-     - 30.8 ``dec_ready[2]`` setup shift
-     - 24.6 ``dec_ready[2]`` setup shift
+     - -0.2 ``dec_data[33]`` setup capture
+     - 46.1 ``dec_ready[2]`` setup shift
+     - 31.5 ``dec_ready[2]`` setup shift
+     - 24.7 ``dec_ready[2]`` setup shift
    * - dec3
      - -0.1 ``dec_data[60]`` setup capture
      - -0.1 ``dec_data[60]`` setup capture
-     - -0.3 ``dec_data[60]`` setup capture
-     - 43.9 ``dec_ready[3]`` setup shift
-     - 30.8 ``dec_ready[3]`` setup shift
-     - 24.6 ``dec_ready[3]`` setup shift
+     - -0.2 ``dec_data[60]`` setup capture
+     - 46.1 ``dec_ready[3]`` setup shift
+     - 31.5 ``dec_ready[3]`` setup shift
+     - 24.7 ``dec_ready[3]`` setup shift
    * - ins
      - 0.0 ``ins_data[10]`` setup capture
-     - -0.2 ``ins_data[28]`` setup shift
-     - -0.2 ``ins_data[11]`` setup capture
-     - 43.9 ``ins_ready`` setup shift
-     - 30.8 ``ins_ready`` setup shift
-     - 24.5 ``ins_ready`` setup shift
+     - -0.2 ``ins_data[28]`` setup capture
+     - -0.2 ``ins_data[19]`` setup capture
+     - 45.9 ``ins_ready`` setup shift
+     - 31.6 ``ins_ready`` setup shift
+     - 24.6 ``ins_ready`` setup shift
    * - vic_req
      - 0.0 ``vic_req_valid`` setup capture
      - -0.2 ``vic_req_valid`` setup capture
-     - -0.3 ``vic_req_valid`` setup capture
-     - 43.6 ``vic_req_ready`` hold shift
-     - 30.6 ``vic_req_ready`` setup shift
-     - 24.4 ``vic_req_ready`` setup shift
+     - -0.2 ``vic_req_valid`` setup capture
+     - 45.9 ``vic_req_ready`` hold shift
+     - 31.3 ``vic_req_ready`` setup shift
+     - 24.5 ``vic_req_ready`` setup shift
    * - vic
      - 0.5 ``vic_ready`` setup capture
      - 0.3 ``vic_ready`` setup capture
-     - 0.3 ``vic_ready`` setup capture
-     - 43.9 ``vic_data[17]`` setup mbist
-     - 30.9 ``vic_data[29]`` setup shift
+     - 0.4 ``vic_ready`` setup capture
+     - 46.2 ``vic_data[1]`` setup shift
+     - 31.6 ``vic_data[29]`` setup shift
      - 24.7 ``vic_data[9]`` setup shift
    * - scan_in
-     - -0.1 ``scan_in[1]`` setup capture
+     - -0.1 ``scan_in[14]`` setup capture
      - -0.3 ``scan_in[15]`` setup capture
-     - -0.3 ``scan_in[15]`` setup capture
-     - 1.8 ``scan_in[11]`` hold shift
-     - 2.0 ``scan_in[11]`` setup shift
-     - 2.7 ``scan_in[11]`` setup shift
+     - -0.3 ``scan_in[3]`` setup capture
+     - 2.4 ``scan_in[11]`` hold shift
+     - 1.9 ``scan_in[11]`` hold shift
+     - 2.6 ``scan_in[11]`` setup shift
    * - scan_out
-     - 43.2 ``scan_out[5]`` hold capture
-     - 29.9 ``scan_out[3]`` hold capture
-     - 23.8 ``scan_out[1]`` hold capture
-     - 43.9 ``scan_out[9]`` setup shift
-     - 31.1 ``scan_out[15]`` setup shift
+     - 45.5 ``scan_out[5]`` hold capture
+     - 30.7 ``scan_out[11]`` hold capture
+     - 23.9 ``scan_out[1]`` hold capture
+     - 46.3 ``scan_out[10]`` setup shift
+     - 31.8 ``scan_out[11]`` setup shift
      - 24.8 ``scan_out[1]`` setup shift
    * - test
      - -0.2 ``scan_en`` setup shift
@@ -1053,28 +1053,28 @@ Pessimism is flat less model slack.
      - -0.2 ``scan_en`` setup shift
      - 0.9 ``scan_en`` hold shift
      - 0.8 ``scan_en`` hold shift
-     - 0.6 ``scan_en`` hold shift
+     - 0.7 ``scan_en`` hold shift
    * - reset
      - 0.8 ``rst_n`` hold shift
      - 0.8 ``rst_n`` hold shift
      - 0.7 ``rst_n`` hold shift
-     - 41.0 ``rst_n`` setup capture
-     - 30.6 ``rst_n`` setup capture
-     - 26.5 ``rst_n`` setup capture
+     - 40.9 ``rst_n`` setup capture
+     - 30.5 ``rst_n`` setup capture
+     - 26.4 ``rst_n`` setup capture
    * - tap
      - 0.0 ``trst_n`` setup shift
      - -0.1 ``trst_n`` setup shift
      - -0.1 ``trst_n`` setup shift
-     - 26.5 ``tdo`` setup shift
+     - 26.4 ``tdo`` setup shift
      - 19.8 ``tdo`` setup shift
-     - 16.4 ``tdo`` setup shift
+     - 16.0 ``tdo`` setup shift
    * - ring
-     - 0.4 ``ring_in_data[5]`` setup capture
-     - 0.3 ``ring_in_data[7]`` setup capture
-     - 0.2 ``ring_in_data[6]`` setup capture
-     - 37.6 ``ring_out_data[1]`` setup shift
+     - 0.3 ``ring_in_data[5]`` setup capture
+     - 0.3 ``ring_in_data[3]`` setup capture
+     - 0.3 ``ring_in_data[6]`` setup capture
+     - 37.6 ``ring_out_data[7]`` setup shift
      - 27.2 ``ring_out_valid`` setup shift
-     - 21.1 ``ring_out_valid`` setup shift
+     - 21.1 ``ring_out_data[6]`` setup shift
 
 .. list-table:: Register clock of the budgets per corner (flat timing, the reference register of the flat SDC): mean insertion, early and late arrival (the virtual clocks' source latency), spread S = late - early (ps)
    :header-rows: 1
@@ -1084,19 +1084,19 @@ Pessimism is flat less model slack.
      - ``ring_clk`` mean / early / late / S
      - ``tck`` mean / early / late / S
    * - SS
-     - 288.5 / 266.8 / 310.2 / 43.4
-     - 296.7 / 277.7 / 314.7 / 37.0
-     - 178.5 / 165.8 / 191.1 / 25.3
+     - 287.5 / 264.7 / 310.3 / 45.6
+     - 296.9 / 277.9 / 314.9 / 37.0
+     - 178.2 / 165.5 / 190.8 / 25.3
    * - TT
-     - 213.4 / 198.3 / 228.5 / 30.2
-     - 219.1 / 205.6 / 232.5 / 26.9
-     - 136.4 / 127.0 / 145.7 / 18.7
+     - 212.7 / 197.2 / 228.2 / 31.0
+     - 219.2 / 205.7 / 232.7 / 27.0
+     - 136.2 / 126.8 / 145.5 / 18.7
    * - FF
-     - 170.4 / 158.4 / 182.5 / 24.1
-     - 173.1 / 162.7 / 183.6 / 20.9
-     - 112.1 / 104.5 / 119.7 / 15.2
+     - 169.8 / 157.8 / 181.9 / 24.1
+     - 173.2 / 162.8 / 183.7 / 20.9
+     - 111.9 / 104.4 / 119.4 / 15.0
 
-Example, func at SS, the check of least pessimism: ``dec_data[11]`` setup, model 494.95 ps against flat 494.84 ps (pessimism -0.11 ps; the comparison fails above model - flat = +1.0 ps).
+Example, func at SS, the check of least pessimism: ``scan_in[14]`` setup, model 515.36 ps against flat 515.22 ps (pessimism -0.14 ps; the comparison fails above model - flat = +1.0 ps).
 
 .. END model_compare
 
@@ -1573,10 +1573,10 @@ edge plus the M4 spacing.
 
 .. begin generated: scripts/link_macro_doc.py from build/checks/link_macro.json
 .. Generated by scripts/link_macro_doc.py from build/checks/link_macro.json (make link-macro-check on build/pnr/9_final.def,
-.. sha256 b793c9175278); do not edit by hand. After a layout change rerun make link-macro-check and
+.. sha256 34b9bcd5f114); do not edit by hand. After a layout change rerun make link-macro-check and
 .. make link-macro-doc-write; make link-macro-doc checks this section against the report and the DEF.
 
-.. list-table:: link macro against the kit's abstract (``make link-macro-check`` on the layout of sha256 b793c9175278)
+.. list-table:: link macro against the kit's abstract (``make link-macro-check`` on the layout of sha256 34b9bcd5f114)
    :header-rows: 1
 
    * - figure
@@ -1586,40 +1586,40 @@ edge plus the M4 spacing.
    * - spacing rule used
      - M1 0.018 um (M1 SPACING); M2 0.018 um (M2 SPACING); M3 0.018 um (M3 SPACING); M4 0.072 um (M4 SPACINGTABLE PARALLELRUNLENGTH 0, row WIDTH 0.025 (wider width 20.330))
    * - routed shapes examined within 0.092 um of the macro
-     - 2,111 (M2 14, M3 70, M4 2,027)
+     - 2,136 (M2 11, M3 75, M4 2,050)
    * - faulty shapes
-     - **210**, on M4 (M1, M2, M3: 0); a shape may fall in more than one kind below
+     - **224**, on M4 (M1, M2, M3: 0); a shape may fall in more than one kind below
    * - overlap the kit's obstruction (not on an own pin)
-     - 35
+     - 42
    * - short to a kit pin or VDD/VSS strap of another net
-     - 5
+     - 11
    * - overhang their own pin into the obstruction (pin 0.024 um deep)
-     - 161
+     - 158
    * - closer than the spacing rule to the obstruction, a strap or a pin
-     - 91
+     - 109
    * - counted apart: on their own pin, no closer to a strap or pin than the kit's own pin
-     - 78, nearest 0.024 um against 0.072 um
+     - 72, nearest 0.024 um against 0.072 um
    * - signal pins reached by their net
      - 92 of 92 (placement transform verified)
    * - deepest reach of routed M4 past the pin edge
-     - 0.216 um
+     - 0.168 um
    * - M4 keep-off the layout needs from the memory: reach + M4 spacing
-     - 0.216 + 0.072 = 0.288 um
+     - 0.168 + 0.072 = 0.240 um
    * - M4 keep-off of the derived abstract the layout was routed against (``build/kit/fakeram7_2048x39.lef``)
      - 0.300 um; signal pins equal to the kit's: 92 of 92
    * - M4 keep-off of the kit's abstract: obstruction, straps
      - 0.000 um, 0.048 um
    * - margin: derived keep-off less the keep-off the layout needs
-     - +0.012 um (+12 nm)
+     - +0.060 um (+60 nm)
 
 With the memory as the kit's abstract draws it (obstruction over the whole
-outline, straps 0.048 um from the pin edge) the layout has 210 faulty shapes,
-of which 5 short to the memory's pins or supply straps.
+outline, straps 0.048 um from the pin edge) the layout has 224 faulty shapes,
+of which 11 short to the memory's pins or supply straps.
 
 Requirement on the delivered link memory: on M4, no metal other than the 92
 signal pins within 0.300 um of the pin edge, as the derived abstract has it.
-The layout's M4 reaches 0.216 um past the pin edge; with the 0.072 um M4
-spacing the memory's M4 must keep 0.288 um off the pin edge, 12 nm inside the
+The layout's M4 reaches 0.168 um past the pin edge; with the 0.072 um M4
+spacing the memory's M4 must keep 0.240 um off the pin edge, 60 nm inside the
 0.300 um requirement. The block's M4 of a pin's net lying beside that pin in
 the outermost 0.024 um of the outline connects to the pin alone.
 ``make link-macro-check`` exits non-zero on this layout by the open item R5-1;

@@ -81,7 +81,7 @@ STEPS = [
     ("signoff", "make signoff SIGNOFF_ARGS=--record"),
     ("release", "signoff run signoff/rut.toml --release -j 4 --out build/signoff/rut.release"),
     ("handoff", "make handoff"),
-    ("atpg", "make atpg atpg-validate atpg-validate-fail atpg-crosscheck model-compare-fail"),
+    ("atpg", "make atpg atpg-validate atpg-validate-fail atpg-crosscheck model-compare-fail atpg-doc model-doc-check link-macro-doc scan-scope test-doc"),
 ]
 # verdict lines each step's log must end its targets with, PASS or as planted
 # (the line's start, the start of a passing line); the last line with the first start is judged
@@ -284,7 +284,7 @@ def main():
         text = f"{value:+.1f} {unit}" if unit == "ps" else (f"{value:.2f} {unit}" if isinstance(value, float) and value != int(value) else f"{int(value)} {unit}")
         lines += [f"   * - {what}", f"     - {text.strip()}", f"     - ``{key}``"]
     atpg_lines = [line for line in logs["atpg"].splitlines()
-                  if re.match(r"^(atpg|atpg-validate|atpg-crosscheck|coverage)\b.*: ", line)]
+                  if re.match(r"^(atpg|atpg-[a-z-]+|crosscheck|validate|report|patterns|model-compare-fail): ", line)]
     lines += ["", "Patterns and coverage", "---------------------", "",
               "Lines of the atpg step's log (make atpg and its validation):", "", ".. code-block:: text", ""]
     lines += ["   " + line for line in atpg_lines] or ["   (none)"]

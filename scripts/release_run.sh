@@ -12,11 +12,13 @@
 #                                                 polarity, checks-final, port slacks, model comparison
 #   release  signoff run signoff/rut.toml --release -j 4 --out build/signoff/rut.release
 #   handoff  make handoff                         GDS written twice and compared, hand-off set, manifest
-#   atpg     make atpg atpg-validate atpg-validate-fail atpg-crosscheck model-compare-fail
+#   atpg     make atpg atpg-validate atpg-validate-fail atpg-crosscheck model-compare-fail atpg-doc model-doc-check link-macro-doc scan-scope test-doc
 #                                                 patterns and coverage of the routed netlist, their
 #                                                 gate-level validation and its planted cases, the
 #                                                 fault-simulator cross-check, the model comparison's
-#                                                 planted cases
+#                                                 planted cases, and the generated sections committed
+#                                                 before the run (coverage, models, link memory, scan
+#                                                 scope, chains) equal to what this run gives
 set -u
 cd "$(dirname "$0")/.."
 
@@ -49,5 +51,5 @@ step() {
 step signoff make signoff SIGNOFF_ARGS=--record
 step release signoff run signoff/rut.toml --release -j 4 --out build/signoff/rut.release
 step handoff make handoff
-step atpg make atpg atpg-validate atpg-validate-fail atpg-crosscheck model-compare-fail
+step atpg make atpg atpg-validate atpg-validate-fail atpg-crosscheck model-compare-fail atpg-doc model-doc-check link-macro-doc scan-scope test-doc
 echo "release_run: all steps exit 0"

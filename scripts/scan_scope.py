@@ -20,7 +20,8 @@ file, and counts:
 Cells are counted without fill, decap and tap cells (no logic) and without instances named spare_*
 (spare cells, off the chains by design), which are counted apart. Tie cells are constants. The
 shadow cells' share of all logic cells (combinational and sequential, macros excluded) bounds the
-stuck-at faults that scan cannot test without a macro bypass; no ATPG has been run.
+stuck-at faults that scan cannot test without a macro bypass; the ATPG run (doc/test.rst, "Patterns
+and coverage") counts the faults.
 
   --json PATH   the counts as JSON
   --write DOC   rewrite the section between '.. begin generated: scripts/scan_scope.py ...' and
@@ -419,8 +420,8 @@ def section(result):
             f"     - {number(shadow['either'])}, {100 * shadow['share_of_logic']:.2f}% of the logic cells",
             "     - the stuck-at faults of these cells cannot be tested by scan without a macro bypass: their",
             "       share is the least the missing bypass costs. Cells with both a macro and a scan source in",
-            "       their cone may lose more (unknowns blocking a path); only an ATPG run with the macros as",
-            "       unknown sources measures that, and none has been run. Counted in cells, not faults",
+            "       their cone may lose more (unknowns blocking a path); the ATPG run with the macros as",
+            "       unknown sources measures that in faults (\"Patterns and coverage\"). Counted in cells here",
             "   * - the same, off-chain registers counted as macros",
             f"     - {number(shadow['with_off_chain_registers'])}, {100 * shadow['share_with_off_chain']:.2f}% of the logic cells",
             "     - adds the TAP's shadow: logic fed only by the TAP or reaching only it",

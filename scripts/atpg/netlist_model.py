@@ -617,18 +617,6 @@ class Builder:
                     raise ModelError(f"{master}: latch enable '{enable}' not supported (a lockup latch open while its clock is low)")
                 latch_enable = enable[1:]
             for pin in self.pins_of(master, "input"):
-                if pin == latch_enable:
-                    # Lockup latch clock (review of the cross-check, helper C): the latch is open while
-                    # its clock is low, so in every frame it passes the pre-edge value whatever the clock
-                    # does; only its clock pin held high (stuck-at-1) changes the frame: the latch stays
-                    # shut and its output keeps a stale, unknown value. The pin is modelled as a
-                    # constraint constant 0 ("clock low between edges"), not as clock activity: sa1 makes
-                    # the latch output X (the shift frame's register after it sees X: PT), sa0 has no
-                    # effect on any frame (in silicon a transparent latch, a hold-margin loss).
-                    low = model.node("CONST0", ["constraint", f"{name}/{pin}_low_between_edges"])
-                    pins[pin] = model.gate("BUF", [low])
-                    model.sites.append((pins[pin], unit, name, pin, "in", False))
-                    continue
                 net = netlist.net_of(name, pin)
                 net = resolve(net) if net is not None else None
                 source = driver_node(net)
@@ -670,11 +658,16 @@ class Builder:
                 # lockup latch: in shift and capture frames it presents the previous register's pre-edge value
                 if name not in self.lockups:
                     raise ModelError(f"latch {name} is not a lockup latch of the chain file")
-                # open (clock pin 0): Q = D; shut for good (clock pin stuck at 1): Q = stale X
-                shut = pins[latch_enable]
+                # Lockup latch (review of the cross-check): open while its clock is low, so in a frame in
+                # which its clock pulses (activity 1) it passes the pre-edge value: Q = D. With no clock
+                # activity -- its tree held in the frame, or a stuck-at on its clock pin or on the buffers
+                # that feed only it, either polarity (activity carries no level) -- the latch may be shut for
+                # good (stuck at 1: Q keeps a stale value) or open (stuck at 0): Q is unknown (X). Its SI
+                # load only matters in the shift frame, where a stuck clock shows as X: PT, not credited.
+                act = pins[latch_enable]
                 stale = model.node("X", ["stale", f"{name}/Q"])
-                model.set_node(pin_node[(name, out)], "OR", [model.gate("AND", [model.gate("NOT", [shut]), pins[data]]),
-                                                             model.gate("AND", [shut, stale])])
+                model.set_node(pin_node[(name, out)], "OR", [model.gate("AND", [act, pins[data]]),
+                                                             model.gate("AND", [model.gate("NOT", [act]), stale])])
             elif kind == "ff":
                 ff = cell["ff"]
                 state_names = ff["state"]

@@ -45,11 +45,12 @@ MODEL_NOTES = [
     "asynchronous clear or preset is active in the frame (trst_n = 0 clears the TAP's 13).",
     "Clock pins and clock-tree cells (clk, ring_clk and tck trees, the three clock gates) carry clock "
     "activity; a stuck-at on a clock site removes the edge (both polarities inject no edge).",
-    "Lockup latches (6 DLLx1): open while CLK is low, so in every frame Q = D (the launching "
-    "register's pre-edge value); the CLK pin is modelled as a constraint 0 ('low between edges'). CLK "
-    "stuck at 1 keeps the latch shut: Q is a stale unknown (X), so the shift frame's next register sees "
-    "X: PT (in silicon every serial load through it breaks; the gate-level cross-check detects it). CLK "
-    "stuck at 0 leaves it transparent, no frame changes: AU (a hold-margin loss in silicon).",
+    "Lockup latches (6 DLLx1): open while CLK is low, so in a frame whose clock pulses Q = D (the "
+    "launching register's pre-edge value). With no activity on the latch clock -- a stuck-at on its CLK "
+    "pin or on a buffer that feeds only it, either level -- Q is unknown (X): the shift frame's next "
+    "register sees X, so these faults are PT, not credited (in silicon CLK stuck at 1 shuts the latch and "
+    "breaks every serial load through it, which the gate-level cross-check detects; stuck at 0 leaves it "
+    "open, a hold-margin loss).",
     "Relaxed mode (UD/AU split): test_mode, trst_n, tck, scan_en, the clock activities and the X "
     "sources become free inputs and macro inputs and non-scan flop D/CLK pins become observe points; "
     "a fault with no test in any procedure that has one there is AU, otherwise UD.",
@@ -277,6 +278,75 @@ def subclasses_of(cls, result):
     return [sub for sub in SUBCLASSES[cls] if sub in seen] + sorted(seen - set(SUBCLASSES[cls]))
 
 
+AU_CAUSES = [
+    ("tap", "TAP: off the chains, held in Test-Logic-Reset with tck at 0; not detected by the TCK sequence"),
+    ("macro shadow", "macros' shadow: in the fan-out of a macro's read data (X in capture) or the fan-in of a "
+                     "macro input (not observed), outside the TAP"),
+    ("reset", "reset synchronisers and their test-mode bypass (test_mode = 1)"),
+    ("other", "other test constraints (test_mode, scan_en, trst_n, tck, clocks held by the procedure)"),
+]
+
+
+def au_causes(model_path, faults, units):
+    """AU faults (after the TAP credit) by cause, uncollapsed: the TAP unit first, then the macros' shadow
+    (structural: the site's node lies in the forward cone of a macro X source or the backward cone of a
+    macro input's relaxed observe point), then the reset unit, then the rest."""
+    inputs = {}
+    macro_x = []
+    relaxed = []
+    site_node = []
+    macros = set()
+    with open(model_path) as handle:
+        for line in handle:
+            if line.startswith("node "):
+                words = line.split()
+                node, kind = int(words[1]), words[2]
+                if kind == "X" and len(words) > 3 and words[3] == "macro":
+                    macro_x.append(node)
+                    macros.add(words[4].split("/")[0])
+                elif kind not in ("PI", "STATE", "CONST0", "CONST1", "PROC", "X", "PLACEHOLDER"):
+                    inputs[node] = [int(word) for word in words[3:]]
+            elif line.startswith("site "):
+                site_node.append(int(line.split()[2]))
+            elif line.startswith("obs ") and " relaxed " in line:
+                words = line.split()
+                relaxed.append((int(words[1]), words[3]))
+    fanout = {}
+    for node, ins in inputs.items():
+        for source in ins:
+            fanout.setdefault(source, []).append(node)
+    shadow = set()
+    stack = list(macro_x)
+    while stack:
+        node = stack.pop()
+        if node in shadow:
+            continue
+        shadow.add(node)
+        stack.extend(fanout.get(node, ()))
+    seen = set()
+    stack = [node for node, name in relaxed if name.split("/")[0] in macros]
+    while stack:
+        node = stack.pop()
+        if node in seen:
+            continue
+        seen.add(node)
+        stack.extend(inputs.get(node, ()))
+    shadow |= seen
+    counts = {name: 0 for name, _ in AU_CAUSES}
+    for (sid, _value), (cls, _sub, _first, _rep) in faults.items():
+        if cls != "AU":
+            continue
+        if units[sid] == "tap":
+            counts["tap"] += 1
+        elif site_node[sid] in shadow:
+            counts["macro shadow"] += 1
+        elif units[sid] == "reset":
+            counts["reset"] += 1
+        else:
+            counts["other"] += 1
+    return counts
+
+
 def build_section(result, meta):
     """The generated reStructuredText section (markers included)."""
     lines = [BEGIN.format(source=meta["source"]),
@@ -317,6 +387,13 @@ def build_section(result, meta):
         total, tc, fc = coverage(counts)
         lines += [f"   * - {unit}", f"     - {fmt(total)}"] + [f"     - {fmt(counts[c])}" for c in CLASSES] + \
                  [f"     - {pct(tc)}", f"     - {pct(fc)}"]
+    if meta.get("au_causes") is not None:
+        total_au = sum(meta["au_causes"].values())
+        lines += ["", f".. list-table:: AU faults by cause, uncollapsed ({fmt(total_au)}; each counted once, in this order)",
+                  "   :header-rows: 1", "", "   * - cause", "     - faults", "     - share of all faults"]
+        for name, what in AU_CAUSES:
+            lines += [f"   * - {what}", f"     - {fmt(meta['au_causes'][name])}",
+                      f"     - {pct(100.0 * meta['au_causes'][name] / meta['faults_total'])}"]
     lines += [""] + textwrap.wrap(meta["tap_note"] + ".", 100)
     lines += ["", "Collapsing (union-find, :math:`2 \\times` sites uncollapsed faults):", ""]
     for rule in meta["collapse_rules"]:
@@ -451,6 +528,8 @@ def main():
                 "lmax": lmax, "collapse_rules": side["collapse_rules"], "unit_rule": side["unit_rule"], "tap_note": tap_note}
         if result["representatives"] != side["faults_collapsed"]:
             raise ReportError(f"faults.txt has {result['representatives']} representatives, the model {side['faults_collapsed']} collapsed faults")
+        meta["au_causes"] = au_causes(args.model, faults, units)
+        meta["faults_total"] = len(faults)
         section = build_section(result, meta)
         if args.rst:
             with open(args.rst, "w") as out:
@@ -478,6 +557,10 @@ def main():
                         t, tc, fc = coverage(counts)
                         out.write(f"{unit:10} {t:8d} " + " ".join(f"{counts[c]:7d}" for c in CLASSES) + f" {pct(tc, 7)} {pct(fc, 7)}\n")
                     out.write("\n")
+                out.write("AU by cause, uncollapsed (each counted once, in this order)\n")
+                for name, what in AU_CAUSES:
+                    out.write(f"  {meta['au_causes'][name]:7d}  {what}\n")
+                out.write("\n")
                 out.write(f"patterns {total}: " + ", ".join(f"{by_proc[p]} {p}" for p in sorted(by_proc)) + "\n")
                 out.write(meta["tap_note"] + "\n")
                 out.write("engine summary.json:\n")

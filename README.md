@@ -109,7 +109,7 @@ map among them) and the model comparison (12 of 12). Excerpt:
 | static IR drop at burst power | <= 2.4% per rail (3% at 1.25x) | 1.29% VDD, 1.48% VSS (10.4 mV at count bank 2) | met |
 | power at the burst (TT) | reported | 65.7 mW as sign-off counts it (macros 49.9 mW: Liberty plus the specification's figure); 27.9 mW with the macros at the specification's 12.1 mW only | - |
 | scan | 16 chains within 2%, lockup latches | 846 to 847 flops (0.12%), 6 lockup latches; flush, polarity cross-check and netlist trace pass on the routed netlist; 47 tied spare flops off the chains | met |
-| DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass; 0 DRC, 0 router violations, with the link macro judged against the derived abstract `build/kit/fakeram7_2048x39.lef` (M4 straps and obstruction 0.300 um off the pin edge); against the kit's own abstract 210 faulty M4 shapes, 5 of them shorts (R5-1, `make link-macro-miss`, a listed miss in the excerpt) | met against the derived view; R5-1 open |
+| DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass; 0 DRC, 0 router violations, with the link macro judged against the derived abstract `build/kit/fakeram7_2048x39.lef` (M4 straps and obstruction 0.300 um off the pin edge); against the kit's own abstract 224 faulty M4 shapes, 11 of them shorts (R5-1, `make link-macro-miss`, a listed miss in the excerpt) | met against the derived view; R5-1 open |
 | coverage | 90% lines and branches | 99.4% lines, 97.2% branches | met |
 | mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30), control 95% (19 of 20) | met |
 | hand-off views | committed equal to the built ones | rebuilt 24 of 24 (LEF, Liberty models x12, flat and boundary SDCs x8, chains, feed points, spare list); models against flat timing 12 of 12 within the reference spread + 5 ps | met |
@@ -193,12 +193,12 @@ Nothing is on the sign-off's pending list. Weaknesses and limits:
   chip can read hold inside a block a few ps worse than the block alone.
 - Link memory against the kit's abstract (R5-1, open): the link macro is used
   with a derived abstract (M4 straps and obstruction 0.300 um off the pin
-  edge). Against the kit's own abstract the release layout has 210
+  edge). Against the kit's own abstract the release layout has 224
   faulty M4 shapes (`make link-macro-check`; not in checks-final for that
   reason, run in `make signoff` as `make link-macro-miss` and listed as a
   miss in the excerpt): the layout is legal only with a link memory that
   keeps all M4 metal but its pins at least 0.300 um off the pin edge; the
-  layout's M4 reaches 0.216 um past it, 0.288 um with the spacing, 12 nm
+  layout's M4 reaches 0.168 um past it, 0.240 um with the spacing, 60 nm
   inside that requirement (doc/integration.rst, "Link memory", generated from
   the run and checked by `make link-macro-doc`). No escape is legal against the kit abstract as delivered; the best
   of three (a via whose 24 nm M4 continues the pin) is clean in the kit check
