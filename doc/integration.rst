@@ -1138,8 +1138,8 @@ Clock-to-TDO at the port counts from the falling ``tck`` edge at the ``tck``
 pin to ``tdo``: the block's clock insertion to ``u_tap.tdo_q``, its
 clock-to-output and the output buffer, 10 fF on ``tdo``, ``BUFx2_ASAP7_75t_L``
 on ``tck``, 5% derate, parasitics of ``rut.spef``, one corner a session
-(``make tdo-budget``, ``scripts/tdo_budget.tcl``; release 1.2 layout, the one
-signed off; 1.1: 309.3 ps at SS, the TDO pin since moved by the pin map).
+(``make tdo-budget``, ``scripts/tdo_budget.tcl``; release 1.3 layout, of commit
+aff4a54; 1.2: 336.3 ps at SS; 1.1: 309.3 ps, the TDO pin since moved by the pin map).
 
 .. list-table::
    :header-rows: 1
@@ -1150,19 +1150,19 @@ signed off; 1.1: 309.3 ps at SS, the TDO pin since moved by the pin map).
      - of it, insertion to the TDO register (max)
      - left of the 20 ns half period
    * - SS
-     - 336.3 ps
-     - 286.8 ps
-     - 192.3 ps
-     - 19,663.7 ps
+     - 336.2 ps
+     - 286.7 ps
+     - 192.1 ps
+     - 19,663.8 ps
    * - TT
-     - 245.2 ps
-     - 211.7 ps
-     - 147.4 ps
-     - 19,754.8 ps
+     - 245.1 ps
+     - 211.6 ps
+     - 147.2 ps
+     - 19,754.9 ps
    * - FF
      - 193.4 ps
      - 168.5 ps
-     - 121.6 ps
+     - 121.5 ps
      - 19,806.6 ps
 
 What remains for the chip: 20 ns less the clock-to-TDO less the chip's own
@@ -1974,16 +1974,24 @@ only (``link-macro-doc-case``).
      - ``make pin-map-doc`` (CI); the layout against the map: ``pin-map-check``
        in checks-final
    * - clock-to-TDO per corner, ``tms`` setup slack ("TAP budget")
-     - ``make tdo-budget`` and the boundary check on the routed netlist and
-       SPEF of release 1.2
+     - ``make tdo-budget`` on the routed netlist and SPEF of release 1.3
+       (layout of aff4a54)
      - typed
      - not checked: the logs of ``make tdo-budget`` do not name the netlist
        and SPEF digests, so a check could not tie them to the layout; to be
        retyped after each layout change
-   * - model spread, margins and example ("Timing models")
-     - ``make model-compare``
-     - typed in release 1.2
-     - reworked with R6-1 and R6-2 (that section states its generation)
+   * - model against flat, pessimism per pin-map group, register insertion
+       ("Timing models")
+     - ``build/model-compare`` of ``make port-slack-flat model-compare``
+     - ``scripts/model_excerpt.py`` (``make model-doc``)
+     - ``make model-doc-check`` (in the release run); planted:
+       ``model-doc-fail``
+   * - input paths per bus: logic cells, buffers, block-side delay ("Port
+       budgets", R6-6)
+     - ``make path-place`` on the routed netlist and SPEF of the layout of
+       aff4a54
+     - typed from its output
+     - not checked: to be retyped after each layout change
    * - escape trials against the kit's abstract ("Link memory: the kit's
        abstract as delivered")
      - runs/link-macro-escape.rst: trial routes on the layout of fa4a1f0 (pins

@@ -362,7 +362,7 @@ def main():
         "# pin (-reference_pin): here from a virtual clock CLOCK_reg of the same waveform whose early and late source",
         "# latency are that register's early and late arrival at the corner %s names (set it before" % CORNER_VARIABLE,
         "# reading this file). Exceptions name both clocks. The resets under set_max_delay -ignore_clock_latency",
-        "# count from the pin in the flat SDC, here and in the model (flow/model_reset_arcs.py).",
+        "# count from the pin in the flat SDC, here and in the model (flow/model_postpass.py).",
     ]
     for command in sorted(left_out):
         count, bits = left_out[command]

@@ -1,6 +1,6 @@
 # Timing models of the final layout, one mode and one corner a session (R5-3): MODEL=MODE_CORNER, e.g.
 # MODEL=shift_ss writes $pnr_dir/views/models/rut_shift_ss.raw.lib and rut_shift_ss.resets.txt, from which
-# flow/model_reset_arcs.py writes $pnr_dir/views/rut_shift_ss.lib, the model that pairs with rut_shift_boundary.sdc.
+# flow/model_postpass.py writes $pnr_dir/views/rut_shift_ss.lib, the model that pairs with rut_shift_boundary.sdc.
 # Modes func, shift, capture, mbist; corners ss, tt, ff.
 
 source flow/common.tcl
@@ -55,7 +55,7 @@ set ::SIGNOFF_MODE $mode
 set ::FLOW_TEST_FREE 0
 read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
-# The model as write_timing_model gives it; flow/model_reset_arcs.py then counts the reset arcs from the pin
+# The model as write_timing_model gives it; flow/model_postpass.py then counts the reset arcs from the pin
 # (R6-1) and writes $out (flow/models.mk).
 set raw $work_dir/$name.raw.lib
 write_timing_model -library_name $name -cell_name rut $raw

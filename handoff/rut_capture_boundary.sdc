@@ -8,7 +8,7 @@
 # pin (-reference_pin): here from a virtual clock CLOCK_reg of the same waveform whose early and late source
 # latency are that register's early and late arrival at the corner RUT_BOUNDARY_CORNER names (set it before
 # reading this file). Exceptions name both clocks. The resets under set_max_delay -ignore_clock_latency
-# count from the pin in the flat SDC, here and in the model (flow/model_reset_arcs.py).
+# count from the pin in the flat SDC, here and in the model (flow/model_postpass.py).
 # Left out: current_design (1 command): names the wrapper of the generator's session; the chip's session names its own.
 # Left out: set_driving_cell (154 commands on 154 ports): the drivers are the chip's, at least as strong as BUFx2_ASAP7_75t_L (signoff/rut.limits.toml [[timing.port]]); the Liberty view holds no kit cell to name.
 # Left out: set_timing_derate on lib cells (4 commands): the macros' 10% derate names lib cells inside the model; the model's arcs carry no derate (the global 5% set below applies to them).

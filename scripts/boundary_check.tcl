@@ -374,7 +374,7 @@ close $handle
 #   model - flat <= BOUNDARY_TOLERANCE,
 # and its pessimism, flat - model, is written per check. Both sides count a budget from the same register
 # arrival (the flat SDC's -reference_pin; here the virtual clock's latency), and the resets under
-# set_max_delay -ignore_clock_latency from the pin on both (flow/model_reset_arcs.py). A missing file, a missing
+# set_max_delay -ignore_clock_latency from the pin on both (flow/model_postpass.py). A missing file, a missing
 # or extra port, a held or timed port on one side only, a check timed on one side only, or an unparsed line fails.
 set compared 0
 set worst_row ""

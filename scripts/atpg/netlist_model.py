@@ -4,7 +4,7 @@
 Function: reads one flat structural module (kit cells and the black-box macros), the kit's Liberty
 views (pin directions, `function`, ff/latch groups, clock-gate attributes) and the chain order file,
 and writes the single-frame stuck-at model of the rut ATPG specification (doc/test.rst "Patterns and
-coverage"; scripts/atpg spec section 2):
+coverage"; doc/atpg_interface.rst, "Model file"):
 
   - one input-pin node per cell input pin (BUF of the net's driver node), the Liberty function of
     each output pin decomposed into BUF/NOT/AND/OR/NAND/NOR/XOR/XNOR over those pin nodes, one site

@@ -3,7 +3,7 @@
 // Function : declares the circuit model (nodes, sites, faults, procedures, observe points), the
 //            per-mode static data (baseline values, SCOAP controllability, distance to observe
 //            points), the 64-pattern simulator and the PODEM context used by main.cpp.
-// Inputs   : the model file of atpg_spec.md section 2 (parsed by model.cpp).
+// Inputs   : the model file of doc/atpg_interface.rst, "Model file" (parsed by model.cpp).
 // Outputs  : none (declarations only).
 // Modes    : mode p < nproc is procedure p under the test constraints (PI and STATE free, CONST
 //            and PROC fixed, X sources unknown, po/ppo observed); mode nproc is relaxed (PROC, X

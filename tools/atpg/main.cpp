@@ -1,10 +1,10 @@
 // rut_atpg: stuck-at ATPG engine of the rut project (one binary).
 //
 // Function : reads a rutmodel 1 file, classifies every uncollapsed stuck-at fault (DT, PT, UD,
-//            AU, ND; atpg_spec.md) and writes the patterns and the reports.
+//            AU, ND; doc/atpg_interface.rst) and writes the patterns and the reports.
 // Usage    : rut_atpg --model M --out DIR --threads N --seed S --time-limit SEC
 //                     [--effort BACKTRACKS] [--random-max PATTERNS] [--sat-conflicts N]
-// Inputs   : the model file (atpg_spec.md section 2).
+// Inputs   : the model file (doc/atpg_interface.rst, "Model file").
 // Outputs  : DIR/faults.txt, DIR/patterns.raw, DIR/summary.json (deterministic: identical for
 //            identical inputs at any thread count), DIR/timing.json (run times, the one output
 //            that varies between runs, kept out of summary.json for that reason).

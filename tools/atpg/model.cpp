@@ -1,6 +1,6 @@
 // rut_atpg: model reader, levelizer and per-mode static analysis.
 //
-// Function : reads the rutmodel 1 text file (atpg_spec.md section 2) record by record; checks
+// Function : reads the rutmodel 1 text file (doc/atpg_interface.rst, "Model file") record by record; checks
 //            every record (unknown record or kind, wrong arity, unparsed number, dangling or
 //            repeated id, ids not dense, missing end, PROC value missing in a procedure, a state
 //            line on a non-STATE node or a STATE node without exactly one state line) and fails

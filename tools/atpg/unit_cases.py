@@ -2,7 +2,7 @@
 """Unit-test models of the rut_atpg engine: writes tests/cases/atpg_engine_*.model.
 
 Function : expands small cell-level circuits, written below by hand, into rutmodel 1 files the
-           way the front end does (atpg_spec.md section 2): a BUF node per cell input pin (its
+           way the front end does (doc/atpg_interface.rst, "Model file"): a BUF node per cell input pin (its
            site), the cell's function from gates, the output pin site on the driving node, scan
            registers as next = clk ? (se ? si : d) : state with obs ppo, macros as X sources with
            relaxed obs on their inputs, tie cells as CONST tie.

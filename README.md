@@ -12,71 +12,85 @@ trees but the 4 reset-synchroniser flops: 13,545 scan flops in 16 chains. Off
 the chains are the 293 TAP flops on `tck` (the 272-bit status register among
 them; tested through the TAP), the 4 synchroniser flops and the 47 tied spare
 flops. The nine macros have no scan bypass: 621 cells fed only by macro read
-data carry unknowns in capture and 1,586 cells that reach only macro inputs are
-not observed, 2,207 cells or 3.00% of the 73,450 logic cells (spares aside),
-out of reach of scan; the macros are tested by BIST. No ATPG has been run, so
-coverage is unknown ([doc/test.rst](doc/test.rst), "Scan scope").
+data carry unknowns in capture and 1,589 cells that reach only macro inputs are
+not observed, 2,210 cells or 3.01% of the 73,453 logic cells (spares aside),
+out of reach of scan; the macros are tested by BIST. The project's own
+ATPG gives 94.36% stuck-at test coverage on the routed scan netlist with
+1,518 patterns, validated in gate-level simulation; the macros' shadow
+(24,954 AU faults, 3.85% of all) keeps it under the 95% goal
+([doc/test.rst](doc/test.rst), "Patterns and coverage").
 
 ![layout](runs/layout.png)
 
-Routed layout of release 1.2 (layout of commit 58a8d19, the eighth whole
-sign-off; M8/M9 supply mesh hidden); the keep-out is the die's north-east
+Routed layout of release 1.3 (layout of commit aff4a54, the release run of
+@@RUN_COMMIT@@; M8/M9 supply mesh hidden); the keep-out is the die's north-east
 corner, the link macro lies along the south edge, the pins sit in their
-fixed groups of flow/pin_map.toml. Placement of the same layout with the 47
-spare-cell clusters highlighted: [runs/placement.png](runs/placement.png).
+fixed groups of flow/pin_map.toml. Placement (unchanged since release 1.2) with
+the 47 spare-cell clusters highlighted: [runs/placement.png](runs/placement.png).
 
 Specification: [doc/interface.rst](doc/interface.rst) (ports, registers,
 order rules), [doc/plan.rst](doc/plan.rst) (how it is built: pipeline, sizes,
 floorplan, spare cells, clocking), [doc/design_review.rst](doc/design_review.rst),
 [doc/integration.rst](doc/integration.rst). Run records: [runs/](runs/).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the block as signed off on the layout of commit 58a8d19 (RTL
-unchanged since release 1.0). It answers the review of the 1.1 hand-off for
-chip integration (doc/design_review.rst, R5-1 to R5-6). What changed since 1.1
-and why:
+Release 1.3 adds production test to the hand-off and answers the review of
+the 1.2 hand-off (doc/design_review.rst, R6-1 to R6-6). RTL unchanged since
+release 1.0; the layout changed from global route on (R6-6). What changed
+since 1.2 and why:
 
-- Pin map (R5-2): every pin is placed from a hand-written map,
-  `flow/pin_map.toml` (16 groups, 219 pins): west M4 decrement ports 0 to 3
-  then insert, south to north at y 58.764 to 73.836 um in the intake's slot
-  order; east M4 victim request then answer between the link macro and the
-  keep-out; south M5 scan, test controls with clk and rst_n, TAP and ring, each
-  group between two M5 strap pairs; every second track, bits ascending with the
-  coordinate. Each port is contiguous and in bit order, and a re-layout cannot
-  move it; `scripts/check_pin_map.py` holds the routed DEF and the abstract to
-  the map in checks-final, and the pin table of doc/integration.rst is
-  generated from it. The layout changed with the pins only.
-- Timing models (R5-3): one Liberty model a mode and corner,
-  `rut_MODE_CORNER.lib`, paired by name with `rut_MODE_boundary.sdc`; shift's
-  model times `scan_en` and the resets into every register. Budgets count from
-  the block's register clock, which the models carry in their clock-tree arcs,
-  with ideal clocks in the boundary SDC. The boundary check fails on a port the
-  SDC times without an arc in the model, and `make signoff` compares every
-  port's setup and hold slack of each pair with flat timing of the routed
-  netlist ([runs/model-compare.rst](runs/model-compare.rst)).
-- Abstract (R5-5): each signal pin has an access channel free of obstruction
-  on its layer, 0.156 um deep from the die edge; the keep-out hole is kept.
-- Chain polarity (R5-4): the documented polarity of each chain is cross-checked
-  against the chain flush's trace in `make signoff`.
-- Records (R5-6): spare-cell holding, GDS writer version, runs.rst figures per
-  row, frozen outline, corrected.
-- Link memory (R5-1): not closed. No connection to the rotated macro's pins is
-  legal against the kit's abstract as delivered: the deck wants M4 44 nm across,
-  the router's rules want the pin and its connection to form a rectangle clear
-  of the obstruction beside the pin, and the pin is 24 nm across inside that
-  obstruction. Three escapes were tried ([runs/link-macro-escape.rst](runs/link-macro-escape.rst));
-  the release keeps release 1.1's access and its requirement on the memory.
+- Stuck-at patterns and coverage: the project's own ATPG (`tools/atpg`,
+  `rut_atpg`, C++; front end and writers in `scripts/atpg`) on the routed
+  scan netlist that `make handoff` ships. Of 648,472 faults (stuck-at 0 and 1 on
+  every pin of every cell, spares included; 471,017 collapsed): DT 576,892,
+  PT 1,107, UD 37,100 (32,335 proven redundant), AU 33,286, ND 87: test
+  coverage 94.36%, fault coverage 88.96%, with 5,114 TAP faults credited by a
+  fault-simulated TCK sequence. The 95% goal is missed after three attempts
+  (random and PODEM, 91.46%; aborts decided by SAT and the relaxed UD/AU
+  split, 93.53%; the TAP's TCK sequence, 94.36%): AU in the macros' shadow,
+  24,954 faults (3.85% of all), limits it; without them test coverage would
+  be 98.4%. That count is the case for a macro bypass. The pattern file
+  `rut.patterns.txt` (documented text format, protocol in its header and in
+  doc/test.rst, "Patterns and coverage") and its report are collected by
+  `make handoff` with their digests in the manifest. A gate-level bench
+  (Verilator, cells from the kit's Liberty) shifts every pattern serially
+  through the 16 chains of the routed netlist and compares every unload bit
+  that is not X; it fails on a flipped expected bit and on an injected DT
+  fault; a seeded cross-check injects sampled DT, ND/AU and UD faults into it
+  (doc/atpg_validation.rst). @@XCHECK_SUMMARY@@
+- Timing models (R6-1, R6-2): no model reads more slack than flat timing of
+  the routed netlist: model slack <= flat + 1 ps for every port, check, mode
+  and corner (worst +0.29 ps), the comparison one-sided with its pessimism
+  per pin-map group ([runs/model-compare.rst](runs/model-compare.rst)). The
+  boundary SDC propagates the real clocks on the model and times the budgets
+  against virtual clocks whose early and late source latency is the block's
+  register insertion; the ideal-clock pair is dropped. Reset arcs count from
+  the pin as the SDC does; input hold arcs carry a real driver's first stage.
+- Release record (R6-3): `scripts/release_run.sh` runs the release steps one
+  after the other in a clean clone and captures each exit status;
+  `scripts/release_record.py` writes the record whole, fails on any status
+  but 0 and seals it against hand edits.
+- Integration notes (R6-4, R6-5): the link-memory section, the model section
+  and the run figures of doc/integration.rst are generated from the release's
+  run and checked; README's DRC row names the derived link-macro abstract and
+  the kit-abstract figure, and the excerpt lists the link macro as a miss.
+- Setup (R6-6): the global-route setup repair margin goes from 5 to 100 ps:
+  1.2's routed estimate had no endpoint below 5 ps, so the pass sized for
+  area and the `cap_q` to `band_q` path (a broadcast register between the two
+  band-logic clusters; placement was not the cause) signed off at +93.4 ps.
+  @@SETUP_SUMMARY@@ The input-path statement of doc/integration.rst is
+  corrected to the decode logic the layout has; the clock entry stays (the
+  best legal site saves 3.5 ps of about 300 ps insertion)
+  ([runs/setup-and-clock-entry.rst](runs/setup-and-clock-entry.rst)).
 
-The release run from a clean clone of ca142b8 (empty HOME, no build/) is
-recorded in [runs/release-1.2.rst](runs/release-1.2.rst): `make signoff` ended
-SIGNOFF PASS (31 checks, record within 2%) with the chain flush, polarity
-cross-check, checks-final and model comparison passing, `signoff run
---release` ended SIGNOFF PASS (faults 18 of 18, the broken chain included),
-`make handoff` printed gds-compare PASS and `make model-compare-fail` failed
-its four planted cases as planted; its routed DEF equals the eighth run's and
-its manifest equals the committed handoff/MANIFEST.sha256, GDS included.
-Release 1.1's record: [runs/release-1.1.rst](runs/release-1.1.rst).
+@@RELEASE_RUN@@
+
+Release 1.2 (layout of 58a8d19) answered the review of the 1.1 hand-off for
+chip integration (R5-1 to R5-6: pin map, timing models per mode and corner,
+abstract channels, chain polarity, records); its record is
+[runs/release-1.2.rst](runs/release-1.2.rst), which was edited by hand after
+generation (R6-3), and release 1.1's [runs/release-1.1.rst](runs/release-1.1.rst).
 
 ## Targets and results
 
@@ -96,7 +110,7 @@ map among them) and the model comparison (12 of 12). Excerpt:
 |---|---|---|---|
 | core clock, setup (all modes, SS/TT/FF) | 1.25 ns, slack >= 0 | +93.4 ps worst (SS, func/capture/mbist, `u_regs.cap_q` to bank 5's `band_q`; 1.1: +140.1 ps, lost with the placement the pin map brought); shift +876.8 ps with `scan_en` timed as data | met |
 | hold at SS, TT and FF | slack >= 0 after 10 ps uncertainty; +10 ps at FF since release 1.1 | +11.0 ps worst (FF), +18.7 TT, +31.5 SS | met |
-| ring_clk, tck | 10 ns, 40 ns | slack >= 0 in every mode; clock-to-TDO 336.3 ps at SS (doc/integration.rst, "TAP budget") | met |
+| ring_clk, tck | 10 ns, 40 ns | slack >= 0 in every mode; clock-to-TDO 336.2 ps at SS (doc/integration.rst, "TAP budget") | met |
 | decrements, distinct banks, victim idle | >= 4,000 / kcycle | 4,000 | met |
 | decrements, uniform random, victims back to back | >= 3,000 / kcycle | 3,942, each selection scoring 16 candidates (R3-3) | met |
 | BIST, all nine macros | < 40,000 cycles, pass/fail and first failing address per macro | 24,579 cycles; signatures against the specified algorithm | met |
@@ -156,34 +170,52 @@ crossings, resets, power per rail, bumps, keep-out, pins, memory requirements).
 
     make ci
 
-`.ci/run` installs what the checks use and runs that command: the models'
-tests, `make bench-seeds` (lists and random over seeds 1 to 20), `make
-unit-benches` (seven unit benches), `make bench-collision` (the 12 runs with the
-count-bank collision checker), `signoff run --only lock,design,bench,mutants`,
-the X check, the layout through scan stitch with its timing report and own
-checks (pin map among them), check-fail, equivalence of the stitched netlist,
-`signoff run --early`, and the planted cases of the own checks of releases 1.1
-and 1.2 (spares, link macro, abstract with its pin channels, generated test
-document, chain polarity, scan scope, boundary SDCs with the committed models,
-pin map, its document table and the floorplan's refusal of a wrong map, the
-link-memory section generator on a planted case). `make signoff` rebuilds the
-layout to GDS and views and runs the whole sign-off, the chain flush with its
-polarity cross-check, `make checks-final`, the link macro against the kit's
-abstract as the listed miss of R5-1 (`make link-macro-miss`: its report must be
-complete and of the signed-off DEF) and the models against flat timing
-(`port-slack-flat model-compare`). After it, the generated records are checked
-against the run: `make signoff-excerpt-check`, `make link-macro-doc` (with
-README's link-macro figures), `make integration-figures-doc`, and their planted
-cases `signoff-excerpt-fail`, `link-macro-doc-fail`,
-`integration-figures-doc-fail`.
+`.ci/run` installs what the checks use (make, xvfb, g++, pytest) and runs that
+command: the models' tests, `make bench-seeds` (lists and random over seeds 1 to
+20), `make unit-benches` (seven unit benches), `make bench-collision` (the 12
+runs with the count-bank collision checker), `signoff run --only
+lock,design,bench,mutants`, the X check, the layout through scan stitch with
+its timing report and own checks (pin map among them), check-fail, equivalence
+of the stitched netlist, `signoff run --early`, the planted cases of the own
+checks of releases 1.1 to 1.3 (spares, link macro, abstract with its pin
+channels, generated test document, chain polarity, scan scope, boundary SDCs
+with the committed models and their refusal of ideal clocks, pin map, its
+document table and the floorplan's refusal of a wrong map, the link-memory
+section generator, the release record), the ATPG engine's unit models and its
+six planted builds (`atpg-engine-test`, `atpg-engine-test-fail`), the front
+end's unit case end to end with its planted failures (`atpg-unit`,
+`atpg-unit-fail`), and the small netlist through model, engine, pattern file,
+gate-level bench, planted runs and cross-check (`atpg-small-validate`).
+
+`make signoff` rebuilds the layout to GDS and views and runs the whole
+sign-off, the chain flush with its polarity cross-check, `make checks-final`,
+the link macro against the kit's abstract as the listed miss of R5-1 (`make
+link-macro-miss`: its report must be complete and of the signed-off DEF) and
+the models against flat timing (`port-slack-flat model-compare`, one-sided).
+`make handoff` runs the ATPG (`make atpg`: model, engine, pattern file,
+re-check by an independent simulator, TAP sequence, report) and collects the
+pattern file and its report. The release run (`scripts/release_run.sh`, in a
+clean clone) runs `make signoff`, `signoff run --release`, `make handoff`, then
+`make atpg atpg-validate atpg-validate-fail atpg-crosscheck model-compare-fail`
+with the checks of the generated sections committed before it (`atpg-doc`,
+`model-doc-check`, `link-macro-doc`, `scan-scope`, `test-doc`), one after the
+other; `scripts/release_record.py` writes its record. After a run, the
+records generated from its reports are checked with `make
+signoff-excerpt-check` and `make integration-figures-doc` (planted cases
+`signoff-excerpt-fail`, `integration-figures-doc-fail`), and `make
+release-record-check` shows the record as generated and the later commits as
+records only.
 
 ## Tools
 
 The sign-off command `signoff` (1.6d) must be installed; only its verdict
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
 equivalence tools, their versions and the steps they run are listed in
-[tools/README.rst](tools/README.rst). Verilator, Yosys, OpenROAD, KLayout and
-Python 3 with pytest are also used.
+[tools/README.rst](tools/README.rst). Verilator (gate-level benches, chain
+flush, pattern validation), Yosys, OpenROAD and its `sta`, KLayout, g++ (the
+ATPG engine, C++17, built by `make atpg-engine`) and Python 3 with pytest are
+also used. The ATPG is the project's own (tools/atpg/README.rst); it uses no
+outside ATPG or SAT package.
 
 ## Open items
 
