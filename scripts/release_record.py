@@ -150,15 +150,20 @@ def verify(path):
 
 
 def strip_generated(text):
-    out, inside = [], False
+    """The text with the bodies of generated blocks left out: between '.. begin generated' and
+    '.. end generated' lines, and between '.. BEGIN NAME' and '.. END NAME' lines (the blocks of
+    scripts/integration_figures.py, model_excerpt.py and path_place.tcl)."""
+    out, inside = [], None
     for line in text.splitlines():
-        if line.startswith(".. begin generated"):
-            inside = True
+        begin = re.match(r"^\.\. (begin generated|BEGIN (\S+(?: \S+)?))", line)
+        end = re.match(r"^\.\. (end generated|END (\S+(?: \S+)?))", line)
+        if inside is None and begin:
+            inside = begin.group(2) or "generated"
             out.append(line)
-        elif line.startswith(".. end generated"):
-            inside = False
+        elif inside is not None and end and (end.group(2) or "generated") == inside:
+            inside = None
             out.append(line)
-        elif not inside:
+        elif inside is None:
             out.append(line)
     return "\n".join(out)
 

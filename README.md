@@ -219,10 +219,30 @@ outside ATPG or SAT package.
 
 ## Open items
 
-Nothing is on the sign-off's pending list. Weaknesses and limits:
+Nothing is on the sign-off's pending list. Open against this release's goals,
+and weaknesses and limits:
 
-- Hold at FF is +11.0 ps after the SDC's 10 ps uncertainty; flat timing of a
-  chip can read hold inside a block a few ps worse than the block alone.
+- Stuck-at test coverage 94.36% against the goal of 95% (pending after three
+  attempts, [runs/atpg-attempts.rst](runs/atpg-attempts.rst)): the macros'
+  shadow, 24,954 AU faults (3.85% of all), limits it; the TAP's remaining 3,966
+  AU faults, 4,313 under the other test constraints and 1,107 PT follow. No
+  macro bypass in this release (no RTL change was asked); that count is the
+  case for one.
+- Transition (launch-on-capture) coverage: not generated. The engine has a
+  single-frame model; two `clk` pulses at 800 MHz need a two-frame model and
+  at-speed timing of the capture pair, which the stuck-at work left no time
+  for. The capture procedure of doc/test.rst stays defined for it.
+- ATPG model limits (doc/test.rst, "Patterns and coverage"; doc/atpg_validation.rst):
+  lockup-latch clock faults come out PT (a stuck latch clock makes the next
+  register's shift value unknown in the model, while silicon and the bench
+  show it for clock stuck at 1); 87 faults are ND (SAT support over 20,000
+  nodes); the validation bench is zero-delay, one X seed a run, and runs the
+  ND/AU/UD samples serially on 8 patterns each (the parallel load covers the
+  set).
+- Hold at FF is +@@HOLD_FF@@ ps after the SDC's 10 ps uncertainty (1.2: +11.0 ps;
+  the path, a direct scan connection that read 10.4 ps before repair, just
+  above the finish stage's 10 ps target, got no buffer); flat timing of a chip
+  can read hold inside a block a few ps worse than the block alone.
 - Link memory against the kit's abstract (R5-1, open): the link macro is used
   with a derived abstract (M4 straps and obstruction 0.300 um off the pin
   edge). Against the kit's own abstract the release layout has 224
@@ -237,18 +257,17 @@ Nothing is on the sign-off's pending list. Weaknesses and limits:
   and the router's rules but breaks the deck's 44 nm M4 width, as the rotated
   pin itself does (runs/link-macro-escape.rst). A memory whose rotated pins are
   44 nm across or on M5, or a die tall enough to place it unrotated, lifts it.
-- No macro bypass and no ATPG run: 2,207 logic cells (3.00% of 73,450) sit in
-  the macros' shadow, and pattern count and fault coverage are not known
-  (doc/test.rst, "Scan scope").
-- The timing models reproduce sign-off's port slacks within the reference
-  pin's late-early spread plus 5 ps (28 to 48 ps); the least margin to that
-  allowance is 1.26 ps (FF, `scan_in[11]` hold), and the pair reads input hold
-  up to that spread more optimistic than flat timing (doc/integration.rst,
-  "Timing models"). Paths from the resets under `-ignore_clock_latency` carry
-  the register insertion in the model. Whether the boundary SDC's 5% derate
-  counts twice on the models' output arcs is not settled.
-- `make model-compare-fail` needs the flat port slacks of a routed netlist and
-  runs in the release run, not in CI.
+- The timing models are pessimistic by up to the register-clock spread on
+  outputs and resets (at most 46.3 ps at SS, `scan_out[10]` setup) and within
+  1 ps of flat timing elsewhere
+  ([runs/model-compare.rst](runs/model-compare.rst)); the input hold guard
+  assumes a BUFx2 driver (the weakest allowed) and was not checked with
+  others. The boundary SDC needs `RUT_BOUNDARY_CORNER` set by the chip.
+- `make model-compare-fail`, `atpg-validate`, `atpg-crosscheck` and the
+  records' checks need a routed netlist or a whole run's reports and run in
+  the release run, not in CI (CI runs the ATPG and bench on a small netlist).
+- The input-path table and the TDO budget of doc/integration.rst are typed
+  from `make path-place` and `make tdo-budget` on this layout and not checked.
 - Mutants at 26 of 30, one above the bar: three change nothing at the ports (a
   spurious link-macro read at BIST start, an epoch bit that decrements ignore,
   one extra cycle of the selector's pending flag in a state that does not read
