@@ -129,7 +129,7 @@ atpg-unit-fail: atpg-unit
 	@if $(PYTHON) scripts/atpg/report.py --model $(ATPG_UNIT_DIR)/small/model.txt --model-json $(ATPG_UNIT_DIR)/small/model.json \
 	  --run $(ATPG_UNIT_DIR)/small/run --check $(ATPG_CASES)/atpg_doc_stale.rst > $(ATPG_UNIT_DIR)/fail/doc.log 2>&1; then \
 	  echo "atpg-unit-fail: a stale coverage section passed"; exit 1; fi
-	@grep -q "atpg_doc_stale.rst:26: section differs from the run" $(ATPG_UNIT_DIR)/fail/doc.log \
+	@grep -q "atpg_doc_stale.rst:33: section differs from the run" $(ATPG_UNIT_DIR)/fail/doc.log \
 	  || { cat $(ATPG_UNIT_DIR)/fail/doc.log; echo "atpg-unit-fail: failed, but not on the stale section"; exit 1; }
 	@echo "atpg-unit-fail: stale coverage section caught"
 	@echo "atpg-unit-fail: all planted cases fail as planted"

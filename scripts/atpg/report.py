@@ -359,6 +359,7 @@ def build_section(result, meta):
              "",
              f"Patterns: {fmt(meta['patterns'])} ({meta['pattern_split']}), pattern file ``rut.patterns.txt`` "
              f"(``format rut-patterns 1``, lmax {meta['lmax']}).",
+             ""] + textwrap.wrap(meta["test_time"], 100) + [""] + textwrap.wrap(meta["generation"], 100) + [
              "",
              ".. list-table:: stuck-at classes of the routed netlist",
              "   :header-rows: 1",
@@ -528,6 +529,22 @@ def main():
                 "lmax": lmax, "collapse_rules": side["collapse_rules"], "unit_rule": side["unit_rule"], "tap_note": tap_note}
         if result["representatives"] != side["faults_collapsed"]:
             raise ReportError(f"faults.txt has {result['representatives']} representatives, the model {side['faults_collapsed']} collapsed faults")
+        # test time at the 100 MHz shift clock: each load overlaps the previous unload, one unload more at
+        # the end, and three tester cycles a pattern for force, measure and the capture pulse
+        if lmax != "?":
+            cycles = (total + 1) * int(lmax) + 3 * total
+            meta["test_time"] = (f"Test time at the 100 MHz shift clock (10 ns): ({fmt(total)} + 1) x {lmax} shift cycles "
+                                 f"(each load overlaps the previous unload, one unload more at the end) and 3 cycles a "
+                                 f"pattern for force, measure and capture: {fmt(cycles)} cycles, {cycles * 10e-6:.2f} ms.")
+        else:
+            meta["test_time"] = "Test time: not computed (no pattern file given)."
+        before = flat.get("patterns.before_compaction")
+        meta["generation"] = (f"Generation: random patterns with fault simulation and fault dropping, then PODEM per "
+                              f"remaining fault and procedure at the backtrack limit above, an own SAT check "
+                              f"(conflict limit {flat.get('sat_conflict_limit', '?')}) on each abort, a relaxed re-run "
+                              f"for the UD/AU split; compaction: compatible cubes of one procedure merged, random fill, "
+                              f"reverse-order fault simulation ({before if before is not None else '?'} patterns before, "
+                              f"{fmt(total)} after).")
         meta["au_causes"] = au_causes(args.model, faults, units)
         meta["faults_total"] = len(faults)
         section = build_section(result, meta)
