@@ -238,6 +238,26 @@ the run gives the figure.
      - 11,474
      - SIGNOFF PASS twice (31 checks; --release faults 18 of 18); DEF equal to the eighth run's,
        manifest equal to the committed one, GDS included
+   * - release 1.3 run, clean clone of 3a61099 (runs/release-1.3.rst; layout of aff4a54: global-route
+       setup margin 100 ps, R6-6)
+     - make signoff (--record), signoff --release, make handoff (with the ATPG), ATPG validation
+       and the generated-section checks, one after the other
+     - 63,522
+     - 74,111 with 658 spares
+     - 238.6 x 132.6 (frozen)
+     - +181.5 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - not recorded
+     - 0
+     - 65.70
+     - 1.48 (VSS)
+     - 11,502
+     - SIGNOFF PASS (30 checks; rebuilt 24 of 24, faults 17 of 17); chain flush, polarity,
+       checks-final, link-macro miss listed, model-compare 12 of 12 (worst model - flat +0.29 ps);
+       ATPG 94.36% stuck-at test coverage, 1,518 patterns, validated in gate-level simulation.
+       Setup rose 88.1 ps from release 1.2 with the repair margin; hold at FF fell 0.7 ps (a direct
+       scan connection left unbuffered at 10.4 ps before repair)
 
 Content stamps (R3-12)
 ----------------------

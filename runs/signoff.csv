@@ -12,16 +12,16 @@ rut,bench_mbist_fault_cycles,24579
 rut,bench_random_candidates_per_selection_min,16
 rut,bench_random_candidates_per_selection_x100,1600
 rut,bench_random_dec_per_kcycle,3942
-rut,cell_area_um2,11474.4
+rut,cell_area_um2,11501.6
 rut,core_area_um2,30830.5
 rut,die_area_um2,31627.5
 rut,excepted_endpoints,6034
 rut,exceptions,16
-rut,hold_slack_ns,0.011031
+rut,hold_slack_ns,0.010314
 rut,max_delays_ns,21.25
 rut,period_ns,1.25
-rut,power_mw,65.6695
-rut,setup_slack_ns,0.093383
+rut,power_mw,65.696
+rut,setup_slack_ns,0.181546
 rut,synth_cells,63522
 rut,timed_endpoints,127940
-rut,wire_length_um,500860
+rut,wire_length_um,501358

@@ -23,7 +23,7 @@ ATPG gives 94.36% stuck-at test coverage on the routed scan netlist with
 ![layout](runs/layout.png)
 
 Routed layout of release 1.3 (layout of commit aff4a54, the release run of
-@@RUN_COMMIT@@; M8/M9 supply mesh hidden); the keep-out is the die's north-east
+3a61099; M8/M9 supply mesh hidden); the keep-out is the die's north-east
 corner, the link macro lies along the south edge, the pins sit in their
 fixed groups of flow/pin_map.toml. Placement (unchanged since release 1.2) with
 the 47 spare-cell clusters highlighted: [runs/placement.png](runs/placement.png).
@@ -58,7 +58,7 @@ since 1.2 and why:
   through the 16 chains of the routed netlist and compares every unload bit
   that is not X; it fails on a flipped expected bit and on an injected DT
   fault; a seeded cross-check injects sampled DT, ND/AU and UD faults into it
-  (doc/atpg_validation.rst). @@XCHECK_SUMMARY@@
+  (doc/atpg_validation.rst). All 1,518 patterns pass (0 mismatches); sample seed 1: 224 of 224 DT detected, 0 of 100 ND/AU and 0 of 100 UD.
 - Timing models (R6-1, R6-2): no model reads more slack than flat timing of
   the routed netlist: model slack <= flat + 1 ps for every port, check, mode
   and corner (worst +0.29 ps), the comparison one-sided with its pessimism
@@ -79,12 +79,23 @@ since 1.2 and why:
   1.2's routed estimate had no endpoint below 5 ps, so the pass sized for
   area and the `cap_q` to `band_q` path (a broadcast register between the two
   band-logic clusters; placement was not the cause) signed off at +93.4 ps.
-  @@SETUP_SUMMARY@@ The input-path statement of doc/integration.rst is
+  Setup at SS is +181.5 ps (worst path now `u_victim` lane 0, logic depth); hold at FF +10.3 ps, 0.7 ps below 1.2's, on a direct scan connection that read 10.4 ps before repair, just above the finish stage's 10 ps target. The input-path statement of doc/integration.rst is
   corrected to the decode logic the layout has; the clock entry stays (the
   best legal site saves 3.5 ps of about 300 ps insertion)
   ([runs/setup-and-clock-entry.rst](runs/setup-and-clock-entry.rst)).
 
-@@RELEASE_RUN@@
+The release run from a clean clone of 3a61099 (empty HOME, no build/) is
+recorded in [runs/release-1.3.rst](runs/release-1.3.rst), written whole by
+`scripts/release_record.py` from the exit statuses `scripts/release_run.sh`
+captured, one step after the other: `make signoff SIGNOFF_ARGS=--record`
+(SIGNOFF PASS, 30 checks, with the chain flush, polarity cross-check,
+checks-final, the link macro's listed miss and the model comparison), `signoff
+run --release` (SIGNOFF PASS, 31 checks, faults 18 of 18), `make handoff` (gds-compare PASS, ATPG and
+pattern file) and the ATPG step (validation, planted runs, cross-check, the
+model comparison's planted cases and the checks of the generated sections),
+each exit 0; its manifest equals the committed handoff/MANIFEST.sha256, GDS and
+pattern file included. The commits after 3a61099 change only records (`make
+release-record-check`).
 
 Release 1.2 (layout of 58a8d19) answered the review of the 1.1 hand-off for
 chip integration (R5-1 to R5-6: pin map, timing models per mode and corner,
@@ -94,41 +105,45 @@ generation (R6-3), and release 1.1's [runs/release-1.1.rst](runs/release-1.1.rst
 
 ## Targets and results
 
-Figures are from the eighth whole sign-off run, `make signoff
-SIGNOFF_ARGS=--record` on the layout of commit 58a8d19 (RTL of 7171938 and
-later comment-only changes, LANES = 2), which ended **SIGNOFF PASS** in func,
-shift, capture and mbist at SS, TT and FF (30 checks passed; frozen, antenna,
-levels and record not applicable), followed in the same `make signoff` by a
-passing chain flush of all 16 chains with its polarity cross-check, `make
-checks-final` (12 own checks on the routed DEF, netlist and abstract, the pin
-map among them) and the model comparison (12 of 12). Excerpt:
+Figures are from the release 1.3 run, `make signoff SIGNOFF_ARGS=--record` in
+a clean clone of commit 3a61099 (layout of aff4a54; RTL of 7171938 and later
+comment-only changes, LANES = 2), which ended **SIGNOFF PASS** in func, shift,
+capture and mbist at SS, TT and FF (30 checks passed; frozen, antenna, levels
+and record not applicable), followed in the same `make signoff` by the chain
+flush of all 16 chains with its polarity cross-check, `make checks-final` (12
+own checks), the link macro as the listed miss and the one-sided model
+comparison (12 of 12); the ATPG figures are of `make handoff` and the atpg
+step of the same run ([runs/release-1.3.rst](runs/release-1.3.rst)). Excerpt:
 [runs/signoff-excerpt.rst](runs/signoff-excerpt.rst); models against flat:
 [runs/model-compare.rst](runs/model-compare.rst); recorded figures:
 [runs/signoff.csv](runs/signoff.csv); run list: [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup (all modes, SS/TT/FF) | 1.25 ns, slack >= 0 | +93.4 ps worst (SS, func/capture/mbist, `u_regs.cap_q` to bank 5's `band_q`; 1.1: +140.1 ps, lost with the placement the pin map brought); shift +876.8 ps with `scan_en` timed as data | met |
-| hold at SS, TT and FF | slack >= 0 after 10 ps uncertainty; +10 ps at FF since release 1.1 | +11.0 ps worst (FF), +18.7 TT, +31.5 SS | met |
+| core clock, setup (all modes, SS/TT/FF) | 1.25 ns, slack >= 0 | +181.5 ps worst (SS, func/capture/mbist, `u_victim` lane 0 `parts_q[32]` to `numerator_q[31]`, logic depth), +398.9 TT, +471.0 FF; 1.2: +93.4 ps on `u_regs.cap_q` to bank 5's `band_q`, recovered by the global-route repair margin (R6-6); shift +879.5 ps with `scan_en` timed as data | met |
+| hold at SS, TT and FF | slack >= 0 after 10 ps uncertainty; +10 ps at FF since release 1.1 | +10.3 ps worst (FF, a direct scan connection in `u_victim`; 1.2: +11.0), +18.8 TT, +26.1 SS | met |
 | ring_clk, tck | 10 ns, 40 ns | slack >= 0 in every mode; clock-to-TDO 336.2 ps at SS (doc/integration.rst, "TAP budget") | met |
 | decrements, distinct banks, victim idle | >= 4,000 / kcycle | 4,000 | met |
 | decrements, uniform random, victims back to back | >= 3,000 / kcycle | 3,942, each selection scoring 16 candidates (R3-3) | met |
 | BIST, all nine macros | < 40,000 cycles, pass/fail and first failing address per macro | 24,579 cycles; signatures against the specified algorithm | met |
 | BIST on the final netlist | pass and injected fault | gatesim of every run on the routed netlist passes (24 of 24) | met |
-| size | about 50,000 placed instances | 74,108 placed, 658 of them spares (63,522 synthesized) | estimate; LANES = 2 is nearest |
-| SLVT share | <= 28% of cells | 0.90% (669 of 74,108, checks-final) | met |
-| outline | frozen at RTL freeze, 54% at 1.8:1; die 31,600 to 31,660 um2 | 238.572 x 132.570 um (31,627.5 um2); 54.09% over the core less the keep-out at the floorplan (bounds 53 to 55%), 57.05% at sign-off (own), 55.8% (sign-off's figure over the core) | met |
+| size | about 50,000 placed instances | 74,111 placed, 658 of them spares (63,522 synthesized) | estimate; LANES = 2 is nearest |
+| SLVT share | <= 28% of cells | 2.8% (2,075 of 74,111, checks-final; 1.2: 0.90%, raised by the repair margin) | met |
+| outline | frozen at RTL freeze, 54% at 1.8:1; die 31,600 to 31,660 um2 | 238.572 x 132.570 um (31,627.5 um2); 54.09% over the core less the keep-out at the floorplan (bounds 53 to 55%), 57.14% at sign-off (own), 55.9% (sign-off's figure over the core) | met |
 | keep-out, pin edges, layers | 30 x 24 um at the die's north-east corner, no cells, no M1-M4 shapes | checks-final on the routed DEF: 3,228,496 M1-M4/V1-V4 shapes read, 0 in the keep-out; abstract's hole to both die edges, every signal pin's access channel free; 219 ports on their edges and layers and on their places of flow/pin_map.toml (DEF and abstract); signals M1 to M7, M8/M9 supply only | met |
 | spare cells | about 1% of the cells on a grid, inputs tied, within about 25 um | 47 clusters, 658 cells (0.89% of the logic cells), 1,269 of 1,269 inputs tied, largest distance 19.7 um (checks-final) | met |
-| static IR drop at burst power | <= 2.4% per rail (3% at 1.25x) | 1.29% VDD, 1.48% VSS (10.4 mV at count bank 2) | met |
+| static IR drop at burst power | <= 2.4% per rail (3% at 1.25x) | 1.29% VDD, 1.48% VSS (10.4 mV) | met |
 | power at the burst (TT) | reported | 65.7 mW as sign-off counts it (macros 49.9 mW: Liberty plus the specification's figure); 27.9 mW with the macros at the specification's 12.1 mW only | - |
 | scan | 16 chains within 2%, lockup latches | 846 to 847 flops (0.12%), 6 lockup latches; flush, polarity cross-check and netlist trace pass on the routed netlist; 47 tied spare flops off the chains | met |
+| stuck-at test coverage | >= 95% of the block, per unit, each class counted | 94.36% (DT 576,892 of 611,372 faults not UD; fault coverage 88.96%), 1,518 patterns, 1,518 x 847 shift cycles = 12.9 ms of shift at 100 MHz; limited by the macros' shadow (24,954 AU faults); doc/test.rst, "Patterns and coverage" | pending after three attempts (runs/atpg-attempts.rst) |
+| pattern validation | bench on the routed netlist passes, fails on planted errors; fault-simulator cross-check | every pattern shifted serially, 0 mismatches; flipped bit and injected DT fault fail where planted; seed 1: 224 of 224 DT detected, 0 of 100 ND/AU and 0 of 100 UD (release run record) | met |
+| transition coverage | reported if time allows | not generated (single-frame engine) | open |
 | DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass; 0 DRC, 0 router violations, with the link macro judged against the derived abstract `build/kit/fakeram7_2048x39.lef` (M4 straps and obstruction 0.300 um off the pin edge); against the kit's own abstract 224 faulty M4 shapes, 11 of them shorts (R5-1, `make link-macro-miss`, a listed miss in the excerpt) | met against the derived view; R5-1 open |
 | coverage | 90% lines and branches | 99.4% lines, 97.2% branches | met |
 | mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30), control 95% (19 of 20) | met |
-| hand-off views | committed equal to the built ones | rebuilt 24 of 24 (LEF, Liberty models x12, flat and boundary SDCs x8, chains, feed points, spare list); models against flat timing 12 of 12 within the reference spread + 5 ps | met |
-| hand-off GDS | rebuilt from the routed DEF equal to the signed-off GDS | `make handoff`: gds-compare PASS, sha256 a3ea7d19... equal, 0 XOR differences on 44 layers | met |
-| planted faults | each caught | faults 17 of 17 (one more, the broken chain, at a release) | met |
+| hand-off views | committed equal to the built ones | rebuilt 24 of 24 (LEF, Liberty models x12, flat and boundary SDCs x8, chains, feed points, spare list); every model's port slack at most 1 ps above flat timing of the routed netlist, 12 of 12 (worst +0.29 ps, R6-1), with propagated clocks (R6-2) | met |
+| hand-off GDS | rebuilt from the routed DEF equal to the signed-off GDS | `make handoff`: gds-compare PASS, sha256 b12970b3... equal, 0 XOR differences on 44 layers | met |
+| planted faults | each caught | faults 17 of 17 in `make signoff` (one more, the broken chain, at a release: 18 of 18 in `signoff run --release`) | met |
 
 Power (review R3-13): sign-off counts each macro at its Liberty power plus the
 specification's `macro_mw` (49.9 mW of 65.7 mW); at the specification's macro
@@ -152,7 +167,9 @@ TT and FF (one corner a session, SDC without `set_driving_cell`), each paired
 with boundary rut_MODE_boundary.sdc; flat rut_MODE.sdc (for the netlist with
 SPEF, flat timing only); rut.scan_chains.txt, rut.spare_cells.txt,
 rut.bump_feed.toml, and MANIFEST.sha256 of `make handoff`, which collects in
-`build/handoff/` the GDS, routed DEF, netlist with scan and SPEF with the views.
+`build/handoff/` the GDS, routed DEF, netlist with scan and SPEF with the views,
+the stuck-at pattern file `rut.patterns.txt` (format in doc/atpg_interface.rst
+and its own header) and its coverage report `rut.atpg_report.txt`.
 `make handoff` first builds the GDS a second time from the routed DEF and
 requires an equal SHA-256 and zero XOR differences on every layer, labels and
 black-box placements included, against the GDS that sign-off judged
@@ -161,7 +178,8 @@ macros are black boxes the chip's merge supplies. No shipped file sources an
 installation path.
 
 Test floor: [doc/test.rst](doc/test.rst) (modes, chains generated from the chain
-file, polarity per chain, capture protocol, scan scope, TAP and IDCODE,
+file, polarity per chain, capture protocol, scan scope, stuck-at patterns and
+coverage with their protocol and validation, TAP and IDCODE,
 MBIST_CTRL/STATUS, BIST run time and signatures). Chip integration:
 [doc/integration.rst](doc/integration.rst) (budgets, TAP budget, clocks,
 crossings, resets, power per rail, bumps, keep-out, pins, memory requirements).
@@ -239,7 +257,7 @@ and weaknesses and limits:
   nodes); the validation bench is zero-delay, one X seed a run, and runs the
   ND/AU/UD samples serially on 8 patterns each (the parallel load covers the
   set).
-- Hold at FF is +@@HOLD_FF@@ ps after the SDC's 10 ps uncertainty (1.2: +11.0 ps;
+- Hold at FF is +10.3 ps after the SDC's 10 ps uncertainty (1.2: +11.0 ps;
   the path, a direct scan connection that read 10.4 ps before repair, just
   above the finish stage's 10 ps target, got no buffer); flat timing of a chip
   can read hold inside a block a few ps worse than the block alone.
