@@ -69,6 +69,7 @@ module rut
 
   // configuration
   logic [CNT_W-1:0] cfg_cap;
+  logic [1:0][CNT_W-1:0] cfg_cap_bank;
   logic [4:0] cfg_epoch_shift;
   logic cfg_epoch_en;
   logic [EPOCH_W-1:0] epoch_now;
@@ -211,7 +212,9 @@ module rut
     rut_bank u_bank (
       .clk                  (clk),
       .rst_n                (func_rst_n),
-      .cap                  (cfg_cap),
+      .test_mode            (test_mode),
+      .scan_en              (scan_en),
+      .cap                  (cfg_cap_bank[b / (NUM_BANKS / 2)]),
       .epoch_now            (epoch_now),
       .enq_valid            (enq_valid[b]),
       .enq_op               (enq_op[b]),
@@ -243,6 +246,8 @@ module rut
   rut_links u_links (
     .clk               (clk),
     .rst_n             (func_rst_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .ev_valid          (ev_valid),
     .ev                (ev),
     .ev_pop            (ev_pop),
@@ -317,6 +322,7 @@ module rut
     .rsp_rdata            (rg_rsp_rdata),
     .core_up              (core_up),
     .cfg_cap              (cfg_cap),
+    .cfg_cap_bank         (cfg_cap_bank),
     .cfg_epoch_shift      (cfg_epoch_shift),
     .cfg_epoch_en         (cfg_epoch_en),
     .epoch_now            (epoch_now),

@@ -9,6 +9,8 @@ module rut_bank
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
   input  logic [CNT_W-1:0] cap,
   input  logic [EPOCH_W-1:0] epoch_now,
   input  logic [ENQ_PER_CYCLE-1:0] enq_valid,
@@ -298,7 +300,9 @@ module rut_bank
   assign read_en = grant_rd || grant_pk || (grant_op && head.kind != OP_UNLINK);
 
   rut_rf_wrap u_ram (
-    .clk      (clk),
+    .clk       (clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .ren      (read_en),
     .raddr    (issue_unit[UNIT_W-1:4]),
     .rdata    (rdata),

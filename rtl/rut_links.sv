@@ -11,6 +11,8 @@ module rut_links
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
   input  logic [NUM_BANKS-1:0] ev_valid,
   input  ev_t [NUM_BANKS-1:0] ev,
   output logic [NUM_BANKS-1:0] ev_pop,
@@ -165,7 +167,9 @@ module rut_links
   logic stat_ecc_uncorr_q;
 
   rut_link_ram u_ram (
-    .clk      (clk),
+    .clk       (clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .ce       (ram_ce),
     .we       (ram_we),
     .addr     (ram_addr),

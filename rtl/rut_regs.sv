@@ -6,6 +6,7 @@
 // A CAPACITY write takes effect only while no unit is listed and no open or close is in flight
 // (counted from the intake's ins_taken to the link manager's ins_done), since every band
 // divider and list position depends on C (review R3-7); otherwise STATUS.cap_refused is set.
+// The band logic of each half of the bank row reads its own copy of the capacity register.
 module rut_regs
   import rut_pkg::*;
 (
@@ -19,6 +20,7 @@ module rut_regs
   output logic [31:0] rsp_rdata,
   output logic core_up,
   output logic [CNT_W-1:0] cfg_cap,
+  output logic [1:0][CNT_W-1:0] cfg_cap_bank,
   output logic [4:0] cfg_epoch_shift,
   output logic cfg_epoch_en,
   input  logic [EPOCH_W-1:0] epoch_now,
@@ -92,6 +94,9 @@ module rut_regs
   logic core_up_q;
 
   logic [CNT_W-1:0] cap_q;
+  // copies of cap_q for the band logic of banks 0 to 3 (west) and 4 to 7 (east), which sit
+  // about 130 um apart (runs/setup-and-clock-entry.rst, "The cap_q path on the 1.2 layout")
+  logic [1:0][CNT_W-1:0] cap_bank_q;
   logic [4:0] epoch_shift_q;
   logic epoch_en_q;
   logic cap_refused_q;
@@ -228,6 +233,7 @@ module rut_regs
     if (!rst_n) begin
       epoch_en_q <= 1'b1;
       cap_q <= CAP_RESET;
+      cap_bank_q <= {2{CAP_RESET}};
       epoch_shift_q <= EPOCH_SHIFT_RESET;
     end else if (write) begin
       if (cmd_addr_q == ADDR_CTRL) begin
@@ -235,6 +241,7 @@ module rut_regs
       end
       if ((cmd_addr_q == ADDR_CAPACITY) && cap_ok) begin
         cap_q <= cmd_wdata_q[CNT_W-1:0];
+        cap_bank_q <= {2{cmd_wdata_q[CNT_W-1:0]}};
       end
       if (cmd_addr_q == ADDR_EPOCH_SHIFT) begin
         epoch_shift_q <= cmd_wdata_q[4:0];
@@ -466,6 +473,7 @@ module rut_regs
   assign rsp_rdata = rdata_q;
   assign core_up = core_up_q;
   assign cfg_cap = cap_q;
+  assign cfg_cap_bank = cap_bank_q;
   assign cfg_epoch_shift = epoch_shift_q;
   assign cfg_epoch_en = epoch_en_q;
   assign pk_unit = pk_unit_q;
