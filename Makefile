@@ -1,6 +1,7 @@
 # rut: reclaim-unit tracker and victim selector.
 
 include tools/tools.mk
+include tools/commands.mk
 include tools/stamp.mk
 
 LANES ?= 2
@@ -37,6 +38,7 @@ include scripts/records.mk
 include tools/atpg/atpg.mk
 include scripts/atpg/atpg.mk
 include scripts/atpg/validate.mk
+include scripts/atpg/bistset.mk
 
 # derived abstract of the link macro
 $(LINK_LEF): $(call hashed,flow/derive_views.py)
@@ -49,7 +51,7 @@ $(LINK_LEF): $(call hashed,flow/derive_views.py)
 all: scan_stitch
 
 # simulation
-# The sign-off bench in Verilator, all runs; BENCH_RUNS narrows it.
+# The sign-off bench (scripts/bench.py, compiled by $(VERILATOR)), all runs; BENCH_RUNS narrows it.
 bench:
 	$(PYTHON) scripts/bench.py --out build/bench-runs $(BENCH_RUNS)
 
@@ -82,7 +84,10 @@ signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
 CI_STEPS ?= model-test bench-seeds unit-benches bench-collision signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early \
   spares-check-fail link-macro-check-fail abstract-check-fail test-doc test-doc-fail chain-polarity-fail scan-scope-test \
   boundary-check boundary-check-fail pin-map-doc pin-map-check-fail pin-map-floorplan-fail link-macro-doc-case \
-  release-record-fail atpg-engine-test atpg-engine-test-fail atpg-unit atpg-unit-fail atpg-small-validate
+  release-record-fail atpg-engine-test atpg-engine-test-fail atpg-unit atpg-unit-fail atpg-small-validate \
+  atpg-bist atpg-bist-gen-fail \
+  atpg-attempts-doc atpg-attempts-fail atpg-validate-total-fail readme-figures-check readme-figures-fail \
+  tool-names-check tool-names-check-fail tool-versions tool-versions-fail view-header-test
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

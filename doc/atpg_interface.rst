@@ -108,3 +108,78 @@ characters), ``force``, ``measure`` (0/1/X), one ``unload <i>`` line a chain
 length), ``end``. Register k of a chain holds load character lmax - k + 1
 inverted k - 1 times; strobe j shows register L - j + 1 inverted j times
 (``test.rst``, "Polarity rule").
+
+BIST pattern file (generator to tester and bench)
+-------------------------------------------------
+
+``rut.bist_patterns.txt`` (``build/atpg/bist/``), written by
+``scripts/atpg/bist_set.py`` (``make atpg-bist``), format ``format rut-bist 1``:
+the memory BIST set of design review DR-13 as one tester file. The protocol and
+its figures are in ``test.rst``, "Memory BIST pattern set". Text, one record a
+line, ``#`` comments; the header comments name the generator, the reference
+simulation and the SHA-256 of the RTL, models and reference bench it ran.
+
+Time base: picoseconds (``timescale ps``), one time zero for both streams. ``clk``
+falls at 1,250 n and rises at 1,250 n + 625; ``tck`` cycle k spans
+[start + 40,000 k, start + 40,000 (k + 1)): ``tck`` falls at its start, where
+``trst_n``, ``tms`` and ``tdi`` take the cycle's values, ``tdo`` is strobed at
++19,000 and ``tck`` rises at +20,000. ``start``, the ``tck`` period and its rise
+are multiples of the ``clk`` period, so every ``tck`` edge falls on a ``clk``
+falling edge, 625 ps from the nearest ``clk`` rising edge; no order between a
+``tck`` edge and a ``clk`` rising edge is needed or defined, and the bench refuses
+a file that would need one. ``rst_n`` changes at ``clk`` falling edges. At time 0
+every level and the first ``rst_n`` run apply, ``clk`` and ``tck`` are low and
+``trst_n``, ``tms``, ``tdi`` hold their ``before_tck`` values until the ``tck``
+stream starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - meaning
+   * - ``clock clk period P fall 0 rise R``
+     - the ``clk`` stream: period and rising edge in the period (ps)
+   * - ``clock tck period P start S fall 0 rise R strobe T``
+     - the ``tck`` stream: period, start of cycle 0, rising edge and ``tdo``
+       strobe in the cycle (ps)
+   * - ``level <port> <width> <bits>``
+     - an input held for the whole set, bits most significant first; every
+       input of the block but ``clk``, ``rst_n``, ``tck``, ``trst_n``, ``tms`` and
+       ``tdi`` has one
+   * - ``before_tck trst_n V tms V tdi V``
+     - the ``tck`` stream's pins from time 0 to its start (``tck`` low)
+   * - ``rst_n <first clk cycle> <count> <0|1>``
+     - ``rst_n`` over consecutive ``clk`` cycles from cycle 0; the runs cover
+       ``clk_cycles``
+   * - ``clk_cycles N``, ``tck_cycles N``
+     - lengths of the two streams; the ``clk`` stream ends no earlier than the
+       ``tck`` stream
+   * - ``bist_run C request_tck K idle_tck I needed_tck M``
+     - the BIST run, C ``clk`` cycles (the status field cycles of the reference
+       run), requested at the rising edge of ``tck`` cycle K (leaving
+       Update-DR); I Run-Test/Idle cycles follow; M ``tck`` cycles are needed
+       from the request to the status Capture-DR (request synchroniser, run,
+       done synchroniser)
+   * - ``op <first> <count> <name>  # <text>``
+     - a TAP operation over ``tck`` cycles first to first + count - 1
+   * - ``tck <first> <count> <trst_n> <tms> <tdi> <tdo>``
+     - count equal ``tck`` cycles from cycle first (cycles follow on without a
+       gap); ``tdo`` is the expected strobe, 0, 1 or X (not compared)
+   * - ``read <name> <ir|dr> <ir code> <first> <bits> <expected>``
+     - one register read: the ``tdo`` strobes of ``tck`` cycles first to first +
+       bits - 1, bit 0 (shifted out first) leftmost; equal to the ``tdo``
+       column of those cycles (reader and bench check it). IR reads show the
+       capture value 0101; ``MBIST_STATUS`` reads (IR 0011, 272 bits) decode as
+       in ``interface.rst``, "TAP and memory BIST"
+   * - ``end``
+     - last line
+
+Expected values come from a four-state RTL simulation from an all-X start
+(``tb/atpg/bist_ref_tb.sv``), not from typed values; the generator refuses the
+run when a read holds X or Z or when the decoded reads differ from its model
+(IDCODE of ``rtl/rut_tap.sv``; status before the run all 0; after it done 1,
+running 0, aborted 0, pass 1, each memory's fail, first failing address and
+signature from the algorithm of ``interface.rst``, computed from that page's
+table). The file names no netlist; the replay bench (``tb/atpg/bist_bench.cpp``,
+``test.rst``, "Memory BIST pattern set") applies it to the netlist it is given
+after the stuck-at file of that netlist.

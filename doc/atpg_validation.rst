@@ -165,8 +165,20 @@ Make targets
      - passes when
    * - ``atpg-validate``
      - the bench on ``ATPG_VALIDATE_SELECT`` (default every pattern; at least 64
-       with the first and the last are required)
-     - ``BENCH PASS``
+       with the first and the last are required), in parts side by side; then
+       ``scripts/atpg/validate_total.py`` on its log
+     - ``BENCH PASS``, and the total line ``atpg-validate: PASS, total over P
+       parts: N of T patterns (first A, last B), K bits compared, M mismatches,
+       F failing patterns``: the parts' lines sum to validate.py's total, in order
+       without overlap, every selected pattern ran, nothing mismatched. The
+       release record takes this line (review R7-5; before it, the rule printed
+       the first part's line alone)
+   * - ``atpg-validate-total-fail``
+     - CI: ``validate_total.py`` on ``tests/cases/atpg_validate_parts.log`` (a
+       main-run log of the release 1.3 layout, 8 parts) and on its copy without
+       one part's line
+     - the first totals 1,518 patterns and 20,529,797 bits; the second fails on
+       the part count
    * - ``atpg-validate-fail``
      - the bench on a copy of the pattern file with one non-X unload bit flipped
        (``tests/cases/atpg_validate_flip.txt``: the last pattern, chain 1, its

@@ -14,7 +14,7 @@ LIBS_TT_SLVT := $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz
 export LIBS_TT_LVT LIBS_TT_SLVT
 
-# GDS merge: KLayout's Python, the cells' layouts, and the macros left as black boxes (they ship no GDS)
+# GDS merge: the GDS library's Python ($(GDS_PYTHON)), the cells' layouts, and the macros left as black boxes (they ship no GDS)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ALLOW_EMPTY := fake.*
@@ -81,14 +81,36 @@ include flow/boundary.mk
 VIEW_FILES += $(BOUNDARY_SDCS) $(MODEL_LIBS)
 view_session = @mkdir -p $(VIEWS_DIR); VIEW=$(1) FINAL_STAGE=$(FINAL_STAGE) \
   $(PNR_CMD) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null || (tail -20 $(VIEWS_DIR)/$(1).log; exit 1)
+# the view's first line names the flow stage that wrote it, not the tool's stamp (R7-6; flow/view_header.py):
+# view file, stage, the stage's script and selector
+view_header = @$(PYTHON) flow/view_header.py --stage $(2) --script "$(3)" --layout $(FINAL_STAGE) $(1)
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/rut.lef: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl flow/abstract_cut.py) $(BACKEND_COMMON)
-	$(call view_session,lef)
+# the post-pass on a copy of a stamped view gives the stage's line and keeps the rest; a view without a
+# generator line is refused (tests/cases/view_header_*)
+.PHONY: view-header-test
+view-header-test:
+	@mkdir -p build/view-header-test
+	@cp tests/cases/view_header_stamped.sdc tests/cases/view_header_no_stamp.lef build/view-header-test/
+	$(call view_header,build/view-header-test/view_header_stamped.sdc,views,flow/views.tcl VIEW=sdc_func)
+	@head -1 build/view-header-test/view_header_stamped.sdc | grep -qx "# generated-by: rut flow stage views (flow/views.tcl VIEW=sdc_func), layout $(FINAL_STAGE); tool versions: tools/README.rst" \
+	  && tail -n +2 tests/cases/view_header_stamped.sdc > build/view-header-test/rest.expected \
+	  && tail -n +2 build/view-header-test/view_header_stamped.sdc | cmp -s - build/view-header-test/rest.expected \
+	  || { echo "view-header-test: the stamped view was not rewritten as expected"; exit 1; }
+	@if $(PYTHON) flow/view_header.py --stage views --script x --layout $(FINAL_STAGE) build/view-header-test/view_header_no_stamp.lef \
+	    > build/view-header-test/no_stamp.log 2>&1; then echo "view-header-test: a view without a stamp passed"; exit 1; fi
+	@grep -q "first line is not a generator line: 'VERSION 5.8 ;'" build/view-header-test/no_stamp.log \
+	  || { cat build/view-header-test/no_stamp.log; echo "view-header-test: failed, but not on the first line"; exit 1; }
+	@echo "view-header-test: PASS, the stamped view names its stage, the view without a stamp was refused"
 
-$(VIEWS_DIR)/rut_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl $(SDC)) $(BACKEND_COMMON)
+$(VIEWS_DIR)/rut.lef: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl flow/abstract_cut.py flow/view_header.py) $(BACKEND_COMMON)
+	$(call view_session,lef)
+	$(call view_header,$@,views,flow/views.tcl VIEW=lef)
+
+$(VIEWS_DIR)/rut_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/views.tcl flow/view_header.py $(SDC)) $(BACKEND_COMMON)
 	$(call view_session,sdc_$*)
+	$(call view_header,$@,views,flow/views.tcl VIEW=sdc_$*)
 
 # Grid trial on the routed layout: PDN_TRIAL='set pdn_top_straps {...}' changes a strap set;
 # the DEF and feed points in TRIAL_DIR serve an ir run of a scratch configuration.

@@ -1,12 +1,11 @@
 # Boundary constraints for the Liberty models (R4-5) and the TDO budget (R4-4); included by the top Makefile
 # after flow/backend.mk (VIEWS_DIR, PNR_DIR, FINAL_STAGE) and tools/stamp.mk (hashed).
 
-STA ?= sta
 BOUNDARY_MODES := func shift capture mbist
 BOUNDARY_CORNERS := ss tt ff
 
 # Per mode a boundary SDC beside the flat one: flow/boundary_sdc.py evaluates flow/sdc/rut.sdc in an
-# OpenSTA session that holds the SS Liberty view (ports only; no layout database) and the kit libraries
+# timer session ($(STA), tools/commands.mk) that holds the SS Liberty view (ports only; no layout database) and the kit libraries
 # the source SDC names (its input driver, the macros its derates name), and refuses any command it does
 # not know. A static pattern rule, so that backend.mk's implicit $(VIEWS_DIR)/rut_%.sdc never takes these.
 BOUNDARY_SDCS := $(foreach mode,$(BOUNDARY_MODES),$(VIEWS_DIR)/rut_$(mode)_boundary.sdc)

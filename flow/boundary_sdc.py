@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Boundary SDC of one mode for the Liberty models of rut (R4-5, R6-2).
 
-The source SDC (flow/sdc/rut.sdc) is evaluated with SIGNOFF_MODE set, in an OpenSTA session that holds
+The source SDC (flow/sdc/rut.sdc) is evaluated with SIGNOFF_MODE set, in a timer session that holds
 only a Liberty view of rut under a wrapper (the boundary: ports, no layout) plus the kit libraries the
 source SDC names (its input driver cell, the macros its derates name). Before the clock tree is built
 sign-off's at_mean_arrival gives '-clock CLOCK' alone, so no reference pin is written. The session's
@@ -21,7 +21,7 @@ and rewritten to the convention of R6-2, which holds with propagated clocks and 
   - every clock on a port is propagated on the model (its arcs count from the pin and hold the insertion);
   - every port budget counts from a virtual clock CLOCK_reg of the same waveform, whose early and late source
     latency, per corner and edge, are the arrivals at the register the flat SDC's budgets count from
-    (--insertion CORNER=FILE, scripts/register_insertion.tcl on the routed netlist); OpenSTA takes the late
+    (--insertion CORNER=FILE, scripts/register_insertion.tcl on the routed netlist); the timer takes the late
     one for a setup launch or a hold capture, the early one for a hold launch or a setup capture, as it takes
     the flat SDC's -reference_pin;
   - each exception that names a clock names its virtual clock too, so port paths keep the flat SDC's bounds;
@@ -39,8 +39,12 @@ session that does not finish makes the generator fail; nothing is dropped unname
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tools"))
+from toolcmd import ToolCommandError, command as tool_command  # noqa: E402
 
 MODES = ("func", "shift", "capture", "mbist")
 
@@ -294,7 +298,7 @@ def main():
     parser.add_argument("--insertion", action="append", default=[], metavar="CORNER=FILE",
                         help="register insertion of the mode at each corner (scripts/register_insertion.tcl)")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
+    parser.add_argument("--sta", help="timer command (default: $STA, else tools/*.mk's STA; tools/toolcmd.py)")
     args = parser.parse_args()
 
     work = args.out + ".d"
@@ -308,8 +312,9 @@ def main():
             "lib": args.lib, "kit_libs": " ".join("{%s}" % lib for lib in args.kit_lib),
             "wrapper": os.path.join(work, "wrapper.v"), "mode": args.mode, "sdc": args.sdc, "raw": raw})
     try:
-        run = subprocess.run([args.sta, "-no_init", "-exit", script], capture_output=True, text=True, timeout=300)
-    except (OSError, subprocess.TimeoutExpired) as error:
+        timer = shlex.split(args.sta) if args.sta else tool_command("STA")
+        run = subprocess.run(timer + ["-no_init", "-exit", script], capture_output=True, text=True, timeout=300)
+    except (OSError, subprocess.TimeoutExpired, ToolCommandError) as error:
         sys.exit("boundary-sdc: FAIL %s: timing session: %s" % (args.mode, error))
     with open(os.path.join(work, "session.log"), "w") as handle:
         handle.write(run.stdout + run.stderr)

@@ -308,7 +308,7 @@ def main():
                 fail("pin %s has no capacitance" % port)
             load = float(capacitance.group(1))
             # the driver into the lumped pin capacitance, input slew 0, each edge (BUFx2 is positive unate)
-            # (a driving cell adds its delay at the load less its delay at no load, as OpenSTA and the SDC have it)
+            # (a driving cell adds its delay at the load less its delay at no load, as the timer and the SDC have it)
             lumped = {edge: (lut2(*driver["cell_" + edge], 0.0, load) - lut2(*driver["cell_" + edge], 0.0, 0.0),
                              lut2(*driver[edge + "_transition"], 0.0, load))
                       for edge in ("rise", "fall")}

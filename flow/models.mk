@@ -15,16 +15,17 @@ MODEL_LIBS := $(foreach name,$(MODEL_NAMES),$(VIEWS_DIR)/rut_$(name).lib)
 # pin, as the flat SDC counts them; each data input's hold tables get the boundary-net guard made from the
 # first-stage delays flow/models.tcl measured and the corner's BUFx2_ASAP7_75t_L.
 model_driver_lib = $(call driver_lib,$(shell echo $(1) | sed 's/.*_//' | tr a-z A-Z))
-$(MODEL_LIBS): $(VIEWS_DIR)/rut_%.lib: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/models.tcl flow/model_postpass.py $(SDC)) $(BACKEND_COMMON)
+$(MODEL_LIBS): $(VIEWS_DIR)/rut_%.lib: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,flow/models.tcl flow/model_postpass.py flow/view_header.py $(SDC)) $(BACKEND_COMMON)
 	@mkdir -p $(VIEWS_DIR)
 	MODEL=$* FINAL_STAGE=$(FINAL_STAGE) $(PNR_CMD) -log $(VIEWS_DIR)/model_$*.log flow/models.tcl > /dev/null \
 	  || (tail -20 $(VIEWS_DIR)/model_$*.log; exit 1)
 	@grep -h '^models: ' $(VIEWS_DIR)/model_$*.log
 	$(PYTHON) flow/model_postpass.py --lib $(VIEWS_DIR)/models/rut_$*.raw.lib --ports-file $(VIEWS_DIR)/models/rut_$*.resets.txt \
 	  --guards $(VIEWS_DIR)/models/rut_$*.hold_guard.txt --driver-lib $(call model_driver_lib,$*) --out $@
+	$(call view_header,$@,models,flow/models.tcl MODEL=$*)
 
 # Register insertion per mode and corner (R6-2, scripts/register_insertion.tcl): the early and late arrival of each
-# clock at the register the flat budgets count from, with the flat SDC's drivers, in OpenSTA on the routed netlist
+# clock at the register the flat budgets count from, with the flat SDC's drivers, in the timer ($(STA)) on the routed netlist
 # with its SPEF; the boundary SDC of each mode (flow/boundary.mk) gives its virtual clocks these as source latency.
 INSERTION_FILES := $(foreach name,$(MODEL_NAMES),$(VIEWS_DIR)/models/insertion_$(name).txt)
 $(INSERTION_FILES): $(VIEWS_DIR)/models/insertion_%.txt: $(PNR_DIR)/$(FINAL_STAGE).odb $(call hashed,scripts/register_insertion.tcl $(SDC))
@@ -39,7 +40,7 @@ $(INSERTION_FILES): $(VIEWS_DIR)/models/insertion_%.txt: $(PNR_DIR)/$(FINAL_STAG
 models: $(MODEL_LIBS) $(BOUNDARY_SDCS)
 
 # Flat side of the model comparison: the worst setup and hold slack at every port of the routed netlist with
-# its SPEF, each mode and corner in its own sta session (scripts/port_slack_flat.tcl), MODEL_JOBS at a time.
+# its SPEF, each mode and corner in its own $(STA) session (scripts/port_slack_flat.tcl), MODEL_JOBS at a time.
 # No layout dependency: PNR_DIR and FINAL_STAGE (or FLAT_NETLIST and FLAT_SPEF) name the run.
 FLAT_NETLIST ?= $(PNR_DIR)/$(FINAL_STAGE).v
 FLAT_SPEF ?= $(PNR_DIR)/$(FINAL_STAGE).spef

@@ -1,4 +1,4 @@
-# Picture of a layout stage (openroad -gui, offscreen): PICTURE_DEF to PICTURE_PNG; PICTURE_WIRES shows the wires.
+# Picture of a layout stage ($(PICTURE_CMD) of tools/tools.mk, offscreen): PICTURE_DEF to PICTURE_PNG; PICTURE_WIRES shows the wires.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {

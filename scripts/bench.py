@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Builds the sign-off bench of design.json in Verilator and runs each of its runs.
+"""Builds the sign-off bench of design.json with the compiled simulator and runs each of its runs.
+
+The simulator's command is VERILATOR, from the environment or tools/*.mk (tools/toolcmd.py), so
+that sign-off's fault runs, which call this script directly, find it too.
 
 Prints one line a run (PASS/FAIL, seconds, FIGURE lines) and exits non-zero if any run
 fails. Runs named on the command line (e.g. test=burst) narrow the set. --seeds 1-20 runs
@@ -24,6 +27,8 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tools"))
+from toolcmd import ToolCommandError, command as tool_command  # noqa: E402
 CELL_MODELS = ["tb/cells/ICGx1_ASAP7_75t_L.sv"]
 MACRO_MODELS = ["models/rut_fault_pkg.sv", "models/fakeregfile_128x64.sv",
                 "models/fakeram7_2048x39.sv"]
@@ -96,7 +101,13 @@ def main():
     for name in MACRO_MODELS + CELL_MODELS + design["files"] + bench["files"] + args.extra:
         if name not in files:
             files.append(name)
-    build = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint",
+    try:
+        simulator = tool_command("VERILATOR")
+    except ToolCommandError as error:
+        print(f"bench: {error}")
+        print("0 passed, 1 failed")
+        return 1
+    build = simulator + ["--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint",
              "-Wno-style", "--timescale", "1ns/1ps", "-j", args.threads,
              "--top-module", bench["top"], "--Mdir", str(out / "obj"), "-o", "bench"]
     build += [str(ROOT / name) for name in files]

@@ -1,9 +1,9 @@
 # Boundary SDC check (R4-5, R5-3, R6-1, R6-2): one timing session reads one mode's timing model of rut at one
 # corner and the mode's boundary SDC, with nothing else loaded, and fails unless the SDC is read clean, every port
 # is constrained, every timed port has an arc in the model and the clocks follow the convention of R6-2. Run in
-# OpenSTA:
+# the timer ($(STA) of tools/commands.mk; make boundary-check runs every mode and corner):
 #   BOUNDARY_LIB=handoff/rut_func_ss.lib BOUNDARY_SDC=handoff/rut_func_boundary.sdc BOUNDARY_CORNER=ss \
-#     sta -exit scripts/boundary_check.tcl
+#     $(STA) -exit scripts/boundary_check.tcl
 # BOUNDARY_CORNER (ss, tt, ff) is given to the SDC as RUT_BOUNDARY_CORNER, which selects its virtual clocks'
 # latency. Optional: BOUNDARY_DIR, the folder for the session's wrapper netlist and the SDC as read (default: the
 # current folder). Prints 'boundary-check: PASS ...' or 'boundary-check: FAIL ...' and exits 1 on a failure.

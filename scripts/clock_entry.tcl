@@ -1,11 +1,12 @@
-# Clock entry trial and measure (review R6-6). Run in laypnr from the repository root.
+# Clock entry trial and measure (review R6-6). Run in the place-and-route tool ($(PNR_CMD) of tools/tools.mk)
+# from the repository root; make clock-trial and make clock-entry (flow/backend.mk) run it.
 #
 # CLOCK_ACTION=move: reads $CLOCK_FROM/5_scan_stitch.odb, moves one clock port's pin to CLOCK_PIN
 # ("NAME X Y", um, the pin centre on the die edge, same layer and size as before), writes
 # $PNR_DIR/5_scan_stitch.odb, so that flow/cts.tcl builds the tree from the moved pin on the same
 # placement. The committed pin map is not changed by a trial.
 #   CLOCK_ACTION=move CLOCK_FROM=build/pnr CLOCK_PIN="clk 68.460 0.042" PNR_DIR=build/pnr-clk \
-#     laypnr -exit -no_init -threads 4 scripts/clock_entry.tcl
+#     $(PNR_CMD) scripts/clock_entry.tcl
 # CLOCK_ACTION=measure: on $PNR_DIR/$CLOCK_STAGE (6_cts and on), func mode as sign-off reads it after
 # the tree, at SS, TT and FF: per clock the mean insertion delay to the registers (the SDC helper's
 # mean_clock_arrival), the earliest and latest arrival (report_clock_latency, derates included,
@@ -13,7 +14,7 @@
 # (report_clock_skew: CRPR and uncertainty in, clock-gate enable checks included); one line each to
 # $CLOCK_OUT.
 #   CLOCK_ACTION=measure CLOCK_STAGE=6_cts CLOCK_OUT=build/pnr/reports/clock_entry.txt \
-#     laypnr -exit -no_init -threads 4 scripts/clock_entry.tcl
+#     $(PNR_CMD) scripts/clock_entry.tcl
 # Fails on a missing database, an unknown port or a figure it cannot read.
 
 source flow/common.tcl

@@ -18,12 +18,13 @@ DFT_MODELS := models/rut_fault_pkg.sv $(filter-out models/rut_fault_pkg.sv,$(wil
 
 $(DFT_CELLS) $(DFT_ICG) &: $(call hashed,scripts/chain_flush/cell_models.tcl tools/tools.mk)
 	@mkdir -p $(DFT_DIR)/cells
-	DFT_CELL_MODELS=$(DFT_CELLS) DFT_ICG_MODEL=$(DFT_ICG) $(YOSYS) -q -c scripts/chain_flush/cell_models.tcl > $(DFT_DIR)/cells/yosys.log 2>&1 || (tail -20 $(DFT_DIR)/cells/yosys.log; exit 1)
+	DFT_CELL_MODELS=$(DFT_CELLS) DFT_ICG_MODEL=$(DFT_ICG) $(YOSYS) -q -c scripts/chain_flush/cell_models.tcl > $(DFT_DIR)/cells/cells.log 2>&1 || (tail -20 $(DFT_DIR)/cells/cells.log; exit 1)
 
 # chain flush: the scan-stitched stage for now; CHAIN_FLUSH_STAGE=$(FINAL_STAGE) once routed
 CHAIN_FLUSH_STAGE ?= 5_scan_stitch
 CHAIN_FLUSH_CHAINS ?= $(PNR_DIR)/scan_chains.txt
-CHAIN_FLUSH_SIMULATOR ?= verilator
+# the simulator by its make variable (tools/dft_tools.mk): VERILATOR, or IVERILOG with VVP
+CHAIN_FLUSH_SIMULATOR ?= VERILATOR
 CHAIN_FLUSH_SEED ?= 1
 CHAIN_FLUSH_DIR := $(DFT_DIR)/chain_flush
 CHAIN_FLUSH_NETLIST := $(CHAIN_FLUSH_DIR)/$(CHAIN_FLUSH_STAGE).v

@@ -68,7 +68,7 @@ def item_text(report, check, name):
 
 
 def ir_log(path):
-    """Fields of an OpenROAD IR report: values in SI units."""
+    """Fields of the IR report of sign-off's power-grid analysis: values in SI units."""
     text = read_text(path)
     need("SCRIPT FINISHED" in text, f"{path} did not finish")
     fields = {}

@@ -8,9 +8,10 @@
 #   block-side delay, a line per port and the worst per bus; with PATH_RST=FILE the per-bus table
 #   as reStructuredText for doc/integration.rst ("Port budgets");
 # - the clock pins' places.
-# Run in laypnr from the repository root (SS only, func mode, test controls held, one scene):
+# Run in the place-and-route tool ($(PNR_CMD) of tools/tools.mk; make path-place, flow/backend.mk) from the
+# repository root (SS only, func mode, test controls held, one scene):
 #   PATH_STAGE=9_final PATH_OUT=build/pnr/reports/path_place_9_final.txt \
-#     PATH_RST=build/pnr/reports/port_paths.rst laypnr -exit -no_init -threads 4 scripts/path_place.tcl
+#     PATH_RST=build/pnr/reports/port_paths.rst $(PNR_CMD) scripts/path_place.tcl
 # with the environment of tools/tools.mk (LIBS_*, MACRO_*, TECH_LEF, CELL_LEFS, SYNTH_DIR, PNR_DIR).
 # PATH_STAGE 1..7 are timed on placement estimates, clocks ideal before 6_cts and propagated from
 # it; 8_route and 9_final on their SPEF, clocks propagated. Fails on a missing database, a path that

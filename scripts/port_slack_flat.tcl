@@ -1,8 +1,8 @@
 # Flat port slacks (R5-3): the worst setup and hold slack at every port of the routed netlist with its SPEF,
-# one mode and one corner a session, for the model comparison of scripts/boundary_check.tcl. Run in OpenSTA,
-# from the repository root:
+# one mode and one corner a session, for the model comparison of scripts/boundary_check.tcl. Run in the timer
+# ($(STA) of tools/commands.mk; make port-slack-flat runs every mode and corner), from the repository root:
 #   FLAT_MODE=func FLAT_CORNER=ss FLAT_NETLIST=build/pnr/9_final.v FLAT_SPEF=build/pnr/9_final.spef \
-#     FLAT_OUT=build/model-compare/flat_func_ss.txt sta -no_init -exit scripts/port_slack_flat.tcl
+#     FLAT_OUT=build/model-compare/flat_func_ss.txt $(STA) -no_init -exit scripts/port_slack_flat.tcl
 # The corner's libraries come from the environment tools/tools.mk and flow/backend.mk export (LIBS_SS_LVT
 # LIBS_SS_SLVT, LIBS_TT_*, LIBS_FF_*, MACRO_LIBS); only that corner is loaded, as sign-off times it.
 # Constraints: flow/sdc/rut.sdc in the mode as sign-off reads it after the tree (::clock_tree_built 1, test
@@ -97,7 +97,7 @@ lappend lines "# Routed netlist with SPEF, flow/sdc/rut.sdc mode $mode as sign-o
 lappend lines "mode $mode corner $corner netlist [file tail $::env(FLAT_NETLIST)] spef [file tail $::env(FLAT_SPEF)]"
 
 # The register clock the budgets count from: the reference pin of the applied port budgets (at_mean_arrival's
-# choice, as write_sdc gives it back), its early and late arrival (OpenSTA takes the late one for setup and
+# choice, as write_sdc gives it back), its early and late arrival (the timer takes the late one for setup and
 # the early one for hold), and the mean over the registers.
 set applied [file rootname $::env(FLAT_OUT)].applied.sdc
 file mkdir [file dirname $applied]

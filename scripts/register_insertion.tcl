@@ -1,15 +1,15 @@
 # Register insertion of rut (R6-2): the clock arrival at the register that the port budgets count from, for the
-# virtual clocks of the boundary SDC (flow/boundary_sdc.py). One mode and one corner a session, in OpenSTA (the
-# engine of sign-off and of scripts/port_slack_flat.tcl, whose reference register this is), from the repository
-# root:
+# virtual clocks of the boundary SDC (flow/boundary_sdc.py). One mode and one corner a session, in the timer ($(STA)
+# of tools/commands.mk, the engine of sign-off and of scripts/port_slack_flat.tcl, whose reference register this
+# is; flow/models.mk runs it), from the repository root:
 #   INSERTION_MODE=func INSERTION_CORNER=ss INSERTION_NETLIST=build/pnr/9_final.v INSERTION_SPEF=build/pnr/9_final.spef \
-#     INSERTION_OUT=build/pnr/views/models/insertion_func_ss.txt sta -no_init -exit scripts/register_insertion.tcl
+#     INSERTION_OUT=build/pnr/views/models/insertion_func_ss.txt $(STA) -no_init -exit scripts/register_insertion.tcl
 # The corner's libraries come from the environment tools/tools.mk and flow/backend.mk export; only that corner is
 # loaded. Constraints: flow/sdc/rut.sdc in the mode as sign-off reads it after the tree (::clock_tree_built 1, test
 # controls held, BUFx2_ASAP7_75t_L on every input, the clocks too, derates), clocks propagated.
 #
 # Per clock: the reference pin of the applied port budgets (at_mean_arrival's choice, as write_sdc gives it back)
-# and the early and late arrival there of the clock's rising and falling edge. OpenSTA counts a budget with
+# and the early and late arrival there of the clock's rising and falling edge. The timer counts a budget with
 # -reference_pin from the late arrival for setup and the early one for hold, with no pessimism credit against the
 # capturing register, so a virtual clock with these as its early and late source latency times a port of the
 # model as the flat netlist times it.

@@ -14,13 +14,21 @@ missing, if a verdict is not PASS, if the GDS compare of make handoff did not pa
 manifest differs from the committed one. The record is written whole by this script and takes no
 hand additions: its last line is the SHA-256 of the lines above it, which --verify recomputes, so a
 record edited after generation fails. --check-commits fails when a commit after the record's
-commit changes anything but records (RECORD_PATHS; in the docs, only text between '.. begin
-generated' and '.. end generated' lines).
+commit changes anything but records (R7-5): the record itself and the files the record step
+writes beside it (RECORD_FILES: runs/signoff.csv of `make signoff SIGNOFF_ARGS=--record`,
+runs/signoff-excerpt.rst of `make signoff-excerpt`), and in any other file only the bodies of
+generated blocks ('.. begin generated' to '.. end generated', '.. BEGIN NAME' to '.. END NAME', and
+in Markdown '<!-- begin generated NAME ... -->' to '<!-- end generated NAME -->'); an added, deleted
+or binary file, or a change outside those bodies, fails. Each generated block has its own check of
+its body against its source (README's release figures: scripts/readme_figures.py --check).
 
-The GDS writer's version is the klayout Python module that flow/gds.py ran, as gds.py printed it in
-the clone's build/pnr/gds.log (the GDS of the layout) and build/handoff-gds/gds.log (the compare's
-rebuild); both must name one version. Not `klayout -v`: that is the application on PATH, which
-writes no GDS here (release 1.1 recorded 0.30.8 from it while the module was 0.30.12)."""
+Tool versions (R7-6): the record cites tools/README.rst and takes the last line of `make
+tool-versions` in the clone (tools/commands.mk: each tool's version query against that table); it
+names no tool. The GDS writer's version is the module version that flow/gds.py ran, as gds.py
+printed it in the clone's build/pnr/gds.log (the GDS of the layout) and build/handoff-gds/gds.log
+(the compare's rebuild); both must name one version, the one tools/README.rst lists. Not the
+version of the viewer application on PATH, which writes no GDS here (release 1.1 recorded 0.30.8
+from it while the module was 0.30.12)."""
 
 import argparse
 import json
@@ -28,6 +36,10 @@ import re
 import subprocess
 import sys
 from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tools"))
+from tool_versions import GDS_WRITER_ROW, read_table  # noqa: E402
 
 FIGURES = [
     ("setup_slack_ns", "worst setup slack, all modes and corners", 1000, "ps"),
@@ -49,20 +61,25 @@ FIGURES = [
 ]
 
 
-def tool(cmd):
+def tool_versions(clone):
+    """Last line of `make tool-versions` in the clone (tools/commands.mk), and whether it passed."""
     try:
-        out = subprocess.run(cmd, capture_output=True, text=True, timeout=60)
-        return (out.stdout + out.stderr).strip().splitlines()[0]
-    except (OSError, IndexError, subprocess.TimeoutExpired) as error:
-        return f"not read ({error})"
+        out = subprocess.run(["make", "-s", "--no-print-directory", "tool-versions"], cwd=clone,
+                             capture_output=True, text=True, timeout=600)
+        lines = (out.stdout + out.stderr).strip().splitlines()
+        last = lines[-1] if lines else "(no output)"
+        return last, out.returncode == 0 and last.startswith("tool-versions: PASS")
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return f"make tool-versions did not run ({error})", False
 
 
-GDS_WRITER = re.compile(r"^gds: \S+ written, \d+ cells, KLayout (\S+)$")
+# gds.py's closing line: output, cell count, then the writer module and its version
+GDS_WRITER = re.compile(r"^gds: \S+ written, \d+ cells, \S+ (\S+)$")
 GDS_LOGS = ("build/pnr/gds.log", "build/handoff-gds/gds.log")
 
 
 def gds_writer(clone):
-    """The klayout module version flow/gds.py printed in each GDS log of the clone, or exits."""
+    """The writer module's version flow/gds.py printed in each GDS log of the clone, or exits."""
     versions = {}
     for name in GDS_LOGS:
         path = clone / name
@@ -70,10 +87,10 @@ def gds_writer(clone):
             sys.exit(f"release_record: {path} is missing")
         found = [match.group(1) for match in map(GDS_WRITER.match, path.read_text().splitlines()) if match]
         if len(found) != 1:
-            sys.exit(f"release_record: {path} has {len(found)} 'gds: ... written, N cells, KLayout V' lines, not 1")
+            sys.exit(f"release_record: {path} has {len(found)} 'gds: ... written, N cells, WRITER V' lines, not 1")
         versions[name] = found[0]
     if len(set(versions.values())) != 1:
-        sys.exit(f"release_record: the GDS logs name different KLayout versions: {versions}")
+        sys.exit(f"release_record: the GDS logs name different writer versions: {versions}")
     return versions[GDS_LOGS[0]]
 
 
@@ -93,9 +110,9 @@ STEP_VERDICTS = {
              ("atpg-validate-fail: ", "atpg-validate-fail: PASS"), ("atpg-crosscheck: ", "atpg-crosscheck: PASS"),
              ("model-compare-fail: ", "model-compare-fail: PASS")],
 }
-# paths a commit after the run's commit may change (records); docs only inside generated blocks
-RECORD_PATHS = ("runs/", "README.md")
-RECORD_DOCS = ("doc/test.rst", "doc/integration.rst", "doc/design_review.rst")
+# files the record step writes beside the record, which a commit after the run's may change whole
+# (R7-5); anything else only inside the bodies of its generated blocks
+RECORD_FILES = ("runs/signoff.csv", "runs/signoff-excerpt.rst")
 SEAL = "Record digest (SHA-256 of every line above this one, written by scripts/release_record.py): "
 
 
@@ -149,23 +166,51 @@ def verify(path):
     return 0
 
 
+BLOCK_BEGIN = re.compile(r"^(?:\.\. (?P<rst>begin generated)|\.\. BEGIN (?P<name>\S+(?: \S+)?)"
+                         r"|<!-- begin generated (?P<md>[\w-]+)\b.*-->\s*$)")
+BLOCK_END = re.compile(r"^(?:\.\. (?P<rst>end generated)\s*$|\.\. END (?P<name>\S+(?: \S+)?)\s*$"
+                       r"|<!-- end generated (?P<md>[\w-]+) -->\s*$)")
+
+
+def block_key(match):
+    return "generated" if match.group("rst") else (match.group("name") or "md:" + match.group("md"))
+
+
 def strip_generated(text):
-    """The text with the bodies of generated blocks left out: between '.. begin generated' and
-    '.. end generated' lines, and between '.. BEGIN NAME' and '.. END NAME' lines (the blocks of
-    scripts/integration_figures.py, model_excerpt.py and path_place.tcl)."""
-    out, inside = [], None
-    for line in text.splitlines():
-        begin = re.match(r"^\.\. (begin generated|BEGIN (\S+(?: \S+)?))", line)
-        end = re.match(r"^\.\. (end generated|END (\S+(?: \S+)?))", line)
-        if inside is None and begin:
-            inside = begin.group(2) or "generated"
-            out.append(line)
-        elif inside is not None and end and (end.group(2) or "generated") == inside:
-            inside = None
-            out.append(line)
-        elif inside is None:
-            out.append(line)
-    return "\n".join(out)
+    """The text with the bodies of generated blocks left out, and their count: between '.. begin
+    generated' and '.. end generated' lines, between '.. BEGIN NAME' and '.. END NAME' lines (the
+    blocks of scripts/integration_figures.py, model_excerpt.py and path_place.tcl), and in Markdown
+    between '<!-- begin generated NAME ... -->' and '<!-- end generated NAME -->' lines (README's
+    release figures, scripts/readme_figures.py). The marker lines stay; a block without its end
+    line keeps its body (so an edit there counts)."""
+    lines = text.splitlines()
+    out, index, blocks = [], 0, 0
+    while index < len(lines):
+        line = lines[index]
+        out.append(line)
+        begin = BLOCK_BEGIN.match(line)
+        if begin:
+            key = block_key(begin)
+            end = next((j for j in range(index + 1, len(lines))
+                        if BLOCK_END.match(lines[j]) and block_key(BLOCK_END.match(lines[j])) == key), None)
+            if end is not None:
+                out.append(lines[end])
+                index = end + 1
+                blocks += 1
+                continue
+        index += 1
+    return "\n".join(out), blocks
+
+
+def git_text(commit, name):
+    """A file's text at a commit, or None when it did not exist there or is not text."""
+    shown = subprocess.run(["git", "show", f"{commit}:{name}"], capture_output=True)
+    if shown.returncode:
+        return None
+    try:
+        return shown.stdout.decode("utf-8")
+    except UnicodeDecodeError:
+        return None
 
 
 def check_commits(path):
@@ -177,24 +222,34 @@ def check_commits(path):
         print(f"release_record: {path} names no commit")
         return 1
     commit = match.group(1)
-    changed = subprocess.run(["git", "diff", "--name-only", commit, "HEAD"], capture_output=True, text=True)
-    if changed.returncode:
-        print(f"release_record: git diff {commit} HEAD failed: {changed.stderr.strip()}")
+    changed = subprocess.run(["git", "diff", "--name-only", "--no-renames", commit, "HEAD"],
+                             capture_output=True, text=True)
+    top = subprocess.run(["git", "rev-parse", "--show-toplevel"], capture_output=True, text=True)
+    if changed.returncode or top.returncode:
+        print(f"release_record: git diff {commit} HEAD failed: {(changed.stderr + top.stderr).strip()}")
         return 1
-    bad = []
+    record = Path(path).resolve().relative_to(Path(top.stdout.strip()).resolve()).as_posix()
+    bad, whole, in_blocks = [], [], []
     for name in changed.stdout.split():
-        if name.startswith(RECORD_PATHS):
+        if name == record or name in RECORD_FILES:
+            whole.append(name)
             continue
-        if name in RECORD_DOCS:
-            old = subprocess.run(["git", "show", f"{commit}:{name}"], capture_output=True, text=True).stdout
-            if strip_generated(old) == strip_generated(Path(name).read_text()):
-                continue
+        old = git_text(commit, name)
+        new = git_text("HEAD", name)
+        if old is None or new is None:
+            bad.append(f"{name} (added, deleted or not text)")
+            continue
+        old_stripped, blocks = strip_generated(old)
+        new_stripped, _ = strip_generated(new)
+        if blocks and old_stripped == new_stripped:
+            in_blocks.append(name)
+            continue
         bad.append(name)
     if bad:
         print(f"release_record: commits after {commit} change more than records: {', '.join(bad)}")
         return 1
-    print(f"release_record: commits after {commit} change only records "
-          f"({len(changed.stdout.split())} files: runs/, README.md, generated doc sections)")
+    print(f"release_record: commits after {commit} change only records: {', '.join(whole) or 'no record file'}; "
+          f"generated blocks only in {', '.join(in_blocks) or 'no other file'}")
     return 0
 
 
@@ -254,16 +309,18 @@ def main():
         lines += [f"   * - {step['name']}", f"     - ``{step['command']}``", f"     - {step['rc']}",
                   f"     - {(step['end'] - step['start']) / 60:.1f}"]
     total = (steps[-1]["end"] - steps[0]["start"]) / 60
-    lines += ["", f"Total {total:.1f} min. Commits after {commit} may change only records (runs/, README.md and "
-              f"generated sections of the docs); ``scripts/release_record.py --check-commits`` on this file "
-              f"fails otherwise.", "", "Tools", "-----", ""]
-    for cmd in (["signoff", "--version"], ["gatesyn", "--version"], ["laypnr", "-version"],
-                ["verilator", "--version"], ["python3", "--version"], ["g++", "--version"]):
-        lines.append(f"- ``{' '.join(cmd)}``: {tool(cmd)}")
-    lines.append(f"- GDS writer, the klayout Python module run by flow/gds.py (``{GDS_LOGS[0]}`` and "
-                 f"``{GDS_LOGS[1]}``): KLayout {writer}")
+    lines += ["", f"Total {total:.1f} min. Commits after {commit} may change only records (this file, "
+              f"{', '.join(RECORD_FILES)}) and the bodies of generated blocks; ``scripts/release_record.py "
+              f"--check-commits`` on this file fails otherwise.", "", "Tools", "-----", ""]
+    versions_line, versions_ok = tool_versions(clone)
+    listed = read_table(ROOT / "tools/README.rst").get(GDS_WRITER_ROW, "")
+    writer_ok = listed.split(" ", 1)[0] == writer
+    lines.append(f"- Versions: tools/README.rst, the Tool / Version table; ``make tool-versions`` in the clone: "
+                 f"{versions_line}")
+    lines.append(f"- GDS writer, the module run by flow/gds.py (``{GDS_LOGS[0]}`` and ``{GDS_LOGS[1]}``): "
+                 f"{writer}, {'as' if writer_ok else 'NOT as'} tools/README.rst lists it ({listed})")
     lines += ["", "Verdicts", "--------", ""]
-    ok = True
+    ok = versions_ok and writer_ok
     for name, report in reports.items():
         last = report.get("verdict")
         statuses = [check.get("status") for check in report["checks"].values()]

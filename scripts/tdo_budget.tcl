@@ -1,6 +1,6 @@
 # TDO budget (R4-4): clock-to-TDO at the port, one corner a session, on the routed netlist with its SPEF.
-# Run in OpenSTA, from the repository root:
-#   TDO_CORNER=ss TDO_NETLIST=build/pnr/9_final.v TDO_SPEF=build/pnr/9_final.spef sta -no_init -exit scripts/tdo_budget.tcl
+# Run in the timer ($(STA) of tools/commands.mk; make tdo-budget runs every corner), from the repository root:
+#   TDO_CORNER=ss TDO_NETLIST=build/pnr/9_final.v TDO_SPEF=build/pnr/9_final.spef $(STA) -no_init -exit scripts/tdo_budget.tcl
 # The corner's libraries come from the environment tools/tools.mk and flow/backend.mk export
 # (LIBS_SS_LVT LIBS_SS_SLVT, LIBS_TT_*, LIBS_FF_*, MACRO_LIBS); only that corner is loaded, so a fast
 # figure never carries a slow delay. Constraints: flow/sdc/rut.sdc in mode func as sign-off reads it after

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Builds the unit benches tb/unit/rut_<name>_tb.sv in Verilator and runs each over seeds.
+"""Builds the unit benches tb/unit/rut_<name>_tb.sv with the compiled simulator (VERILATOR, from the
+environment or tools/*.mk through tools/toolcmd.py) and runs each over seeds.
 
 Each bench is built as scripts/bench.py builds the top bench (--binary --timing --assert,
 -Wno-fatal -Wno-lint -Wno-style, --timescale 1ns/1ps), from the macro and cell models, the
@@ -11,7 +12,7 @@ a failed build and a timeout fail. Prints one line a bench and seed (a failing r
 shows its first ERROR lines), then a summary; exits non-zero if any run or build failed.
 
 Seeds 1..5 a bench, 1..20 for decpath (about 1 s a run); --seeds 1-3 sets them for all.
---jobs N builds or runs N benches' tasks at a time; each build gets 12 // N Verilator
+--jobs N builds or runs N benches' tasks at a time; each build gets 12 // N simulator build
 threads, at most 4, and each run is one thread, so that the total stays at or under 12.
 
     scripts/unit_bench.py                          # all seven, build/unit
@@ -29,6 +30,8 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tools"))
+from toolcmd import ToolCommandError, command as command_of  # noqa: E402
 BENCHES = ["bank", "decpath", "intake", "links", "mbist", "ring", "victim"]
 CELL_MODELS = ["tb/cells/ICGx1_ASAP7_75t_L.sv"]
 MACRO_MODELS = ["models/rut_fault_pkg.sv", "models/fakeregfile_128x64.sv",
@@ -77,7 +80,11 @@ def build(name, out, threads, timeout):
     binary = folder / "obj" / name
     if binary.exists():
         binary.unlink()  # a failed build must not leave an old binary to run
-    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint",
+    try:
+        simulator = command_of("VERILATOR")
+    except ToolCommandError as error:
+        return False, str(error)
+    command = simulator + ["--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--timescale", "1ns/1ps", "-j", str(threads), "--top-module", top,
                "--Mdir", str(folder / "obj"), "-o", name]
     command += [str(ROOT / item) for item in files] + [str(source)]

@@ -136,3 +136,47 @@ atpg-unit-fail: atpg-unit
 
 # make handoff collects the pattern file and the report (flow/backend.mk's recipe copies them)
 handoff: $(ATPG_DIR)/rut.patterns.txt $(ATPG_DIR)/report.txt
+
+# Attempts at the coverage goal (R7-4, runs/atpg-attempts.rst): each attempt of the manifest from
+# its own engine run's summary.json (and the TAP credit file of a credited attempt), kept in
+# runs/atpg-attempts/. atpg-attempts-run runs the engine once per option set of the attempts named
+# in ATPG_ATTEMPTS (default: all) and rewrites their summaries and credit files; the doc targets
+# have no prerequisites and never start a run.
+ATPG_ATTEMPTS_MANIFEST ?= runs/atpg-attempts/attempts.json
+ATPG_ATTEMPTS ?=
+ATPG_ATTEMPTS_THREADS ?= 4
+ATPG_ATTEMPTS_TABLE = $(PYTHON) scripts/atpg/attempts.py table --manifest $(ATPG_ATTEMPTS_MANIFEST) \
+  $(if $(ATPG_ATTEMPTS),--attempts $(ATPG_ATTEMPTS))
+.PHONY: atpg-attempts-run atpg-attempts-doc atpg-attempts-doc-write atpg-attempts-fail
+
+atpg-attempts-run: $(ATPG_DIR)/rut.model $(ATPG_BIN) $(ATPG_DIR)/tap.txt
+	$(PYTHON) scripts/atpg/attempts.py run --manifest $(ATPG_ATTEMPTS_MANIFEST) $(if $(ATPG_ATTEMPTS),--attempts $(ATPG_ATTEMPTS)) \
+	  --engine $(ATPG_BIN) --model $(ATPG_DIR)/rut.model --model-json $(ATPG_DIR)/model.json --tap $(ATPG_DIR)/tap.txt \
+	  --work $(ATPG_DIR)/attempts --threads $(ATPG_ATTEMPTS_THREADS) --time-limit $(ATPG_TIME_LIMIT)
+
+atpg-attempts-doc:
+	$(ATPG_ATTEMPTS_TABLE) --check runs/atpg-attempts.rst
+
+atpg-attempts-doc-write:
+	$(ATPG_ATTEMPTS_TABLE) --write runs/atpg-attempts.rst
+
+# planted: attempt 2 as the 1.3 record commit assembled it from two runs (class sum), attempt 3's
+# credit applied to another run's summary (base counts), and a block with a typed figure (stale)
+ATPG_ATTEMPTS_FAIL_DIR ?= build/atpg-attempts-fail
+atpg-attempts-fail:
+	@mkdir -p $(ATPG_ATTEMPTS_FAIL_DIR); wrong=0; \
+	for case in "mixed|classes sum to 648,478, the run has 648,472 faults" "credit|base counts .* differ from the run's summary"; do \
+	  name=$${case%%|*}; expect=$${case#*|}; log=$(ATPG_ATTEMPTS_FAIL_DIR)/$$name.log; \
+	  if $(PYTHON) scripts/atpg/attempts.py table --manifest tests/cases/atpg_attempts_$$name/attempts.json \
+	      --rst $(ATPG_ATTEMPTS_FAIL_DIR)/$$name.rst > $$log 2>&1; then echo "atpg-attempts-fail: $$name passed"; wrong=1; \
+	  elif grep -q -e "$$expect" $$log; then echo "atpg-attempts-fail: $$name failed as planted: $$(cat $$log)"; \
+	  else echo "atpg-attempts-fail: $$name failed, but not as planted: $$(cat $$log)"; wrong=1; fi; \
+	done; \
+	log=$(ATPG_ATTEMPTS_FAIL_DIR)/stale.log; \
+	if $(PYTHON) scripts/atpg/attempts.py table --manifest $(ATPG_ATTEMPTS_MANIFEST) --check tests/cases/atpg_attempts_stale.rst > $$log 2>&1; then \
+	  echo "atpg-attempts-fail: the stale block passed"; wrong=1; \
+	elif grep -q "atpg_attempts_stale.rst:[0-9]*: block differs from the runs: '     - 571,784' vs '     - 571,778'" $$log; then \
+	  echo "atpg-attempts-fail: stale failed as planted: $$(cat $$log)"; \
+	else echo "atpg-attempts-fail: stale failed, but not as planted: $$(cat $$log)"; wrong=1; fi; \
+	if [ $$wrong -ne 0 ]; then echo "atpg-attempts-fail: FAIL"; exit 1; fi; \
+	echo "atpg-attempts-fail: PASS, 3 cases failed as planted"

@@ -197,8 +197,8 @@ def main():
     parser.add_argument("--plant-planted-as-nd", action="store_true",
                         help="planted case: run only the --inject fault, listed as ND; it must be the one disagreement")
     parser.add_argument("--jobs", type=int, default=8, help="simulations side by side")
-    parser.add_argument("--verilator", default="verilator")
-    parser.add_argument("--threads", type=int, default=8, help="Verilator build jobs")
+    parser.add_argument("--verilator", required=True, help="bench compiler command ($(VERILATOR), tools/dft_tools.mk)")
+    parser.add_argument("--threads", type=int, default=8, help="bench compiler's build jobs")
     parser.add_argument("--timeout", type=int, default=1800, help="wall-clock limit of one simulation (s)")
     args = parser.parse_args()
 

@@ -1,8 +1,8 @@
 """Shared parts of the ATPG pattern validation (validate.py, crosscheck.py): pattern file header
-check against the netlist and the chain file, bench build (bench_gen.py + Verilator, cached by a
+check against the netlist and the chain file, bench build (bench_gen.py + the bench compiler $(VERILATOR), cached by a
 digest of every input and serialised by a lock), harness runs and the parsing of their output.
 
-Bench: tb/atpg/atpg_bench.cpp, a Verilator C++ harness without --timing (zero-delay, cycle-based);
+Bench: tb/atpg/atpg_bench.cpp, the compiled simulator's C++ harness without --timing (zero-delay, cycle-based);
 the kit cell models from Liberty (scripts/chain_flush/cell_models.tcl), the clock gate model and the
 macro models of models/ are the same as the chain flush's."""
 
@@ -10,6 +10,7 @@ import fcntl
 import hashlib
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -138,16 +139,17 @@ def digest(paths, extra=""):
     return hasher.hexdigest()
 
 
-def build(work, netlist, models, verilator, threads, faults=None, chains=None, cflags="-O1", log=print):
+def build(work, netlist, models, compiler, threads, faults=None, chains=None, cflags="-O1", log=print):
     """Bench binary for the netlist (with the faults file's multiplexers and, with chains, the
-    parallel load), rebuilt only when an input changed. Returns the binary's path."""
+    parallel load), rebuilt only when an input changed; compiler is the bench compiler's command
+    ($(VERILATOR)). Returns the binary's path."""
     os.makedirs(work, exist_ok=True)
     inputs = [netlist, HARNESS, BENCH_GEN, os.path.join(ROOT, "scripts", "chain_flush", "chain_flush.py")] + list(models)
     if faults:
         inputs.append(faults)
     if chains:
         inputs.append(chains)
-    stamp_text = digest(inputs, extra=f"{verilator} {cflags}")
+    stamp_text = digest(inputs, extra=f"{compiler} {cflags}")
     stamp = os.path.join(work, "bench.sha256")
     binary = os.path.join(work, "obj", "atpg_bench")
     with open(os.path.join(work, ".lock"), "w") as lock:
@@ -171,7 +173,7 @@ def build(work, netlist, models, verilator, threads, faults=None, chains=None, c
             top = bench_gen.MODULE.search(handle.read(4096)).group(1)
         # -O1: at -O2 the C++ build of the full netlist takes several times longer for a few percent
         # of run time; --x-initial unique with rand-reset 2 in the harness: X sources start random by seed
-        command = [verilator, "--cc", "--exe", "--build", "-j", str(threads), "--prefix", "Vdut", "--top-module", top,
+        command = shlex.split(compiler) + ["--cc", "--exe", "--build", "-j", str(threads), "--prefix", "Vdut", "--top-module", top,
                    "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-MULTIDRIVEN", "-Wno-LATCH", "-Wno-COMBDLY", "--timescale", "1ns/1ps",
                    "-CFLAGS", f"{cflags} -I{os.path.abspath(work)}", "--Mdir", os.path.join(work, "obj"), "-o", "atpg_bench"]
@@ -181,7 +183,7 @@ def build(work, netlist, models, verilator, threads, faults=None, chains=None, c
         if result.returncode != 0 or not os.path.exists(binary):
             with open(os.path.join(work, "build.log")) as handle:
                 tail = handle.read().splitlines()[-15:]
-            raise BenchError("Verilator build failed:\n  " + "\n  ".join(tail))
+            raise BenchError("bench compiler failed:\n  " + "\n  ".join(tail))
         with open(stamp, "w") as handle:
             handle.write(stamp_text + "\n")
         log(f"validate: bench built in {work} in {time.time() - started:.0f} s")

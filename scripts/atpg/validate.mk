@@ -19,7 +19,8 @@
 # (each build locked, so targets sharing one wait for it), which gains little: two builds at once
 # take twice as long each.
 
-.PHONY: atpg-validate atpg-validate-fail atpg-crosscheck atpg-crosscheck-fail atpg-small-validate atpg-small-hand
+.PHONY: atpg-validate atpg-validate-fail atpg-crosscheck atpg-crosscheck-fail atpg-small-validate atpg-small-hand \
+  atpg-validate-total-fail
 
 ATPG_DIR ?= build/atpg
 ATPG_NETLIST ?= $(PNR_DIR)/$(FINAL_STAGE).v
@@ -32,7 +33,7 @@ ATPG_FAULTS ?= $(ATPG_DIR)/run/faults.txt
 ATPG_VALIDATE_SELECT ?= all
 ATPG_VALIDATE_SEED ?= 1
 ATPG_CROSSCHECK_SEED ?= 1
-# single-thread simulations side by side, and Verilator build jobs (8: the release budget's threads)
+# single-thread simulations side by side, and the bench compiler's build jobs (8: the release budget's threads)
 ATPG_VALIDATE_JOBS ?= 8
 ATPG_VALIDATE_DIR = $(ATPG_DIR)/validate
 ATPG_FAULT_BENCH = $(ATPG_DIR)/faultbench
@@ -57,7 +58,18 @@ atpg-validate: $(ATPG_VALIDATE_INPUTS)
 	@mkdir -p $(ATPG_VALIDATE_DIR)
 	$(ATPG_VALIDATE) --select $(ATPG_VALIDATE_SELECT) --work $(ATPG_VALIDATE_DIR)/pass > $(ATPG_VALIDATE_DIR)/pass.log 2>&1; \
 	  rc=$$?; cat $(ATPG_VALIDATE_DIR)/pass.log; [ $$rc -eq 0 ] && grep -q "^BENCH PASS" $(ATPG_VALIDATE_DIR)/pass.log
-	@echo "atpg-validate: PASS, $$(grep -m1 -i 'bits compared' $(ATPG_VALIDATE_DIR)/pass.log)"
+	@$(PYTHON) scripts/atpg/validate_total.py $(ATPG_VALIDATE_DIR)/pass.log
+
+# the total line over all parts (scripts/atpg/validate_total.py, R7-5): a main-run log of the release
+# 1.3 layout passes with its 8 parts; the same log without one part's line must fail on the count
+atpg-validate-total-fail:
+	$(PYTHON) scripts/atpg/validate_total.py tests/cases/atpg_validate_parts.log \
+	  | grep -F "total over 8 parts: 1518 of 1518 patterns (first 0, last 1517), 20529797 bits compared, 0 mismatches"
+	@if $(PYTHON) scripts/atpg/validate_total.py tests/cases/atpg_validate_parts_missing.log > build/atpg-validate-total-fail.log 2>&1; then \
+	  cat build/atpg-validate-total-fail.log; echo "atpg-validate-total-fail: a log without one part passed"; exit 1; fi
+	@grep -q "7 part lines, the total line names 8 parts" build/atpg-validate-total-fail.log \
+	  || { cat build/atpg-validate-total-fail.log; echo "atpg-validate-total-fail: failed, but not on the missing part"; exit 1; }
+	@echo "atpg-validate-total-fail: PASS, the 8-part log totals 1518 patterns, the log without a part fails on the count"
 
 # planted: one flipped expected bit (tests/cases/atpg_validate_flip.txt) and one injected DT
 # fault (tests/cases/atpg_validate_fault.txt); each run must fail, and fail on the planted item

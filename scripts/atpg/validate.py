@@ -2,7 +2,7 @@
 """ATPG pattern validation in gate-level simulation (doc/atpg_validation.rst).
 
 Checks the pattern file's header against the netlist, the chain file and the test protocol, builds
-the bench (scripts/atpg/bench_gen.py, tb/atpg/atpg_bench.cpp, Verilator without --timing) and
+the bench (scripts/atpg/bench_gen.py, tb/atpg/atpg_bench.cpp, compiled by $(VERILATOR) without --timing) and
 applies the selected patterns to the netlist, comparing every non-X measured output and unloaded
 scan bit. Ends with BENCH PASS or BENCH FAIL; exit 0 only on a pass.
 
@@ -106,8 +106,8 @@ def main():
     parser.add_argument("--select", default="all", help="patterns to run: all, or numbers and ranges (first, last)")
     parser.add_argument("--min-patterns", type=int, default=64, help="least patterns in the run (all if the file has fewer)")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random start of the X sources")
-    parser.add_argument("--verilator", default="verilator")
-    parser.add_argument("--threads", type=int, default=8, help="Verilator build jobs")
+    parser.add_argument("--verilator", required=True, help="bench compiler command ($(VERILATOR), tools/dft_tools.mk)")
+    parser.add_argument("--threads", type=int, default=8, help="bench compiler's build jobs")
     parser.add_argument("--workers", type=int, default=8, help="simulations side by side for the main run")
     parser.add_argument("--timeout", type=int, default=1800, help="wall-clock limit of one simulation (s)")
     parser.add_argument("--flip", help="planted case: flip one unload bit")

@@ -1,15 +1,16 @@
-# Cell models for the netlist simulations: the kit's SS Liberty read by Yosys, and the clock
-# gate, whose statetable Yosys skips, written by hand as a low-transparent latch and an AND.
+# Cell models for the netlist simulations: the kit's SS Liberty read by the synthesis shell ($(YOSYS) -c,
+# scripts/dft.mk), and the clock gate, whose statetable it skips, written by hand as a low-transparent
+# latch and an AND.
 
 yosys -import
 
-# -ignore_miss_func: the clock gates' statetable has no function Yosys reads; they are skipped
+# -ignore_miss_func: the clock gates' statetable has no function the shell reads; they are skipped
 # and modelled below instead of stopping the read
 foreach lib [concat $::env(LIBS_SS_LVT) $::env(LIBS_SS_SLVT)] {
   read_liberty -ignore_miss_func $lib
 }
 
-# -noattr: Yosys attributes are noise to the simulators
+# -noattr: the shell's attributes are noise to the simulators
 write_verilog -noattr $::env(DFT_CELL_MODELS)
 
 set model [open $::env(DFT_ICG_MODEL) w]

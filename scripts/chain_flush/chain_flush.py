@@ -566,14 +566,14 @@ def write_bench_parameters(path, chain_file, lengths, inversions, chain_count, s
 def simulate(args, netlist_path, parameter_dir):
     sources = [args.bench, netlist_path] + args.models
     log_path = os.path.join(args.work, "simulation.log")
-    if args.simulator == "icarus":
+    if args.simulator == "IVERILOG":
         image = os.path.join(args.work, "chain_flush.vvp")
         commands = [[args.iverilog, "-g2012", "-o", image, "-I", parameter_dir, "-s", "chain_flush_tb"] + sources,
                     [args.vvp, "-n", image, f"+seed={args.seed}"]]
     else:
         # The run takes under a second: an unoptimised C++ build saves a minute. The kit cell
         # models and the macro models carry no timescale.
-        build = os.path.join(args.work, "verilator")
+        build = os.path.join(args.work, "compiled")
         commands = [[args.verilator, "--binary", "--timing", "-j", str(args.threads), "--build-jobs", str(args.threads),
                      "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-LATCH", "-Wno-COMBDLY",
                      "--timescale", "1ns/1ps", "-CFLAGS", "-O0", "--Mdir", build, "-I" + parameter_dir,
@@ -619,13 +619,17 @@ def main():
     parser.add_argument("--edit", help="deliberate netlist faults, for the failing run")
     parser.add_argument("--chain-count", type=int, default=16)
     parser.add_argument("--spread", type=float, default=2.0, help="percent between the shortest and longest chain")
-    parser.add_argument("--simulator", choices=("icarus", "verilator"), default="verilator")
-    parser.add_argument("--iverilog", default="iverilog")
-    parser.add_argument("--vvp", default="vvp")
-    parser.add_argument("--verilator", default="verilator")
+    # the simulator by its make variable (tools/dft_tools.mk), whose command the next options carry
+    parser.add_argument("--simulator", choices=("IVERILOG", "VERILATOR"), default="VERILATOR")
+    parser.add_argument("--iverilog", help="event simulator's compiler ($(IVERILOG)); needed with --simulator IVERILOG")
+    parser.add_argument("--vvp", help="its runtime ($(VVP)); needed with --simulator IVERILOG")
+    parser.add_argument("--verilator", help="compiled simulator ($(VERILATOR)); needed with --simulator VERILATOR")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
+    needed = {"IVERILOG": (args.iverilog, args.vvp), "VERILATOR": (args.verilator,)}[args.simulator]
+    if not all(needed):
+        parser.error(f"--simulator {args.simulator} needs the command options of its make variables")
 
     os.makedirs(args.work, exist_ok=True)
     started = time.time()

@@ -22,8 +22,8 @@ ATPG gives 94.36% stuck-at test coverage on the routed scan netlist with
 
 ![layout](runs/layout.png)
 
-Routed layout of release 1.3 (layout of commit aff4a54, the release run of
-3a61099; M8/M9 supply mesh hidden); the keep-out is the die's north-east
+Routed layout of release 1.3 (layout of commit aff4a54, the layout of the
+release run below; M8/M9 supply mesh hidden); the keep-out is the die's north-east
 corner, the link macro lies along the south edge, the pins sit in their
 fixed groups of flow/pin_map.toml. Placement (unchanged since release 1.2) with
 the 47 spare-cell clusters highlighted: [runs/placement.png](runs/placement.png).
@@ -47,8 +47,11 @@ since 1.2 and why:
   PT 1,107, UD 37,100 (32,335 proven redundant), AU 33,286, ND 87: test
   coverage 94.36%, fault coverage 88.96%, with 5,114 TAP faults credited by a
   fault-simulated TCK sequence. The 95% goal is missed after three attempts
-  (random and PODEM, 91.46%; aborts decided by SAT and the relaxed UD/AU
-  split, 93.53%; the TAP's TCK sequence, 94.36%): AU in the macros' shadow,
+  on the release 1.3 netlist, each from its own run (random and PODEM,
+  91.70%; aborts decided by SAT and the relaxed UD/AU split, 93.52%, of
+  which +0.01 point from DT and +1.81 from faults proven UD; the TAP's TCK
+  sequence, 94.36%; runs/atpg-attempts.rst lists the 12 units under 95%):
+  AU in the macros' shadow,
   24,954 faults (3.85% of all), limits it; without them test coverage would
   be 98.4%. That count is the case for a macro bypass. The pattern file
   `rut.patterns.txt` (documented text format, protocol in its header and in
@@ -58,7 +61,8 @@ since 1.2 and why:
   through the 16 chains of the routed netlist and compares every unload bit
   that is not X; it fails on a flipped expected bit and on an injected DT
   fault; a seeded cross-check injects sampled DT, ND/AU and UD faults into it
-  (doc/atpg_validation.rst). All 1,518 patterns pass (0 mismatches); sample seed 1: 224 of 224 DT detected, 0 of 100 ND/AU and 0 of 100 UD.
+  (doc/atpg_validation.rst). The release run's validation total over all
+  parts and the cross-check's samples are in its figures below.
 - Timing models (R6-1, R6-2): no model reads more slack than flat timing of
   the routed netlist: model slack <= flat + 1 ps for every port, check, mode
   and corner (worst +0.29 ps), the comparison one-sided with its pessimism
@@ -79,23 +83,57 @@ since 1.2 and why:
   1.2's routed estimate had no endpoint below 5 ps, so the pass sized for
   area and the `cap_q` to `band_q` path (a broadcast register between the two
   band-logic clusters; placement was not the cause) signed off at +93.4 ps.
-  Setup at SS is +181.5 ps (worst path now `u_victim` lane 0, logic depth); hold at FF +10.3 ps, 0.7 ps below 1.2's, on a direct scan connection that read 10.4 ps before repair, just above the finish stage's 10 ps target. The input-path statement of doc/integration.rst is
+  The release run's worst setup and hold slacks are in its figures below;
+  the worst setup path is now `u_victim` lane 0 (logic depth), the worst
+  hold path at FF a direct scan connection that read 10.4 ps before repair,
+  just above the finish stage's 10 ps target. The input-path statement of doc/integration.rst is
   corrected to the decode logic the layout has; the clock entry stays (the
   best legal site saves 3.5 ps of about 300 ps insertion)
   ([runs/setup-and-clock-entry.rst](runs/setup-and-clock-entry.rst)).
 
-The release run from a clean clone of 3a61099 (empty HOME, no build/) is
-recorded in [runs/release-1.3.rst](runs/release-1.3.rst), written whole by
-`scripts/release_record.py` from the exit statuses `scripts/release_run.sh`
-captured, one step after the other: `make signoff SIGNOFF_ARGS=--record`
-(SIGNOFF PASS, 30 checks, with the chain flush, polarity cross-check,
-checks-final, the link macro's listed miss and the model comparison), `signoff
-run --release` (SIGNOFF PASS, 31 checks, faults 18 of 18), `make handoff` (gds-compare PASS, ATPG and
+The release run from a clean clone (empty HOME, no build/) is recorded in
+the release record, written whole by `scripts/release_record.py` from the
+exit statuses `scripts/release_run.sh` captured, one step after the other:
+`make signoff SIGNOFF_ARGS=--record` (with the chain flush, polarity
+cross-check, checks-final, the link macro's listed miss and the model
+comparison), `signoff run --release`, `make handoff` (GDS compare, ATPG and
 pattern file) and the ATPG step (validation, planted runs, cross-check, the
-model comparison's planted cases and the checks of the generated sections),
-each exit 0; its manifest equals the committed handoff/MANIFEST.sha256, GDS and
-pattern file included. The commits after 3a61099 change only records (`make
-release-record-check`).
+model comparison's planted cases and the checks of the generated sections).
+Its figures, written from the sealed record by `scripts/readme_figures.py`
+(the only part of this file a commit after the run may change; `make
+release-record-check`):
+
+<!-- begin generated release-figures: scripts/readme_figures.py -->
+
+Release 1.3 run, from its record [runs/release-1.3.rst](runs/release-1.3.rst) (record digest `e8a2989466d53188...`), written by `scripts/readme_figures.py`; do not edit (`make readme-figures-check`). Clean clone of commit 3a61099, steps one after the other: signoff 100.0 min, exit 0; release 65.4 min, exit 0; handoff 12.7 min, exit 0; atpg 11.8 min, exit 0; 190.0 min in all.
+
+| figure | value |
+|---|---|
+| `make signoff` | SIGNOFF PASS, 30 checks passed; not applicable: frozen, antenna, levels, record; failed: none |
+| `signoff run signoff/rut.toml --release` | SIGNOFF PASS, 31 checks passed; not applicable: frozen, antenna, levels; failed: none |
+| worst setup slack, all modes and corners (`setup_slack_ns`) | +181.5 ps |
+| worst hold slack, all modes and corners (`hold_slack_ns`) | +10.3 ps |
+| placed cells (`placed_cells`) | 74111 |
+| synthesized cells (`synth_cells`) | 63522 |
+| die area (`die_area_um2`) | 31627.49 um2 |
+| utilisation over the core (sign-off's figure) (`utilisation_pct`) | 55.91 % |
+| burst power at TT as sign-off counts it (`power_mw`) | 65.70 mW |
+| of it, macros (`macro_power_mw`) | 49.86 mW |
+| worst static drop (`ir_drop_pct`) | 1.48 % |
+| decrements a kcycle, distinct banks (`bench_distinct_dec_per_kcycle`) | 4000 |
+| decrements a kcycle, random, victims back to back (`bench_random_dec_per_kcycle`) | 3942 |
+| BIST cycles (`bench_mbist_cycles`) | 24579 |
+| line coverage (`lines_percent`) | 99.42 % |
+| branch coverage (`branches_percent`) | 97.24 % |
+| mutants caught (`mutants_percent`) | 86.67 % |
+| control mutants caught (`control_mutants_percent`) | 95 % |
+| stuck-at test coverage, DT / (all - UD) | 94.36% (DT 576,892, PT 1,107, UD 37,100, AU 33,286, ND 87 of 648,472 faults; fault coverage 88.96%) |
+| gate-level validation, all parts | 1,518 of 1,518 patterns (first 0, last 1517) in 8 parts: 20,529,797 bits compared, 0 mismatches, 0 failing patterns (from validate.py's total line of the main run; this record's 'atpg-validate' line gives the first of the 8 parts alone) |
+| planted validation runs | PASS, the bench failed on the flipped bit and on the injected DT fault, each where planted |
+| fault-sample cross-check, seed 1 | DT 224 of 224 detected; ND/AU 0 of 100; UD 0 of 100 |
+| hand-off manifest equal to handoff/MANIFEST.sha256 | yes |
+
+<!-- end generated release-figures -->
 
 Release 1.2 (layout of 58a8d19) answered the review of the 1.1 hand-off for
 chip integration (R5-1 to R5-6: pin map, timing models per mode and corner,
@@ -202,8 +240,16 @@ document table and the floorplan's refusal of a wrong map, the link-memory
 section generator, the release record), the ATPG engine's unit models and its
 six planted builds (`atpg-engine-test`, `atpg-engine-test-fail`), the front
 end's unit case end to end with its planted failures (`atpg-unit`,
-`atpg-unit-fail`), and the small netlist through model, engine, pattern file,
-gate-level bench, planted runs and cross-check (`atpg-small-validate`).
+`atpg-unit-fail`), the small netlist through model, engine, pattern file,
+gate-level bench, planted runs and cross-check (`atpg-small-validate`), and the
+checks of review R7: the attempts record against its runs' summaries with its
+planted cases (`atpg-attempts-doc`, `atpg-attempts-fail`), the validation's
+total over all parts (`atpg-validate-total-fail`), README's release figures
+against the sealed record (`readme-figures-check`, `readme-figures-fail`), no
+tool name in a script outside tools/ (`tool-names-check`,
+`tool-names-check-fail`), the tools at the versions of tools/README.rst
+(`tool-versions`, `tool-versions-fail`) and the views' generator line
+(`view-header-test`).
 
 `make signoff` rebuilds the layout to GDS and views and runs the whole
 sign-off, the chain flush with its polarity cross-check, `make checks-final`,
@@ -220,9 +266,12 @@ with the checks of the generated sections committed before it (`atpg-doc`,
 other; `scripts/release_record.py` writes its record. After a run, the
 records generated from its reports are checked with `make
 signoff-excerpt-check` and `make integration-figures-doc` (planted cases
-`signoff-excerpt-fail`, `integration-figures-doc-fail`), and `make
-release-record-check` shows the record as generated and the later commits as
-records only.
+`signoff-excerpt-fail`, `integration-figures-doc-fail`), README's release
+figures are written from the sealed record (`make readme-figures
+RELEASE_RECORD=runs/release-N.rst`), and `make release-record-check` shows the
+record as generated, README's block equal to it and the later commits as
+records only: the record, runs/signoff.csv, runs/signoff-excerpt.rst and the
+bodies of generated blocks, nothing else (R7-5).
 
 ## Tools
 
@@ -257,7 +306,8 @@ and weaknesses and limits:
   nodes); the validation bench is zero-delay, one X seed a run, and runs the
   ND/AU/UD samples serially on 8 patterns each (the parallel load covers the
   set).
-- Hold at FF is +10.3 ps after the SDC's 10 ps uncertainty (1.2: +11.0 ps;
+- Hold at FF is the smallest margin (worst hold slack of the release
+  figures, after the SDC's 10 ps uncertainty; 1.2: +11.0 ps;
   the path, a direct scan connection that read 10.4 ps before repair, just
   above the finish stage's 10 ps target, got no buffer); flat timing of a chip
   can read hold inside a block a few ps worse than the block alone.
