@@ -546,53 +546,53 @@ if {[info exists ::RUT_BOUNDARY_CORNER]} {
   error "rut boundary SDC: set RUT_BOUNDARY_CORNER to ss, tt or ff, the corner of the model read"
 }
 if {$rut_boundary_corner eq "ss"} {
-  # clk: mean 287.539 ps over the registers; reference u_victim.u_fetch.candidate_count_q[267]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 264.735 [get_clocks {clk_reg}]
-  set_clock_latency -source -rise -late 310.341 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -early 274.986 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -late 320.485 [get_clocks {clk_reg}]
-  # ring_clk: mean 296.889 ps over the registers; reference u_ring.req_addr_q[0]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 277.860 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -rise -late 314.914 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -early 321.639 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -late 362.771 [get_clocks {ring_clk_reg}]
-  # tck: mean 178.171 ps over the registers; reference u_tap.u_done_sync.sync_q$_DFF_P_/CLK
-  set_clock_latency -source -rise -early 165.535 [get_clocks {tck_reg}]
-  set_clock_latency -source -rise -late 190.782 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -early 176.852 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -late 202.832 [get_clocks {tck_reg}]
+  # clk: mean 279.547 ps over the registers; reference g_bank[3].u_bank.ev_fifo_q[6][6]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 258.789 [get_clocks {clk_reg}]
+  set_clock_latency -source -rise -late 300.306 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -early 270.144 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -late 311.948 [get_clocks {clk_reg}]
+  # ring_clk: mean 291.626 ps over the registers; reference u_ring.ret_data_q[0]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 272.771 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -rise -late 309.424 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -early 317.043 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -late 357.826 [get_clocks {ring_clk_reg}]
+  # tck: mean 163.595 ps over the registers; reference u_tap.dr_q[131]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 151.466 [get_clocks {tck_reg}]
+  set_clock_latency -source -rise -late 175.690 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -early 162.672 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -late 187.939 [get_clocks {tck_reg}]
 } elseif {$rut_boundary_corner eq "tt"} {
-  # clk: mean 212.687 ps over the registers; reference u_xbar.enq_epoch_q[63]$_SDFF_PP0_/CLK
-  set_clock_latency -source -rise -early 197.198 [get_clocks {clk_reg}]
-  set_clock_latency -source -rise -late 228.176 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -early 203.083 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -late 234.644 [get_clocks {clk_reg}]
-  # ring_clk: mean 219.225 ps over the registers; reference u_ring.u_sync_ack.meta_q$_SDFF_PP0_/CLK
-  set_clock_latency -source -rise -early 205.728 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -rise -late 232.686 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -early 221.651 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -late 250.053 [get_clocks {ring_clk_reg}]
-  # tck: mean 136.152 ps over the registers; reference u_tap.dr_q[11]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 126.824 [get_clocks {tck_reg}]
-  set_clock_latency -source -rise -late 145.502 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -early 134.141 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -late 153.668 [get_clocks {tck_reg}]
+  # clk: mean 208.612 ps over the registers; reference u_links.stage_q[2]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 193.545 [get_clocks {clk_reg}]
+  set_clock_latency -source -rise -late 223.679 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -early 200.529 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -late 231.382 [get_clocks {clk_reg}]
+  # ring_clk: mean 215.713 ps over the registers; reference u_rst_sync_ring.sync_q$_DFF_PN0_/CLK
+  set_clock_latency -source -rise -early 202.352 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -rise -late 229.064 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -early 218.490 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -late 246.698 [get_clocks {ring_clk_reg}]
+  # tck: mean 126.560 ps over the registers; reference u_tap.dr_q[52]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 117.327 [get_clocks {tck_reg}]
+  set_clock_latency -source -rise -late 135.790 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -early 124.465 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -late 143.875 [get_clocks {tck_reg}]
 } elseif {$rut_boundary_corner eq "ff"} {
-  # clk: mean 169.844 ps over the registers; reference g_bank[5].u_bank.band_dist_q[2][0]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 157.794 [get_clocks {clk_reg}]
-  set_clock_latency -source -rise -late 181.891 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -early 162.838 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -late 187.864 [get_clocks {clk_reg}]
-  # ring_clk: mean 173.218 ps over the registers; reference u_ring.req_wdata_q[9]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 162.791 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -rise -late 183.681 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -early 168.195 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -late 189.808 [get_clocks {ring_clk_reg}]
-  # tck: mean 111.899 ps over the registers; reference u_tap.dr_q[11]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 104.441 [get_clocks {tck_reg}]
-  set_clock_latency -source -rise -late 119.360 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -early 109.594 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -late 125.404 [get_clocks {tck_reg}]
+  # clk: mean 168.206 ps over the registers; reference g_bank[4].u_bank.ev_fifo_q[1][0]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 156.200 [get_clocks {clk_reg}]
+  set_clock_latency -source -rise -late 180.212 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -early 161.604 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -late 186.725 [get_clocks {clk_reg}]
+  # ring_clk: mean 170.716 ps over the registers; reference u_ring.ret_data_q[5]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 160.406 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -rise -late 181.020 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -early 165.785 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -late 187.115 [get_clocks {ring_clk_reg}]
+  # tck: mean 105.161 ps over the registers; reference u_tap.dr_q[168]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 97.657 [get_clocks {tck_reg}]
+  set_clock_latency -source -rise -late 112.686 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -early 102.676 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -late 118.738 [get_clocks {tck_reg}]
 } else {
   error "rut boundary SDC: RUT_BOUNDARY_CORNER is '$rut_boundary_corner', not ss, tt or ff"
 }
