@@ -25,6 +25,7 @@ PNR_COMMON := $(call hashed,flow/common.tcl tools/tools.mk) $(LINK_LEF)
 # back half of the layout, own checks, bench seeds, scan and X checks
 include scripts/checks.mk
 include tb/bench.mk
+include tb/wrapper.mk
 include tb/units.mk
 include flow/backend.mk
 include flow/gds_check.mk
@@ -32,6 +33,7 @@ include scripts/dft.mk
 include scripts/spares.mk
 include scripts/macro.mk
 include scripts/testdoc.mk
+include scripts/wrapper.mk
 include scripts/pinmap.mk
 include scripts/release.mk
 include scripts/records.mk
@@ -39,6 +41,7 @@ include tools/atpg/atpg.mk
 include scripts/atpg/atpg.mk
 include scripts/atpg/validate.mk
 include scripts/atpg/bistset.mk
+include scripts/atpg/tapset.mk
 
 # derived abstract of the link macro
 $(LINK_LEF): $(call hashed,flow/derive_views.py)
@@ -81,10 +84,11 @@ signoff: $(PNR_DIR)/rut.gds $(HANDOFF_VIEWS)
 	  exit $$status
 
 # CI: the checks of every landing, each step's log in build/ci
-CI_STEPS ?= model-test bench-seeds unit-benches bench-collision signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early \
+CI_STEPS ?= model-test bench-seeds unit-benches bench-collision wrapper-bench wrapper-bench-fail signoff-function xcheck xcheck-fail scan_stitch report checks check-fail equiv early \
+  equiv-release equiv-release-fail loop-check loop-check-test wrapper-cost wrapper-cost-fail \
   spares-check-fail link-macro-check-fail abstract-check-fail test-doc test-doc-fail chain-polarity-fail scan-scope-test \
   boundary-check boundary-check-fail pin-map-doc pin-map-check-fail pin-map-floorplan-fail link-macro-doc-case \
-  release-record-fail atpg-engine-test atpg-engine-test-fail atpg-unit atpg-unit-fail atpg-small-validate \
+  release-record-fail atpg-engine-test atpg-engine-test-fail atpg-unit atpg-unit-fail atpg-small-validate atpg-tap-small \
   atpg-bist atpg-bist-gen-fail \
   atpg-attempts-doc atpg-attempts-fail atpg-validate-total-fail readme-figures-check readme-figures-fail \
   tool-names-check tool-names-check-fail tool-versions tool-versions-fail view-header-test

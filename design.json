@@ -80,13 +80,13 @@
    "+test=floor",
    "+test=mbist",
    "+test=mbist_fault",
-   "+test=order",
+   "+test=order+ecc",
    "+test=lists",
    "+test=victim",
-   "+test=ecc",
    "+test=ring",
    "+test=reset",
-   "+test=random +seed=7"
+   "+test=random +seed=7",
+   "+test=wrapper"
   ]
  },
  "spec": "doc/interface.rst",

@@ -3,8 +3,8 @@ ATPG interfaces
 
 Files between the three parts of the project's stuck-at ATPG: the front end
 (``scripts/atpg/netlist_model.py``, ``patterns.py``, ``report.py``, ``tap_sim.py``),
-the engine (``tools/atpg``, ``rut_atpg``) and the validation bench
-(``scripts/atpg/validate.py``, ``crosscheck.py``, ``tb/atpg``). The test protocol
+the engine (``tools/atpg``, ``rut_atpg``) and the validation benches
+(``scripts/atpg/validate.py``, ``crosscheck.py``, ``tap_validate.py``, ``tb/atpg``). The test protocol
 and the coverage figures are in "Reclaim-unit tracker: test" (``test.rst``),
 "Patterns and coverage"; the bench in ``atpg_validation.rst``.
 
@@ -131,6 +131,18 @@ a file that would need one. ``rst_n`` changes at ``clk`` falling edges. At time 
 every level and the first ``rst_n`` run apply, ``clk`` and ``tck`` are low and
 ``trst_n``, ``tms``, ``tdi`` hold their ``before_tck`` values until the ``tck``
 stream starts.
+TAP pattern file (front end to tester and bench)
+------------------------------------------------
+
+``rut.tap_patterns.txt`` (review item R7-1), written by ``scripts/atpg/tap_sim.py write``
+(``make atpg-tap``, into ``build/atpg/tap/``): the TAP pattern set of ``test.rst``, "TAP
+pattern set", one line per ``tck`` cycle with the expected ``tdo``. Every expected value comes
+from the fault-free three-valued simulation of the ATPG model of the netlist; none is typed. The
+header comment names the netlist and the model with their SHA-256 digests and states the protocol;
+the credit (``tap_sim.py credit``) and the bench (``tap_validate.py``) refuse a file whose netlist
+digest is not that of the netlist they are given, and the credit also one of another model.
+
+Protocol:
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +195,67 @@ signature from the algorithm of ``interface.rst``, computed from that page's
 table). The file names no netlist; the replay bench (``tb/atpg/bist_bench.cpp``,
 ``test.rst``, "Memory BIST pattern set") applies it to the netlist it is given
 after the stuck-at file of that netlist.
+   * - item
+     - value
+     - reason
+   * - ``tck`` period
+     - 40 ns (25 MHz, ``interface.rst``, "Clocks and resets")
+     - the TAP's clock
+   * - in each cycle
+     - ``tms``, ``tdi``, ``trst_n`` change at 0 ns with ``tck`` low; ``tck``
+       rises at 10 ns, falls at 30 ns; ``tdo`` strobed at 38 ns
+     - the TAP samples ``tms`` and ``tdi`` on the rising edge and changes
+       ``tdo`` on the falling edge; the strobe reads what that falling edge
+       launched
+   * - ``tck`` = 0 in a line
+     - no pulse in that cycle (inputs applied, ``tdo`` strobed)
+     - ``trst_n`` alone acting, without an edge (the clear of the ``tdo`` flop
+       and the preset of the state register)
+   * - every other input port
+     - held at its ``hold`` level for the whole set: ``rst_n`` = 0,
+       ``ring_rst_n`` = 0, ``test_mode`` = 0, ``scan_en`` = 0, ``ring_clk`` = 0,
+       data and scan inputs 0
+     - core and ring in reset, functional mode: the BIST status the TAP reads
+       is the reset one
+   * - ``clk``
+     - ``setup clk N`` pulses (10 ns period) before cycle 0, with ``trst_n`` =
+       0 and ``tck`` = 0; then 0
+     - the core's synchronous resets act (BIST running and done 0); with
+       ``clk`` stopped, writing ``MBIST_CTRL`` = 1 starts no BIST
+   * - X in the ``tdo`` column
+     - do not compare
+     - the simulation leaves ``tdo`` unknown there (a register not yet set by
+       the sequence, or core state the setup does not reset); the present set
+       has none
+   * - outputs other than ``tdo``
+     - not strobed
+     - the set tests the TAP
+
+Records, one a line, ``#`` comments:
+
+.. code-block:: text
+
+   format rut-tap 1
+   tck_period_ns 40
+   timing_ns 0 10 30 38                   inputs, rising edge, falling edge, strobe
+   hold <input port bit> <0|1>            one per input but tck, tms, tdi, trst_n
+   setup clk <N>                          clk pulses before cycle 0
+   step <first cycle> <cycles> <name> <what it checks ...>   contiguous, covering every cycle
+   cycles <count>
+   strobes <count of cycles expecting 0 or 1>
+   cycle <k> <tck 0|1> <tms> <tdi> <trst_n> <expected tdo 0|1|X>   k = 0, 1, ... in order
+   end
+
+A reader fails on an unknown or malformed record, cycles out of order, counts that differ from the
+cycle lines, steps that do not tile the cycles, a missing ``setup`` or ``end``, and (bench) an
+input port of the netlist with no ``hold`` level or a ``hold`` on a port the netlist lacks.
+
+TAP credit file (``tap_sim.py credit`` to ``report.py``)
+---------------------------------------------------------
+
+``$(ATPG_DIR)/tap.txt``: header comments name the TAP pattern file and the model with their
+digests and give the cycle, strobe, flop, register, node and fault counts; then one line per
+simulated fault, ``<sid> <v> <first detecting cycle>`` or ``<sid> <v> -`` (not detected).
+``report.py --tap`` counts the detected faults that the engine classed AU, ND or PT as DT
+(subclass ``tap``), fails on a detected fault the engine classed UD, on a model digest that is not
+its ``--model``'s, and on any unparsed line.

@@ -221,6 +221,107 @@ on ``test_mode`` (constrained faults); a ``TIELO`` and a ``TIEHI`` (tied faults)
 The chain flush's trace accepts it (2 chains of 4, one lockup latch, no inverting
 chain).
 
+TAP pattern set
+---------------
+
+The TAP pattern file (``rut.tap_patterns.txt``; format in ``atpg_interface.rst``, "TAP pattern
+file"; sequence and credit in ``test.rst``, "TAP pattern set") is replayed on the routed netlist
+by a bench of its own, and its fault credit is cross-checked on seeded samples injected into the
+same netlist (review item R7-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - function
+   * - ``tb/atpg/tap_bench.cpp``
+     - Verilator C++ harness, no ``--timing``, on the same build as above
+       (``bench_gen.py`` port tables, the kit's cells from Liberty, ``models/``):
+       reads the TAP file; power-up with every input at 1, then at its hold
+       level (so that each modelled asynchronous clear sees its edge); the
+       file's ``clk`` setup pulses; per line ``tms``, ``tdi``, ``trst_n`` with
+       ``tck`` low, then ``tck`` high and low unless the line has ``tck`` = 0,
+       then ``tdo`` against every expected 0 or 1. Fails on zero strobes
+       compared, on any strobe left uncompared, on an input of the netlist
+       without a hold level and on the watchdog; ``BENCH PASS`` / ``BENCH
+       FAIL``. With ``--jobs`` one full replay per fault selection, with the
+       result at a watched cycle
+   * - ``scripts/atpg/tap_validate.py``
+     - ``validate``: header check (the file must name this netlist's digest),
+       build, one replay per seed of ``TAP_SEEDS`` (X sources start random by
+       seed), the planted runs; ``crosscheck``: the samples below
+   * - ``scripts/atpg/tapset.mk``
+     - the targets below
+
+Cross-check (``make atpg-tap-crosscheck``): with ``TAP_SAMPLE_SEED``, ``TAP_DT_SAMPLE`` faults
+(default 100) drawn from those the credit counts (detected by ``tap_sim.py credit`` and classed AU,
+ND or PT by the engine) and ``TAP_UNDETECTED_SAMPLE`` (default 100) TAP-unit faults it leaves
+undetected, each injected alone (``atpg_fsel``) and replayed over the whole file under each seed
+of ``TAP_CROSSCHECK_SEEDS`` (default 1 and 2). A credited fault must show a mismatch under every
+seed, and at the credit's first detecting cycle when the credit comes from one three-valued
+run (a clock-pin fault of a ``tck`` flop is credited over its two power-up variants and only needs
+a mismatch); the fault-free replay of the fault bench must pass. An undetected fault that the bench
+detects is listed, not failed: the three-valued credit is conservative (X where the power-up
+state is unknown). Table in ``$(ATPG_DIR)/tap/faultbench/crosscheck.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+     - passes when
+   * - ``atpg-tap``
+     - the TAP file, its credit and the coverage report that takes the credit
+     - each step ends without error
+   * - ``atpg-tap-validate``
+     - the replay, seeds 1, 2 and 3
+     - ``BENCH PASS`` in each, every strobe compared
+   * - ``atpg-tap-validate-fail``
+     - the replay of a copy with the first expected 1 flipped
+       (``tests/cases/tap_validate_flip.txt``); the fault bench with one
+       credited fault on a non-clock site active (drawn by
+       ``tests/cases/tap_validate_fault.txt``)
+     - both end in ``BENCH FAIL``: the first with exactly one mismatch, at the
+       planted cycle; the second with a mismatch at the fault's first
+       detecting cycle
+   * - ``atpg-tap-crosscheck``
+     - the samples above
+     - ``CROSSCHECK PASS``
+   * - ``atpg-tap-crosscheck-fail``
+     - one fault the engine classes UD (``unused`` where there is one) listed as
+       DT, alone
+     - ``CROSSCHECK FAIL`` with that fault as the one disagreement
+   * - ``atpg-tap-credit-fail``
+     - the credit on a copy with the first expected 1 read as 0, and on the
+       file offered for another netlist
+     - both refused, on the planted cycle and on the netlist digest
+   * - ``atpg-tap-doc``, ``atpg-tap-doc-fail``
+     - the generated block of ``test.rst``, "TAP pattern set", against the file
+       and the credit; a block just written, then with one figure changed
+     - equal; then pass and fail on the changed line
+   * - ``atpg-tap-small``
+     - CI: all of the above on ``tests/cases/atpg_small.v`` (its one TAP flop,
+       ``tdo`` = NAND of its QN and ``tms``); it exercises the file, the credit
+       and the benches, not the rut TAP's sequence, which only the routed
+       netlist carries
+     - all pass
+
+Development run on the release 1.3 netlist (``build/pnr/9_final.v``, sha256
+``fe0106bef651d86d``; engine run and model of the release), 2 threads, machine shared: the file
+1,898 tck cycles, 1,898 strobes, no X, written in 30 s; credit 42,572 faults simulated, 7,686
+detected, 7,664 credited, 4 min. Replay: 1,898 strobes compared, 0 mismatches under each of seeds
+1, 2 and 3 (bench build 8.5 min, replay under 1 s). Planted: the flipped ``tdo`` (cycle 9, IDCODE
+bit 0) fails with that one mismatch; the injected credited fault (seed 7: ``_081923_/A``
+stuck-at-1, engine AU, first detecting cycle 1242) fails at cycle 1242 (fault bench build 8 min).
+Cross-check, sample seed 1: 101 credited faults (100 drawn and the planted one; 12 on clock
+sites: ten ``dr_q`` and one ``ir_q`` clock pin, credited over their power-up variants, and the
+root buffer of the ``tck`` tree) each detected under seeds 1 and 2, at the credit's cycle where watched;
+100 TAP faults left undetected: 1 detected by the bench (``hold9256/A`` stuck-at-1, a buffer of
+``trst_n``, PT in the credit: with ``trst_n`` stuck high the TAP is never cleared and its state
+stays X in three values; the bench, from random power-up states, sees 21 mismatches from cycle
+1777 under both seeds), so the credit is conservative there.
+Planted UD fault (``_079036_/CON`` stuck-at-1, UD unused) listed as DT: the one disagreement.
+
 Results
 -------
 

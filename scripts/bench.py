@@ -9,12 +9,16 @@ fails. Runs named on the command line (e.g. test=burst) narrow the set. --seeds 
 each named run (its name without +seed) once a seed, --jobs N runs N simulations at a time
 (each is one thread). --extra FILE... adds bench files after design.json's, such as the
 collision checker that sign-off's bench check refuses in design.json (it binds inside the
-design); runs are named before --extra, or after "--".
+design); runs are named before --extra, or after "--". --add-run PLUSARGS adds a run that
+design.json does not list (sign-off's bench takes twelve at most), such as +test=wrapper with
+its probe (tb/rut_tb_wrapper_probe.sv, make wrapper-bench).
 
     scripts/bench.py --out build/bench-runs [test=burst ...]
     scripts/bench.py --out build/bench-seeds --seeds 1-20 --jobs 12 test=lists test=random
     scripts/bench.py --out build/bench-collision [test=burst ...] \
         --extra tb/rut_tb_collision.sv tb/rut_tb_collision_bind.sv
+    scripts/bench.py --out build/bench-wrapper --add-run "+test=wrapper +wrapper_probe" \
+        test=wrapper,wrapper_probe --extra tb/rut_tb_wrapper_probe.sv
 """
 
 import argparse
@@ -83,6 +87,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="simulations at a time")
     parser.add_argument("--extra", nargs="+", default=[], metavar="FILE",
                         help="bench files added after design.json's, in this order")
+    parser.add_argument("--add-run", action="append", default=[], metavar="PLUSARGS",
+                        help="a run not in design.json, e.g. \"+test=wrapper +wrapper_probe\"")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
 
@@ -118,7 +124,7 @@ def main():
             print("0 passed, 1 failed")
             return 1
 
-    runs = bench["plusargs"]
+    runs = bench["plusargs"] + [plusargs for plusargs in args.add_run if plusargs not in bench["plusargs"]]
     if args.seeds:
         names = set(args.runs)
         chosen = []

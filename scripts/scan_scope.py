@@ -15,7 +15,18 @@ file, and counts:
           only macro inputs, before any scan flop, other register or output port;
     and, beside them, the cells whose inputs come only from macros, off-chain registers and
     constants, and those whose outputs reach only macros and off-chain registers (the TAP's shadow
-    added to the macros').
+    added to the macros');
+  - outside the macro test wrapper's fold (design review DR-14): for each macro that has a test
+    wrapper (registers PREFIX.t_*_q beside PREFIX.u_macro, rtl/rut_rf_wrap.sv, rtl/rut_link_ram.sv),
+    each data input pin bit is traced back from the pin through one-input cells (buffers, hold and
+    delay buffers, inverters) to its fold branch: the first net with another load in the fold, that
+    is in the combinational fan-in of the wrapper's read-data mux (the first cell past one-input
+    cells on each macro output) or at a test register's D pin. The one-input cells passed on the
+    way are outside the fold: a stuck-at fault on them reaches the macro pin alone, which the
+    wrapper does not observe. Pins whose trace reaches a cell of two or more inputs, a register or
+    a port before a fold branch are counted apart (the fold taps logic further up); clock pins
+    (Liberty 'clock : true') are not traced. Macros without test registers have no wrapper and are
+    counted as such.
 
 Cells are counted without fill, decap and tap cells (no logic) and without instances named spare_*
 (spare cells, off the chains by design), which are counted apart. Tie cells are constants. The
@@ -84,6 +95,133 @@ def macro_pin_directions(paths):
                     position += 1
             views[cell.group(1)] = pins
     return views
+
+
+def macro_clock_pins(paths):
+    """Pins of the macro Liberty files marked 'clock : true': {master: set(pin)}."""
+    clocks = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell in re.finditer(r"cell\s*\(\s*(\w+)\s*\)\s*\{", text):
+            if cell.group(1) not in MACRO_MASTERS:
+                continue
+            clocks[cell.group(1)] = set(re.findall(r"\bpin\s*\(\s*(\w+)\s*\)\s*\{[^{}]*?\bclock\s*:\s*true\s*;",
+                                                   text[cell.end():]))
+    return clocks
+
+
+def fold_trace(netlist, kinds, cells, clock_pins, direction):
+    """The one-input cells between each wrapper fold branch and its macro input pin (DR-14)."""
+    drivers = {}
+    loads = {}
+    for name, instance in netlist.instances.items():
+        if kinds.get(name) in (None, "physical", "spare"):
+            continue
+        for pin, nets in instance["pins"].items():
+            for net in nets:
+                if net is None:
+                    continue
+                if direction(name, pin) == "output":
+                    drivers[net] = (name, pin)
+                else:
+                    loads.setdefault(net, []).append((name, pin))
+
+    def one_input(name):
+        return kinds.get(name) == "combinational" and not cells[netlist.instances[name]["master"]]["icg"] \
+            and len(inputs_of(cells[netlist.instances[name]["master"]])) == 1
+
+    def pin_nets(name, wanted):
+        return [(pin, net) for pin, nets in netlist.instances[name]["pins"].items()
+                if (direction(name, pin) == "output") == (wanted == "output") for net in nets if net is not None]
+
+    result = {"wrappers": 0, "macros_without_wrapper": 0, "pins_traced": 0, "pins_at_fold": 0,
+              "pins_past_logic": 0, "outside_fold": 0, "masters": {}, "by_name": {}, "per_macro": {},
+              "cells": [], "pins_past_logic_list": []}
+    outside_all = set()
+    for macro in sorted(name for name, kind in kinds.items() if kind == "macro"):
+        prefix = macro.rsplit(".", 1)[0]
+        pattern = re.compile(rf"^{re.escape(prefix)}\.t_\w+?_q(\[\d+\])?(\$|$)")
+        registers = {name for name, kind in kinds.items() if kind == "sequential" and pattern.match(name)}
+        if not registers:
+            result["macros_without_wrapper"] += 1
+            continue
+        result["wrappers"] += 1
+        # the read-data mux: the first cell past one-input cells on each macro output bit
+        output_path = set()
+        muxes = set()
+        frontier = [net for _, net in pin_nets(macro, "output")]
+        while frontier:
+            net = frontier.pop()
+            output_path.add(net)
+            for name, _ in loads.get(net, []):
+                if one_input(name):
+                    frontier.extend(out for _, out in pin_nets(name, "output"))
+                elif kinds.get(name) == "combinational":
+                    muxes.add(name)
+                else:
+                    raise ChainFileError(f"{macro}: read data reach {name} with no mux cell between")
+        if not muxes:
+            raise ChainFileError(f"{macro}: test registers but no read-data mux on its outputs")
+        # the fold: the combinational fan-in of the muxes' other inputs and of the registers' D pins
+        fold = set(muxes)
+        frontier = [net for name in muxes for _, net in pin_nets(name, "input") if net not in output_path]
+        frontier += [net for name in registers for pin, net in pin_nets(name, "input") if pin == "D"]
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = drivers.get(net)
+            if driver is None or kinds.get(driver[0]) != "combinational" or driver[0] in fold:
+                continue
+            fold.add(driver[0])
+            frontier.extend(net for _, net in pin_nets(driver[0], "input"))
+        entry = {"pins_traced": 0, "pins_at_fold": 0, "pins_past_logic": 0, "outside_fold": 0}
+        outside = set()
+        master = netlist.instances[macro]["master"]
+        for pin, nets in netlist.instances[macro]["pins"].items():
+            if direction(macro, pin) == "output" or pin in clock_pins.get(master, ()):
+                continue
+            for bit, net in enumerate(nets):
+                if net is None:
+                    continue
+                entry["pins_traced"] += 1
+                chain = []
+                down = (macro, pin)
+                while True:
+                    others = [load for load in loads.get(net, []) if load != down]
+                    if any(name in fold or (name in registers and load_pin == "D") for name, load_pin in others):
+                        entry["pins_at_fold"] += 1
+                        outside.update(chain)
+                        break
+                    driver = drivers.get(net)
+                    if driver is None or not one_input(driver[0]):
+                        entry["pins_past_logic"] += 1
+                        result["pins_past_logic_list"].append(f"{macro}/{pin}[{len(nets) - 1 - bit}]")
+                        outside.update(chain)
+                        break
+                    chain.append(driver[0])
+                    down = (driver[0], pin_nets(driver[0], "input")[0][0])
+                    net = pin_nets(driver[0], "input")[0][1]
+        entry["outside_fold"] = len(outside)
+        result["per_macro"][prefix] = entry
+        for key in ("pins_traced", "pins_at_fold", "pins_past_logic"):
+            result[key] += entry[key]
+        outside_all |= outside
+    result["outside_fold"] = len(outside_all)
+    result["cells"] = sorted(outside_all)
+    for name in outside_all:
+        master = netlist.instances[name]["master"]
+        result["masters"][master] = result["masters"].get(master, 0) + 1
+        group = re.match(r"^[A-Za-z]+", name)
+        group = group.group(0) if group else "synthesis (numbered)"
+        result["by_name"][group] = result["by_name"].get(group, 0) + 1
+    result["masters"] = dict(sorted(result["masters"].items(), key=lambda item: (-item[1], item[0])))
+    result["by_name"] = dict(sorted(result["by_name"].items(), key=lambda item: (-item[1], item[0])))
+    return result
 
 
 def prefix_of(name):
@@ -281,6 +419,10 @@ def analyse(netlist_path, chain_path, liberty_paths):
         if value & MACRO and not value & ~(MACRO | CONST):
             x_capture += 1
 
+    clock_pins = macro_clock_pins([path for path in liberty_paths if any(m in os.path.basename(path) for m in MACRO_MASTERS)])
+    fold = fold_trace(netlist, kinds, cells, clock_pins, direction)
+    fold["in_unobserved"] = len(set(fold["cells"]) & set(unobserved))
+
     off_chain = {}
     for name in sequential:
         if name in on_chain:
@@ -309,6 +451,7 @@ def analyse(netlist_path, chain_path, liberty_paths):
         "examples": {"unknown_in_capture": sorted(unknown_in_capture)[:5], "unobserved": sorted(unobserved)[:5]},
         "masters": {"unknown_in_capture": master_counts(netlist, unknown_in_capture),
                     "unobserved": master_counts(netlist, unobserved)},
+        "fold_buffers": fold,
     }
 
 
@@ -351,6 +494,19 @@ def table(result):
              ("with off-chain registers counted as macros", f"{number(shadow['with_off_chain_registers'])} = "
                                                             f"{100 * shadow['share_with_off_chain']:.2f}% of logic cells"),
              ("scan flops whose D comes only from macros and constants", number(shadow["scan_flops_capturing_macro_data"]))]
+    fold = result["fold_buffers"]
+    if fold["wrappers"]:
+        rows += [("macros with a test wrapper (DR-14 trace)", f"{fold['wrappers']} ({fold['macros_without_wrapper']} without)"),
+                 ("  data pin bits traced / at a fold branch / past logic", f"{fold['pins_traced']} / {fold['pins_at_fold']} / "
+                                                                           f"{fold['pins_past_logic']}"),
+                 ("  one-input cells between fold branch and macro pin", f"{number(fold['outside_fold'])} ("
+                  + ", ".join(f"{count} {master}" for master, count in fold["masters"].items()) + "; by name: "
+                  + ", ".join(f"{count} {group}" for group, count in fold["by_name"].items()) + ")")]
+        for prefix, entry in fold["per_macro"].items():
+            rows.append((f"    {prefix}", f"{entry['outside_fold']} cells; {entry['pins_at_fold']} of {entry['pins_traced']} "
+                                          f"pin bits at a fold branch, {entry['pins_past_logic']} past logic"))
+    else:
+        rows.append(("macros with a test wrapper (DR-14 trace)", f"none ({fold['macros_without_wrapper']} macros without test registers)"))
     width = max(len(label) for label, _ in rows)
     return "\n".join(f"{label:<{width}}  {value}" for label, value in rows)
 
@@ -407,6 +563,20 @@ def section(result):
         out += ["   * - off the chains: any other",
                 "     - 0",
                 "     - none"]
+    fold = result["fold_buffers"]
+    logic = cells["logic"]
+    if fold["wrappers"]:
+        out += ["   * - outside the test wrapper's fold (DR-14)",
+                f"     - {number(fold['outside_fold'])} one-input cells ("
+                + ", ".join(f"{count} ``{master}``" for master, count in fold["masters"].items())
+                + "; by name: " + ", ".join(f"{count} {group}" for group, count in fold["by_name"].items()) + ") between a fold",
+                f"       branch and a macro pin, {100 * fold['outside_fold'] / logic:.2f}% of the logic cells, "
+                f"{fold['in_unobserved']:,} of them in (b) below; over",
+                f"       {fold['pins_traced']:,} data pin bits of {fold['wrappers']} wrapped macros, "
+                f"{fold['pins_past_logic']} bits reach logic before a branch",
+                "     - buffers, hold buffers and inverters the flow put between the net that feeds both the fold",
+                "       (or test register) and the macro pin: their stuck-at faults reach the macro pin alone, which",
+                "       the wrapper does not observe; listed in the JSON (``fold_buffers.cells``)"]
     out += ["   * - macros' shadow (a): unknown in capture",
             f"     - {number(shadow['unknown_in_capture'])} combinational cells",
             "     - fed only by macro read data (and constants) before any register or port: without a macro",

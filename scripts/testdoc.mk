@@ -56,7 +56,8 @@ chain-polarity-fail:
 	@echo "chain-polarity-fail: the cross-check caught chain 3's flipped inversion and parameters of no named netlist"
 
 # scan scope of the routed netlist (not in CI: CI has no routed netlist); --check fails when the
-# "Scan scope" section of doc/test.rst differs from the counts
+# "Scan scope" section of doc/test.rst differs from the counts; with a macro test wrapper in the
+# netlist the section has the DR-14 row (cells between fold branch and macro pin)
 SCAN_SCOPE_NETLIST ?= $(PNR_DIR)/9_final.v
 SCAN_SCOPE_DIR ?= build/scan-scope
 SCAN_SCOPE = $(PYTHON) scripts/scan_scope.py --netlist $(SCAN_SCOPE_NETLIST) --chains $(TEST_DOC_CHAINS) \
@@ -73,7 +74,14 @@ SCAN_SCOPE_SMALL = $(PYTHON) scripts/scan_scope.py --chains tests/cases/scan_sco
   --liberty $(LIBS_SS_LVT) $(MACRO_LIBS) --expect registers.on_chains=2 --expect registers.off_chains=1 \
   --expect off_chain.u_tap.count=1 --expect shadow.unknown_in_capture=2 --expect shadow.unobserved=2 \
   --expect shadow.either=4 --expect cells.logic=11 --expect cells.spare=1 --expect shadow.scan_flops_capturing_macro_data=1
+# The DR-14 trace (one-input cells between a wrapper's fold branch and its macro pin) on a small
+# netlist with a wrapper and known counts, and on its planted twin with one more hold buffer
+SCAN_SCOPE_FOLD = $(PYTHON) scripts/scan_scope.py --chains tests/cases/scan_scope_fold.txt \
+  --liberty $(LIBS_SS_LVT) $(MACRO_LIBS) --expect fold_buffers.wrappers=1 --expect fold_buffers.pins_traced=4 \
+  --expect fold_buffers.pins_at_fold=3 --expect fold_buffers.pins_past_logic=1 --expect fold_buffers.outside_fold=5
 scan-scope-test:
-	$(SCAN_SCOPE_SMALL) --netlist tests/cases/scan_scope_small.v
+	$(SCAN_SCOPE_SMALL) --expect fold_buffers.wrappers=0 --netlist tests/cases/scan_scope_small.v
 	! $(SCAN_SCOPE_SMALL) --netlist tests/cases/scan_scope_small_bypass.v
-	@echo "scan-scope-test: known counts found, and the planted bypass changed them"
+	$(SCAN_SCOPE_FOLD) --netlist tests/cases/scan_scope_fold.v
+	! $(SCAN_SCOPE_FOLD) --netlist tests/cases/scan_scope_fold_hold.v
+	@echo "scan-scope-test: known counts found, and the planted bypass and hold buffer changed them"

@@ -269,11 +269,11 @@ command = "python3 tests/faults/run_bench.py --out build/bench-fault-collision -
 says = "count-bank collision: bank 0 returned other than the old word"
 
 # R4-7 (a): off-by-one in the count bank's forwarded in-flight result (rtl/rut_bank.sv, S1 forward
-# from S2) for back-to-back decrements of one unit; caught by the bench's forwarding case of +test=order
+# from S2) for back-to-back decrements of one unit; caught by the bench's forwarding case of +test=order (run +test=order+ecc)
 [[fault]]
 name = "bank_forward_off_by_one"
 patch = "tests/faults/bank_forward_off_by_one.patch"
-command = "python3 tests/faults/run_bench.py --out build/bench-fault test=order"
+command = "python3 tests/faults/run_bench.py --out build/bench-fault test=order+ecc"
 says = "order: back to back on one port: peek count: got"
 
 # R4-7 (b): wrong tap of the count banks' BIST data LFSR in the design (rtl/rut_mbist.sv, RF_POLY);
@@ -283,6 +283,15 @@ name = "mbist_lfsr_tap"
 patch = "tests/faults/mbist_lfsr_tap.patch"
 command = "python3 tests/faults/run_bench.py --out build/bench-fault test=mbist"
 says = "BIST: memory 0 signature: got 20844 (0x516c), expected 34524 (0x86dc)"
+
+# mutant survivor rtl/rut_epoch.sv:22 (period_mask[18] stuck at 0) of the draw at de4c843: with
+# EPOCH_SHIFT 19 the epoch advances every 2^18 cycles; +test=reset reads EPOCH_NOW at 2^18 + 2,048
+# cycles after a reset (tb/rut_tb_env_pkg.sv, epoch_after_reset)
+[[fault]]
+name = "epoch_prescaler_bit18"
+patch = "tests/faults/epoch_prescaler_bit18.patch"
+command = "python3 tests/faults/run_bench.py --out build/bench-fault test=reset"
+says = "reset: EPOCH_NOW still 0 at 2^18 + 2,048 cycles after the release with k = 19: got 1"
 
 # R4-7 (c): a lockup latch removed from the routed netlist, its neighbours joined; the chain file
 # still lists it. The own netlist trace sees it (a zero-delay chain flush shifts through without it).

@@ -1,5 +1,6 @@
 // Bench environment of rut: reference-model engine on the clk ports, ring master, TAP
-// master, checks and the twelve runs; the bench module calls its clock hooks.
+// master, checks and the runs (design.json's twelve and +test=wrapper); the bench module calls its
+// clock hooks.
 // Bench code: widths follow the checks' integer types, and clock periods are run options.
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off WIDTHTRUNC */
@@ -3999,6 +4000,36 @@ package rut_tb_env_pkg;
       mbist_ctrl(1'b0);
       walk_lists(0, 0, "reset: after aborted BIST");
       review_bist_start();
+      epoch_after_reset();
+    endtask
+
+    // EPOCH_NOW after a reset with k = 19 (EPOCH_SHIFT written before the first advance at the
+    // reset value 16): the prescaler counts from the reset release (rtl/rut_epoch.sv, a
+    // free-running prescaler cleared by the reset; doc/interface.rst leaves the phase open), so
+    // the first advance comes 2^19 cycles after the release, and EPOCH_NOW still reads 0 at
+    // 2^18 + 2,048. A prescaler bit 18 left out of the period (the mutant survivor
+    // rtl/rut_epoch.sv:22, period_mask[18]) advances it at 2^18. About 265,000 cycles.
+    localparam longint EPOCH_K19_READ = (longint'(1) << 18) + 2048;
+
+    task epoch_after_reset();
+      int unsigned e;
+      longint rel;
+      longint lo;
+      longint hi;
+      watchdog_cycles = watchdog_cycles + EPOCH_K19_READ + 20000;
+      pulse_rst(8, rel);
+      wait_init("reset: before the epoch prescaler check", rel);
+      reg_write(A_EPOCH_SHIFT, 19);
+      expect_true("reset: EPOCH_SHIFT = 19 written before the first advance at k = 16", cyc - rel < 65536,
+                  $sformatf("written %0d cycles after the release", cyc - rel));
+      read_epoch(e, lo, hi);
+      expect_eq("reset: EPOCH_NOW 0 after the release", e, 0);
+      while (cyc < rel + EPOCH_K19_READ) begin
+        clk_wait(1024);
+      end
+      read_epoch(e, lo, hi);
+      expect_eq("reset: EPOCH_NOW still 0 at 2^18 + 2,048 cycles after the release with k = 19", e, 0);
+      reg_write(A_EPOCH_SHIFT, 16);
     endtask
 
     // 12: everything mixed, checked against the model with invariants where timing decides
@@ -4105,12 +4136,16 @@ package rut_tb_env_pkg;
     // directed tests of design-review findings R3-1, R3-7 and R3-9
     `include "tb/rut_tb_review.svh"
 
+    // +test=wrapper: macro test wrapper (DR-12)
+    `include "tb/rut_tb_wrapper.svh"
+
     // ---------------------------------------------------------------------------------------
     // run selection
 
     task run();
       real period;
       int unsigned value;
+      string parts[$];
       void'($value$plusargs("test=%s", test_name));
       if ($value$plusargs("seed=%d", value)) begin
         seed = value;
@@ -4168,6 +4203,11 @@ package rut_tb_env_pkg;
           tck_period_ns = 3.1;
           watchdog_cycles = 200000;
         end
+        "wrapper": begin
+          ring_period_ns = 2.7;
+          tck_period_ns = 3.3;
+          watchdog_cycles = 80000;
+        end
         default: begin
           ring_period_ns = 2.7;
           tck_period_ns = 3.3;
@@ -4181,7 +4221,45 @@ package rut_tb_env_pkg;
         ring_server();
         tap_server();
       join_none
-      case (test_name)
+      // A run may name several tests joined by '+' (design.json: "+test=order+ecc"), each from its own
+      // reset and a fresh model, so that the bench keeps within the sign-off's twelve runs.
+      split_tests(test_name, parts);
+      foreach (parts[i]) begin
+        if (i > 0) begin
+          restart_model();
+        end
+        run_one(parts[i]);
+      end
+      finish_run();
+    endtask
+
+    // split "a+b+c" into its tests
+    function automatic void split_tests(input string name, ref string parts[$]);
+      int start;
+      parts.delete();
+      start = 0;
+      for (int i = 0; i <= name.len(); i++) begin
+        if (i == name.len() || name[i] == "+") begin
+          parts.push_back(name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    endfunction
+
+    // a fresh reference model and idle port drivers for the next test of a joined run
+    function void restart_model();
+      model = new();
+      for (int i = 0; i < 4; i++) begin
+        gen_dec_on[i] = 0;
+        gen_dec_bank[i] = -1;
+        drv_dec[i] = 0;
+        drv_dec_data[i] = '0;
+        drv_dec_id[i] = 0;
+      end
+    endfunction
+
+    task run_one(input string name);
+      case (name)
         "burst": test_burst();
         "distinct": test_distinct();
         "floor": test_floor();
@@ -4194,9 +4272,9 @@ package rut_tb_env_pkg;
         "ring": test_ring();
         "reset": test_reset();
         "random": test_random();
-        default: fail($sformatf("unknown test %s", test_name));
+        "wrapper": test_wrapper();
+        default: fail($sformatf("unknown test %s", name));
       endcase
-      finish_run();
     endtask
 
     // clock hooks, called by the bench module

@@ -4,7 +4,11 @@ Scan outputs exist in the RTL only as tied-low ports, so they leave both sides; 
 test_mode are held at 0, the functional mode. The three clocks are asynchronous, so the
 control rule (glitches on clocks and resets) is off; crossings are judged by signoff.
 
-    python3 tools/equiv_job.py WORK NETLIST LIB...
+    python3 tools/equiv_job.py [--threads N] [--budget S] WORK NETLIST LIB...
+
+--threads bounds eqcheck's threads (make equiv-release: 4, beside other jobs); without it the job
+names none, as make equiv has it. --budget replaces the wall-clock budget of 1500 s (the planted
+twin of make equiv-release-fail, which cannot end in a proof, stops at 180 s).
 """
 
 import re
@@ -27,6 +31,18 @@ def strip_scan_out(text):
 
 
 def main(argv):
+    threads = None
+    budget = 1500
+    while argv[:1] in (["--threads"], ["--budget"]):
+        if len(argv) < 2 or not argv[1].isdigit():
+            sys.exit(f"equiv_job: {argv[0]} needs a count")
+        if argv[0] == "--threads":
+            threads = int(argv[1])
+        else:
+            budget = int(argv[1])
+        argv = argv[2:]
+    if len(argv) < 3:
+        sys.exit("usage: equiv_job.py [--threads N] [--budget S] WORK NETLIST LIB...")
     work, netlist, libs = Path(argv[0]), Path(argv[1]), argv[2:]
     (work / "in").mkdir(parents=True, exist_ok=True)
     (work / "in" / "net.v").write_text(strip_scan_out(netlist.read_text()))
@@ -44,10 +60,12 @@ def main(argv):
         "clock: ['clk', 'ring_clk', 'tck']",
         "control_rule: off",
         "constants: {scan_en: 0, test_mode: 0}",
-        "budget_wall_s: 1500",
+        f"budget_wall_s: {budget}",
     ]
     if hints.exists():
         lines.append("hints: ['in/st']")
+    if threads is not None:
+        lines.append(f"threads: {threads}")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
     return 0
 

@@ -52,11 +52,8 @@ $(ATPG_DIR)/rut.patterns.txt: $(ATPG_RUN)/faults.txt scripts/atpg/patterns.py
 	@tail -2 $(ATPG_DIR)/verify.log
 	mv $@.tmp $@
 
-# TAP credit: sequential fault simulation of the stated TCK sequence over the TAP's cone
-$(ATPG_DIR)/tap.txt: $(ATPG_DIR)/rut.model scripts/atpg/tap_sim.py
-	$(PYTHON) scripts/atpg/tap_sim.py --model $(ATPG_DIR)/rut.model --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) \
-	  --liberty $(ATPG_LIBERTY) --macro-liberty $(MACRO_LIBS) --out $@.tmp
-	mv $@.tmp $@
+# TAP credit $(ATPG_DIR)/tap.txt: the fault simulation of the delivered TAP pattern file, made by
+# scripts/atpg/tapset.mk (make atpg-tap)
 
 ATPG_REPORT = $(PYTHON) scripts/atpg/report.py --model $(ATPG_DIR)/rut.model --model-json $(ATPG_DIR)/model.json \
   --run $(ATPG_RUN) --patterns $(ATPG_DIR)/rut.patterns.txt --tap $(ATPG_DIR)/tap.txt --source $(ATPG_DIR)

@@ -100,7 +100,8 @@ def prepare(faults_path, model_path, work, seed, dt_count, nd_count, inject_case
     def injectable(fault):
         return pins is None or (fault["inst"], fault["pin"]) in pins
 
-    # DT credited by a TAP sequence, not by a scan pattern, is outside what this bench applies
+    # DT credited by the TAP pattern set, not by a scan pattern, is outside what this bench applies
+    # (scripts/atpg/tap_validate.py crosscheck samples those)
     tap_dt = [fault for fault in faults if fault["class"] == "DT" and fault["subclass"] == "tap"]
     dt_pool = [fault for fault in faults if fault["class"] == "DT" and fault["subclass"] != "tap"]
     nd_pool = [fault for fault in faults if fault["class"] in ("ND", "AU")]
@@ -220,7 +221,7 @@ def main():
               f"{len(setup['ud'])} of {setup['ud_pool']} UD faults; with them every fault on the {setup['latches']} lockup latches "
               f"({setup['structural']}); "
               f"left out as not injectable (pin unconnected): {setup['open_dt']} DT, {setup['open_nd']} ND/AU, {setup['open_ud']} UD; "
-              f"left out as credited by the TAP sequence, not a scan pattern: {setup['tap_dt']} DT")
+              f"left out as credited by the TAP pattern set, not a scan pattern (make atpg-tap-crosscheck): {setup['tap_dt']} DT")
         if len(setup["dt"]) < min(args.dt_sample, setup["dt_pool"]) or len(setup["nd"]) < min(args.nd_sample, setup["nd_pool"]) \
                 or len(setup["ud"]) < min(args.ud_sample, setup["ud_pool"]):
             raise simbench.BenchError("sample smaller than asked")

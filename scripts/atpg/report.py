@@ -55,10 +55,12 @@ MODEL_NOTES = [
     "sources become free inputs and macro inputs and non-scan flop D/CLK pins become observe points; "
     "a fault with no test in any procedure that has one there is AU, otherwise UD.",
     "TAP faults are not credited by scan: the TAP is held in Test-Logic-Reset with tck at 0. They are "
-    "credited only by the TCK sequence of scripts/atpg/tap_sim.py (trst_n reset, IDCODE read, IR capture "
-    "0101 while loading BYPASS, BYPASS, other instruction codes, MBIST_STATUS shift-through, tms reset): a "
-    "sequential three-valued fault simulation of the TAP's cone with the core unknown, tdo strobed after "
-    "each falling edge; what it does not detect stays as the engine classed it.",
+    "credited only by the delivered TAP pattern set (rut.tap_patterns.txt, written by scripts/atpg/tap_sim.py "
+    "write; doc/test.rst \"TAP pattern set\"): scripts/atpg/tap_sim.py credit reads that file and fault-"
+    "simulates exactly its cycles, sequentially and in three values over the TAP's cone and the core registers "
+    "its setup clock pulses reach (macros and other registers X), tdo strobed after each falling edge where "
+    "the file expects 0 or 1; a clock-pin fault of a tck flop counts only when detected from both power-up "
+    "values of that flop. What it does not detect stays as the engine classed it.",
 ]
 
 
@@ -184,35 +186,53 @@ def analyse(faults, units, equiv):
             "split": split, "representatives": len(reps)}
 
 
-def apply_tap_credit(faults, path):
-    """DT (tap) for the AU, ND and PT faults the TCK sequence detects; UD ones are contradictions."""
+def apply_tap_credit(faults, path, model_path):
+    """DT (tap) for the AU, ND and PT faults the delivered TAP pattern set detects (tap.txt of
+    scripts/atpg/tap_sim.py credit); UD ones are contradictions. The file must name the model's digest."""
     credited = 0
+    detected = 0
+    simulated = 0
     contradictions = []
     header = ""
+    source = ""
+    model_sha = None
     with open(path) as handle:
         for number, raw in enumerate(handle, 1):
             if raw.startswith("# ") and "tck cycles" in raw:
                 header = raw[2:].strip()
+            elif raw.startswith("# tap patterns "):
+                source = raw.split()[3]
+            elif raw.startswith("# model "):
+                words = raw.split()
+                model_sha = words[4] if len(words) > 4 and words[3] == "sha256" else None
             line = raw.split("#", 1)[0].strip()
             if not line:
                 continue
             words = line.split()
             try:
                 key = (int(words[0]), int(words[1]))
-                cycle = int(words[2])
+                cycle = None if words[2] == "-" else int(words[2])
                 if len(words) != 3 or key not in faults:
                     raise ValueError
             except (ValueError, IndexError):
                 raise ReportError(f"{path}:{number}: unparsed line: {raw.strip()[:120]}")
+            simulated += 1
+            if cycle is None:
+                continue
+            detected += 1
             cls, sub, first, rep = faults[key]
             if cls in ("AU", "ND", "PT"):
                 faults[key] = ("DT", "tap", "-", rep)
                 credited += 1
             elif cls == "UD":
                 contradictions.append(f"{key[0]}:{key[1]} ({sub})")
-    if not header:
-        raise ReportError(f"{path}: no header line with the sequence")
-    return credited, contradictions, header
+    if not header or not source:
+        raise ReportError(f"{path}: no header lines naming the TAP pattern file and its cycles")
+    if model_sha != sha256(model_path):
+        raise ReportError(f"{path}: the credit was simulated on another model than {model_path}")
+    if simulated == 0:
+        raise ReportError(f"{path}: no simulated fault")
+    return credited, contradictions, header, source, detected
 
 
 def find_engine_totals(summary):
@@ -279,7 +299,7 @@ def subclasses_of(cls, result):
 
 
 AU_CAUSES = [
-    ("tap", "TAP: off the chains, held in Test-Logic-Reset with tck at 0; not detected by the TCK sequence"),
+    ("tap", "TAP: off the chains, held in Test-Logic-Reset with tck at 0; not detected by the TAP pattern set"),
     ("macro shadow", "macros' shadow: in the fan-out of a macro's read data (X in capture) or the fan-in of a "
                      "macro input (not observed), outside the TAP"),
     ("reset", "reset synchronisers and their test-mode bypass (test_mode = 1)"),
@@ -469,7 +489,7 @@ def main():
     parser.add_argument("--write", metavar="DOC", help="rewrite the generated section of DOC")
     parser.add_argument("--check", metavar="DOC", help="exit 1 when the section of DOC differs")
     parser.add_argument("--source", help="run folder name shown in the section (default: --run)")
-    parser.add_argument("--tap", help="faults detected by the TCK sequence (scripts/atpg/tap_sim.py) to credit")
+    parser.add_argument("--tap", help="tap.txt of scripts/atpg/tap_sim.py credit: faults the delivered TAP pattern set detects")
     args = parser.parse_args()
     try:
         for name in ("faults.txt", "summary.json", "patterns.raw"):
@@ -498,16 +518,25 @@ def main():
             problems.append(f"summary.json {cpath} {engine_collapsed} differs from faults.txt's collapsed counts {result['collapsed']}")
         if problems:
             raise ReportError("; ".join(problems))
-        tap_note = "TAP sequence: not run (AU and ND faults of the TAP stay as the engine classed them)"
+        tap_note = "TAP pattern set: not given (AU and ND faults of the TAP stay as the engine classed them)"
         if args.tap:
-            credited, contradictions, header = apply_tap_credit(faults, args.tap)
+            before_unit = result["per_unit"].get("tap")
+            before_all = dict(result["overall"])
+            credited, contradictions, header, source, detected = apply_tap_credit(faults, args.tap, args.model)
             if contradictions:
-                raise ReportError(f"the TCK sequence detects {len(contradictions)} faults the engine classed UD, e.g. {contradictions[:3]}")
+                raise ReportError(f"the TAP pattern set detects {len(contradictions)} faults the engine classed UD, e.g. {contradictions[:3]}")
             result = analyse(faults, units, equiv)
             if result["inconsistent"]:
                 raise ReportError(f"TAP credit splits {len(result['inconsistent'])} equivalence classes, e.g. {result['inconsistent'][:3]}")
-            tap_note = (f"TAP sequence (scripts/atpg/tap_sim.py: {header}): {credited} faults the engine classed AU, ND "
-                        "or PT are detected at tdo and counted DT (subclass tap)")
+            unit_note = ""
+            if before_unit is not None:
+                after_unit = result["per_unit"]["tap"]
+                unit_note = (f"; TAP unit test coverage {pct(coverage(after_unit)[1])} with the credit, "
+                             f"{pct(coverage(before_unit)[1])} without ({fmt(after_unit['AU'])} AU left)")
+            tap_note = (f"TAP pattern set ({os.path.basename(source)}, credit by scripts/atpg/tap_sim.py credit: {header}): "
+                        f"{fmt(credited)} faults the engine classed AU, ND or PT are detected at tdo and counted DT "
+                        f"(subclass tap){unit_note}; test coverage {pct(coverage(result['overall'])[1])} with the "
+                        f"credit, {pct(coverage(before_all)[1])} without")
         total, by_proc = pattern_counts(os.path.join(args.run, "patterns.raw"))
         lmax = "?"
         if args.patterns:

@@ -139,19 +139,21 @@ def digest(paths, extra=""):
     return hasher.hexdigest()
 
 
-def build(work, netlist, models, compiler, threads, faults=None, chains=None, cflags="-O1", log=print):
+def build(work, netlist, models, compiler, threads, faults=None, chains=None, cflags="-O1", log=print,
+          harness=HARNESS, binary_name="atpg_bench"):
     """Bench binary for the netlist (with the faults file's multiplexers and, with chains, the
     parallel load), rebuilt only when an input changed; compiler is the bench compiler's command
-    ($(VERILATOR)). Returns the binary's path."""
+    ($(VERILATOR)); harness: the C++ harness (default tb/atpg/atpg_bench.cpp; tb/atpg/tap_bench.cpp
+    for the TAP set). Returns the binary's path."""
     os.makedirs(work, exist_ok=True)
-    inputs = [netlist, HARNESS, BENCH_GEN, os.path.join(ROOT, "scripts", "chain_flush", "chain_flush.py")] + list(models)
+    inputs = [netlist, harness, BENCH_GEN, os.path.join(ROOT, "scripts", "chain_flush", "chain_flush.py")] + list(models)
     if faults:
         inputs.append(faults)
     if chains:
         inputs.append(chains)
     stamp_text = digest(inputs, extra=f"{compiler} {cflags}")
     stamp = os.path.join(work, "bench.sha256")
-    binary = os.path.join(work, "obj", "atpg_bench")
+    binary = os.path.join(work, "obj", binary_name)
     with open(os.path.join(work, ".lock"), "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
         if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read().strip() == stamp_text:
@@ -176,8 +178,8 @@ def build(work, netlist, models, compiler, threads, faults=None, chains=None, cf
         command = shlex.split(compiler) + ["--cc", "--exe", "--build", "-j", str(threads), "--prefix", "Vdut", "--top-module", top,
                    "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-MULTIDRIVEN", "-Wno-LATCH", "-Wno-COMBDLY", "--timescale", "1ns/1ps",
-                   "-CFLAGS", f"{cflags} -I{os.path.abspath(work)}", "--Mdir", os.path.join(work, "obj"), "-o", "atpg_bench"]
-        command += list(models) + [os.path.join(work, "dut.v"), HARNESS]
+                   "-CFLAGS", f"{cflags} -I{os.path.abspath(work)}", "--Mdir", os.path.join(work, "obj"), "-o", binary_name]
+        command += list(models) + [os.path.join(work, "dut.v"), harness]
         with open(os.path.join(work, "build.log"), "w") as handle:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, text=True)
         if result.returncode != 0 or not os.path.exists(binary):

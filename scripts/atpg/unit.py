@@ -11,7 +11,8 @@ Steps (each failure ends the case with ATPG UNIT FAIL and the step's message):
      reference for every fault: DT only where the reference says DT, UD and AU exactly where the
      reference says so, no ND or PT where the reference has a definite class;
   5. model_sim.py verify: the engine's obs strings and each DT fault at its first pattern;
-  6. scripts/atpg/patterns.py (pattern file), scripts/atpg/tap_sim.py (TCK-sequence credit, against
+  6. scripts/atpg/patterns.py (pattern file), scripts/atpg/tap_sim.py write and credit (the TAP
+     pattern file of the case and its credit, against
      tests/cases/atpg_front_<case>.tap_expect where it exists) and scripts/atpg/report.py (report).
 Ends with ATPG UNIT PASS <case> or ATPG UNIT FAIL <case>: <reason>. --expect can name another
 expect file (the failing run plants a wrong one).
@@ -155,17 +156,22 @@ def main():
         if code:
             return fail(f"patterns: {out.strip().splitlines()[-1] if out.strip() else code}")
         tap = os.path.join(work, "tap.txt")
-        code, out = run(tool("tap_sim.py") + ["--model", model, "--netlist", netlist, "--chains", chains, "--liberty", *args.liberty,
-                                              "--out", tap] + (["--no-tms"] if args.no_tms else []), log)
+        tap_patterns = os.path.join(work, "tap_patterns.txt")
+        tap_args = ["--model", model, "--netlist", netlist, "--chains", chains, "--liberty", *args.liberty] + \
+            (["--no-tms"] if args.no_tms else [])
+        code, out = run(tool("tap_sim.py") + ["write"] + tap_args + ["--out", tap_patterns], log)
         if code:
-            return fail(f"tap_sim: {out.strip().splitlines()[-1] if out.strip() else code}")
+            return fail(f"tap_sim write: {out.strip().splitlines()[-1] if out.strip() else code}")
+        code, out = run(tool("tap_sim.py") + ["credit"] + tap_args + ["--patterns", tap_patterns, "--out", tap], log)
+        if code:
+            return fail(f"tap_sim credit: {out.strip().splitlines()[-1] if out.strip() else code}")
         tap_expect = os.path.join(args.cases, f"atpg_front_{case}.tap_expect")
         if os.path.exists(tap_expect):
             found = set()
             with open(tap) as handle:
                 for line in handle:
                     words = line.split("#", 1)[0].split()
-                    if words:
+                    if words and words[2] != "-":
                         found.add((int(words[0]), int(words[1])))
             with open(tap_expect) as handle:
                 for number, raw in enumerate(handle, 1):
@@ -176,8 +182,8 @@ def main():
                         return fail(f"{tap_expect}:{number}: unparsed line: {raw.strip()}")
                     key = (names[(words[0], words[1])], int(words[2]))
                     if (key in found) != (words[3] == "detected"):
-                        return fail(f"{tap_expect}: {words[0]}/{words[1]} sa{words[2]}: expected {words[3]} by the TCK sequence")
-            print(f"atpg-unit {case}: TCK-sequence credit agrees with {tap_expect}")
+                        return fail(f"{tap_expect}: {words[0]}/{words[1]} sa{words[2]}: expected {words[3]} by the TAP pattern set")
+            print(f"atpg-unit {case}: TAP pattern set credit agrees with {tap_expect}")
         code, out = run(tool("report.py") + ["--model", model, "--model-json", side, "--run", run_dir, "--patterns", patterns,
                                              "--tap", tap, "--report", os.path.join(work, "report.txt")], log)
         if code:
