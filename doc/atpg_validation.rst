@@ -115,13 +115,57 @@ Cross-check of the fault simulator
 ----------------------------------
 
 Samples drawn with ``random.Random(seed)`` (``ATPG_CROSSCHECK_SEED``, reported)
-from the uncollapsed faults of ``faults.txt``: 200 of the DT faults, 100 of the ND
-and AU faults (half of each where both have 50 or more, so the few aborted faults
-are not swamped by the constrained ones) and 100 of the UD faults (every one if
-fewer). Every fault on a pin of a lockup latch of the chain file joins the sample
-of its class as well: the latches are where the fault model abstracts a
-sequential cell (a transparent element of the shift path). Runs, side by side on
-8 single-thread processes:
+from the uncollapsed faults of ``faults.txt``, stratified (review R7-3): each
+stratum gets its minimum (all its faults where fewer), the rest of the class's
+size goes to the strata in proportion to their pool sizes, largest remainder
+first; the script prints every stratum's size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - strata
+     - size (option)
+   * - DT
+     - unit (at least 4 a unit); DT credited by the TAP sequence left out (not
+       a scan pattern)
+     - 200 (``--dt-sample``)
+   * - ND
+     - unit (at least 2 a unit)
+     - 40 (``--nd-sample``)
+   * - AU
+     - cause, then unit within the cause (at least 1 a unit): macro shadow,
+       reset, other, by ``report.py``'s AU causes ("Patterns and coverage" of
+       ``test.rst``); the TAP unit's AU faults are left out, since the TAP set
+       has its own cross-check in its TAP bench
+     - shadow 40, reset 20, other 40 (``--au-sample``)
+   * - UD
+     - subclass and unit (at least 1 a stratum)
+     - 100 (``--ud-sample``)
+
+So at least 200 DT and 140 ND/AU faults. Every fault on a pin of a lockup latch
+of the chain file joins the sample of its class as well: the latches are where
+the fault model abstracts a sequential cell (a transparent element of the shift
+path).
+
+AU relaxed testability, before any injection: "0 of N detected" can only mean
+something for an AU fault that a test exists for once the constraints are
+lifted. The engine's run with ``RUT_ATPG_RELAXED_CHECK`` (``make atpg``) writes
+``relaxed.txt``, the relaxed pattern of every AU representative (its detecting
+relaxed random word and bit, or its PODEM/SAT cube). For every sampled AU fault
+the pattern of its representative is replayed in
+``scripts/atpg/model_sim.py``, the model-level reference simulator written apart
+from the engine, in relaxed mode: constraints, PROC nodes and X sources free and
+set by the pattern, tie cells fixed, the free inputs a cube leaves unassigned at
+X, po, ppo and relaxed observe points counted, the fault on the sampled fault's
+own site (not its representative's). A fault the replay does not detect is
+reclassified UD in the table and counted as a disagreement. This is a check in
+the model, not in the gate-level bench: the bench cannot free the X sources
+(macro read data, non-scan flops) that relaxed mode frees.
+
+Runs, side by side on single-thread processes (``ATPG_VALIDATE_JOBS``); the
+equality subset is 16 patterns spread over the file, the first and the last
+among them (``--equal``):
 
 .. list-table::
    :header-rows: 1
@@ -129,30 +173,134 @@ sequential cell (a transparent element of the shift path). Runs, side by side on
    * - run
      - patterns
      - passes when
-   * - fault-free (``atpg_fsel`` = -1), serial
-     - ``--nd-serial`` set (default 8 spread over the file, first and last among them)
-     - no mismatch; polarity rule holds after every load
    * - fault-free, parallel load
      - every pattern
      - no mismatch
+   * - fault-free, serial and parallel load
+     - the equality subset
+     - no mismatch; polarity rule holds after every serial load; the two
+       runs' observed bits equal (below)
    * - each DT fault, serial and parallel load
      - its first detecting pattern
      - a mismatch in both
    * - each ND, AU or UD fault, parallel load
      - every pattern (stops at a mismatch)
      - no mismatch
-   * - each ND, AU or UD fault, serial
-     - the ``--nd-serial`` set
-     - no mismatch
+   * - each ND, AU or UD fault, serial and parallel load
+     - the equality subset
+     - no mismatch; the two runs' observed bits equal (below)
+
+Parallel load against the serial protocol: jobs run with the harness option
+``dump`` print per pattern the count and FNV-1a digest of the observed bits
+(every measured output, every unload strobe within its chain's length) whose
+expected value is 0 or 1, and the same for the bits expected X, in one order for
+both modes. For the fault-free bench and every ND, AU and UD fault the serial
+run and the parallel-load run of the equality subset must give equal digests of
+the bits expected 0/1, pattern by pattern: bit for bit, the parallel load
+observes what the serial protocol observes on those patterns, so its verdict
+over every pattern stands for the serial protocol's. The bits expected X are
+compared and counted, not judged: the serial shift clocks the macros and the
+non-scan flops, the parallel load does not, so the X sources hold other values.
+For DT faults, and for any fault the bench detects (a disagreement of its
+own), the comparison is shown in the table and counted, not judged: a fault on
+the scan path (a scan register's ``QN``, ``SI``, ``SE`` or ``CLK``, a clock or
+hold buffer, a lockup latch) corrupts the serial load or unload, which the
+parallel load bypasses by design. For an undetected fault, equal bits expected
+0/1 follow from no mismatch in either run; what the comparison adds there is
+the check of the two runs' observation order and count, and the count of the X
+bits that differ.
 
 Every disagreement is listed with the site, instance, pin, class, subclass and
-patterns; the table of every sampled fault goes to
-``$(ATPG_DIR)/faultbench/crosscheck.txt``. A serial detection of an ND or AU fault
-that the parallel load does not see is a fault that corrupts the shift itself,
-which the engine does not model (it credits no detection through a corrupted
-load or unload); it is still listed as a disagreement. UD goes beyond the issue's
-two samples: a UD fault that a pattern detects is a wrong class, and the count of
-redundant faults is the engine's least checked figure.
+patterns; the table of every sampled fault (class, unit, AU cause, bench result,
+relaxed replay) goes to ``$(ATPG_DIR)/faultbench/crosscheck.txt``. A serial
+detection of an ND or AU fault that the parallel load does not see is a fault
+that corrupts the shift itself, which the engine does not model (it credits no
+detection through a corrupted load or unload); it is still listed as a
+disagreement. UD goes beyond the issue's two samples: a UD fault that a pattern
+detects is a wrong class.
+
+Relaxed check of the engine
+---------------------------
+
+Every relaxed-phase "no test" of the engine (the UD redundant and blocked
+decisions) is re-decided by the engine's SAT at 100,000 conflicts with no
+support limit, and every relaxed PODEM/SAT test is re-simulated from its cube
+(``RUT_ATPG_RELAXED_CHECK``, ``tools/atpg/README.rst``); a disagreement or an
+undecided call fails the engine run. ``make atpg`` runs the engine with it, so
+the release run carries it; ``make atpg-relaxed-check`` repeats it on a model
+and shows the outputs equal to a run without it, ``make atpg-relaxed-check-fail``
+shows planted build 7 (a relaxed PODEM test taken as a completed search)
+caught. This re-decides on the engine's own model and solver; the independent
+check is the next section.
+
+Redundancy proofs
+-----------------
+
+``scripts/atpg/redundancy_proof.py`` (``make atpg-redundancy-proof``, review
+R7-2) proves a seeded sample of the engine's UD redundant faults redundant with
+Yosys, on the routed netlist and the kit's cell functions, reading neither the
+engine's model nor its results beyond the fault list. Sample: per unit 10
+faults whose pin shares its net with another input pin of the cell and 4 of any
+other cause (all where fewer; ``ATPG_REDUNDANCY_PER_UNIT``,
+``ATPG_REDUNDANCY_PER_UNIT_OTHER``, seed ``ATPG_REDUNDANCY_SEED``), at least 200
+in all or the script fails. Clock sites (the engine injects no edge for either
+value) and unconnected pins are left out and counted.
+
+Per fault the script cuts out of the netlist the fault's fan-out cone up to the
+observed signals and the fan-in of every kept cell, copies those instances as
+they stand into a good and a faulty module (input pin fault: that pin of that
+instance tied to the value, the other pins on the net unchanged; output pin
+fault: the net driven by the value), and runs ``miter -equiv``, ``sat -verify
+-prove trigger 0`` over the cell models Yosys read from the kit's Liberty
+(``scripts/chain_flush/cell_models.tcl``); a ``select -assert-none`` on state
+elements makes sure no sequential cell entered the cut-out. One frame, only the
+tie cells fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - in the cut-out
+   * - top inputs (``test_mode``, ``scan_en``, ``trst_n``, ``tck``, clocks,
+       data)
+     - free
+   * - combinational cells, tie cells
+     - kept with their Liberty function
+   * - scan flip-flops (``SDFH*``)
+     - output free; observed by the next state ``activity ? (SE ? SI : D) :
+       state`` with a free state
+   * - clock activity
+     - one free variable per clock port; buffers and inverters pass it; a clock
+       gate ANDs it with ``ENA | SE`` (latched while ``CLK`` is low); a tied
+       clock has none
+   * - flip-flops with an asynchronous clear or preset (``DFFASRHQNx1``)
+     - the clear/preset part kept from the Liberty ``ff`` group (output = clear
+       or preset value while one is active, else a free state); ``D`` and the
+       clock activity observed
+   * - non-scan flip-flops, lockup latches, macros
+     - outputs free; ``D`` and macro inputs observed, clock activity observed
+   * - top outputs
+     - observed
+
+Each freedom is at least the engine's relaxed mode's (constraints, PROC nodes
+and X sources free), and every observe point of the engine (po, ppo as the next
+state, relaxed points) is observed here or is a function of what is, so UNSAT
+here implies that the engine's relaxed mode has no test: a proof of the UD
+claim that does not rest on the engine. A counterexample (SAT) is listed with
+its input values in the fault's Yosys log; a time-out (``sat -timeout``, 120 s)
+or any other Yosys end is a failure. ``make atpg-redundancy-proof-fail``
+presents a DT fault (``tests/cases/atpg_redundancy_plant.txt``, seed 7) as UD
+redundant; its proof must fail on a counterexample.
+
+The first version of the cut-out observed every input pin of a cut cell and
+cut the asynchronous part of the flip-flops; 7 of 232 faults then had
+counterexamples the engine's model rightly excludes: 3 in the BIST unit, whose
+data is observed only through a register whose clock gate is off whenever the
+fault is active (the gate's enable and the faulted pin share a term), and 1 in
+the ring unit and 3 on TAP flip-flops' ``RESETN`` pins, where a flip-flop's
+asynchronous clear decides the value (the engine does not observe ``RESETN``
+itself). The next-state observation and the kept clear/preset
+part above follow the silicon in both, and the 7 are proven.
 
 Make targets
 ------------
@@ -193,12 +341,23 @@ Make targets
      - the samples above
      - ``CROSSCHECK PASS``
    * - ``atpg-crosscheck-fail``
-     - the planted DT fault listed as ND, alone
-     - ``CROSSCHECK FAIL`` with that fault as the one disagreement
+     - the planted DT fault listed as ND, alone; then a UD redundant fault
+       presented as AU with another sampled AU fault's relaxed pattern
+       (``tests/cases/atpg_crosscheck_au_plant.txt``), the relaxed replay alone
+     - ``CROSSCHECK FAIL`` with that fault as the one disagreement, each time
+   * - ``atpg-redundancy-proof``
+     - the redundancy proofs above
+     - ``REDUNDANCY PROOF PASS``
+   * - ``atpg-redundancy-proof-fail``
+     - the planted DT fault presented as redundant, alone
+     - ``REDUNDANCY PROOF FAIL`` on a counterexample to it
    * - ``atpg-small-validate``
      - CI: ``tests/cases/atpg_small.v`` through the front end and the engine
-       (``make atpg`` with ``ATPG_DIR=build/atpg-small``), then the four targets
-       above and ``atpg-small-hand`` on it
+       (``make atpg`` with ``ATPG_DIR=build/atpg-small``, relaxed check
+       included), then ``atpg-validate``, ``atpg-validate-fail``,
+       ``atpg-crosscheck``, ``atpg-crosscheck-fail``, the redundancy proofs
+       (``ATPG_REDUNDANCY_MIN=1``: the small netlist has 2 UD redundant faults)
+       and ``atpg-small-hand`` on it (10 s with the benches built)
      - all pass
    * - ``atpg-small-hand``
      - the bench on ``tests/cases/atpg_small_hand.patterns.txt``, written by hand
@@ -331,6 +490,39 @@ generated section "Patterns and coverage" of ``test.rst``, which the release run
 against its own ATPG run (``make atpg-doc``). Earlier development runs, on earlier engine
 versions and pattern sets, are not repeated here.
 
+Runs on release 1.3's netlist before integration (``build/pnr/9_final.v``,
+``build/atpg/run``, the engine rerun with the relaxed check giving the same
+``faults.txt``; 4 jobs on a shared machine), to be repeated by the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time
+   * - ``atpg-crosscheck``
+     - CROSSCHECK PASS: 224 of 224 DT detected serially and with the parallel
+       load; 0 of 140 ND/AU (40 ND; AU: shadow 40, reset 20, other 40) and 0 of
+       100 UD detected over 1,518 patterns; 100 of 100 AU shown testable by
+       their relaxed pattern (78 relaxed random, 22 cubes); parallel load equal
+       to serial on 52,104,682 bits expected 0/1 (241 run pairs, 3,856
+       patterns), X bits differ in 3,848 patterns; DT bits equal for 155 of 224
+     - 8 min 19 s (fault bench build 6 min before it, once)
+   * - ``atpg-crosscheck-fail``
+     - both planted runs CROSSCHECK FAIL on the planted fault alone
+       (``_088496_/B2`` listed as ND, detected at 1221; ``_086171_/A3``
+       stuck-at 1, UD redundant, presented as AU, not detected by the relaxed
+       pattern it was given)
+     - 49 s
+   * - ``atpg-redundancy-proof``
+     - REDUNDANCY PROOF PASS, 232 of 232 proven (170 doubled-net, 62 other;
+       14 in each of 15 units, 11 in each of epoch and ring);
+       cut-outs of 71 cells median, 1,459 largest
+     - 67 s
+   * - ``atpg-redundancy-proof-fail``
+     - REDUNDANCY PROOF FAIL, counterexample to ``_088496_/B2`` stuck-at 1
+     - 15 s
+
 Disagreements and open points:
 
 - Lockup latch clocks. The first cross-checks found the six lockup latches' ``CLK``
@@ -348,4 +540,11 @@ Disagreements and open points:
   A pattern whose expected value wrongly depends on an X source passes with a
   probability of one half per such bit and seed.
 - The parallel load is the engine's view; the serial runs of ND/AU/UD faults
-  cover 8 patterns each, not the set.
+  cover the 16 patterns of the equality subset, not the set; on those the
+  parallel load is shown equal to the serial protocol bit for bit on every
+  bit expected 0/1, not on the bits expected X.
+- The AU relaxed testability is shown in the model (``model_sim.py``), not in
+  the gate-level bench.
+- The redundancy proofs cover a sample (232 of 32,335 on release 1.3), and
+  their cut-out reads the clock structure as buffers, inverters and clock
+  gates only (any other cell on a clock path stops the script).

@@ -5,7 +5,7 @@ probe must end in BENCH FAIL on each planted wrapper defect.
 For each case tests/cases/NAME.patch (a unified diff of rtl/ files against the repository root,
 its header lines before '---' saying what it plants, and one or more 'expect: TEXT' lines:
 the probe's error and, where the port checks see the defect too, theirs), the script
-copies design.json, rtl/, models/, tb/ and scripts/bench.py into WORK/NAME, applies the patch
+copies design.json, rtl/, models/, tb/, tools/ (bench.py takes its commands from tools/) and scripts/bench.py into WORK/NAME, applies the patch
 there with `patch -p0`, and builds and runs the bench in that copy:
 
     bench.py --out out --add-run "+test=wrapper +wrapper_probe" test=wrapper,wrapper_probe \
@@ -27,7 +27,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-COPIED = ["design.json", "rtl", "models", "tb", "scripts/bench.py"]
+COPIED = ["design.json", "rtl", "models", "tb", "scripts/bench.py", "tools"]
 RUN = "+test=wrapper +wrapper_probe"
 RUN_NAME = "test=wrapper,wrapper_probe"
 PROBE = "tb/rut_tb_wrapper_probe.sv"

@@ -34,11 +34,15 @@ $(ATPG_DIR)/rut.model $(ATPG_DIR)/model.json &: $(ATPG_NETLIST) $(ATPG_CHAINS) $
 
 atpg-model: $(ATPG_DIR)/rut.model
 
-# engine run; the run folder is replaced whole so a failed run leaves no old results behind
+# engine run; the run folder is replaced whole so a failed run leaves no old results behind. With
+# ATPG_RELAXED_CONFLICTS set (tools/atpg/atpg.mk) the run carries the relaxed check: every relaxed
+# "no test" re-decided by SAT (a disagreement or an undecided call fails the run) and relaxed.txt,
+# the relaxed patterns of the AU faults, which the cross-check replays
 $(ATPG_RUN)/faults.txt: $(ATPG_DIR)/rut.model $(ATPG_BIN)
 	rm -rf $(ATPG_RUN)
-	$(ATPG_BIN) --model $(ATPG_DIR)/rut.model --out $(ATPG_RUN) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
+	$(if $(ATPG_RELAXED_CONFLICTS),RUT_ATPG_RELAXED_CHECK=$(ATPG_RELAXED_CONFLICTS) )$(ATPG_BIN) --model $(ATPG_DIR)/rut.model --out $(ATPG_RUN) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
 	  --time-limit $(ATPG_TIME_LIMIT) > $(ATPG_DIR)/engine.log 2>&1 || { tail -20 $(ATPG_DIR)/engine.log; rm -rf $(ATPG_RUN); exit 1; }
+	@grep "relaxed check" $(ATPG_DIR)/engine.log || true
 	@tail -5 $(ATPG_DIR)/engine.log
 
 # tester pattern file; then the independent simulator re-checks every obs string and a seeded sample of DT faults
@@ -55,10 +59,14 @@ $(ATPG_DIR)/rut.patterns.txt: $(ATPG_RUN)/faults.txt scripts/atpg/patterns.py
 # TAP credit $(ATPG_DIR)/tap.txt: the fault simulation of the delivered TAP pattern file, made by
 # scripts/atpg/tapset.mk (make atpg-tap)
 
+# the netlist and the Liberty give the cell types of the UD causes and the tied-input table (cells with
+# one net on two input pins against the kit cell that realises the function directly)
 ATPG_REPORT = $(PYTHON) scripts/atpg/report.py --model $(ATPG_DIR)/rut.model --model-json $(ATPG_DIR)/model.json \
-  --run $(ATPG_RUN) --patterns $(ATPG_DIR)/rut.patterns.txt --tap $(ATPG_DIR)/tap.txt --source $(ATPG_DIR)
+  --run $(ATPG_RUN) --patterns $(ATPG_DIR)/rut.patterns.txt --tap $(ATPG_DIR)/tap.txt --source $(ATPG_DIR) \
+  --netlist $(ATPG_NETLIST) --liberty $(ATPG_LIBERTY)
 
-$(ATPG_DIR)/report.txt $(ATPG_DIR)/coverage.rst &: $(ATPG_DIR)/rut.patterns.txt $(ATPG_DIR)/tap.txt scripts/atpg/report.py
+$(ATPG_DIR)/report.txt $(ATPG_DIR)/coverage.rst &: $(ATPG_DIR)/rut.patterns.txt $(ATPG_DIR)/tap.txt scripts/atpg/report.py \
+  scripts/atpg/tied_inputs.py
 	$(ATPG_REPORT) --report $(ATPG_DIR)/report.txt.tmp --rst $(ATPG_DIR)/coverage.rst
 	mv $(ATPG_DIR)/report.txt.tmp $(ATPG_DIR)/report.txt
 

@@ -308,9 +308,18 @@ AU_CAUSES = [
 
 
 def au_causes(model_path, faults, units):
-    """AU faults (after the TAP credit) by cause, uncollapsed: the TAP unit first, then the macros' shadow
-    (structural: the site's node lies in the forward cone of a macro X source or the backward cone of a
-    macro input's relaxed observe point), then the reset unit, then the rest."""
+    """AU faults (after the TAP credit) by cause, uncollapsed, each counted once in AU_CAUSES order."""
+    counts = {name: 0 for name, _ in AU_CAUSES}
+    for cause in au_cause_map(model_path, faults, units).values():
+        counts[cause] += 1
+    return counts
+
+
+def au_cause_map(model_path, faults, units):
+    """Cause of every AU fault: the TAP unit first, then the macros' shadow (structural: the site's node
+    lies in the forward cone of a macro X source or the backward cone of a macro input's relaxed
+    observe point), then the reset unit, then the rest. {(sid, value): cause}; also used by
+    scripts/atpg/crosscheck.py to draw its AU samples per cause."""
     inputs = {}
     macro_x = []
     relaxed = []
@@ -352,19 +361,85 @@ def au_causes(model_path, faults, units):
         seen.add(node)
         stack.extend(inputs.get(node, ()))
     shadow |= seen
-    counts = {name: 0 for name, _ in AU_CAUSES}
-    for (sid, _value), (cls, _sub, _first, _rep) in faults.items():
+    causes = {}
+    for (sid, value), (cls, _sub, _first, _rep) in faults.items():
         if cls != "AU":
             continue
         if units[sid] == "tap":
-            counts["tap"] += 1
+            causes[(sid, value)] = "tap"
         elif site_node[sid] in shadow:
-            counts["macro shadow"] += 1
+            causes[(sid, value)] = "macro shadow"
         elif units[sid] == "reset":
-            counts["reset"] += 1
+            causes[(sid, value)] = "reset"
+        else:
+            causes[(sid, value)] = "other"
+    return causes
+
+
+UD_CAUSES = [
+    ("doubled", "redundant: the faulted input pin shares its net with another input pin of its cell"),
+    ("tie", "tie constants: UD tied (the opposite value is impossible under the tie cells), or redundant on a cell "
+            "with an input on a tie cell"),
+    ("unused", "unused or unobservable: UD unused (no path to an observe point) and UD blocked (refuted without a "
+               "decision)"),
+    ("other", "other redundant faults (reconvergent logic, registers whose clock gate is off whenever the fault "
+              "is active, ...)"),
+]
+DOUBLED_ROW_MIN = 100    # cell types with fewer doubled-net redundant faults share one row
+TIED_ROW_MIN = 50        # groupings with fewer instances share one row in the tied-input table
+
+
+def ud_causes(model_path, faults, masters):
+    """UD faults by cause, uncollapsed, each counted once in UD_CAUSES order; doubled-net faults per
+    cell type. Two input pins share a net when the model's pin nodes (a BUF a pin) read one driver
+    node; a tie cell's output is a CONST node with reason 'tie'."""
+    kind = {}
+    first_input = {}
+    tie_nodes = set()
+    sites = []
+    with open(model_path) as handle:
+        for line in handle:
+            if line.startswith("node "):
+                words = line.split(";")[0].split()
+                node = int(words[1])
+                if words[2] == "BUF":
+                    first_input[node] = int(words[3])
+                elif words[2] in ("CONST0", "CONST1") and len(words) > 3 and words[3] == "tie":
+                    tie_nodes.add(node)
+            elif line.startswith("site "):
+                words = line.split()
+                sites.append((int(words[2]), words[4], words[5], words[6]))
+    drivers = {}
+    for node, inst, pin, direction in sites:
+        if direction == "in" and node in first_input:
+            drivers.setdefault(inst, []).append((pin, first_input[node]))
+    counts = {name: 0 for name, _ in UD_CAUSES}
+    doubled = {}
+    subs = {"tied": 0, "tie_cell": 0, "unused": 0, "blocked": 0}
+    for (sid, _value), (cls, sub, _first, _rep) in faults.items():
+        if cls != "UD":
+            continue
+        node, inst, pin, direction = sites[sid]
+        if sub == "tied":
+            counts["tie"] += 1
+            subs["tied"] += 1
+            continue
+        if sub in ("unused", "blocked"):
+            counts["unused"] += 1
+            subs[sub] += 1
+            continue
+        pins = drivers.get(inst, [])
+        own = first_input.get(node) if direction == "in" else None
+        if own is not None and sum(1 for _pin, drv in pins if drv == own) > 1:
+            counts["doubled"] += 1
+            master = masters.get(inst, "?")
+            doubled[master] = doubled.get(master, 0) + 1
+        elif any(drv in tie_nodes for _pin, drv in pins):
+            counts["tie"] += 1
+            subs["tie_cell"] += 1
         else:
             counts["other"] += 1
-    return counts
+    return counts, doubled, subs
 
 
 def build_section(result, meta):
@@ -415,6 +490,7 @@ def build_section(result, meta):
         for name, what in AU_CAUSES:
             lines += [f"   * - {what}", f"     - {fmt(meta['au_causes'][name])}",
                       f"     - {pct(100.0 * meta['au_causes'][name] / meta['faults_total'])}"]
+    lines += ud_section(meta)
     lines += [""] + textwrap.wrap(meta["tap_note"] + ".", 100)
     lines += ["", "Collapsing (union-find, :math:`2 \\times` sites uncollapsed faults):", ""]
     for rule in meta["collapse_rules"]:
@@ -423,6 +499,65 @@ def build_section(result, meta):
     for note in MODEL_NOTES:
         lines += textwrap.wrap(note, 100, initial_indent="- ", subsequent_indent="  ")
     lines += ["", END]
+    return lines
+
+
+def ud_section(meta):
+    """UD faults by cause and the tied-input table (reStructuredText lines)."""
+    if meta.get("ud_causes") is None:
+        return ["", "UD faults by cause and cells with one net on two input pins: not computed (report.py ran "
+                    "without --netlist and --liberty)."]
+    counts, doubled, subs = meta["ud_causes"]
+    total = sum(counts.values())
+    lines = ["", f".. list-table:: UD faults by cause, uncollapsed ({fmt(total)}; each counted once, in this order)",
+             "   :header-rows: 1", "", "   * - cause", "     - faults", "     - share of UD"]
+    for name, what in UD_CAUSES:
+        if name == "doubled":
+            types = sorted(doubled.items(), key=lambda item: (-item[1], item[0]))
+            big = [(cell, n) for cell, n in types if n >= DOUBLED_ROW_MIN]
+            rest = [(cell, n) for cell, n in types if n < DOUBLED_ROW_MIN]
+            for cell, n in big:
+                lines += [f"   * - {what}: {cell}", f"     - {fmt(n)}", f"     - {pct(100.0 * n / total)}"]
+            if rest:
+                n = sum(v for _c, v in rest)
+                lines += [f"   * - {what}: {len(rest)} other cell types", f"     - {fmt(n)}", f"     - {pct(100.0 * n / total)}"]
+            continue
+        extra = ""
+        if name == "tie":
+            extra = f" ({fmt(subs['tied'])} tied, {fmt(subs['tie_cell'])} redundant)"
+        elif name == "unused":
+            extra = f" ({fmt(subs['unused'])} unused, {fmt(subs['blocked'])} blocked)"
+        lines += [f"   * - {what}", f"     - {fmt(counts[name])}{extra}", f"     - {pct(100.0 * counts[name] / total)}"]
+    rows, spares = meta["tied_rows"]
+    if not rows:
+        return lines + ["", "No cell has one net on two input pins."]
+    lines += ["", ".. list-table:: cells with one net on two or more input pins (spare cells left out): the function "
+                  "then realised and the smallest kit cell of the same flavour that realises it directly (synthesis "
+                  "dont-use *x1p*, *xp* left out); areas from the Liberty",
+              "   :header-rows: 1", "", "   * - cell", "     - pins on one net", "     - instances (of the type)",
+              "     - function with the tie", "     - direct cell", "     - area tied / direct (um2)"]
+    small = [row for row in rows if row[2] < TIED_ROW_MIN]
+    for master, ties, number, of, function, direct, direct_area, area in rows:
+        if number < TIED_ROW_MIN:
+            continue
+        lines += [f"   * - {master}", f"     - {ties}", f"     - {fmt(number)} ({fmt(of)})", f"     - {function}",
+                  f"     - {direct or 'none'}",
+                  f"     - {area:.5f} / {direct_area:.5f}" if direct else f"     - {area:.5f} / -"]
+    if small:
+        lines += [f"   * - {len(small)} other groupings", "     - ", f"     - {fmt(sum(r[2] for r in small))}", "     - ",
+                  f"     - {sum(1 for r in small if r[5])} with a direct cell", "     - "]
+    with_direct = [r for r in rows if r[5]]
+    smaller = [r for r in with_direct if r[7] < r[6]]
+    equal = [r for r in with_direct if r[7] == r[6]]
+    larger = [r for r in with_direct if r[7] > r[6]]
+    none = [r for r in rows if not r[5]]
+    n = lambda group: fmt(sum(r[2] for r in group))  # noqa: E731
+    saved = sum(r[2] * (r[6] - r[7]) for r in smaller)
+    lines += [""] + textwrap.wrap(
+        f"Tied-input mapping against the direct cell ({fmt(sum(r[2] for r in rows))} instances with one net on two or "
+        f"more input pins; {fmt(spares)} spare-cell instances, whose inputs are tied by design, left out): "
+        f"{n(smaller)} instances are smaller than the direct cell ({saved:.1f} um2 in all), {n(equal)} equal, "
+        f"{n(larger)} larger; {n(none)} realise a function no single kit cell realises.", 100)
     return lines
 
 
@@ -490,6 +625,9 @@ def main():
     parser.add_argument("--check", metavar="DOC", help="exit 1 when the section of DOC differs")
     parser.add_argument("--source", help="run folder name shown in the section (default: --run)")
     parser.add_argument("--tap", help="tap.txt of scripts/atpg/tap_sim.py credit: faults the delivered TAP pattern set detects")
+    parser.add_argument("--netlist", help="the netlist of the model: cell types for the UD causes and the tied-input table")
+    parser.add_argument("--liberty", nargs="*", default=[], help="the kit's Liberty files: functions and areas for the "
+                                                                 "tied-input table")
     args = parser.parse_args()
     try:
         for name in ("faults.txt", "summary.json", "patterns.raw"):
@@ -575,6 +713,26 @@ def main():
                               f"reverse-order fault simulation ({before if before is not None else '?'} patterns before, "
                               f"{fmt(total)} after).")
         meta["au_causes"] = au_causes(args.model, faults, units)
+        if args.netlist and args.liberty:
+            sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "chain_flush"))
+            import chain_flush
+            import tied_inputs
+            with open(args.netlist) as handle:
+                netlist = chain_flush.Netlist(handle.read())
+            masters = {name: inst["master"] for name, inst in netlist.instances.items()}
+            meta["ud_causes"] = ud_causes(args.model, faults, masters)
+            site_units = {}
+            with open(args.model) as handle:
+                for line in handle:
+                    if line.startswith("site "):
+                        words = line.split()
+                        site_units[words[4]] = words[3]
+            spares = {name for name, unit in site_units.items() if unit == "spares"}
+            rows = tied_inputs.rows(netlist, tied_inputs.read_cells(args.liberty), skip=spares)
+            spare_rows = tied_inputs.rows(netlist, tied_inputs.read_cells(args.liberty), only=spares)
+            meta["tied_rows"] = (rows, sum(r[2] for r in spare_rows))
+        elif args.netlist or args.liberty:
+            raise ReportError("--netlist and --liberty go together")
         meta["faults_total"] = len(faults)
         section = build_section(result, meta)
         if args.rst:
@@ -607,6 +765,22 @@ def main():
                 for name, what in AU_CAUSES:
                     out.write(f"  {meta['au_causes'][name]:7d}  {what}\n")
                 out.write("\n")
+                if meta.get("ud_causes") is not None:
+                    counts, doubled, subs = meta["ud_causes"]
+                    out.write("UD by cause, uncollapsed (each counted once, in this order)\n")
+                    for name, what in UD_CAUSES:
+                        out.write(f"  {counts[name]:7d}  {what}\n")
+                        if name == "doubled":
+                            for cell, n in sorted(doubled.items(), key=lambda item: (-item[1], item[0])):
+                                out.write(f"           {n:7d}  {cell}\n")
+                    out.write(f"  (tie: {subs['tied']} tied, {subs['tie_cell']} redundant; unused: {subs['unused']} unused, "
+                              f"{subs['blocked']} blocked)\n\n")
+                    rows, spares = meta["tied_rows"]
+                    out.write(f"cells with one net on two or more input pins ({spares} spare-cell instances left out)\n")
+                    for master, ties, number, of, function, direct, direct_area, area in rows:
+                        out.write(f"  {master:24} {ties:18} {number:6d} of {of:6d}  area {area:.5f}  direct "
+                                  f"{direct or '-':24} {('%.5f' % direct_area) if direct else '-':>8}  {function}\n")
+                    out.write("\n")
                 out.write(f"patterns {total}: " + ", ".join(f"{by_proc[p]} {p}" for p in sorted(by_proc)) + "\n")
                 out.write(meta["tap_note"] + "\n")
                 out.write("engine summary.json:\n")

@@ -247,10 +247,21 @@ def parse_run(text):
     return result
 
 
+DUMP_LINE = re.compile(r"^atpg_dump: (\S+) (\d+) (\d+) ([0-9a-f]{16}) (\d+) ([0-9a-f]{16})$")
+
+
 def parse_jobs(text):
+    """Job results; a job run with the option 'dump' also carries "dump": {pattern: (known bits,
+    their digest, X bits, their digest)} (the harness prints them after the job's own line)."""
     jobs = {}
+    dumps = {}
     verdict = None
     for line in text.splitlines():
+        match = DUMP_LINE.match(line)
+        if match:
+            dumps.setdefault(match.group(1), {})[int(match.group(2))] = (int(match.group(3)), match.group(4),
+                                                                         int(match.group(5)), match.group(6))
+            continue
         match = JOB_LINE.match(line)
         if match:
             jobs[match.group(1)] = {"mode": match.group(2), "fsel": int(match.group(3)), "patterns": int(match.group(4)),
@@ -259,9 +270,14 @@ def parse_jobs(text):
                                     "time": float(match.group(9))}
         elif line in ("BENCH PASS", "BENCH FAIL"):
             verdict = line
-        elif line.startswith(("atpg_job", "atpg_bench: error", "atpg_bench: watchdog")):
+        elif line.startswith(("atpg_job", "atpg_dump", "atpg_bench: error", "atpg_bench: watchdog")):
             raise BenchError(f"harness: {line}")
         elif line.startswith("atpg_bench:") and not re.match(
                 r"^atpg_bench: (\S+: \d+ patterns, \d+ chains|\d+ jobs done$|polarity rule checked after \d+ serial loads, 0 differ$)", line):
             raise BenchError(f"unparsed harness line: {line}")
+    orphans = sorted(name for name in dumps if name not in jobs)
+    if orphans:
+        raise BenchError(f"dump lines of {orphans[:3]} without a job result")
+    for name, dump in dumps.items():
+        jobs[name]["dump"] = dump
     return jobs, verdict

@@ -10,6 +10,9 @@
 #   make atpg-crosscheck        DT, ND/AU and UD fault samples and every lockup latch fault, injected
 #                               one at a time (CROSSCHECK PASS)
 #   make atpg-crosscheck-fail   the cross-check must fail on a planted DT fault listed as ND
+#   make atpg-redundancy-proof  independent proofs ($(YOSYS) SAT on cut-outs of the netlist) of a seeded,
+#                               unit-stratified sample of the engine's UD redundant faults
+#   make atpg-redundancy-proof-fail  the proof must fail on a DT fault presented as redundant
 #   make atpg-small-validate    CI: small netlist through model, engine, pattern file and all of the above
 #   make atpg-small-hand        the bench on the hand-written pattern file of the small netlist
 #
@@ -20,7 +23,8 @@
 # take twice as long each.
 
 .PHONY: atpg-validate atpg-validate-fail atpg-crosscheck atpg-crosscheck-fail atpg-small-validate atpg-small-hand \
-  atpg-validate-total-fail
+  atpg-validate-total-fail \
+  atpg-redundancy-proof atpg-redundancy-proof-fail
 
 ATPG_DIR ?= build/atpg
 ATPG_NETLIST ?= $(PNR_DIR)/$(FINAL_STAGE).v
@@ -28,6 +32,8 @@ ATPG_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 ATPG_PATTERNS ?= $(ATPG_DIR)/rut.patterns.txt
 ATPG_MODEL ?= $(ATPG_DIR)/rut.model
 ATPG_FAULTS ?= $(ATPG_DIR)/run/faults.txt
+# relaxed patterns of the AU faults, written by the same engine run (RUT_ATPG_RELAXED_CHECK)
+ATPG_RELAXED ?= $(dir $(ATPG_FAULTS))relaxed.txt
 
 # main run: every pattern; seeds of the X sources' random start and of the fault samples
 ATPG_VALIDATE_SELECT ?= all
@@ -50,7 +56,7 @@ ATPG_SAMPLE_ARGS = --faults $(ATPG_FAULTS) --model $(ATPG_MODEL) --inject tests/
 ATPG_CROSSCHECK = $(PYTHON) scripts/atpg/crosscheck.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) \
   --patterns $(ATPG_PATTERNS) --models $(ATPG_SIM_MODELS) --verilator $(VERILATOR) --threads $(ATPG_VALIDATE_JOBS) \
   --jobs $(ATPG_VALIDATE_JOBS) --seed $(ATPG_CROSSCHECK_SEED) --sim-seed $(ATPG_VALIDATE_SEED) \
-  $(ATPG_SAMPLE_ARGS) --work $(ATPG_FAULT_BENCH)
+  $(ATPG_SAMPLE_ARGS) --relaxed $(ATPG_RELAXED) --work $(ATPG_FAULT_BENCH)
 
 ATPG_VALIDATE_INPUTS = $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_PATTERNS) $(DFT_CELLS) $(DFT_ICG) $(ATPG_BENCH_SOURCES)
 
@@ -95,8 +101,10 @@ atpg-crosscheck: $(ATPG_VALIDATE_INPUTS) $(ATPG_MODEL) $(ATPG_FAULTS)
 	  rc=$$?; cat $(ATPG_FAULT_BENCH)/pass.log; [ $$rc -eq 0 ] && grep -q "^CROSSCHECK PASS" $(ATPG_FAULT_BENCH)/pass.log
 	@echo "atpg-crosscheck: PASS, $$(grep -m1 '^CROSSCHECK PASS' $(ATPG_FAULT_BENCH)/pass.log)"
 
-# planted: the DT fault of tests/cases/atpg_validate_fault.txt listed as ND must be the one disagreement
-atpg-crosscheck-fail: $(ATPG_VALIDATE_INPUTS) $(ATPG_MODEL) $(ATPG_FAULTS)
+# planted: the DT fault of tests/cases/atpg_validate_fault.txt listed as ND must be the one disagreement;
+# a UD redundant fault presented as AU (tests/cases/atpg_crosscheck_au_plant.txt) must be the one fault
+# the relaxed testability check does not show testable
+atpg-crosscheck-fail: $(ATPG_VALIDATE_INPUTS) $(ATPG_MODEL) $(ATPG_FAULTS) tests/cases/atpg_crosscheck_au_plant.txt
 	@mkdir -p $(ATPG_FAULT_BENCH)
 	@if $(ATPG_CROSSCHECK) --plant-planted-as-nd > $(ATPG_FAULT_BENCH)/fail.log 2>&1; then \
 	  cat $(ATPG_FAULT_BENCH)/fail.log; echo "atpg-crosscheck-fail: the cross-check passed a detectable fault listed as ND"; exit 1; fi
@@ -105,6 +113,51 @@ atpg-crosscheck-fail: $(ATPG_VALIDATE_INPUTS) $(ATPG_MODEL) $(ATPG_FAULTS)
 	  && [ "$$(grep -c '^crosscheck: disagreement:' $(ATPG_FAULT_BENCH)/fail.log)" = 1 ] \
 	  || (echo "atpg-crosscheck-fail: the cross-check failed, but not on the planted fault alone"; exit 1)
 	@echo "atpg-crosscheck-fail: the cross-check caught the detectable fault listed as ND"
+	@if $(ATPG_CROSSCHECK) --plant-au tests/cases/atpg_crosscheck_au_plant.txt --plant-au-only > $(ATPG_FAULT_BENCH)/fail_au.log 2>&1; then \
+	  cat $(ATPG_FAULT_BENCH)/fail_au.log; echo "atpg-crosscheck-fail: the cross-check passed a UD fault presented as AU"; exit 1; fi
+	@cat $(ATPG_FAULT_BENCH)/fail_au.log
+	@grep -q "^CROSSCHECK FAIL" $(ATPG_FAULT_BENCH)/fail_au.log \
+	  && grep -q "^crosscheck: disagreement: planted AU fault .* not shown testable in relaxed mode" $(ATPG_FAULT_BENCH)/fail_au.log \
+	  && [ "$$(grep -c '^crosscheck: disagreement:' $(ATPG_FAULT_BENCH)/fail_au.log)" = 1 ] \
+	  || (echo "atpg-crosscheck-fail: the AU plant failed, but not on the planted fault alone"; exit 1)
+	@echo "atpg-crosscheck-fail: the relaxed testability check caught the UD fault presented as AU"
+
+# Redundancy proofs (review R7-2): per unit ATPG_REDUNDANCY_PER_UNIT faults whose pin shares its net
+# with another input pin of the cell and ATPG_REDUNDANCY_PER_UNIT_OTHER of any other cause, seeded;
+# at least 200 in all (scripts/atpg/redundancy_proof.py fails below). $(YOSYS), 4 jobs: 232 proofs in
+# about 1 minute on rut 1.3.
+ATPG_REDUNDANCY_SEED ?= 1
+ATPG_REDUNDANCY_PER_UNIT ?= 10
+ATPG_REDUNDANCY_PER_UNIT_OTHER ?= 4
+ATPG_REDUNDANCY_JOBS ?= 4
+# least sample size (review R7-2: 200); the small netlist of CI has fewer UD redundant faults
+ATPG_REDUNDANCY_MIN ?= 200
+ATPG_REDUNDANCY_DIR = $(ATPG_DIR)/redundancy
+ATPG_REDUNDANCY = $(PYTHON) scripts/atpg/redundancy_proof.py --netlist $(ATPG_NETLIST) --models $(DFT_CELLS) $(DFT_ICG) \
+  --liberty $(LIBS_SS_LVT) --macro-liberty $(MACRO_LIBS) --model $(ATPG_MODEL) --faults $(ATPG_FAULTS) --yosys $(YOSYS) \
+  --seed $(ATPG_REDUNDANCY_SEED) --per-unit $(ATPG_REDUNDANCY_PER_UNIT) --per-unit-other $(ATPG_REDUNDANCY_PER_UNIT_OTHER) \
+  --jobs $(ATPG_REDUNDANCY_JOBS) --min-total $(ATPG_REDUNDANCY_MIN)
+ATPG_REDUNDANCY_INPUTS = $(ATPG_NETLIST) $(ATPG_MODEL) $(ATPG_FAULTS) $(DFT_CELLS) $(DFT_ICG) scripts/atpg/redundancy_proof.py
+
+atpg-redundancy-proof: $(ATPG_REDUNDANCY_INPUTS)
+	@rm -rf $(ATPG_REDUNDANCY_DIR)/pass; mkdir -p $(ATPG_REDUNDANCY_DIR)
+	$(ATPG_REDUNDANCY) --work $(ATPG_REDUNDANCY_DIR)/pass > $(ATPG_REDUNDANCY_DIR)/pass.log 2>&1; \
+	  rc=$$?; cat $(ATPG_REDUNDANCY_DIR)/pass.log; [ $$rc -eq 0 ] && grep -q "^REDUNDANCY PROOF PASS" $(ATPG_REDUNDANCY_DIR)/pass.log
+	@echo "atpg-redundancy-proof: PASS, $$(grep -m1 'proven redundant' $(ATPG_REDUNDANCY_DIR)/pass.log | sed 's/^redundancy_proof: //; s/; table.*//')"
+
+# planted: a DT fault (tests/cases/atpg_redundancy_plant.txt) presented as UD redundant must be the one
+# fault not proven, on a counterexample
+atpg-redundancy-proof-fail: $(ATPG_REDUNDANCY_INPUTS) tests/cases/atpg_redundancy_plant.txt
+	@rm -rf $(ATPG_REDUNDANCY_DIR)/plant; mkdir -p $(ATPG_REDUNDANCY_DIR)
+	@if $(ATPG_REDUNDANCY) --plant tests/cases/atpg_redundancy_plant.txt --plant-only --work $(ATPG_REDUNDANCY_DIR)/plant \
+	    > $(ATPG_REDUNDANCY_DIR)/plant.log 2>&1; then \
+	  cat $(ATPG_REDUNDANCY_DIR)/plant.log; echo "atpg-redundancy-proof-fail: a DT fault passed as redundant"; exit 1; fi
+	@cat $(ATPG_REDUNDANCY_DIR)/plant.log
+	@grep -q "^REDUNDANCY PROOF FAIL" $(ATPG_REDUNDANCY_DIR)/plant.log \
+	  && grep -q "^redundancy_proof: not proven: planted fault .*SAT: counterexample" $(ATPG_REDUNDANCY_DIR)/plant.log \
+	  && [ "$$(grep -c '^redundancy_proof: not proven:' $(ATPG_REDUNDANCY_DIR)/plant.log)" = 1 ] \
+	  || (echo "atpg-redundancy-proof-fail: failed, but not on a counterexample to the planted fault"; exit 1)
+	@echo "atpg-redundancy-proof-fail: PASS, the DT fault presented as redundant has a counterexample"
 
 # CI: the small netlist through the front end and engine (the front end's atpg target), then every
 # bench check on it
@@ -113,6 +166,7 @@ ATPG_SMALL = ATPG_NETLIST=tests/cases/atpg_small.v ATPG_CHAINS=tests/cases/atpg_
 atpg-small-validate: $(DFT_CELLS) $(DFT_ICG)
 	$(MAKE) -f $(ATPG_TOP_MAKEFILE) atpg $(ATPG_SMALL)
 	$(MAKE) -f $(ATPG_TOP_MAKEFILE) atpg-validate atpg-validate-fail atpg-crosscheck atpg-crosscheck-fail $(ATPG_SMALL)
+	$(MAKE) -f $(ATPG_TOP_MAKEFILE) atpg-redundancy-proof atpg-redundancy-proof-fail $(ATPG_SMALL) ATPG_REDUNDANCY_MIN=1
 	$(MAKE) -f $(ATPG_TOP_MAKEFILE) atpg-small-hand
 
 # the hand-written pattern file of the small netlist (expected values derived by hand) passes,

@@ -116,9 +116,12 @@ def main():
     parser.add_argument("--model", help="model file of the front end (with --inject)")
     parser.add_argument("--fault-work", help="fault bench folder shared with crosscheck.py (with --inject)")
     parser.add_argument("--sample-seed", type=int, default=1, help="crosscheck.py's seed (with --inject)")
-    parser.add_argument("--dt-sample", type=int, default=200)
-    parser.add_argument("--nd-sample", type=int, default=100)
-    parser.add_argument("--ud-sample", type=int, default=100)
+    # crosscheck.py's sample sizes: the same arguments give the same fault bench
+    import crosscheck
+    parser.add_argument("--dt-sample", type=int, default=crosscheck.DEFAULT_DT)
+    parser.add_argument("--nd-sample", type=int, default=crosscheck.DEFAULT_ND)
+    parser.add_argument("--au-sample", default=crosscheck.DEFAULT_AU)
+    parser.add_argument("--ud-sample", type=int, default=crosscheck.DEFAULT_UD)
     args = parser.parse_args()
 
     started = time.time()
@@ -156,7 +159,7 @@ def main():
                 raise simbench.BenchError("--inject needs --faults, --model and --fault-work")
             setup = crosscheck.prepare(args.faults, args.model, args.fault_work, args.sample_seed, args.dt_sample,
                                        args.nd_sample, args.inject, numbers, netlist_path=args.netlist,
-                                       ud_count=args.ud_sample, chains_path=args.chains)
+                                       ud_count=args.ud_sample, chains_path=args.chains, au_sizes=args.au_sample)
             fault = setup["planted"]
             fsel = fault["fsel"]
             print(f"validate: planted fault ({args.inject}): site {fault['site']} {fault['inst']}/{fault['pin']} ({fault['dir']}) "

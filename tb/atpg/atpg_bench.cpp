@@ -13,8 +13,12 @@
 //   scripts/atpg/bench_gen.py). X sources (macros, non-scan flops) start from Verilator's random
 //   reset (--x-initial unique, rand-reset 2) with the seed.
 // Jobs: without --jobs one fault-free run of --select; with --jobs FILE each line
-//   "job <name> <fsel> <stop 0|1> <pattern list>" is one run with fault fsel active (-1: none),
-//   reported as "atpg_job: ..." lines.
+//   "job <name> <fsel> <stop 0|1> <pattern list> [serial|parallel] [dump]" is one run with fault fsel
+//   active (-1: none), reported as "atpg_job: ..." lines. With "dump" each pattern's observed bits
+//   (every measured output, every unload strobe within its chain's length) are also reported, as
+//   "atpg_dump: <job> <pattern> <n> <digest> <n> <digest>": count and FNV-1a 64 digest of the bits
+//   whose expected value is 0/1, then of those expected X, in one order for both modes, so that a
+//   serial and a parallel-load run of the same patterns can be compared bit for bit.
 // Parallel mode (fault builds with --parallel-load): instead of the serial shift each register is
 //   loaded at once through atpg_pl / atpg_pl_clk / atpg_pl_d and read through atpg_pl_q, ahead of
 //   any fault, with the polarity rule of the pattern format (register k holds load char
@@ -225,6 +229,23 @@ struct Counts {
   long mismatches = 0;
 };
 
+// observed bits of one pattern in a fixed order: measured outputs, then chain by chain strobe 1..L
+struct Dump {
+  std::string known;  // '0'/'1' per position whose expected value is 0/1, '-' elsewhere
+  std::string x;      // the same for positions expected X
+};
+
+uint64_t fnv1a(const std::string& text) {
+  uint64_t h = 1469598103934665603ull;
+  for (char c : text) {
+    if (c == '-') continue;
+    h = (h ^ static_cast<unsigned char>(c)) * 1099511628211ull;
+  }
+  return h;
+}
+
+long set_bits(const std::string& text) { return static_cast<long>(text.size() - std::count(text.begin(), text.end(), '-')); }
+
 class Bench {
  public:
   Bench(const PatternFile& file, Vdut* top, bool verbose) : file_(file), top_(top), verbose_(verbose) {
@@ -324,6 +345,9 @@ class Bench {
       const unsigned extra = static_cast<unsigned>(chains_[c].invert ^ (length & 1));
       for (int j = 1; j <= file_.lmax; ++j) {
         const char expected = p.unload[c][j - 1];
+        if (dump_on_ && j <= length)
+          record(p, unload_position(c, j), expected,
+                 atpg_pl_get(top_, ATPG_PL_OFFSET[c] + length - j) ^ static_cast<unsigned>((j - 1) & 1) ^ extra);
         if (expected == 'X') continue;
         if (j > length) fatal("pattern " + std::to_string(p.number) + " expects a bit beyond chain " + std::to_string(c) + "'s length");
         ++counts.compared;
@@ -355,6 +379,27 @@ class Bench {
 #endif
 
   void set(int port, unsigned value) { atpg_set_input(top_, port, value); }
+
+  // observed-bit dump (job option "dump"): position of measured output o, or of strobe j (1-based)
+  // of chain c; record() files the bit under its expected value
+  void start_dump(bool on) { dump_on_ = on; dumps_.clear(); }
+  const std::map<int, Dump>& dumps() const { return dumps_; }
+  size_t dump_size() const {
+    size_t n = measure_ports_.size();
+    for (const Chain& chain : chains_) n += static_cast<size_t>(chain.length);
+    return n;
+  }
+  size_t unload_position(size_t c, int j) const {
+    size_t n = measure_ports_.size();
+    for (size_t k = 0; k < c; ++k) n += static_cast<size_t>(chains_[k].length);
+    return n + static_cast<size_t>(j - 1);
+  }
+  void record(const Pattern& p, size_t position, char expected, unsigned got) {
+    if (!dump_on_) return;
+    Dump& d = dumps_[p.number];
+    if (d.known.empty()) { d.known.assign(dump_size(), '-'); d.x.assign(dump_size(), '-'); }
+    (expected == 'X' ? d.x : d.known)[position] = static_cast<char>('0' + (got & 1u));
+  }
   void eval() {
     top_->eval();
     ++evals_;
@@ -391,6 +436,8 @@ class Bench {
       Counts& counts = (*unload_counts)[0];
       for (size_t c = 0; c < chains_.size(); ++c) {
         const char expected = previous->unload[c][j];
+        if (dump_on_ && j < chains_[c].length)
+          record(*previous, unload_position(c, j + 1), expected, atpg_get_output(top_, chains_[c].out_port));
         if (expected == 'X') continue;
         ++counts.compared;
         const unsigned got = atpg_get_output(top_, chains_[c].out_port);
@@ -431,6 +478,7 @@ class Bench {
     eval();
     for (size_t o = 0; o < measure_ports_.size(); ++o) {
       const char expected = pattern.measure[o];
+      if (dump_on_) record(pattern, o, expected, atpg_get_output(top_, measure_ports_[o]));
       if (expected == 'X') continue;
       ++counts.compared;
       const unsigned got = atpg_get_output(top_, measure_ports_[o]);
@@ -549,6 +597,8 @@ class Bench {
   long load_map_checked_ = 0;
   long load_map_failures_ = 0;
   int reported_ = 0;
+  bool dump_on_ = false;
+  std::map<int, Dump> dumps_;
 };
 
 // "0-63,100,last" -> pattern indices in file order of the numbers named
@@ -667,10 +717,14 @@ int main(int argc, char** argv) {
       std::string key, name, list;
       int stop = 0;
       if (!(words >> key) || key[0] == '#') continue;
-      std::string mode = "serial";
+      std::string mode = "serial", option;
       if (key != "job" || !(words >> name >> fsel >> stop >> list)) fatal("bad job line '" + line + "'");
       words >> mode;
       if (mode != "serial" && mode != "parallel") fatal("bad job mode '" + mode + "'");
+      if ((words >> option) && option != "dump") fatal("bad job option '" + option + "'");
+      std::string extra;
+      if (words >> extra) fatal("bad job line '" + line + "'");
+      bench.start_dump(option == "dump");
       if (fsel >= ATPG_FAULT_COUNT) fatal("job " + name + " selects fault " + std::to_string(fsel) + " beyond the build's faults");
       std::vector<int> selection = parse_selection(file, list);
       const auto job_start = std::chrono::steady_clock::now();
@@ -681,6 +735,11 @@ int main(int argc, char** argv) {
       std::printf("atpg_job: %s %s fsel %d patterns %d compared %ld mismatches %ld first %d failing %s time %.2f\n",
                   name.c_str(), mode.c_str(), fsel, result.patterns, result.compared, result.mismatches, result.first_failing,
                   failing.empty() ? "-" : failing.c_str(), seconds);
+      for (const auto& [number, d] : bench.dumps()) {
+        std::printf("atpg_dump: %s %d %ld %016llx %ld %016llx\n", name.c_str(), number, set_bits(d.known),
+                    static_cast<unsigned long long>(fnv1a(d.known)), set_bits(d.x), static_cast<unsigned long long>(fnv1a(d.x)));
+      }
+      bench.start_dump(false);
       std::fflush(stdout);
       ++count;
     }

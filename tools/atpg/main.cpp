@@ -154,6 +154,7 @@ struct Engine {
   std::atomic<long> sat_check_n{0}, sat_check_bad{0}, escalations{0};
   std::atomic<long> sat_calls{0}, sat_sat{0}, sat_unsat{0}, sat_unknown{0};
   long random_max = 8192;
+  std::string out_dir;  // --out, for relaxed.txt of the relaxed check
   uint64_t seed = 1;
   Rng rng{1};
   // statistics
@@ -461,16 +462,48 @@ struct Engine {
     }
   }
 
+  // Relaxed check (environment RUT_ATPG_RELAXED_CHECK=<conflicts>; make atpg-relaxed-check): every
+  // relaxed-phase "no test" (UD blocked or redundant: a completed PODEM search, a SAT UNSAT after an
+  // abort, or an escalated PODEM search) is re-decided by SAT at that conflict limit with no support
+  // limit and must be UNSAT; every relaxed PODEM or SAT test (AU) is re-simulated in the 3-valued
+  // simulator with its cube only (unassigned inputs X) and must detect the fault. A disagreement
+  // or an undecided SAT call lists the faults and exits 1 before any output is written. On a pass
+  // it writes DIR/relaxed.txt, the relaxed pattern of every AU representative (the relaxed random
+  // words and each fault's word and bit, or its cube) for the cross-check's relaxed-testability
+  // check; faults.txt, patterns.raw and summary.json stay byte-identical to a run without it (the
+  // check changes no status, counter or random draw).
+  long relaxed_check_limit() const {
+    const char* v = getenv("RUT_ATPG_RELAXED_CHECK");
+    if (!v) return 0;
+    char* e;
+    long c = strtol(v, &e, 10);
+    if (!*v || *e || c <= 0) {
+      fprintf(stderr, "rut_atpg: RUT_ATPG_RELAXED_CHECK needs a positive SAT conflict limit, not '%s'\n", v);
+      exit(1);
+    }
+    return c;
+  }
+
   void relaxed_phase(std::vector<int>& list) {
     const ModeData& rm = modes[nproc];
+    const long check = relaxed_check_limit();
+    const auto t_check0 = std::chrono::steady_clock::now();
     std::vector<W> gv(m.n);
     std::vector<uint64_t> det;
+    std::vector<int> free_nodes;  // relaxed free inputs in node order (check mode: their random words)
+    if (check) for (int x = 0; x < m.n; ++x) if (!is_gate(m.kind[x]) && rm.freein[x]) free_nodes.push_back(x);
+    std::vector<std::vector<uint64_t>> words;
+    std::vector<std::pair<int, std::pair<int, int>>> random_au;  // fault, (word, bit)
     for (int w = 0; w < 16 && !list.empty(); ++w) {
       for (int x = 0; x < m.n; ++x) {
         if (is_gate(m.kind[x])) continue;
         if (rm.freein[x]) { uint64_t r = rng.next(); gv[x] = W{r, ~r}; }
         else if (rm.base[x] == V1) gv[x] = W{~0ull, 0};
         else gv[x] = W{0, ~0ull};
+      }
+      if (check) {
+        words.emplace_back();
+        for (int x : free_nodes) words.back().push_back(gv[x].o);
       }
       good_sim(m, gv);
       det.assign(list.size(), 0);
@@ -482,25 +515,39 @@ struct Engine {
       check_time();
       std::vector<int> nl;
       for (size_t i = 0; i < list.size(); ++i) {
-        if (det[i]) { status[list[i]] = S_AU; ++relaxed_random_au; }
-        else nl.push_back(list[i]);
+        if (det[i]) {
+          status[list[i]] = S_AU;
+          ++relaxed_random_au;
+          if (check) random_au.push_back({list[i], {w, __builtin_ctzll(det[i])}});
+        } else {
+          nl.push_back(list[i]);
+        }
       }
       list.swap(nl);
     }
     std::vector<int> rr(list.size());
     std::vector<long> dec(list.size());
+    std::vector<uint8_t> how(list.size(), 0);  // decided by 0 PODEM, 1 SAT after an abort, 2 escalated PODEM
+    std::vector<std::vector<std::pair<int, uint8_t>>> cubes(check ? list.size() : 0);
     par_for((int)list.size(), [&](int tid, int i) {
       int f = list[i];
       PodemResult pr = pdc[tid].run(rm, nproc, fnode[f], fsv[f], effort, g_stop);
+#if RUT_ATPG_PLANT == 7
+      if (pr == P_TEST) pr = P_NOTEST;  // planted error 7: a relaxed PODEM test taken as a completed search
+#endif
       dec[i] = pdc[tid].decisions + pdc[tid].backtracks;
+      if (check && pr == P_TEST) cubes[i] = pdc[tid].cube;
       if (pr == P_ABORT) {
         SatResult sr = sat_resolve(tid, rm, f);
-        if (sr == SAT_SAT) pr = P_TEST;
+        how[i] = 1;
+        if (sr == SAT_SAT) { pr = P_TEST; if (check) cubes[i] = satc[tid]->cube; }
         else if (sr == SAT_UNSAT) pr = P_NOTEST;
         else {
           pr = pdc[tid].run(rm, nproc, fnode[f], fsv[f], effort * 16, g_stop);
           ++escalations;
+          how[i] = 2;
           dec[i] = pdc[tid].decisions + pdc[tid].backtracks;
+          if (check && pr == P_TEST) cubes[i] = pdc[tid].cube;
         }
       }
       rr[i] = pr;
@@ -514,6 +561,125 @@ struct Engine {
       else if (rr[i] == P_ABORT) { status[f] = S_ND_ABORT; ++aborts; }
       else { status[f] = dec[i] == 0 ? S_UD_BLOCKED : S_UD_REDUNDANT; ++proofs; }
     }
+    if (check) relaxed_check_run(list, rr, how, cubes, random_au, free_nodes, words, check, t_check0);
+  }
+
+  void relaxed_check_run(const std::vector<int>& list, const std::vector<int>& rr, const std::vector<uint8_t>& how,
+                         const std::vector<std::vector<std::pair<int, uint8_t>>>& cubes,
+                         const std::vector<std::pair<int, std::pair<int, int>>>& random_au,
+                         const std::vector<int>& free_nodes, const std::vector<std::vector<uint64_t>>& words,
+                         long check, std::chrono::steady_clock::time_point t0) {
+    const ModeData& rm = modes[nproc];
+    const auto ts = std::chrono::steady_clock::now();
+    // 1. every "no test" re-decided by SAT, no support limit
+    std::vector<int> nt, au;
+    for (size_t i = 0; i < list.size(); ++i) {
+      if (rr[i] == P_NOTEST) nt.push_back((int)i);
+      else if (rr[i] == P_TEST) au.push_back((int)i);
+    }
+    std::vector<uint8_t> sres(nt.size());
+    std::vector<long> ssup(nt.size());
+    par_for((int)nt.size(), [&](int tid, int k) {
+      int f = list[nt[k]];
+      long keep = satc[tid]->max_support;
+      satc[tid]->max_support = m.n;
+      sres[k] = (uint8_t)satc[tid]->run(rm, fnode[f], fsv[f], check, g_stop);
+      ssup[k] = satc[tid]->last_support;
+      satc[tid]->max_support = keep;
+    });
+    check_time();
+    const double sat_s = std::chrono::duration<double>(std::chrono::steady_clock::now() - ts).count();
+    long by[3] = {0, 0, 0}, unsat = 0, max_sup = 0;
+    std::vector<std::string> bad;
+    const char* HOW[3] = {"PODEM completed search", "SAT UNSAT after a PODEM abort", "escalated PODEM completed search"};
+    auto where = [&](int f) {
+      const Site& s = m.sites[f / 2];
+      char b[512];
+      snprintf(b, sizeof b, "fault %d:%d %s/%s (%s)", f / 2, f % 2, s.inst.c_str(), s.pin.c_str(), s.unit.c_str());
+      return std::string(b);
+    };
+    for (size_t k = 0; k < nt.size(); ++k) {
+      int i = nt[k];
+      ++by[how[i]];
+      max_sup = std::max(max_sup, ssup[k]);
+      if (sres[k] == SAT_UNSAT) { ++unsat; continue; }
+      bad.push_back(where(list[i]) + ": relaxed " + HOW[how[i]] + ", SAT " +
+                    (sres[k] == SAT_SAT ? "test (disagree)" : "undecided at the conflict limit"));
+    }
+    // 2. every relaxed PODEM/SAT test re-simulated from its cube alone (other free inputs X)
+    const auto tv = std::chrono::steady_clock::now();
+    std::vector<W> gv(m.n);
+    long au_ok = 0;
+    for (size_t g0 = 0; g0 < au.size(); g0 += 64) {
+      size_t g1 = std::min(au.size(), g0 + 64);
+      for (int x = 0; x < m.n; ++x) {
+        if (is_gate(m.kind[x])) continue;
+        if (rm.freein[x]) gv[x] = W{0, 0};
+        else if (rm.base[x] == V1) gv[x] = W{~0ull, 0};
+        else gv[x] = W{0, ~0ull};
+      }
+      for (size_t g = g0; g < g1; ++g)
+        for (auto& kv : cubes[au[g]]) {
+          uint64_t bit = 1ull << (g - g0);
+          if (kv.second) gv[kv.first].o |= bit; else gv[kv.first].z |= bit;
+        }
+      good_sim(m, gv);
+      std::vector<uint64_t> dm(g1 - g0);
+      par_for((int)(g1 - g0), [&](int tid, int j) {
+        int f = list[au[g0 + j]];
+        uint64_t d, p;
+        fault_sim(m, gv, fsc[tid], fnode[f], fsv[f], 3, 1ull << j, d, p);
+        dm[j] = d;
+      });
+      check_time();
+      for (size_t j = 0; j < dm.size(); ++j) {
+        if (dm[j]) { ++au_ok; continue; }
+        bad.push_back(where(list[au[g0 + j]]) + ": relaxed test (AU) whose cube does not detect it in relaxed simulation");
+      }
+    }
+    const double sim_s = std::chrono::duration<double>(std::chrono::steady_clock::now() - tv).count();
+    fprintf(stderr, "rut_atpg: relaxed check: %zu no-test results (%ld PODEM completed, %ld SAT after abort, %ld escalated "
+            "PODEM) re-decided by SAT at %ld conflicts, no support limit (largest %ld nodes): %ld UNSAT, %zu disagree or "
+            "undecided (%.1f s); %zu relaxed PODEM/SAT tests re-simulated from their cubes: %ld detect (%.1f s); "
+            "%zu AU by relaxed random patterns\n",
+            nt.size(), by[0], by[1], by[2], check, max_sup, unsat, nt.size() - (size_t)unsat, sat_s, au.size(), au_ok,
+            sim_s, random_au.size());
+    if (!bad.empty()) {
+      for (auto& b : bad) fprintf(stderr, "rut_atpg: relaxed check: %s\n", b.c_str());
+      fprintf(stderr, "rut_atpg: relaxed check failed: %zu of %zu relaxed decisions not confirmed; no results written\n",
+              bad.size(), nt.size() + au.size());
+      exit(1);
+    }
+    // the relaxed pattern of every AU representative, for the cross-check
+    std::string cmd = "mkdir -p '" + out_dir + "'";
+    if (system(cmd.c_str()) != 0) { fprintf(stderr, "rut_atpg: cannot create %s\n", out_dir.c_str()); exit(1); }
+    std::ofstream o(out_dir + "/relaxed.txt");
+    o << "# rut_atpg relaxed.txt: relaxed-mode test of every AU representative of the relaxed phase, written under\n"
+      << "# RUT_ATPG_RELAXED_CHECK (tools/atpg/README.rst). free: the relaxed free inputs (node ids); word <w>: the\n"
+      << "# relaxed random word w, one 64-bit hex value per free input (bit b = pattern b); au <sid>:<v> random <w> <b>\n"
+      << "# (first detecting bit), or au <sid>:<v> cube <node>=<0|1> ... (free inputs not named are unknown, X).\n"
+      << "# check: " << nt.size() << " no-test results UNSAT at " << check << " conflicts, " << au.size()
+      << " cubes re-simulated\n";
+    o << "free " << free_nodes.size();
+    for (int x : free_nodes) o << ' ' << x;
+    o << '\n';
+    char hb[24];
+    for (size_t w = 0; w < words.size(); ++w) {
+      o << "word " << w;
+      for (uint64_t v : words[w]) { snprintf(hb, sizeof hb, " %016llx", (unsigned long long)v); o << hb; }
+      o << '\n';
+    }
+    for (auto& r : random_au) o << "au " << r.first / 2 << ':' << r.first % 2 << " random " << r.second.first << ' ' << r.second.second << '\n';
+    for (int i : au) {
+      int f = list[i];
+      o << "au " << f / 2 << ':' << f % 2 << " cube";
+      for (auto& kv : cubes[i]) o << ' ' << kv.first << '=' << (int)kv.second;
+      o << '\n';
+    }
+    o << "end\n";
+    if (!o) { fprintf(stderr, "rut_atpg: write error on relaxed.txt\n"); exit(1); }
+    fprintf(stderr, "rut_atpg: relaxed check passed (%.1f s in all); %s/relaxed.txt written\n",
+            std::chrono::duration<double>(std::chrono::steady_clock::now() - t0).count(), out_dir.c_str());
   }
 
   void reverse_compact() {
@@ -634,6 +800,7 @@ int main(int argc, char** argv) {
   E.sat_conflicts = sat_conflicts;
   E.random_max = random_max;
   E.seed = (uint64_t)seed;
+  E.out_dir = out;
   E.rng = Rng((uint64_t)seed);
   double t = elapsed();
   load_model(model_path, E.m);

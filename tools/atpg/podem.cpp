@@ -37,6 +37,10 @@ void PodemCtx::init(const Model& mm) {
   vstamp.assign(mm.n, 0);
   bucket.assign(mm.max_level + 1, {});
   mode_id = -1;
+  // stamps start at 0, so the first round's stamp must not be 0: with qcur = 0 the first
+  // propagate of a context (its first fault's injection) pushed no fanout and could end in a
+  // wrong completed search (found by the relaxed_hard unit case)
+  qcur = 1;
 }
 
 void PodemCtx::set_mode(const ModeData& mdd, int id) {

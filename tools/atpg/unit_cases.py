@@ -227,6 +227,27 @@ def case_hard():
     return b, procs
 
 
+def case_relaxed_hard():
+    """A 24-input AND tree behind test_mode (CONST1 constraint, inverted): no constrained test for
+    the tree; in relaxed mode each test needs 24 or 25 specified values, which 1,024 relaxed random
+    patterns miss, so relaxed PODEM finds them (AU). u_r's doubled input gives UD redundant faults.
+    Used by the relaxed check (RUT_ATPG_RELAXED_CHECK) and planted error 7."""
+    b = Builder("relaxed_hard")
+    procs = comb_procs(b)
+    ins = ["a%d" % i for i in range(24)]
+    b.pi(*ins)
+    b.pi("f", "g")
+    b.const("tm", 1, "test_mode")
+    b.cell("INV", "ginv", ["tm"], "tmn")
+    for k in range(6):
+        b.cell("AND4", "g%d" % k, ins[4 * k:4 * k + 4], "t%d" % k)
+    b.cell("AND7", "g6", ["tmn"] + ["t%d" % k for k in range(6)], "y")
+    b.cell("OR3", "u_r", ["f", "f", "g"], "y2")   # one net on two input pins, as synthesis leaves it
+    b.po("y", "y")
+    b.po("y2", "y2")
+    return b, procs
+
+
 def case_sat():
     b, procs = consensus("sat")
     b.pi("d", "e", "f", "g")
@@ -308,6 +329,7 @@ def synthetic(blocks):
 
 CASES = {"basic": case_basic, "redundant": case_redundant, "abort": case_abort,
          "tied": case_tied, "sat": case_sat, "relaxed": case_relaxed, "shift": case_shift, "hard": case_hard,
+         "relaxed_hard": case_relaxed_hard,
          "err_loop": case_err_loop, "err_unparsed": case_err_unparsed, "err_kind": case_err_kind,
          "err_dangling": case_err_dangling}
 
