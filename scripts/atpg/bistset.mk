@@ -95,3 +95,6 @@ atpg-bist-gen-fail: $(BIST_GEN_INPUTS) $(BIST_CASE_FAULT)
 	  || { echo "atpg-bist-gen-fail: the generator failed, but not on the two stuck memories"; exit 1; }
 	@echo "atpg-bist-gen-fail: PASS, the generator refused the reference run with stuck cells in memories 5 and 8"
 
+
+# the hand-off set ships the pattern file (flow/backend.mk)
+handoff: $(BIST_PATTERNS)

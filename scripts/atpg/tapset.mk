@@ -170,3 +170,6 @@ atpg-tap-small: $(DFT_CELLS) $(DFT_ICG)
 	$(MAKE) -f $(TAP_TOP_MAKEFILE) atpg-tap $(TAP_SMALL)
 	$(MAKE) -f $(TAP_TOP_MAKEFILE) atpg-tap-credit-fail atpg-tap-doc-fail atpg-tap-validate atpg-tap-validate-fail atpg-tap-crosscheck \
 	  atpg-tap-crosscheck-fail $(TAP_SMALL)
+
+# the hand-off set ships the pattern file (flow/backend.mk)
+handoff: $(TAP_PATTERNS)
