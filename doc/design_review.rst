@@ -19,7 +19,12 @@ run that shows it on release 1.0 and passes after the fix. The fifth group
 a chip team could not integrate as delivered (link memory, pin map, timing
 models), with the same rule. The sixth group (R6-1 to R6-6) came from a
 read-only review of the release 1.2 hand-off (models, release record,
-integration notes, sign-off row, setup loss), with the same rule. A finding is closed when the named test or run
+integration notes, sign-off row, setup loss), with the same rule. The seventh group
+came with release 1.4: DR-11 to DR-16 from the review of the architecture's
+production-test section (macro test wrapper and pattern sets) before its RTL,
+and R7-1 to R7-7 from a read-only review of the release 1.3 hand-off (coverage
+credit, redundancy, cross-check, records, tool names, layout), with the same
+rule. A finding is closed when the named test or run
 passes on the current design; the state column says where it stands and which
 run showed it.
 
@@ -815,3 +820,231 @@ run showed it.
        +10.3 ps against 1.2's +11.0 ps, explained by its path (a direct scan
        connection, 10.4 ps before repair, above the finish stage's 10 ps
        target, so unbuffered)
+   * - DR-11
+     - A test register on every read-data bit breaks the frozen outline's
+       55% bound: core 236.412 x 130.410 um less 662.8 um2 of keep-out is
+       30,167.7 um2; release 1.3's floorplan stood at 54.09% with 274.5 um2
+       of room, and 551 scan flops, 551 AO22, 653 XOR2 and 9 ICGs (361 um2)
+       would give 55.29%.
+     - high
+     - Banks take read data in test mode from ``m_wdata`` XOR a fold of
+       ``m_wen``, ``m_waddr`` and ``m_wmask`` (all from S2 or sequencer
+       flops, no loop) and keep an 8-bit test register for ``m_ren`` and
+       ``m_raddr``; only the link memory keeps a 39-bit register
+       (rtl/rut_rf_wrap.sv, rtl/rut_link_ram.sv). Cost stated from
+       synthesis before the layout (doc/plan.rst, "Macro test wrapper
+       cost").
+     - floorplan stage of the layout of de4c843 (``flow/floorplan.tcl``
+       stops outside 53 to 55%)
+     - closed: floorplan utilisation 54.95% (cells 10,773.4 um2 with
+       997.7 um2 of scan growth; release 1.3: 54.09%), outline and pin map
+       unchanged; synthesis 65,480 cells, 13,983 registers (103 test
+       flops, 38 capacity copies)
+   * - DR-12
+     - Nothing exercised the wrapper, and the mutant bar had no slack: the
+       bench held ``test_mode`` = 0 in all twelve runs; a mutant that drops
+       ``m_waddr[2]`` from the fold survives; release 1.3 caught 26 of 30,
+       exactly the bar.
+     - medium
+     - ``+test=wrapper`` (tb/rut_tb_wrapper.svh): ``test_mode`` = 1,
+       ``scan_en`` = 0, traffic and BIST through the TAP in test mode, port
+       checks of each memory's test-mode BIST flags and signature against a
+       model of the collars reading the wrapper; in the sign-off bench list,
+       which keeps to the tool's twelve runs by running ``+test=order`` and
+       ``+test=ecc`` as one run from two resets (``+test=order+ecc``). The
+       probe (tb/rut_tb_wrapper_probe.sv, bound only by ``make
+       wrapper-bench``, since a sign-off bench may not reach inside the
+       design) checks every read-data mux and collar input against the fold
+       of the macro's own pins and every test-register capture each cycle,
+       and forces each of the 1,204 macro input bits alone: exactly one
+       observed bit flips, at the table's position (doc/test.rst, "Macro
+       test wrapper"). ``+test=reset`` gains the epoch check that catches the
+       surviving mutant ``rut_epoch.sv:22``.
+     - ``make wrapper-bench`` (1,074,949 checks, 0 errors, seeds 1 to 6);
+       ``make wrapper-bench-fail`` (five planted RTL defects, each caught;
+       CI); sign-off bench and mutants; ``[[fault]]``
+       ``epoch_prescaler_bit18``
+     - closed: see the mutants row of README (sign-off run of the layout of
+       de4c843)
+   * - DR-13
+     - The memory BIST set fails good dies when it follows scan: the last
+       unload can leave a request edge in the BIST request synchroniser or
+       ``running_q`` = 1 with the sequencers in undefined phases; the core
+       reset is synchronous and ``rst_n`` held high, so the MBIST_CTRL edge
+       is lost and MBIST_STATUS shows a stray run; with ``test_mode`` = 1
+       the collars read the wrapper.
+     - high
+     - The set (``scripts/atpg/bist_set.py``, ``rut.bist_patterns.txt``)
+       runs with ``test_mode`` = 0, ``scan_en`` = 0: ``rst_n`` low for the
+       specified 4 clk cycles with clk running, a ``trst_n`` pulse, IDCODE,
+       MBIST_STATUS before the run, MBIST_CTRL = 1, 800 TCK cycles in
+       Run-Test/Idle (772 needed for the 24,579-cycle run), MBIST_STATUS
+       with every pass flag, address and signature, MBIST_CTRL = 0; expected
+       values from a four-state RTL run.
+     - ``make atpg-bist`` (CI), ``make atpg-bist-validate`` (gate-level,
+       from the stuck-at set's last unload with three fills),
+       ``make atpg-bist-validate-fail`` (flipped pass bit, stuck cells in
+       bank 5 and the link memory, the set without its reset phase, an all-X
+       file: each fails)
+     - closed: see the BIST row of README's coverage table
+   * - DR-14
+     - Hold buffers that the flow puts between a fold branch and a macro pin
+       are outside the fold.
+     - low
+     - ``scripts/scan_scope.py`` traces each macro data pin back to its fold
+       branch and counts the single-input cells between; they are listed
+       with the shadow (doc/test.rst, "Scan scope").
+     - ``make scan-scope``; ``make scan-scope-test`` with a planted extra
+       hold buffer (CI)
+     - closed on the layout of de4c843: 246 cells (180 hold buffers, 48
+       repair buffers, 18 from synthesis; 150 at the link memory), all
+       among the 263 cells out of scan's reach
+   * - DR-15
+     - Launch off capture screens the banks' forward loop with more slack
+       than in func: in test mode the loop starts at a flop (about 70 ps
+       clock-to-Q) instead of the macro (about 240 ps derated).
+     - low
+     - Stated in doc/test.rst, "Macro test wrapper": the transition set
+       screens the loop from a flop; the macro side is screened by BIST at
+       800 MHz only.
+     - none (statement)
+     - closed (statement in doc/test.rst)
+   * - DR-16
+     - The transition goal's denominator was unclear: the TAP (9,382
+       faults) and the held reset networks cannot be launched.
+     - low
+     - tap, reset, clock and spares are left out of the transition goal
+       and reported apart, as for the stuck-at goal.
+     - coverage report of the transition set (``make atpg-tdf``)
+     - see the transition row of README's coverage table
+   * - R7-1
+     - TAP credit from a sequence that is not delivered: 5,114 faults
+       credited from a TCK sequence built in Python, never shipped, never
+       simulated at gate level, run on the front end's own model, left out
+       of the cross-check; MBIST_CTRL never loaded, 3,966 TAP faults AU
+       (tap unit 56.19%).
+     - high
+     - The TAP set is a delivered tester file (``scripts/atpg/tap_sim.py
+       write``, ``rut.tap_patterns.txt``, 1,898 TCK cycles: IDCODE, IR
+       capture, BYPASS, all other IR codes, MBIST_CTRL written 1 and 0 and
+       read back, MBIST_STATUS shift-through, ``tms`` reset, ``trst_n``
+       mid-scan); the credit simulates exactly that file and refuses one
+       that its fault-free simulation does not reproduce or that names
+       another netlist; ``report.py`` credits only from it.
+     - ``make atpg-tap`` (credit), ``atpg-tap-validate`` (gate-level replay,
+       three random starts), ``atpg-tap-validate-fail`` (flipped ``tdo``,
+       injected credited fault), ``atpg-tap-crosscheck`` (credited faults
+       injected one at a time), ``atpg-tap-credit-fail``,
+       ``atpg-tap-small`` (CI)
+     - closed: see the TAP row of README's coverage table
+   * - R7-2
+     - Redundant faults checked by nothing independent: the 32,335 UD
+       redundant faults are decided in the relaxed phase, where no SAT
+       cross-check runs; ``atpg-engine-check`` is not in the release run;
+       the cause given by one example.
+     - medium
+     - Every relaxed-phase "no test" is re-decided by SAT (100,000
+       conflicts, no support limit) and every relaxed test re-simulated
+       inside the ``make atpg`` engine run (``RUT_ATPG_RELAXED_CHECK``), exit
+       1 on a disagreement or an undecided case; a seeded sample of UD
+       redundant faults stratified by unit and cause is proven redundant by
+       a SAT miter on cut-outs of the routed netlist with only tie cells
+       fixed (``scripts/atpg/redundancy_proof.py``, not the engine); UD
+       counted by cause and the doubled-net cells set against the kit cell
+       that realises their function directly (``scripts/atpg/tied_inputs.py``,
+       doc/test.rst). The new unit case found a PODEM fault in the first
+       fault of each thread (effect lost at injection), fixed; 1.3's outputs
+       are byte-identical with the fix.
+     - ``make atpg`` (check in the run), ``atpg-relaxed-check`` /
+       ``-fail`` (planted build 7), ``atpg-redundancy-proof`` / ``-fail``
+       (a DT fault presented as redundant), ``atpg-engine-test(-fail)`` (CI)
+     - closed: see "Patterns and coverage" in doc/test.rst and the ATPG rows
+       of README (layout of de4c843); tied-input mapping is synthesis's area
+       choice (no doubled-net cell larger than the direct cell)
+   * - R7-3
+     - The ND/AU cross-check could not fail for most AU: 50 AU drawn from a
+       pool that is 65% macro shadow, judged with the parallel load.
+     - medium
+     - Samples stratified by class, unit and AU cause (shadow, reset, other;
+       TAP faults in the TAP set's own cross-check); each sampled AU fault's
+       relaxed pattern replayed in the model simulator must detect it, else
+       it fails as UD; on 16 patterns, first and last among them, the
+       parallel load gives the same 0/1 unload bits as the serial protocol.
+     - ``make atpg-crosscheck``; ``make atpg-crosscheck-fail`` (a DT fault
+       listed as ND and a UD fault presented as AU each fail)
+     - closed: see the cross-check figures in doc/atpg_validation.rst;
+       X bits and scan-path DT faults are counted, not judged
+   * - R7-4
+     - The attempts record was assembled from two runs (attempt 2 summed to
+       648,478 faults, neither netlist's count), attempt 3's gain misstated,
+       the gain in UD not separated from the gain in DT, and the twelve
+       units under 95% not listed.
+     - medium
+     - Attempts 1 to 3 re-run on release 1.3's netlist (attempt 1 as near as
+       the engine's options allow, stated; attempt 2 byte-identical to the
+       release run); ``scripts/atpg/attempts.py`` writes the table from each
+       run's own summary kept in runs/atpg-attempts/, with the gain in DT and
+       in the denominator apart and the units under 95% with their limiting
+       class.
+     - ``make atpg-attempts-doc``; ``make atpg-attempts-fail`` (a mixed row,
+       a credit on another run, a typed figure; CI)
+     - closed on 1.3 (91.70 / 93.52 / 94.36%; +56 DT and -12,089 in the
+       denominator, then +5,114 DT); release 1.4 needed one attempt
+   * - R7-5
+     - Records-only rule not enforced: ``--check-commits`` exempted all of
+       runs/ and README.md; 78b8356 filled README placeholders and runs rows
+       by hand; the record's validation line was the first of eight parts.
+     - medium
+     - README's release figures in a generated block from the sealed record
+       (``scripts/readme_figures.py``); ``--check-commits`` exempts only the
+       record, runs/signoff.csv, runs/signoff-excerpt.rst and the bodies of
+       generated blocks; ``validate.mk`` prints a checked total line over
+       all parts, which the record takes.
+     - ``make release-record-fail`` (hand edits outside the blocks and an
+       older record fail), ``readme-figures-check``, ``readme-figures-fail``,
+       ``atpg-validate-total-fail`` (CI)
+     - closed for the next release; ``release-record-check`` on the 1.3
+       records commit now fails on the hand edits found
+   * - R7-6
+     - Tool names outside tools/: scripts gave the place-and-route tool's
+       name and command line, the record writer called version commands,
+       the views carried the tool's stamp.
+     - low
+     - Commands and version queries in tools/commands.mk and
+       tools/toolcmd.py; the record cites tools/README.rst and records
+       ``make tool-versions``; ``flow/view_header.py`` names the flow stage
+       in each view's first line.
+     - ``make tool-names-check`` (0 hits in 113 files), ``-fail``,
+       ``tool-versions``, ``-fail``, ``view-header-test`` (CI)
+     - closed in scripts and views; open: tb/ comments, the SPEF header and
+       the sealed records of 1.0 to 1.3
+   * - R7-7
+     - The global-route repair margin of 100 ps raised SLVT from 669 to
+       2,075 cells; ``cap_q`` is one broadcast register serving two
+       band-logic clusters about 130 um apart; the placement picture shows
+       the channels between the count-bank pairs filled while the
+       north-west and south-west corners stay empty; hold at FF +10.3 ps on
+       a direct scan connection.
+     - low
+     - Judged at placement and global route of the new layout (layout of
+       de4c843), paths read with the stage scenes:
+       ``cap_q`` copy per half of the bank row adopted (RTL, reason
+       runs/setup-and-clock-entry.rst): the routed estimate before repair
+       went from +39.2 to +64.3 ps, and the copy's path to bank 0's
+       ``band_q`` is now 54 ps from QN to the adder, the rest its 20-stage
+       carry chain (+164.0 ps after finish). Margin kept at 100 ps: the
+       worst endpoint before repair is at +64.3 ps, so a margin below that
+       leaves the pass with no endpoint and it sizes for area (the 1.2
+       case); SLVT is 1,693 cells (2.2%, release 1.3: 2,075). Channels not
+       changed: global route's tightest area is in the die's middle
+       (110.6, 75.2 um, 106%, 0.1% of the die over 100%), not in the
+       channels, detailed route has 0 violations, and the bank pipelines
+       belong on their macros' pin edges (architecture, floorplan); the
+       empty corners are the placer's spare density at 55%. Hold target
+       kept at the finish stage's 10 ps: the worst hold at FF is a direct
+       scan connection between two test-register flops, +11.9 ps in the
+       flow, above the target, so unbuffered.
+     - ``laypnr`` stage reports of the layout of de4c843 (``7_grt_routed``,
+       ``9_final``), the placement picture, the sign-off run of the layout
+     - closed; setup loss against 1.3 explained by its path (see the
+       release 1.4 setup row)
