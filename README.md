@@ -100,7 +100,7 @@ main tree; doc/test.rst):
 | stuck-at validation | 1,760 of 1,760 patterns serially, 24,201,760 bits, 0 mismatches; planted flip and DT fault fail; cross-check: see doc/atpg_validation.rst | bench passes, fails on planted | met (main tree) |
 | TAP | 1,898 TCK cycles; 7,627 faults credited; tap unit 84.32%; replayed at gate level | every credited fault detected in simulation | see doc/atpg_validation.rst |
 | memory BIST | 1,445 TCK cycles, 24,579-cycle run, from the stuck-at set's last unload | passes; fails on a planted memory fault | see doc/test.rst, "Memory BIST pattern set" |
-| transition (LOC) | @@TDF@@ | >= 85%, counted like the stuck-at goal | @@TDF_STATE@@ |
+| transition (LOC) | not in this landing: the two-frame engine reached 80.56% on release 1.3's netlist in development (macro read data unknown there); not yet run on this layout | >= 85%, counted like the stuck-at goal | open |
 
 ## Release 1.3
 
@@ -244,7 +244,7 @@ figures: [runs/signoff.csv](runs/signoff.csv); run list: [runs/runs.rst](runs/ru
 | scan | 16 chains within 2%, lockup latches | 855 to 856 flops (0.12%), 4 lockup latches, 13,686 scan flops; flush, polarity cross-check and netlist trace pass on the routed netlist; 47 tied spare flops off the chains | met |
 | stuck-at test coverage | >= 95% overall and in every unit but tap, reset, clock, spares | 99.10% (97.87% before the TAP set's credit; fault coverage 93.14%), every other unit at 98.6% or more; 1,760 patterns; doc/test.rst, "Patterns and coverage" | met (main tree) |
 | pattern validation | bench on the routed netlist passes, fails on planted errors; fault-simulator cross-check | 1,760 of 1,760 patterns serially, 24,201,760 bits, 0 mismatches; flipped bit and injected DT fault fail where planted; seed 1: 216 of 216 DT detected, 0 of 104 ND/AU, 0 of 100 UD, 100 of 100 sampled AU testable in relaxed mode, parallel load equal to serial on 16 patterns (45,103,280 bits); 233 of 233 sampled redundant faults proven independently | met (main tree) |
-| transition coverage | reported if time allows | not generated (single-frame engine) | open |
+| transition coverage | >= 85% (architecture, production test) | not landed (see the release 1.4 coverage table) | open |
 | DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass; 0 DRC, 0 router violations, with the link macro judged against the derived abstract `build/kit/fakeram7_2048x39.lef` (M4 straps and obstruction 0.300 um off the pin edge); against the kit's own abstract 235 faulty M4 shapes, 8 of them shorts; the layout's M4 needs 0.288 um of the derived 0.300 um (R5-1, `make link-macro-miss`, a listed miss in the excerpt) | met against the derived view; R5-1 open |
 | coverage | 90% lines and branches | 99.6% lines, 97.6% branches | met |
 | mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), control 95% (19 of 20) | met |
@@ -363,7 +363,13 @@ and weaknesses and limits:
   made; every 1.4 figure here is of a main-tree run. Its whole `make signoff`
   ended SIGNOFF FAIL on `record` alone (runs/signoff.csv held 1.3's figures;
   renewed by a `--only` run); the release run must end SIGNOFF PASS in one run.
-- @@TDF_OPEN@@
+- Transition (launch-off-capture) set: not landed. The two-frame extension of
+  the engine, its unit cases, the pattern writer and the gate-level LOC bench
+  were built against release 1.3's netlist (80.56% test coverage over the goal
+  units there, goal 85%, with the macros' read data unknown), and had not
+  finished their validation when this landing was cut; no transition pattern
+  file is in the hand-off. The capture mode's at-speed sign-off (clk 1.25 ns,
+  `test_mode` = 1) times the launch-to-capture paths the set would use.
 - The TAP unit stays at 84.32% with the delivered set: 1,406 faults need BIST
   done or running/done transitions with known status, which the set cannot
   reach with the core held in reset; a core state loaded by scan and read
