@@ -295,7 +295,7 @@ crossings, resets, power per rail, bumps, keep-out, pins, memory requirements).
 
     make ci
 
-`.ci/run` installs what the checks use (make, xvfb, g++, pytest) and runs that
+`.ci/run` installs what the checks use (make, xvfb, g++, patch, pytest) and runs that
 command: the models' tests, `make bench-seeds` (lists and random over seeds 1 to
 20), `make unit-benches` (seven unit benches), `make bench-collision` (the 12
 runs with the count-bank collision checker), `signoff run --only
@@ -318,7 +318,13 @@ against the sealed record (`readme-figures-check`, `readme-figures-fail`), no
 tool name in a script outside tools/ (`tool-names-check`,
 `tool-names-check-fail`), the tools at the versions of tools/README.rst
 (`tool-versions`, `tool-versions-fail`) and the views' generator line
-(`view-header-test`).
+(`view-header-test`), and those of release 1.4: the wrapper bench with its probe and five
+planted RTL defects (`wrapper-bench`, `wrapper-bench-fail`), equivalence with
+`test_mode` = 0 against release 1.3 and its planted twin (`equiv-release`,
+`equiv-release-fail`), the loop check (`loop-check`, `loop-check-test`), the
+wrapper cost section (`wrapper-cost`, `wrapper-cost-fail`), the TAP set on the
+small netlist (`atpg-tap-small`) and the BIST set's generator
+(`atpg-bist`, `atpg-bist-gen-fail`).
 
 `make signoff` rebuilds the layout to GDS and views and runs the whole
 sign-off, the chain flush with its polarity cross-check, `make checks-final`,
@@ -363,6 +369,11 @@ and weaknesses and limits:
   made; every 1.4 figure here is of a main-tree run. Its whole `make signoff`
   ended SIGNOFF FAIL on `record` alone (runs/signoff.csv held 1.3's figures;
   renewed by a `--only` run); the release run must end SIGNOFF PASS in one run.
+  Its atpg step (`scripts/release_run.sh`, `scripts/release_record.py`) does
+  not yet name the TAP and BIST set targets (`atpg-tap-validate`,
+  `atpg-tap-crosscheck`, `atpg-bist-validate` and their planted twins), the
+  redundancy proofs and `atpg-crosscheck-fail`, which ran in the main tree
+  only.
 - Transition (launch-off-capture) set: not landed. The two-frame extension of
   the engine, its unit cases, the pattern writer and the gate-level LOC bench
   were built against release 1.3's netlist (80.56% test coverage over the goal
