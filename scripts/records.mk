@@ -16,8 +16,10 @@ EXCERPT = $(PYTHON) scripts/report_excerpt.py $(SIGNOFF_RUN_DIR)/report.json --c
 # commit of the run, for the excerpt's header: make signoff-excerpt EXCERPT_COMMIT=HASH
 EXCERPT_COMMIT ?=
 
+# command of the run, for the header (default the release run's): make signoff-excerpt EXCERPT_COMMAND="make signoff"
+EXCERPT_COMMAND ?=
 signoff-excerpt:
-	$(EXCERPT) $(if $(EXCERPT_COMMIT),--commit $(EXCERPT_COMMIT)) --out runs/signoff-excerpt.rst
+	$(EXCERPT) $(if $(EXCERPT_COMMIT),--commit $(EXCERPT_COMMIT)) $(if $(EXCERPT_COMMAND),--command "$(EXCERPT_COMMAND)") --out runs/signoff-excerpt.rst
 
 # the committed excerpt equals the run's reports line by line (the commit of its header kept)
 signoff-excerpt-check:
