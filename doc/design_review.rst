@@ -915,8 +915,10 @@ run showed it.
      - low
      - tap, reset, clock and spares are left out of the transition goal
        and reported apart, as for the stuck-at goal.
-     - coverage report of the transition set (``make atpg-tdf``)
-     - see the transition row of README's coverage table
+     - coverage report of the transition set
+     - open: the transition set is not landed (README, open items); its
+       development report on release 1.3's netlist keeps the four units
+       apart
    * - R7-1
      - TAP credit from a sequence that is not delivered: 5,114 faults
        credited from a TCK sequence built in Python, never shipped, never

@@ -100,7 +100,7 @@ main tree; doc/test.rst):
 | stuck-at validation | 1,760 of 1,760 patterns serially, 24,201,760 bits, 0 mismatches; planted flip and DT fault fail; cross-check: see doc/atpg_validation.rst | bench passes, fails on planted | met (main tree) |
 | TAP | 1,898 TCK cycles; 7,627 faults credited; tap unit 84.32%; replayed at gate level | every credited fault detected in simulation | see doc/atpg_validation.rst |
 | memory BIST | 1,445 TCK cycles, 24,579-cycle run, from the stuck-at set's last unload | passes; fails on a planted memory fault | see doc/test.rst, "Memory BIST pattern set" |
-| transition (LOC) | not in this landing: the two-frame engine reached 80.56% on release 1.3's netlist in development (macro read data unknown there); not yet run on this layout | >= 85%, counted like the stuck-at goal | open |
+| transition (LOC) | not landed: 80.56% over the goal units on release 1.3's netlist in development (macro read data unknown there, SE/SI pins untestable by LOC); not run on this layout | >= 85%, counted like the stuck-at goal | open |
 
 ## Release 1.3
 
@@ -374,13 +374,19 @@ and weaknesses and limits:
   `atpg-tap-crosscheck`, `atpg-bist-validate` and their planted twins), the
   redundancy proofs and `atpg-crosscheck-fail`, which ran in the main tree
   only.
-- Transition (launch-off-capture) set: not landed. The two-frame extension of
-  the engine, its unit cases, the pattern writer and the gate-level LOC bench
-  were built against release 1.3's netlist (80.56% test coverage over the goal
-  units there, goal 85%, with the macros' read data unknown), and had not
-  finished their validation when this landing was cut; no transition pattern
-  file is in the hand-off. The capture mode's at-speed sign-off (clk 1.25 ns,
-  `test_mode` = 1) times the launch-to-capture paths the set would use.
+- Transition (launch-off-capture) set: not landed. A two-frame mode of the
+  engine (`--fault-model transition`), its unit cases with planted builds, the
+  pattern writer, the LOC gate-level bench and its cross-check were built and
+  run on release 1.3's netlist only: 80.56% test coverage over the goal units
+  (goal 85%; only the selector above it), 9,109 patterns (77.4 ms), all
+  replayed serially with 0 mismatches, cross-check 200 of 200 DT detected, 0 of
+  136 ND/AU. The misses there come from the macros' unknown read data (which
+  the 1.4 wrapper removes; not yet run on this layout) and from the SE and SI
+  pins (about 8% of all faults), which launch off capture cannot test. The
+  work conflicts with the R7-2 engine changes and is kept unmerged on the
+  branch `wip/transition-loc`; no transition file is in the hand-off. The
+  capture mode's at-speed sign-off (clk 1.25 ns, `test_mode` = 1) times the
+  launch-to-capture paths the set would use.
 - The TAP unit stays at 84.32% with the delivered set: 1,406 faults need BIST
   done or running/done transitions with known status, which the set cannot
   reach with the core held in reset; a core state loaded by scan and read
