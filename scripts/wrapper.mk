@@ -10,8 +10,13 @@ WRAPPER_COST_DIR ?= build/wrapper-cost
 WRAPPER_COST_NETLIST ?= $(SYNTH_DIR)/rut.v
 # the floorplan stage's log of the layout of this RTL
 WRAPPER_COST_FLOORPLAN ?= $(PNR_DIR)/1_floorplan.log
-# release 1.3's floorplan utilisation: the utilisation_floorplan row of its sign-off excerpt
-WRAPPER_COST_BASE ?= runs/signoff-excerpt.rst
+# release 1.3's floorplan utilisation: the utilisation_floorplan row of its sign-off excerpt, taken
+# from RELEASE_COMMIT by git show (runs/signoff-excerpt.rst now holds the later runs' excerpt)
+WRAPPER_COST_BASE ?= build/release-$(RELEASE_COMMIT)-signoff-excerpt.rst
+
+$(WRAPPER_COST_BASE): $(call hashed,scripts/wrapper.mk)
+	@mkdir -p $(dir $@)
+	git show $(RELEASE_COMMIT):runs/signoff-excerpt.rst > $@.tmp && mv $@.tmp $@
 # the architecture's estimate of the wrapper: each count bank 8 test flops (ren, raddr), 64 muxes,
 # 72 XOR2 (wmask, wen and 7 waddr bits into the write data) and an ICG; the link memory 39 flops,
 # 39 muxes, 13 XOR2 (11 addr bits, we, ce) and an ICG; about 190 um2
@@ -21,17 +26,17 @@ WRAPPER_COST = $(PYTHON) scripts/wrapper_cost.py --netlist $(WRAPPER_COST_NETLIS
   --base-excerpt $(WRAPPER_COST_BASE) --estimate $(WRAPPER_ESTIMATE)
 
 # the generated section of doc/plan.rst equals what the netlist and logs give (fails when stale)
-wrapper-cost: $(SYNTH_DIR)/rut.v $(RELEASE_NETLIST)
+wrapper-cost: $(SYNTH_DIR)/rut.v $(RELEASE_NETLIST) $(WRAPPER_COST_BASE)
 	@mkdir -p $(WRAPPER_COST_DIR)
 	$(WRAPPER_COST) --json $(WRAPPER_COST_DIR)/wrapper_cost.json --check doc/plan.rst
 
-wrapper-cost-write: $(SYNTH_DIR)/rut.v $(RELEASE_NETLIST)
+wrapper-cost-write: $(SYNTH_DIR)/rut.v $(RELEASE_NETLIST) $(WRAPPER_COST_BASE)
 	@mkdir -p $(WRAPPER_COST_DIR)
 	$(WRAPPER_COST) --json $(WRAPPER_COST_DIR)/wrapper_cost.json --write doc/plan.rst
 
 # planted stale section: written from release 1.3's floorplan (54.09%) before the new layout; the
 # check must fail on it, and on the floorplan line
-wrapper-cost-fail: $(SYNTH_DIR)/rut.v $(RELEASE_NETLIST)
+wrapper-cost-fail: $(SYNTH_DIR)/rut.v $(RELEASE_NETLIST) $(WRAPPER_COST_BASE)
 	@mkdir -p $(WRAPPER_COST_DIR)
 	@if $(WRAPPER_COST) --check tests/cases/wrapper_cost_stale.rst > $(WRAPPER_COST_DIR)/stale.log 2>&1; then \
 	  tail -5 $(WRAPPER_COST_DIR)/stale.log; echo "wrapper-cost-fail: the check passed a stale section"; exit 1; fi

@@ -196,7 +196,7 @@ Release 1.3 run, from its record [runs/release-1.3.rst](runs/release-1.3.rst) (r
 | branch coverage (`branches_percent`) | 97.24 % |
 | mutants caught (`mutants_percent`) | 86.67 % |
 | control mutants caught (`control_mutants_percent`) | 95 % |
-| stuck-at test coverage | >= 95% overall and in every unit but tap, reset, clock, spares | 99.10% (97.87% before the TAP set's credit; fault coverage 93.14%), every other unit at 98.6% or more; 1,760 patterns; doc/test.rst, "Patterns and coverage" | met (main tree) |
+| stuck-at test coverage | >= 95% overall and in every unit but tap, reset, clock, spares | 99.10% (97.87% before the TAP set's credit; fault coverage 93.53%), every other unit at 98.6% or more; 1,760 patterns; doc/test.rst, "Patterns and coverage" | met (main tree) |
 | gate-level validation, all parts | 1,518 of 1,518 patterns (first 0, last 1517) in 8 parts: 20,529,797 bits compared, 0 mismatches, 0 failing patterns (from validate.py's total line of the main run; this record's 'atpg-validate' line gives the first of the 8 parts alone) |
 | planted validation runs | PASS, the bench failed on the flipped bit and on the injected DT fault, each where planted |
 | fault-sample cross-check, seed 1 | DT 224 of 224 detected; ND/AU 0 of 100; UD 0 of 100 |
@@ -242,7 +242,7 @@ figures: [runs/signoff.csv](runs/signoff.csv); run list: [runs/runs.rst](runs/ru
 | static IR drop at burst power | <= 2.4% per rail (3% at 1.25x) | 1.28% VDD, 1.48% VSS (10.4 mV) | met |
 | power at the burst (TT) | reported | 67.0 mW as sign-off counts it (macros 49.9 mW: Liberty plus the specification's figure; 1.3: 65.7 mW) | - |
 | scan | 16 chains within 2%, lockup latches | 855 to 856 flops (0.12%), 4 lockup latches, 13,686 scan flops; flush, polarity cross-check and netlist trace pass on the routed netlist; 47 tied spare flops off the chains | met |
-| stuck-at test coverage | >= 95% overall and in every unit but tap, reset, clock, spares | 99.10% (97.87% before the TAP set's credit; fault coverage 93.14%), every other unit at 98.6% or more; 1,760 patterns; doc/test.rst, "Patterns and coverage" | met (main tree) |
+| stuck-at test coverage | >= 95% overall and in every unit but tap, reset, clock, spares | 99.10% (97.87% before the TAP set's credit; fault coverage 93.53%), every other unit at 98.6% or more; 1,760 patterns; doc/test.rst, "Patterns and coverage" | met (main tree) |
 | pattern validation | bench on the routed netlist passes, fails on planted errors; fault-simulator cross-check | 1,760 of 1,760 patterns serially, 24,201,760 bits, 0 mismatches; flipped bit and injected DT fault fail where planted; seed 1: 216 of 216 DT detected, 0 of 104 ND/AU, 0 of 100 UD, 100 of 100 sampled AU testable in relaxed mode, parallel load equal to serial on 16 patterns (45,103,280 bits); 233 of 233 sampled redundant faults proven independently | met (main tree) |
 | transition coverage | >= 85% (architecture, production test) | not landed (see the release 1.4 coverage table) | open |
 | DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass; 0 DRC, 0 router violations, with the link macro judged against the derived abstract `build/kit/fakeram7_2048x39.lef` (M4 straps and obstruction 0.300 um off the pin edge); against the kit's own abstract 235 faulty M4 shapes, 8 of them shorts; the layout's M4 needs 0.288 um of the derived 0.300 um (R5-1, `make link-macro-miss`, a listed miss in the excerpt) | met against the derived view; R5-1 open |
