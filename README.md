@@ -196,7 +196,7 @@ Release 1.3 run, from its record [runs/release-1.3.rst](runs/release-1.3.rst) (r
 | branch coverage (`branches_percent`) | 97.24 % |
 | mutants caught (`mutants_percent`) | 86.67 % |
 | control mutants caught (`control_mutants_percent`) | 95 % |
-| stuck-at test coverage | >= 95% overall and in every unit but tap, reset, clock, spares | 99.10% (97.87% before the TAP set's credit; fault coverage 93.53%), every other unit at 98.6% or more; 1,760 patterns; doc/test.rst, "Patterns and coverage" | met (main tree) |
+| stuck-at test coverage, DT / (all - UD) | 94.36% (DT 576,892, PT 1,107, UD 37,100, AU 33,286, ND 87 of 648,472 faults; fault coverage 88.96%) |
 | gate-level validation, all parts | 1,518 of 1,518 patterns (first 0, last 1517) in 8 parts: 20,529,797 bits compared, 0 mismatches, 0 failing patterns (from validate.py's total line of the main run; this record's 'atpg-validate' line gives the first of the 8 parts alone) |
 | planted validation runs | PASS, the bench failed on the flipped bit and on the injected DT fault, each where planted |
 | fault-sample cross-check, seed 1 | DT 224 of 224 detected; ND/AU 0 of 100; UD 0 of 100 |
