@@ -258,6 +258,27 @@ the run gives the figure.
        ATPG 94.36% stuck-at test coverage, 1,518 patterns, validated in gate-level simulation.
        Setup rose 88.1 ps from release 1.2 with the repair margin; hold at FF fell 0.7 ps (a direct
        scan connection left unbuffered at 10.4 ps before repair)
+   * - main-tree whole sign-off of 026630b, layout of de4c843 (release 1.4 RTL: macro test
+       wrapper, cap_q copies; flow unchanged)
+     - make signoff, then signoff run --only design,bench,size,placement,routing,power,slack,
+       exceptions,constrained,record --record (renews runs/signoff.csv)
+     - 65,471
+     - 75,823 with 658 spares
+     - 238.6 x 132.6 (frozen)
+     - +146.9 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - not recorded
+     - 0
+     - 67.01
+     - 1.48 (VSS)
+     - 11,816
+     - SIGNOFF FAIL on record alone (reference figures of release 1.3; 30 checks passed: rebuilt 24
+       of 24, faults 18 of 18, mutants 27 of 30); chain flush, polarity, checks-final 12 of 12,
+       link-macro miss listed (235 shapes), model-compare 12 of 12 (worst +0.27 ps); the --record
+       run: 9 groups pass, figures written. Setup fell 34.6 ps from 1.3 on the link memory's read
+       path (test-mode mux and four hold buffers for the capture-mode hold of the link test
+       register's path); 96 min for make signoff, 35 min for the --record run
 
 Content stamps (R3-12)
 ----------------------

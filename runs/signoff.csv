@@ -12,16 +12,17 @@ rut,bench_mbist_fault_cycles,24579
 rut,bench_random_candidates_per_selection_min,16
 rut,bench_random_candidates_per_selection_x100,1600
 rut,bench_random_dec_per_kcycle,3942
-rut,cell_area_um2,11501.6
+rut,bench_wrapper_mbist_cycles,24579
+rut,cell_area_um2,11816.2
 rut,core_area_um2,30830.5
 rut,die_area_um2,31627.5
-rut,excepted_endpoints,6034
+rut,excepted_endpoints,6102
 rut,exceptions,16
-rut,hold_slack_ns,0.010314
+rut,hold_slack_ns,0.011414
 rut,max_delays_ns,21.25
 rut,period_ns,1.25
-rut,power_mw,65.696
-rut,setup_slack_ns,0.181546
-rut,synth_cells,63522
-rut,timed_endpoints,127940
-rut,wire_length_um,501358
+rut,power_mw,67.008
+rut,setup_slack_ns,0.14692
+rut,synth_cells,65471
+rut,timed_endpoints,128726
+rut,wire_length_um,502867
