@@ -23,8 +23,8 @@ simulation ([doc/test.rst](doc/test.rst), "Patterns and coverage").
 
 ![layout](runs/layout.png)
 
-Routed layout of commit de4c843 (the release 1.4 layout, signed off in the
-main tree, not yet by a release run; M8/M9 supply mesh hidden); the keep-out is
+Routed layout of commit de4c843 (the release 1.4 layout, judged by the
+main-tree sign-off, not yet by a release run; M8/M9 supply mesh hidden); the keep-out is
 the die's north-east corner, the link macro lies along the south edge, the pins
 sit in their fixed groups of flow/pin_map.toml. Placement with the 47
 spare-cell clusters highlighted: [runs/placement.png](runs/placement.png).
@@ -34,10 +34,11 @@ order rules), [doc/plan.rst](doc/plan.rst) (how it is built: pipeline, sizes,
 floorplan, spare cells, clocking), [doc/design_review.rst](doc/design_review.rst),
 [doc/integration.rst](doc/integration.rst). Run records: [runs/](runs/).
 
-## Release 1.4 (in progress: signed off in the main tree, release run not yet made)
+## Release 1.4 (in progress: main-tree sign-off, release run not yet made)
 
-Release 1.4 adds at-speed production test and answers the review of the 1.3
-hand-off (doc/design_review.rst, DR-11 to DR-16 and R7-1 to R7-7). The RTL
+Release 1.4 adds the macro test wrapper and the TAP and memory BIST pattern
+sets to production test (the at-speed transition set is not landed) and
+answers the review of the 1.3 hand-off (doc/design_review.rst, DR-11 to DR-16 and R7-1 to R7-7). The RTL
 changed after freeze, for two reasons from reports: release 1.3's coverage
 report (AU by cause: 24,954 faults in the macros' shadow) and
 runs/setup-and-clock-entry.rst (the broadcast `cap_q`); commit de4c843. The
