@@ -1006,13 +1006,17 @@ run showed it.
        runs/ and README.md; 78b8356 filled README placeholders and runs rows
        by hand; the record's validation line was the first of eight parts.
      - medium
-     - README's release figures in a generated block from the sealed record
-       (``scripts/readme_figures.py``); ``--check-commits`` exempts only the
+     - README's release figures, the release run's state and its open-items
+       bullet in generated blocks from the newest sealed record
+       (``scripts/readme_figures.py``; ``RELEASE_RECORD`` defaults to the
+       newest runs/release-N.rst); ``--check-commits`` exempts only the
        record, runs/signoff.csv, runs/signoff-excerpt.rst and the bodies of
        generated blocks; ``validate.mk`` prints a checked total line over
        all parts, which the record takes.
      - ``make release-record-fail`` (hand edits outside the blocks and an
-       older record fail), ``readme-figures-check``, ``readme-figures-fail``,
+       older record fail; README's state bullet says passed for the complete
+       record and names the failing step for the two failing ones),
+       ``readme-figures-check``, ``readme-figures-fail``,
        ``atpg-validate-total-fail`` (CI)
      - closed for the next release; ``release-record-check`` on the 1.3
        records commit now fails on the hand edits found

@@ -44,7 +44,7 @@ release-record-fail:
 
 # The newest release record is as generated, README's release figures are its own, and the commits
 # after its run change only records.
-RELEASE_RECORD ?= runs/release-1.3.rst
+RELEASE_RECORD ?= $(shell ls runs/release-*.rst | sort -V | tail -1)
 release-record-check: readme-figures-check
 	$(PYTHON) scripts/release_record.py --verify $(RELEASE_RECORD)
 	$(PYTHON) scripts/release_record.py --check-commits $(RELEASE_RECORD)

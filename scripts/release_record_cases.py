@@ -11,13 +11,16 @@ committed handoff/MANIFEST.sha256 as the run's manifest. The case then edits one
 release_record.py on the clone (from the repository's top, as make does). Cases:
 
     complete         no edit: the record must be written with 'all passed' and exit 0, --verify must
-                     pass on it, and scripts/readme_figures.py must write README's block from it into
-                     a copy of README.md and --check that copy (the record still feeds the figures)
+                     pass on it, and scripts/readme_figures.py must write README's blocks from it into
+                     a copy of README.md and --check that copy (the record still feeds the figures);
+                     in a copy whose release heading is the record's (0.0) the release-open bullet
+                     must say the run passed
     bist-missing     release-atpg.log without its 'atpg-bist-validate: ' line: the record must fail,
-                     on that line alone
+                     on that line alone, and README's release-open bullet (copy headed 0.0) must say
+                     the run did not pass, naming the step
     tdf-not-planted  release-tdf.log with atpg-tdf-crosscheck-fail's closing line replaced by the
                      line its rule prints when the planted fault is not the one disagreement: the
-                     record must fail, on that line alone
+                     record must fail, on that line alone, and README's bullet must say so
 
 Then the driver against the record's step list: scripts/release_run.sh, copied into a scratch git
 repository, runs with shims of its two commands first in PATH (each prints its words and exits 0):
@@ -36,6 +39,7 @@ tool-versions once a record case).
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -143,12 +147,32 @@ def run_case(work, name, edit, expect):
             fcode, flines = run(ROOT / "scripts/readme_figures.py", "--record", record, mode, readme)
             if fcode:
                 return False, f"readme_figures.py {mode}: {flines[-1] if flines else '(no output)'}"
-        return True, f"{last}; --verify: {vlines[-1]}; README block written from it and checked"
+        state = readme_state(clone, record)
+        if not state.startswith("- Release run of 0.0: nothing open; it passed"):
+            return False, f"README's release-open bullet for the passing record: {state[:120]}"
+        return True, f"{last}; --verify: {vlines[-1]}; README blocks written from it and checked, state passed"
     if code == 0:
         return False, f"passed: {last}"
     if misses != [expect]:
         return False, f"exit {code}, verdict misses {misses or 'none'}, expected only {expect!r}"
-    return True, f"{misses[0]} ({last})"
+    state = readme_state(clone, record)
+    reason = expect.split("verdict: ", 1)[1].split(": ", 1)[0]
+    if not state.startswith(f"- The release run of 0.0 did not pass: {reason}"):
+        return False, f"README's release-open bullet for the failing record: {state[:120]}"
+    return True, f"{misses[0]} ({last}); README state: did not pass, {reason}"
+
+
+def readme_state(clone, record):
+    """README's release-open bullet that scripts/readme_figures.py writes from the record into a copy
+    of README.md whose release heading is the record's (0.0)."""
+    readme = clone / "README.state.md"
+    text = (ROOT / "README.md").read_text()
+    readme.write_text(re.sub(r"^## Release \S+\s*$", "## Release 0.0", text, count=1, flags=re.M))
+    code, lines = run(ROOT / "scripts/readme_figures.py", "--record", record, "--write", readme)
+    if code:
+        return f"readme_figures.py --write: {lines[-1] if lines else '(no output)'}"
+    body = readme.read_text().split("<!-- begin generated release-open: scripts/readme_figures.py -->\n", 1)
+    return body[1].split("\n", 1)[0] if len(body) == 2 else "no release-open block"
 
 
 SHIM = """#!/bin/sh

@@ -26,8 +26,8 @@ simulation ([doc/test.rst](doc/test.rst), "Patterns and coverage"), and
 
 ![layout](runs/layout.png)
 
-Routed layout of commit de4c843 (the release 1.4 layout, judged by the
-main-tree sign-off, not yet by a release run; M8/M9 supply mesh hidden); the keep-out is
+Routed layout of commit de4c843 (the release 1.4 layout; M8/M9 supply mesh
+hidden); the keep-out is
 the die's north-east corner, the link macro lies along the south edge, the pins
 sit in their fixed groups of flow/pin_map.toml. Placement with the 47
 spare-cell clusters highlighted: [runs/placement.png](runs/placement.png).
@@ -37,7 +37,7 @@ order rules), [doc/plan.rst](doc/plan.rst) (how it is built: pipeline, sizes,
 floorplan, spare cells, clocking), [doc/design_review.rst](doc/design_review.rst),
 [doc/integration.rst](doc/integration.rst). Run records: [runs/](runs/).
 
-## Release 1.4 (in progress: main-tree runs, release run not yet made)
+## Release 1.4
 
 Release 1.4 adds the macro test wrapper and the transition, TAP and memory
 BIST pattern sets to production test and
@@ -46,14 +46,14 @@ changed after freeze, for two reasons from reports: release 1.3's coverage
 report (AU by cause: 24,954 faults in the macros' shadow) and
 runs/setup-and-clock-entry.rst (the broadcast `cap_q`); commit de4c843. The
 layout is new from synthesis on, with the frozen outline, pin map and flow.
-State: a whole `make signoff` of commit 026630b on this layout passed every
-check but `record`, whose reference figures (runs/signoff.csv) were still
-release 1.3's; a `signoff run --only ... record --record` of the figure groups
-renewed them (runs/runs.rst). The release run from a clean clone
-(`scripts/release_run.sh`) has not been made for 1.4: its figures below are
-main-tree runs, each named (runs/runs.rst), at commit 3829c38 or before
-(pattern sets and model comparison: commits 2575d29 to 3829c38 on the same
-layout).
+State: the figures of this section's prose and coverage table are main-tree
+runs, each named (runs/runs.rst), at commit 3829c38 or before (pattern sets
+and model comparison: commits 2575d29 to 3829c38 on the same layout). A whole
+`make signoff` of commit 026630b on this layout passed every check but
+`record`, whose reference figures (runs/signoff.csv) were still release 1.3's;
+a `signoff run --only ... record --record` of the figure groups renewed them
+(runs/runs.rst). The release run's state and figures are the generated block
+at the end of this section.
 
 What changed since 1.3 and why:
 
@@ -113,6 +113,48 @@ main tree; doc/test.rst):
 | transition (LOC) | 84.76% test coverage over the goal units (83.58% all units, fault coverage 80.36%), 9,466 patterns, 81.32 ms; per unit only `selector` (89.71%) meets 85%, the banks 82.7 to 83.6%, `ring` 61.05%; release 1.3's netlist gave 80.56% | >= 85% overall and per unit, tap, reset, clock, spares apart | missed after three attempts (runs/tdf-attempts.rst; best 84.83%, outputs strobed at speed, engine only): the SE and SI pins (52,226 faults, 8.6% of the goal units' denominator) cannot be tested by launch off capture |
 | transition validation | 9,466 of 9,466 patterns serially through the 16 chains, 129,551,676 bits, 0 mismatches; planted flip and injected DT transition fault fail where planted; cross-check seed 1: 200 of 200 DT detected, 0 of 164 ND/AU, 0 of 100 UD, parallel load equal to serial on 16 patterns | bench passes, fails on planted | met (main tree) |
 | test program | TAP, stuck-at, memory BIST, transition in that order: 96.58 ms of tester time (doc/test.rst, "Test program") | order, counts and time stated | stated |
+
+The release run from a clean clone (empty HOME, no build/): `scripts/release_run.sh`
+runs its six steps (signoff, release, handoff, atpg, bench, tdf; "Tests" below)
+one after the other and captures each exit status; `scripts/release_record.py`
+writes the record runs/release-N.rst whole and seals it. Its state and figures,
+written from the newest sealed record by `scripts/readme_figures.py` (with the
+open-items bullet of the release run, the only parts of this file a commit after
+the run may change; `make release-record-check`):
+
+<!-- begin generated release-figures: scripts/readme_figures.py -->
+
+No release run of 1.4 is recorded yet: the figures below are release 1.3's run, the newest record; every 1.4 figure outside this block is of a main-tree run.
+
+Release 1.3 run, from its record [runs/release-1.3.rst](runs/release-1.3.rst) (record digest `e8a2989466d53188...`), written by `scripts/readme_figures.py`; do not edit (`make readme-figures-check`). Clean clone of commit 3a61099, steps one after the other: signoff 100.0 min, exit 0; release 65.4 min, exit 0; handoff 12.7 min, exit 0; atpg 11.8 min, exit 0; 190.0 min in all.
+
+| figure | value |
+|---|---|
+| `make signoff` | SIGNOFF PASS, 30 checks passed; not applicable: frozen, antenna, levels, record; failed: none |
+| `signoff run signoff/rut.toml --release` | SIGNOFF PASS, 31 checks passed; not applicable: frozen, antenna, levels; failed: none |
+| worst setup slack, all modes and corners (`setup_slack_ns`) | +181.5 ps |
+| worst hold slack, all modes and corners (`hold_slack_ns`) | +10.3 ps |
+| placed cells (`placed_cells`) | 74111 |
+| synthesized cells (`synth_cells`) | 63522 |
+| die area (`die_area_um2`) | 31627.49 um2 |
+| utilisation over the core (sign-off's figure) (`utilisation_pct`) | 55.91 % |
+| burst power at TT as sign-off counts it (`power_mw`) | 65.70 mW |
+| of it, macros (`macro_power_mw`) | 49.86 mW |
+| worst static drop (`ir_drop_pct`) | 1.48 % |
+| decrements a kcycle, distinct banks (`bench_distinct_dec_per_kcycle`) | 4000 |
+| decrements a kcycle, random, victims back to back (`bench_random_dec_per_kcycle`) | 3942 |
+| BIST cycles (`bench_mbist_cycles`) | 24579 |
+| line coverage (`lines_percent`) | 99.42 % |
+| branch coverage (`branches_percent`) | 97.24 % |
+| mutants caught (`mutants_percent`) | 86.67 % |
+| control mutants caught (`control_mutants_percent`) | 95 % |
+| stuck-at test coverage, DT / (all - UD) | 94.36% (DT 576,892, PT 1,107, UD 37,100, AU 33,286, ND 87 of 648,472 faults; fault coverage 88.96%) |
+| gate-level validation, all parts | 1,518 of 1,518 patterns (first 0, last 1517) in 8 parts: 20,529,797 bits compared, 0 mismatches, 0 failing patterns (from validate.py's total line of the main run; this record's 'atpg-validate' line gives the first of the 8 parts alone) |
+| planted validation runs | PASS, the bench failed on the flipped bit and on the injected DT fault, each where planted |
+| fault-sample cross-check, seed 1 | DT 224 of 224 detected; ND/AU 0 of 100; UD 0 of 100 |
+| hand-off manifest equal to handoff/MANIFEST.sha256 | yes |
+
+<!-- end generated release-figures -->
 
 ## Release 1.3
 
@@ -180,41 +222,10 @@ cross-check, checks-final, the link macro's listed miss and the model
 comparison), `signoff run --release`, `make handoff` (GDS compare, ATPG and
 pattern file) and the ATPG step (validation, planted runs, cross-check, the
 model comparison's planted cases and the checks of the generated sections).
-Its figures, written from the sealed record by `scripts/readme_figures.py`
-(the only part of this file a commit after the run may change; `make
-release-record-check`):
-
-<!-- begin generated release-figures: scripts/readme_figures.py -->
-
-Release 1.3 run, from its record [runs/release-1.3.rst](runs/release-1.3.rst) (record digest `e8a2989466d53188...`), written by `scripts/readme_figures.py`; do not edit (`make readme-figures-check`). Clean clone of commit 3a61099, steps one after the other: signoff 100.0 min, exit 0; release 65.4 min, exit 0; handoff 12.7 min, exit 0; atpg 11.8 min, exit 0; 190.0 min in all.
-
-| figure | value |
-|---|---|
-| `make signoff` | SIGNOFF PASS, 30 checks passed; not applicable: frozen, antenna, levels, record; failed: none |
-| `signoff run signoff/rut.toml --release` | SIGNOFF PASS, 31 checks passed; not applicable: frozen, antenna, levels; failed: none |
-| worst setup slack, all modes and corners (`setup_slack_ns`) | +181.5 ps |
-| worst hold slack, all modes and corners (`hold_slack_ns`) | +10.3 ps |
-| placed cells (`placed_cells`) | 74111 |
-| synthesized cells (`synth_cells`) | 63522 |
-| die area (`die_area_um2`) | 31627.49 um2 |
-| utilisation over the core (sign-off's figure) (`utilisation_pct`) | 55.91 % |
-| burst power at TT as sign-off counts it (`power_mw`) | 65.70 mW |
-| of it, macros (`macro_power_mw`) | 49.86 mW |
-| worst static drop (`ir_drop_pct`) | 1.48 % |
-| decrements a kcycle, distinct banks (`bench_distinct_dec_per_kcycle`) | 4000 |
-| decrements a kcycle, random, victims back to back (`bench_random_dec_per_kcycle`) | 3942 |
-| BIST cycles (`bench_mbist_cycles`) | 24579 |
-| line coverage (`lines_percent`) | 99.42 % |
-| branch coverage (`branches_percent`) | 97.24 % |
-| mutants caught (`mutants_percent`) | 86.67 % |
-| control mutants caught (`control_mutants_percent`) | 95 % |
-| stuck-at test coverage, DT / (all - UD) | 94.36% (DT 576,892, PT 1,107, UD 37,100, AU 33,286, ND 87 of 648,472 faults; fault coverage 88.96%) |
-| gate-level validation, all parts | 1,518 of 1,518 patterns (first 0, last 1517) in 8 parts: 20,529,797 bits compared, 0 mismatches, 0 failing patterns (from validate.py's total line of the main run; this record's 'atpg-validate' line gives the first of the 8 parts alone) |
-| planted validation runs | PASS, the bench failed on the flipped bit and on the injected DT fault, each where planted |
-| fault-sample cross-check, seed 1 | DT 224 of 224 detected; ND/AU 0 of 100; UD 0 of 100 |
-| hand-off manifest equal to handoff/MANIFEST.sha256 | yes |
-
-<!-- end generated release-figures -->
+Release 1.3's run: clean clone of commit 3a61099, steps signoff, release,
+handoff and atpg one after the other, each exit 0, 190.0 min in all; both
+sign-off runs SIGNOFF PASS; manifest equal to the committed one (record
+[runs/release-1.3.rst](runs/release-1.3.rst)).
 
 Release 1.2 (layout of 58a8d19) answered the review of the 1.1 hand-off for
 chip integration (R5-1 to R5-6: pin map, timing models per mode and corner,
@@ -232,8 +243,8 @@ antenna, levels not applicable), followed in the same `make signoff` by the
 chain flush of all 16 chains with its polarity cross-check, `make
 checks-final` (12 own checks), the link macro as the listed miss and the
 one-sided model comparison; the ATPG figures are of main-tree `make atpg` and
-its validation targets on the same layout. The release run of 1.4 has not been
-made; release 1.3's record is [runs/release-1.3.rst](runs/release-1.3.rst).
+its validation targets on the same layout. The release run's state and
+figures are the generated block of "Release 1.4".
 Excerpt: [runs/signoff-excerpt.rst](runs/signoff-excerpt.rst); recorded
 figures: [runs/signoff.csv](runs/signoff.csv); run list: [runs/runs.rst](runs/runs.rst).
 
@@ -395,20 +406,9 @@ outside ATPG or SAT package.
 Nothing is on the sign-off's pending list. Open against release 1.4's goals,
 and weaknesses and limits:
 
-- The release run of 1.4 (clean clone, `scripts/release_run.sh`, record
-  runs/release-1.4.rst, manifest equal to the committed one) has not been
-  made; every 1.4 figure here is of a main-tree run. Its whole `make signoff`
-  ended SIGNOFF FAIL on `record` alone (runs/signoff.csv held 1.3's figures;
-  renewed by a `--only` run); the release run must end SIGNOFF PASS in one run.
-  Its six steps (signoff, release, handoff, atpg, bench, tdf) name every
-  pattern set's validation and planted twins. The handoff, atpg, bench and
-  tdf steps were rehearsed in a clone over a copied build/ (runs/runs.rst,
-  "Pattern-set runs of release 1.4"): they found three faults a release run
-  would have hit (the stuck-at section at the wrong thread count, the
-  transition report's run-time lines in the manifest, stale model-comparison
-  and link-memory sections), fixed; after the fixes every target passed. Not
-  a release run: the layout, views and sign-off were not rebuilt there, and
-  the atpg step ran in two parts. About 5 hours are expected for the run.
+<!-- begin generated release-open: scripts/readme_figures.py -->
+- The release run of 1.4 (clean clone, empty HOME, no build/, `scripts/release_run.sh`, record runs/release-1.4.rst, manifest equal to the committed one) has not been made; every 1.4 figure in this file is of a main-tree run.
+<!-- end generated release-open -->
 - Transition goal (85% over the goal units and in each of them): missed after
   three attempts (runs/tdf-attempts.rst). Best 84.83% (attempt 3, outputs
   strobed at speed, engine only, not adopted for 0.07 points); the delivered

@@ -1,7 +1,12 @@
-# Planted case of make readme-figures-fail (written by hand from README.md): the release-figures block
-# with the worst hold slack typed over (+10.5 ps for the record's +10.3 ps).
+# Planted case of make readme-figures-fail (written by scripts/readme_figures.py from runs/release-1.3.rst
+# into README.md's two blocks, then one line typed over): the release-figures block with the worst hold
+# slack typed over (+10.5 ps for the record's +10.3 ps).
+
+## Release 1.4
 
 <!-- begin generated release-figures: scripts/readme_figures.py -->
+
+No release run of 1.4 is recorded yet: the figures below are release 1.3's run, the newest record; every 1.4 figure outside this block is of a main-tree run.
 
 Release 1.3 run, from its record [runs/release-1.3.rst](runs/release-1.3.rst) (record digest `e8a2989466d53188...`), written by `scripts/readme_figures.py`; do not edit (`make readme-figures-check`). Clean clone of commit 3a61099, steps one after the other: signoff 100.0 min, exit 0; release 65.4 min, exit 0; handoff 12.7 min, exit 0; atpg 11.8 min, exit 0; 190.0 min in all.
 
@@ -32,3 +37,9 @@ Release 1.3 run, from its record [runs/release-1.3.rst](runs/release-1.3.rst) (r
 | hand-off manifest equal to handoff/MANIFEST.sha256 | yes |
 
 <!-- end generated release-figures -->
+
+## Open items
+
+<!-- begin generated release-open: scripts/readme_figures.py -->
+- The release run of 1.4 (clean clone, empty HOME, no build/, `scripts/release_run.sh`, record runs/release-1.4.rst, manifest equal to the committed one) has not been made; every 1.4 figure in this file is of a main-tree run.
+<!-- end generated release-open -->
