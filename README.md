@@ -276,14 +276,17 @@ figures: [runs/signoff.csv](runs/signoff.csv); run list: [runs/runs.rst](runs/ru
 | planted faults | each caught | faults 18 of 18 in `make signoff` (one more, the broken chain, at a release) | met |
 
 Power (review R3-13): sign-off counts each macro at its Liberty power plus the
-specification's `macro_mw` (49.9 mW of 65.7 mW); at the specification's macro
-figures alone the block draws 27.9 mW at the burst (39.9 mA a rail at 0.7 V).
-The grid is sized on sign-off's larger figure (93.8 mA a rail), at which it
-drops 1.48% against 2.4%; doc/plan.rst, "Power at the burst", gives the sizing.
+specification's `macro_mw` (49.9 mW of 67.0 mW on this layout; the table
+above). The grid was sized on the layout of 9ecbd7e (doc/plan.rst, "Power at
+the burst"): 65.8 mW as sign-off counts it, 93.9 mA a rail at 0.7 V, 1.49%
+drop against 2.4%; 28.0 mW (40.0 mA a rail) at the specification's macro
+figures alone. On this layout the drop is 1.48%.
 
 RTL freeze: the RTL is frozen at commit efb9456; later RTL changes each name
 their reason (review findings R3-1, R3-7, R3-9 in 7171938; comment-only changes
-in 963f60e and e425b53). The outline is frozen as fixed figures in
+in 963f60e and e425b53; release 1.4's macro test wrapper and `cap_q` copy in
+de4c843, from release 1.3's coverage report and
+runs/setup-and-clock-entry.rst). The outline is frozen as fixed figures in
 flow/common.tcl. A fresh clone over a restored build/ redoes no stage, since
 stages are keyed on content stamps (runs/runs.rst, "Content stamps").
 
@@ -475,7 +478,7 @@ and weaknesses and limits:
 - Timing through the macros rests on typical-only views with 10% derate, and
   their power is Liberty's plus the specification's figure, so those paths and
   the macros' share of power and IR are estimates.
-- Spare cells are 0.87% of the logic cells: 7 of the 54 grid sites fall on the
+- Spare cells are 0.89% of the logic cells: 7 of the 54 grid sites fall on the
   link macro or the keep-out and are left out; the distance bound holds.
 - Release 1.0's GDS places the link macro's black box outside the die (its LEF
   was given by a relative path, which KLayout skipped); its polygons equal the
