@@ -128,7 +128,7 @@ def read_record(path):
     fig["xcheck"] = (need(r"^crosscheck: DT sample: (\d+) of (\d+) detected", xc, "DT sample line").groups()
                      + need(r"^crosscheck: ND/AU sample: (\d+) of (\d+) detected", xc, "ND/AU sample line").groups()
                      + need(r"^crosscheck: UD sample: (\d+) of (\d+) detected", xc, "UD sample line").groups())
-    fig["xcheck_seed"] = need(r"^crosscheck: sample seed (\d+):", xc, "cross-check seed").group(1)
+    fig["xcheck_seed"] = need(r"^crosscheck: sample seed (\d+)[:,]", xc, "cross-check seed").group(1)
     fig["manifest"] = need(r"^Equal to the committed handoff/MANIFEST\.sha256: (\w+)\.$", text, "manifest comparison").group(1)
     fig["later"] = None
     fig["later_missing"] = []

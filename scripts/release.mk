@@ -40,7 +40,7 @@ release-record-fail:
 	$(PYTHON) scripts/release_commit_cases.py --work $(RELEASE_FAIL_DIR)/commits > $(RELEASE_FAIL_DIR)/commits.log 2>&1 \
 	  || wrong=1; cat $(RELEASE_FAIL_DIR)/commits.log; \
 	if [ $$wrong -ne 0 ]; then echo "release-record-fail: FAIL"; exit 1; fi; \
-	echo "release-record-fail: PASS, 6 record cases failed as planted; verdict lines and driver: the complete run and the driver's status pass, 2 planted logs and the stopped run fail; check-commits: generated blocks and record files pass, 5 edits outside them fail"
+	echo "release-record-fail: PASS, 6 record cases failed as planted; verdict lines and driver: the complete run and the driver's status pass, 3 planted logs and the stopped run fail; check-commits: generated blocks and record files pass, 5 edits outside them fail"
 
 # The newest release record is as generated, README's release figures are its own, and the commits
 # after its run change only records.

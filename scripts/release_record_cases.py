@@ -6,7 +6,8 @@ Function: for each case, a scratch clone under --work is built from tests/cases/
 a git repository with one commit (a Makefile whose tool-versions target runs this repository's
 `make tool-versions`, so the record reads the real version check), release-status.txt of all six
 steps with that commit, the six step logs (release-STEP.log, the lines each step's targets print),
-the two sign-off reports, the GDS logs naming the writer version of tools/README.rst and the
+the two sign-off reports (the logs of the atpg, handoff, tdf and bench steps are those of
+release 1.4's run), the GDS logs naming the writer version of tools/README.rst and the
 committed handoff/MANIFEST.sha256 as the run's manifest. The case then edits one log and runs
 release_record.py on the clone (from the repository's top, as make does). Cases:
 
@@ -18,6 +19,9 @@ release_record.py on the clone (from the repository's top, as make does). Cases:
     bist-missing     release-atpg.log without its 'atpg-bist-validate: ' line: the record must fail,
                      on that line alone, and README's release-open bullet (copy headed 0.0) must say
                      the run did not pass, naming the step
+    eval-missing     release-handoff.log without the transition evaluator's 'EVAL ' line (make
+                     handoff runs that rule; release 1.4's record looked for it in the tdf step): the
+                     record must fail, on that line alone, and README's bullet must say so
     tdf-not-planted  release-tdf.log with atpg-tdf-crosscheck-fail's closing line replaced by the
                      line its rule prints when the planted fault is not the one disagreement: the
                      record must fail, on that line alone, and README's bullet must say so
@@ -30,7 +34,7 @@ repository, runs with shims of its two commands first in PATH (each prints its w
     driver-stop      the shim exits 1 for the bench step: the driver must stop there (exit 1, no tdf
                      step) and read_status must fail on 'step bench exited 1'
 
-Prints one line a case and 'release-record-cases: PASS, 5 cases as planted (2 pass, 3 fail)' or
+Prints one line a case and 'release-record-cases: PASS, 6 cases as planted (2 pass, 4 fail)' or
 '... FAIL'. Exit 1 unless every case comes out as planted. Latency: a few seconds (make
 tool-versions once a record case).
 
@@ -61,6 +65,8 @@ PLANTED = [
     ("complete", None, None),
     ("bist-missing", ("release-atpg.log", "atpg-bist-validate: ", None),
      "release_record: verdict: step atpg: no line starting 'atpg-bist-validate: ' in release-atpg.log"),
+    ("eval-missing", ("release-handoff.log", "EVAL ", None),
+     "release_record: verdict: step handoff: no line starting 'EVAL ' in release-handoff.log"),
     ("tdf-not-planted", ("release-tdf.log", "atpg-tdf-crosscheck-fail: ",
                          "atpg-tdf-crosscheck-fail: the cross-check failed, but not on the planted fault alone"),
      "release_record: verdict: step tdf: last line starting 'atpg-tdf-crosscheck-fail: ' is not "
