@@ -1019,7 +1019,10 @@ run showed it.
        ``readme-figures-check``, ``readme-figures-fail``,
        ``atpg-validate-total-fail`` (CI)
      - closed for the next release; ``release-record-check`` on the 1.3
-       records commit now fails on the hand edits found
+       records commit now fails on the hand edits found; on release 1.4 it
+       fails on the record script mended after the run (0d390ab: the
+       transition ``EVAL`` verdict sought in the wrong step's log; README,
+       open items), so the rule holds from the next release run
    * - R7-6
      - Tool names outside tools/: scripts gave the place-and-route tool's
        name and command line, the record writer called version commands,

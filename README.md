@@ -124,34 +124,41 @@ the run may change; `make release-record-check`):
 
 <!-- begin generated release-figures: scripts/readme_figures.py -->
 
-No release run of 1.4 is recorded yet: the figures below are release 1.3's run, the newest record; every 1.4 figure outside this block is of a main-tree run.
+The release run of 1.4 passed: every step of `scripts/release_run.sh` exited 0 in a clean clone of commit 2c5f5d1, both sign-off runs ended SIGNOFF PASS with no failed check, every verdict line is PASS or as planted and the hand-off manifest equals handoff/MANIFEST.sha256 (record [runs/release-1.4.rst](runs/release-1.4.rst)).
 
-Release 1.3 run, from its record [runs/release-1.3.rst](runs/release-1.3.rst) (record digest `e8a2989466d53188...`), written by `scripts/readme_figures.py`; do not edit (`make readme-figures-check`). Clean clone of commit 3a61099, steps one after the other: signoff 100.0 min, exit 0; release 65.4 min, exit 0; handoff 12.7 min, exit 0; atpg 11.8 min, exit 0; 190.0 min in all.
+Release 1.4 run, from its record [runs/release-1.4.rst](runs/release-1.4.rst) (record digest `0b983dcc3f5e9109...`), written by `scripts/readme_figures.py`; do not edit (`make readme-figures-check`). Clean clone of commit 2c5f5d1, steps one after the other: signoff 109.8 min, exit 0; release 70.5 min, exit 0; handoff 29.6 min, exit 0; atpg 32.7 min, exit 0; bench 0.4 min, exit 0; tdf 20.4 min, exit 0; 263.5 min in all.
 
 | figure | value |
 |---|---|
-| `make signoff` | SIGNOFF PASS, 30 checks passed; not applicable: frozen, antenna, levels, record; failed: none |
+| `make signoff` | SIGNOFF PASS, 29 checks passed; not applicable: lock, frozen, antenna, levels, record; failed: none |
 | `signoff run signoff/rut.toml --release` | SIGNOFF PASS, 31 checks passed; not applicable: frozen, antenna, levels; failed: none |
-| worst setup slack, all modes and corners (`setup_slack_ns`) | +181.5 ps |
-| worst hold slack, all modes and corners (`hold_slack_ns`) | +10.3 ps |
-| placed cells (`placed_cells`) | 74111 |
-| synthesized cells (`synth_cells`) | 63522 |
+| worst setup slack, all modes and corners (`setup_slack_ns`) | +146.9 ps |
+| worst hold slack, all modes and corners (`hold_slack_ns`) | +11.4 ps |
+| placed cells (`placed_cells`) | 75823 |
+| synthesized cells (`synth_cells`) | 65471 |
 | die area (`die_area_um2`) | 31627.49 um2 |
-| utilisation over the core (sign-off's figure) (`utilisation_pct`) | 55.91 % |
-| burst power at TT as sign-off counts it (`power_mw`) | 65.70 mW |
+| utilisation over the core (sign-off's figure) (`utilisation_pct`) | 56.94 % |
+| burst power at TT as sign-off counts it (`power_mw`) | 67.01 mW |
 | of it, macros (`macro_power_mw`) | 49.86 mW |
 | worst static drop (`ir_drop_pct`) | 1.48 % |
 | decrements a kcycle, distinct banks (`bench_distinct_dec_per_kcycle`) | 4000 |
 | decrements a kcycle, random, victims back to back (`bench_random_dec_per_kcycle`) | 3942 |
 | BIST cycles (`bench_mbist_cycles`) | 24579 |
-| line coverage (`lines_percent`) | 99.42 % |
-| branch coverage (`branches_percent`) | 97.24 % |
-| mutants caught (`mutants_percent`) | 86.67 % |
+| line coverage (`lines_percent`) | 99.56 % |
+| branch coverage (`branches_percent`) | 97.56 % |
+| mutants caught (`mutants_percent`) | 90 % |
 | control mutants caught (`control_mutants_percent`) | 95 % |
-| stuck-at test coverage, DT / (all - UD) | 94.36% (DT 576,892, PT 1,107, UD 37,100, AU 33,286, ND 87 of 648,472 faults; fault coverage 88.96%) |
-| gate-level validation, all parts | 1,518 of 1,518 patterns (first 0, last 1517) in 8 parts: 20,529,797 bits compared, 0 mismatches, 0 failing patterns (from validate.py's total line of the main run; this record's 'atpg-validate' line gives the first of the 8 parts alone) |
+| stuck-at test coverage, DT / (all - UD) | 99.10% (DT 616,564, PT 334, UD 37,051, AU 5,291, ND 4 of 659,244 faults; fault coverage 93.53%) |
+| gate-level validation, all parts | 1,760 of 1,760 patterns (first 0, last 1759) in 8 parts: 24,201,760 bits compared, 0 mismatches, 0 failing patterns (from the record's 'atpg-validate: PASS, total' line) |
 | planted validation runs | PASS, the bench failed on the flipped bit and on the injected DT fault, each where planted |
-| fault-sample cross-check, seed 1 | DT 224 of 224 detected; ND/AU 0 of 100; UD 0 of 100 |
+| fault-sample cross-check, seed 1 | DT 216 of 216 detected; ND/AU 0 of 104; UD 0 of 100 |
+| TAP set, credit (`atpg-tap`) | TAP unit test coverage 84.32% with the credit, 0.20% without (1,406 AU left); test coverage 99.10% with the credit, 97.87% without |
+| TAP set, replay on the routed netlist (`atpg-tap-validate`) | seeds 1,2,3: seed 1: 1898 cycles, 1898 strobes compared, 0 mismatches (first at cycle -1) |
+| memory BIST set, replay after the stuck-at set's last unload (`atpg-bist-validate`) | 1445 tck cycles, 46246 clk cycles, run 24579 clk cycles, 9 reads; fills 0 1 repeat |
+| transition test coverage (`atpg-tdf`) | goal units test coverage 84.76%, all units 83.58%, 9466 patterns |
+| transition validation, all parts (`atpg-tdf-validate`) | total over 8 parts: 9466 of 9466 patterns (first 0, last 9465), 129551676 bits compared, 0 mismatches, 0 failing patterns, seed 1 |
+| transition planted validation runs | PASS, the bench failed on the flipped bit and on the injected DT transition fault, each where planted |
+| transition fault-sample cross-check | DT 200 of 200 detected; ND/AU 0 of 164; UD 0 of 100 |
 | hand-off manifest equal to handoff/MANIFEST.sha256 | yes |
 
 <!-- end generated release-figures -->
@@ -410,8 +417,22 @@ Nothing is on the sign-off's pending list. Open against release 1.4's goals,
 and weaknesses and limits:
 
 <!-- begin generated release-open: scripts/readme_figures.py -->
-- The release run of 1.4 (clean clone, empty HOME, no build/, `scripts/release_run.sh`, record runs/release-1.4.rst, manifest equal to the committed one) has not been made; every 1.4 figure in this file is of a main-tree run.
+- Release run of 1.4: nothing open; it passed from a clean clone of commit 2c5f5d1 (record [runs/release-1.4.rst](runs/release-1.4.rst); figures in "Release 1.4").
 <!-- end generated release-open -->
+- Release 1.4's record (runs/release-1.4.rst) was written by the record
+  script of commit 0d390ab, mended after the run; the release commit's own
+  script gave the record of commit 68361b8, NOT ALL PASSED on one verdict: it
+  sought the transition evaluator's `EVAL` line in the tdf step's log, while
+  `make handoff` runs that rule (its log holds `EVAL PASS patterns 9466 ...,
+  mismatches 0`); `scripts/readme_figures.py` could not read 1.4's stratified
+  cross-check line either. So `make release-record-check` fails: the commits
+  after 2c5f5d1 change scripts (release_record.py, readme_figures.py,
+  release_record_cases.py, release.mk) and the planted clone's logs, not
+  records only (R7-5). The run's logs and exit statuses are unchanged; a
+  release run with the mended scripts at its commit closes this. In the same
+  clone the `make signoff` step found no locked limits beside the clone's
+  folder (lock not applicable, 29 checks); they were linked in before the
+  `--release` step, whose run compared them (lock PASS, 31 checks).
 - Transition goal (85% over the goal units and in each of them): missed after
   three attempts (runs/tdf-attempts.rst). Best 84.83% (attempt 3, outputs
   strobed at speed, engine only, not adopted for 0.07 points); the delivered
