@@ -178,7 +178,10 @@ proc cell_places {} {
 # Repair of a routed database on its extracted parasitics, with an optional script of database
 # edits ahead of it (a functional ECO). Unchanged cells stay locked while the new and resized
 # ones are legalised, and every net whose pins changed, moved or changed size is routed anew.
-proc repair_routed {stage {edit_script ""} {hold_margin 0}} {
+# Hold is repaired to hold_margin ps beyond the SDC's uncertainty, by default the 10 ps of the
+# finish stage: flat timing of the chip reads hold inside the block 4 to 6 ps worse than the
+# block alone (README, targets: +10 ps at FF).
+proc repair_routed {stage {edit_script ""} {hold_margin 10}} {
   set block [ord::get_db_block]
   remove_fillers
   set pins_before [net_pins]

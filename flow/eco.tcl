@@ -16,6 +16,7 @@ stage_settings
 read_spef $pnr_dir/$in_stage.spef
 report_stage ${out_stage}_start
 
-repair_routed $out_stage $edit_script
+# hold to 10 ps beyond the uncertainty, as the finish stage (flow/finish.tcl gives the cause)
+repair_routed $out_stage $edit_script 10
 fill_rows
 write_routed_stage $out_stage
