@@ -317,7 +317,9 @@ handshake waits for the other side's level to return low after a lone reset
    ``vic_req_ready`` stay low until then (``STATUS.init_done``). Keep every
    ``*_valid`` input low while ``rst_n`` is low.
 #. The register file serves no request for 32 ``clk`` cycles (40 ns) after
-   ``rst_n`` rises; the ring answers busy or refused and the master retries.
+   ``rst_n`` rises; the ring answers busy or refused and the master retries. A
+   request the node accepted up to 3 ``ring_clk`` cycles after ``rst_n`` fell
+   or BIST started is carried out then (``interface.rst``, "Registers").
    After ``ring_rst_n`` the node acts on no frame before it has seen
    ``ring_in_valid`` low once.
 #. Start BIST (TAP, ``MBIST_CTRL`` 0 to 1) only with ``rst_n`` high: a request

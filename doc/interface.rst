@@ -187,8 +187,11 @@ saturates at 0. The units lost to saturation are added to ``CNT_UNDERFLOW``
 and set ``STATUS.underflow``. The epoch does not change. A decrement of a unit
 that is reclaiming, free or closed still counts.
 
-Decrements that name the same unit on several ports in one cycle are merged
-into one operation before the banks (``CNT_MERGE`` counts the operations saved).
+Decrements of one unit that stand at the heads of the ports' buffers in the
+same cycle are merged into one operation before the banks (``CNT_MERGE`` counts
+the operations saved): decrements transferred in different cycles merge when
+they meet there, and two transferred in one cycle stay apart when one of them
+waits behind an older decrement of its port.
 Decrements to one unit commute, so their order among themselves is free: the
 final count and the total in ``CNT_UNDERFLOW`` are the same in every order.
 Every accepted decrement is counted in ``CNT_DEC``. A decrement is written to
@@ -199,7 +202,9 @@ sees it.
 
 A port stalls (ready low) only when the bank queue of its own next operation is
 full, or while an older insert waits (see below). ``CNT_STALL`` counts the
-cycles in which some decrement port has valid high and ready low.
+cycles in which some decrement port has valid high and ready low; of the list
+initialisation after ``rst_n`` or BIST it counts only the last cycle, in which
+``init_done`` is set and the readies are still low.
 
 Insert port
 -----------
@@ -438,7 +443,8 @@ This block is node 1. The master sends flag = 0, and the node sets it:
      - write
      - accepted: the write will take effect
      - refused and dropped: an access is still in progress, or the core is in
-       reset or running BIST; the master retries
+       reset or running BIST as the node sees it (up to 3 ``ring_clk`` cycles
+       late, see "Registers"); the master retries
    * - 10
      - read request
      - accepted: the address is posted and the read started
@@ -459,13 +465,15 @@ is accepted. A low ``ring_in_valid`` restarts the byte count, and after
 ``ring_rst_n`` the node forwards bytes unchanged and acts on no frame until it
 has seen ``ring_in_valid`` low once, so a reset released in mid-frame never
 takes a data byte for a command. Bytes that arrive while ``ring_rst_n`` is low
-are not passed on. A write accepted less than 4 ``ring_clk`` cycles before a
-lone ``ring_rst_n`` may or may not take effect.
+are not passed on. A write whose last byte reached the node less than 4
+``ring_clk`` cycles before a lone ``ring_rst_n`` may or may not take effect; a
+write cut short by the reset has none.
 
 Registers
 ~~~~~~~~~
 
-Unmapped addresses read 0 and ignore writes. RO registers ignore writes.
+Unmapped addresses read 0 and ignore writes. Bits outside a register's listed
+fields read 0. RO registers ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +494,7 @@ Unmapped addresses read 0 and ignore writes. RO registers ignore writes.
      - CAPACITY
      - RW
      - [18:0] C (262,144); a write is refused while any unit is listed or
-       any open or close is in flight, or when the value is 0, and sets
+       any open or close is in flight, or when C (bits [18:0]) is 0, and sets
        ``STATUS.cap_refused`` (see below)
    * - 0x03
      - EPOCH_SHIFT
@@ -554,7 +562,8 @@ Unmapped addresses read 0 and ignore writes. RO registers ignore writes.
    * - 0x20 + b
      - BAND_b
      - RO
-     - [11:0] occupancy, [22:12] head, [31] non-empty (b = 0 to 31)
+     - [11:0] occupancy, [22:12] head (no meaning while [31] is 0),
+       [31] non-empty (b = 0 to 31)
 
 Counters are 32 bits wide and wrap. In a list entry the head's prev and the
 tail's next name the unit itself. A peek reads the count entry with every
@@ -582,11 +591,18 @@ the same cycle as a write of 1 to its bit wins over the clear. A write to
 ``PEEK_UNIT`` while a peek is in progress waits for the earlier answers, drops
 them, and starts the new peek.
 
-The register file serves no request for the first 32 ``clk`` cycles (40 ns)
-after ``rst_n`` rises; the ring answers busy or refused until then. That
-interval covers the ring node's two-stage sampling of its acknowledge for any
-``ring_clk`` of 58 MHz or more, so the ring clock must not run slower. A frame
-for this node cut short after byte 0 shows flag 1 but has no effect.
+The register file serves no request while the core is in reset or running
+BIST and for the first 32 ``clk`` cycles (40 ns) after ``rst_n`` rises; the
+ring answers busy or refused until then. The node learns of a BIST start or of
+``rst_n`` through a two-flop synchroniser, so a write or read request whose
+byte 0 reaches it up to 3 ``ring_clk`` cycles after the start or after
+``rst_n`` falls can still be accepted (flag 1); that access is then carried out
+once the register file serves again. The 32 cycles cover the ring node's
+two-stage sampling of its acknowledge for any ``ring_clk`` of 58 MHz or more,
+so the ring clock must not run slower. A frame for this node cut short (fewer
+than 6 bytes) has no effect, although a write or read request cut after byte 0
+shows flag 1; a read return cut short does not count as the return of the
+data, which the next whole read return brings.
 
 TAP and memory BIST
 -------------------
