@@ -227,7 +227,8 @@ transferred in an earlier cycle and before every decrement transferred in
 the same cycle or later. (Example: port 0 transfers a decrement of 5 to unit 3
 in cycle 0 while bank 3 is congested, and an open of unit 3 with count 262,144
 transfers in cycle 2; the count is 262,144, not 262,139.) Only one insert is
-in the block's intake at a time.
+in the block's intake at a time. ``ins_ready`` is also low after a stale victim
+unlink until the victim answer is offered (see Victim port).
 
 List behaviour. Each event reads the unit's list entry and acts on its state:
 
@@ -341,14 +342,18 @@ read when it was scored. Later decrements to it still count, and a later close
 frees it without touching any list. The unlink travels through the winner's
 bank queue and event FIFO, behind every insert transferred before it was issued.
 If an open or close of the winner reached its bank after its count was read,
-the unlink is stale, and the selection starts again from the band table as it is
-then; if the winner is no longer listed when the unlink arrives (it was closed),
-the unlink is stale too. So a unit closed during its selection is never
-returned, and a unit closed and reopened during it is returned only with a count
-read after the reopen, as the listed unit it then is. An insert that transfers
-after the unlink was issued is applied after it: a close of the returned unit
-then frees it, and the answer still names it. ``CNT_VICTIM`` counts the victims
-returned.
+the unlink is stale; if the winner is no longer listed when the unlink arrives
+(it was closed), the unlink is stale too. After a stale unlink ``ins_ready`` is
+low until the answer is offered, and the selection starts again, from the band
+table as it is then, once every open and close transferred before has taken
+effect; its unlink is never stale. So a request is answered after at most two
+selections and the wait for the opens and closes in flight at the stale unlink,
+however often the winner is opened or closed. A unit closed during its selection
+is never returned, and a unit closed and reopened during it is returned only
+with a count read after the reopen, as the listed unit it then is. An insert
+that transfers after the unlink was issued is applied after it: a close of the
+returned unit then frees it, and the answer still names it. ``CNT_VICTIM``
+counts the victims returned.
 
 With C = 262,144, nothing else contending and the candidates' banks idle, a
 selection takes about 30 ``clk`` cycles from request to answer.

@@ -81,6 +81,8 @@ module rut
   logic ins_busy;
   logic ins_taken;
   logic ins_done;
+  logic ins_idle;
+  logic ins_hold;
 
   // crossbar to banks
   logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_valid;
@@ -177,6 +179,7 @@ module rut
     .stop              (mbist_stop),
     .unl_valid         (unl_valid),
     .unl_grant         (unl_grant),
+    .ins_hold          (ins_hold),
     .dec_valid         (dec_valid),
     .dec_ready         (dec_ready),
     .dec_data          (dec_data),
@@ -308,6 +311,9 @@ module rut
     .unlink_stale   (unlink_stale),
     .unl_rsp_valid  (unl_rsp_valid),
     .unl_rsp_status (unl_rsp_status),
+    .ins_ready      (ins_ready),
+    .ins_idle       (ins_idle),
+    .ins_hold       (ins_hold),
     .stat_victim    (stat_victim)
   );
 
@@ -333,6 +339,7 @@ module rut
     .fatal                (fatal),
     .ins_taken            (ins_taken),
     .ins_done             (ins_done),
+    .ins_idle             (ins_idle),
     .stat_dec_accepted    (stat_dec_accepted),
     .stat_merges          (stat_merges),
     .stat_stall           (stat_stall),

@@ -7,9 +7,11 @@
 // or later stay in their skid buffers until it has been granted.
 // ins_busy holds the selector's unlink in the crossbar only while the held insert was
 // transferred before that unlink was issued (no unlink pending at its transfer), so a stream
-// of later inserts cannot starve the unlink (review R3-9). stop (BIST start cycle) takes every
-// ready low before the BIST's functional reset (review R3-1). ins_taken pulses one cycle after
-// each accepted open or close, for the register file's count of inserts in flight (R3-7).
+// of later inserts cannot starve the unlink (review R3-9). ins_hold (the selector's, after a
+// stale unlink) takes ins_ready low the next cycle; the insert held then still proceeds.
+// stop (BIST start cycle) takes every ready low before the BIST's functional reset (review
+// R3-1). ins_taken pulses one cycle after each accepted open or close, for the register file's
+// count of inserts in flight (R3-7).
 module rut_intake
   import rut_pkg::*;
 (
@@ -19,6 +21,7 @@ module rut_intake
   input  logic stop,
   input  logic unl_valid,
   input  logic unl_grant,
+  input  logic ins_hold,
   input  logic [3:0] dec_valid,
   output logic [3:0] dec_ready,
   input  logic [63:0] dec_data,
@@ -262,7 +265,7 @@ module rut_intake
       end else begin
         ins_offer_q <= ins_valid_q && !older_in_skid && slots_clear;
       end
-      ins_ready_q <= init_done && !stop && !ins_valid_d;
+      ins_ready_q <= init_done && !stop && !ins_hold && !ins_valid_d;
     end
   end
 

@@ -6,6 +6,7 @@
 // A CAPACITY write takes effect only while no unit is listed and no open or close is in flight
 // (counted from the intake's ins_taken to the link manager's ins_done), since every band
 // divider and list position depends on C (review R3-7); otherwise STATUS.cap_refused is set.
+// The same count gives the victim selector ins_idle (none in flight).
 // The band logic of each half of the bank row reads its own copy of the capacity register.
 module rut_regs
   import rut_pkg::*;
@@ -31,6 +32,7 @@ module rut_regs
   input  logic fatal,
   input  logic ins_taken,
   input  logic ins_done,
+  output logic ins_idle,
   input  logic [2:0] stat_dec_accepted,
   input  logic [1:0] stat_merges,
   input  logic stat_stall,
@@ -225,6 +227,9 @@ module rut_regs
 
   a_flight_range: assert property (@(posedge clk) disable iff (!rst_n)
     !(ins_done && !ins_taken && ins_flight_q == '0) && !(ins_taken && !ins_done && ins_flight_q == '1));
+
+  // no open or close between its transfer and its table update, for the selector after a stale unlink
+  assign ins_idle = !ins_taken && (ins_flight_q == '0);
 
   // configuration
   assign cap_ok = (band_nonempty == '0) && !ins_taken && (ins_flight_q == '0) && (cmd_wdata_q[CNT_W-1:0] != '0);

@@ -1,8 +1,14 @@
 // Victim selector. A request on vic_req snapshots the band table, reads count and epoch of the heads of the up to
 // 16 lowest non-empty bands from their banks (rd_*) and scores them, LANES a cycle, by age * (C - count) / count
 // with exact cross products. The winner is unlinked through its bank (unl_*) and answered on vic_data with the
-// count read, or the selection restarts when the unlink answers stale. Request to unlink takes about 30 cycles
-// without bank contention; one request at a time: vic_req_ready is low from a transfer until its answer is taken.
+// count read. Request to unlink takes about 30 cycles without bank contention; one request at a time:
+// vic_req_ready is low from a transfer until its answer is taken.
+// Stale unlink (an open or close of the winner reached its bank after its count was read, or the winner was no
+// longer listed): ins_hold is high from the next cycle until ST_ANSWER, so the intake's ins_ready is low from the
+// cycle after and rises with vic_valid. The selector waits in ST_DRAIN for a cycle with ins_hold high, ins_ready
+// low and ins_idle (no open or close between its transfer and its table update), then selects once more. No open
+// or close reaches a bank or the lists from that snapshot to the answer, so that unlink is never stale: an answer
+// takes at most two selections and the drain, however often the winner is opened or closed.
 // BIST start (review R3-1): stop, the cycle before the BIST's functional reset, takes
 // vic_req_ready low; the answer register is reset by core_rst_n only, so an answer offered at
 // the start stays offered until taken, and a request still in selection is answered none = 1
@@ -43,6 +49,9 @@ module rut_victim
   output logic unlink_stale,
   input  logic unl_rsp_valid,
   input  unl_status_e unl_rsp_status,
+  input  logic ins_ready,
+  input  logic ins_idle,
+  output logic ins_hold,
   output logic stat_victim
 );
 
@@ -52,7 +61,8 @@ module rut_victim
     ST_SELECT = 3'd2,
     ST_UNLINK = 3'd3,
     ST_WAIT = 3'd4,
-    ST_ANSWER = 3'd5
+    ST_ANSWER = 3'd5,
+    ST_DRAIN = 3'd6
   } state_e;
 
   state_e state_q;
@@ -64,6 +74,8 @@ module rut_victim
   logic pending_q;
   logic idle_d;
   logic vic_req_ready_q;
+  logic hold_q;
+  logic drained_q;
 
   logic select_clk;
   logic snapshot_clk;
@@ -144,7 +156,12 @@ module rut_victim
       end
       ST_WAIT: begin
         if (unl_rsp_valid) begin
-          state_d = (unl_rsp_status == UNL_STALE) ? ST_SNAPSHOT : ST_ANSWER;
+          state_d = (unl_rsp_status == UNL_STALE) ? ST_DRAIN : ST_ANSWER;
+        end
+      end
+      ST_DRAIN: begin
+        if (drained_q) begin
+          state_d = ST_SNAPSHOT;
         end
       end
       ST_ANSWER: begin
@@ -163,6 +180,18 @@ module rut_victim
       state_q <= ST_IDLE;
     end else begin
       state_q <= state_d;
+    end
+  end
+
+  // insert hold from a stale answer until ST_ANSWER; drained: the hold has taken
+  // ins_ready low (no later transfer) and every open or close taken before has taken effect
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= 1'b0;
+      drained_q <= 1'b0;
+    end else begin
+      hold_q <= (state_d == ST_DRAIN) | (hold_q & (state_d != ST_ANSWER) & (state_d != ST_IDLE));
+      drained_q <= hold_q & ~ins_ready & ins_idle;
     end
   end
 
@@ -308,5 +337,6 @@ module rut_victim
   assign unl_unit = unl_unit_q;
   assign unlink_stale = unlink_stale_q;
   assign stat_victim = stat_victim_q;
+  assign ins_hold = hold_q;
 
 endmodule

@@ -133,6 +133,7 @@ module rut_decpath_tb;
     .init_done         (init_done),
     .stop              (1'b0),
     .unl_valid         (unl_valid),
+    .ins_hold          (1'b0),
     .dec_valid         (dec_valid),
     .dec_ready         (dec_ready),
     .dec_data          (dec_data),

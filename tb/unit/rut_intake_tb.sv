@@ -1,4 +1,6 @@
 // Unit bench of rut_intake with rut_xbar against an acceptance-order model and a bank-queue model; also rut_epoch.
+// The random phases also raise ins_hold (the selector's insert hold) at random: ins_ready must be low the
+// cycle after each cycle with ins_hold high.
 module rut_intake_tb;
   import rut_pkg::*;
 
@@ -26,6 +28,7 @@ module rut_intake_tb;
   logic ins_valid;
   logic ins_ready;
   logic [47:0] ins_data;
+  logic ins_hold;
   logic [4:0] ix_valid;
   op_t [4:0] ix_op;
   logic [4:0] ix_grant;
@@ -55,6 +58,7 @@ module rut_intake_tb;
   int dec_pct;
   int ins_pct;
   int unl_pct;
+  int hold_pct;
   int unit_mode;
   int amount_min;
   int amount_max;
@@ -112,6 +116,8 @@ module rut_intake_tb;
   bit prev_init_done;
   int prev_transfers;
   bit prev_stall;
+  bit prev_hold;
+  longint hold_blocks;
 
   rut_intake u_intake (
     .clk               (clk),
@@ -120,6 +126,7 @@ module rut_intake_tb;
     .stop              (1'b0),
     .unl_valid         (unl_valid),
     .unl_grant         (unl_grant),
+    .ins_hold          (ins_hold),
     .dec_valid         (dec_valid),
     .dec_ready         (dec_ready),
     .dec_data          (dec_data),
@@ -398,6 +405,14 @@ module rut_intake_tb;
         fail($sformatf("ready %b/%b during reset or init", dec_ready, ins_ready));
       end
     end
+    // the selector's hold: ins_ready low the cycle after
+    if (prev_known && prev_rst_n && prev_hold) begin
+      if (ins_ready !== 1'b0) begin
+        fail("ins_ready high the cycle after ins_hold");
+      end else begin
+        hold_blocks++;
+      end
+    end
     if (prev_known && !prev_rst_n && enq_valid !== '0) begin
       fail("enq_valid during reset");
     end
@@ -505,6 +520,7 @@ module rut_intake_tb;
     prev_init_done = init_done;
     prev_transfers = transfers;
     prev_stall = stall_now;
+    prev_hold = ins_hold;
     edge_n <= edge_n + 1;
   end
 
@@ -536,6 +552,7 @@ module rut_intake_tb;
         ins_data[47:46] = chance(90) ? (chance(50) ? INS_OPEN : INS_CLOSE) : (chance(50) ? 2'b00 : 2'b11);
       end
     end
+    ins_hold = rst_n && random_drive && chance(hold_pct);
     if (!rst_n) begin
       unl_valid = 1'b0;
       unl_owned = 1'b0;
@@ -1015,6 +1032,7 @@ module rut_intake_tb;
         dec_pct = chance(30) ? 100 : 10 + int'(rnd(90));
         ins_pct = chance(20) ? 0 : int'(rnd(30));
         unl_pct = int'(rnd(10));
+        hold_pct = chance(50) ? 0 : int'(rnd(40));
         return_pct = chance(50) ? 100 : 20 + int'(rnd(80));
         for (int b = 0; b < NUM_BANKS; b++) begin
           drain_pct[b] = chance(15) ? 0 : (chance(50) ? 100 : 5 + int'(rnd(95)));
@@ -1023,6 +1041,7 @@ module rut_intake_tb;
       period--;
       @(negedge clk);
     end
+    hold_pct = 0;
     quiesce("random phase");
   endtask
 
@@ -1243,6 +1262,10 @@ module rut_intake_tb;
 
     $display("decrements %0d, merged %0d, inserts %0d (%0d dropped op codes), unlinks %0d, stall cycles %0d",
              dec_transfers, merges_reported, insert_transfers, dropped_inserts, unlinks, stall_cycles);
+    $display("cycles with ins_ready held low by ins_hold %0d", hold_blocks);
+    if (hold_blocks == 0) begin
+      fail("ins_hold never raised");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

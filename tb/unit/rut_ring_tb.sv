@@ -255,6 +255,7 @@ module rut_ring_tb;
     .fatal                (fatal),
     .ins_taken            (1'b0),
     .ins_done             (1'b0),
+    .ins_idle             (),
     .stat_dec_accepted    (stat_dec_accepted),
     .stat_merges          (stat_merges),
     .stat_stall           (stat_stall),

@@ -1,4 +1,7 @@
-// Unit bench of rut_victim: bank read models, band table stub, unlink responder and a reference scorer.
+// Unit bench of rut_victim: bank read models, band table stub, unlink responder, an insert port model
+// (ins_ready after ins_hold, inserts in flight behind ins_idle) and a reference scorer.
+// After a stale unlink, ins_hold must be high from the next cycle until the next unlink is answered,
+// and the next selection must not read before a cycle with ins_hold high, ins_ready low and ins_idle.
 // Victim port (doc/interface.rst, Victim port): requests are served one at a time, so vic_req_ready
 // must be low from a transfer until its answer has been taken; the directed case "back to back" is a
 // request held valid through the previous selection and taken once that answer has been taken.
@@ -56,6 +59,9 @@ module tb;
   logic unlink_stale;
   logic unl_rsp_valid;
   unl_status_e unl_rsp_status;
+  logic ins_ready;
+  logic ins_idle;
+  logic ins_hold;
   logic stat_victim;
 
   rut_victim #(
@@ -92,6 +98,9 @@ module tb;
     .unlink_stale   (unlink_stale),
     .unl_rsp_valid  (unl_rsp_valid),
     .unl_rsp_status (unl_rsp_status),
+    .ins_ready      (ins_ready),
+    .ins_idle       (ins_idle),
+    .ins_hold       (ins_hold),
     .stat_victim    (stat_victim)
   );
 
@@ -145,6 +154,8 @@ module tb;
   int unsigned grant_percent;
   int unsigned pass_max;
   int unsigned answer_max;
+  int unsigned take_percent;
+  int unsigned done_percent;
 
   // bank read models: in-order responses after 2..12 cycles
   int unsigned queue_tag [NUM_BANKS][QUEUE_SLOTS];
@@ -180,6 +191,15 @@ module tb;
   logic [31:0] expected_answer;
   int unsigned last_answer_cycle;
 
+  // insert port model: inserts in flight, the hold seen one cycle late as the intake's flop sees it
+  int unsigned flight;
+  bit take_prev;
+  bit hold_prev;
+  bit stale_since_answer;
+  bit hold_armed;
+  bit hold_must;
+  bit drained_seen;
+
   // output holds
   bit vic_held;
   logic [31:0] vic_held_data;
@@ -209,6 +229,9 @@ module tb;
   int unsigned seen_snapshot_change;
   int unsigned seen_reset_mid;
   int unsigned seen_same_bank;
+  int unsigned seen_drain;
+  int unsigned seen_drain_wait;
+  int unsigned drain_start;
   bit init_seen;
   bit reset_seen;
   bit request_taken;
@@ -421,13 +444,13 @@ module tb;
 
     // every output known once a reset edge has been seen
     if (reset_applied && $isunknown({vic_req_ready, vic_valid, vic_data, rd_valid, rd_unit, rd_tag, unl_valid, unl_unit,
-                                     unlink_stale, stat_victim})) begin
+                                     unlink_stale, stat_victim, ins_hold})) begin
       fail("output unknown");
     end
 
     // outputs after an edge in reset
     if (reset_applied && !reset_seen) begin
-      if (vic_req_ready || vic_valid || (|rd_valid) || unl_valid || unlink_stale || stat_victim) begin
+      if (vic_req_ready || vic_valid || (|rd_valid) || unl_valid || unlink_stale || stat_victim || ins_hold) begin
         fail("outputs active after a clock edge in reset");
       end
     end
@@ -464,7 +487,45 @@ module tb;
       stat_due = 1'b0;
       last_answer_cycle = cycle;
       end_attempt();
+      flight = 0;
+      take_prev = 1'b0;
+      hold_prev = 1'b0;
+      ins_ready = 1'b0;
+      ins_idle = 1'b1;
+      stale_since_answer = 1'b0;
+      hold_armed = 1'b0;
+      hold_must = 1'b0;
+      drained_seen = 1'b0;
     end else begin
+      // insert hold: high from the cycle after a stale answer until the next unlink answer, low
+      // without a stale answer since the last victim answer
+      hold_must = hold_must | hold_armed;
+      hold_armed = 1'b0;
+      if (hold_must && ins_hold !== 1'b1) begin
+        fail("ins_hold low after a stale unlink before the next unlink answer");
+      end
+      if (!stale_since_answer && ins_hold !== 1'b0) begin
+        fail("ins_hold high without a stale unlink");
+      end
+
+      // insert port: ins_ready low the cycle after ins_hold (the intake's flop); inserts taken
+      // while it is high (up to 24) stay in flight until done at random; ins_idle as the register file gives it
+      flight = flight + 32'(take_prev);
+      if (flight > 0 && chance(done_percent)) begin
+        flight--;
+      end
+      ins_ready = !hold_prev && chance(70);
+      ins_idle = flight == 0;
+      take_prev = ins_ready && flight < 24 && chance(take_percent);
+      hold_prev = ins_hold;
+      if (ins_hold && !ins_ready && ins_idle && !drained_seen) begin
+        drained_seen = 1'b1;
+        seen_drain++;
+        if (cycle - drain_start > 3) begin
+          seen_drain_wait++;
+        end
+      end
+
       // requests: never ready before init_done
       if (vic_req_ready && !init_seen) begin
         fail("vic_req_ready before init_done");
@@ -512,6 +573,11 @@ module tb;
         end
         last_answer_cycle = cycle;
         end_attempt();
+        if (ins_hold !== 1'b0) begin
+          fail("ins_hold high while the answer is offered");
+        end
+        stale_since_answer = 1'b0;
+        hold_must = 1'b0;
         vic_held = 1'b1;
         vic_held_data = vic_data;
       end else if (vic_held) begin
@@ -529,6 +595,9 @@ module tb;
           if (!snapped) begin
             if (outstanding == 0) begin
               fail("read without a request");
+            end
+            if (stale_since_answer && !drained_seen) begin
+              fail("selection after a stale unlink read before the inserts in flight drained");
             end
             take_snapshot();
             selection_start = cycle;
@@ -693,11 +762,12 @@ module tb;
         end
       end
 
-      // open and close pulses; after a candidate's response they make it dirty
+      // open and close pulses; after a candidate's response they make it dirty. None once the
+      // inserts in flight have drained under the hold: no open or close is left to reach a bank
       for (int unsigned b = 0; b < NUM_BANKS; b++) begin
         oc_valid[b] = 1'b0;
         oc_unit[b] = UNIT_W'(random_word());
-        if (chance(oc_percent)) begin
+        if (chance(oc_percent) && !(stale_since_answer && drained_seen)) begin
           unit = (pick(0, NUM_UNITS - 1) & ~32'h7) | b;
           if (snapped && chance(oc_candidate_percent)) begin
             k = pick(0, MAX_CAND - 1);
@@ -751,7 +821,12 @@ module tb;
           if (status == UNL_STALE) begin
             seen_stale_restart++;
             end_attempt();
+            stale_since_answer = 1'b1;
+            hold_armed = 1'b1;
+            drained_seen = 1'b0;
+            drain_start = cycle;
           end else begin
+            hold_must = 1'b0;
             outcome_known = 1'b1;
             if (status == UNL_OK) begin
               expected_answer = {2'b00, CNT_W'(response_count[winner]), UNIT_W'(expected_unit[winner])};
@@ -829,6 +904,8 @@ module tb;
     grant_percent = 60;
     pass_max = 6;
     answer_max = 6;
+    take_percent = 30;
+    done_percent = 25;
   endtask
 
   initial begin
@@ -905,6 +982,7 @@ module tb;
     error_percent = 20;
     oc_percent = 20;
     oc_candidate_percent = 90;
+    done_percent = 6;
     run_phase("unlink", TABLE_SMALL, 200);
     defaults();
 
@@ -945,7 +1023,7 @@ module tb;
     if (seen_tie == 0 || seen_zero_win == 0 || seen_zero_many == 0 || seen_over_cap == 0 || seen_age_zero == 0 ||
         seen_one_band == 0 || seen_full == 0 || seen_none == 0 || seen_error_fatal == 0 || seen_error_unlink == 0 ||
         seen_stale_restart == 0 || seen_dirty_stale == 0 || seen_back_to_back == 0 || seen_snapshot_change == 0 ||
-        seen_reset_mid == 0 || seen_same_bank == 0) begin
+        seen_reset_mid == 0 || seen_same_bank == 0 || seen_drain == 0 || seen_drain_wait == 0) begin
       fail("a directed case was not reached");
     end
     $display("selections %0d, mean %0d cycles from first read to unlink", selections,
@@ -958,6 +1036,8 @@ module tb;
     $display("one band %0d, over 16 bands %0d, none %0d, fatal %0d, unlink errors %0d, stale %0d, dirty stale %0d",
              seen_one_band, seen_full, seen_none, seen_error_fatal, seen_error_unlink, seen_stale_restart,
              seen_dirty_stale);
+    $display("stale unlinks drained before the next selection %0d, of them waiting on inserts in flight %0d",
+             seen_drain, seen_drain_wait);
     $display("back to back %0d, table changes in selection %0d, resets in traffic %0d, one bank %0d",
              seen_back_to_back, seen_snapshot_change, seen_reset_mid, seen_same_bank);
     $display("back to back: request taken %0d to %0d cycles after the edge that took the previous answer",
