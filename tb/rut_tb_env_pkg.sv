@@ -3266,6 +3266,7 @@ package rut_tb_env_pkg;
       report_victims("victim");
       check_counters(1, "victim");
       review_unlink_inserts();
+      victim_reopen(e);
     endtask
 
     // 9: list memory errors
@@ -4135,6 +4136,9 @@ package rut_tb_env_pkg;
 
     // directed tests of design-review findings R3-1, R3-7 and R3-9
     `include "tb/rut_tb_review.svh"
+
+    // victim port while its winner is opened or closed again and again (+test=victim)
+    `include "tb/rut_tb_victim_reopen.svh"
 
     // +test=wrapper: macro test wrapper (DR-12)
     `include "tb/rut_tb_wrapper.svh"
