@@ -123,6 +123,11 @@ cannot starve the victim port (review R3-9).
 A scored candidate is marked stale when its bank reports an open or close of
 it after its count was read; the bank copies that mark into the unlink's event
 as the unlink passes, and the link manager then answers stale without a write.
+After a stale answer the selector holds the insert port (``ins_hold`` into the
+intake's ready flop) and waits until no open or close is in flight (the register
+file's count from ``ins_taken`` to ``ins_done``), then selects once more; no
+open or close can reach a bank before that unlink is answered, so it is not
+stale.
 
 Link manager
 ------------
