@@ -17,13 +17,20 @@ equiv: $(PNR_DIR)/$(EQ_STAGE).odb $(SYNTH_DIR)/rut.v
 	  grep -h "Verdict" eqcheck.log; exit $$status
 
 # Equivalence with release 1.3 in the functional mode (test_mode = 0, scan_en = 0): reference the
-# RTL of this tree, implementation release 1.3's RTL synthesized by release 1.3's synthesis script,
-# both taken from RELEASE_COMMIT with git show into the build folder. Mode replace: each power-up
+# RTL of release 1.4 (REF_COMMIT; the macro test wrapper and cap_q copies of de4c843, the change
+# this check was made for), implementation release 1.3's RTL synthesized by release 1.3's synthesis
+# script, both taken from git with git show into the build folder. The RTL of this tree differs
+# from release 1.4 on purpose in functional mode (issue 29's mends: TAP update edge, peek order,
+# victim retries, BIST results kept over rst_n), so it is not compared with release 1.3. Mode replace: each power-up
 # of release 1.3's netlist must act as one of the reference. The reference's test registers
 # (t_read_q, t_rdata_q) and clock gates have no counterpart and are unread with test_mode = 0;
 # its capacity copies (cap_bank_q) power up equal to cap_q and load the same data on the same
 # condition, a relation the search has to find, not one it is told. runs/equiv-release-1.3.rst.
 RELEASE_COMMIT ?= 78b8356
+REF_COMMIT ?= 2c5f5d1
+REF_RTL_DIR := $(realpath build)/release-ref-$(REF_COMMIT)
+REF_RTL := $(addprefix $(REF_RTL_DIR)/,$(notdir $(shell git ls-tree --name-only $(REF_COMMIT) rtl/ 2>/dev/null | grep '\.sv$$' | sort)))
+REF_RTL_ORDERED := $(filter %/rut_pkg.sv,$(REF_RTL)) $(filter-out %/rut_pkg.sv,$(REF_RTL))
 RELEASE_DIR := build/release-$(RELEASE_COMMIT)
 RELEASE_NETLIST := $(RELEASE_DIR)/synth/rut.v
 EQR_DIR := $(realpath build)/equiv-release
@@ -47,6 +54,14 @@ $(RELEASE_NETLIST): $(call hashed,tools/equiv.mk tools/tools.mk) $(LINK_LEF)
 	@grep -h "FLOW-040" $(RELEASE_DIR)/synth/synth.log
 	@sha256sum $@
 
+# release 1.4's RTL, the reference of equiv-release
+$(REF_RTL_DIR)/.done: $(call hashed,tools/equiv.mk)
+	rm -rf $(REF_RTL_DIR) && mkdir -p $(REF_RTL_DIR)
+	@test -n "$(REF_RTL)" || { echo "equiv-release: no RTL of $(REF_COMMIT) in git"; exit 1; }
+	for f in $(notdir $(REF_RTL)); do git show $(REF_COMMIT):rtl/$$f > $(REF_RTL_DIR)/$$f || exit 1; done
+	@echo "equiv-release: $(words $(REF_RTL)) RTL files of $(REF_COMMIT) in $(REF_RTL_DIR)"
+	@touch $@
+
 # $(1): work folder (a real path: eqcheck refuses links), $(2): reference sources, $(3): options of
 # tools/equiv_job.py. Leaves the exit code of eqcheck in $(1)/exit_status and prints its verdict
 # and duration.
@@ -61,10 +76,10 @@ define equiv_release_run
 endef
 
 # passes on eqcheck's exit 0 alone: 1 (a difference) and 2 (no answer) fail, as does anything else
-equiv-release: $(RELEASE_NETLIST)
-	$(call equiv_release_run,$(EQR_DIR),$(RTL),)
+equiv-release: $(RELEASE_NETLIST) $(REF_RTL_DIR)/.done
+	$(call equiv_release_run,$(EQR_DIR),$(REF_RTL_ORDERED),)
 	@test "$$(cat $(EQR_DIR)/exit_status)" = 0 || { echo "EQUIV RELEASE FAIL: eqcheck exit $$(cat $(EQR_DIR)/exit_status)"; exit 1; }
-	@echo "EQUIV RELEASE PASS: this RTL with test_mode = 0 and scan_en = 0 against release $(RELEASE_COMMIT)"
+	@echo "EQUIV RELEASE PASS: release 1.4's RTL ($(REF_COMMIT)) with test_mode = 0 and scan_en = 0 against release $(RELEASE_COMMIT)"
 
 # planted twin: the count banks' wrapper mux select inverted in a scratch copy of the RTL (read
 # data from the fold with test_mode = 0). eqcheck must not prove it and must name compare points
@@ -73,12 +88,12 @@ equiv-release: $(RELEASE_NETLIST)
 # stops at EQR_FAIL_BUDGET and takes exit 1 or 2 with differing points; exit 0 fails it.
 EQR_FAIL_BUDGET ?= 180
 EQR_PLANT := s/^  assign w_rdata = test_mode ? t_rdata : m_rdata;$$/  assign w_rdata = !test_mode ? t_rdata : m_rdata;/
-equiv-release-fail: $(RELEASE_NETLIST)
-	rm -rf $(EQR_FAIL_DIR)-rtl && mkdir -p $(EQR_FAIL_DIR)-rtl && cp $(RTL) $(EQR_FAIL_DIR)-rtl/
+equiv-release-fail: $(RELEASE_NETLIST) $(REF_RTL_DIR)/.done
+	rm -rf $(EQR_FAIL_DIR)-rtl && mkdir -p $(EQR_FAIL_DIR)-rtl && cp $(REF_RTL_ORDERED) $(EQR_FAIL_DIR)-rtl/
 	sed -i '$(EQR_PLANT)' $(EQR_FAIL_DIR)-rtl/rut_rf_wrap.sv
 	@test "$$(grep -c '^  assign w_rdata = !test_mode ? t_rdata : m_rdata;$$' $(EQR_FAIL_DIR)-rtl/rut_rf_wrap.sv)" = 1 \
 	  || { echo "equiv-release-fail: the plant did not take (rtl/rut_rf_wrap.sv changed?)"; exit 1; }
-	$(call equiv_release_run,$(EQR_FAIL_DIR),$(addprefix $(EQR_FAIL_DIR)-rtl/,$(notdir $(RTL))),--budget $(EQR_FAIL_BUDGET))
+	$(call equiv_release_run,$(EQR_FAIL_DIR),$(addprefix $(EQR_FAIL_DIR)-rtl/,$(notdir $(REF_RTL_ORDERED))),--budget $(EQR_FAIL_BUDGET))
 	@status=$$(cat $(EQR_FAIL_DIR)/exit_status); case $$status in 1|2) ;; *) \
 	  echo "equiv-release-fail: eqcheck exit $$status on the inverted mux select, not 1 or 2"; exit 1;; esac
 	@grep -h "diagnosis: points that differ" $(EQR_FAIL_DIR)/eqcheck.log | cut -c1-240
