@@ -123,6 +123,10 @@ module rut
   // unit peek
   logic [UNIT_W-1:0] pk_unit;
   logic [NUM_BANKS-1:0] pk_bank_valid;
+  logic pk_mark;
+  logic [4:0] ix_mark;
+  logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_mark;
+  logic pk_older;
   logic [NUM_BANKS-1:0] pk_bank_ready;
   logic [NUM_BANKS-1:0] pk_bank_rsp_valid;
   cnt_entry_t [NUM_BANKS-1:0] pk_bank_rsp_entry;
@@ -188,6 +192,10 @@ module rut
     .op_grant          (ix_grant),
     .ins_busy          (ins_busy),
     .ins_taken         (ins_taken),
+    .pk_mark           (pk_mark),
+    .pk_bank           (bank_of(pk_unit)),
+    .op_mark           (ix_mark),
+    .pk_older          (pk_older),
     .stat_dec_accepted (stat_dec_accepted),
     .stat_merges       (stat_merges),
     .stat_stall        (stat_stall)
@@ -198,6 +206,7 @@ module rut
     .rst_n     (func_rst_n),
     .in_valid  (ix_valid),
     .in_op     (ix_op),
+    .in_mark   (ix_mark),
     .in_grant  (ix_grant),
     .ins_busy  (ins_busy),
     .unl_valid (unl_valid),
@@ -205,7 +214,8 @@ module rut
     .unl_grant (unl_grant),
     .bank_deq  (bank_deq),
     .enq_valid (enq_valid),
-    .enq_op    (enq_op)
+    .enq_op    (enq_op),
+    .enq_mark  (enq_mark)
   );
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
@@ -218,6 +228,7 @@ module rut
       .epoch_now            (epoch_now),
       .enq_valid            (enq_valid[b]),
       .enq_op               (enq_op[b]),
+      .enq_mark             (enq_mark[b]),
       .deq                  (bank_deq[b]),
       .rd_valid             (rd_valid[b]),
       .rd_unit              (rd_unit[b]),
@@ -231,6 +242,7 @@ module rut
       .pk_ready             (pk_bank_ready[b]),
       .pk_rsp_valid         (pk_bank_rsp_valid[b]),
       .pk_rsp_entry         (pk_bank_rsp_entry[b]),
+      .pk_older             (pk_older),
       .oc_valid             (oc_valid[b]),
       .oc_unit              (oc_unit[b]),
       .unlink_stale         (unlink_stale),
@@ -345,6 +357,7 @@ module rut
     .stat_victim          (stat_victim),
     .pk_unit              (pk_unit),
     .pk_bank_valid        (pk_bank_valid),
+    .pk_mark              (pk_mark),
     .pk_bank_ready        (pk_bank_ready),
     .pk_bank_rsp_valid    (pk_bank_rsp_valid),
     .pk_bank_rsp_entry    (pk_bank_rsp_entry),

@@ -10,6 +10,11 @@
 // of later inserts cannot starve the unlink (review R3-9). stop (BIST start cycle) takes every
 // ready low before the BIST's functional reset (review R3-1). ins_taken pulses one cycle after
 // each accepted open or close, for the register file's count of inserts in flight (R3-7).
+// Peek barrier: in the first cycle of a unit peek's bank request (pk_mark, from the register
+// file) every op then held here (skid entries, merge slots, the held insert) of the peek's
+// bank (pk_bank) is marked older; the mark moves with the op (a merged group is older if any
+// member is) and leaves on op_mark to the crossbar. pk_older is the registered OR of the
+// marks held, so it shows the previous cycle; the bank allows for that lag.
 module rut_intake
   import rut_pkg::*;
 (
@@ -30,6 +35,10 @@ module rut_intake
   input  logic [4:0] op_grant,
   output logic ins_busy,
   output logic ins_taken,
+  input  logic pk_mark,
+  input  logic [2:0] pk_bank,
+  output logic [4:0] op_mark,
+  output logic pk_older,
   output logic [2:0] stat_dec_accepted,
   output logic [1:0] stat_merges,
   output logic stat_stall
@@ -88,6 +97,18 @@ module rut_intake
   logic [PORTS-1:0] slot_valid_q;
   logic [PORTS-1:0][UNIT_W-1:0] slot_unit_q;
   logic [PORTS-1:0][MAMT_W-1:0] slot_amount_q;
+
+  // peek barrier marks, each with the mark of this cycle's pk_mark applied (_now)
+  logic [PORTS-1:0] head_mark_q;
+  logic [PORTS-1:0] tail_mark_q;
+  logic [PORTS-1:0] slot_mark_q;
+  logic ins_mark_q;
+  logic [PORTS-1:0] head_mark_now;
+  logic [PORTS-1:0] tail_mark_now;
+  logic [PORTS-1:0] slot_mark_now;
+  logic ins_mark_now;
+  logic [PORTS-1:0] group_mark;
+  logic pk_older_q;
 
   // status
   logic [2:0] accepted_count;
@@ -224,6 +245,51 @@ module rut_intake
     end
   end
 
+  // peek barrier: ops held now of the peek's bank are older than the peek; new transfers are not
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      head_mark_now[i] = head_mark_q[i] || (pk_mark && head_unit_q[i][2:0] == pk_bank);
+      tail_mark_now[i] = tail_mark_q[i] || (pk_mark && tail_unit_q[i][2:0] == pk_bank);
+      slot_mark_now[i] = slot_mark_q[i] || (pk_mark && slot_unit_q[i][2:0] == pk_bank);
+    end
+    ins_mark_now = ins_mark_q || (pk_mark && ins_unit_q[2:0] == pk_bank);
+    for (int j = 0; j < PORTS; j++) begin
+      group_mark[j] = 1'b0;
+      for (int i = 0; i < PORTS; i++) begin
+        if (same_unit[j][i] && head_mark_now[i]) begin
+          group_mark[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_mark_q <= '0;
+      tail_mark_q <= '0;
+      slot_mark_q <= '0;
+      ins_mark_q <= 1'b0;
+      pk_older_q <= 1'b0;
+    end else begin
+      for (int i = 0; i < PORTS; i++) begin
+        if ((head_pop[i] || !head_valid_q[i]) && (tail_valid_q[i] || dec_push[i])) begin
+          head_mark_q[i] <= tail_valid_q[i] && tail_mark_now[i];
+        end else begin
+          head_mark_q[i] <= head_valid_q[i] && !head_pop[i] && head_mark_now[i];
+        end
+        tail_mark_q[i] <= tail_valid_q[i] && tail_valid_d[i] && tail_mark_now[i];
+        if (slot_load[i]) begin
+          slot_mark_q[i] <= group_mark[i];
+        end else begin
+          slot_mark_q[i] <= slot_valid_q[i] && !op_grant[i] && slot_mark_now[i];
+        end
+      end
+      ins_mark_q <= ins_valid_q && ins_valid_d && ins_mark_now;
+      pk_older_q <= |(head_valid_q & head_mark_q) || |(tail_valid_q & tail_mark_q)
+                    || |(slot_valid_q & slot_mark_q) || (ins_valid_q && ins_mark_q);
+    end
+  end
+
   // insert order against the decrements
   always_comb begin
     older_in_skid = 1'b0;
@@ -292,6 +358,8 @@ module rut_intake
   end
 
   assign op_valid = {ins_offer_q, slot_valid_q};
+  assign op_mark = {ins_mark_now, slot_mark_now};
+  assign pk_older = pk_older_q;
   assign ins_busy = ins_valid_q && ins_old_q;
   assign ins_taken = ins_taken_q;
   assign dec_ready = dec_ready_q;

@@ -43,6 +43,7 @@ module rut_regs
   input  logic stat_victim,
   output logic [UNIT_W-1:0] pk_unit,
   output logic [NUM_BANKS-1:0] pk_bank_valid,
+  output logic pk_mark,
   input  logic [NUM_BANKS-1:0] pk_bank_ready,
   input  logic [NUM_BANKS-1:0] pk_bank_rsp_valid,
   input  cnt_entry_t [NUM_BANKS-1:0] pk_bank_rsp_entry,
@@ -130,6 +131,7 @@ module rut_regs
   logic peek_start_q;
   logic [UNIT_W-1:0] pk_unit_q;
   logic [NUM_BANKS-1:0] bank_req_q;
+  logic pk_mark_q;
   logic bank_wait_q;
   logic link_req_q;
   logic link_wait_q;
@@ -338,7 +340,8 @@ module rut_regs
 
   // Unit peek. A peek written while one is in flight waits until both old requests are
   // answered and their results dropped, so the banks and the link manager never see a request
-  // withdrawn or two at once.
+  // withdrawn or two at once. pk_mark is high in the first cycle of the bank request: the intake
+  // then marks the ops of the peek's bank it holds, which the bank lets go ahead of the peek.
   assign peek_write = write && (cmd_addr_q == ADDR_PEEK_UNIT);
   assign peek_idle = (bank_req_q == '0) && !bank_wait_q && !link_req_q && !link_wait_q;
   assign peek_launch = peek_start_q && peek_idle;
@@ -364,11 +367,14 @@ module rut_regs
       pk_unit_q <= '0;
       bank_req_q <= '0;
       link_req_q <= 1'b0;
+      pk_mark_q <= 1'b0;
     end else if (peek_launch) begin
+      pk_mark_q <= 1'b1;
       pk_unit_q <= peek_unit_q;
       bank_req_q <= NUM_BANKS'(1) << bank_of(peek_unit_q);
       link_req_q <= 1'b1;
     end else begin
+      pk_mark_q <= 1'b0;
       if (bank_accept) begin
         bank_req_q <= '0;
       end
@@ -478,6 +484,7 @@ module rut_regs
   assign cfg_epoch_en = epoch_en_q;
   assign pk_unit = pk_unit_q;
   assign pk_bank_valid = bank_req_q;
+  assign pk_mark = pk_mark_q;
   assign pk_link_valid = link_req_q;
 
 endmodule

@@ -7,6 +7,7 @@
 // intake (ins_busy), so that insert is enqueued ahead of it; later inserts wait for the unlink
 // (review R3-9). Unlink and insert take place 0 only,
 // so the later places carry decrements and register only unit and amount.
+// Each granted op's peek-barrier mark (in_mark, rut_intake) is registered beside it (enq_mark).
 module rut_xbar
   import rut_pkg::*;
 (
@@ -14,6 +15,7 @@ module rut_xbar
   input  logic rst_n,
   input  logic [4:0] in_valid,
   input  op_t [4:0] in_op,
+  input  logic [4:0] in_mark,
   output logic [4:0] in_grant,
   input  logic ins_busy,
   input  logic unl_valid,
@@ -21,7 +23,8 @@ module rut_xbar
   output logic unl_grant,
   input  logic [NUM_BANKS-1:0] bank_deq,
   output logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_valid,
-  output op_t [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_op
+  output op_t [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_op,
+  output logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_mark
 );
 
   localparam int unsigned REQS = NUM_PORTS + 2;
@@ -35,6 +38,7 @@ module rut_xbar
   logic [REQS-1:0] req_valid;
   op_t [REQS-1:0] req_op;
   logic [REQS-1:0][BANK_W-1:0] req_bank;
+  logic [REQS-1:0] req_mark;
   logic [1:0] rotate_q;
   logic [NUM_PORTS-1:0][1:0] dec_place;
   logic [REQS-1:0][REQS-1:0] outranks;
@@ -48,6 +52,8 @@ module rut_xbar
   logic [NUM_BANKS-1:0][CREDIT_W-1:0] enq_count;
   logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_valid_d;
   op_t [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_op_d;
+  logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_mark_d;
+  logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_mark_q;
 
   // enq registers; kind, upper count bits and epoch exist at place 0 only
   logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_valid_q;
@@ -64,14 +70,17 @@ module rut_xbar
     req_op[REQ_UNLINK] = '0;
     req_op[REQ_UNLINK].kind = OP_UNLINK;
     req_op[REQ_UNLINK].unit = unl_unit;
+    req_mark[REQ_UNLINK] = 1'b0;
     req_valid[REQ_INSERT] = in_valid[NUM_PORTS];
     req_op[REQ_INSERT] = in_op[NUM_PORTS];
+    req_mark[REQ_INSERT] = in_mark[NUM_PORTS];
     for (int p = 0; p < NUM_PORTS; p++) begin
       req_valid[REQ_DEC+p] = in_valid[p];
       req_op[REQ_DEC+p] = '0;
       req_op[REQ_DEC+p].kind = OP_DEC;
       req_op[REQ_DEC+p].unit = in_op[p].unit;
       req_op[REQ_DEC+p].arg = CNT_W'(in_op[p].arg[MAMT_W-1:0]);
+      req_mark[REQ_DEC+p] = in_mark[p];
     end
     for (int r = 0; r < REQS; r++) begin
       req_bank[r] = bank_of(req_op[r].unit);
@@ -151,10 +160,12 @@ module rut_xbar
       for (int k = 0; k < ENQ_PER_CYCLE; k++) begin
         enq_valid_d[b][k] = 1'b0;
         enq_op_d[b][k] = '0;
+        enq_mark_d[b][k] = 1'b0;
         for (int s = 0; s < REQS; s++) begin
           if (at_place[s][k] && req_bank[s] == BANK_W'(b)) begin
             enq_valid_d[b][k] = room[b][k];
             enq_op_d[b][k] = enq_op_d[b][k] | req_op[s];
+            enq_mark_d[b][k] = enq_mark_d[b][k] | req_mark[s];
           end
         end
       end
@@ -174,8 +185,10 @@ module rut_xbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_valid_q <= '0;
+      enq_mark_q <= '0;
     end else begin
       enq_valid_q <= enq_valid_d;
+      enq_mark_q <= enq_mark_d;
     end
   end
 
@@ -208,6 +221,7 @@ module rut_xbar
   end
 
   assign enq_valid = enq_valid_q;
+  assign enq_mark = enq_mark_q;
 
   // credits
   always_ff @(posedge clk) begin

@@ -2678,6 +2678,7 @@ package rut_tb_env_pkg;
       check_unit(100, "order: peek right after a decrement");
       drain(32);
       check_counters(0, "order end");
+      test_peek_order();
     endtask
 
     // 7: band moves at small capacity with every port saturated, directed list events, one bank
@@ -4138,6 +4139,9 @@ package rut_tb_env_pkg;
 
     // +test=wrapper: macro test wrapper (DR-12)
     `include "tb/rut_tb_wrapper.svh"
+
+    // peek order under congestion and a flood, called from +test=order
+    `include "tb/rut_tb_peek_order.svh"
 
     // ---------------------------------------------------------------------------------------
     // run selection
