@@ -235,7 +235,8 @@ module rut_bank
   assign queue_older = |(queue_mark_q & queue_live);
 
   // pk_age_q: the peek has waited one (bit 0) and two (bit 1) cycles; the release needs the
-  // marks of its first cycle in place and pk_older showing a cycle after them
+  // marks of its first cycle in place and pk_older showing a cycle after them. No op is marked
+  // after the first cycle, so the release holds until the grant.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pk_age_q <= '0;
@@ -243,7 +244,7 @@ module rut_bank
     end else begin
       pk_age_q[0] <= pk_valid && !grant_pk;
       pk_age_q[1] <= pk_valid && !grant_pk && pk_age_q[0];
-      pk_clear_q <= pk_valid && !grant_pk && pk_age_q[1] && !pk_older && !queue_older;
+      pk_clear_q <= pk_valid && !grant_pk && (pk_clear_q || (pk_age_q[1] && !pk_older && !queue_older));
     end
   end
 

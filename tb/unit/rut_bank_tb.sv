@@ -1,4 +1,9 @@
 // Unit bench of rut_bank against a reference model of counts, epochs, underflow, bands and events.
+// Peek barrier: the bench plays the intake's side. In a peek's first cycle every op in the
+// queue or entering it is older; later enqueues may carry enq_mark (older ops still upstream),
+// with pk_older high from the cycle of the first such enqueue's decision until the last. A peek
+// may be granted only after a release cycle R (at least two after its first, pk_older low, no
+// older op left unissued) and at most PK_WAIT_MAX cycles after R.
 // tb/rut_tb_collision.sv, bound to the macro, checks that a read at a write of its word
 // returns the old word (doc/integration.rst, "Count-bank memory: read/write collision").
 module rut_bank_tb;
@@ -13,6 +18,7 @@ module rut_bank_tb;
   typedef struct {
     op_t op;
     int enq_cyc;
+    bit older;
   } pend_t;
 
   typedef struct {
@@ -53,6 +59,8 @@ module rut_bank_tb;
   logic pk_ready;
   logic pk_rsp_valid;
   cnt_entry_t pk_rsp_entry;
+  logic [ENQ_PER_CYCLE-1:0] enq_mark;
+  logic pk_older;
   logic oc_valid;
   logic [UNIT_W-1:0] oc_unit;
   logic unlink_stale;
@@ -70,6 +78,7 @@ module rut_bank_tb;
     .epoch_now            (epoch_now),
     .enq_valid            (enq_valid),
     .enq_op               (enq_op),
+    .enq_mark             (enq_mark),
     .deq                  (deq),
     .rd_valid             (rd_valid),
     .rd_unit              (rd_unit),
@@ -83,6 +92,7 @@ module rut_bank_tb;
     .pk_ready             (pk_ready),
     .pk_rsp_valid         (pk_rsp_valid),
     .pk_rsp_entry         (pk_rsp_entry),
+    .pk_older             (pk_older),
     .oc_valid             (oc_valid),
     .oc_unit              (oc_unit),
     .unlink_stale         (unlink_stale),
@@ -151,6 +161,9 @@ module rut_bank_tb;
   rsp_t pk_expect;
   int rd_wait;
   int pk_wait;
+  int pk_first_cyc;
+  int pk_release_cyc;
+  int pk_up_left;
   int last_write_issue [int];
   int issue_cyc;
   int idle_cycles;
@@ -190,6 +203,8 @@ module rut_bank_tb;
   int cov_slot_stall;
   int cov_rd_urgent;
   int cov_pk_urgent;
+  int cov_pk_marked;
+  int cov_pk_held;
   int cov_single_hi;
   int cov_stale;
   int max_latency;
@@ -520,6 +535,9 @@ module rut_bank_tb;
     credits = QUEUE_DEPTH;
     rd_wait = 0;
     pk_wait = 0;
+    pk_first_cyc = -1;
+    pk_release_cyc = -1;
+    pk_up_left = 0;
   endtask
 
   // clock
@@ -539,6 +557,7 @@ module rut_bank_tb;
   always @(posedge clk) begin
     int unsigned n;
     op_t new_op [2];
+    bit new_mark [2];
     bit resetting;
     bit next_reset;
 
@@ -613,15 +632,37 @@ module rut_bank_tb;
       end
       if (pk_valid && pk_ready === 1'b1) begin
         pk_expect = snapshot(pk_unit, '0);
-        if (pk_wait + 1 > PK_WAIT_MAX) begin
-          fail($sformatf("peek waited %0d cycles", pk_wait + 1));
+        if (pk_release_cyc < 0) begin
+          fail($sformatf("peek granted before its release (first cycle %0d)", pk_first_cyc));
+        end else if (cyc - pk_release_cyc > PK_WAIT_MAX) begin
+          fail($sformatf("peek granted %0d cycles after its release", cyc - pk_release_cyc));
+        end
+        foreach (pend_q[i]) begin
+          if (pend_q[i].older) begin
+            fail($sformatf("peek granted ahead of an older op of unit %0d enqueued in cycle %0d", pend_q[i].op.unit,
+                           pend_q[i].enq_cyc));
+            break;
+          end
+        end
+        if (pk_release_cyc > pk_first_cyc + 2) begin
+          cov_pk_held++;
         end
         if (dut.pk_urgent) begin
           cov_pk_urgent++;
         end
         pk_wait = 0;
+        pk_release_cyc = -1;
       end else if (pk_valid) begin
         pk_wait++;
+        if (pk_release_cyc < 0 && cyc >= pk_first_cyc + 2 && pk_older === 1'b0) begin
+          pk_release_cyc = cyc;
+          foreach (pend_q[i]) begin
+            if (pend_q[i].older) begin
+              pk_release_cyc = -1;
+              break;
+            end
+          end
+        end
       end
       if (rd_ready === 1'b1 && pk_ready === 1'b1) begin
         fail("two reads granted in one cycle");
@@ -672,21 +713,35 @@ module rut_bank_tb;
         new_op[i] = make_op();
       end
     end
+    // older ops still upstream of a waiting peek arrive marked while pk_older is high
+    if (!traffic || next_reset) begin
+      pk_up_left = 0;
+    end
+    new_mark = '{default: 1'b0};
     for (int i = 0; i < int'(n); i++) begin
-      pend_q.push_back('{op: new_op[i], enq_cyc: cyc + 1});
+      if (pk_valid && pk_ready !== 1'b1 && pk_up_left > 0 && chance(60)) begin
+        new_mark[i] = 1'b1;
+        pk_up_left--;
+        cov_pk_marked++;
+      end
+      pend_q.push_back('{op: new_op[i], enq_cyc: cyc + 1, older: new_mark[i]});
       credits--;
     end
+    enq_mark <= {ENQ_PER_CYCLE{1'b0}};
     enq_valid <= '0;
     if (n == 2) begin
       enq_valid <= 2'b11;
       enq_op <= {new_op[1], new_op[0]};
+      enq_mark <= {new_mark[1], new_mark[0]};
     end else if (n == 1 && chance(10)) begin
       enq_valid <= 2'b10;
       enq_op[1] <= new_op[0];
+      enq_mark[1] <= new_mark[0];
       cov_single_hi++;
     end else if (n == 1) begin
       enq_valid <= 2'b01;
       enq_op[0] <= new_op[0];
+      enq_mark[0] <= new_mark[0];
     end
 
     // next cycle: read requests held until granted
@@ -705,11 +760,22 @@ module rut_bank_tb;
       if (!pk_valid || pk_ready === 1'b1) begin
         pk_valid <= 1'b0;
         if (traffic && chance(pk_pct)) begin
+          // a new peek: every op in the queue or entering it in its first cycle is older
           pk_valid <= 1'b1;
           pk_unit <= pick_unit();
+          pk_first_cyc = cyc + 1;
+          pk_release_cyc = -1;
+          pk_up_left = rnd(5);
+          foreach (pend_q[i]) begin
+            pend_q[i].older = 1'b1;
+          end
+          for (int i = 0; i < ENQ_PER_CYCLE; i++) begin
+            enq_mark[i] <= chance(50);
+          end
         end
       end
     end
+    pk_older <= (pk_up_left > 0) || (n != 0 && (new_mark[0] || new_mark[1])) || chance(3);
 
     cyc++;
   end
@@ -800,6 +866,8 @@ module rut_bank_tb;
     rd_tag = '0;
     pk_valid = 1'b0;
     pk_unit = '0;
+    enq_mark = '0;
+    pk_older = 1'b0;
     unlink_stale = 1'b0;
     bist = '0;
     pop_en = 1'b0;
@@ -963,6 +1031,8 @@ module rut_bank_tb;
              cov_underflow, cov_move, cov_sat, cov_stale, cov_fifo_full, cov_slot_stall);
     $display("urgent reads %0d selector, %0d peek; single enqueues on index 1: %0d", cov_rd_urgent, cov_pk_urgent,
              cov_single_hi);
+    $display("peek barrier: %0d older ops enqueued behind a peek's first cycle, %0d peeks held past their third cycle",
+             cov_pk_marked, cov_pk_held);
     $display("read/write collisions %0d, %0d with both half-words known; old word returned: %0d whole, %0d partly known; errors %0d",
              dut.u_ram.u_macro.u_collision.coll, dut.u_ram.u_macro.u_collision.coll_full,
              dut.u_ram.u_macro.u_collision.full, dut.u_ram.u_macro.u_collision.part,
@@ -976,7 +1046,7 @@ module rut_bank_tb;
     if (cov_fwd[1] == 0 || cov_fwd[2] == 0 || cov_fwd[3] == 0 || cov_half[1] == 0 || cov_half[2] == 0
         || cov_read_fwd[1] == 0 || cov_read_fwd[2] == 0 || cov_underflow == 0 || cov_move == 0 || cov_sat == 0
         || cov_stale == 0 || cov_fifo_full == 0 || cov_slot_stall == 0 || cov_rd_urgent == 0
-        || cov_pk_urgent == 0 || cov_single_hi == 0) begin
+        || cov_pk_urgent == 0 || cov_single_hi == 0 || cov_pk_marked == 0 || cov_pk_held == 0) begin
       fail("coverage hole");
     end
     if (pend_q.size() != 0 || write_q.size() != 0 || event_q.size() != 0 || ev_valid !== 1'b0) begin

@@ -84,6 +84,10 @@ module rut_decpath_tb;
   logic [47:0] ins_data;
   logic [4:0] ix_valid;
   op_t [4:0] ix_op;
+  logic [4:0] ix_mark;
+  logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_mark;
+  logic pk_mark;
+  logic pk_older;
   logic [4:0] ix_grant;
   logic ins_busy;
   logic ins_taken;
@@ -144,6 +148,10 @@ module rut_decpath_tb;
     .op_grant          (ix_grant),
     .ins_busy          (ins_busy),
     .ins_taken         (ins_taken),
+    .pk_mark           (pk_mark),
+    .pk_bank           (pk_unit[2:0]),
+    .op_mark           (ix_mark),
+    .pk_older          (pk_older),
     .stat_dec_accepted (stat_dec_accepted),
     .stat_merges       (stat_merges),
     .stat_stall        (stat_stall)
@@ -154,6 +162,7 @@ module rut_decpath_tb;
     .rst_n     (rst_n),
     .in_valid  (ix_valid),
     .in_op     (ix_op),
+    .in_mark   (ix_mark),
     .in_grant  (ix_grant),
     .ins_busy  (ins_busy),
     .unl_valid (unl_valid),
@@ -161,7 +170,8 @@ module rut_decpath_tb;
     .unl_grant (unl_grant),
     .bank_deq  (bank_deq),
     .enq_valid (enq_valid),
-    .enq_op    (enq_op)
+    .enq_op    (enq_op),
+    .enq_mark  (enq_mark)
   );
 
   // named g_bank[b] as in rut.sv, so each macro model takes its bank's fault hooks
@@ -173,6 +183,7 @@ module rut_decpath_tb;
       .epoch_now            (epoch_now),
       .enq_valid            (enq_valid[b]),
       .enq_op               (enq_op[b]),
+      .enq_mark             (enq_mark[b]),
       .deq                  (bank_deq[b]),
       .rd_valid             (rd_valid[b]),
       .rd_unit              (rd_unit[b]),
@@ -186,6 +197,7 @@ module rut_decpath_tb;
       .pk_ready             (pk_ready[b]),
       .pk_rsp_valid         (pk_rsp_valid[b]),
       .pk_rsp_entry         (pk_rsp_entry[b]),
+      .pk_older             (pk_older),
       .oc_valid             (oc_valid[b]),
       .oc_unit              (oc_unit[b]),
       .unlink_stale         (1'b0),
@@ -803,6 +815,8 @@ module rut_decpath_tb;
         end
       end
     end
+    // pk_mark in a peek's first cycle, as rut_regs drives it
+    pk_mark <= 1'b0;
     if (pk_valid == '0 || (pk_valid & pk_ready) != '0) begin
       pk_valid <= '0;
       if (traffic && chance(pk_pct)) begin
@@ -810,6 +824,7 @@ module rut_decpath_tb;
         unit = int'(rnd(NUM_UNITS));
         pk_unit <= UNIT_W'(unit);
         pk_valid <= NUM_BANKS'(1) << bank_of_unit(unit);
+        pk_mark <= 1'b1;
       end
     end
 
@@ -1035,6 +1050,7 @@ module rut_decpath_tb;
     rd_unit = '0;
     pk_valid = '0;
     pk_unit = '0;
+    pk_mark = 1'b0;
     pop_en = '1;
     bist = '0;
     dump_mem = 1'b0;

@@ -28,6 +28,7 @@ module rut_intake_tb;
   logic [47:0] ins_data;
   logic [4:0] ix_valid;
   op_t [4:0] ix_op;
+  logic [4:0] ix_mark;
   logic [4:0] ix_grant;
   logic ins_busy;
   logic [2:0] stat_dec_accepted;
@@ -131,6 +132,10 @@ module rut_intake_tb;
     .op_grant          (ix_grant),
     .ins_busy          (ins_busy),
     .ins_taken         (),
+    .pk_mark           (1'b0),
+    .pk_bank           (3'd0),
+    .op_mark           (ix_mark),
+    .pk_older          (),
     .stat_dec_accepted (stat_dec_accepted),
     .stat_merges       (stat_merges),
     .stat_stall        (stat_stall)
@@ -141,6 +146,7 @@ module rut_intake_tb;
     .rst_n     (rst_n),
     .in_valid  (ix_valid),
     .in_op     (ix_op),
+    .in_mark   (ix_mark),
     .in_grant  (ix_grant),
     .ins_busy  (ins_busy),
     .unl_valid (unl_valid),
@@ -148,7 +154,8 @@ module rut_intake_tb;
     .unl_grant (unl_grant),
     .bank_deq  (bank_deq),
     .enq_valid (enq_valid),
-    .enq_op    (enq_op)
+    .enq_op    (enq_op),
+    .enq_mark  ()
   );
 
   rut_epoch u_epoch (
