@@ -558,9 +558,12 @@ Unmapped addresses read 0 and ignore writes. RO registers ignore writes.
 
 Counters are 32 bits wide and wrap. In a list entry the head's prev and the
 tail's next name the unit itself. A peek reads the count entry with every
-earlier decrement applied and the list entry as the list manager holds it;
-while list events wait in the block, the list entry can lag the count by those
-events.
+decrement, open and close transferred before the ``clk`` cycle in which the
+register file carries out the ``PEEK_UNIT`` write applied (later ones may be
+applied too), and the list entry as the list manager holds it; while list
+events wait in the block, the list entry can lag the count by those events.
+The count read waits until those operations have reached the count, so while
+the unit's bank waits on list moves the answer waits with it.
 
 CAPACITY. Every band (its divider and every list position) depends on C, so
 C changes only while the lists are empty and still. A write of a non-zero C

@@ -120,6 +120,19 @@ before the unlink was issued is in the intake, so every such insert is ahead of
 it; an insert transferred later waits for the unlink, so a stream of inserts
 cannot starve the victim port (review R3-9).
 
+A unit peek is ordered behind every operation of its bank held in the block
+when its bank request starts (two cycles after the ``PEEK_UNIT`` write at the
+earliest): in that cycle the intake marks the ops of the peek's bank it holds
+(skid entries, merge slots, the held insert), the crossbar carries the mark
+with each op, and the bank marks every op in or entering its queue. The bank
+releases the peek once no marked op is left before issue, then gives it a free
+slot or the next slot after 8 cycles, as a selector read; forwarding covers the
+ops issued before it. Marks, not a count, because decrements of different ports
+pass each other in the crossbar. At most 23 ops are marked (queue 8, crossbar
+2, intake 13), so a flood of later decrements cannot starve the peek; while no
+peek waits, decrement issue is unchanged. The selector's count read is not
+ordered this way: it goes ahead of the queue (``interface.rst``, Selection).
+
 A scored candidate is marked stale when its bank reports an open or close of
 it after its count was read; the bank copies that mark into the unlink's event
 as the unlink passes, and the link manager then answers stale without a write.
