@@ -192,6 +192,8 @@ module rut_xbar
     end
   end
 
+  assign enq_mark = enq_mark_q;
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int k = 0; k < ENQ_PER_CYCLE; k++) begin
@@ -221,7 +223,6 @@ module rut_xbar
   end
 
   assign enq_valid = enq_valid_q;
-  assign enq_mark = enq_mark_q;
 
   // credits
   always_ff @(posedge clk) begin
