@@ -222,4 +222,8 @@
       peek_order_flood(rng.below(8), e);
       close_listed();
       check_counters(0, "peek order end");
+      // end on a falling clk edge: the next test's init_block drives rst_n low at once, and a
+      // fall on a rising clk edge (ring and clk edges coincide at common multiples) races
+      // the reset synchroniser against the bench's reset check
+      clk_wait(1);
     endtask
