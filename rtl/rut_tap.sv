@@ -1,8 +1,10 @@
 // IEEE 1149.1 test access port: 16-state controller, 4-bit instruction register, and the data
 // registers BYPASS, IDCODE, MBIST_CTRL (1 bit, Update-DR sets the BIST request level) and
 // MBIST_STATUS (272 bits, read-only). Status captures the synchronised BIST running and done,
-// and the clk-domain results only once done is seen, when they are stable. Registers update on
-// the rising edge of tck; TDO changes on the falling edge and is 0 outside the shift states.
+// and the clk-domain results only once done is seen, when they are stable. The instruction
+// register and the MBIST_CTRL request load on the falling edge of tck in Update-IR, Update-DR and
+// Test-Logic-Reset (IEEE 1149.1); TDO changes on the falling edge and is 0 outside the shift
+// states; every other register updates on the rising edge of tck.
 module rut_tap
   import rut_pkg::*;
 (
@@ -110,7 +112,8 @@ module rut_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // parallel output on the falling edge in Update-IR and Test-Logic-Reset (IEEE 1149.1)
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_q <= IR_IDCODE;
     end else if (state_q == TAP_RESET) begin
@@ -207,8 +210,9 @@ module rut_tap
     dr_q <= dr_d;
   end
 
-  // BIST request level
-  always_ff @(posedge tck or negedge trst_n) begin
+  // BIST request level, the MBIST_CTRL parallel output: falling edge in Update-DR and
+  // Test-Logic-Reset (IEEE 1149.1)
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_req_q <= 1'b0;
     end else if (state_q == TAP_RESET) begin

@@ -58,6 +58,8 @@ package rut_tb_env_pkg;
   localparam int VIC_LATENCY_IDLE = 60;
   localparam int VIC_LATENCY_MAX = 4000;
   localparam int BIST_LIMIT = 40000;
+  // doc/interface.rst, "TAP and memory BIST": the run takes 24,579 cycles
+  localparam int BIST_RUN_CYCLES = 24579;
   // ring_clk period while PEEK_UNIT writes race the list manager
   localparam real RACE_RING_NS = 0.7;
 
@@ -1075,6 +1077,9 @@ package rut_tb_env_pkg;
     logic [271:0] tap_res [int];
     longint tap_update_cyc = 0;
     longint tap_capture_cyc = 0;
+    // times of the last DR scan's rising tck edges into Update-DR and out of it
+    realtime tap_update_in_t = 0;
+    realtime tap_update_out_t = 0;
     event tap_update_ev;
     event tap_shifted_ev;
 
@@ -1156,6 +1161,9 @@ package rut_tb_env_pkg;
           end
           // Update, then Run-Test/Idle; the update takes place at the falling edge
           tap_clock(1'b1, 1'b0, b);
+          if (req.op == TAP_DR) begin
+            tap_update_in_t = $realtime;
+          end
           @(negedge vif.tck);
           if (req.op == TAP_DR) begin
             tap_update_cyc = cyc;
@@ -1164,6 +1172,9 @@ package rut_tb_env_pkg;
           vif.tms = 1'b0;
           vif.tdi = 1'b0;
           @(posedge vif.tck);
+          if (req.op == TAP_DR) begin
+            tap_update_out_t = $realtime;
+          end
         end
         tap_res[req.id] = dout;
       end
@@ -2213,21 +2224,47 @@ package rut_tb_env_pkg;
       expect_eq($sformatf("BYPASS IR %b: one-bit delay", ir), dout[23:1], din[22:0]);
     endtask
 
-    // start BIST, poll it to the end; low_at is the first cycle with every output low
+    // run_bist: time of the first clk falling edge with every ready low after MBIST_CTRL = 1,
+    // and of the rising tck edges into and out of that write's Update-DR
+    realtime bist_low_t = 0;
+    realtime bist_update_in_t = 0;
+    realtime bist_update_out_t = 0;
+
+    // start BIST, poll it to the end; low_at is the first cycle with every output low, watched
+    // from the start of the MBIST_CTRL scans on
     task run_bist(output bist_status_t st, output longint low_at, output longint high_at);
       int polls;
       int waited;
-      mbist_ctrl(1'b1);
-      waited = 0;
-      while (vif.dec_ready !== 4'b0 || vif.ins_ready !== 1'b0 || vif.vic_req_ready !== 1'b0) begin
-        @(negedge vif.clk);
-        waited++;
-        if (waited > 64) begin
-          fail("BIST: ready outputs still high 64 cycles after MBIST_CTRL = 1");
-          break;
+      bit ctrl_done;
+      bit low_seen;
+      ctrl_done = 0;
+      low_seen = 0;
+      fork
+        begin
+          mbist_ctrl(1'b1);
+          ctrl_done = 1;
         end
+        begin
+          waited = 0;
+          while (vif.dec_ready !== 4'b0 || vif.ins_ready !== 1'b0 || vif.vic_req_ready !== 1'b0) begin
+            @(negedge vif.clk);
+            if (ctrl_done) begin
+              waited++;
+            end
+            if (waited > 64) begin
+              break;
+            end
+          end
+          low_seen = waited <= 64;
+          bist_low_t = $realtime;
+          low_at = cyc;
+        end
+      join
+      bist_update_in_t = tap_update_in_t;
+      bist_update_out_t = tap_update_out_t;
+      if (!low_seen) begin
+        fail("BIST: ready outputs still high 64 cycles after MBIST_CTRL = 1");
       end
-      low_at = cyc;
       model.reset();
       merge_restart();
       stall_cycles = 0;
@@ -2280,12 +2317,54 @@ package rut_tb_env_pkg;
       check_counters(1, what);
     endtask
 
+    // IEEE 1149.1, Update-DR: MBIST_CTRL changes at the falling tck edge in Update-DR, half a tck
+    // period after the rising edge into it. The start follows at the third clk rising edge after
+    // that fall (rtl/rut_mbist.sv: two synchroniser flops, then start; the ready flops of
+    // rtl/rut_intake.sv and rtl/rut_victim.sv take stop at that third edge), so more than 2 and at
+    // most 3 clk periods after the fall; run_bist sees the readies low at the next clk falling
+    // edge, half a clk period later. The start comes before the rising edge leaving Update-DR.
+    function void check_start_timing(input string what);
+      real since;
+      real lo;
+      real hi;
+      since = bist_low_t - bist_update_in_t;
+      lo = 0.5 * tck_period_ns + 2.0 * clk_period_ns;
+      hi = 0.5 * tck_period_ns + 3.5 * clk_period_ns;
+      note($sformatf("%s: readies low %.3f ns after the rising tck edge into Update-DR", what, since));
+      expect_true({what, ": start within the synchroniser's 3 clk cycles of the falling tck edge in Update-DR"},
+                  since > lo && since <= hi,
+                  $sformatf("readies low %.3f ns after the rising tck edge into Update-DR, expected more than %.3f and at most %.3f ns (tck %.1f ns, clk %.3f ns)",
+                            since, lo, hi, tck_period_ns, clk_period_ns));
+      expect_true({what, ": start before the rising tck edge leaving Update-DR"}, bist_low_t < bist_update_out_t,
+                  $sformatf("readies low %.3f ns after the rising tck edge leaving Update-DR",
+                            bist_low_t - bist_update_out_t));
+    endfunction
+
+    // a whole run's status against the algorithm of doc/interface.rst with the given stuck cells
+    function void check_bist_run(input bist_status_t st, ref bist_fault_t fault [9], input string what);
+      bit any_fault;
+      any_fault = 0;
+      expect_eq({what, ": done"}, st.done, 1);
+      expect_eq({what, ": running"}, st.running, 0);
+      expect_eq({what, ": aborted"}, st.aborted, 0);
+      expect_eq({what, ": cycles"}, st.cycles, BIST_RUN_CYCLES);
+      for (int m = 0; m < 9; m++) begin
+        any_fault = any_fault || fault[m].en;
+        expect_eq($sformatf("%s: memory %0d fail", what, m), st.fail[m], fault[m].en);
+        expect_eq($sformatf("%s: memory %0d first failing address", what, m), st.addr[m],
+                  fault[m].en ? fault[m].addr : 0);
+        expect_eq($sformatf("%s: memory %0d signature", what, m), st.sig[m], bist_expected(m, fault[m]));
+      end
+      expect_eq({what, ": pass"}, st.pass, !any_fault);
+    endfunction
+
     task test_mbist();
       bist_status_t st;
       longint low_at;
       longint high_at;
       int unsigned units [$];
       logic [3:0] cap;
+      bist_fault_t fault [9];
       init_block();
       tap_check_idcode("after trst_n");
       check_bypass(IR_BYPASS);
@@ -2305,6 +2384,7 @@ package rut_tb_env_pkg;
       drain(64);
 
       run_bist(st, low_at, high_at);
+      check_start_timing("BIST start at tck 40 ns");
       figure("mbist_cycles", st.cycles);
       expect_true("BIST: under 40,000 cycles", st.cycles < BIST_LIMIT, $sformatf("%0d cycles", st.cycles));
       expect_eq("BIST: pass", st.pass, 1);
@@ -2329,6 +2409,18 @@ package rut_tb_env_pkg;
       tap_ir(IR_BYPASS, cap);
       mbist_status(st);
       expect_eq("BIST: done cleared by MBIST_CTRL = 0", st.done, 0);
+
+      // the start at a tck period that is no multiple of the clk period
+      foreach (fault[m]) begin
+        fault[m] = no_fault;
+      end
+      tck_period_ns = 50.7;
+      run_bist(st, low_at, high_at);
+      check_start_timing("BIST start at tck 50.7 ns");
+      check_bist_run(st, fault, "BIST at tck 50.7 ns");
+      mbist_ctrl(1'b0);
+      tck_period_ns = 40.0;
+
 
       // traffic works again
       units.delete();
@@ -4186,7 +4278,7 @@ package rut_tb_env_pkg;
           watchdog_cycles = 150000;
         end
         "mbist": begin
-          watchdog_cycles = 200000;
+          watchdog_cycles = 300000;
         end
         "ring": begin
           ring_period_ns = 10.0;
