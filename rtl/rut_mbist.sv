@@ -5,6 +5,9 @@
 // hold keeps the clk-domain functional logic in reset and en selects the registered BIST buses.
 // stop marks the cycle before hold rises (the start cycle), so that the port readies are low
 // before the functional reset and no transfer lands in logic that is in reset (review R3-1).
+// rst_n clears running and done but keeps the results (collar fail flags, first failing
+// addresses, signatures, cycles): only a start clears them, so they are stable whenever the
+// TAP's done synchroniser shows done.
 module rut_mbist
   import rut_pkg::*;
 (
@@ -85,7 +88,8 @@ module rut_mbist
     end
   end
 
-  // sequencer clock, also on during reset and start so that the collars are cleared
+  // sequencer clock, also on during reset (sequencers and bus enables take it) and at the
+  // start (collar clears, cycle count)
   assign clearing = start || !rst_n;
 
   rut_icg u_icg (
@@ -100,19 +104,22 @@ module rut_mbist
     if (!rst_n) begin
       rf_en_q <= 1'b0;
       lk_en_q <= 1'b0;
-      rf_clear_q <= 1'b1;
-      lk_clear_q <= 1'b1;
-      cycles_q <= '0;
+      rf_clear_q <= 1'b0;
+      lk_clear_q <= 1'b0;
     end else begin
       rf_en_q <= start || (running_q && !finish);
       lk_en_q <= start || (running_q && !finish);
       rf_clear_q <= start;
       lk_clear_q <= start;
-      if (start) begin
-        cycles_q <= '0;
-      end else if (running_q) begin
-        cycles_q <= cycles_q + 16'd1;
-      end
+    end
+  end
+
+  // cycle count of the last run: no reset, cleared at the start like the collars' results
+  always_ff @(posedge gclk) begin
+    if (start) begin
+      cycles_q <= '0;
+    end else if (running_q) begin
+      cycles_q <= cycles_q + 16'd1;
     end
   end
 

@@ -1077,7 +1077,8 @@ package rut_tb_env_pkg;
     logic [271:0] tap_res [int];
     longint tap_update_cyc = 0;
     longint tap_capture_cyc = 0;
-    // times of the last DR scan's rising tck edges into Update-DR and out of it
+    // times of the last DR scan's rising tck edges into Select-DR, into Update-DR and out of it
+    realtime tap_select_t = 0;
     realtime tap_update_in_t = 0;
     realtime tap_update_out_t = 0;
     event tap_update_ev;
@@ -1146,6 +1147,9 @@ package rut_tb_env_pkg;
         end else begin
           // Select-DR, (Select-IR,) Capture, Shift
           tap_clock(1'b1, 1'b0, b);
+          if (req.op == TAP_DR) begin
+            tap_select_t = $realtime;
+          end
           if (req.op == TAP_IR) begin
             tap_clock(1'b1, 1'b0, b);
           end
@@ -2358,6 +2362,84 @@ package rut_tb_env_pkg;
       expect_eq({what, ": pass"}, st.pass, !any_fault);
     endfunction
 
+    // rst_n alone while the TAP shows done (doc/interface.rst, "TAP and memory BIST": the
+    // per-memory fields and cycles read 0 unless done is 1; pass is done and no memory failed).
+    // A run ends, MBIST_CTRL stays 1, IR = MBIST_STATUS; rst_n falls at the first clk falling
+    // edge at or after offset_ns before the Capture-DR edge of a status DR scan (so up to one clk
+    // period less; at a clk falling edge the bench's reset bookkeeping and the design see it at
+    // the same clk rising edge) and stays low for 4 clk rising edges. The TAP's done synchroniser
+    // may still show done at that capture: the read must be done 1 with the run's status word,
+    // or done 0 with every bit 0; the read after it done 0 with every bit 0.
+    task status_across_rst(input real offset_ns, ref bist_fault_t fault [9], input string label);
+      realtime fork_t;
+      realtime capture_t;
+      string what;
+      bist_status_t run_st;
+      longint low_at;
+      longint high_at;
+      longint rel;
+      logic [271:0] dout;
+      logic [3:0] cap;
+      foreach (fault[m]) begin
+        rut_fault_pkg::stuck_en[m] = fault[m].en;
+        rut_fault_pkg::stuck_addr[m] = fault[m].addr;
+        rut_fault_pkg::stuck_bit[m] = fault[m].bit_index;
+        rut_fault_pkg::stuck_val[m] = fault[m].value;
+      end
+      run_bist(run_st, low_at, high_at);
+      check_bist_run(run_st, fault, {label, ": the run"});
+      tap_ir(IR_MBIST_STATUS, cap);
+      rel = -1;
+      fork
+        tap_dr(272, '0, dout);
+        begin
+          // Capture-DR's edge is two tck periods after the edge into Select-DR, which the tck
+          // falling edge after it has stamped
+          fork_t = $realtime;
+          while (tap_select_t <= fork_t) begin
+            @(negedge vif.tck);
+          end
+          capture_t = tap_select_t + 2.0 * tck_period_ns;
+          #((capture_t - offset_ns - $realtime) * 1ns);
+          @(negedge vif.clk);
+          what = $sformatf("%s, rst_n %.2f ns before Capture-DR", label, capture_t - $realtime);
+          vif.rst_n = 1'b0;
+          vif.dec_valid = '0;
+          vif.ins_valid = 1'b0;
+          vif.vic_req_valid = 1'b0;
+          repeat (4) @(posedge vif.clk);
+          @(negedge vif.clk);
+          vif.rst_n = 1'b1;
+          rel = cyc + 1;
+        end
+      join
+      if (dout[0]) begin
+        expect_true({what, ": read with done 1 gives the run's status word"}, dout == run_st.raw,
+                    $sformatf("done %b pass %b cycles %0d, signatures %04h..%04h fails %b, expected pass %b cycles %0d signatures %04h..%04h fails %b",
+                              dout[0], dout[3], dout[19:4], dout[32 +: 16], dout[256 +: 16],
+                              {dout[244], dout[216], dout[188], dout[160], dout[132], dout[104], dout[76], dout[48], dout[20]},
+                              run_st.pass, run_st.cycles, run_st.sig[0], run_st.sig[8],
+                              {run_st.fail[8], run_st.fail[7], run_st.fail[6], run_st.fail[5], run_st.fail[4],
+                               run_st.fail[3], run_st.fail[2], run_st.fail[1], run_st.fail[0]}));
+      end else begin
+        expect_true({what, ": read with done 0 gives every field 0"}, dout == '0,
+                    $sformatf("status %068h", dout));
+      end
+      tap_dr(272, '0, dout);
+      expect_true({what, ": the read after it gives done 0 and every field 0"}, dout == '0,
+                  $sformatf("status %068h", dout));
+      wait_init({what, ": after rst_n"}, rel);
+      mbist_ctrl(1'b0);
+      foreach (fault[m]) begin
+        rut_fault_pkg::stuck_en[m] = 0;
+      end
+    endtask
+
+    // rst_n offsets before the status Capture-DR edge at tck 40 ns, less up to one clk period
+    // (status_across_rst): 9 to 50 ns, each within the two tck periods in which the TAP's done
+    // synchroniser still shows done
+    localparam real RST_OFFSETS_NS [6] = '{10.25, 18.0, 26.0, 34.0, 42.0, 50.0};
+
     task test_mbist();
       bist_status_t st;
       longint low_at;
@@ -2421,6 +2503,14 @@ package rut_tb_env_pkg;
       mbist_ctrl(1'b0);
       tck_period_ns = 40.0;
 
+      // a lone rst_n while the TAP shows done, over the offsets, then with a failing run, whose
+      // pass must not read 1
+      foreach (RST_OFFSETS_NS[i]) begin
+        status_across_rst(RST_OFFSETS_NS[i], fault, "BIST results");
+      end
+      fault[5] = '{en: 1, addr: 77, bit_index: 9, value: 1'b1};
+      fault[8] = '{en: 1, addr: 1500, bit_index: 30, value: 1'b0};
+      status_across_rst(20.0, fault, "BIST results of a failing run");
 
       // traffic works again
       units.delete();
@@ -4278,7 +4368,7 @@ package rut_tb_env_pkg;
           watchdog_cycles = 150000;
         end
         "mbist": begin
-          watchdog_cycles = 300000;
+          watchdog_cycles = 700000;
         end
         "ring": begin
           ring_period_ns = 10.0;
