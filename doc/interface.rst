@@ -360,16 +360,45 @@ that transfers after the unlink was issued is applied after it: a close of the
 returned unit then frees it, and the answer still names it. ``CNT_VICTIM``
 counts the victims returned.
 
-With C = 262,144, nothing else contending and the candidates' banks idle, a
-selection takes about 30 ``clk`` cycles from request to answer.
+Selection time, with C = 262,144 and nothing else contending, in ``clk``
+cycles from the request's transfer to the answer's (``vic_ready`` high):
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidates
+     - LANES = 2 (built)
+     - LANES = 6
+   * - 1
+     - 34
+     - 38
+   * - 16, spread over the eight banks
+     - 41
+     - 45
+   * - 16 in two banks
+     - 48
+     - 52
+   * - 16 in one bank
+     - 64
+     - 68
+
+Candidates that share a bank are read one after the other: each beyond 4 in
+one bank adds about 2 cycles.
 
 Inserts do not starve the victim port. The unlink waits in the crossbar only for
 an insert transferred before it was issued; every later insert to its bank waits
 for the unlink. With inserts offered in every cycle and the list manager the
-bottleneck, an answer then takes at most the selection (30 cycles), one older
-insert's wait for a bank credit (8 moves of 8 cycles) and the events already
-ahead of the unlink in its bank (queue 8, band stages 5, event FIFO 8: 21 moves
-of 8 cycles): 262 cycles, bound in the bench at 300 (review R3-9).
+bottleneck, an answer then takes at most the selection (41 cycles), one older
+insert's wait for a bank credit (one list move of its bank) and the events
+already ahead of the unlink in its bank (queue 8, band stages 5, event FIFO 8:
+21 moves). The list manager serves the eight banks' event FIFOs in turn, one
+move of 8 cycles each, so with every bank's FIFO full each of those 22 moves
+can wait a whole turn of 64 cycles: 41 + 64 + 21 x 64 = 1,449 cycles. With only
+the winner's bank moving lists a move takes 8 cycles: 41 + 8 + 21 x 8 = 217
+cycles; the bench holds its load of review R3-9 (every insert a list move of
+one bank) to 300. A stale unlink adds the drain of the opens and closes then in
+flight (at most 24 list events of a bank: 24 turns, 1,536 cycles) and a second
+selection and unlink, bounded as the first.
 
 Throughput
 ----------

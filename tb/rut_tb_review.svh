@@ -237,9 +237,11 @@
     // 20 and 31, so every insert is a list move and the list manager sets the pace of bank 0.
     // Victim requests run back to back. The unlink waits for at most the one insert transferred
     // before it was issued, then goes ahead of every later request to its bank, so an answer
-    // takes at most R39_BOUND cycles: the selection (30), one older insert's wait for a credit
-    // (8 moves of 8 cycles), and the events ahead of the unlink in its bank (queue 8, band
-    // stages 5, FIFO 8: 21 moves of 8 cycles), 262 cycles, rounded up to 300.
+    // takes the selection (41 cycles), one older insert's wait for a credit (one move) and the
+    // events ahead of the unlink in its bank (queue 8, band stages 5, FIFO 8: 21 moves). Only
+    // bank 0 moves lists here, so a move takes 8 cycles: 217 cycles, held to R39_BOUND. With
+    // every bank's FIFO full each move can wait a turn of the eight banks (doc/interface.rst,
+    // "Victim port": 1,449 cycles); this load does not reach that.
 
     localparam int R39_BOUND = 300;
     localparam int R39_WINDOW = 6000;
