@@ -158,10 +158,12 @@ Records, one a line:
        ``tck`` stream
    * - ``bist_run C request_tck K idle_tck I needed_tck M``
      - the BIST run, C ``clk`` cycles (the status field cycles of the reference
-       run), requested at the rising edge of ``tck`` cycle K (leaving
-       Update-DR); I Run-Test/Idle cycles follow; M ``tck`` cycles are needed
-       from the request to the status Capture-DR (request synchroniser, run,
-       done synchroniser)
+       run), requested at the falling ``tck`` edge that starts cycle K, in
+       Update-DR, where ``MBIST_CTRL`` loads; I Run-Test/Idle cycles follow; M
+       ``tck`` cycles are needed from the request to the status Capture-DR
+       (request synchroniser, run, done synchroniser), and the file gives at
+       least M whole cycles between the start of cycle K and the cycle whose
+       rising edge is that Capture-DR
    * - ``op <first> <count> <name>  # <text>``
      - a TAP operation over ``tck`` cycles first to first + count - 1
    * - ``tck <first> <count> <trst_n> <tms> <tdi> <tdo>``
@@ -212,8 +214,9 @@ Protocol:
      - ``tms``, ``tdi``, ``trst_n`` change at 0 ns with ``tck`` low; ``tck``
        rises at 10 ns, falls at 30 ns; ``tdo`` strobed at 38 ns
      - the TAP samples ``tms`` and ``tdi`` on the rising edge and changes
-       ``tdo`` on the falling edge; the strobe reads what that falling edge
-       launched
+       ``tdo`` (and, in the Update states and Test-Logic-Reset, the IR and
+       ``MBIST_CTRL``) on the falling edge; the strobe reads what that falling
+       edge launched
    * - ``tck`` = 0 in a line
      - no pulse in that cycle (inputs applied, ``tdo`` strobed)
      - ``trst_n`` alone acting, without an edge (the clear of the ``tdo`` flop

@@ -233,8 +233,8 @@ bypassed when ``test_mode`` = 1).
    * - collars' ``addr_q``, ``fail_q``, ``sig_q`` (nine macros),
        ``u_mbist.cycles_q``
      - ``u_tap.dr_q``
-     - qualified: stable once done is set, captured only after the done
-       synchroniser
+     - qualified: changed only by a BIST start (``rst_n`` keeps them), so
+       stable once done is set; captured only after the done synchroniser
      - 1,250 ps, ``clk`` to ``tck``, every mode
    * - ``rst_n``
      - ``u_rst_sync_core`` (``clk``)
@@ -255,7 +255,7 @@ bypassed when ``test_mode`` = 1).
        Test-Logic-Reset only on ``tms`` low at a ``tck`` edge after the
        release
      - 20,000 ps from the pin (half a ``tck`` period, before the falling-edge
-       ``tdo`` register), no hold
+       ``tdo``, IR and ``MBIST_CTRL`` registers), no hold
 
 No data crosses without one of these schemes: sign-off's crossing check fails
 on any crossing in ``func``, ``capture`` or ``mbist`` that has no entry.
@@ -282,12 +282,14 @@ and releases the TAP asynchronously.
      - 4 ``clk`` cycles, ``clk`` running
      - every ``clk`` register: ports, intake, crossbar, bank pipelines and
        queues, link manager and band table, victim selector, epoch,
-       configuration and counters; the BIST controller and collars (a running
-       BIST stops and reports aborted)
+       configuration and counters; the BIST controller's running and done flags,
+       sequencers and bus enables (a running BIST stops and reports aborted)
      - count-bank memory contents (a unit's count and epoch are defined from
        its first open); the link memory (rewritten by the list initialisation
        after the release); BIST's request synchroniser (follows the level, so a
-       reset leaves no edge behind); ring node; TAP
+       reset leaves no edge behind); the BIST results, the collars' fail flags,
+       first failing addresses and signatures and the cycle count (cleared at
+       a BIST start); ring node; TAP
    * - ``ring_rst_n``
      - ``ring_clk``
      - 4 ``ring_clk`` cycles, ``ring_clk`` running

@@ -45,7 +45,8 @@ asynchronously and released synchronously inside the block.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - every ``clk`` register: ports, pipelines, lists, configuration and
-       counters; a running BIST stops and reports aborted
+       counters; a running BIST stops and reports aborted; the results of
+       the last BIST run are kept (see "TAP and memory BIST")
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring node only
@@ -615,7 +616,9 @@ register.
      - BYPASS
      - 1 bit
 
-BIST starts on a rising edge of the ``MBIST_CTRL`` bit (written at Update-DR)
+BIST starts on a rising edge of the ``MBIST_CTRL`` bit (written at the falling
+``tck`` edge in Update-DR, as IEEE 1149.1 has it; the instruction register
+likewise at the falling edge in Update-IR)
 and runs March C- on all nine memories in parallel, with a pseudo-random data
 background and a pseudo-random write-read pass, and a 16-bit MISR signature
 for each memory. While it runs, the ``clk`` domain is held in reset: every
@@ -625,7 +628,8 @@ again: all counts and lists are lost, and every unit must be opened again. The
 test finishes in under 40,000 ``clk`` cycles.
 
 Transfers at a BIST start. The start is the ``clk`` cycle in which the block
-takes in the request (a few cycles after Update-DR); the clk-domain reset is
+takes in the request (within 3 ``clk`` cycles of the falling ``tck`` edge in
+Update-DR, before the rising edge that leaves it); the clk-domain reset is
 asserted from the next cycle on. ``dec_ready``, ``ins_ready`` and
 ``vic_req_ready`` are low from the cycle after the start, so the last transfer
 on those ports takes place at the edge that ends the start cycle, and no
@@ -653,8 +657,13 @@ So every victim request taken is answered exactly once. After BIST,
 ``vic_req_ready`` stays low until an answer still offered has been taken.
 ``done`` stays 1 until ``MBIST_CTRL`` is written 0. A lone ``trst_n`` or a lone
 ``rst_n`` never starts BIST. ``rst_n`` during BIST stops it, and the status
-then shows aborted. A request that rises while ``rst_n`` is low (the bit is
-taken into the ``clk`` domain through two flops, a few ns after Update-DR) is
+then shows aborted. ``rst_n`` clears done but keeps the results of the last
+run (cycles, and each memory's fail flag, first failing address and
+signature); only a BIST start clears them. So a status read that shows done
+shows that run's results, also when ``rst_n`` falls while the TAP's done
+synchroniser still shows done. A request that rises while ``rst_n`` is low (the bit is
+taken into the ``clk`` domain through two flops, a few ns after the falling
+``tck`` edge in Update-DR) is
 swallowed: no BIST runs and no abort is shown, and the tester writes 0 and 1
 again. A request that rises after the reset starts BIST as usual. A lone
 ``trst_n`` during BIST lets it finish, but drops the request, so done is not

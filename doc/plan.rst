@@ -228,7 +228,8 @@ asynchronously on ``trst_n``.
        reset
      - one ``clk`` period
    * - BIST to TAP: running, done, results
-     - synchronisers for running and done; results held while done is high
+     - synchronisers for running and done; results change only at a BIST
+       start (``rst_n`` keeps them), so they are held while done is high
      - one ``clk`` period (1.25 ns), far inside the ``tck`` cycles the TAP
        waits after its done synchroniser
    * - resets

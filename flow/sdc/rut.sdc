@@ -129,7 +129,7 @@ if {!$shift_mode} {
   set_max_delay -ignore_clock_latency 1250 -from [get_ports ring_rst_n]
   # ring_rst_n has no hold relation to ring_clk: the synchroniser takes the release.
   set_false_path -hold -from [get_ports ring_rst_n]
-  # trst_n clears the TAP asynchronously; its release must settle within half a TCK period, before the falling-edge TDO register.
+  # trst_n clears the TAP asynchronously; its release must settle within half a TCK period, before the falling-edge TDO, IR and MBIST_CTRL registers.
   set_max_delay -ignore_clock_latency 20000 -from [get_ports trst_n]
   # trst_n has no hold relation to tck: the TAP leaves Test-Logic-Reset only on TMS low after the release.
   set_false_path -hold -from [get_ports trst_n]
@@ -152,7 +152,7 @@ if {!$shift_mode} {
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks tck] -to [get_clocks clk]
 # The request level has no hold relation to clk.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# Running, done, cycle count and results are held while done is high; the TAP reads them after its done synchroniser, so one clk period bounds their skew.
+# Running and done enter tck through two-flop synchronisers; cycle count and results change only at a BIST start (rst_n keeps them), so they are held while done is high and the TAP reads them after its done synchroniser: one clk period bounds their skew.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks tck]
 # Held status has no hold relation to tck.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

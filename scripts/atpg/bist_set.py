@@ -53,8 +53,8 @@ IR_MBIST_STATUS = "0011"
 IR_CAPTURE = "0101"
 STATUS_W = 272
 # Run-Test/Idle cycles after MBIST_CTRL = 1: doc/test.rst "Sequence and results" (800; with the IR
-# scan that follows, 813 tck cycles from Update-DR to the status Capture-DR); checked against the
-# run length of the reference run below
+# scan that follows, 813.5 tck cycles from the falling tck edge in Update-DR to the status
+# Capture-DR edge); checked against the run length of the reference run below
 IDLE_CYCLES = 800
 # clk request synchroniser and edge detect (3 clk cycles), done synchroniser into tck (3 tck cycles)
 REQ_SYNC_CLK = 3
@@ -280,7 +280,7 @@ def build_sequence(idle):
            lambda: tap.dr(IR_IDCODE, [0] * 32, "idcode"))
     tap.op("status_before", "IR 0011, DR scan 272 bits: MBIST_STATUS before the run (all 0 after the reset phase)",
            lambda: (tap.ir(IR_MBIST_STATUS, "ir_status_before"), tap.dr(IR_MBIST_STATUS, [0] * STATUS_W, "status_before")))
-    tap.op("start", "IR 0010, DR scan 1 bit = 1: MBIST_CTRL = 1, the Update-DR edge requests the run",
+    tap.op("start", "IR 0010, DR scan 1 bit = 1: MBIST_CTRL = 1 at the falling tck edge in Update-DR, which requests the run",
            lambda: (tap.ir(IR_MBIST_CTRL, "ir_start"), tap.dr(IR_MBIST_CTRL, [1], "ctrl_before")))
     tap.op("run", f"Run-Test/Idle {idle} tck cycles: the BIST run on clk",
            lambda: [tap.clock(0) for _ in range(idle)])
@@ -292,11 +292,19 @@ def build_sequence(idle):
 
 
 def update_dr_cycle(tap, name):
-    """tck cycle whose rising edge leaves Update-DR of the read named (the request edge)."""
+    """tck cycle whose rising edge enters Update-DR after the read named."""
     for read_name, _, _, first, bits in tap.reads:
         if read_name == name:
             return first + bits
     raise SetError(f"no read {name}")
+
+
+def request_cycle(tap):
+    """tck cycle that starts with the falling edge in Update-DR of MBIST_CTRL = 1, where MBIST_CTRL
+    loads (IEEE 1149.1; rtl/rut_tap.sv) and requests the run. The status Capture-DR edge is the
+    rising edge of its cycle, 20 ns into it, so capture - request whole cycles bound the time from
+    the request from below."""
+    return update_dr_cycle(tap, "ctrl_before") + 1
 
 
 # ------------------------------------------------------------------------------------------------
@@ -554,12 +562,12 @@ def check_reference(args, tap, strobes):
                 problems.append(f"read status_after: memory {m} fail {got[0]} address {got[1]} signature 0x{got[2]:04X}; "
                                 f"the algorithm model gives fail {model[m][0]} address {model[m][1]} signature 0x{model[m][2]:04X}")
     if cycles:
-        request = update_dr_cycle(tap, "ctrl_before")
+        request = request_cycle(tap)
         capture = update_dr_cycle(tap, "status_after") - STATUS_W - 1
         run_ps = (REQ_SYNC_CLK + cycles) * CLK_PERIOD
         needed = -(-run_ps // TCK_PERIOD) + DONE_SYNC_TCK
         if capture - request < needed:
-            problems.append(f"Update-DR to status Capture-DR is {capture - request} tck cycles; the run needs {needed}")
+            problems.append(f"request to status Capture-DR is {capture - request} tck cycles; the run needs {needed}")
     return problems, reads, cycles
 
 
@@ -612,7 +620,7 @@ def main():
 
     end_ps = tck_start + len(tap.cycles) * TCK_PERIOD
     clk_cycles = -(-end_ps // CLK_PERIOD)
-    request = update_dr_cycle(tap, "ctrl_before")
+    request = request_cycle(tap)
     run_ps = (REQ_SYNC_CLK + cycles) * CLK_PERIOD
     needed = -(-run_ps // TCK_PERIOD) + DONE_SYNC_TCK
     rtl_digest = digest(args.rtl_pkg_first + args.models + [os.path.join(ROOT, REF_BENCH)])
@@ -626,7 +634,8 @@ def main():
         f"#  tck cycle k: [{tck_start} + {TCK_PERIOD} k, +{TCK_PERIOD}) ps; trst_n, tms, tdi change as tck falls at its start,",
         f"#  tdo strobed at +{TCK_STROBE} ps, tck rises at +{TCK_RISE} ps; every tck edge falls on a clk falling edge;",
         f"#  BIST run: {cycles} clk cycles (status field cycles of the reference run) from the request, which",
-        f"#  Update-DR makes at the rising edge of tck cycle {request}; {args.idle} Run-Test/Idle cycles follow.",
+        f"#  MBIST_CTRL makes at the falling tck edge in Update-DR, the start of tck cycle {request};",
+        f"#  {args.idle} Run-Test/Idle cycles follow.",
     ]
     data = {
         "header": header, "clk_period": CLK_PERIOD, "tck_period": TCK_PERIOD, "tck_start": tck_start,
