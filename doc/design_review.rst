@@ -185,8 +185,8 @@ run showed it.
      - high
      - The start cycle takes every ready low before the functional reset; the
        answer register is on the core reset only, so an offered answer stays
-       until taken and a request in selection is answered none = 1 in the first
-       BIST cycle. Assertions ``a_ready_in_hold``, ``a_answer_kept``,
+       until taken and a request in selection is answered none = 1, offered
+       from the second cycle after the start. Assertions ``a_ready_in_hold``, ``a_answer_kept``,
        ``a_flush_free``. Rule: doc/interface.rst, "Transfers at a BIST start".
      - bench ``+test=reset`` (``review_bist_start``: 12 starts with every valid
        high, Update-DR swept over eight phases of clk)
@@ -289,7 +289,12 @@ run showed it.
        later inserts follow it by its priority in the bank.
      - bench ``+test=victim`` (``review_unlink_inserts``: inserts every cycle,
        victim requests back to back, bound 300 cycles); ``rut_intake_tb``
-     - closed: failed on the frozen RTL (2,696 cycles); passes at 206 cycles
+     - closed: failed on the frozen RTL (2,696 cycles); passes at 210 cycles
+       with list moves in one bank, against 217 by derivation and 300 in the
+       bench. With every bank's event FIFO full an answer takes up to 1,449
+       cycles (each list move waits a turn of the eight banks; doc/interface.rst,
+       "Victim port"), which the bench does not load; the 262 cycles first
+       stated counted 8 cycles a move
    * - R3-10
      - The floorplan derived the outline from the synthesized area, so a later
        netlist moved it.

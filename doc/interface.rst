@@ -52,7 +52,8 @@ asynchronously and released synchronously inside the block.
      - the ring node only
    * - ``trst_n``
      - 1 ``tck`` cycle
-     - the TAP only (Test-Logic-Reset, IR = IDCODE, ``MBIST_CTRL`` = 0)
+     - the TAP only (Test-Logic-Reset, IR = IDCODE, ``MBIST_CTRL`` = 0; the
+       same when Test-Logic-Reset is entered with ``tms`` high)
 
 The minimum lengths cover the two-stage release of the synchronisers; no
 handshake between clocks needs a longer reset, because each side of a
@@ -701,16 +702,20 @@ transfer takes place while the reset is asserted.
        BIST runs
    * - victim request taken at or before the edge that ends the start cycle,
        answer not yet offered (waiting or in selection)
-     - answered none = 1 (BIST empties every list), offered from the cycle
-       after the start until it is taken
+     - answered none = 1 (BIST empties every list), offered from the second
+       cycle after the start until it is taken
    * - any, offered after the start
      - not taken (ready low) until the lists are initialised again after BIST
 
 So every victim request taken is answered exactly once. After BIST,
 ``vic_req_ready`` stays low until an answer still offered has been taken.
-``done`` stays 1 until ``MBIST_CTRL`` is written 0. A lone ``trst_n`` or a lone
-``rst_n`` never starts BIST. ``rst_n`` during BIST stops it, and the status
-then shows aborted. ``rst_n`` clears done but keeps the results of the last
+``done`` stays 1 until ``MBIST_CTRL`` goes to 0: written 0, or set to 0 by
+Test-Logic-Reset however it is entered (``trst_n``, or ``tms`` high for five
+``tck`` edges). A lone ``trst_n`` or a lone ``rst_n`` never starts BIST.
+``rst_n`` during BIST stops it, and the status then shows aborted; the TAP
+judges aborted from the synchronised running level, so an ``rst_n`` within
+about one ``tck`` cycle of the start can read as a swallowed request (done,
+running and aborted 0), and the tester does the same in both cases. ``rst_n`` clears done but keeps the results of the last
 run (cycles, and each memory's fail flag, first failing address and
 signature); only a BIST start clears them. So a status read that shows done
 shows that run's results, also when ``rst_n`` falls while the TAP's done
@@ -718,9 +723,9 @@ synchroniser still shows done. A request that rises while ``rst_n`` is low (the 
 taken into the ``clk`` domain through two flops, a few ns after the falling
 ``tck`` edge in Update-DR) is
 swallowed: no BIST runs and no abort is shown, and the tester writes 0 and 1
-again. A request that rises after the reset starts BIST as usual. A lone
-``trst_n`` during BIST lets it finish, but drops the request, so done is not
-shown.
+again. A request that rises after the reset starts BIST as usual.
+Test-Logic-Reset during BIST (``trst_n`` or ``tms`` high) lets it finish, but
+drops the request, so done is not shown.
 
 Algorithm. Each memory is tested on whole raw words (the list memory without
 its SEC-DED code), with N words of n bits:

@@ -1,8 +1,9 @@
 // Victim selector. A request on vic_req snapshots the band table, reads count and epoch of the heads of the up to
 // 16 lowest non-empty bands from their banks (rd_*) and scores them, LANES a cycle, by age * (C - count) / count
 // with exact cross products. The winner is unlinked through its bank (unl_*) and answered on vic_data with the
-// count read. Request to unlink takes about 30 cycles without bank contention; one request at a time:
-// vic_req_ready is low from a transfer until its answer is taken.
+// count read. Request to answer takes 41 cycles at LANES = 2 with 16 candidates over the eight banks and nothing
+// contending (doc/interface.rst, "Victim port"); one request at a time: vic_req_ready is low from a transfer
+// until its answer is taken.
 // Stale unlink (an open or close of the winner reached its bank after its count was read, or the winner was no
 // longer listed): ins_hold is high from the next cycle until ST_ANSWER, so the intake's ins_ready is low from the
 // cycle after and rises with vic_valid. The selector waits in ST_DRAIN for a cycle with ins_hold high, ins_ready
@@ -11,8 +12,9 @@
 // takes at most two selections and the drain, however often the winner is opened or closed.
 // BIST start (review R3-1): stop, the cycle before the BIST's functional reset, takes
 // vic_req_ready low; the answer register is reset by core_rst_n only, so an answer offered at
-// the start stays offered until taken, and a request still in selection is answered none = 1
-// in the first BIST cycle (the BIST empties every list). Every request gets exactly one answer.
+// the start stays offered until taken, and a request still in selection is answered none = 1,
+// offered from the second cycle after the start (the BIST empties every list). Every request
+// gets exactly one answer.
 module rut_victim
   import rut_pkg::*;
 #(
@@ -303,8 +305,9 @@ module rut_victim
   assign load_answer = (state_q == ST_ANSWER) & ~vic_valid_q;
 
   // A request taken and not answered in the start cycle of a BIST (accepted then, waiting,
-  // or in selection) is answered none = 1 one cycle later, the first cycle of the hold. The
-  // selector's own load is ignored while rst_n is low, so the request is answered once.
+  // or in selection) sets flush_q in the first cycle of the hold, so its answer none = 1 is
+  // offered from the second cycle after the start. The selector's own load is ignored while
+  // rst_n is low, so the request is answered once.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       flush_q <= 1'b0;
