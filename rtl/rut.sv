@@ -127,8 +127,8 @@ module rut
   logic [NUM_BANKS-1:0] pk_bank_valid;
   logic pk_mark;
   logic [4:0] ix_mark;
-  logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_mark;
   logic pk_older;
+  logic pk_release;
   logic [NUM_BANKS-1:0] pk_bank_ready;
   logic [NUM_BANKS-1:0] pk_bank_rsp_valid;
   cnt_entry_t [NUM_BANKS-1:0] pk_bank_rsp_entry;
@@ -218,7 +218,12 @@ module rut
     .bank_deq  (bank_deq),
     .enq_valid (enq_valid),
     .enq_op    (enq_op),
-    .enq_mark  (enq_mark)
+    .pk_mark   (pk_mark),
+    .pk_bank   (bank_of(pk_unit)),
+    .pk_active (|pk_bank_valid),
+    .pk_taken  (|pk_bank_ready),
+    .pk_older  (pk_older),
+    .pk_release (pk_release)
   );
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
@@ -231,7 +236,6 @@ module rut
       .epoch_now            (epoch_now),
       .enq_valid            (enq_valid[b]),
       .enq_op               (enq_op[b]),
-      .enq_mark             (enq_mark[b]),
       .deq                  (bank_deq[b]),
       .rd_valid             (rd_valid[b]),
       .rd_unit              (rd_unit[b]),
@@ -245,7 +249,7 @@ module rut
       .pk_ready             (pk_bank_ready[b]),
       .pk_rsp_valid         (pk_bank_rsp_valid[b]),
       .pk_rsp_entry         (pk_bank_rsp_entry[b]),
-      .pk_older             (pk_older),
+      .pk_release           (pk_release),
       .oc_valid             (oc_valid[b]),
       .oc_unit              (oc_unit[b]),
       .unlink_stale         (unlink_stale),

@@ -3,17 +3,10 @@
 // issue and macro read (S0), forward in-flight results and compute (S1), masked write (S2),
 // so a queued op is written 3 cycles after it enters an empty queue. A selector read uses a
 // free issue slot (or the next slot after waiting 8 cycles) and answers at S1, ahead of the
-// queue. A peek read first waits behind a barrier: in its first cycle (pk_valid rising) every op
-// in the queue or entering it is marked older, as rut_intake marks the ops of this bank it holds
-// (carried here through rut_xbar on enq_mark); marks, not a count, because decrements of
-// different ports pass each other in the crossbar, so the older ops are no prefix of the
-// queue. The peek is released in the cycle after one, at
-// least two after its first, in which the queue holds no marked op and pk_older (the intake's
-// marks, registered) is low; an op leaves the intake through the crossbar register into the
-// queue, so the lag of pk_older misses none. From its release it takes a free slot or the next
-// slot after 8 cycles, like a selector read, and answers at S1 with every op issued before it
-// forwarded. Release comes at the earliest 3 cycles after pk_valid rises; the older ops number
-// at most 23 (queue 8, crossbar 2, intake 13), so younger ops cannot starve the peek. A
+// queue. A peek read waits for pk_release, the peek barrier's registered release (rut_xbar),
+// high once every op older than the peek was issued; from then on, qualified by pk_valid, it
+// takes a free slot or the next slot after 8 cycles, like a selector read, and answers at S1
+// with every op issued before it forwarded. A
 // stallable 5-stage restoring divider then derives each op's list event into the event FIFO.
 module rut_bank
   import rut_pkg::*;
@@ -26,7 +19,6 @@ module rut_bank
   input  logic [EPOCH_W-1:0] epoch_now,
   input  logic [ENQ_PER_CYCLE-1:0] enq_valid,
   input  op_t [ENQ_PER_CYCLE-1:0] enq_op,
-  input  logic [ENQ_PER_CYCLE-1:0] enq_mark,
   output logic deq,
   input  logic rd_valid,
   input  logic [UNIT_W-1:0] rd_unit,
@@ -40,7 +32,7 @@ module rut_bank
   output logic pk_ready,
   output logic pk_rsp_valid,
   output cnt_entry_t pk_rsp_entry,
-  input  logic pk_older,
+  input  logic pk_release,
   output logic oc_valid,
   output logic [UNIT_W-1:0] oc_unit,
   input  logic unlink_stale,
@@ -77,13 +69,8 @@ module rut_bank
   op_t head;
   logic head_valid;
 
-  // peek barrier
-  logic [QUEUE_DEPTH-1:0] queue_mark_q;
-  logic [QUEUE_DEPTH-1:0] queue_live;
-  logic queue_older;
-  logic [1:0] pk_age_q;
-  logic pk_first;
-  logic pk_clear_q;
+  // peek released by the barrier
+  logic pk_go;
 
   // issue
   logic [SLOT_CNT_W-1:0] slots_used_q;
@@ -202,51 +189,7 @@ module rut_bank
     end
   end
 
-  // peek barrier: in the peek's first cycle every op left in the queue or entering it is marked
-  // older; later entries take the crossbar's mark. Marks above the count are dead.
-  assign pk_first = pk_valid && !pk_age_q[0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_mark_q <= '0;
-    end else begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (grant_op) begin
-          queue_mark_q[i] <= ((i < QUEUE_DEPTH - 1) ? queue_mark_q[(i + 1) % QUEUE_DEPTH] : 1'b0) || pk_first;
-        end else begin
-          queue_mark_q[i] <= queue_mark_q[i] || pk_first;
-        end
-        if (enq_valid[0] && queue_base == QUEUE_CNT_W'(i)) begin
-          queue_mark_q[i] <= enq_mark[0] || pk_first;
-        end
-        if (enq_valid[1] && queue_base + QUEUE_CNT_W'(enq_valid[0]) == QUEUE_CNT_W'(i)) begin
-          queue_mark_q[i] <= enq_mark[1] || pk_first;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_live[i] = queue_count_q > QUEUE_CNT_W'(i);
-    end
-  end
-
-  assign queue_older = |(queue_mark_q & queue_live);
-
-  // pk_age_q: the peek has waited one (bit 0) and two (bit 1) cycles; the release needs the
-  // marks of its first cycle in place and pk_older showing a cycle after them. No op is marked
-  // after the first cycle, so the release holds until the grant.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pk_age_q <= '0;
-      pk_clear_q <= 1'b0;
-    end else begin
-      pk_age_q[0] <= pk_valid && !grant_pk;
-      pk_age_q[1] <= pk_valid && !grant_pk && pk_age_q[0];
-      pk_clear_q <= pk_valid && !grant_pk && (pk_clear_q || (pk_age_q[1] && !pk_older && !queue_older));
-    end
-  end
+  assign pk_go = pk_valid && pk_release;
 
   // read urgency
   assign rd_urgent = rd_wait_q == WAIT_W'(READ_WAIT);
@@ -261,7 +204,7 @@ module rut_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !pk_clear_q || grant_pk) begin
+    if (!rst_n || !pk_go || grant_pk) begin
       pk_wait_q <= '0;
     end else if (!pk_urgent) begin
       pk_wait_q <= pk_wait_q + WAIT_W'(1);
@@ -277,13 +220,13 @@ module rut_bank
     grant_op = 1'b0;
     if (rd_valid && rd_urgent) begin
       grant_rd = 1'b1;
-    end else if (pk_clear_q && pk_urgent) begin
+    end else if (pk_go && pk_urgent) begin
       grant_pk = 1'b1;
     end else if (op_ok) begin
       grant_op = 1'b1;
     end else if (rd_valid) begin
       grant_rd = 1'b1;
-    end else if (pk_clear_q) begin
+    end else if (pk_go) begin
       grant_pk = 1'b1;
     end
   end
@@ -587,8 +530,8 @@ module rut_bank
     queue_base + enq_count <= QUEUE_CNT_W'(QUEUE_DEPTH));
   a_pop_empty: assert property (@(posedge clk) disable iff (!rst_n)
     ev_pop |-> ev_valid);
-  a_peek_barrier: assert property (@(posedge clk) disable iff (!rst_n)
-    grant_pk |-> pk_valid && !queue_older);
+  a_peek_release: assert property (@(posedge clk) disable iff (!rst_n)
+    grant_pk |-> pk_valid && pk_release);
   a_band_entry: assert property (@(posedge clk) disable iff (!rst_n)
     s2_valid_q |-> band_ready[1]);
   a_slot_count: assert property (@(posedge clk) disable iff (!rst_n)

@@ -16,7 +16,7 @@
 // file) every op then held here (skid entries, merge slots, the held insert) of the peek's
 // bank (pk_bank) is marked older; the mark moves with the op (a merged group is older if any
 // member is) and leaves on op_mark to the crossbar. pk_older is the registered OR of the
-// marks held, so it shows the previous cycle; the bank allows for that lag.
+// marks held, so it shows the previous cycle; the crossbar's release allows for that lag.
 module rut_intake
   import rut_pkg::*;
 (

@@ -7,7 +7,22 @@
 // intake (ins_busy), so that insert is enqueued ahead of it; later inserts wait for the unlink
 // (review R3-9). Unlink and insert take place 0 only,
 // so the later places carry decrements and register only unit and amount.
-// Each granted op's peek-barrier mark (in_mark, rut_intake) is registered beside it (enq_mark).
+// Peek barrier (doc/interface.rst, Registers; the intake marks the older ops it holds): one
+// position counter, older_left_q, for the peek's bank (pk_bank). A bank's ops that took a credit
+// form one FIFO, oldest first: the op issued in the previous cycle (its bank_deq this cycle),
+// the queue, the enq registers. Grants append at the tail and only bank_deq removes the head, so
+// a position counted from the head moves down by one per bank_deq of the bank and else stays.
+// In the peek's first cycle (pk_mark) and in each cycle that grants an op with the intake's mark
+// (in_mark; only ops of pk_bank carry one), older_left_q takes the bank's occupancy after that
+// cycle's grants, which holds every older op that has left the intake (two grants in one cycle:
+// conservative by one); each bank_deq of pk_bank counts it down, saturating at 0. So
+// older_left_q = 0 means every such op issued two or more cycles ago. An op the intake marks in
+// the first cycle holds a registered mark from the second cycle until its grant, and pk_older
+// shows those marks one cycle late; so from the third cycle (pk_age_q[1]) older_left_q = 0 with
+// pk_older low means no older op is unissued or still to come. pk_release registers that and
+// holds until the peek's grant (pk_taken): release at the earliest 3 cycles after the first, at
+// most 23 older ops ahead of it (queue 8, enq registers 2, intake 13), so younger ops cannot
+// starve it. pk_release goes to every bank; the bank with pk_valid high takes it.
 module rut_xbar
   import rut_pkg::*;
 (
@@ -24,7 +39,12 @@ module rut_xbar
   input  logic [NUM_BANKS-1:0] bank_deq,
   output logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_valid,
   output op_t [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_op,
-  output logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_mark
+  input  logic pk_mark,
+  input  logic [2:0] pk_bank,
+  input  logic pk_active,
+  input  logic pk_taken,
+  input  logic pk_older,
+  output logic pk_release
 );
 
   localparam int unsigned REQS = NUM_PORTS + 2;
@@ -52,8 +72,13 @@ module rut_xbar
   logic [NUM_BANKS-1:0][CREDIT_W-1:0] enq_count;
   logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_valid_d;
   op_t [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_op_d;
-  logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_mark_d;
-  logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_mark_q;
+
+  // peek barrier
+  logic mark_grant;
+  logic [CREDIT_W-1:0] pk_occupancy;
+  logic [CREDIT_W-1:0] older_left_q;
+  logic [1:0] pk_age_q;
+  logic pk_release_q;
 
   // enq registers; kind, upper count bits and epoch exist at place 0 only
   logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_valid_q;
@@ -160,12 +185,10 @@ module rut_xbar
       for (int k = 0; k < ENQ_PER_CYCLE; k++) begin
         enq_valid_d[b][k] = 1'b0;
         enq_op_d[b][k] = '0;
-        enq_mark_d[b][k] = 1'b0;
         for (int s = 0; s < REQS; s++) begin
           if (at_place[s][k] && req_bank[s] == BANK_W'(b)) begin
             enq_valid_d[b][k] = room[b][k];
             enq_op_d[b][k] = enq_op_d[b][k] | req_op[s];
-            enq_mark_d[b][k] = enq_mark_d[b][k] | req_mark[s];
           end
         end
       end
@@ -185,14 +208,10 @@ module rut_xbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_valid_q <= '0;
-      enq_mark_q <= '0;
     end else begin
       enq_valid_q <= enq_valid_d;
-      enq_mark_q <= enq_mark_d;
     end
   end
-
-  assign enq_mark = enq_mark_q;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -236,6 +255,36 @@ module rut_xbar
       end
     end
   end
+
+  // peek barrier: occupancy of the peek's bank after this cycle's grants
+  assign mark_grant = |(grant & req_mark);
+  assign pk_occupancy = CREDIT_W'(QUEUE_DEPTH) - credit_q[pk_bank] - CREDIT_W'(bank_deq[pk_bank])
+                        + enq_count[pk_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_left_q <= '0;
+    end else if (pk_mark || mark_grant) begin
+      older_left_q <= pk_occupancy;
+    end else if (bank_deq[pk_bank] && older_left_q != '0) begin
+      older_left_q <= older_left_q - CREDIT_W'(1);
+    end
+  end
+
+  // pk_age_q: the peek has waited one (bit 0) and two (bit 1) cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pk_age_q <= '0;
+      pk_release_q <= 1'b0;
+    end else begin
+      pk_age_q[0] <= pk_active && !pk_taken;
+      pk_age_q[1] <= pk_active && !pk_taken && pk_age_q[0];
+      pk_release_q <= pk_active && !pk_taken
+                      && (pk_release_q || (pk_age_q[1] && older_left_q == '0 && !pk_older));
+    end
+  end
+
+  assign pk_release = pk_release_q;
 
   // a bank never returns more credits than ops it was given
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_credit_check

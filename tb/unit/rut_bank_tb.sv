@@ -1,9 +1,11 @@
 // Unit bench of rut_bank against a reference model of counts, epochs, underflow, bands and events.
-// Peek barrier: the bench plays the intake's side. In a peek's first cycle every op in the
-// queue or entering it is older; later enqueues may carry enq_mark (older ops still upstream),
-// with pk_older high from the cycle of the first such enqueue's decision until the last. A peek
-// may be granted only after a release cycle R (at least two after its first, pk_older low, no
-// older op left unissued) and at most PK_WAIT_MAX cycles after R.
+// Peek barrier: the bench plays the crossbar's side (rut_xbar). In a peek's first cycle every op
+// in the queue or entering it is older, and up to 4 later enqueues are older ops still upstream.
+// In a cycle R at least two after the first with no older op unissued or upstream the bench
+// raises pk_release, registered, and holds it until the grant (at random it waits longer); while
+// the bank has no peek, pk_release carries other banks' releases at random. A peek may be granted
+// only while pk_valid and pk_release are high, with no older op unissued, and at most PK_WAIT_MAX
+// cycles after R.
 // tb/rut_tb_collision.sv, bound to the macro, checks that a read at a write of its word
 // returns the old word (doc/integration.rst, "Count-bank memory: read/write collision").
 module rut_bank_tb;
@@ -59,8 +61,7 @@ module rut_bank_tb;
   logic pk_ready;
   logic pk_rsp_valid;
   cnt_entry_t pk_rsp_entry;
-  logic [ENQ_PER_CYCLE-1:0] enq_mark;
-  logic pk_older;
+  logic pk_release;
   logic oc_valid;
   logic [UNIT_W-1:0] oc_unit;
   logic unlink_stale;
@@ -78,7 +79,6 @@ module rut_bank_tb;
     .epoch_now            (epoch_now),
     .enq_valid            (enq_valid),
     .enq_op               (enq_op),
-    .enq_mark             (enq_mark),
     .deq                  (deq),
     .rd_valid             (rd_valid),
     .rd_unit              (rd_unit),
@@ -92,7 +92,7 @@ module rut_bank_tb;
     .pk_ready             (pk_ready),
     .pk_rsp_valid         (pk_rsp_valid),
     .pk_rsp_entry         (pk_rsp_entry),
-    .pk_older             (pk_older),
+    .pk_release           (pk_release),
     .oc_valid             (oc_valid),
     .oc_unit              (oc_unit),
     .unlink_stale         (unlink_stale),
@@ -558,6 +558,7 @@ module rut_bank_tb;
     int unsigned n;
     op_t new_op [2];
     bit new_mark [2];
+    bit pk_next;
     bit resetting;
     bit next_reset;
 
@@ -632,7 +633,7 @@ module rut_bank_tb;
       end
       if (pk_valid && pk_ready === 1'b1) begin
         pk_expect = snapshot(pk_unit, '0);
-        if (pk_release_cyc < 0) begin
+        if (pk_release_cyc < 0 || pk_release !== 1'b1) begin
           fail($sformatf("peek granted before its release (first cycle %0d)", pk_first_cyc));
         end else if (cyc - pk_release_cyc > PK_WAIT_MAX) begin
           fail($sformatf("peek granted %0d cycles after its release", cyc - pk_release_cyc));
@@ -654,7 +655,7 @@ module rut_bank_tb;
         pk_release_cyc = -1;
       end else if (pk_valid) begin
         pk_wait++;
-        if (pk_release_cyc < 0 && cyc >= pk_first_cyc + 2 && pk_older === 1'b0) begin
+        if (pk_release_cyc < 0 && cyc >= pk_first_cyc + 2 && pk_up_left == 0 && chance(70)) begin
           pk_release_cyc = cyc;
           foreach (pend_q[i]) begin
             if (pend_q[i].older) begin
@@ -663,6 +664,8 @@ module rut_bank_tb;
             end
           end
         end
+      end else if (pk_ready === 1'b1) begin
+        fail("peek granted without pk_valid");
       end
       if (rd_ready === 1'b1 && pk_ready === 1'b1) begin
         fail("two reads granted in one cycle");
@@ -713,7 +716,7 @@ module rut_bank_tb;
         new_op[i] = make_op();
       end
     end
-    // older ops still upstream of a waiting peek arrive marked while pk_older is high
+    // older ops still upstream of a waiting peek arrive while pk_up_left is above 0
     if (!traffic || next_reset) begin
       pk_up_left = 0;
     end
@@ -727,27 +730,25 @@ module rut_bank_tb;
       pend_q.push_back('{op: new_op[i], enq_cyc: cyc + 1, older: new_mark[i]});
       credits--;
     end
-    enq_mark <= {ENQ_PER_CYCLE{1'b0}};
     enq_valid <= '0;
     if (n == 2) begin
       enq_valid <= 2'b11;
       enq_op <= {new_op[1], new_op[0]};
-      enq_mark <= {new_mark[1], new_mark[0]};
     end else if (n == 1 && chance(10)) begin
       enq_valid <= 2'b10;
       enq_op[1] <= new_op[0];
-      enq_mark[1] <= new_mark[0];
       cov_single_hi++;
     end else if (n == 1) begin
       enq_valid <= 2'b01;
       enq_op[0] <= new_op[0];
-      enq_mark[0] <= new_mark[0];
     end
 
     // next cycle: read requests held until granted
+    pk_next = pk_valid && pk_ready !== 1'b1;
     if (next_reset) begin
       rd_valid <= 1'b0;
       pk_valid <= 1'b0;
+      pk_next = 1'b0;
     end else begin
       if (!rd_valid || rd_ready === 1'b1) begin
         rd_valid <= 1'b0;
@@ -766,16 +767,21 @@ module rut_bank_tb;
           pk_first_cyc = cyc + 1;
           pk_release_cyc = -1;
           pk_up_left = rnd(5);
+          pk_next = 1'b1;
           foreach (pend_q[i]) begin
             pend_q[i].older = 1'b1;
-          end
-          for (int i = 0; i < ENQ_PER_CYCLE; i++) begin
-            enq_mark[i] <= chance(50);
           end
         end
       end
     end
-    pk_older <= (pk_up_left > 0) || (n != 0 && (new_mark[0] || new_mark[1])) || chance(3);
+    // release: registered, held from R to the grant; without a peek, other banks' releases
+    if (pk_next && pk_valid) begin
+      pk_release <= pk_release_cyc >= 0;
+    end else if (pk_next) begin
+      pk_release <= 1'b0;
+    end else begin
+      pk_release <= !next_reset && chance(20);
+    end
 
     cyc++;
   end
@@ -866,8 +872,7 @@ module rut_bank_tb;
     rd_tag = '0;
     pk_valid = 1'b0;
     pk_unit = '0;
-    enq_mark = '0;
-    pk_older = 1'b0;
+    pk_release = 1'b0;
     unlink_stale = 1'b0;
     bist = '0;
     pop_en = 1'b0;

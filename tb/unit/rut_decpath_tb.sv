@@ -17,6 +17,9 @@
 //   - bank b has no selector or peek read request in cycles t-8..t+4, no unlink granted at
 //     edges t-16..t+2 and no list event left unpopped at edges t-32..t+4.
 // The bench classifies at edge t+5 from the ports and macro pins only.
+// Peek order (doc/interface.rst, Registers): every decrement or insert of the peek's bank that
+// transferred at an edge before the end of the peek's first cycle (pk_mark) is issued before the
+// peek, so it is written by the edge after the peek's grant edge (issue, S1, write).
 // Build (Verilator, as scripts/bench.py builds the top bench), from the repository root:
 //   $ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 //     -j 4 --top-module rut_decpath_tb --Mdir build/unit-h3/obj -o decpath \
@@ -85,9 +88,9 @@ module rut_decpath_tb;
   logic [4:0] ix_valid;
   op_t [4:0] ix_op;
   logic [4:0] ix_mark;
-  logic [NUM_BANKS-1:0][ENQ_PER_CYCLE-1:0] enq_mark;
   logic pk_mark;
   logic pk_older;
+  logic pk_release;
   logic [4:0] ix_grant;
   logic ins_busy;
   logic ins_taken;
@@ -172,7 +175,12 @@ module rut_decpath_tb;
     .bank_deq  (bank_deq),
     .enq_valid (enq_valid),
     .enq_op    (enq_op),
-    .enq_mark  (enq_mark)
+    .pk_mark   (pk_mark),
+    .pk_bank   (pk_unit[2:0]),
+    .pk_active (|pk_valid),
+    .pk_taken  (|pk_ready),
+    .pk_older  (pk_older),
+    .pk_release (pk_release)
   );
 
   // named g_bank[b] as in rut.sv, so each macro model takes its bank's fault hooks
@@ -184,7 +192,6 @@ module rut_decpath_tb;
       .epoch_now            (epoch_now),
       .enq_valid            (enq_valid[b]),
       .enq_op               (enq_op[b]),
-      .enq_mark             (enq_mark[b]),
       .deq                  (bank_deq[b]),
       .rd_valid             (rd_valid[b]),
       .rd_unit              (rd_unit[b]),
@@ -198,7 +205,7 @@ module rut_decpath_tb;
       .pk_ready             (pk_ready[b]),
       .pk_rsp_valid         (pk_rsp_valid[b]),
       .pk_rsp_entry         (pk_rsp_entry[b]),
-      .pk_older             (pk_older),
+      .pk_release           (pk_release),
       .oc_valid             (oc_valid[b]),
       .oc_unit              (oc_unit[b]),
       .unlink_stale         (1'b0),
@@ -294,6 +301,11 @@ module rut_decpath_tb;
   int lat_hol [LAT_BINS];
   int n_unc;
   int n_con;
+  int pk_older_ids [$];
+  int pk_deadline;
+  int n_pk_checked;
+  int n_pk_older;
+  int max_pk_older;
   int n_hol;
   int n_dec;
   int n_writes;
@@ -908,6 +920,35 @@ module rut_decpath_tb;
         end
       end
 
+      // peek order: the older ops of the peek's bank at its first cycle, written by the edge
+      // after its grant
+      if (pk_mark === 1'b1) begin
+        pk_older_ids.delete();
+        foreach (pending[i]) begin
+          if (bank_of_unit(items[pending[i]].unit) == bank_of_unit(int'(pk_unit)) && items[pending[i]].t_xfer < cyc) begin
+            pk_older_ids.push_back(pending[i]);
+          end
+        end
+        pk_deadline = -1;
+      end
+      if ((pk_valid & pk_ready) != '0) begin
+        pk_deadline = cyc + 1;
+      end
+      if (pk_deadline == cyc) begin
+        foreach (pk_older_ids[i]) begin
+          if (items[pk_older_ids[i]].t_write < 0) begin
+            fail($sformatf("peek of unit %0d granted at edge %0d ahead of the older %s", pk_unit, cyc - 1,
+                           item_text(pk_older_ids[i])));
+            break;
+          end
+        end
+        n_pk_checked++;
+        n_pk_older += pk_older_ids.size();
+        max_pk_older = pk_older_ids.size() > max_pk_older ? pk_older_ids.size() : max_pk_older;
+        pk_older_ids.delete();
+        pk_deadline = -1;
+      end
+
       // contention verdicts at t+4 and t+5
       for (int i = 0; i < to_classify.size(); i++) begin
         int id;
@@ -1052,6 +1093,7 @@ module rut_decpath_tb;
     pk_valid = '0;
     pk_unit = '0;
     pk_mark = 1'b0;
+    pk_deadline = -1;
     pop_en = '1;
     bist = '0;
     dump_mem = 1'b0;
@@ -1121,6 +1163,8 @@ module rut_decpath_tb;
              unc_half[0], unc_half[1], unc_merged, unc_b2b);
     $display("contended %0d: max %0d cycles; held only behind an older decrement of its port: %0d", n_con, max_con,
              n_hol);
+    $display("peeks %0d checked for order, %0d older ops in all, at most %0d", n_pk_checked, n_pk_older,
+             max_pk_older);
     print_hist("uncontended", lat_unc);
     print_hist("contended", lat_con);
     print_hist("port-held", lat_hol);
@@ -1129,7 +1173,7 @@ module rut_decpath_tb;
 
     // coverage: a check that did not run fails
     if (n_unc < int'(MIN_UNCONTENDED) || unc_merged < 50 || unc_b2b < 200 || unc_half[0] < 100 || unc_half[1] < 100
-        || n_con < 1000 || max_con <= int'(DEC_BOUND)) begin
+        || n_con < 1000 || max_con <= int'(DEC_BOUND) || n_pk_checked < 20 || max_pk_older < 4) begin
       fail("coverage hole");
     end
     for (int p = 0; p < int'(NUM_PORTS); p++) begin

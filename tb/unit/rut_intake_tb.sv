@@ -162,7 +162,12 @@ module rut_intake_tb;
     .bank_deq  (bank_deq),
     .enq_valid (enq_valid),
     .enq_op    (enq_op),
-    .enq_mark  ()
+    .pk_mark   (1'b0),
+    .pk_bank   (3'd0),
+    .pk_active (1'b0),
+    .pk_taken  (1'b0),
+    .pk_older  (1'b0),
+    .pk_release ()
   );
 
   rut_epoch u_epoch (
