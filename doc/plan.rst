@@ -122,16 +122,22 @@ cannot starve the victim port (review R3-9).
 
 A unit peek is ordered behind every operation of its bank held in the block
 when its bank request starts (two cycles after the ``PEEK_UNIT`` write at the
-earliest): in that cycle the intake marks the ops of the peek's bank it holds
-(skid entries, merge slots, the held insert), the crossbar carries the mark
-with each op, and the bank marks every op in or entering its queue. The bank
-releases the peek once no marked op is left before issue, then gives it a free
-slot or the next slot after 8 cycles, as a selector read; forwarding covers the
-ops issued before it. Marks, not a count, because decrements of different ports
-pass each other in the crossbar. At most 23 ops are marked (queue 8, crossbar
-2, intake 13), so a flood of later decrements cannot starve the peek; while no
-peek waits, decrement issue is unchanged. The selector's count read is not
-ordered this way: it goes ahead of the queue (``interface.rst``, Selection).
+earliest). In that cycle the intake marks the ops of the peek's bank it holds
+(skid entries, merge slots, the held insert); marks there, because decrements
+of different ports pass each other in the crossbar. Past the crossbar's grant a
+bank's ops stay in order, so one 4-bit counter in the crossbar stands for them:
+the count of the bank's ops, from the head of its queue, up to the last older
+one. It takes the bank's occupancy (queue, enqueue registers, the op issued in
+the previous cycle) in the first cycle and again whenever a marked op is
+granted, and counts down per dequeue. The crossbar releases the peek from its
+third cycle once the counter is 0 and the intake holds no marked op; the bank
+then gives it a free slot or the next slot after 8 cycles, as a selector read,
+and forwarding covers the ops issued before it. At most 23 ops are older (queue
+8, crossbar 2, intake 13), so a flood of later decrements cannot starve the
+peek; while no peek waits, decrement issue is unchanged. The barrier holds 22
+flip-flops (intake 14, register file 1, crossbar 7). The selector's count read
+is not ordered this way: it goes ahead of the queue (``interface.rst``,
+Selection).
 
 A scored candidate is marked stale when its bank reports an open or close of
 it after its count was read; the bank copies that mark into the unlink's event
