@@ -20,6 +20,19 @@
 // Peek order (doc/interface.rst, Registers): every decrement or insert of the peek's bank that
 // transferred at an edge before the end of the peek's first cycle (pk_mark) is issued before the
 // peek, so it is written by the edge after the peek's grant edge (issue, S1, write).
+// Peek behind younger ops (directed phase "peek behind", issue 29 item 2): per case a seeded
+// bank B, with its list events held, takes 21 unlinks (13 event slots, 8 credits), so nothing
+// issues but on a pop; a decrement M of B then waits in the intake for a credit while a peek of
+// M's unit starts (M marked, counter 8). Per pop one op issues and one credit returns: the first
+// 1..3 credits go to younger unlinks (they outrank M), the next to M, and 8 - (younger + 1) more
+// pops issue the rest of the ops counted at pk_mark. The bank then holds the younger unlinks and
+// M with its event slots full: a counter set only at pk_mark is 0 with pk_older low, and its
+// release would let the peek take a free issue slot ahead of M; the crossbar's counter, set
+// again at M's grant, holds the peek until M issues. The peek-order check above judges it.
+// Coverage from a bench copy of the counter that only pk_mark sets (pk_shadow_left): each case
+// must see a marked grant with younger ops of the bank ahead of it (behind) and a cycle where
+// that copy would release while the crossbar's counter is not 0, an older op is unwritten and
+// the bank's event slots are full (exposed); else the run fails.
 // Build (Verilator, as scripts/bench.py builds the top bench), from the repository root:
 //   $ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 //     -j 4 --top-module rut_decpath_tb --Mdir build/unit-h3/obj -o decpath \
@@ -221,6 +234,7 @@ module rut_decpath_tb;
     assign m_waddr[b] = u_bank.u_ram.u_macro.waddr_in;
     assign m_wdata[b] = u_bank.u_ram.u_macro.wdata_in;
     assign m_wmask[b] = u_bank.u_ram.u_macro.wmask_in;
+    assign slots_full[b] = int'(u_bank.slots_used_q) == int'(EV_SLOTS);
 
     // macro contents for the final compare
     always @(posedge clk) begin
@@ -317,6 +331,23 @@ module rut_decpath_tb;
   int unc_b2b;
   int max_unc;
   int max_con;
+
+  // directed peek case: bank, unlinks still to present, pops still to make, peek to start
+  localparam int unsigned EV_SLOTS = EVQ_DEPTH + BAND_W;
+  localparam int unsigned PK_CASES = 4;
+  localparam int STEP_LIMIT = 200;
+  bit dir_on;
+  int dir_bank;
+  int dir_unl;
+  int dir_pops;
+  bit dir_pk;
+  int dir_pk_unit;
+  logic [NUM_BANKS-1:0] slots_full;
+  // the barrier counter as if only pk_mark set it, and the coverage it gives
+  int pk_shadow_left;
+  int n_pk_behind;
+  int n_pk_exposed;
+  int n_pk_cases;
 
   task automatic fail(input string msg);
     errors++;
@@ -815,6 +846,10 @@ module rut_decpath_tb;
       if (traffic && chance(unl_pct)) begin
         unl_valid <= 1'b1;
         unl_unit <= UNIT_W'(int'(rnd(NUM_UNITS / NUM_BANKS)) * NUM_BANKS + pick_bank());
+      end else if (dir_unl > 0) begin
+        unl_valid <= 1'b1;
+        unl_unit <= UNIT_W'(int'(rnd(NUM_UNITS / NUM_BANKS)) * NUM_BANKS + dir_bank);
+        dir_unl--;
       end
     end
 
@@ -838,12 +873,22 @@ module rut_decpath_tb;
         pk_unit <= UNIT_W'(unit);
         pk_valid <= NUM_BANKS'(1) << bank_of_unit(unit);
         pk_mark <= 1'b1;
+      end else if (dir_pk) begin
+        pk_unit <= UNIT_W'(dir_pk_unit);
+        pk_valid <= NUM_BANKS'(1) << bank_of_unit(dir_pk_unit);
+        pk_mark <= 1'b1;
+        dir_pk = 1'b0;
       end
     end
 
     // list events: popped with pop_pct per bank and cycle
+    // (the directed case's bank pops only on request)
     for (int b = 0; b < int'(NUM_BANKS); b++) begin
-      pop_en[b] <= chance(pop_pct);
+      if (dir_on && b == dir_bank) begin
+        pop_en[b] <= dir_pops > 0;
+      end else begin
+        pop_en[b] <= chance(pop_pct);
+      end
     end
     if (chance(5)) begin
       epoch_now <= epoch_now + EPOCH_W'(1);
@@ -949,6 +994,40 @@ module rut_decpath_tb;
         pk_deadline = -1;
       end
 
+      // peek barrier coverage against the counter that only pk_mark sets
+      begin
+        int pb;
+        int ahead;
+        int older_ahead;
+        bit older_unwritten;
+        pb = bank_of_unit(int'(pk_unit));
+        older_unwritten = 1'b0;
+        foreach (pk_older_ids[i]) begin
+          if (items[pk_older_ids[i]].t_write < 0) begin
+            older_unwritten = 1'b1;
+          end
+        end
+        if (u_xbar.mark_grant === 1'b1) begin
+          ahead = int'(QUEUE_DEPTH) - int'(u_xbar.credit_q[pb]) - int'(bank_deq[pb]);
+          older_ahead = pk_shadow_left > int'(bank_deq[pb]) ? pk_shadow_left - int'(bank_deq[pb]) : 0;
+          if (ahead > older_ahead) begin
+            n_pk_behind++;
+          end
+        end
+        if (pk_valid != '0 && pk_ready == '0 && u_xbar.pk_age_q[1] === 1'b1 && pk_shadow_left == 0
+            && pk_older === 1'b0 && u_xbar.older_left_q != '0 && older_unwritten && slots_full[pb]) begin
+          n_pk_exposed++;
+        end
+        if (pk_mark === 1'b1) begin
+          pk_shadow_left = int'(u_xbar.pk_occupancy);
+        end else if (bank_deq[pb] && pk_shadow_left != 0) begin
+          pk_shadow_left--;
+        end
+      end
+      if (dir_on && ev_pop[dir_bank] && dir_pops > 0) begin
+        dir_pops--;
+      end
+
       // contention verdicts at t+4 and t+5
       for (int i = 0; i < to_classify.size(); i++) begin
         int id;
@@ -1029,6 +1108,89 @@ module rut_decpath_tb;
              n_con - con0);
   endtask
 
+  // one directed peek case (see the header); steps wait at most STEP_LIMIT cycles
+  task automatic peek_behind_case(input int n);
+    int younger;
+    int unit;
+    int ports [NUM_PORTS];
+    int id;
+    int limit;
+    int behind0;
+    int exposed0;
+    string tag;
+    dir_bank = int'(rnd(NUM_BANKS));
+    younger = 1 + int'(rnd(3));
+    tag = $sformatf("peek case %0d (bank %0d, %0d younger)", n, dir_bank, younger);
+    dir_on = 1'b1;
+
+    // fill: 13 event slots and 8 credits with unlinks of the bank, its events held
+    @(negedge clk);
+    dir_unl = int'(EV_SLOTS + QUEUE_DEPTH);
+    limit = cyc + STEP_LIMIT;
+    while ((dir_unl != 0 || unl_valid) && cyc < limit) @(negedge clk);
+    repeat (4) @(negedge clk);
+    if (!slots_full[dir_bank] || u_xbar.credit_q[dir_bank] != '0) begin
+      fail($sformatf("%s: fill left %0d credits, event slots full %0b", tag, u_xbar.credit_q[dir_bank],
+                     slots_full[dir_bank]));
+    end
+
+    // M: one decrement of the bank, held in the intake for want of a credit
+    unit = -1;
+    for (int i = 0; i < 20 && unit < 0; i++) begin
+      unit = pick_dec_unit(dir_bank);
+    end
+    if (unit < 0) begin
+      fail($sformatf("%s: no unit to decrement", tag));
+      unit = dir_bank;
+    end
+    ports[0] = int'(rnd(NUM_PORTS));
+    present_group(unit, ports, 1);
+    id = pres_item[ports[0]];
+    limit = cyc + STEP_LIMIT;
+    while (items[id].t_xfer < 0 && cyc < limit) @(negedge clk);
+    repeat (3) @(negedge clk);
+
+    // the peek of M's unit: pk_mark marks M, counter 8
+    dir_pk_unit = unit;
+    dir_pk = 1'b1;
+    limit = cyc + STEP_LIMIT;
+    while (pk_valid == '0 && cyc < limit) @(negedge clk);
+    repeat (3) @(negedge clk);
+    behind0 = n_pk_behind;
+    exposed0 = n_pk_exposed;
+
+    // per pop one credit: younger unlinks first (they outrank M), then M
+    for (int i = 0; i < younger; i++) begin
+      dir_unl = 1;
+      limit = cyc + STEP_LIMIT;
+      while (!unl_valid && cyc < limit) @(negedge clk);
+      dir_pops = 1;
+      while (unl_valid && cyc < limit) @(negedge clk);
+      repeat (2) @(negedge clk);
+    end
+    dir_pops = 1;
+    limit = cyc + STEP_LIMIT;
+    while (pk_older !== 1'b0 && cyc < limit) @(negedge clk);
+
+    // issue the rest of the ops counted at pk_mark, one pop each
+    for (int i = 0; i < int'(QUEUE_DEPTH) - younger - 1; i++) begin
+      dir_pops = 1;
+      limit = cyc + STEP_LIMIT;
+      while (dir_pops != 0 && cyc < limit) @(negedge clk);
+      repeat (3) @(negedge clk);
+    end
+
+    // younger unlinks and M queued, event slots full: the peek must wait for M
+    repeat (24) @(negedge clk);
+    if (n_pk_behind == behind0 || n_pk_exposed == exposed0) begin
+      fail($sformatf("coverage hole: %s reached %0d marked grants behind younger ops, %0d exposed cycles", tag,
+                     n_pk_behind - behind0, n_pk_exposed - exposed0));
+    end
+    n_pk_cases++;
+    dir_on = 1'b0;
+    drain();
+  endtask
+
   task automatic print_hist(input string name, input int hist [LAT_BINS]);
     string s;
     s = "";
@@ -1094,6 +1256,16 @@ module rut_decpath_tb;
     pk_unit = '0;
     pk_mark = 1'b0;
     pk_deadline = -1;
+    dir_on = 1'b0;
+    dir_bank = 0;
+    dir_unl = 0;
+    dir_pops = 0;
+    dir_pk = 1'b0;
+    dir_pk_unit = 0;
+    pk_shadow_left = 0;
+    n_pk_behind = 0;
+    n_pk_exposed = 0;
+    n_pk_cases = 0;
     pop_en = '1;
     bist = '0;
     dump_mem = 1'b0;
@@ -1138,6 +1310,21 @@ module rut_decpath_tb;
     close_pct = 10;
     run_phase("light mixed", 20000);
 
+    // peek behind younger ops of its bank, event slots full (directed)
+    begin
+      int behind0;
+      int exposed0;
+      traffic = 1'b0;
+      set_mix(0, 0, 0, 0, 0, 0, 100, 0);
+      behind0 = n_pk_behind;
+      exposed0 = n_pk_exposed;
+      for (int i = 0; i < int'(PK_CASES); i++) begin
+        peek_behind_case(i);
+      end
+      $display("phase %-14s %0d cases: %0d marked grants behind younger ops, %0d exposed cycles", "peek behind",
+               n_pk_cases, n_pk_behind - behind0, n_pk_exposed - exposed0);
+    end
+
     // every macro word against the model
     dump_mem = 1'b1;
     wait_cycles(1);
@@ -1173,7 +1360,8 @@ module rut_decpath_tb;
 
     // coverage: a check that did not run fails
     if (n_unc < int'(MIN_UNCONTENDED) || unc_merged < 50 || unc_b2b < 200 || unc_half[0] < 100 || unc_half[1] < 100
-        || n_con < 1000 || max_con <= int'(DEC_BOUND) || n_pk_checked < 20 || max_pk_older < 4) begin
+        || n_con < 1000 || max_con <= int'(DEC_BOUND) || n_pk_checked < 20 || max_pk_older < 4
+        || n_pk_cases != int'(PK_CASES) || n_pk_behind < int'(PK_CASES) || n_pk_exposed < int'(PK_CASES)) begin
       fail("coverage hole");
     end
     for (int p = 0; p < int'(NUM_PORTS); p++) begin
