@@ -546,53 +546,53 @@ if {[info exists ::RUT_BOUNDARY_CORNER]} {
   error "rut boundary SDC: set RUT_BOUNDARY_CORNER to ss, tt or ff, the corner of the model read"
 }
 if {$rut_boundary_corner eq "ss"} {
-  # clk: mean 279.547 ps over the registers; reference g_bank[3].u_bank.ev_fifo_q[6][6]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 258.789 [get_clocks {clk_reg}]
-  set_clock_latency -source -rise -late 300.306 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -early 270.144 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -late 311.948 [get_clocks {clk_reg}]
-  # ring_clk: mean 291.626 ps over the registers; reference u_ring.ret_data_q[0]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 272.771 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -rise -late 309.424 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -early 317.043 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -late 357.826 [get_clocks {ring_clk_reg}]
-  # tck: mean 163.595 ps over the registers; reference u_tap.dr_q[131]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 151.466 [get_clocks {tck_reg}]
-  set_clock_latency -source -rise -late 175.690 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -early 162.672 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -late 187.939 [get_clocks {tck_reg}]
+  # clk: mean 274.564 ps over the registers; reference g_bank[2].u_bank.queue_q[1][35]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 253.510 [get_clocks {clk_reg}]
+  set_clock_latency -source -rise -late 295.616 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -early 267.313 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -late 310.435 [get_clocks {clk_reg}]
+  # ring_clk: mean 286.860 ps over the registers; reference u_ring.ret_data_q[27]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 268.456 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -rise -late 304.520 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -early 313.221 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -late 353.443 [get_clocks {ring_clk_reg}]
+  # tck: mean 171.468 ps over the registers; reference u_tap.dr_q[163]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 158.532 [get_clocks {tck_reg}]
+  set_clock_latency -source -rise -late 184.309 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -early 168.619 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -late 195.271 [get_clocks {tck_reg}]
 } elseif {$rut_boundary_corner eq "tt"} {
-  # clk: mean 208.612 ps over the registers; reference u_links.stage_q[2]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 193.545 [get_clocks {clk_reg}]
-  set_clock_latency -source -rise -late 223.679 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -early 200.529 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -late 231.382 [get_clocks {clk_reg}]
-  # ring_clk: mean 215.713 ps over the registers; reference u_rst_sync_ring.sync_q$_DFF_PN0_/CLK
-  set_clock_latency -source -rise -early 202.352 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -rise -late 229.064 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -early 218.490 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -late 246.698 [get_clocks {ring_clk_reg}]
-  # tck: mean 126.560 ps over the registers; reference u_tap.dr_q[52]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 117.327 [get_clocks {tck_reg}]
-  set_clock_latency -source -rise -late 135.790 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -early 124.465 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -late 143.875 [get_clocks {tck_reg}]
+  # clk: mean 208.240 ps over the registers; reference u_links.band_tail_q[16]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 192.968 [get_clocks {clk_reg}]
+  set_clock_latency -source -rise -late 223.511 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -early 201.448 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -late 233.255 [get_clocks {clk_reg}]
+  # ring_clk: mean 212.119 ps over the registers; reference u_ring.req_wdata_q[8]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 198.992 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -rise -late 225.252 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -early 215.384 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -late 243.159 [get_clocks {ring_clk_reg}]
+  # tck: mean 133.465 ps over the registers; reference u_tap.dr_q[239]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 123.540 [get_clocks {tck_reg}]
+  set_clock_latency -source -rise -late 143.348 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -early 130.668 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -late 151.473 [get_clocks {tck_reg}]
 } elseif {$rut_boundary_corner eq "ff"} {
-  # clk: mean 168.206 ps over the registers; reference g_bank[4].u_bank.ev_fifo_q[1][0]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 156.200 [get_clocks {clk_reg}]
-  set_clock_latency -source -rise -late 180.212 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -early 161.604 [get_clocks {clk_reg}]
-  set_clock_latency -source -fall -late 186.725 [get_clocks {clk_reg}]
-  # ring_clk: mean 170.716 ps over the registers; reference u_ring.ret_data_q[5]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 160.406 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -rise -late 181.020 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -early 165.785 [get_clocks {ring_clk_reg}]
-  set_clock_latency -source -fall -late 187.115 [get_clocks {ring_clk_reg}]
-  # tck: mean 105.161 ps over the registers; reference u_tap.dr_q[168]$_DFFE_PP_/CLK
-  set_clock_latency -source -rise -early 97.657 [get_clocks {tck_reg}]
-  set_clock_latency -source -rise -late 112.686 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -early 102.676 [get_clocks {tck_reg}]
-  set_clock_latency -source -fall -late 118.738 [get_clocks {tck_reg}]
+  # clk: mean 170.623 ps over the registers; reference g_bank[3].u_bank.ev_fifo_q[6][17]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 158.351 [get_clocks {clk_reg}]
+  set_clock_latency -source -rise -late 182.895 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -early 164.782 [get_clocks {clk_reg}]
+  set_clock_latency -source -fall -late 190.711 [get_clocks {clk_reg}]
+  # ring_clk: mean 167.844 ps over the registers; reference u_ring.ret_data_q[2]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 157.701 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -rise -late 178.006 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -early 163.034 [get_clocks {ring_clk_reg}]
+  set_clock_latency -source -fall -late 184.043 [get_clocks {ring_clk_reg}]
+  # tck: mean 111.327 ps over the registers; reference u_tap.dr_q[99]$_DFFE_PP_/CLK
+  set_clock_latency -source -rise -early 103.738 [get_clocks {tck_reg}]
+  set_clock_latency -source -rise -late 118.916 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -early 109.414 [get_clocks {tck_reg}]
+  set_clock_latency -source -fall -late 125.641 [get_clocks {tck_reg}]
 } else {
   error "rut boundary SDC: RUT_BOUNDARY_CORNER is '$rut_boundary_corner', not ss, tt or ff"
 }
