@@ -14,8 +14,10 @@ coverage"; doc/atpg_interface.rst, "Model file"):
     tck a CONST0 constraint), an ICG's GCLK = AND(CLK, OR(ENA, SE)); its pins are `clock` sites;
   - scan register (on a chain): STATE node IQ, QN = NOT(IQ), next = clkact ? (se ? si : d) : IQ,
     `obs next ppo`; lockup latch: Q = D; non-scan flop: IQ is an X source unless its asynchronous
-    clear/preset is active (decoded from the Liberty ff group), D and CLK `obs relaxed` when the
-    CLK pin is on the clock network;
+    clear/preset is active (decoded from the Liberty ff group), its inputs (D, CLK and the
+    asynchronous clear/preset) `obs relaxed` when the CLK pin is on the clock network: clock
+    activity outside the scan procedures (the TAP's TCK sequences) can carry a fault effect on
+    any of them to an output, which the X source cannot show, so such a fault is not redundant;
   - macros: outputs X sources, inputs `obs relaxed`; output ports `obs po`;
   - fault collapsing by three structural rules (see COLLAPSE_RULES) with union-find -> `equiv` lines;
   - units by instance-name prefix, unprefixed cells by the rule in UNIT_RULE.
@@ -711,7 +713,7 @@ class Builder:
                     model.set_node(pin_node[(name, out)], "BUF", [value])
                     if (name, clock_pin) in clock_pins:
                         for pin in pins:
-                            if pin == clock_pin or pin in ("D", "SE", "SI"):
+                            if pin == clock_pin or pin in ("D", "SE", "SI") or pin in asyncs:
                                 relaxed.append((pins[pin], f"{name}/{pin}"))
             for out in outputs:
                 model.sites.append((pin_node[(name, out)], unit, name, out, "out", (name, out) in clock_pins))
