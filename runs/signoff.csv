@@ -13,16 +13,16 @@ rut,bench_random_candidates_per_selection_min,16
 rut,bench_random_candidates_per_selection_x100,1600
 rut,bench_random_dec_per_kcycle,3942
 rut,bench_wrapper_mbist_cycles,24579
-rut,cell_area_um2,11816.2
+rut,cell_area_um2,11840.1
 rut,core_area_um2,30830.5
 rut,die_area_um2,31627.5
-rut,excepted_endpoints,6102
+rut,excepted_endpoints,6118
 rut,exceptions,16
-rut,hold_slack_ns,0.011414
+rut,hold_slack_ns,0.010924
 rut,max_delays_ns,21.25
 rut,period_ns,1.25
-rut,power_mw,67.008
-rut,setup_slack_ns,0.14692
-rut,synth_cells,65471
-rut,timed_endpoints,128726
-rut,wire_length_um,502867
+rut,power_mw,66.6443
+rut,setup_slack_ns,0.139957
+rut,synth_cells,65411
+rut,timed_endpoints,128962
+rut,wire_length_um,519486
