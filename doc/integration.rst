@@ -582,187 +582,187 @@ path.
      - register
    * - ``dec_data``
      - in
-     - ``dec_data[13]``
-     - 3
-     - 3
-     - 184.6
-     - +465.8
-     - ``u_intake.head_amount_q[2]``
+     - ``dec_data[12]``
+     - 2
+     - 4
+     - 211.8
+     - +440.0
+     - ``u_intake.head_amount_q[1]``
    * - ``dec_ready``
      - out
-     - ``dec_ready[3]``
+     - ``dec_ready[2]``
      - 1
      - 1
-     - 154.2
-     - +539.9
-     - ``u_intake.dec_ready_q[3]``
+     - 150.1
+     - +536.8
+     - ``u_intake.dec_ready_q[2]``
    * - ``dec_valid``
      - in
      - ``dec_valid[2]``
      - 4
-     - 4
-     - 330.2
-     - +319.2
-     - ``u_intake.tail_unit_q[25]``
+     - 5
+     - 362.9
+     - +288.5
+     - ``u_intake.tail_amount_q[13]``
    * - ``ins_data``
      - in
-     - ``ins_data[47]``
+     - ``ins_data[46]``
      - 4
-     - 5
-     - 362.7
-     - +286.6
-     - ``u_intake.ins_count_q[7]``
+     - 11
+     - 449.1
+     - +202.9
+     - ``u_intake.ins_count_q[4]``
    * - ``ins_ready``
      - out
      - ``ins_ready``
      - 1
      - 1
-     - 146.2
-     - +547.7
+     - 211.6
+     - +476.5
      - ``u_intake.ins_ready_q``
    * - ``ins_valid``
      - in
      - ``ins_valid``
      - 3
-     - 6
-     - 349.6
-     - +300.7
-     - ``u_intake.ins_count_q[7]``
+     - 9
+     - 358.8
+     - +293.7
+     - ``u_intake.ins_count_q[4]``
    * - ``ring_in_data``
      - in
-     - ``ring_in_data[0]``
+     - ``ring_in_data[2]``
      - 6
      - 4
-     - 332.1
-     - +4572.1
+     - 296.1
+     - +4613.2
      - ``u_ring.req_we_q``
    * - ``ring_in_valid``
      - in
      - ``ring_in_valid``
-     - 5
+     - 7
      - 3
-     - 361.6
-     - +4541.6
-     - ``u_ring.out_data_q[3]``
+     - 346.5
+     - +4562.6
+     - ``u_ring.ret_valid_q``
    * - ``ring_out_data``
      - out
-     - ``ring_out_data[4]``
+     - ``ring_out_data[2]``
      - 1
      - 1
-     - 171.2
-     - +4788.1
-     - ``u_ring.out_data_q[4]``
+     - 140.1
+     - +4820.1
+     - ``u_ring.out_data_q[2]``
    * - ``ring_out_valid``
      - out
      - ``ring_out_valid``
      - 1
      - 1
-     - 166.0
-     - +4793.3
+     - 136.5
+     - +4824.1
      - ``u_ring.out_valid_q``
    * - ``ring_rst_n``
      - in
      - ``ring_rst_n``
      - 1
-     - 7
-     - 142.2
-     - +1127.6
+     - 6
+     - 127.2
+     - +1142.6
      - ``u_rst_sync_ring.meta_q``
    * - ``rst_n``
      - in
      - ``rst_n``
      - 1
      - 7
-     - 153.7
-     - +1120.9
+     - 174.8
+     - +1096.9
      - ``u_rst_sync_core.sync_q``
    * - ``scan_in``
      - in
-     - ``scan_in[3]``
-     - 1
-     - 5
-     - 158.1
-     - +491.3
-     - ``u_victim.u_fetch.head_q[80]``
+     - ``scan_in[9]``
+     - 0
+     - 3
+     - 177.0
+     - +446.0
+     - ``u_victim.u_score.u_merge.parts_q[87]``
    * - ``scan_out``
      - out
-     - ``scan_out[14]``
+     - ``scan_out[15]``
      - 1
-     - 4
-     - 406.4
-     - +280.0
-     - ``u_mbist.u_rf_seq.exp_q[60]``
+     - 3
+     - 326.6
+     - +378.8
+     - ``u_mbist.u_rf_seq.exp_q[21]``
    * - ``tdi``
      - in
      - ``tdi``
+     - 3
      - 2
-     - 2
-     - 166.2
-     - +19771.9
-     - ``u_tap.dr_q[31]``
+     - 175.1
+     - +19762.1
+     - ``u_tap.dr_q[0]``
    * - ``tdo``
      - out
      - ``tdo``
      - 1
      - 1
-     - 144.1
-     - +19815.8
+     - 259.5
+     - +19699.1
      - ``u_tap.tdo_q``
    * - ``tms``
      - in
      - ``tms``
-     - 3
+     - 5
      - 2
-     - 202.4
-     - +19734.7
+     - 286.8
+     - +19650.0
      - ``u_tap.state_q[0]``
    * - ``trst_n``
      - in
      - ``trst_n``
      - 1
-     - 4
-     - 134.5
-     - +19868.3
-     - ``u_tap.state_q[2]``
+     - 3
+     - 127.1
+     - +19869.7
+     - ``u_tap.ir_q[0]``
    * - ``vic_data``
      - out
      - ``vic_data[31]``
      - 1
      - 1
-     - 207.2
-     - +418.8
+     - 198.0
+     - +432.6
      - ``u_victim.vic_data_q[31]``
    * - ``vic_ready``
      - in
      - ``vic_ready``
      - 2
-     - 1
-     - 145.2
-     - +421.6
+     - 3
+     - 229.5
+     - +346.1
      - ``u_victim.vic_req_ready_q``
    * - ``vic_req_ready``
      - out
      - ``vic_req_ready``
-     - 1
-     - 1
-     - 272.6
-     - +356.7
+     - 0
+     - 2
+     - 229.3
+     - +402.8
      - ``u_victim.vic_req_ready_q``
    * - ``vic_req_valid``
      - in
      - ``vic_req_valid``
      - 4
-     - 3
-     - 281.5
-     - +301.2
+     - 2
+     - 257.2
+     - +321.5
      - ``u_victim.vic_req_ready_q``
    * - ``vic_valid``
      - out
      - ``vic_valid``
-     - 1
+     - 0
      - 2
-     - 277.3
-     - +352.5
+     - 281.7
+     - +350.0
      - ``u_victim.vic_valid_q``
 
 .. END path_place port_paths
@@ -871,112 +871,112 @@ Pessimism is flat less model slack.
      - most pessimism
    * - func
      - SS
-     - 243.5 ``scan_out[15]``
-     - 285.3 ``scan_out[15]``
-     - 32.3 ``tdi``
-     - 33.1 ``tdi``
-     - +0.13 ``scan_in[6]`` setup
-     - -0.13 ``scan_in[6]`` setup
-     - 42.1 ``scan_out[7]`` setup
+     - 204.4 ``ins_data[46]``
+     - 204.4 ``ins_data[46]``
+     - 34.4 ``scan_in[13]``
+     - 35.5 ``tdi``
+     - +0.47 ``scan_in[2]`` setup
+     - -0.47 ``scan_in[2]`` setup
+     - 43.3 ``scan_out[8]`` setup
    * - func
      - TT
-     - 384.4 ``scan_out[15]``
-     - 415.1 ``scan_out[15]``
-     - 22.7 ``tdi``
-     - 23.4 ``tdi``
-     - +0.26 ``scan_in[11]`` setup
-     - -0.26 ``scan_in[11]`` setup
-     - 30.9 ``scan_out[0]`` setup
+     - 357.3 ``ins_data[46]``
+     - 357.1 ``ins_data[46]``
+     - 25.5 ``tdi``
+     - 26.1 ``tdi``
+     - +0.56 ``scan_in[2]`` setup
+     - -0.56 ``scan_in[2]`` setup
+     - 31.7 ``scan_out[15]`` setup
    * - func
      - FF
-     - 467.5 ``scan_out[15]``
-     - 483.0 ``vic_ready``
-     - 15.5 ``scan_in[0]``
-     - 16.1 ``scan_in[0]``
-     - +0.27 ``scan_in[4]`` setup
-     - -0.27 ``scan_in[4]`` setup
-     - 24.7 ``vic_req_ready`` setup
+     - 439.0 ``ins_data[46]``
+     - 438.8 ``ins_data[46]``
+     - 16.4 ``ring_in_valid``
+     - 18.8 ``ring_in_valid``
+     - +0.51 ``scan_in[4]`` setup
+     - -0.51 ``scan_in[4]`` setup
+     - 26.9 ``rst_n`` setup
    * - shift
      - SS
-     - 3834.9 ``trst_n``
-     - 3835.0 ``trst_n``
-     - 32.3 ``tdi``
-     - 33.1 ``tdi``
-     - +0.13 ``scan_in[6]`` setup
-     - -0.13 ``scan_in[6]`` setup
-     - 42.1 ``scan_out[7]`` setup
+     - 3813.1 ``trst_n``
+     - 3813.2 ``trst_n``
+     - 34.4 ``scan_in[13]``
+     - 35.5 ``tdi``
+     - +0.47 ``scan_en`` setup
+     - -0.47 ``scan_en`` setup
+     - 43.3 ``scan_out[8]`` setup
    * - shift
      - TT
-     - 3868.7 ``trst_n``
-     - 3868.6 ``trst_n``
-     - 22.7 ``tdi``
-     - 23.4 ``tdi``
-     - +0.26 ``scan_in[11]`` setup
-     - -0.26 ``scan_in[11]`` setup
-     - 30.9 ``scan_out[0]`` setup
+     - 3851.4 ``trst_n``
+     - 3851.3 ``trst_n``
+     - 22.4 ``ring_rst_n``
+     - 23.0 ``ring_rst_n``
+     - +0.60 ``scan_en`` setup
+     - -0.60 ``scan_en`` setup
+     - 31.7 ``scan_out[15]`` setup
    * - shift
      - FF
-     - 3890.2 ``trst_n``
-     - 3890.1 ``trst_n``
-     - 15.5 ``scan_in[0]``
-     - 16.1 ``scan_in[0]``
-     - +0.27 ``scan_in[4]`` setup
-     - -0.27 ``scan_in[4]`` setup
-     - 24.7 ``vic_req_ready`` setup
+     - 3872.8 ``trst_n``
+     - 3872.7 ``trst_n``
+     - 14.2 ``ring_rst_n``
+     - 14.5 ``ring_rst_n``
+     - +0.51 ``scan_in[4]`` setup
+     - -0.51 ``scan_in[4]`` setup
+     - 25.6 ``scan_out[12]`` setup
    * - capture
      - SS
-     - 243.5 ``scan_out[15]``
-     - 285.3 ``scan_out[15]``
-     - 32.3 ``tdi``
-     - 33.1 ``tdi``
-     - +0.13 ``scan_in[6]`` setup
-     - -0.13 ``scan_in[6]`` setup
-     - 42.1 ``scan_out[7]`` setup
+     - 204.4 ``ins_data[46]``
+     - 204.4 ``ins_data[46]``
+     - 34.4 ``scan_in[13]``
+     - 35.5 ``tdi``
+     - +0.47 ``scan_in[2]`` setup
+     - -0.47 ``scan_in[2]`` setup
+     - 43.3 ``scan_out[8]`` setup
    * - capture
      - TT
-     - 384.4 ``scan_out[15]``
-     - 415.1 ``scan_out[15]``
-     - 22.7 ``tdi``
-     - 23.4 ``tdi``
-     - +0.26 ``scan_in[11]`` setup
-     - -0.26 ``scan_in[11]`` setup
-     - 30.9 ``scan_out[0]`` setup
+     - 357.3 ``ins_data[46]``
+     - 357.1 ``ins_data[46]``
+     - 25.5 ``tdi``
+     - 26.1 ``tdi``
+     - +0.56 ``scan_in[2]`` setup
+     - -0.56 ``scan_in[2]`` setup
+     - 31.7 ``scan_out[15]`` setup
    * - capture
      - FF
-     - 467.5 ``scan_out[15]``
-     - 483.0 ``vic_ready``
-     - 15.5 ``scan_in[0]``
-     - 16.1 ``scan_in[0]``
-     - +0.27 ``scan_in[4]`` setup
-     - -0.27 ``scan_in[4]`` setup
-     - 24.7 ``vic_req_ready`` setup
+     - 439.0 ``ins_data[46]``
+     - 438.8 ``ins_data[46]``
+     - 16.4 ``ring_in_valid``
+     - 18.8 ``ring_in_valid``
+     - +0.51 ``scan_in[4]`` setup
+     - -0.51 ``scan_in[4]`` setup
+     - 27.1 ``rst_n`` setup
    * - mbist
      - SS
-     - 243.5 ``scan_out[15]``
-     - 285.3 ``scan_out[15]``
-     - 32.3 ``tdi``
-     - 33.1 ``tdi``
-     - +0.13 ``scan_in[6]`` setup
-     - -0.13 ``scan_in[6]`` setup
-     - 42.1 ``scan_out[7]`` setup
+     - 204.4 ``ins_data[46]``
+     - 204.4 ``ins_data[46]``
+     - 34.4 ``scan_in[13]``
+     - 35.5 ``tdi``
+     - +0.47 ``scan_in[2]`` setup
+     - -0.47 ``scan_in[2]`` setup
+     - 43.3 ``scan_out[8]`` setup
    * - mbist
      - TT
-     - 384.4 ``scan_out[15]``
-     - 415.1 ``scan_out[15]``
-     - 22.7 ``tdi``
-     - 23.4 ``tdi``
-     - +0.26 ``scan_in[11]`` setup
-     - -0.26 ``scan_in[11]`` setup
-     - 30.9 ``scan_out[0]`` setup
+     - 357.3 ``ins_data[46]``
+     - 357.1 ``ins_data[46]``
+     - 25.5 ``tdi``
+     - 26.1 ``tdi``
+     - +0.56 ``scan_in[2]`` setup
+     - -0.56 ``scan_in[2]`` setup
+     - 31.7 ``scan_out[15]`` setup
    * - mbist
      - FF
-     - 467.5 ``scan_out[15]``
-     - 483.0 ``vic_ready``
-     - 15.5 ``scan_in[0]``
-     - 16.1 ``scan_in[0]``
-     - +0.27 ``scan_in[4]`` setup
-     - -0.27 ``scan_in[4]`` setup
-     - 24.7 ``vic_req_ready`` setup
+     - 439.0 ``ins_data[46]``
+     - 438.8 ``ins_data[46]``
+     - 16.4 ``ring_in_valid``
+     - 18.8 ``ring_in_valid``
+     - +0.51 ``scan_in[4]`` setup
+     - -0.51 ``scan_in[4]`` setup
+     - 26.9 ``rst_n`` setup
 
 .. list-table:: Pessimism of the models (flat - model, ps) per port group of flow/pin_map.toml, over every mode and check: least / most, with port, check and mode
    :header-rows: 1
@@ -989,96 +989,96 @@ Pessimism is flat less model slack.
      - TT most
      - FF most
    * - dec0
-     - -0.1 ``dec_data[7]`` setup capture
-     - -0.2 ``dec_data[6]`` setup capture
-     - -0.2 ``dec_data[6]`` setup capture
-     - 42.0 ``dec_ready[0]`` setup shift
-     - 30.7 ``dec_ready[0]`` setup shift
-     - 24.5 ``dec_ready[0]`` setup shift
+     - -0.4 ``dec_data[14]`` setup capture
+     - -0.5 ``dec_data[14]`` setup capture
+     - -0.4 ``dec_data[13]`` setup capture
+     - 43.1 ``dec_ready[0]`` setup shift
+     - 31.5 ``dec_ready[0]`` setup mbist
+     - 25.4 ``dec_ready[0]`` setup mbist
    * - dec1
-     - -0.1 ``dec_data[23]`` setup capture
-     - -0.2 ``dec_data[21]`` setup capture
-     - -0.2 ``dec_data[23]`` setup capture
-     - 42.0 ``dec_ready[1]`` setup shift
-     - 30.7 ``dec_ready[1]`` setup shift
-     - 24.5 ``dec_ready[1]`` setup shift
+     - -0.3 ``dec_data[29]`` setup capture
+     - -0.4 ``dec_data[29]`` setup shift
+     - -0.3 ``dec_data[27]`` setup capture
+     - 43.1 ``dec_ready[1]`` setup shift
+     - 31.5 ``dec_ready[1]`` setup shift
+     - 25.4 ``dec_ready[1]`` setup shift
    * - dec2
-     - -0.1 ``dec_data[37]`` setup capture
-     - -0.2 ``dec_data[37]`` setup capture
-     - -0.2 ``dec_data[37]`` setup capture
-     - 42.0 ``dec_ready[2]`` setup shift
-     - 30.7 ``dec_ready[2]`` setup shift
-     - 24.5 ``dec_ready[2]`` setup shift
+     - -0.3 ``dec_data[43]`` setup capture
+     - -0.4 ``dec_data[43]`` setup capture
+     - -0.4 ``dec_data[45]`` setup capture
+     - 43.1 ``dec_ready[2]`` setup shift
+     - 31.5 ``dec_ready[2]`` setup shift
+     - 25.4 ``dec_ready[2]`` setup shift
    * - dec3
-     - 0.3 ``dec_data[58]`` setup capture
-     - 0.0 ``dec_data[60]`` setup capture
-     - 0.0 ``dec_data[50]`` setup capture
-     - 42.0 ``dec_ready[3]`` setup shift
-     - 30.7 ``dec_ready[3]`` setup shift
-     - 24.5 ``dec_ready[3]`` setup shift
+     - -0.4 ``dec_data[63]`` setup capture
+     - -0.5 ``dec_data[50]`` setup capture
+     - -0.5 ``dec_data[50]`` setup capture
+     - 43.1 ``dec_ready[3]`` setup shift
+     - 31.5 ``dec_ready[3]`` setup shift
+     - 25.4 ``dec_ready[3]`` setup shift
    * - ins
-     - -0.1 ``ins_data[20]`` setup capture
-     - -0.2 ``ins_data[18]`` setup capture
-     - -0.2 ``ins_data[25]`` setup capture
-     - 42.0 ``ins_ready`` setup shift
-     - 30.7 ``ins_ready`` setup shift
-     - 24.5 ``ins_ready`` setup shift
+     - -0.4 ``ins_data[7]`` setup capture
+     - -0.5 ``ins_data[17]`` setup capture
+     - -0.5 ``ins_data[42]`` setup capture
+     - 43.1 ``ins_ready`` setup shift
+     - 31.3 ``ins_ready`` setup shift
+     - 25.4 ``ins_ready`` setup shift
    * - vic_req
-     - 0.5 ``vic_req_valid`` setup capture
-     - 0.3 ``vic_req_valid`` setup capture
-     - 0.3 ``vic_req_valid`` setup shift
-     - 41.8 ``vic_req_ready`` hold shift
-     - 30.5 ``vic_req_ready`` setup shift
-     - 24.7 ``vic_req_ready`` setup shift
+     - -0.2 ``vic_req_valid`` setup capture
+     - -0.3 ``vic_req_valid`` setup capture
+     - -0.3 ``vic_req_valid`` setup shift
+     - 43.0 ``vic_req_ready`` setup shift
+     - 31.3 ``vic_req_ready`` setup mbist
+     - 25.5 ``vic_req_ready`` setup shift
    * - vic
-     - 0.9 ``vic_ready`` setup capture
-     - 0.8 ``vic_ready`` setup capture
-     - 0.7 ``vic_ready`` setup capture
-     - 42.0 ``vic_data[12]`` setup shift
-     - 30.8 ``vic_data[8]`` setup shift
-     - 24.6 ``vic_data[8]`` setup shift
+     - -0.1 ``vic_ready`` setup capture
+     - -0.3 ``vic_ready`` setup capture
+     - -0.2 ``vic_ready`` setup capture
+     - 43.1 ``vic_data[22]`` setup shift
+     - 31.6 ``vic_data[6]`` setup shift
+     - 25.6 ``vic_data[5]`` setup shift
    * - scan_in
-     - -0.1 ``scan_in[6]`` setup capture
-     - -0.3 ``scan_in[11]`` setup capture
-     - -0.3 ``scan_in[4]`` setup capture
-     - 1.5 ``scan_in[5]`` hold shift
-     - 1.2 ``scan_in[5]`` hold shift
-     - 0.9 ``scan_in[5]`` hold shift
+     - -0.5 ``scan_in[2]`` setup capture
+     - -0.6 ``scan_in[2]`` setup capture
+     - -0.5 ``scan_in[4]`` setup capture
+     - 2.4 ``scan_in[9]`` hold shift
+     - 1.8 ``scan_in[9]`` hold shift
+     - 1.5 ``scan_in[9]`` hold shift
    * - scan_out
-     - 41.4 ``scan_out[2]`` hold capture
-     - 29.9 ``scan_out[0]`` hold capture
-     - 23.8 ``scan_out[13]`` hold capture
-     - 42.1 ``scan_out[7]`` setup shift
-     - 30.9 ``scan_out[0]`` setup shift
-     - 24.7 ``scan_out[6]`` setup shift
+     - 41.7 ``scan_out[0]`` hold capture
+     - 29.9 ``scan_out[12]`` hold capture
+     - 24.1 ``scan_out[4]`` hold capture
+     - 43.3 ``scan_out[8]`` setup shift
+     - 31.7 ``scan_out[15]`` setup shift
+     - 25.6 ``scan_out[12]`` setup shift
    * - test
-     - 0.1 ``scan_en`` setup shift
-     - -0.2 ``scan_en`` setup shift
-     - -0.1 ``scan_en`` setup shift
+     - -0.5 ``scan_en`` setup shift
+     - -0.6 ``scan_en`` setup shift
+     - -0.4 ``scan_en`` setup shift
      - 1.3 ``scan_en`` hold shift
      - 0.8 ``scan_en`` hold shift
-     - 0.8 ``scan_en`` hold shift
+     - 1.2 ``scan_en`` hold shift
    * - reset
-     - 0.3 ``rst_n`` setup shift
-     - 0.3 ``rst_n`` setup shift
-     - 0.2 ``rst_n`` setup shift
-     - 42.0 ``rst_n`` setup mbist
-     - 30.6 ``rst_n`` setup mbist
-     - 24.5 ``rst_n`` setup mbist
+     - -0.4 ``rst_n`` setup shift
+     - -0.5 ``rst_n`` setup shift
+     - 1.0 ``rst_n`` hold shift
+     - 41.1 ``rst_n`` setup capture
+     - 30.9 ``rst_n`` setup capture
+     - 27.1 ``rst_n`` setup capture
    * - tap
      - 0.1 ``trst_n`` setup shift
      - -0.1 ``trst_n`` setup shift
      - -0.1 ``trst_n`` setup shift
-     - 26.1 ``tdo`` setup shift
-     - 19.8 ``tdo`` setup shift
-     - 16.4 ``tdo`` setup shift
+     - 27.4 ``tdo`` setup shift
+     - 21.2 ``trst_n`` setup mbist
+     - 19.0 ``trst_n`` setup mbist
    * - ring
-     - 0.0 ``ring_in_data[2]`` setup capture
-     - 0.0 ``ring_in_data[2]`` setup capture
-     - 0.0 ``ring_in_data[6]`` setup capture
-     - 37.2 ``ring_out_data[7]`` setup shift
-     - 26.9 ``ring_out_data[7]`` setup shift
-     - 20.8 ``ring_out_data[7]`` setup shift
+     - 0.0 ``ring_in_data[5]`` setup capture
+     - 0.0 ``ring_in_data[5]`` setup capture
+     - 0.1 ``ring_in_data[5]`` setup capture
+     - 36.6 ``ring_out_data[3]`` setup shift
+     - 26.5 ``ring_out_data[0]`` setup shift
+     - 20.5 ``ring_out_data[7]`` setup shift
 
 .. list-table:: Register clock of the budgets per corner (flat timing, the reference register of the flat SDC): mean insertion, early and late arrival (the virtual clocks' source latency), spread S = late - early (ps)
    :header-rows: 1
@@ -1088,19 +1088,19 @@ Pessimism is flat less model slack.
      - ``ring_clk`` mean / early / late / S
      - ``tck`` mean / early / late / S
    * - SS
-     - 279.5 / 258.8 / 300.3 / 41.5
-     - 291.6 / 272.8 / 309.4 / 36.6
-     - 163.6 / 151.5 / 175.7 / 24.2
+     - 274.6 / 253.5 / 295.6 / 42.1
+     - 286.9 / 268.5 / 304.5 / 36.0
+     - 171.5 / 158.5 / 184.3 / 25.8
    * - TT
-     - 208.6 / 193.5 / 223.7 / 30.2
-     - 215.7 / 202.4 / 229.1 / 26.7
-     - 126.6 / 117.3 / 135.8 / 18.5
+     - 208.2 / 193.0 / 223.5 / 30.5
+     - 212.1 / 199.0 / 225.3 / 26.3
+     - 133.5 / 123.5 / 143.3 / 19.8
    * - FF
-     - 168.2 / 156.2 / 180.2 / 24.0
-     - 170.7 / 160.4 / 181.0 / 20.6
-     - 105.2 / 97.7 / 112.7 / 15.0
+     - 170.6 / 158.4 / 182.9 / 24.5
+     - 167.8 / 157.7 / 178.0 / 20.3
+     - 111.3 / 103.7 / 118.9 / 15.2
 
-Example, func at SS, the check of least pessimism: ``scan_in[6]`` setup, model 527.64 ps against flat 527.51 ps (pessimism -0.13 ps; the comparison fails above model - flat = +1.0 ps).
+Example, func at SS, the check of least pessimism: ``scan_in[2]`` setup, model 530.17 ps against flat 529.70 ps (pessimism -0.47 ps; the comparison fails above model - flat = +1.0 ps).
 
 .. END model_compare
 
@@ -1123,8 +1123,9 @@ SDC (``flow/sdc/rut.sdc``) applies the TAP's 20 ns as follows.
        block takes the falling-to-rising half for its pin-to-register path
        and setup. The upstream device launches on that falling edge, so its
        clock-to-output and the wire come out of the block's half: the block
-       needs 0.25 ns of it at SS (boundary check, ``tck`` setup slack
-       19,748.4 ps on ``tms``), which leaves 19.7 ns for them
+       needs 0.35 ns of it at SS (flat timing of the issue 29 layout,
+       ``make port-slack-flat``: ``tck`` setup slack 19,653.2 ps on ``tms``),
+       which leaves 19.6 ns for them
    * - ``tdo``
      - ``set_output_delay -clock tck -clock_fall -max 20000``, ``-min 0``
      - launched on the falling edge (t = 20 ns) and, against the falling
@@ -1142,8 +1143,9 @@ Clock-to-TDO at the port counts from the falling ``tck`` edge at the ``tck``
 pin to ``tdo``: the block's clock insertion to ``u_tap.tdo_q``, its
 clock-to-output and the output buffer, 10 fF on ``tdo``, ``BUFx2_ASAP7_75t_L``
 on ``tck``, 5% derate, parasitics of ``rut.spef``, one corner a session
-(``make tdo-budget``, ``scripts/tdo_budget.tcl``; release 1.3 layout, of commit
-aff4a54; 1.2: 336.3 ps at SS; 1.1: 309.3 ps, the TDO pin since moved by the pin map).
+(``make tdo-budget``, ``scripts/tdo_budget.tcl``; issue 29 layout, of commit
+0aad5df; release 1.3 layout: 336.2 ps at SS; 1.1: 309.3 ps, the TDO pin since moved
+by the pin map).
 
 .. list-table::
    :header-rows: 1
@@ -1154,25 +1156,25 @@ aff4a54; 1.2: 336.3 ps at SS; 1.1: 309.3 ps, the TDO pin since moved by the pin 
      - of it, insertion to the TDO register (max)
      - left of the 20 ns half period
    * - SS
-     - 336.2 ps
-     - 286.7 ps
-     - 192.1 ps
-     - 19,663.8 ps
+     - 447.2 ps
+     - 390.3 ps
+     - 187.7 ps
+     - 19,552.8 ps
    * - TT
-     - 245.1 ps
-     - 211.6 ps
-     - 147.2 ps
-     - 19,754.9 ps
+     - 323.6 ps
+     - 282.0 ps
+     - 144.9 ps
+     - 19,676.4 ps
    * - FF
-     - 193.4 ps
-     - 168.5 ps
-     - 121.5 ps
-     - 19,806.6 ps
+     - 251.3 ps
+     - 219.7 ps
+     - 120.5 ps
+     - 19,748.7 ps
 
 What remains for the chip: 20 ns less the clock-to-TDO less the chip's own
 clock insertion from its TCK source to the block's ``tck`` pin, for the wire
 from ``tdo`` to the next device and that device's setup. At SS that is
-19.66 ns less the chip's insertion. The flat ``rut_MODE.sdc`` counts the TDO
+19.55 ns less the chip's insertion. The flat ``rut_MODE.sdc`` counts the TDO
 budget from the mean ``tck`` arrival at the block's registers
 (``-reference_pin``), so sign-off's required time lies that much (the mean ``tck``
 insertion at the registers, about 0.2 ns at SS) after the rising edge at the pin, less 35 ps uncertainty; the figures above
@@ -1978,8 +1980,8 @@ only (``link-macro-doc-case``).
      - ``make pin-map-doc`` (CI); the layout against the map: ``pin-map-check``
        in checks-final
    * - clock-to-TDO per corner, ``tms`` setup slack ("TAP budget")
-     - ``make tdo-budget`` on the routed netlist and SPEF of release 1.3
-       (layout of aff4a54)
+     - ``make tdo-budget`` on the routed netlist and SPEF of the issue 29
+       layout (0aad5df)
      - typed
      - not checked: the logs of ``make tdo-budget`` do not name the netlist
        and SPEF digests, so a check could not tie them to the layout; to be
@@ -1992,10 +1994,10 @@ only (``link-macro-doc-case``).
        ``model-doc-fail``
    * - input paths per bus: logic cells, buffers, block-side delay ("Port
        budgets", R6-6)
-     - ``make path-place`` on the routed netlist and SPEF of the layout of
-       aff4a54
-     - typed from its output
-     - not checked: to be retyped after each layout change
+     - ``make path-place`` on the routed netlist and SPEF of the issue 29
+       layout (0aad5df)
+     - pasted from ``build/pnr/reports/port_paths_9_final.rst``
+     - not checked: to be pasted again after each layout change
    * - escape trials against the kit's abstract ("Link memory: the kit's
        abstract as delivered")
      - runs/link-macro-escape.rst: trial routes on the layout of fa4a1f0 (pins
