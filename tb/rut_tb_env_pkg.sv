@@ -2656,6 +2656,48 @@ package rut_tb_env_pkg;
       open_now(3, 50000, e);
     endtask
 
+    // Open one cycle after a decrement of the same unit that waits in its port's skid buffer
+    // (doc/interface.rst, Insert port, Order). Ports p, p+1 and p+2 each transfer a decrement of
+    // another unit of bank 5 at t, so three merge slots ask bank 5 for its two places at t+2;
+    // port p then transfers a decrement of unit SKID_UNIT at t+1 and the insert port an open of
+    // it at t+2. The crossbar's decrement priority rotates every cycle, so over off = 0..3 one
+    // phase has slot p lose at t+2: the decrement of SKID_UNIT is still in port p's buffer when
+    // every merge slot is free or granted at t+3, and the open must still follow it (count =
+    // the open's count, not that less the amount).
+    localparam int unsigned SKID_UNIT = 8 * 200 + 5;
+
+    function automatic int unsigned skid_other(input int q);
+      return 8 * (201 + q) + 5;
+    endfunction
+
+    task skid_open(input int p, input int off, input int unsigned e);
+      int id_x [3];
+      int id_u;
+      int id_i;
+      longint t;
+      int unsigned amt;
+      int unsigned cnt;
+      logic [31:0] pc;
+      string what;
+      what = $sformatf("order: open 1 cycle after a decrement held in port %0d's buffer, phase %0d", p, off);
+      amt = rng.range(1, 31);
+      cnt = rng.range(1000, 200000);
+      t = cyc + 8;
+      t = t - (t % 4) + longint'(off);
+      for (int j = 0; j < 3; j++) begin
+        id_x[j] = push_dec((p + j) % 4, skid_other((p + j) % 4), rng.range(1, 31), t);
+      end
+      id_u = push_dec(p, SKID_UNIT, amt, t + 1);
+      id_i = push_ins(2'b01, SKID_UNIT, cnt, e, 1'b1, t + 2);
+      wait_idle();
+      expect_eq({what, " (decrement 1 cycle after the port's first)"}, xfer_edge[id_u] - xfer_edge[id_x[0]], 1);
+      expect_eq({what, " (open 1 cycle after the decrement)"}, xfer_edge[id_i] - xfer_edge[id_u], 1);
+      clk_wait(16);
+      peek_count(SKID_UNIT, pc);
+      expect_eq({what, " (PEEK_COUNT)"}, pc[18:0], cnt);
+      check_unit(SKID_UNIT, what);
+    endtask
+
     task test_order();
       int unsigned e;
       int unsigned units [$];
@@ -2801,6 +2843,21 @@ package rut_tb_env_pkg;
       end
       congested_open(0, 2, e);
       congested_open(0, 1, e);
+
+      // open behind an older decrement of the same unit held in its port's buffer by a lost
+      // bank place, every port and every phase of the crossbar's rotation
+      open_now(SKID_UNIT, 50000, e);
+      for (int q = 0; q < 4; q++) begin
+        open_now(skid_other(q), 100000, e);
+      end
+      for (int p = 0; p < 4; p++) begin
+        for (int off = 0; off < 4; off++) begin
+          skid_open(p, off, e);
+        end
+      end
+      for (int q = 0; q < 4; q++) begin
+        check_unit(skid_other(q), "order: decrements beside an open held in a port's buffer");
+      end
 
       // random opens and closes mixed with decrements on three banks
       close_listed();
