@@ -3937,6 +3937,67 @@ package rut_tb_env_pkg;
       clk_wait(INIT_CYCLES + 2 * INIT_SLACK + 100);
     endtask
 
+    // First request after rst_n (doc/interface.rst, Clocks and resets: 2 cycles to release the
+    // reset; Registers: no request served for the first 32 clk cycles, core state seen by the
+    // node through a two-flop synchroniser). The register file's core_up rises at the 34th clk
+    // edge after rst_n rises (2 release, 31 counts, 1 compare); the node's synchroniser takes it
+    // at the first ring_clk edge after that (R) and shows it from the next, so a read request
+    // whose byte 0 reaches the node at R + 1 ring_clk cycle is refused and one at R + 2 cycles
+    // is accepted. 16 releases at seeded clk phases, the two probes alternating. A count that
+    // ends 2 clk cycles early (the mutant survivor rtl/rut_regs.sv:214, up_count_q[1] inverted)
+    // moves R one ring_clk cycle earlier whenever a ring_clk edge falls in those 2.5 ns (2.5 of
+    // every 2.9 ns in this run), and the request at R + 1 is then accepted.
+    task first_request_after_rst();
+      longint rel;
+      realtime t_up;
+      realtime t_probe;
+      rx_frame_t back;
+      bit ok;
+      int judged;
+      judged = 0;
+      for (int k = 0; k < 16; k++) begin
+        int unsigned phase;
+        int unsigned late;
+        phase = rng.below(8);
+        late = k % 2;
+        while (ring_tx.size() != 0) begin
+          @(posedge vif.ring_clk);
+        end
+        clk_wait(int'(phase));
+        pulse_rst(4, rel);
+        repeat (34) @(posedge vif.clk);
+        t_up = $realtime;
+        @(posedge vif.ring_clk);
+        if (ring_tx.size() != 0) begin
+          fail("reset: first-request probe found the ring busy");
+          return;
+        end
+        // a ring_clk edge within 0.1 ns of the clk edge cannot tell the two counts apart
+        if ($realtime - t_up > 0.1ns && $realtime - t_up < (ring_period_ns - 0.1) * 1ns) begin
+          if (late != 0) begin
+            @(posedge vif.ring_clk);
+          end
+          // byte 0 goes out at the next falling ring_clk edge and is taken at the rising one
+          t_probe = $realtime + ring_period_ns * 1ns;
+          ring_rx.delete();
+          ring_send({cmd_byte(2'b10, NODE), A_ID, 32'(rng.next())}, 1);
+          ring_recv(back, ok);
+          if (ok) begin
+            string want;
+            want = (late != 0) ? "accepted" : "refused";
+            expect_true($sformatf("reset: read request %0d ring_clk cycles after core_up is %s", late + 1, want),
+                        back.len == 6 && back.raw[45] == late[0],
+                        $sformatf("byte 0 at %0.3f ns, %0.3f ns after the 34th clk edge from the release: flag %b (%0d bytes)",
+                                  t_probe / 1ns, (t_probe - t_up) / 1ns, back.raw[45], back.len));
+            judged++;
+          end
+          ring_rx.delete();
+        end
+        wait_init($sformatf("reset: first-request probe %0d", k), rel);
+      end
+      expect_true("reset: first-request probes judged", judged >= 12, $sformatf("%0d of 16", judged));
+    endtask
+
     task test_reset();
       int unsigned units [$];
       int unsigned e;
@@ -4183,6 +4244,7 @@ package rut_tb_env_pkg;
       no_bist_start(1500, "reset: no BIST restart after the abort");
       mbist_ctrl(1'b0);
       walk_lists(0, 0, "reset: after aborted BIST");
+      first_request_after_rst();
       review_bist_start();
       epoch_after_reset();
     endtask
