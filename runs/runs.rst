@@ -279,6 +279,55 @@ the run gives the figure.
        run: 9 groups pass, figures written. Setup fell 34.6 ps from 1.3 on the link memory's read
        path (test-mode mux and four hold buffers for the capture-mode hold of the link test
        register's path); 96 min for make signoff, 35 min for the --record run
+   * - `first layout of the issue 29 RTL <utilisation-issue-29.rst>`_ (dc1aba5: TAP update
+       edge, BIST results over rst_n, victim retry, peek barrier with marks)
+     - make gds views
+     - 66,387
+     - not placed
+     - 238.6 x 132.6 (frozen)
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not run
+     - not run
+     - 15,425.4 synthesized with the macros
+     - failed in the floorplan stage: utilisation 55.30% outside 53 to 55% on the frozen outline
+   * - trial of the same RTL, floorplan bound 56% in a scratch worktree (not committed)
+     - make gds
+     - 66,387
+     - not recorded
+     - 238.6 x 132.6 (frozen)
+     - +153.1 (flow, SS)
+     - 0
+     - +11.9 (flow, FF)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - timing of the mended RTL judged before the area decision: the flow's finish stage met
+       setup and hold in every scene; the layout took 6 min to GDS
+   * - main-tree whole sign-off of f6c1be1, layout of 0aad5df (issue 29 RTL with the counter
+       barrier; synthesis best of 8 draws)
+     - make signoff SIGNOFF_ARGS=--record
+     - 65,411
+     - 76,471 with 658 spares
+     - 238.6 x 132.6 (frozen)
+     - +140.0 (sign-off, SS)
+     - 0
+     - +10.9 (sign-off, FF)
+     - not recorded
+     - 0
+     - 66.64
+     - 1.49 (VSS)
+     - 11,840
+     - SIGNOFF PASS (30 checks, lock among them; rebuilt 24 of 24, faults 18 of 18, mutants 27 of
+       30, control 19 of 20; record written); chain flush, polarity, checks-final 12 of 12
+       (floorplan utilisation 54.99%), link-macro miss listed (218 shapes, margin +156 nm),
+       MODELCOMPARE. Setup fell 6.9 ps from release 1.4 on the same link-memory path; hold at FF a
+       direct scan connection at 10.9 ps
 
 Content stamps (R3-12)
 ----------------------

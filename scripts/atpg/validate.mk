@@ -130,13 +130,17 @@ ATPG_REDUNDANCY_SEED ?= 1
 ATPG_REDUNDANCY_PER_UNIT ?= 10
 ATPG_REDUNDANCY_PER_UNIT_OTHER ?= 4
 ATPG_REDUNDANCY_JOBS ?= 4
+# SAT time-out per proof (s): on the issue 29 netlist the largest cut-out (17,572 cells, an intake
+# pin in the peek barrier's cone) ran out of 120 s and proved redundant in 4 min 16 s alone; a
+# time-out still fails the check
+ATPG_REDUNDANCY_TIMEOUT ?= 600
 # least sample size (review R7-2: 200); the small netlist of CI has fewer UD redundant faults
 ATPG_REDUNDANCY_MIN ?= 200
 ATPG_REDUNDANCY_DIR = $(ATPG_DIR)/redundancy
 ATPG_REDUNDANCY = $(PYTHON) scripts/atpg/redundancy_proof.py --netlist $(ATPG_NETLIST) --models $(DFT_CELLS) $(DFT_ICG) \
   --liberty $(LIBS_SS_LVT) --macro-liberty $(MACRO_LIBS) --model $(ATPG_MODEL) --faults $(ATPG_FAULTS) --yosys $(YOSYS) \
   --seed $(ATPG_REDUNDANCY_SEED) --per-unit $(ATPG_REDUNDANCY_PER_UNIT) --per-unit-other $(ATPG_REDUNDANCY_PER_UNIT_OTHER) \
-  --jobs $(ATPG_REDUNDANCY_JOBS) --min-total $(ATPG_REDUNDANCY_MIN)
+  --jobs $(ATPG_REDUNDANCY_JOBS) --min-total $(ATPG_REDUNDANCY_MIN) --timeout $(ATPG_REDUNDANCY_TIMEOUT)
 ATPG_REDUNDANCY_INPUTS = $(ATPG_NETLIST) $(ATPG_MODEL) $(ATPG_FAULTS) $(DFT_CELLS) $(DFT_ICG) scripts/atpg/redundancy_proof.py
 
 atpg-redundancy-proof: $(ATPG_REDUNDANCY_INPUTS)
