@@ -8,25 +8,25 @@ an insert port and a victim port run at 800 MHz; a register ring (100 MHz) and
 an IEEE 1149.1 TAP (25 MHz) sit on their own clocks. It is built in ASAP7 around
 nine SRAM macros (eight 128x64 count banks, one 2048x39 link memory) with scan,
 memory BIST and the TAP. Scan covers every flop of the `clk` and `ring_clk`
-trees but the 4 reset-synchroniser flops: 13,686 scan flops in 16 chains. Off
+trees but the 4 reset-synchroniser flops: 13,710 scan flops in 16 chains. Off
 the chains are the 293 TAP flops on `tck` (the 272-bit status register among
 them; tested through the TAP pattern set), the 4 synchroniser flops and the 47
 tied spare flops. Since release 1.4 each macro has a test wrapper selected by
 `test_mode` (architecture change after the 1.3 coverage report): in test mode
 the count banks' read data are their write inputs XOR a fold of the other
 write-side inputs, the link memory's come from a 39-bit test register, and
-test registers observe the read side; 263 cells (0.35% of the logic cells)
+test registers observe the read side; 246 cells (0.32% of the logic cells)
 stay out of scan's reach, against 2,210 (3.01%) in release 1.3. The project's
-own ATPG gives 99.10% stuck-at test coverage on the routed scan netlist with
-1,760 patterns (97.87% before the TAP set's credit), validated in gate-level
+own ATPG gives 99.11% stuck-at test coverage on the routed scan netlist with
+1,796 patterns (97.87% before the TAP set's credit), validated in gate-level
 simulation ([doc/test.rst](doc/test.rst), "Patterns and coverage"), and
-84.76% transition (launch-off-capture) test coverage over the goal units with
-9,466 patterns, against a goal of 85% missed after three attempts
+84.80% transition (launch-off-capture) test coverage over the goal units with
+9,045 patterns, against a goal of 85% missed after three attempts
 ([runs/tdf-attempts.rst](runs/tdf-attempts.rst)).
 
 ![layout](runs/layout.png)
 
-Routed layout of commit de4c843 (the release 1.4 layout; M8/M9 supply mesh
+Routed layout of commit 0aad5df (the issue 29 layout; M8/M9 supply mesh
 hidden); the keep-out is
 the die's north-east corner, the link macro lies along the south edge, the pins
 sit in their fixed groups of flow/pin_map.toml. Placement with the 47
@@ -37,6 +37,46 @@ order rules), [doc/plan.rst](doc/plan.rst) (how it is built: pipeline, sizes,
 floorplan, spare cells, clocking), [doc/design_review.rst](doc/design_review.rst),
 [doc/integration.rst](doc/integration.rst). Run records: [runs/](runs/).
 
+## After release 1.4: issues 29 and 30
+
+This tree is release 1.4 with four RTL defects mended (issue 29), the ECO stage's hold margin
+restored, and the specification corrected where the design serves as well (issue 30). The RTL
+changed after freeze for these reasons alone; each mend has a sign-off bench check that failed on
+the release 1.4 RTL and passes now:
+
+| defect (issue 29) | mend | bench check | on the release 1.4 RTL |
+|---|---|---|---|
+| MBIST_CTRL and the IR loaded at the rising TCK edge that leaves Update-DR/IR (IEEE 1149.1: the falling edge in the Update state) | `ir_q` and `bist_req_q` load on the falling `tck` edge in Update-IR/Update-DR and Test-Logic-Reset (rtl/rut_tap.sv) | `+test=mbist`: readies low within the synchroniser's 3 `clk` cycles of the falling edge in Update-DR, before the rising edge that leaves it, at TCK 40 and 50.7 ns | readies low 44.1 ns after the edge into Update-DR (35 `clk` cycles), 4.1 ns after the edge leaving it |
+| a unit peek read the count ahead of decrements waiting in the intake, crossbar or bank queue | barrier: the intake marks the ops of the peek's bank it holds at the write, one position counter in the crossbar counts the bank's ops up to the last older one; the peek issues once they have (rtl/rut_intake.sv, rut_xbar.sv, rut_bank.sv) | `+test=order+ecc` (tb/rut_tb_peek_order.svh): C = 512 flood, peek about 90 cycles after the unit's last decrement, exact count; C = 262,144 flood, count in range and done within 160 cycles; rut_decpath_tb: directed case of an older op queued behind younger ones | peek read 472, expected 462 (and two more rounds) |
+| the victim port livelocked while its winner was opened or closed again and again | after a stale unlink the selector holds `ins_ready` low until its answer, waits for the opens and closes in flight to take effect, then selects once more; that unlink cannot be stale (rtl/rut_victim.sv, rut_intake.sv, rut_regs.sv) | `+test=victim` (tb/rut_tb_victim_reopen.svh): W opened every 1 to 96 cycles, same count, new count, or closed and opened in turn: answer within 795 cycles while the inserts go on | 11 of 30 requests unanswered within 795 cycles (N = 1 to 32) |
+| a lone `rst_n` cleared the BIST results while the TAP's done synchroniser still showed done: done 1, pass 1, cycles 0, all fields 0 | `rst_n` keeps the results (cycles, each collar's fail flag, first failing address, signature); a BIST start clears them (rtl/rut_mbist.sv) | `+test=mbist`: `rst_n` 9 to 50 ns before the Capture-DR edge of a status scan, a passing and a failing run: done 1 with the run's 272-bit word, or done 0 with every bit 0 | done 1, pass 1, cycles 0, signatures 0, also for the failing run |
+| the ECO stage repaired hold to 0 ps | `repair_routed` repairs hold to 10 ps by default, and flow/eco.tcl names it (flow/backend.tcl) | - | - |
+
+The mends cost 24 registers and pushed one synthesis draw to 55.25 to 55.40% floorplan
+utilisation of the frozen outline, over its 55% bound; the peek barrier was rebuilt as one counter
+(22 registers in place of 119) and synthesis keeps the best of 8 draws, which gives 54.99%
+(runs/utilisation-issue-29.rst). The TAP's falling-edge IR made one fault of its asynchronous clear
+observable by the TAP set that the ATPG model called redundant; the model now observes every input
+of a non-scan flop in its relaxed run. `equiv-release` compares release 1.4's RTL with release 1.3,
+since this RTL differs from 1.4 on purpose. The redundancy proofs of the stuck-at set take 600 s
+a proof in place of 120 s: the largest cut-out of this netlist (17,572 cells, in the intake)
+needed 4 min 16 s. The layout is new from synthesis, with the frozen outline, pin map and flow;
+no ECO or metal change was needed, so no ECO script or patch exists.
+
+Sign-off's mutant draw of this RTL left three of 30 and one of 20 control mutants alive; each was
+read against the bench. Two got a bench check that fails on the mutant (`rut_intake.sv:304`,
+`older_in_skid` stuck at 0: an open overtaking a decrement held in a skid buffer, `+test=order+ecc`;
+`rut_regs.sv:214`, the 32-cycle register-file hold counting 2 cycles short, `+test=reset`); two
+are equivalent at the ports (`rut_xbar.sv:191`: bit 6 of the op is the epoch, which a decrement
+never uses; `rut_mbist_seq.sv:150`: one extra read of link word 0 at the start, which no compare,
+signature or list read sees). The figures of the whole sign-off are of the draw before those
+checks; MUTANT_RERUN
+
+The figures of "Targets and results" and of the coverage table below are of this layout, main-tree
+runs named in runs/runs.rst; the generated block at the end of "Release 1.4" is release 1.4's run
+(commit 2c5f5d1, layout of de4c843) and does not describe this tree. No release run has been made
+of this tree.
+
 ## Release 1.4
 
 Release 1.4 adds the macro test wrapper and the transition, TAP and memory
@@ -46,9 +86,10 @@ changed after freeze, for two reasons from reports: release 1.3's coverage
 report (AU by cause: 24,954 faults in the macros' shadow) and
 runs/setup-and-clock-entry.rst (the broadcast `cap_q`); commit de4c843. The
 layout is new from synthesis on, with the frozen outline, pin map and flow.
-State: the figures of this section's prose and coverage table are main-tree
+State: the figures of this section's prose are release 1.4's main-tree
 runs, each named (runs/runs.rst), at commit 3829c38 or before (pattern sets
-and model comparison: commits 2575d29 to 3829c38 on the same layout). A whole
+and model comparison: commits 2575d29 to 3829c38 on the same layout); its
+coverage table below is of the issue 29 layout. A whole
 `make signoff` of commit 026630b on this layout passed every check but
 `record`, whose reference figures (runs/signoff.csv) were still release 1.3's;
 a `signoff run --only ... record --record` of the figure groups renewed them
@@ -101,18 +142,19 @@ What changed since 1.3 and why:
   release figures generated from the sealed record; no tool name in scripts
   outside tools/; views name their flow stage.
 
-Coverage on the routed netlist of this layout (`make atpg`, `make atpg-tap`,
-main tree; doc/test.rst):
+Coverage on the routed netlist of the issue 29 layout (`make atpg`, `make atpg-tap`,
+`make atpg-tdf` and their validation targets, main tree; doc/test.rst; release 1.4's own figures
+are in its generated block below):
 
 | set | figure | goal | state |
 |---|---|---|---|
-| stuck-at | test coverage 99.10% (97.87% before the TAP credit), every unit but tap, reset, clock and spares at 98.6% or more; 1,760 patterns | >= 95% overall and per unit | met |
-| stuck-at validation | 1,760 of 1,760 patterns serially, 24,201,760 bits, 0 mismatches; planted flip and DT fault fail; cross-check: see doc/atpg_validation.rst | bench passes, fails on planted | met (main tree) |
-| TAP | 1,898 TCK cycles; 7,627 faults credited; tap unit 84.32%; replayed at gate level | every credited fault detected in simulation | see doc/atpg_validation.rst |
+| stuck-at | test coverage 99.11% (97.87% before the TAP credit), every unit but tap, reset, clock and spares at 98.79% or more; 1,796 patterns | >= 95% overall and per unit | met |
+| stuck-at validation | 1,796 of 1,796 patterns serially, 24,739,900 bits, 0 mismatches; planted flip and DT fault fail; cross-check: see doc/atpg_validation.rst | bench passes, fails on planted | met (main tree) |
+| TAP | 1,898 TCK cycles; 7,750 faults credited; tap unit 84.10%; replayed at gate level | every credited fault detected in simulation | see doc/atpg_validation.rst |
 | memory BIST | 1,445 TCK cycles, 24,579-cycle run, from the stuck-at set's last unload | passes; fails on a planted memory fault | see doc/test.rst, "Memory BIST pattern set" |
-| transition (LOC) | 84.76% test coverage over the goal units (83.58% all units, fault coverage 80.36%), 9,466 patterns, 81.32 ms; per unit only `selector` (89.71%) meets 85%, the banks 82.7 to 83.6%, `ring` 61.05%; release 1.3's netlist gave 80.56% | >= 85% overall and per unit, tap, reset, clock, spares apart | missed after three attempts (runs/tdf-attempts.rst; best 84.83%, outputs strobed at speed, engine only): the SE and SI pins (52,226 faults, 8.6% of the goal units' denominator) cannot be tested by launch off capture |
-| transition validation | 9,466 of 9,466 patterns serially through the 16 chains, 129,551,676 bits, 0 mismatches; planted flip and injected DT transition fault fail where planted; cross-check seed 1: 200 of 200 DT detected, 0 of 164 ND/AU, 0 of 100 UD, parallel load equal to serial on 16 patterns | bench passes, fails on planted | met (main tree) |
-| test program | TAP, stuck-at, memory BIST, transition in that order: 96.58 ms of tester time (doc/test.rst, "Test program") | order, counts and time stated | stated |
+| transition (LOC) | 84.80% test coverage over the goal units (83.58% all units, fault coverage 80.29%), 9,045 patterns, 77.80 ms; per unit `selector` (89.80%) and `xbar` (85.10%) meet 85%, the banks 81.9 to 83.8%, `ring` 60.85%; release 1.4's netlist gave 84.76% | >= 85% overall and per unit, tap, reset, clock, spares apart | missed after three attempts on the release 1.4 netlist (runs/tdf-attempts.rst; best 84.83%, outputs strobed at speed, engine only): the SE and SI pins (52,226 faults there, 8.6% of the goal units' denominator) cannot be tested by launch off capture |
+| transition validation | 9,045 of 9,045 patterns serially through the 16 chains, 124,006,950 bits, 0 mismatches; planted flip and injected DT transition fault fail where planted; cross-check seed 1: 200 of 200 DT detected, 0 of 164 ND/AU, 0 of 100 UD, parallel load equal to serial on 16 patterns | bench passes, fails on planted | met (main tree) |
+| test program | TAP, stuck-at, memory BIST, transition in that order: 93.38 ms of tester time (doc/test.rst, "Test program") | order, counts and time stated | stated |
 
 The release run from a clean clone (empty HOME, no build/): `scripts/release_run.sh`
 runs its six steps (signoff, release, handoff, atpg, bench, tdf; "Tests" below)
@@ -242,58 +284,58 @@ generation (R6-3), and release 1.1's [runs/release-1.1.rst](runs/release-1.1.rst
 
 ## Targets and results
 
-Figures are from the main-tree `make signoff` of commit 026630b (layout of
-de4c843; LANES = 2), a whole run in func, shift, capture and mbist at SS, TT
-and FF: 30 checks passed, `record` failed on reference figures that were
-release 1.3's (renewed afterwards by `--only ... record --record`; frozen,
-antenna, levels not applicable), followed in the same `make signoff` by the
-chain flush of all 16 chains with its polarity cross-check, `make
-checks-final` (12 own checks), the link macro as the listed miss and the
-one-sided model comparison; the ATPG figures are of main-tree `make atpg` and
-its validation targets on the same layout. The release run's state and
-figures are the generated block of "Release 1.4".
+Figures are from the main-tree `make signoff SIGNOFF_ARGS=--record` of commit f6c1be1 (layout of
+0aad5df, the issue 29 RTL and flow; LANES = 2), a whole run in func, shift, capture and mbist at
+SS, TT and FF: SIGNOFF PASS, 30 checks passed (lock among them; frozen, antenna and levels not
+applicable, `record` not applicable since the run wrote runs/signoff.csv), followed in the same
+`make signoff` by the chain flush of all 16 chains with its polarity cross-check, `make
+checks-final` (12 own checks), the link macro as the listed miss and the one-sided model
+comparison; the ATPG figures are of main-tree `make atpg`, `make atpg-tdf` and their validation
+targets on the same layout. Release 1.4's run is the generated block of "Release 1.4".
 Excerpt: [runs/signoff-excerpt.rst](runs/signoff-excerpt.rst); recorded
 figures: [runs/signoff.csv](runs/signoff.csv); run list: [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup (all modes, SS/TT/FF) | 1.25 ns, slack >= 0 | +146.9 ps worst (SS, func/mbist, link macro `rd_out[14]` through the test-mode read mux, ECC and the write-data logic to `wd_in[38]`, which carries four hold buffers, 124 ps, for the capture-mode hold of the link test register's path to the macro), +362.1 TT, +479.1 FF; capture +169.4 ps (`cap_bank_q[0]` to bank 0's `band_q`, its carry chain); 1.3: +181.5 ps, the loss is that path's wrapper mux and hold buffers; shift +929.9 ps | met |
-| hold at SS, TT and FF | slack >= 0 after 10 ps uncertainty; +10 ps at FF since release 1.1 | +11.4 ps worst (FF, shift/capture, a direct scan connection between two test-register flops of bank 3; 1.3: +10.3), +18.6 TT, +32.0 SS | met |
-| ring_clk, tck | 10 ns, 40 ns | slack >= 0 in every mode; clock-to-TDO 336.2 ps at SS (doc/integration.rst, "TAP budget") | met |
+| core clock, setup (all modes, SS/TT/FF) | 1.25 ns, slack >= 0 | +140.0 ps worst (SS, func/mbist, link macro `rd_out[11]` through the test-mode read mux, ECC and the write-data logic to `wd_in[33]`, the path of release 1.4), +356.4 TT, +441.3 FF; capture +157.5 ps (`u_mbist.rf_en_q` to bank 4's `s2_entry_q`); shift +1,009.9 ps; release 1.4: +146.9 ps | met |
+| hold at SS, TT and FF | slack >= 0 after 10 ps uncertainty; +10 ps at FF since release 1.1 | +10.9 ps worst (FF, every mode, a direct scan connection between two `s3_entry_q` flops of bank 5; 1.4: +11.4), +18.2 TT, +29.6 SS | met |
+| ring_clk, tck | 10 ns, 40 ns | slack >= 0 in every mode; clock-to-TDO 447.2 ps at SS (doc/integration.rst, "TAP budget"; release 1.3 layout: 336.2 ps) | met |
 | decrements, distinct banks, victim idle | >= 4,000 / kcycle | 4,000 | met |
 | decrements, uniform random, victims back to back | >= 3,000 / kcycle | 3,942, each selection scoring 16 candidates (R3-3) | met |
 | BIST, all nine macros | < 40,000 cycles, pass/fail and first failing address per macro | 24,579 cycles; signatures against the specified algorithm | met |
 | BIST on the final netlist | pass and injected fault | gatesim of every run on the synthesized and routed netlists passes (24 of 24); the BIST pattern set replays on the routed netlist from the stuck-at set's last unload (`make atpg-bist-validate`) | met |
-| size | about 50,000 placed instances | 75,823 placed, 658 of them spares (65,471 synthesized; 1.3: 74,111) | estimate; LANES = 2 is nearest |
-| SLVT share | <= 28% of cells | 2.2% (1,693 of 75,823, checks-final; 1.3: 2.8%) | met |
-| outline | frozen at RTL freeze, 54% at 1.8:1; die 31,600 to 31,660 um2 | 238.572 x 132.570 um (31,627.5 um2), unchanged; 54.95% over the core less the keep-out at the floorplan (bounds 53 to 55%; 1.3: 54.09%), 58.19% at sign-off (own), 56.9% (sign-off's figure over the core) | met |
-| keep-out, pin edges, layers | 30 x 24 um at the die's north-east corner, no cells, no M1-M4 shapes | checks-final on the routed DEF: 3,228,496 M1-M4/V1-V4 shapes read, 0 in the keep-out; abstract's hole to both die edges, every signal pin's access channel free; 219 ports on their edges and layers and on their places of flow/pin_map.toml (DEF and abstract); signals M1 to M7, M8/M9 supply only | met |
-| spare cells | about 1% of the cells on a grid, inputs tied, within about 25 um | 47 clusters, 658 cells (0.89% of the logic cells), 1,269 of 1,269 inputs tied, largest distance 19.7 um (checks-final) | met |
-| static IR drop at burst power | <= 2.4% per rail (3% at 1.25x) | 1.28% VDD, 1.48% VSS (10.4 mV) | met |
-| power at the burst (TT) | reported | 67.0 mW as sign-off counts it (macros 49.9 mW: Liberty plus the specification's figure; 1.3: 65.7 mW) | - |
-| scan | 16 chains within 2%, lockup latches | 855 to 856 flops (0.12%), 4 lockup latches, 13,686 scan flops; flush, polarity cross-check and netlist trace pass on the routed netlist; 47 tied spare flops off the chains | met |
-| stuck-at test coverage | >= 95% overall and in every unit but tap, reset, clock, spares | 99.10% (97.87% before the TAP set's credit; fault coverage 93.53%), every other unit at 98.6% or more; 1,760 patterns; doc/test.rst, "Patterns and coverage" | met (main tree) |
-| pattern validation | bench on the routed netlist passes, fails on planted errors; fault-simulator cross-check | 1,760 of 1,760 patterns serially, 24,201,760 bits, 0 mismatches; flipped bit and injected DT fault fail where planted; seed 1: 216 of 216 DT detected, 0 of 104 ND/AU, 0 of 100 UD, 100 of 100 sampled AU testable in relaxed mode, parallel load equal to serial on 16 patterns (45,103,280 bits); 233 of 233 sampled redundant faults proven independently | met (main tree) |
-| transition coverage | >= 85% over the goal units and per unit (architecture, production test) | 84.76% over the goal units, 9,466 patterns; only `selector` meets it per unit; validated on the routed netlist (see the release 1.4 coverage table) | missed after three attempts (pending; runs/tdf-attempts.rst) |
-| DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass; 0 DRC, 0 router violations, with the link macro judged against the derived abstract `build/kit/fakeram7_2048x39.lef` (M4 straps and obstruction 0.300 um off the pin edge); against the kit's own abstract 235 faulty M4 shapes, 8 of them shorts; the layout's M4 needs 0.288 um of the derived 0.300 um (R5-1, `make link-macro-miss`, a listed miss in the excerpt) | met against the derived view; R5-1 open |
-| coverage | 90% lines and branches | 99.6% lines, 97.6% branches | met |
+| size | about 50,000 placed instances | 76,471 placed, 658 of them spares (65,411 synthesized, best of 8 draws; 1.4: 75,823) | estimate; LANES = 2 is nearest |
+| SLVT share | <= 28% of cells | 2.9% (2,196 of 76,471, checks-final; 1.4: 2.2%) | met |
+| outline | frozen at RTL freeze, 54% at 1.8:1; die 31,600 to 31,660 um2 | 238.572 x 132.570 um (31,627.5 um2), unchanged; 54.99% over the core less the keep-out at the floorplan (bounds 53 to 55%, 0.01 points to spare; 1.4: 54.95%; runs/utilisation-issue-29.rst), 58.27% at sign-off (own), 57.0% (sign-off's figure over the core) | met |
+| keep-out, pin edges, layers | 30 x 24 um at the die's north-east corner, no cells, no M1-M4 shapes | checks-final on the routed DEF: 3,317,798 M1-M4/V1-V4 shapes read, 0 in the keep-out; abstract's hole to both die edges, every signal pin's access channel free; 219 ports on their edges and layers and on their places of flow/pin_map.toml (DEF and abstract); signals M1 to M7, M8/M9 supply only | met |
+| spare cells | about 1% of the cells on a grid, inputs tied, within about 25 um | 47 clusters, 658 cells (0.86% of the logic cells), 1,269 of 1,269 inputs tied, largest distance 19.7 um (checks-final) | met |
+| static IR drop at burst power | <= 2.4% per rail (3% at 1.25x) | 1.28% VDD, 1.49% VSS (10.4 mV) | met |
+| power at the burst (TT) | reported | 66.6 mW as sign-off counts it (macros 49.9 mW: Liberty plus the specification's figure; 1.4: 67.0 mW) | - |
+| scan | 16 chains within 2%, lockup latches | 856 to 857 flops (0.12%), 4 lockup latches, 13,710 scan flops; flush, polarity cross-check and netlist trace pass on the routed netlist; 47 tied spare flops off the chains | met |
+| stuck-at test coverage | >= 95% overall and in every unit but tap, reset, clock, spares | 99.11% (97.87% before the TAP set's credit; fault coverage 93.42%), every other unit at 98.79% or more; 1,796 patterns; doc/test.rst, "Patterns and coverage" | met (main tree) |
+| pattern validation | bench on the routed netlist passes, fails on planted errors; fault-simulator cross-check | 1,796 of 1,796 patterns serially, 24,739,900 bits, 0 mismatches; flipped bit and injected DT fault fail where planted; seed 1: 216 of 216 DT detected, 0 of 108 ND/AU, 0 of 100 UD, 100 of 100 sampled AU testable in relaxed mode, parallel load equal to serial on 16 patterns (46,063,600 bits); 235 of 235 sampled redundant faults proven independently (600 s a proof) | met (main tree) |
+| transition coverage | >= 85% over the goal units and per unit (architecture, production test) | 84.80% over the goal units, 9,045 patterns; only `selector` and `xbar` meet it per unit; validated on the routed netlist (see the coverage table above) | missed after three attempts on the release 1.4 netlist (pending; runs/tdf-attempts.rst) |
+| DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass; 0 DRC, 0 router violations, with the link macro judged against the derived abstract `build/kit/fakeram7_2048x39.lef` (M4 straps and obstruction 0.300 um off the pin edge); against the kit's own abstract 218 faulty M4 shapes, 2 of them shorts; the layout's M4 needs 0.144 um of the derived 0.300 um (R5-1, `make link-macro-miss`, a listed miss in the excerpt) | met against the derived view; R5-1 open |
+| coverage | 90% lines and branches | 99.7% lines, 97.9% branches | met |
 | mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), control 95% (19 of 20) | met |
-| hand-off views | committed equal to the built ones | rebuilt 24 of 24 (LEF, Liberty models x12, flat and boundary SDCs x8, chains, feed points, spare list); every model's port slack at most 1 ps above flat timing of the routed netlist, 12 of 12 (worst +0.27 ps at FF, `scan_in[4]` setup, R6-1; main-tree `make port-slack-flat model-compare` on this layout), with propagated clocks (R6-2) | met |
+| hand-off views | committed equal to the built ones | rebuilt 24 of 24 (LEF, Liberty models x12, flat and boundary SDCs x8, chains, feed points, spare list); every model's port slack at most 1 ps above flat timing of the routed netlist, 12 of 12 (worst +0.60 ps at TT, `scan_en` setup in shift mode, R6-1; `make port-slack-flat model-compare` in the main-tree `make signoff` on this layout), with propagated clocks (R6-2) | met |
 | hand-off GDS | rebuilt from the routed DEF equal to the signed-off GDS | `make handoff` on this layout: gds-compare PASS | met (main tree) |
 | planted faults | each caught | faults 18 of 18 in `make signoff` (one more, the broken chain, at a release) | met |
 
 Power (review R3-13): sign-off counts each macro at its Liberty power plus the
-specification's `macro_mw` (49.9 mW of 67.0 mW on this layout; the table
+specification's `macro_mw` (49.9 mW of 66.6 mW on this layout; the table
 above). The grid was sized on the layout of 9ecbd7e (doc/plan.rst, "Power at
 the burst"): 65.8 mW as sign-off counts it, 93.9 mA a rail at 0.7 V, 1.49%
 drop against 2.4%; 28.0 mW (40.0 mA a rail) at the specification's macro
-figures alone. On this layout the drop is 1.48%.
+figures alone. On this layout the drop is 1.49% (VSS).
 
 RTL freeze: the RTL is frozen at commit efb9456; later RTL changes each name
 their reason (review findings R3-1, R3-7, R3-9 in 7171938; comment-only changes
 in 963f60e and e425b53; release 1.4's macro test wrapper and `cap_q` copy in
 de4c843, from release 1.3's coverage report and
-runs/setup-and-clock-entry.rst). The outline is frozen as fixed figures in
+runs/setup-and-clock-entry.rst; issue 29's four defects in ad8ecfc, 3d3fd06,
+881b9ad, 92e01ef, af7c992, b669fe5 and 4ad2840, with comment-only changes in
+f357409, all named in "After release 1.4"). The outline is frozen as fixed figures in
 flow/common.tcl. A fresh clone over a restored build/ redoes no stage, since
 stages are keyed on content stamps (runs/runs.rst, "Content stamps").
 
@@ -360,7 +402,7 @@ tool name in a script outside tools/ (`tool-names-check`,
 (`view-header-test`), and those of release 1.4: the wrapper bench with its probe and five
 planted RTL defects (`wrapper-bench`, `wrapper-bench-fail`), equivalence with
 `test_mode` = 0 against release 1.3 and its planted twin (`equiv-release`,
-`equiv-release-fail`), the loop check (`loop-check`, `loop-check-test`), the
+`equiv-release-fail`; the reference is release 1.4's RTL), the loop check (`loop-check`, `loop-check-test`), the
 wrapper cost section (`wrapper-cost`, `wrapper-cost-fail`), the TAP set on the
 small netlist (`atpg-tap-small`), the BIST set's generator
 (`atpg-bist`, `atpg-bist-gen-fail`), the transition set on the small netlist
@@ -413,8 +455,8 @@ outside ATPG or SAT package.
 
 ## Open items
 
-Nothing is on the sign-off's pending list. Open against release 1.4's goals,
-and weaknesses and limits:
+Nothing is on the sign-off's pending list. Open against the goals of this tree
+(issue 29 layout) and release 1.4, and weaknesses and limits:
 
 <!-- begin generated release-open: scripts/readme_figures.py -->
 - Release run of 1.4: nothing open; it passed from a clean clone of commit 2c5f5d1 (record [runs/release-1.4.rst](runs/release-1.4.rst); figures in "Release 1.4").
@@ -434,9 +476,10 @@ and weaknesses and limits:
   folder (lock not applicable, 29 checks); they were linked in before the
   `--release` step, whose run compared them (lock PASS, 31 checks).
 - Transition goal (85% over the goal units and in each of them): missed after
-  three attempts (runs/tdf-attempts.rst). Best 84.83% (attempt 3, outputs
-  strobed at speed, engine only, not adopted for 0.07 points); the delivered
-  set gives 84.76%, and only `selector` meets the goal per unit. Every AU fault
+  three attempts on the release 1.4 netlist (runs/tdf-attempts.rst). Best
+  84.83% there (attempt 3, outputs strobed at speed, engine only, not adopted
+  for 0.07 points); the set of the issue 29 layout gives 84.80%, and only
+  `selector` and `xbar` meet the goal per unit. Every AU fault
   is proven untestable under launch off capture; the SE and SI pins of the scan
   registers (52,226 faults) and the inputs, `scan_en`, the other clock domain
   and the outputs held or unobserved over the pair (29,446) limit it. Lifting
@@ -445,41 +488,46 @@ and weaknesses and limits:
   `epoch` and `intake`; none is in this release. The AU relaxed replay of
   the cross-check does not run in transition mode (two-frame node ids); the
   engine's own relaxed check runs there as in the stuck-at run.
-- The TAP unit stays at 84.32% with the delivered set: 1,406 faults need BIST
+- The TAP unit stays at 84.10% with the delivered set (release 1.4: 84.32%;
+  the BIST results, no longer cleared by `rst_n`, stay unknown over the set's
+  set-up): 1,456 faults need BIST
   done or running/done transitions with known status, which the set cannot
   reach with the core held in reset; a core state loaded by scan and read
   through the TAP would reach them, not built. The stuck-at goal leaves tap,
   reset, clock and spares out and reports them apart.
-- Equivalence with `test_mode` = 0 against release 1.3 is proven in one
-  direction (the 1.3 netlist against the new RTL); the reverse run stays
-  undecided within 25 minutes, and the planted twin ends "not proved" (exit
-  2), not with a counterexample (runs/equiv-release-1.3.rst).
+- Equivalence with `test_mode` = 0 against release 1.3 is proven for release
+  1.4's RTL (`equiv-release` takes it from commit 2c5f5d1) in one direction
+  (the 1.3 netlist against the 1.4 RTL); the reverse run stays undecided within
+  25 minutes, and the planted twin ends "not proved" (exit 2), not with a
+  counterexample (runs/equiv-release-1.3.rst). This tree's RTL differs from
+  1.4 in functional mode on purpose (issue 29) and is compared with its own
+  netlists only (`equiv` and sign-off's `equiv`).
 - The wrapper's probe (each macro input forced alone) reaches inside the
   design, which a sign-off bench may not: it runs in `make wrapper-bench` (CI),
   while the sign-off bench's `+test=wrapper` checks the ports only.
-- 246 buffers and inverters between fold branches and macro pins (180 hold
-  buffers) are outside the fold (DR-14), among the 263 cells out of scan's
+- 235 buffers and inverters between fold branches and macro pins (127 hold
+  buffers) are outside the fold (DR-14), among the 246 cells out of scan's
   reach.
 - ATPG model limits (doc/test.rst, "Patterns and coverage"; doc/atpg_validation.rst):
   lockup-latch clock faults come out PT (a stuck latch clock makes the next
-  register's shift value unknown in the model); 4 faults are ND; the
+  register's shift value unknown in the model); 8 faults are ND; the
   validation bench is zero-delay, one X seed a run; the cross-check does not
   judge X bits or scan-path DT faults in the parallel-against-serial
   comparison; sampled AU faults are shown testable in relaxed mode in the
   model simulator, not in the bench.
 - Link memory against the kit's abstract (R5-1, open): the link macro is used
   with a derived abstract (M4 straps and obstruction 0.300 um off the pin
-  edge). Against the kit's own abstract the 1.4 layout has 235 faulty M4
-  shapes, 8 of them shorts (`make link-macro-miss` in `make signoff`, listed
+  edge). Against the kit's own abstract the issue 29 layout has 218 faulty M4
+  shapes, 2 of them shorts (`make link-macro-miss` in `make signoff`, listed
   as a miss): the layout is legal only with a link memory that keeps all M4
   metal but its pins at least 0.300 um off the pin edge; the layout's M4
-  reaches 0.216 um past it, 0.288 um with the spacing, 12 nm inside that
-  requirement (1.3: 60 nm; doc/integration.rst, "Link memory", regenerated
-  from the release run). No escape is legal against the kit abstract as
+  reaches 0.072 um past it, 0.144 um with the spacing, 156 nm inside that
+  requirement (1.4: 12 nm; doc/integration.rst, "Link memory", regenerated
+  from this layout's sign-off run). No escape is legal against the kit abstract as
   delivered (runs/link-macro-escape.rst). A memory whose rotated pins are 44 nm
   across or on M5, or a die tall enough to place it unrotated, lifts it.
 - The timing models are pessimistic by up to the register-clock spread on
-  outputs and resets (at most 42.1 ps at SS, `scan_out[7]` setup, on this layout) and within
+  outputs and resets (at most 43.3 ps at SS, `scan_out[8]` setup, on this layout) and within
   1 ps of flat timing elsewhere
   ([runs/model-compare.rst](runs/model-compare.rst)); the input hold guard
   assumes a BUFx2 driver (the weakest allowed) and was not checked with
