@@ -4236,9 +4236,12 @@ package rut_tb_env_pkg;
       gens_random(1, 31);
       clk_wait(300);
       mbist_ctrl(1'b1);
-      while (vif.dec_ready !== 4'b0 || vif.ins_ready !== 1'b0 || vif.vic_req_ready !== 1'b0) begin
+      // readies judged at a clk falling edge, where the engine samples them: mbist_ctrl returns at
+      // a tck falling edge, which can fall after the start but before the clk falling edge at
+      // which the engine applies the transfers of the edge that ends the start cycle
+      do begin
         @(negedge vif.clk);
-      end
+      end while (vif.dec_ready !== 4'b0 || vif.ins_ready !== 1'b0 || vif.vic_req_ready !== 1'b0);
       low_at = cyc;
       // one more edge, with every ready low, so that the engine has applied the transfers of
       // the last edge with ready high before the model restarts with the block
