@@ -329,6 +329,72 @@ the run gives the figure.
        MODELCOMPARE. Setup fell 6.9 ps from release 1.4 on the same link-memory path; hold at FF a
        direct scan connection at 10.9 ps
 
+Runs of the issue 29 layout (layout of 0aad5df)
+-----------------------------------------------
+
+Main tree, a machine of 15 cores shared by the runs listed side by side; each row's figures are in
+README ("Targets and results", the coverage table) and doc/test.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - result
+     - wall time
+   * - layout to GDS
+     - ``make gds``, then ``make -j4 views`` (the first ``make gds views`` stopped by hand in the
+       views and restarted with 4 jobs)
+     - 9_final: setup +137.1 ps (flow, SS), hold +11.7 ps (flow, FF), 0 router violations; views
+       of 12 modes and corners
+     - about 10 min to GDS; views 6.0 min at 4 jobs
+   * - stuck-at, first try
+     - ``make atpg``
+     - stopped in report.py: the TAP set detects u_tap.ir_q[1] RESETN stuck-at-1, which the model
+       called UD redundant; model mended in ac9f6f5
+     - 16 min
+   * - stuck-at
+     - ``make atpg`` after ac9f6f5
+     - 99.11% with the TAP credit (97.87% without), 1,796 patterns; UD 38,036 (6 faults from UD
+       to AU against the first try), patterns unchanged
+     - about 16 min
+   * - transition
+     - ``make atpg-tdf`` (12 threads)
+     - 84.80% over the goal units, 9,045 patterns, relaxed check passed, evaluator 0 mismatches
+     - 25.0 min (engine 19.1 min)
+   * - hand-off
+     - ``make handoff``
+     - 35 files, gds-compare PASS; manifest committed
+     - 2.3 min
+   * - stuck-at validation
+     - ``make atpg-validate atpg-validate-fail atpg-crosscheck atpg-crosscheck-fail
+       atpg-redundancy-proof``
+     - 1,796 of 1,796 patterns, 24,739,900 bits, 0 mismatches; planted runs caught; cross-check
+       216 of 216 DT, 0 of 108 ND/AU, 0 of 100 UD, 100 of 100 AU relaxed; redundancy proofs 234 of
+       235, one time-out at 120 s (FAIL)
+     - 16.0 min
+   * - redundancy proofs at 600 s
+     - ``make atpg-redundancy-proof`` after f97abfe
+     - 235 of 235 proven redundant
+     - 5.6 min
+   * - TAP and BIST sets
+     - ``make atpg-redundancy-proof-fail atpg-tap atpg-tap-validate atpg-tap-validate-fail
+       atpg-tap-crosscheck atpg-tap-crosscheck-fail atpg-tap-credit-fail atpg-bist-validate
+       atpg-bist-validate-fail``
+     - VAL3
+     - VAL3T
+   * - transition validation
+     - ``make atpg-tdf-validate atpg-tdf-validate-fail atpg-tdf-crosscheck
+       atpg-tdf-crosscheck-fail``
+     - 9,045 of 9,045 patterns, 124,006,950 bits, 0 mismatches; planted runs caught; cross-check
+       200 of 200 DT, 0 of 164 ND/AU, 0 of 100 UD; planted twin caught
+     - 26.0 min
+   * - mutant rerun after the bench checks of the survivors
+     - ``signoff run signoff/rut.toml --only design,bench,coverage,mutants --out
+       build/signoff/rut.mut``
+     - PASS 4 checks (SIGNOFF PARTIAL, the other checks not run): mutants 28 of 30, control 20 of 20; the two left are equivalent (README)
+     - 11.4 min
+
 Content stamps (R3-12)
 ----------------------
 

@@ -145,6 +145,10 @@ floorplan runs.
 Result
 ------
 
-Filled in from the layout run of the adopted RTL and script (runs/runs.rst).
+Layout of commit 0aad5df (counter barrier, best of 8 draws): synthesis 15,340.5 um2, 65,420
+cells by FLOW-040, 14,007 registers; the floorplan stage printed ``floorplan: cells 10784.6 um2 with 999.5 of scan growth, macros 5634.1 um2`` and
+``utilisation 54.99% over the core less the keep-out (target 54%, bounds 53 to 55%)``;
+checks-final's utilisation_floorplan read 54.99% of ``build/pnr/2_scan_swap.def`` (PASS). The
+whole ``make signoff SIGNOFF_ARGS=--record`` of that layout passed (runs/runs.rst).
 
 The bound keeps a margin of about 0.01%: the next RTL change may cross it again.

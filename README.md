@@ -69,8 +69,13 @@ read against the bench. Two got a bench check that fails on the mutant (`rut_int
 `rut_regs.sv:214`, the 32-cycle register-file hold counting 2 cycles short, `+test=reset`); two
 are equivalent at the ports (`rut_xbar.sv:191`: bit 6 of the op is the epoch, which a decrement
 never uses; `rut_mbist_seq.sv:150`: one extra read of link word 0 at the start, which no compare,
-signature or list read sees). The figures of the whole sign-off are of the draw before those
-checks; MUTANT_RERUN
+signature or list read sees). The whole sign-off's figures are of the bench before those
+checks (27 of 30, control 19 of 20); `signoff run --only design,bench,coverage,mutants` of commit
+1eea494, with them, caught 28 of 30 and 20 of 20 control, the two equivalent mutants alive. A
+bench race of `+test=reset` opened by the earlier start (the model reset on the falling edge that
+records the start cycle's last decrements; seed 2 read `CNT_DEC` 8,561 against 8,565) was mended
+in the bench (86f6bc2); seed 3 of that run fails on release 1.4's bench as well (listed in "Open
+items").
 
 The figures of "Targets and results" and of the coverage table below are of this layout, main-tree
 runs named in runs/runs.rst; the generated block at the end of "Release 1.4" is release 1.4's run
@@ -317,7 +322,7 @@ figures: [runs/signoff.csv](runs/signoff.csv); run list: [runs/runs.rst](runs/ru
 | transition coverage | >= 85% over the goal units and per unit (architecture, production test) | 84.80% over the goal units, 9,045 patterns; only `selector` and `xbar` meet it per unit; validated on the routed netlist (see the coverage table above) | missed after three attempts on the release 1.4 netlist (pending; runs/tdf-attempts.rst) |
 | DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass; 0 DRC, 0 router violations, with the link macro judged against the derived abstract `build/kit/fakeram7_2048x39.lef` (M4 straps and obstruction 0.300 um off the pin edge); against the kit's own abstract 218 faulty M4 shapes, 2 of them shorts; the layout's M4 needs 0.144 um of the derived 0.300 um (R5-1, `make link-macro-miss`, a listed miss in the excerpt) | met against the derived view; R5-1 open |
 | coverage | 90% lines and branches | 99.7% lines, 97.9% branches | met |
-| mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), control 95% (19 of 20) | met |
+| mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), control 95% (19 of 20) in the whole sign-off; 93% (28 of 30), control 100% (20 of 20) after the survivors' bench checks (`--only design,bench,coverage,mutants` of 1eea494; the two left are equivalent, see "After release 1.4") | met |
 | hand-off views | committed equal to the built ones | rebuilt 24 of 24 (LEF, Liberty models x12, flat and boundary SDCs x8, chains, feed points, spare list); every model's port slack at most 1 ps above flat timing of the routed netlist, 12 of 12 (worst +0.60 ps at TT, `scan_en` setup in shift mode, R6-1; `make port-slack-flat model-compare` in the main-tree `make signoff` on this layout), with propagated clocks (R6-2) | met |
 | hand-off GDS | rebuilt from the routed DEF equal to the signed-off GDS | `make handoff` on this layout: gds-compare PASS | met (main tree) |
 | planted faults | each caught | faults 18 of 18 in `make signoff` (one more, the broken chain, at a release) | met |
@@ -502,6 +507,21 @@ Nothing is on the sign-off's pending list. Open against the goals of this tree
   counterexample (runs/equiv-release-1.3.rst). This tree's RTL differs from
   1.4 in functional mode on purpose (issue 29) and is compared with its own
   netlists only (`equiv` and sign-off's `equiv`).
+- `+test=reset` fails at seed 3 (`ready/valid outputs not low in reset`, cycle
+  19,632) on this bench and on release 1.4's: `init_block` drives `rst_n` low
+  without waiting for a `clk` edge and races the reset check when the test
+  before it ends on a `ring_clk` edge that meets a `clk` edge. Sign-off runs
+  seed 1; `make bench-seeds` sweeps `+test=lists` and `+test=random` only. Not
+  mended. `run_bist` resets its model right after its fork joins, the same
+  pattern that raced at seed 2; with the 3.3 ns `tck` of those runs it cannot
+  race, and it is left as it is.
+- The peek's sign-off bench check during a flood (C = 262,144) bounds the count
+  between the decrements before the write's frame and before done, since the
+  register file's write cycle is not visible at the ports; the exact case is the
+  C = 512 one, and `rut_decpath_tb` checks the barrier cycle by cycle.
+- The floorplan utilisation of the frozen outline is 54.99% against the 55%
+  bound after issue 29 (0.01 points to spare, with synthesis keeping the best
+  of 8 draws); the next RTL change may cross it (runs/utilisation-issue-29.rst).
 - The wrapper's probe (each macro input forced alone) reaches inside the
   design, which a sign-off bench may not: it runs in `make wrapper-bench` (CI),
   while the sign-off bench's `+test=wrapper` checks the ports only.
