@@ -381,8 +381,12 @@ README ("Targets and results", the coverage table) and doc/test.rst.
      - ``make atpg-redundancy-proof-fail atpg-tap atpg-tap-validate atpg-tap-validate-fail
        atpg-tap-crosscheck atpg-tap-crosscheck-fail atpg-tap-credit-fail atpg-bist-validate
        atpg-bist-validate-fail``
-     - VAL3
-     - VAL3T
+     - redundancy plant caught; TAP: 84.10% tap unit, replay 0 mismatches (seeds 1 to 3),
+       planted flip and credited fault caught, cross-check PASS, credit refusals PASS; BIST:
+       replay PASS at fills 0, 1, repeat; atpg-bist-validate-fail FAILED on the no-reset
+       protocol (0 mismatches at fill 1; also fills 0 and repeat by hand), scan-levels (99
+       mismatches) and all-X caught by hand
+     - about 25 min
    * - transition validation
      - ``make atpg-tdf-validate atpg-tdf-validate-fail atpg-tdf-crosscheck
        atpg-tdf-crosscheck-fail``

@@ -155,8 +155,8 @@ are in its generated block below):
 |---|---|---|---|
 | stuck-at | test coverage 99.11% (97.87% before the TAP credit), every unit but tap, reset, clock and spares at 98.79% or more; 1,796 patterns | >= 95% overall and per unit | met |
 | stuck-at validation | 1,796 of 1,796 patterns serially, 24,739,900 bits, 0 mismatches; planted flip and DT fault fail; cross-check: see doc/atpg_validation.rst | bench passes, fails on planted | met (main tree) |
-| TAP | 1,898 TCK cycles; 7,750 faults credited; tap unit 84.10%; replayed at gate level | every credited fault detected in simulation | see doc/atpg_validation.rst |
-| memory BIST | 1,445 TCK cycles, 24,579-cycle run, from the stuck-at set's last unload | passes; fails on a planted memory fault | see doc/test.rst, "Memory BIST pattern set" |
+| TAP | 1,898 TCK cycles; 7,750 faults credited; tap unit 84.10%; replayed on the routed netlist from three random starts, 0 mismatches; flipped `tdo` and injected credited fault caught; cross-check: 101 of 101 sampled credited faults detected | every credited fault detected in simulation | met (main tree; doc/atpg_validation.rst) |
+| memory BIST | 1,445 TCK cycles, 24,579-cycle run, from the stuck-at set's last unload; replay on the routed netlist passes at fills 0, 1 and repeat; flipped bit, stuck cells, protocol `scan-levels` and an all-X file fail where planted; the planted protocol `no-reset` is not caught | passes; fails on each planted case | missed on one planted case (Open items) |
 | transition (LOC) | 84.80% test coverage over the goal units (83.58% all units, fault coverage 80.29%), 9,045 patterns, 77.80 ms; per unit `selector` (89.80%) and `xbar` (85.10%) meet 85%, the banks 81.9 to 83.8%, `ring` 60.85%; release 1.4's netlist gave 84.76% | >= 85% overall and per unit, tap, reset, clock, spares apart | missed after three attempts on the release 1.4 netlist (runs/tdf-attempts.rst; best 84.83%, outputs strobed at speed, engine only): the SE and SI pins (52,226 faults there, 8.6% of the goal units' denominator) cannot be tested by launch off capture |
 | transition validation | 9,045 of 9,045 patterns serially through the 16 chains, 124,006,950 bits, 0 mismatches; planted flip and injected DT transition fault fail where planted; cross-check seed 1: 200 of 200 DT detected, 0 of 164 ND/AU, 0 of 100 UD, parallel load equal to serial on 16 patterns | bench passes, fails on planted | met (main tree) |
 | test program | TAP, stuck-at, memory BIST, transition in that order: 93.38 ms of tester time (doc/test.rst, "Test program") | order, counts and time stated | stated |
@@ -515,6 +515,13 @@ Nothing is on the sign-off's pending list. Open against the goals of this tree
   mended. `run_bist` resets its model right after its fork joins, the same
   pattern that raced at seed 2; with the 3.3 ns `tck` of those runs it cannot
   race, and it is left as it is.
+- `make atpg-bist-validate-fail` fails on its planted protocol `no-reset`
+  (DR-13, no reset phase before the memory BIST set) on the issue 29 layout:
+  the last stuck-at pattern's unload leaves `u_mbist.running_q` = 1 with both
+  sequencers near their end, so the stray run ends before the first status
+  read and the set reads as with the reset phase, at fills 0, 1 and repeat.
+  The reset phase stays in the protocol; the planted case stays in, failing
+  (doc/test.rst, "Open"). Every other planted case of the set is caught.
 - The peek's sign-off bench check during a flood (C = 262,144) bounds the count
   between the decrements before the write's frame and before done, since the
   register file's write cycle is not visible at the ports; the exact case is the
