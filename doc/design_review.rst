@@ -290,11 +290,11 @@ run showed it.
      - bench ``+test=victim`` (``review_unlink_inserts``: inserts every cycle,
        victim requests back to back, bound 300 cycles); ``rut_intake_tb``
      - closed: failed on the frozen RTL (2,696 cycles); passes at 210 cycles
-       with list moves in one bank, against 217 by derivation and 300 in the
-       bench. With every bank's event FIFO full an answer takes up to 1,449
-       cycles (each list move waits a turn of the eight banks; doc/interface.rst,
-       "Victim port"), which the bench does not load; the 262 cycles first
-       stated counted 8 cycles a move
+       with list moves in one bank, bound 300 in the bench. The derivation of
+       doc/interface.rst ("Victim port") bounds an answer at 370 cycles with
+       list moves in one bank and 1,602 with every bank's event FIFO full (each
+       list move waits a turn of the eight banks), which the bench does not
+       load
    * - R3-10
      - The floorplan derived the outline from the synthesized area, so a later
        netlist moved it.

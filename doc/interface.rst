@@ -363,42 +363,60 @@ returned unit then frees it, and the answer still names it. ``CNT_VICTIM``
 counts the victims returned.
 
 Selection time, with C = 262,144 and nothing else contending, in ``clk``
-cycles from the request's transfer to the answer's (``vic_ready`` high):
+cycles from the request's transfer to the answer's (``vic_ready`` high). The
+candidates enter the fetch two a cycle in band order; each bank reads its
+candidates' counts one every 2 cycles, in band order; the lanes take ``LANES``
+candidates a cycle in band order once all their counts are in. So the order of
+the candidates' banks among the bands adds to the shortest time: up to 2 cycles
+with two in each bank (two of one bank close in band order), up to 4 with eight
+in each of two banks (the later eight in one bank; the banks alternating give
+the shortest). A winner with units behind it in its band adds 2 cycles: its
+unlink reads and writes the next unit. Every selection of a row takes from the
+shortest to the longest time:
 
 .. list-table::
    :header-rows: 1
 
    * - candidates
-     - LANES = 2 (built)
-     - LANES = 6
+     - LANES = 2 (built), shortest
+     - LANES = 2 (built), longest
+     - LANES = 6, shortest
+     - LANES = 6, longest
    * - 1
      - 34
+     - 36
      - 38
-   * - 16, spread over the eight banks
+     - 40
+   * - 16, two in each of the eight banks
      - 41
      - 45
-   * - 16 in two banks
+     - 45
+     - 49
+   * - 16, eight in each of two banks
      - 48
+     - 54
      - 52
+     - 58
    * - 16 in one bank
      - 64
+     - 66
      - 68
-
-Candidates that share a bank are read one after the other: each beyond 4 in
-one bank adds about 2 cycles.
+     - 70
 
 Inserts do not starve the victim port. The unlink waits in the crossbar only for
 an insert transferred before it was issued; every later insert to its bank waits
 for the unlink. With inserts offered in every cycle and the list manager the
-bottleneck, an answer then takes at most the selection (41 cycles), one older
-insert's wait for a bank credit (one list move of its bank) and the events
-already ahead of the unlink in its bank (queue 8, band stages 5, event FIFO 8:
-21 moves). The list manager serves the eight banks' event FIFOs in turn, one
-move of 8 cycles each, so with every bank's FIFO full each of those 22 moves
-can wait a whole turn of 64 cycles: 41 + 64 + 21 x 64 = 1,449 cycles. With only
-the winner's bank moving lists a move takes 8 cycles: 41 + 8 + 21 x 8 = 217
-cycles; the bench holds its load of review R3-9 (every insert a list move of
-one bank) to 300. A stale unlink adds the drain of the opens and closes then in
+bottleneck, an answer then takes at most the selection, one older insert's
+wait for a bank credit (one list move of its bank) and the events already ahead
+of the unlink in its bank (queue 8, band stages 5, event FIFO 8: 21 moves). The
+selection takes the table's longest time, 66 cycles at ``LANES`` = 2, and each
+count read up to 8 cycles more for a bank slot: 66 + 16 x 8 = 194 cycles. The
+list manager serves the eight banks' event FIFOs in turn, one move of 8 cycles
+each, so with every bank's FIFO full each of those 22 moves can wait a whole
+turn of 64 cycles: 194 + 64 + 21 x 64 = 1,602 cycles. With only the winner's
+bank moving lists a move takes 8 cycles: 194 + 8 + 21 x 8 = 370 cycles; the
+bench holds its load of review R3-9 (every insert a list move of one bank) to
+300. A stale unlink adds the drain of the opens and closes then in
 flight (at most 24 list events of a bank: 24 turns, 1,536 cycles) and a second
 selection and unlink, bounded as the first.
 

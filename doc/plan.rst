@@ -169,8 +169,8 @@ gave 71,672 cells at four lanes, 64,676 at two and 83,906 at six, against the
 planned 50,000. Each lane costs about 4,100 cells. ``LANES`` = 2 comes nearest,
 so the block is built with two lanes, and a selection scores its 16
 candidates in eight cycles; the selection takes about four cycles longer than
-with four lanes, which the victim rate can afford (one selection every 41
-cycles with 16 candidates over the eight banks, doc/interface.rst, "Victim
+with four lanes, which the victim rate can afford (one selection every 41 to
+45 cycles with 16 candidates two to a bank, doc/interface.rst, "Victim
 port"). The score comparison is exact:
 candidate A beats B when ``age_A (C - count_A) count_B > age_B (C - count_B)
 count_A``, 32 x 19-bit products, pipelined over several cycles. The scoring

@@ -1,9 +1,10 @@
 // Victim selector. A request on vic_req snapshots the band table, reads count and epoch of the heads of the up to
 // 16 lowest non-empty bands from their banks (rd_*) and scores them, LANES a cycle, by age * (C - count) / count
 // with exact cross products. The winner is unlinked through its bank (unl_*) and answered on vic_data with the
-// count read. Request to answer takes 41 cycles at LANES = 2 with 16 candidates over the eight banks and nothing
-// contending (doc/interface.rst, "Victim port"); one request at a time: vic_req_ready is low from a transfer
-// until its answer is taken.
+// count read. Request to answer with nothing contending, at LANES = 2: 34 to 36 cycles with one candidate, 41 to
+// 45 with 16 two to a bank, 64 to 66 with 16 in one bank; the order of the candidates' banks among the bands and
+// units behind the winner in its band set where in the range (doc/interface.rst, "Victim port"). One request at
+// a time: vic_req_ready is low from a transfer until its answer is taken.
 // Stale unlink (an open or close of the winner reached its bank after its count was read, or the winner was no
 // longer listed): ins_hold is high from the next cycle until ST_ANSWER, so the intake's ins_ready is low from the
 // cycle after and rises with vic_valid. The selector waits in ST_DRAIN for a cycle with ins_hold high, ins_ready

@@ -237,11 +237,13 @@
     // 20 and 31, so every insert is a list move and the list manager sets the pace of bank 0.
     // Victim requests run back to back. The unlink waits for at most the one insert transferred
     // before it was issued, then goes ahead of every later request to its bank, so an answer
-    // takes the selection (41 cycles), one older insert's wait for a credit (one move) and the
-    // events ahead of the unlink in its bank (queue 8, band stages 5, FIFO 8: 21 moves). Only
-    // bank 0 moves lists here, so a move takes 8 cycles: 217 cycles, held to R39_BOUND. With
-    // every bank's FIFO full each move can wait a turn of the eight banks (doc/interface.rst,
-    // "Victim port": 1,449 cycles); this load does not reach that.
+    // takes the selection, one older insert's wait for a credit (one move) and the events ahead
+    // of the unlink in its bank (queue 8, band stages 5, FIFO 8: 21 moves). Only bank 0 moves
+    // lists here, so a move takes 8 cycles. doc/interface.rst ("Victim port") bounds that case at
+    // 370 cycles, with all 16 count reads in one bank and each waiting 8 cycles for a slot; here
+    // the heads lie in any of the eight banks and only bank 0 takes ops, and R39_BOUND holds this
+    // load below that bound. With every bank's FIFO full each move can wait a turn of the eight
+    // banks (1,602 cycles); this load does not reach that.
 
     localparam int R39_BOUND = 300;
     localparam int R39_WINDOW = 6000;
