@@ -70,8 +70,9 @@ pin the node that drives the net. A ``clock`` site carries clock activity (1:
 the registers below it are clocked in this frame); both of its faults inject 0
 (no edge). A scan register's next state is built from gates: next = clkact ?
 (se ? si : d) : state, observed as ``obs <next> ppo``. Output port bits are ``obs
-po``; macro inputs and the D and clock pins of non-scan flops are ``obs relaxed``
-(observed only in relaxed mode). A lockup latch gives Q = D in a frame whose
+po``; macro inputs and, of a non-scan flop clocked from the clock network, the
+D, clock and asynchronous clear or preset pins are ``obs relaxed`` (observed
+only in relaxed mode). A lockup latch gives Q = D in a frame whose
 clock is active, else X (``X stale``). Relaxed mode, for the UD/AU split: the
 ``constraint`` constants, the PROC nodes and the X sources become free inputs
 and the relaxed observe points count; ``tie`` constants stay.

@@ -216,7 +216,7 @@ relaxed replay) goes to ``$(ATPG_DIR)/faultbench/crosscheck.txt``. A serial
 detection of an ND or AU fault that the parallel load does not see is a fault
 that corrupts the shift itself, which the engine does not model (it credits no
 detection through a corrupted load or unload); it is still listed as a
-disagreement. UD goes beyond the issue's two samples: a UD fault that a pattern
+disagreement. UD goes beyond the DT and ND/AU samples: a UD fault that a pattern
 detects is a wrong class.
 
 Relaxed check of the engine

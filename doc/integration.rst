@@ -1123,7 +1123,7 @@ SDC (``flow/sdc/rut.sdc``) applies the TAP's 20 ns as follows.
        block takes the falling-to-rising half for its pin-to-register path
        and setup. The upstream device launches on that falling edge, so its
        clock-to-output and the wire come out of the block's half: the block
-       needs 0.35 ns of it at SS (flat timing of the issue 29 layout,
+       needs 0.35 ns of it at SS (flat timing of the layout of 0aad5df,
        ``make port-slack-flat``: ``tck`` setup slack 19,653.2 ps on ``tms``),
        which leaves 19.6 ns for them
    * - ``tdo``
@@ -1143,7 +1143,7 @@ Clock-to-TDO at the port counts from the falling ``tck`` edge at the ``tck``
 pin to ``tdo``: the block's clock insertion to ``u_tap.tdo_q``, its
 clock-to-output and the output buffer, 10 fF on ``tdo``, ``BUFx2_ASAP7_75t_L``
 on ``tck``, 5% derate, parasitics of ``rut.spef``, one corner a session
-(``make tdo-budget``, ``scripts/tdo_budget.tcl``; issue 29 layout, of commit
+(``make tdo-budget``, ``scripts/tdo_budget.tcl``; layout of commit
 0aad5df; release 1.3 layout: 336.2 ps at SS; 1.1: 309.3 ps, the TDO pin since moved
 by the pin map).
 
@@ -1198,7 +1198,7 @@ tracker: plan", "Spare cells").
 Keep-out
 ~~~~~~~~
 
-Reserved for the die's process and temperature monitor (issue #12, R4-1).
+Reserved for the die's process and temperature monitor (review R4-1).
 
 .. list-table::
    :header-rows: 1
@@ -1236,7 +1236,7 @@ hole on M1 to M4 and the four implant layers is (207.492, 107.490) to
 (237.492, 131.490) um, 1.080 um short of the north and of the east die edge
 (``make abstract-check-fail``).
 
-Pin-access channels (issue #15, R5-5). No signal pin lies under an
+Pin-access channels (review R5-5). No signal pin lies under an
 obstruction: on its own layer each pin has a channel free of obstruction, from
 the die edge along the layer's routing direction, so that the chip reaches it
 with a right-way wire on that layer (M4 from the west and east, M5 from the
@@ -1980,8 +1980,8 @@ only (``link-macro-doc-case``).
      - ``make pin-map-doc`` (CI); the layout against the map: ``pin-map-check``
        in checks-final
    * - clock-to-TDO per corner, ``tms`` setup slack ("TAP budget")
-     - ``make tdo-budget`` on the routed netlist and SPEF of the issue 29
-       layout (0aad5df)
+     - ``make tdo-budget`` on the routed netlist and SPEF of the layout of
+       0aad5df
      - typed
      - not checked: the logs of ``make tdo-budget`` do not name the netlist
        and SPEF digests, so a check could not tie them to the layout; to be
@@ -1994,8 +1994,8 @@ only (``link-macro-doc-case``).
        ``model-doc-fail``
    * - input paths per bus: logic cells, buffers, block-side delay ("Port
        budgets", R6-6)
-     - ``make path-place`` on the routed netlist and SPEF of the issue 29
-       layout (0aad5df)
+     - ``make path-place`` on the routed netlist and SPEF of the layout of
+       0aad5df
      - pasted from ``build/pnr/reports/port_paths_9_final.rst``
      - not checked: to be pasted again after each layout change
    * - escape trials against the kit's abstract ("Link memory: the kit's

@@ -5,9 +5,9 @@ Generates the OBS section of the abstract from the one that write_abstract_lef -
 wrote (each layer obstructed over the whole outline), and leaves everything else of the file as
 written. Per layer, the obstruction is the outline less:
 
-- the keep-out box (issue #12, R4-1) on the keep-out layers (implants and M1 to M4), so that the
+- the keep-out box (review R4-1) on the keep-out layers (implants and M1 to M4), so that the
   hole reaches the die's north and east edges;
-- a pin-access channel at every signal pin on the pin's layer (issue #15, R5-5): the pin and its
+- a pin-access channel at every signal pin on the pin's layer (review R5-5): the pin and its
   right-way approach from the die edge (the layer's DIRECTION along the approach), grown by the
   layer's obstruction clearance on the three inner sides. Depth from the die edge = the pin's reach
   into the die + clearance; width = pin width + 2 x clearance. Clearance = the largest spacing the

@@ -1,4 +1,4 @@
-# Spare-cell clusters for metal-only ECOs (issue R4-10; doc/plan.rst, "Spare cells"); sourced by
+# Spare-cell clusters for metal-only ECOs (review R4-10; doc/plan.rst, "Spare cells"); sourced by
 # the floorplan stage after the taps, so that placement, repair, the clock tree and fill work
 # around them.
 #

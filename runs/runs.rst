@@ -279,7 +279,7 @@ the run gives the figure.
        run: 9 groups pass, figures written. Setup fell 34.6 ps from 1.3 on the link memory's read
        path (test-mode mux and four hold buffers for the capture-mode hold of the link test
        register's path); 96 min for make signoff, 35 min for the --record run
-   * - `first layout of the issue 29 RTL <utilisation-issue-29.rst>`_ (dc1aba5: TAP update
+   * - `first layout after release 1.4 <utilisation-frozen-outline.rst>`_ (dc1aba5: TAP update
        edge, BIST results over rst_n, victim retry, peek barrier with marks)
      - make gds views
      - 66,387
@@ -309,7 +309,7 @@ the run gives the figure.
      - not recorded
      - timing of the mended RTL judged before the area decision: the flow's finish stage met
        setup and hold in every scene; the layout took 6 min to GDS
-   * - main-tree whole sign-off of f6c1be1, layout of 0aad5df (issue 29 RTL with the counter
+   * - main-tree whole sign-off of f6c1be1, layout of 0aad5df (RTL with the counter
        barrier; synthesis best of 8 draws)
      - make signoff SIGNOFF_ARGS=--record
      - 65,411
@@ -329,8 +329,8 @@ the run gives the figure.
        MODELCOMPARE. Setup fell 6.9 ps from release 1.4 on the same link-memory path; hold at FF a
        direct scan connection at 10.9 ps
 
-Runs of the issue 29 layout (layout of 0aad5df)
------------------------------------------------
+Runs of the layout of 0aad5df
+-----------------------------
 
 Main tree, a machine of 15 cores shared by the runs listed side by side; each row's figures are in
 README ("Targets and results", the coverage table) and doc/test.rst.

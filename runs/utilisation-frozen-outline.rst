@@ -1,5 +1,5 @@
-Floorplan utilisation after issue 29's mends
-============================================
+Floorplan utilisation of the frozen outline after the RTL changes of ad8ecfc to 4ad2840
+=======================================================================================
 
 Decision: the peek barrier is one position counter in the crossbar (commit 4ad2840) in place of
 marks in every bank queue, and synthesis keeps the best of 8 draws (``tools/synth.tcl``,
@@ -17,7 +17,7 @@ enqueue registers and every bank queue) stopped in the floorplan stage::
   Error: floorplan.tcl, 300 floorplan: utilisation 55.30% outside 53 to 55% on the frozen outline
 
 Synthesis had given 66,387 cells, 14,104 registers and 15,425.4 um2, against 65,480 cells,
-13,983 registers and 15,331.1 um2 before issue 29 (commit 2de8a2f, 54.95% at the floorplan).
+13,983 registers and 15,331.1 um2 for release 1.4 (commit 2de8a2f, 54.95% at the floorplan).
 Release 1.4 left 0.05% of utilisation (13.5 um2) below the bound.
 
 Diagnosis

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""The block abstract's hole over the monitor keep-out (issue #12, R4-1) and its pin-access
-channels (issue #15, R5-5).
+"""The block abstract's hole over the monitor keep-out (review R4-1) and its pin-access
+channels (review R5-5).
 
 The keep-out is the W x H box at the die's north-east corner (default 30 x 24 um: 208.572 to
 238.572 x 108.570 to 132.570 um on the 238.572 x 132.570 um die). Fails when an OBS or PIN

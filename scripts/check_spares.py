@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell clusters of the final layout (issue #12, R4-10): counts the clusters spare_KK and
+"""Spare-cell clusters of the final layout (review R4-10): counts the clusters spare_KK and
 their cells by master, and fails on a cluster missing a cell or with a wrong master, a spare not
 FIXED or off the core rows, a spare in a macro halo or the keep-out, a spare input not on its
 cluster's tie net spare_KK_lo, a tie net with another driver or with a load that is not a spare of

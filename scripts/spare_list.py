@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the list of spare cells of a layout (issue #12, R4-10): one line a spare instance, sorted
+"""Writes the list of spare cells of a layout (review R4-10): one line a spare instance, sorted
 by name, with its cluster, master, placement origin in um, orientation and the net on its inputs
 (for the tie cell, the net it drives; '-' for none). Committed as handoff/rut.spare_cells.txt from
 the final DEF of a release. Exits 1 when the DEF holds no spare or a spare is not placed; it lists

@@ -1,4 +1,4 @@
-# Spare cells (issue #12, R4-10): the check on the final layout, its check-fail cases and the list
+# Spare cells (review R4-10): the check on the final layout, its check-fail cases and the list
 # for the hand-off. Included by the top Makefile after flow/backend.mk (FINAL_STAGE) and
 # tools/stamp.mk (hashed); uses PYTHON and PNR_DIR.
 

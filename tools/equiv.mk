@@ -20,8 +20,8 @@ equiv: $(PNR_DIR)/$(EQ_STAGE).odb $(SYNTH_DIR)/rut.v
 # RTL of release 1.4 (REF_COMMIT; the macro test wrapper and cap_q copies of de4c843, the change
 # this check was made for), implementation release 1.3's RTL synthesized by release 1.3's synthesis
 # script, both taken from git with git show into the build folder. The RTL of this tree differs
-# from release 1.4 on purpose in functional mode (issue 29's mends: TAP update edge, peek order,
-# victim retries, BIST results kept over rst_n), so it is not compared with release 1.3. Mode replace: each power-up
+# from release 1.4 on purpose in functional mode (TAP update edge, peek order, victim retry, BIST
+# results kept over rst_n), so it is not compared with release 1.3. Mode replace: each power-up
 # of release 1.3's netlist must act as one of the reference. The reference's test registers
 # (t_read_q, t_rdata_q) and clock gates have no counterpart and are unread with test_mode = 0;
 # its capacity copies (cap_bank_q) power up equal to cap_q and load the same data on the same

@@ -36,8 +36,8 @@ set ::SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff flow/sdc/rut.sdc
 
 # Best of 8 draws by the estimate (FLOW-047): one draw varies by some 2% of the logic either way,
-# more than issue 29's mends cost, and the frozen outline leaves 0.05% of utilisation below the
-# floorplan's 55% bound (runs/utilisation-issue-29.rst: one draw 55.28%, best of 8 within it)
+# and the frozen outline leaves little utilisation below the floorplan's 55% bound
+# (runs/utilisation-frozen-outline.rst: one draw 55.28%, best of 8 54.99%)
 synthesize -effort high -tries 8 -stages $out_dir/stages
 
 report_results > $out_dir/results.txt

@@ -38,7 +38,7 @@ TAP_CROSSCHECK_SEEDS ?= 1,2
 TAP_SAMPLE_SEED ?= 1
 TAP_DT_SAMPLE ?= 100
 TAP_UNDETECTED_SAMPLE ?= 100
-# bench build jobs and simulations side by side (the helper budget: 2 threads)
+# bench build jobs and simulations side by side (2 threads each, the run shares the machine)
 TAP_THREADS ?= 2
 TAP_JOBS ?= 2
 # set to --no-tms for a netlist without a tms port (the front end's unit case)

@@ -130,7 +130,7 @@ ATPG_REDUNDANCY_SEED ?= 1
 ATPG_REDUNDANCY_PER_UNIT ?= 10
 ATPG_REDUNDANCY_PER_UNIT_OTHER ?= 4
 ATPG_REDUNDANCY_JOBS ?= 4
-# SAT time-out per proof (s): on the issue 29 netlist the largest cut-out (17,572 cells, an intake
+# SAT time-out per proof (s): on the netlist of the layout of 0aad5df the largest cut-out (17,572 cells, an intake
 # pin in the peek barrier's cone) ran out of 120 s and proved redundant in 4 min 16 s alone; a
 # time-out still fails the check
 ATPG_REDUNDANCY_TIMEOUT ?= 600

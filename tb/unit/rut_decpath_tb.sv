@@ -20,7 +20,7 @@
 // Peek order (doc/interface.rst, Registers): every decrement or insert of the peek's bank that
 // transferred at an edge before the end of the peek's first cycle (pk_mark) is issued before the
 // peek, so it is written by the edge after the peek's grant edge (issue, S1, write).
-// Peek behind younger ops (directed phase "peek behind", issue 29 item 2): per case a seeded
+// Peek behind younger ops (directed phase "peek behind"): per case a seeded
 // bank B, with its list events held, takes 21 unlinks (13 event slots, 8 credits), so nothing
 // issues but on a pop; a decrement M of B then waits in the intake for a credit while a peek of
 // M's unit starts (M marked, counter 8). Per pop one op issues and one credit returns: the first

@@ -1,7 +1,7 @@
 # Release-1.1 block abstract (handoff/rut.lef of 03c91cc, written by laypnr write_abstract_lef in
 # flow/views.tcl), kept whole as a bad input for scripts/check_abstract.py: every one of its 219
 # signal pin shapes (M4 west and east, M5 south) lies under the M4 or M5 obstruction, so the
-# pin-access channel rule must fail on all 219 (issue #15, R5-5).
+# pin-access channel rule must fail on all 219 (review R5-5).
 # generated-by: laypnr 0.25.0 source=a6fef608b6be
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;

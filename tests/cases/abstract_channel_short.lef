@@ -1,4 +1,4 @@
-# Bad input for scripts/check_abstract.py (pin-access channels, issue #15, R5-5), written by hand:
+# Bad input for scripts/check_abstract.py (pin-access channels, review R5-5), written by hand:
 # tests/cases/abstract_channels.lef with two obstruction rectangles added in pin channels: on M4,
 # (0.120, 50.136) to (0.156, 50.304), 0.036 um ahead of the inner end of dec_data[63] (a channel
 # 0.120 um deep where an obstruction wider than 0.025 um needs 0.072 um, 0.156 um); on M5,

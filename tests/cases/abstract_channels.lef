@@ -1,4 +1,4 @@
-# Good input for scripts/check_abstract.py (pin-access channels, issue #15, R5-5): trimmed from the
+# Good input for scripts/check_abstract.py (pin-access channels, review R5-5): trimmed from the
 # abstract that flow/views.tcl (VIEW=lef, flow/abstract_cut.py) wrote for the release-1.1 layout
 # (03c91cc): pins clk (M5, south edge), dec_data[29], dec_data[31], dec_data[63] (M4, west edge),
 # vic_ready (M4, east edge) and one VDD strap with its two M9 edge stubs; the OBS section whole. The

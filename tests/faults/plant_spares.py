@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Plants one deliberate spare-cell fault in a copy of a final DEF, in place, for the [[fault]]
-entry of signoff/rut.toml (issue #12, R4-10). Paths are relative to the project's root, never
+entry of signoff/rut.toml (review R4-10). Paths are relative to the project's root, never
 absolute, so that only the copy is damaged; a symbolic link is replaced by a damaged copy of its
 target. Exits 1 when the DEF does not have the form the fault needs (no tie net spare_00_lo, or
 the pin not on it), so that a fault that was not planted is never taken for one that was caught.

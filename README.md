@@ -26,8 +26,7 @@ simulation ([doc/test.rst](doc/test.rst), "Patterns and coverage"), and
 
 ![layout](runs/layout.png)
 
-Routed layout of commit 0aad5df (the issue 29 layout; M8/M9 supply mesh
-hidden); the keep-out is
+Routed layout of commit 0aad5df (M8/M9 supply mesh hidden); the keep-out is
 the die's north-east corner, the link macro lies along the south edge, the pins
 sit in their fixed groups of flow/pin_map.toml. Placement with the 47
 spare-cell clusters highlighted: [runs/placement.png](runs/placement.png).
@@ -37,48 +36,17 @@ order rules), [doc/plan.rst](doc/plan.rst) (how it is built: pipeline, sizes,
 floorplan, spare cells, clocking), [doc/design_review.rst](doc/design_review.rst),
 [doc/integration.rst](doc/integration.rst). Run records: [runs/](runs/).
 
-## After release 1.4: issues 29 and 30
+## This tree
 
-This tree is release 1.4 with four RTL defects mended (issue 29), the ECO stage's hold margin
-restored, and the specification corrected where the design serves as well (issue 30). The RTL
-changed after freeze for these reasons alone; each mend has a sign-off bench check that fails on
-the release 1.4 RTL (commit messages name the failing lines) and passes now:
-
-| defect (issue 29) | mend | bench check |
-|---|---|---|
-| MBIST_CTRL and the IR loaded at the rising TCK edge that leaves Update-DR/IR (IEEE 1149.1: the falling edge in the Update state) | `ir_q` and `bist_req_q` load on the falling `tck` edge in Update-IR/Update-DR and Test-Logic-Reset (rtl/rut_tap.sv) | `+test=mbist`: readies low within the synchroniser's 3 `clk` cycles of the falling edge in Update-DR, before the rising edge that leaves it, at TCK 40 and 50.7 ns |
-| a unit peek read the count ahead of decrements waiting in the intake, crossbar or bank queue | barrier: the intake marks the ops of the peek's bank it holds at the write, one position counter in the crossbar counts the bank's ops up to the last older one; the peek issues once they have (rtl/rut_intake.sv, rut_xbar.sv, rut_bank.sv) | `+test=order+ecc` (tb/rut_tb_peek_order.svh): C = 512 flood, peek about 90 cycles after the unit's last decrement, exact count; C = 262,144 flood, count in range and done within 160 cycles; rut_decpath_tb: directed case of an older op queued behind younger ones |
-| the victim port livelocked while its winner was opened or closed again and again | after a stale unlink the selector holds `ins_ready` low until its answer, waits for the opens and closes in flight to take effect, then selects once more; that unlink cannot be stale (rtl/rut_victim.sv, rut_intake.sv, rut_regs.sv) | `+test=victim` (tb/rut_tb_victim_reopen.svh): W opened every 1 to 96 cycles, same count, new count, or closed and opened in turn: answer within 795 cycles while the inserts go on |
-| a lone `rst_n` cleared the BIST results while the TAP's done synchroniser still showed done: done 1, pass 1, cycles 0, all fields 0 | `rst_n` keeps the results (cycles, each collar's fail flag, first failing address, signature); a BIST start clears them (rtl/rut_mbist.sv) | `+test=mbist`: `rst_n` 9 to 50 ns before the Capture-DR edge of a status scan, a passing and a failing run: done 1 with the run's 272-bit word, or done 0 with every bit 0 |
-| the ECO stage repaired hold to 0 ps | `repair_routed` repairs hold to 10 ps by default, and flow/eco.tcl names it (flow/backend.tcl) | - |
-
-The mends cost 24 registers and pushed one synthesis draw to 55.25 to 55.40% floorplan
-utilisation of the frozen outline, over its 55% bound; the peek barrier was rebuilt as one counter
-(22 registers in place of 119) and synthesis keeps the best of 8 draws, which gives 54.99%
-(runs/utilisation-issue-29.rst). The TAP's falling-edge IR made one fault of its asynchronous clear
-observable by the TAP set that the ATPG model called redundant; the model now observes every input
-of a non-scan flop in its relaxed run. `equiv-release` compares release 1.4's RTL with release 1.3,
-since this RTL differs from 1.4 on purpose. The redundancy proofs of the stuck-at set take 600 s
-a proof in place of 120 s: the largest cut-out of this netlist (17,572 cells, in the intake)
-needed 4 min 16 s. The layout is new from synthesis, with the frozen outline, pin map and flow;
-no ECO or metal change was needed, so no ECO script or patch exists.
-
-Sign-off's mutant draw of this RTL left three of 30 and one of 20 control mutants alive; each was
-read against the bench. Two got a bench check that fails on the mutant (`rut_intake.sv:304`,
-`older_in_skid` stuck at 0: an open overtaking a decrement held in a skid buffer, `+test=order+ecc`;
-`rut_regs.sv:214`, the 32-cycle register-file hold counting 2 cycles short, `+test=reset`); two
-are equivalent at the ports (`rut_xbar.sv:191`: bit 6 of the op is the epoch, which a decrement
-never uses; `rut_mbist_seq.sv:150`: one extra read of link word 0 at the start, which no compare,
-signature or list read sees). The whole sign-off's figures are of the bench before those
-checks (27 of 30, control 19 of 20); `signoff run --only design,bench,coverage,mutants` of commit
-1eea494, with them, caught 28 of 30 and 20 of 20 control, the two equivalent mutants alive.
-`+test=reset` passes at seeds 1, 2 and 4 to 8; seed 3 fails as on release 1.4's bench ("Open
-items").
-
-The figures of "Targets and results" and of the coverage table below are of this layout, main-tree
-runs named in runs/runs.rst; the generated block at the end of "Release 1.4" is release 1.4's run
-(commit 2c5f5d1, layout of de4c843) and does not describe this tree. No release run has been made
-of this tree.
+This tree is release 1.4's design with the RTL changed after freeze for four defects reported
+against the release (the TAP's update edge, a unit peek read ahead of older decrements, a
+victim-port livelock under reopens, the BIST results cleared by `rst_n`), each held by a sign-off
+bench check (`+test=mbist`, `+test=order+ecc`, `+test=victim`); it is not a release. The layout of
+0aad5df is new from synthesis, on the frozen outline, pin map and flow, with no ECO. The figures of
+"Targets and results" and of the coverage table below are of that layout, main-tree runs named in
+runs/runs.rst; the generated block at the end of "Release 1.4" is release 1.4's run (commit
+2c5f5d1, layout of de4c843) and does not describe this tree. No release run has been made of this
+tree.
 
 ## Release 1.4
 
@@ -92,7 +60,7 @@ layout is new from synthesis on, with the frozen outline, pin map and flow.
 State: the figures of this section's prose are release 1.4's main-tree
 runs, each named (runs/runs.rst), at commit 3829c38 or before (pattern sets
 and model comparison: commits 2575d29 to 3829c38 on the same layout); its
-coverage table below is of the issue 29 layout. A whole
+coverage table below is of the layout of 0aad5df. A whole
 `make signoff` of commit 026630b on this layout passed every check but
 `record`, whose reference figures (runs/signoff.csv) were still release 1.3's;
 a `signoff run --only ... record --record` of the figure groups renewed them
@@ -145,7 +113,7 @@ What changed since 1.3 and why:
   release figures generated from the sealed record; no tool name in scripts
   outside tools/; views name their flow stage.
 
-Coverage on the routed netlist of the issue 29 layout (`make atpg`, `make atpg-tap`,
+Coverage on the routed netlist of the layout of 0aad5df (`make atpg`, `make atpg-tap`,
 `make atpg-tdf` and their validation targets, main tree; doc/test.rst; release 1.4's own figures
 are in its generated block below):
 
@@ -288,7 +256,7 @@ generation (R6-3), and release 1.1's [runs/release-1.1.rst](runs/release-1.1.rst
 ## Targets and results
 
 Figures are from the main-tree `make signoff SIGNOFF_ARGS=--record` of commit f6c1be1 (layout of
-0aad5df, the issue 29 RTL and flow; LANES = 2), a whole run in func, shift, capture and mbist at
+0aad5df; LANES = 2), a whole run in func, shift, capture and mbist at
 SS, TT and FF: SIGNOFF PASS, 30 checks passed (lock among them; frozen, antenna and levels not
 applicable, `record` not applicable since the run wrote runs/signoff.csv), followed in the same
 `make signoff` by the chain flush of all 16 chains with its polarity cross-check, `make
@@ -309,7 +277,7 @@ figures: [runs/signoff.csv](runs/signoff.csv); run list: [runs/runs.rst](runs/ru
 | BIST on the final netlist | pass and injected fault | gatesim of every run on the synthesized and routed netlists passes (24 of 24); the BIST pattern set replays on the routed netlist from the stuck-at set's last unload (`make atpg-bist-validate`) | met |
 | size | about 50,000 placed instances | 76,471 placed, 658 of them spares (65,411 synthesized, best of 8 draws; 1.4: 75,823) | estimate; LANES = 2 is nearest |
 | SLVT share | <= 28% of cells | 2.9% (2,196 of 76,471, checks-final; 1.4: 2.2%) | met |
-| outline | frozen at RTL freeze, 54% at 1.8:1; die 31,600 to 31,660 um2 | 238.572 x 132.570 um (31,627.5 um2), unchanged; 54.99% over the core less the keep-out at the floorplan (bounds 53 to 55%, 0.01 points to spare; 1.4: 54.95%; runs/utilisation-issue-29.rst), 58.27% at sign-off (own), 57.0% (sign-off's figure over the core) | met |
+| outline | frozen at RTL freeze, 54% at 1.8:1; die 31,600 to 31,660 um2 | 238.572 x 132.570 um (31,627.5 um2), unchanged; 54.99% over the core less the keep-out at the floorplan (bounds 53 to 55%, 0.01 points to spare; 1.4: 54.95%; runs/utilisation-frozen-outline.rst), 58.27% at sign-off (own), 57.0% (sign-off's figure over the core) | met |
 | keep-out, pin edges, layers | 30 x 24 um at the die's north-east corner, no cells, no M1-M4 shapes | checks-final on the routed DEF: 3,317,798 M1-M4/V1-V4 shapes read, 0 in the keep-out; abstract's hole to both die edges, every signal pin's access channel free; 219 ports on their edges and layers and on their places of flow/pin_map.toml (DEF and abstract); signals M1 to M7, M8/M9 supply only | met |
 | spare cells | about 1% of the cells on a grid, inputs tied, within about 25 um | 47 clusters, 658 cells (0.86% of the logic cells), 1,269 of 1,269 inputs tied, largest distance 19.7 um (checks-final) | met |
 | static IR drop at burst power | <= 2.4% per rail (3% at 1.25x) | 1.28% VDD, 1.49% VSS (10.4 mV) | met |
@@ -320,7 +288,7 @@ figures: [runs/signoff.csv](runs/signoff.csv); run list: [runs/runs.rst](runs/ru
 | transition coverage | >= 85% over the goal units and per unit (architecture, production test) | 84.80% over the goal units, 9,045 patterns; only `selector` and `xbar` meet it per unit; validated on the routed netlist (see the coverage table above) | missed after three attempts on the release 1.4 netlist (pending; runs/tdf-attempts.rst) |
 | DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass; 0 DRC, 0 router violations, with the link macro judged against the derived abstract `build/kit/fakeram7_2048x39.lef` (M4 straps and obstruction 0.300 um off the pin edge); against the kit's own abstract 218 faulty M4 shapes, 2 of them shorts; the layout's M4 needs 0.144 um of the derived 0.300 um (R5-1, `make link-macro-miss`, a listed miss in the excerpt) | met against the derived view; R5-1 open |
 | coverage | 90% lines and branches | 99.7% lines, 97.9% branches | met |
-| mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), control 95% (19 of 20) in the whole sign-off; 93% (28 of 30), control 100% (20 of 20) after the survivors' bench checks (`--only design,bench,coverage,mutants` of 1eea494; the two left are equivalent, see "After release 1.4") | met |
+| mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), control 95% (19 of 20) in the whole sign-off; 93% (28 of 30), control 100% (20 of 20) in `--only design,bench,coverage,mutants` of 1eea494, whose bench checks `rut_intake.sv:304` (`older_in_skid` stuck at 0) and `rut_regs.sv:214` (register-file hold 2 cycles short); the two left are equivalent at the ports (`rut_xbar.sv:191`: bit 6 of the op, the epoch, which a decrement never uses; `rut_mbist_seq.sv:150`: one extra read of link word 0, which no compare, signature or list read sees) | met |
 | hand-off views | committed equal to the built ones | rebuilt 24 of 24 (LEF, Liberty models x12, flat and boundary SDCs x8, chains, feed points, spare list); every model's port slack at most 1 ps above flat timing of the routed netlist, 12 of 12 (worst +0.60 ps at TT, `scan_en` setup in shift mode, R6-1; `make port-slack-flat model-compare` in the main-tree `make signoff` on this layout), with propagated clocks (R6-2) | met |
 | hand-off GDS | rebuilt from the routed DEF equal to the signed-off GDS | `make handoff` on this layout: gds-compare PASS | met (main tree) |
 | planted faults | each caught | faults 18 of 18 in `make signoff` (one more, the broken chain, at a release) | met |
@@ -336,9 +304,9 @@ RTL freeze: the RTL is frozen at commit efb9456; later RTL changes each name
 their reason (review findings R3-1, R3-7, R3-9 in 7171938; comment-only changes
 in 963f60e and e425b53; release 1.4's macro test wrapper and `cap_q` copy in
 de4c843, from release 1.3's coverage report and
-runs/setup-and-clock-entry.rst; issue 29's four defects in ad8ecfc, 3d3fd06,
-881b9ad, 92e01ef, af7c992, b669fe5 and 4ad2840, with comment-only changes in
-f357409, all named in "After release 1.4"). The outline is frozen as fixed figures in
+runs/setup-and-clock-entry.rst; the four defects reported against release 1.4 in ad8ecfc,
+3d3fd06, 881b9ad, 92e01ef, af7c992, b669fe5 and 4ad2840, with comment-only changes in f357409 and
+871da9b, "This tree"). The outline is frozen as fixed figures in
 flow/common.tcl. A fresh clone over a restored build/ redoes no stage, since
 stages are keyed on content stamps (runs/runs.rst, "Content stamps").
 
@@ -459,29 +427,27 @@ outside ATPG or SAT package.
 ## Open items
 
 Nothing is on the sign-off's pending list. Open against the goals of this tree
-(issue 29 layout) and release 1.4, and weaknesses and limits:
+(layout of 0aad5df) and release 1.4, and weaknesses and limits:
 
 <!-- begin generated release-open: scripts/readme_figures.py -->
 - Release run of 1.4: nothing open; it passed from a clean clone of commit 2c5f5d1 (record [runs/release-1.4.rst](runs/release-1.4.rst); figures in "Release 1.4").
 <!-- end generated release-open -->
-- Release 1.4's record (runs/release-1.4.rst) was written by the record
-  script of commit 0d390ab, mended after the run; the release commit's own
-  script gave the record of commit 68361b8, NOT ALL PASSED on one verdict: it
-  sought the transition evaluator's `EVAL` line in the tdf step's log, while
-  `make handoff` runs that rule (its log holds `EVAL PASS patterns 9466 ...,
-  mismatches 0`); `scripts/readme_figures.py` could not read 1.4's stratified
-  cross-check line either. So `make release-record-check` fails: the commits
-  after 2c5f5d1 change scripts (release_record.py, readme_figures.py,
-  release_record_cases.py, release.mk) and the planted clone's logs, not
-  records only (R7-5). The run's logs and exit statuses are unchanged; a
-  release run with the mended scripts at its commit closes this. In the same
-  clone the `make signoff` step found no locked limits beside the clone's
-  folder (lock not applicable, 29 checks); they were linked in before the
-  `--release` step, whose run compared them (lock PASS, 31 checks).
+- `make release-record-check` fails for release 1.4 (R7-5): its record
+  (runs/release-1.4.rst) was written from the run's logs by the record script
+  of 0d390ab, and the commits after the release commit 2c5f5d1 change scripts
+  (release_record.py, readme_figures.py, release_record_cases.py, release.mk)
+  and the planted clone's logs, not records only. The release commit's own
+  script reads the run as NOT ALL PASSED (record of 68361b8): it seeks the
+  transition evaluator's `EVAL` line in the tdf step's log, while `make
+  handoff`'s log holds it (`EVAL PASS patterns 9466 ..., mismatches 0`). A
+  release run with the present scripts closes this. In that run's clone the
+  `make signoff` step found no locked limits beside the clone's folder (lock
+  not applicable, 29 checks); the `--release` step compared them (lock PASS,
+  31 checks).
 - Transition goal (85% over the goal units and in each of them): missed after
   three attempts on the release 1.4 netlist (runs/tdf-attempts.rst). Best
   84.83% there (attempt 3, outputs strobed at speed, engine only, not adopted
-  for 0.07 points); the set of the issue 29 layout gives 84.80%, and only
+  for 0.07 points); the set of the layout of 0aad5df gives 84.80%, and only
   `selector` and `xbar` meet the goal per unit. Every AU fault
   is proven untestable under launch off capture; the SE and SI pins of the scan
   registers (52,226 faults) and the inputs, `scan_en`, the other clock domain
@@ -492,7 +458,7 @@ Nothing is on the sign-off's pending list. Open against the goals of this tree
   the cross-check does not run in transition mode (two-frame node ids); the
   engine's own relaxed check runs there as in the stuck-at run.
 - The TAP unit stays at 84.10% with the delivered set (release 1.4: 84.32%;
-  the BIST results, no longer cleared by `rst_n`, stay unknown over the set's
+  the BIST results, kept over `rst_n`, stay unknown over the set's
   set-up): 1,456 faults need BIST
   done or running/done transitions with known status, which the set cannot
   reach with the core held in reset; a core state loaded by scan and read
@@ -503,18 +469,17 @@ Nothing is on the sign-off's pending list. Open against the goals of this tree
   (the 1.3 netlist against the 1.4 RTL); the reverse run stays undecided within
   25 minutes, and the planted twin ends "not proved" (exit 2), not with a
   counterexample (runs/equiv-release-1.3.rst). This tree's RTL differs from
-  1.4 in functional mode on purpose (issue 29) and is compared with its own
+  1.4 in functional mode on purpose ("This tree") and is compared with its own
   netlists only (`equiv` and sign-off's `equiv`).
 - `+test=reset` fails at seed 3 (`ready/valid outputs not low in reset`, cycle
   19,632) on this bench and on release 1.4's: `init_block` drives `rst_n` low
   without waiting for a `clk` edge and races the reset check when the test
   before it ends on a `ring_clk` edge that meets a `clk` edge. Sign-off runs
   seed 1; `make bench-seeds` sweeps `+test=lists` and `+test=random` only. Not
-  mended. `run_bist` resets its model right after its fork joins, the same
-  pattern that raced at seed 2; with the 3.3 ns `tck` of those runs it cannot
-  race, and it is left as it is.
+  mended. `run_bist` resets its model right after its fork joins; with the
+  3.3 ns `tck` of those runs that cannot race.
 - `make atpg-bist-validate-fail` fails on its planted protocol `no-reset`
-  (DR-13, no reset phase before the memory BIST set) on the issue 29 layout:
+  (DR-13, no reset phase before the memory BIST set) on the layout of 0aad5df:
   the last stuck-at pattern's unload leaves `u_mbist.running_q` = 1 with both
   sequencers near their end, so the stray run ends before the first status
   read and the set reads as with the reset phase, at fills 0, 1 and repeat.
@@ -524,9 +489,13 @@ Nothing is on the sign-off's pending list. Open against the goals of this tree
   between the decrements before the write's frame and before done, since the
   register file's write cycle is not visible at the ports; the exact case is the
   C = 512 one, and `rut_decpath_tb` checks the barrier cycle by cycle.
+- The starvation bound of doc/interface.rst ("Victim port") is derived, not
+  measured: 370 cycles with list moves in one bank, 1,602 with every bank's
+  event FIFO full. The bench's load of R3-9 reaches 210 cycles against its
+  limit of 300 and loads neither worst case.
 - The floorplan utilisation of the frozen outline is 54.99% against the 55%
-  bound after issue 29 (0.01 points to spare, with synthesis keeping the best
-  of 8 draws); the next RTL change may cross it (runs/utilisation-issue-29.rst).
+  bound (0.01 points to spare, with synthesis keeping the best of 8 draws); the
+  next RTL change may cross it (runs/utilisation-frozen-outline.rst).
 - The wrapper's probe (each macro input forced alone) reaches inside the
   design, which a sign-off bench may not: it runs in `make wrapper-bench` (CI),
   while the sign-off bench's `+test=wrapper` checks the ports only.
@@ -542,7 +511,7 @@ Nothing is on the sign-off's pending list. Open against the goals of this tree
   model simulator, not in the bench.
 - Link memory against the kit's abstract (R5-1, open): the link macro is used
   with a derived abstract (M4 straps and obstruction 0.300 um off the pin
-  edge). Against the kit's own abstract the issue 29 layout has 218 faulty M4
+  edge). Against the kit's own abstract the layout of 0aad5df has 218 faulty M4
   shapes, 2 of them shorts (`make link-macro-miss` in `make signoff`, listed
   as a miss): the layout is legal only with a link memory that keeps all M4
   metal but its pins at least 0.300 um off the pin edge; the layout's M4
