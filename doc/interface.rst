@@ -409,8 +409,9 @@ for the unlink. With inserts offered in every cycle and the list manager the
 bottleneck, an answer then takes at most the selection, one older insert's
 wait for a bank credit (one list move of its bank) and the events already ahead
 of the unlink in its bank (queue 8, band stages 5, event FIFO 8: 21 moves). The
-selection takes the table's longest time, 66 cycles at ``LANES`` = 2, and each
-count read up to 8 cycles more for a bank slot: 66 + 16 x 8 = 194 cycles. The
+selection takes at most the table's longest time, 66 cycles at ``LANES`` = 2,
+and each count read up to 8 cycles more for a bank slot: 66 + 16 x 8 = 194
+cycles. The
 list manager serves the eight banks' event FIFOs in turn, one move of 8 cycles
 each, so with every bank's FIFO full each of those 22 moves can wait a whole
 turn of 64 cycles: 194 + 64 + 21 x 64 = 1,602 cycles. With only the winner's
