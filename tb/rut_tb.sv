@@ -86,6 +86,9 @@ module rut_tb;
 
   function automatic void copy_inputs();
     drive_rst_n = bif.rst_n;
+    if (env != null) begin
+      env.rst_n_in = drive_rst_n;
+    end
     drive_dec_valid = bif.dec_valid;
     drive_dec_data = bif.dec_data;
     drive_ins_valid = bif.ins_valid;

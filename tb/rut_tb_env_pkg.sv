@@ -409,8 +409,13 @@ package rut_tb_env_pkg;
     bit check_outputs_low = 0;
     bit ready_seen = 0;
 
+    // rst_n as the design has it: rut_tb copies the class's input writes to the design every
+    // 250 ps, so a write less than 250 ps before a clk rising edge reaches the design after it;
+    // reset edges are counted from that copy
+    logic rst_n_in = 1'b0;
+
     function void count_reset_edges();
-      if (!vif.rst_n) begin
+      if (!rst_n_in) begin
         reset_edges = reset_edges + 1;
       end else begin
         reset_edges = 0;
@@ -4000,10 +4005,10 @@ package rut_tb_env_pkg;
     // edge after rst_n rises (2 release, 31 counts, 1 compare); the node's synchroniser takes it
     // at the first ring_clk edge after that (R) and shows it from the next, so a read request
     // whose byte 0 reaches the node at R + 1 ring_clk cycle is refused and one at R + 2 cycles
-    // is accepted. 16 releases at seeded clk phases, the two probes alternating. A count that
-    // ends 2 clk cycles early (the mutant survivor rtl/rut_regs.sv:214, up_count_q[1] inverted)
-    // moves R one ring_clk cycle earlier whenever a ring_clk edge falls in those 2.5 ns (2.5 of
-    // every 2.9 ns in this run), and the request at R + 1 is then accepted.
+    // is accepted. Releases at seeded clk phases until 16 probes are judged, the two probes
+    // alternating. A count that ends 2 clk cycles early (the mutant survivor rtl/rut_regs.sv:214,
+    // up_count_q[1] inverted) moves R one ring_clk cycle earlier whenever a ring_clk edge falls in
+    // those 2.5 ns (2.5 of every 2.9 ns in this run), and the request at R + 1 is then accepted.
     task first_request_after_rst();
       longint rel;
       realtime t_up;
@@ -4012,11 +4017,14 @@ package rut_tb_env_pkg;
       bit ok;
       int judged;
       judged = 0;
-      for (int k = 0; k < 16; k++) begin
+      // releases go on until 16 probes are judged (at most 48): where the run's ring_clk period is
+      // near a multiple of half the clk period, many releases put a ring_clk edge within 0.1 ns of
+      // the clk edge; the probe kind alternates over the judged ones
+      for (int k = 0; k < 48 && judged < 16; k++) begin
         int unsigned phase;
         int unsigned late;
         phase = rng.below(8);
-        late = k % 2;
+        late = judged % 2;
         while (ring_tx.size() != 0) begin
           @(posedge vif.ring_clk);
         end
