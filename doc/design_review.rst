@@ -201,7 +201,7 @@ run showed it.
        banks free against each other, an effect seen at the ports comes first.
        The model keeps pending entries with per-bank keys and checks that one
        event order explains every walked band; no time window.
-     - ``make bench-seeds`` (lists and random, seeds 1 to 20);
+     - ``make bench-seeds`` (lists and random among its runs, seeds 1 to 20);
        tests/faults/bench_list_order.patch ([[fault]] list_event_reordered)
      - closed: 40 of 40 seeds pass, seed 3 included; the planted reorder fails
    * - R3-3

@@ -4017,9 +4017,9 @@ package rut_tb_env_pkg;
       bit ok;
       int judged;
       judged = 0;
-      // releases go on until 16 probes are judged (at most 48): where the run's ring_clk period is
-      // near a multiple of half the clk period, many releases put a ring_clk edge within 0.1 ns of
-      // the clk edge; the probe kind alternates over the judged ones
+      // releases go on until 16 probes are judged (at most 48): a release whose ring_clk edge
+      // falls within 0.1 ns of the clk edge is not judged, and a seed can draw such phases often
+      // (seed 15: 5 of its first 16); the probe kind alternates over the judged ones
       for (int k = 0; k < 48 && judged < 16; k++) begin
         int unsigned phase;
         int unsigned late;

@@ -347,8 +347,8 @@ crossings, resets, power per rail, bumps, keep-out, pins, memory requirements).
     make ci
 
 `.ci/run` installs what the checks use (make, xvfb, g++, patch, pytest) and runs that
-command: the models' tests, `make bench-seeds` (lists and random over seeds 1 to
-20), `make unit-benches` (seven unit benches), `make bench-collision` (the 12
+command: the models' tests, `make bench-seeds` (lists, random and reset over seeds 1
+to 20), `make unit-benches` (seven unit benches), `make bench-collision` (the 12
 runs with the count-bank collision checker), `signoff run --only
 lock,design,bench,mutants`, the X check, the layout through scan stitch with
 its timing report and own checks (pin map among them), check-fail, equivalence
@@ -471,13 +471,6 @@ Nothing is on the sign-off's pending list. Open against the goals of this tree
   counterexample (runs/equiv-release-1.3.rst). This tree's RTL differs from
   1.4 in functional mode on purpose ("This tree") and is compared with its own
   netlists only (`equiv` and sign-off's `equiv`).
-- `+test=reset` fails at seed 3 (`ready/valid outputs not low in reset`, cycle
-  19,632) on this bench and on release 1.4's: `init_block` drives `rst_n` low
-  without waiting for a `clk` edge and races the reset check when the test
-  before it ends on a `ring_clk` edge that meets a `clk` edge. Sign-off runs
-  seed 1; `make bench-seeds` sweeps `+test=lists` and `+test=random` only. Not
-  mended. `run_bist` resets its model right after its fork joins; with the
-  3.3 ns `tck` of those runs that cannot race.
 - `make atpg-bist-validate-fail` fails on its planted protocol `no-reset`
   (DR-13, no reset phase before the memory BIST set) on the layout of 0aad5df:
   the last stuck-at pattern's unload leaves `u_mbist.running_q` = 1 with both
