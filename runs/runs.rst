@@ -398,6 +398,15 @@ README ("Targets and results", the coverage table) and doc/test.rst.
        build/signoff/rut.mut``
      - PASS 4 checks (SIGNOFF PARTIAL, the other checks not run): mutants 28 of 30, control 20 of 20; the two left are equivalent (README)
      - 11.4 min
+   * - bench, coverage and mutants after the reset-bench mends (10b55ef: reset edges counted
+       from rst_n as the design has it; first-request probe until 16 judged)
+     - ``signoff run signoff/rut.toml --only design,bench,coverage,mutants --out
+       build/signoff/rut.mut``
+     - PASS 4 checks (SIGNOFF PARTIAL, the other checks not run): bench 17 of 17, lines 99.70%,
+       branches 97.93%, mutants 28 of 30, control 20 of 20, the same two equivalent survivors;
+       ``make bench-seeds`` with ``+test=reset`` added: 60 of 60 (lists, random, reset at seeds
+       1 to 20)
+     - 8.6 min (design 23 s, bench 65 s, coverage 72 s, mutants 354 s)
 
 Content stamps (R3-12)
 ----------------------

@@ -288,7 +288,7 @@ figures: [runs/signoff.csv](runs/signoff.csv); run list: [runs/runs.rst](runs/ru
 | transition coverage | >= 85% over the goal units and per unit (architecture, production test) | 84.80% over the goal units, 9,045 patterns; only `selector` and `xbar` meet it per unit; validated on the routed netlist (see the coverage table above) | missed after three attempts on the release 1.4 netlist (pending; runs/tdf-attempts.rst) |
 | DRC, LVS, routing, equivalence, crossings, gate-level bench | clean | pass; 0 DRC, 0 router violations, with the link macro judged against the derived abstract `build/kit/fakeram7_2048x39.lef` (M4 straps and obstruction 0.300 um off the pin edge); against the kit's own abstract 218 faulty M4 shapes, 2 of them shorts; the layout's M4 needs 0.144 um of the derived 0.300 um (R5-1, `make link-macro-miss`, a listed miss in the excerpt) | met against the derived view; R5-1 open |
 | coverage | 90% lines and branches | 99.7% lines, 97.9% branches | met |
-| mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), control 95% (19 of 20) in the whole sign-off; 93% (28 of 30), control 100% (20 of 20) in `--only design,bench,coverage,mutants` of 1eea494, whose bench checks `rut_intake.sv:304` (`older_in_skid` stuck at 0) and `rut_regs.sv:214` (register-file hold 2 cycles short); the two left are equivalent at the ports (`rut_xbar.sv:191`: bit 6 of the op, the epoch, which a decrement never uses; `rut_mbist_seq.sv:150`: one extra read of link word 0, which no compare, signature or list read sees) | met |
+| mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), control 95% (19 of 20) in the whole sign-off; 93% (28 of 30), control 100% (20 of 20) in `--only design,bench,coverage,mutants` of 1eea494, and the same of 10b55ef (reset-edge count and first-request probe of the bench mended), whose bench checks `rut_intake.sv:304` (`older_in_skid` stuck at 0) and `rut_regs.sv:214` (register-file hold 2 cycles short); the two left are equivalent at the ports (`rut_xbar.sv:191`: bit 6 of the op, the epoch, which a decrement never uses; `rut_mbist_seq.sv:150`: one extra read of link word 0, which no compare, signature or list read sees) | met |
 | hand-off views | committed equal to the built ones | rebuilt 24 of 24 (LEF, Liberty models x12, flat and boundary SDCs x8, chains, feed points, spare list); every model's port slack at most 1 ps above flat timing of the routed netlist, 12 of 12 (worst +0.60 ps at TT, `scan_en` setup in shift mode, R6-1; `make port-slack-flat model-compare` in the main-tree `make signoff` on this layout), with propagated clocks (R6-2) | met |
 | hand-off GDS | rebuilt from the routed DEF equal to the signed-off GDS | `make handoff` on this layout: gds-compare PASS | met (main tree) |
 | planted faults | each caught | faults 18 of 18 in `make signoff` (one more, the broken chain, at a release) | met |
